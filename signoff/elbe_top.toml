@@ -1,0 +1,51 @@
+include = "signoff/elbe_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/elbe_top/synth/elbe_top.v"
+def = "build/elbe_top/final/elbe_top.def"
+gds = "build/elbe_top/final/elbe_top.gds"
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "channel_pair"
+lef = "build/channel_pair/abstract/channel_pair.lef"
+gds = "build/channel_pair/final/channel_pair.gds"
+lib = { slow = "build/channel_pair/abstract/channel_pair_slow.lib", typical = "build/channel_pair/abstract/channel_pair_typ.lib", fast = "build/channel_pair/abstract/channel_pair_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/elbe_top/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/elbe_top/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/elbe_top/shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["chan_io", "trig_in"]
+reason = "bus pads and the trigger input are asynchronous to core_clk"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops, lockup latches and chain wiring are added by the layout flow"
