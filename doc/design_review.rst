@@ -1,0 +1,208 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan, and who reported faults only with a failing case.
+Findings R1 to R10 were serious and M1 to M14 minor. The fixed plan was
+reviewed again, which gave S1 to S6. Every fix below is part of the
+specification.
+
+Bench runs are named by their ``test`` argument. "Open" means that no run
+covers the case yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An SPI reset synchronizer on ``spi_clk`` releases only at the second
+       SCLK edge of the first frame, so that frame loses its first two bits.
+     - serious
+     - No reset synchronizer in the SPI domain. Bit counter and shift
+       register reset while ``spi_cs_n`` is high, released by its fall.
+     - test=resets, recovery check in func timing
+   * - R2
+     - CS rising after a write clears the held access and flips the request
+       toggle back, which the core takes as a second write to 0x0000.
+     - serious
+     - ``spi_cs_n`` resets only the bit counter and shift register. The
+       handshake and status flags are reset by ``rst_n`` alone.
+     - test=resets
+   * - R3
+     - A software reset bit in the core clears itself into a runt pulse, and
+       on release the core replays the reset write.
+     - serious
+     - Reset bit and length counter in logic reset by ``rst_n`` only,
+       16 cycles. The register master loads the request toggle as seen.
+     - test=resets
+   * - R4
+     - A filter of 3 or more samples misses the reply loop (58 ns at 3) and
+       the trigger limit (12.25 cycles at 4).
+     - serious
+     - FILTER is 1 or 2 on every path. The I2C spike detector only flags.
+     - test=latency
+   * - R5
+     - MBIST started during traffic accesses a macro next to an
+       ``A_BIST_EN`` edge, uploads March data as records and leaves ring
+       pointers over pattern words.
+     - serious
+     - Channels, arbiter and upload held in reset for the run, guard cycle
+       on each side of ``A_BIST_EN`` edges, SRAM contents lost.
+     - test=mbist. The guard-cycle rule at the macros is open
+   * - R6
+     - A registered ``scan_en`` or ``test_mode`` at a partition pin is
+       itself shifted, turning shift into capture.
+     - serious
+     - ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` feed the trees
+       directly, with budgets of their own.
+     - scan shift simulation on the final netlist
+   * - R7
+     - Extension pairs decided in the record builder are dropped with a full
+       ring, and later records carry 12-bit times in an unknown epoch.
+     - serious
+     - Extension pairs decided at the ring's write port from the records
+       written. A pair precedes every overflow record.
+     - test=backlog
+   * - R8
+     - A START after a long idle waits behind its extension pair and
+       ``trig_out`` reaches the pad at 12.25 cycles.
+     - serious
+     - Comparators see each record as it is formed, before the queue.
+     - test=latency
+   * - R9
+     - A 2.2 mm edge leaves 1,560 um between corner pads for 20 pads of
+       80 um, and the core does not fit the opening.
+     - serious
+     - Die derived from the pad frame and the outlines, about 4.42 x 2.32 mm.
+     - top floorplan run
+   * - R10
+     - A 170 um band is 90% full with the top's cells and SRAMs, and the
+       SRAMs block the band centre.
+     - serious
+     - Band height from the top's area (about 240 um), free central column
+       about 200 um wide, one staging SRAM on each side.
+     - top placement and global route
+   * - M1
+     - The scan flop's 0.34 ns setup leaves 0.39 ns for wire and skew on the
+       SRAM read.
+     - minor
+     - SRAM clock pins about 0.5 ns early.
+     - partition routed timing, func
+   * - M2
+     - SRAM input hold of 0.78 to 0.97 ns would need about 2,700 delay cells
+       per partition.
+     - minor
+     - The same early SRAM clock.
+     - hold at both corners
+   * - M3
+     - Four 416.64 um macros fill a 1,700 um row with no gaps.
+     - minor
+     - Partition about 1,810 um wide, 20 um gaps, 40 um from the edges.
+     - partition floorplan run
+   * - M4
+     - MISO drives while the chip is deselected.
+     - minor
+     - Tristate MISO pad, enabled while ``spi_cs_n`` is low.
+     - test=resets
+   * - M5
+     - In mode 0 the first MISO bit has no falling edge to launch it.
+     - minor
+     - First two status bits constant, flags after two synchronizing edges.
+     - test=resets
+   * - M6
+     - A reset during MBIST drops ``A_BIST_EN`` and ``A_BIST_MEN`` together.
+     - minor
+     - The run is aborted and its result discarded.
+     - test=mbist
+   * - M7
+     - Drop and occurrence counters could wrap.
+     - minor
+     - Both saturate.
+     - test=backlog
+   * - M8
+     - A trigger mark into a full ring is lost.
+     - minor
+     - Ring entries kept for the mark (see S3).
+     - test=backlog
+   * - M9
+     - Several hits in one cycle could count several times.
+     - minor
+     - They count once in a sequencer stage.
+     - test=latency
+   * - M10
+     - 36 timestamp bits do not fit in two 13-bit payloads.
+     - minor
+     - Extension kinds use bits 24:0.
+     - test=workload
+   * - M11
+     - Eight full-duplex SPI channels at 20 MHz make 40 M records/s against
+       31.25 M.
+     - minor
+     - The specification bounds the all-channel SPI rate at 15.6 MHz.
+     - open
+   * - M12
+     - The address tracker takes about 2,500 cells per channel, and a
+       partition about 25,600.
+     - minor
+     - COMPARATORS is set from the first synthesis.
+     - partition synthesis
+   * - M13
+     - Upload pads spread along the south edge add about 0.3 ns to the
+       0.7 ns the pads use of the 1.5 ns window.
+     - minor
+     - Upload pads clustered at the south channel, matched routes.
+     - top timing, upload ports
+   * - M14
+     - ``A_DOUT`` is timed from ``A_CLK`` only, so a separate BIST clock
+       leaves the BIST read untimed.
+     - minor
+     - ``A_CLK`` and ``A_BIST_CLK`` share one net.
+     - mbist timing
+   * - S1
+     - MBIST must hold the channels in reset while ``rst_n`` stays high, and
+       the partition had no port for it.
+     - serious
+     - ``chan_reset`` port, which leaves the collars and the register slave
+       out.
+     - test=mbist
+   * - S2
+     - A core-side request synchronizer cleared by the software reset makes
+       the reset write replay itself.
+     - serious
+     - That synchronizer is reset by ``rst_n`` alone.
+     - test=resets
+   * - S3
+     - A single reserved entry holds the mark but not the extension pair it
+       may need, so the mark's time is wrong.
+     - serious
+     - Three entries reserved, overflow group written at six free.
+     - test=backlog
+   * - S4
+     - Turned staging SRAMs (416.64 um tall) do not fit the 240 um band at
+       66%.
+     - serious
+     - Staging SRAMs unturned, band height from the first synthesis.
+     - top floorplan run
+   * - S5
+     - One outstanding pop per partition gives one record per seven cycles
+       against one per four.
+     - serious
+     - Two outstanding pops per partition, at least 4 cycles apart.
+     - test=workload
+   * - S6
+     - A reset between the two beats of a record cuts it, and the receiver
+       frames a false record.
+     - serious
+     - Software reset and MBIST start wait for the second beat.
+     - test=resets, test=mbist
+
+The first review left three items to the designers. The partition port
+budgets are now derived in the specification (*Timing budgets*). Strap and
+ring widths and the upload pad order are set in the floorplan and power grid
+scripts.

@@ -1,0 +1,190 @@
+=================
+Integration notes
+=================
+
+The chip is integrated from one hardened partition, ``channel_pair``, placed
+four times in the corners of the core, and the top level ``elbe_top``, which
+owns the pad ring, the band through the middle of the core and the two plain
+channels. The partition is built and signed off on its own and enters the
+top as a macro. Port and register behaviour is specified in *Interface*, and
+the budgets and floorplan in *Elbe-BAE specification*.
+
+
+Partition
+=========
+
+Views
+-----
+
+The partition build hands these views to the top:
+
+- LEF abstract with pins on the west edge (pads) and the south edge (band) in
+  R0, routing obstructions on Metal1 to Metal5 and supply pins on TopMetal1.
+- Timing views for the slow (1.08 V, 125 C) and fast corners in each mode
+  (``func``, ``mbist``, ``shift``), with the clock insertion delay of ``clk``.
+- The gate-level netlist, with the scan chains stitched, and SPEF for flat
+  timing across both levels.
+
+The partition SDC used for the timing views must not carry the
+``set_driving_cell`` lines that name the slow library, so that the views are
+usable at both corners.
+
+The instances are ``u_pair0`` R0 (north-west), ``u_pair1`` MX (south-west),
+``u_pair2`` MY (north-east) and ``u_pair3`` R180 (south-east). Mirroring
+keeps the pad pins on the outer edge and the band pins facing the band.
+The top routes no signal over a partition.
+
+
+Port budgets
+------------
+
+Every functional port is registered inside the partition next to its pin,
+and the top registers it on its own side. Each path therefore gets one core
+period, split as in *Elbe-BAE specification*, section *Partition port
+budgets*: 5.0 ns for the top and 2.0 ns for the partition, with 1.0 ns kept
+for uncertainty, OCV and skew between the levels. ``pad_out`` and ``pad_oe``
+are the exception. They leave the partition's pin registers and go straight
+to the pad cells, with 5.1 ns for the top including the 4.4 ns pad.
+
+The partition constrains its side with an input and output delay equal to
+the top's share. The top checks its side against the partition's timing
+views, and flat timing with the SPEF of both levels closes the loop.
+
+
+Clocking
+--------
+
+``clk`` enters the partition's own tree, which drives each SRAM clock pin
+about 0.5 ns ahead of the registers around it. The top's trunk starts in the
+central column of the band and is balanced against the partitions' insertion
+delay taken from their timing views, with 0.35 ns of skew allowed between a
+top register and a partition register.
+
+``time_count`` must carry T(k) - 2 in cycle k at the partition pin (see
+*Interface*, section *Time alignment*). The top's counter feeds one output
+register per partition, so the counter itself runs one count behind the
+timestamp that TIME_LOW reads. Any register added on either side of the
+boundary moves this offset by one.
+
+
+Resets
+------
+
+``rst_n`` reaches every partition unsynchronized within 8 ns of its pad. The
+partition synchronizes it with a two-flop ``reset_sync``, the same depth as
+the top's, so that all ``core_clk`` flops leave reset at the same edge. In
+test mode ``reset_sync`` passes ``rst_n`` straight through.
+
+``chan_reset`` is a registered level. The top raises it for a software core
+reset and for an MBIST run. It holds the bus side, record path, ring control,
+comparators, channel registers and pop logic, and leaves the register port
+slave and the BIST collars running. The top sends no channel register access
+and no pop while it is high.
+
+
+MBIST bus
+---------
+
+The ``bist_*`` inputs are registered at the partition pins and again at each
+macro's pin edge, where the collar drives the BIST pins. ``bist_fail`` and
+``bist_done`` come back through the partition's output registers and the
+top's input registers. The controller waits for ``bist_done`` from all four
+partitions before it drops ``bist_enable``. The bus and its rules are in
+*Interface*, section *MBIST bus*.
+
+
+Scan ports
+----------
+
+``scan_in[1:0]`` and ``scan_out[1:0]`` carry chains 2p and 2p+1 of partition
+p. ``scan_in`` pins sit on the pad edge, next to ``chan_io[4k]``, and
+``scan_out`` on the band edge. The RTL ties ``scan_out`` to 0, and the layout
+flow stitches the chains and ends each with a lockup latch before the pin.
+``test_mode`` and ``scan_en`` feed the partition's trees directly and never
+pass through a scan flop. ``scan_en`` gets a buffer tree in the partition.
+
+
+Pads and board timing
+=====================
+
+The package is an 80-lead QFN with 20 pads on each edge. All timing is at the
+pad with 10 pF of load.
+
+==================  =====  ======================  ============================================================
+Pads                Edge   Cell                    Board timing
+==================  =====  ======================  ============================================================
+chan_io[15:0]       west   IOPadInOut30mA          channels 0 to 3, inputs asynchronous, outputs valid 9.5 ns after core_clk
+chan_io[31:16]      east   IOPadInOut30mA          channels 4 to 7, as above
+upload_clk          south  IOPadOut30mA            62.5 MHz, core_clk divided by 2
+upload_valid        south  IOPadOut30mA            changes within 1.5 ns of upload_clk falling
+upload_data[15:0]   south  IOPadOut30mA            changes within 1.5 ns of upload_clk falling
+spi_sclk            north  IOPadIn                 up to 20 MHz, mode 0
+spi_cs_n            north  IOPadIn                 valid 20 ns before spi_sclk rises
+spi_mosi            north  IOPadIn                 valid 20 ns before spi_sclk rises
+spi_miso            north  IOPadTriOut30mA         valid 25 ns after spi_sclk falls, high impedance while spi_cs_n is high
+core_clk            north  IOPadIn                 125 MHz
+rst_n               north  IOPadIn                 asynchronous, at least 20 ns low, rises while spi_cs_n is high
+trig_in             north  IOPadIn                 asynchronous, at least 20 ns high and 20 ns low
+trig_out            north  IOPadOut30mA            valid 10 ns after core_clk
+test_mode           north  IOPadIn                 static, 0 in functional use
+scan_en             north  IOPadIn                 shift timing, see *Scan procedure*
+VDD, VSS            all    IOPadVdd, IOPadVss      five pairs: 1 west, 1 east, 3 north
+IOVDD, IOVSS        all    IOPadIOVdd, IOPadIOVss  five pairs: 1 west, 1 east, 1 south, 2 north
+==================  =====  ======================  ============================================================
+
+Cell names are those of the kit's ``sg13g2_io`` library. The upload pads are
+clustered at the south plain channel and launched by one edge from one group
+of registers. The receiver samples on the rising edge of ``upload_clk``,
+which leaves it 6.5 ns of setup and hold. The channel pads carry their
+register-to-pad timing only for the reply loop, because the buses they serve
+are asynchronous to ``core_clk``.
+
+
+MBIST procedure
+===============
+
+MBIST runs at 125 MHz with ``test_mode`` low. Over SPI:
+
+1. Write CONTROL (0x0001) with bit 2 set. Keep bit 1 as wanted, and leave
+   bit 0 clear, because a software reset in the same write cancels the
+   start.
+2. Read MBIST_STATUS (0x0002) until done (bit 1) is 1 and busy (bit 0) is 0.
+   A run takes about 10,300 core cycles (82 us), which is about 25 read
+   frames at 20 MHz.
+3. Read fail (bit 2) and the first failing macro (bits 8:4), MBIST_FAIL
+   (0x0003) for all 18 flags, and MBIST_CYCLES (0x0004).
+4. Reconfigure the channels and reload the emulator images. The rings start
+   empty, and the images and staging buffers hold test patterns.
+
+During the run, accesses to a partition (address bits 15:12 = 1 to 4) fail
+and top registers answer as usual. A reset during the run aborts it, and the
+MBIST registers then read 0.
+
+MBIST_FAIL bit 4p+m is macro m of partition p (0 ring of channel 2p, 1 ring
+of channel 2p+1, 2 image of channel 2p, 3 image of channel 2p+1). Bits 16
+and 17 are the staging buffers.
+
+
+Scan procedure
+==============
+
+The eight chains run at up to 25 MHz on ``core_clk`` with ``test_mode`` at 1.
+Chain k starts at ``chan_io[4k]``, runs through half of partition k/2's
+flops and one eighth of the top's, and ends at ``upload_data[k]``. The chains
+are equal within 5%. The stitching report of the final netlist gives each
+chain's length and order.
+
+1. Hold ``rst_n`` high. In test mode the asynchronous resets come straight
+   from ``rst_n``, so a low level clears every flop.
+2. Set ``test_mode`` to 1. The channel pad drivers turn off, the SRAMs are
+   held idle, and the SPI flops move onto ``core_clk``.
+3. Set ``scan_en`` to 1 and apply one bit per ``core_clk`` period on each
+   ``chan_io[4k]``. Inputs settle within the first half of the 40 ns period,
+   and ``upload_data[k]`` is valid in the second half. After as many clocks as
+   the longest chain the whole chain has been shifted once.
+4. For a capture cycle set ``scan_en`` to 0 for one ``core_clk`` period, then
+   shift out while the next pattern shifts in.
+5. Set ``test_mode`` to 0 and pulse ``rst_n`` before functional use.
+
+``upload_data[15:8]``, ``upload_valid`` and ``upload_clk`` carry no test
+function.

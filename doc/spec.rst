@@ -1,0 +1,499 @@
+========================
+Elbe-BAE specification
+========================
+
+Elbe-BAE is an eight-channel I3C, I2C and SPI bus analyzer and exerciser in
+IHP SG13G2. Each channel samples four pads at 125 MHz, decodes the bus,
+emulates one target and writes timestamped 32-bit records into its own
+512-word ring. The top merges the eight rings into one 16-bit upload stream,
+runs a cross-channel trigger sequencer and the MBIST controller, and gives the
+host a register port over SPI.
+
+The chip has two levels. Four copies of the hardened two-channel partition
+``channel_pair`` (``u_pair0`` to ``u_pair3``, channels 2p and 2p+1) sit in
+the corners of the core, each beside its channel pads. The top ``elbe_top``
+owns the pad ring, a horizontal band through the middle of the core that
+holds the shared units and two staging SRAMs, and two plain channels that
+connect the band to the north and south pad rows.
+
+Ports, registers, record and upload formats and the outcome of simultaneous
+requests are specified in *Interface*. Bus protocols, record payloads and the
+emulator are specified in *Bus protocols*.
+
+
+Names and parameters
+====================
+
+=====================  ==========================================================
+Item                   Name
+=====================  ==========================================================
+chip level             ``elbe_top``
+partition              ``channel_pair``, instances ``u_pair0`` to ``u_pair3``
+core clock             ``core_clk``, 8 ns, pad ``core_clk``
+SPI clock              ``spi_clk``, 50 ns at the fastest, pad ``spi_sclk``
+upload clock           ``upload_clk``, core_clk divided by 2, forwarded on pad ``upload_clk``
+modes                  ``func``, ``mbist``, ``shift``
+sizing parameter       ``COMPARATORS``, comparators per channel, 1 to 10, 8 until the first synthesis
+=====================  ==========================================================
+
+
+Channel
+=======
+
+Every unit of a channel runs on ``core_clk``. In the order of the data:
+
+1. Sampler. A two-flop synchronizer on each of the four pads.
+2. Glitch filter. A new level is accepted after FILTER equal samples in a
+   row, where FILTER is 1 or 2 (CONFIG bit 2). This is the only filter on the
+   decode, reply and trigger paths. For I2C a spike detector of up to 7
+   samples runs beside it and only flags spikes in the records.
+3. Decoders. I2C, SPI (modes 0 to 3, framed by CS), I3C SDR with CCC
+   framing, HDR-DDR and HDR-Ternary, with parity, CRC5 and CRC16 checks.
+   Only the protocol selected in CONFIG is active.
+4. Address tracker. 16 entries of dynamic address, PID, BCR and DCR, kept
+   from ENTDAA, SETDASA, SETNEWDA and RSTDAA.
+5. Target emulator. Answers as one target from its 256x32 image SRAM. It
+   prefetches its next word, so no SRAM read lies inside the reply loop.
+6. Record builder. Turns events into records. The trigger comparators look
+   at each record as it is formed, before the record queue, so queued
+   records never delay a match.
+7. Trigger comparators. COMPARATORS units, each a masked 32-bit pattern and
+   a 16-bit saturating occurrence counter.
+8. Ring writer and ring. Time extension records, the trigger mark reserve
+   and the overflow group are decided here, from the records actually
+   written.
+
+The bus side presents at most one event per cycle. An event whose last sample
+is presented by the filter in cycle t is on the event outputs in cycle t+1,
+and a second record for the same sample (HDR word second half) follows in
+cycle t+2.
+
+
+Pipeline stages
+---------------
+
+E0 is the ``core_clk`` edge at which the first synchronizer stage captures
+the sample that makes the filter accept a level. The record time is the
+timestamp of E0. With FILTER 2 the first sample of the new level was captured
+one edge earlier.
+
+=====  =======================================================================
+Edge   Register
+=====  =======================================================================
+E0     synchronizer stage 1
+E1     synchronizer stage 2
+E2     filter output
+E3     decoder state and event outputs, emulator output register
+E4     record register (comparator input), partition pad_out and pad_oe registers
+E5     comparator match
+E6     partition trig_hit output register
+E7     top trig_hit input register
+E8     sequencer and trig_out register
+=====  =======================================================================
+
+The emulator drives its pads from the E4 registers straight through the top
+to the pad cells, with no register in the top.
+
+
+Latencies
+---------
+
+Both targets are met only with FILTER 1 or 2. We budget with FILTER 2 at the
+slow corner. The channel output path (``core_clk`` at its pad to a channel pad
+output valid) is estimated at 8.9 ns: 0.3 pad input, 2.5 clock insertion, 0.4
+clock to output, 0.6 wire, 4.4 output pad and 0.65 derate and uncertainty. The
+capture flops see the same 2.5 ns insertion, and the pad input and wire to the
+synchronizer take about 1.0 ns.
+
+Reply loop, from the channel clock edge at its pad to the driven bit at the
+pad:
+
+=================================================  ========
+Step                                               ns
+=================================================  ========
+wait for the first capture of the new level        8.0
+first capture to the pad register (E0 - 1 to E4)   40.0
+pad register clock to the pad, less insertion      6.4
+input pad and wire to the synchronizer             1.0
+total                                              55.4
+=================================================  ========
+
+The limit is 56 ns (7 cycles), and the margin is 0.6 ns. Channel pad outputs
+are therefore budgeted at 9.5 ns from ``core_clk`` at its pad, tighter than
+the 10 ns of the other outputs, which brings the loop to 56.0 ns at the
+budget. FILTER 1 takes one cycle less.
+
+Trigger, from the capture of a matching record's last sample (E0) to
+``trig_out`` at its pad: E0 to E8 is 8 cycles, and the output path adds at
+most 10 ns (1.25 cycles), 9.25 cycles in all. The second half of an HDR word
+is formed one cycle later, 10.25 cycles. The limit is 12 cycles. Extension
+records ahead of a record never delay it, because the comparators see the
+record before the queue. Measured from the bus edge at the pad, the sampling
+wait adds up to FILTER cycles before E0.
+
+The testbench measures both in core cycles from the pad edge to the pad, and
+the latency script adds the pad delays from timing.
+
+
+Records and throughput
+======================
+
+A record is 32 bits: channel (31:29), kind (28:25), payload (24:12) and time
+(11:0, bits 11:0 of the 48-bit timestamp). The ring writer writes a time
+extension pair ahead of any record whose timestamp bits 47:12 differ from the
+last record written, so the host rebuilds every 48-bit time. No unit that
+moves records reads the payload, and order is kept within a channel. Across
+channels the host orders records by time. The formats are in *Interface*,
+section *Records*.
+
+The upload port moves one record every four core cycles, 31.25 M records/s.
+
+- HDR-DDR at 12.5 MHz carries a 20-bit word (preamble, 16 data bits, parity)
+  in 10 clock periods, 800 ns, and each word gives two records. Eight
+  channels make 20 M records/s, plus command, CRC and extension records
+  (about 10% for 16-word transfers, an extension pair every 32.8 us at most).
+  That is about 22 M records/s.
+- A full-duplex SPI channel makes two records per byte (one for MOSI, one for
+  MISO). Eight channels at an SCLK of f MHz make 8 x 2 x f / 8 = 2f M
+  records/s, so all eight channels can log SPI at once up to 15.6 MHz. Frame
+  START and STOP records come on top and are absorbed by the rings.
+- With the upload held, an HDR-DDR channel fills its ring in about 205 us.
+
+
+Top units
+=========
+
+- SPI port (``spi_clk``). Mode 0 target. Holds one access and passes it to
+  the core by a request toggle.
+- Register master. Synchronizes the request toggle, decodes address bits
+  15:12 and runs the register port to the partitions, with a 32-cycle
+  timeout.
+- Core reset. The ``rst_n`` synchronizer and the software core reset with
+  its length counter.
+- Timestamp. A 48-bit counter of ``core_clk`` cycles, broadcast to the
+  partitions.
+- Trigger sequencer. Eight stages over the comparator hits and ``trig_in``.
+  The last stage drives ``trig_out`` and sends a trigger mark to every
+  channel.
+- Upload arbiter. Round robin over the eight rings, two pops outstanding per
+  partition issued at least 4 cycles apart. It fills the channel field and
+  writes the staging buffers.
+- Staging buffers. Two 256x32 SRAMs used as a ping-pong buffer in front of
+  the upload port.
+- Upload port. 16 data bits, valid and the forwarded clock, two beats per
+  record.
+- MBIST controller. March C- on all 18 SRAMs at once.
+- Clock, reset and test control. The test clock mux of the SPI flops, the
+  scan-out muxes on the upload pads and the channel output enables, which are
+  forced off in test mode, in reset and during an MBIST run.
+
+
+Memories
+========
+
+=================  ===================================  =====  ================
+Use                Macro (um)                           Count  Place
+=================  ===================================  =====  ================
+record ring        RM_IHPSG13_1P_512x32_c2_bm_bist,     8      two per partition
+                   416.64 x 191.34
+emulator image     RM_IHPSG13_1P_256x32_c2_bm_bist,     8      two per partition
+                   416.64 x 118.78
+staging buffer     RM_IHPSG13_1P_256x32_c2_bm_bist      2      top band
+=================  ===================================  =====  ================
+
+Every macro sits behind one wrapper (``sram_512x32``, ``sram_256x32``). The
+functional pins connect to functional logic only. The BIST pins are driven
+from registers placed at the macro's pin edge, and ``A_BIST_EN`` from the
+registered ``bist_enable``. ``A_DOUT`` goes straight into one capture
+register that both the function and the BIST comparator read. ``A_DLY`` is
+tied to 1. ``A_CLK`` and ``A_BIST_CLK`` share one net, because the Liberty
+times ``A_DOUT`` from ``A_CLK`` only. In test mode the wrapper holds
+``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN`` low.
+
+The datasheet forbids any access in the cycle before and the cycle after
+``A_BIST_EN`` changes. No timing arc covers this, so the MBIST controller
+issues no operation in those cycles and the functional side is held in reset
+for the whole run.
+
+
+Clocks and modes
+================
+
+=====  ========  ===========  ==========  ==============================================
+Mode   core_clk  spi_clk      upload_clk  Setting
+=====  ========  ===========  ==========  ==============================================
+func   8 ns      50 ns        16 ns       test_mode 0, scan_en 0, MBIST enable 0
+mbist  8 ns      50 ns        16 ns       MBIST enable 1, every SRAM on its BIST port
+shift  40 ns     core_clk     80 ns       test_mode 1, scan_en timed, SPI flops on core_clk through the test clock mux
+=====  ========  ===========  ==========  ==============================================
+
+The clocks are asynchronous to each other except ``upload_clk``, which is
+generated from ``core_clk``. Crossings go through ``sync_2ff`` or the SPI
+toggle handshake and are constrained with a maximum delay of one core period.
+
+``core_clk`` enters at the north centre, runs down the north plain channel to
+the central column of the band, and a balanced trunk there feeds the four
+partition clock pins, placed symmetrically, and the band's own tree. The top
+tree is balanced against the partitions' insertion delay from their timing
+views. ``spi_clk`` has a small tree at the SPI port. ``upload_clk`` is divided
+by a flop next to the upload output registers and leaves through its own pad,
+so it clocks no flop inside the chip.
+
+Each SRAM clock pin is driven about 0.5 ns ahead of the registers around it.
+The 512x32 read (clock to ``A_DOUT`` 6.4 to 6.7 ns, 7.0 ns with derate) plus
+0.25 ns uncertainty and the scan flop's 0.34 ns setup leaves 0.39 ns for wire
+and skew into the capture register, and about 0.9 ns with the early clock.
+The same early clock meets the 0.78 to 0.97 ns hold of ``A_ADDR`` and
+``A_DIN`` at the slow corner, which would otherwise take about 2,700 delay
+cells per partition.
+
+
+Resets
+======
+
+A port never accepts a transfer while the logic behind it is in reset. The
+levels of every port in reset are given in *Interface*.
+
+=====================  =============================  ===============================================
+Reset                  Minimum length                 Clears
+=====================  =============================  ===============================================
+rst_n                  20 ns low                      both domains, asynchronously
+spi_cs_n high          50 ns                          SPI bit counter and shift register
+software core reset    16 core cycles, fixed          the core domain except the parts listed below
+MBIST run              the run, about 10,300 cycles   channels, arbiter and upload logic
+=====================  =============================  ===============================================
+
+rst_n
+  Asserts every flop of both domains asynchronously, so no clock needs to run
+  while it is low. The core releases it through a two-flop synchronizer of
+  the same depth in the top and in every partition, so all ``core_clk`` flops
+  leave reset at the same edge, 2 or 3 cycles after ``rst_n`` rises. It must
+  rise while ``spi_cs_n`` is high. ``upload_clk`` and ``upload_valid`` stay
+  low until the core leaves reset, and the upload receiver restarts its
+  framing after ``rst_n``.
+
+spi_cs_n
+  The SPI domain has no reset synchronizer, because ``spi_sclk`` runs only
+  inside frames. Its bit counter and shift register are reset while
+  ``spi_cs_n`` is high or ``rst_n`` is low, and released by ``spi_cs_n``
+  falling 20 ns before the first rising edge (timed as a recovery check). The
+  request toggle, the held command, address and data, the acknowledge
+  synchronizer and the status flags are reset by ``rst_n`` alone, so an
+  access outlives its frame.
+
+Software core reset
+  Written as CONTROL bit 0. The write is acknowledged first. The reset then
+  waits until the upload port has finished the second beat of its record (at
+  most 4 core cycles), and holds the core domain for 16 cycles, longer than
+  the release pipeline. A length counter in logic that only ``rst_n`` resets
+  times it. The top raises ``chan_reset`` to the partitions for the same
+  time. Not cleared are: the core reset logic, the register master's request
+  synchronizer and seen flag, the ``upload_clk`` divider, and inside the
+  partitions the register port slave and the BIST collars. On leaving any
+  core reset the register master loads the synchronized request toggle as
+  seen, so no access is replayed. While the core is in reset the SPI port
+  answers "failed" and issues nothing. The timestamp restarts at 0.
+
+MBIST run
+  Started by CONTROL bit 2. The start waits for the upload beat like the
+  software reset, then holds the channels (through ``chan_reset``), the
+  arbiter and the upload logic in reset for the whole run. The channel
+  registers return to their reset values, and records in flight are lost.
+  Top registers, the timestamp and the sequencer are not reset. ``rst_n``
+  stays high.
+
+A reset of one domain alone leaves the other running: ``spi_cs_n`` touches
+only the SPI frame logic, and the software core reset only the core domain.
+``upload_clk`` has no flops of its own inside the chip.
+
+
+MBIST
+=====
+
+MBIST runs in ``func`` with ``test_mode`` low. On the start bit:
+
+1. The upload port finishes its record, and ``chan_reset`` and the arbiter
+   and upload resets rise.
+2. Two cycles later ``bist_enable`` rises, with ``A_MEN`` and ``A_BIST_MEN``
+   low in the cycle before and after the edge at every macro, and
+   ``bist_clear`` clears the sticky flags.
+3. March C- runs on all 18 macros in parallel over 512 addresses, first with
+   the solid background and then with the checkerboard:
+   up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), where 0
+   is the base word and 1 its inverse. The 256-word macros sit out addresses
+   256 to 511.
+4. After the last read the controller waits for ``bist_done`` from every
+   partition, drops ``bist_enable`` with the same guard cycles, and releases
+   the resets 2 cycles later.
+5. MBIST_STATUS shows done, fail and the first failing macro, MBIST_FAIL
+   the 18 flags, and MBIST_CYCLES the run length.
+
+One operation per cycle gives 2 x 10 x 512 = 10,240 cycles, and the guard,
+pipeline and done cycles bring a run to about 10,300, under the 40,000-cycle
+limit. After a run the rings, images and staging buffers hold test patterns,
+and the channel registers are at their reset values. A reset during a run
+aborts it and discards its result.
+
+
+Scan
+====
+
+There are eight chains. Chain k enters on ``chan_io[4k]``, runs through half
+of the flops of partition k/2 (``scan_in[k mod 2]`` to ``scan_out[k mod 2]``),
+then through one eighth of the top's flops, and leaves on ``upload_data[k]``.
+The chains are equal within 5%. A lockup latch sits where a chain leaves a
+partition, and no chain ends on a synchronizer's first stage. The flow swaps
+and stitches the flops after the floorplan and the first global placement.
+``test_mode`` and ``scan_en`` never pass through a scan flop. Clock gates take
+``scan_en`` as test enable. In test mode the asynchronous resets come straight
+from ``rst_n`` and the SPI flops run on ``core_clk``.
+
+
+Timing budgets
+==============
+
+Slow corner, 1.08 V, 125 C, 5% OCV, 0.25 ns setup and 50 ps hold
+uncertainty.
+
+==========================  ===========================================================
+Path                        Budget
+==========================  ===========================================================
+SRAM read                   into its capture register, with the early SRAM clock (see *Clocks and modes*)
+SRAM inputs                 from registers at the pin edge, hold met by the early SRAM clock
+channel outputs             9.5 ns from core_clk at its pad, 10 pF (see *Latencies*)
+trig_out                    10 ns from core_clk at its pad, 10 pF
+upload                      data and valid within 1.5 ns of the forwarded clock's falling edge, 10 pF. All 18 pads launched by one edge from one cluster of registers through matched routes, the pads alone use about 0.7 ns
+SPI                         MOSI and CS 20 ns setup to SCLK rising, MISO valid 25 ns after SCLK falling (about 8 ns used)
+crossings and async inputs  set_max_delay of one core period, with set_false_path -hold
+==========================  ===========================================================
+
+
+Partition port budgets
+----------------------
+
+Every functional partition port is registered on both sides, so each path
+from a top register to a partition register (or back) gets one 8 ns period.
+The period is split as follows:
+
+===================  ======  =========  =======  ==============================================
+Port group           Top     Partition  Reserve  Paths
+===================  ======  =========  =======  ==============================================
+functional inputs    5.0 ns  2.0 ns     1.0 ns   top register to pin, pin to pin register
+functional outputs   5.0 ns  2.0 ns     1.0 ns   pin register to pin, pin to top register
+pad_in               3.0 ns  1.0 ns              pad to pin, pin to synchronizer, skew within a channel 1.0 ns
+pad_out, pad_oe      5.1 ns  1.0 ns     0.6 ns   pin to pad output valid (4.4 ns of pad), pin register to pin
+rst_n                8.0 ns                      pad to the reset synchronizers, asynchronous, recovery timed there
+scan_en (shift)      15 ns   20 ns      5 ns     in the 40 ns shift period, with a buffer tree in the partition
+scan_in, scan_out    20 ns   20 ns               half of the 40 ns shift period on each side
+===================  ======  =========  =======  ==============================================
+
+The functional inputs are ``reg_*``, ``time_count``, ``rec_pop``,
+``trig_mark``, the ``bist_*`` inputs and ``chan_reset``. The functional
+outputs are ``reg_ack``, ``reg_rdata``, ``rec_avail``, ``rec_valid``,
+``rec_chan``, ``rec_data``, ``trig_hit``, ``bist_fail`` and ``bist_done``.
+The reserve covers the 0.25 ns uncertainty, the 0.4 ns OCV (5% of 8 ns) and
+0.35 ns of clock skew between the top's trunk and a partition's tree. The
+partition's own share includes the clock to output of its pin register, or
+the setup of its pin register. ``clk`` has no budget in time but an insertion
+delay that the top's trunk matches, and ``test_mode`` is static. The channel
+outputs add up to their 9.5 ns as 2.8 ns of clock path (pad and insertion) up
+to the partition's pin register, 1.0 ns in the partition, 5.1 ns in the top
+and 0.6 ns of reserve for derate and uncertainty.
+
+
+Size
+====
+
+Cell estimates at COMPARATORS = 8 (the first synthesis replaces them):
+
+=====================================================  =======
+Unit, per channel                                      Cells
+=====================================================  =======
+sampler and filter                                     150
+I2C, SPI, I3C SDR and CCC, HDR-DDR, HDR-Ternary        3,250
+parity and CRC checks                                  250
+address tracker (1,152 flops and its read mux)         2,500
+target emulator                                        1,500
+record builder                                         600
+trigger comparators, about 350 each                    2,800
+ring control and channel registers                     1,150
+channel                                                12,200
+=====================================================  =======
+
+Two channels and about 1,200 shared cells (pin and macro-edge registers) give
+about 25,600 cells for a partition. Each comparator step moves a partition by
+about 700 cells, so COMPARATORS will likely settle near 6. The top's units
+add up to about 12,500 cells against the planned 22,000, and the first
+synthesis sets the top's figure. With these figures the chip holds about
+124,000 cells against the planned 118,000.
+
+The SRAMs take 0.638 mm2 (eight 512x32 at 79,720 um2) and 0.495 mm2 (ten
+256x32 at 49,488 um2), 1.13 mm2 in all. At about 21.8 um2 per cell a
+partition needs 0.558 mm2 of cells and 0.258 mm2 of SRAM.
+
+
+Floorplan
+=========
+
+The outlines below come from the estimates. They are set again at RTL freeze
+so that each level's own cells and macros fill 66% of its area.
+
+Partition (R0), about 1,810 x 660 um:
+
+- The four SRAMs stand in one row along the north edge, the emulator SRAMs at
+  the pad end, at least 20 um apart and at least 40 um inside the east and
+  west edges: 4 x 416.64 + 3 x 20 + 2 x 40 = 1,807 um.
+- The pin edges face south into the logic, which gets the 469 um below the
+  191 um row.
+- Channel pads enter on the west edge, and the band-side pins sit on the
+  south edge.
+- 1,810 x 660 um holds 24,000 cells at 66%, and 25,600 at 68%.
+- ``u_pair0`` is R0 (north-west), ``u_pair1`` MX (south-west), ``u_pair2``
+  MY (north-east) and ``u_pair3`` R180 (south-east).
+
+Top:
+
+- The band spans the core width (2 x 1,810 + 40 = 3,660 um) between the north
+  and south partition pairs. At 22,000 cells and two staging SRAMs the top
+  needs 0.579 mm2, and 66% asks for 0.877 mm2, a band of about 240 um. The
+  first synthesis sets its height.
+- A free central column about 200 um wide holds the clock root, the SPI
+  port, the register master and the upload output registers.
+- One staging SRAM lies on each side of the column, unturned, against the
+  north edge of the band with its pin edge facing south. A turned macro
+  (416.64 um tall) does not fit in the band.
+- The logic that serves the west and east partitions sits on those sides of
+  the band.
+- The plain channels between ``u_pair0`` and ``u_pair2`` (north) and between
+  ``u_pair1`` and ``u_pair3`` (south) are at most 40 um wide, with no macro
+  within 40 um, and carry the north and south pad signals to the central
+  column.
+
+Die and pads:
+
+- Each pad row stands 140 um inside the die edge (70 um seal ring offset and
+  70 um bond pad), then come 180 um of pad and 60 um to the core power ring.
+  The die is the core plus 2 x 380 um: (3,660 + 760) x (1,560 + 760) = about
+  4.42 x 2.32 mm. The west and east rows then have 2,320 - 2 x 320 = 1,680 um
+  for 20 pads of 80 um.
+- Channel pads sit on the west (channels 0 to 3) and east (4 to 7) edges,
+  the upload pads on the south edge clustered at the south channel, and the
+  SPI, clock, reset, trigger and test pads on the north edge. Each edge has
+  20 pads of the 80-lead QFN.
+
+
+Power
+=====
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
+(horizontal, crossing the SRAMs' Metal4 supply pins) and TopMetal1 (vertical,
+the block's supply pins). The top routes signals up to TopMetal1 and carries
+its ring and grid on TopMetal1 and TopMetal2, and joins each partition from
+TopMetal2. TopMetal2 lines wider than 5 um that run side by side for more
+than 50 um keep 5 um apart (TM2.bR), in straps and rings too.
+
+The static IR drop limit of 3% per rail is split: 1% inside a partition and
+2% in the top, from the pads to the partition pins. MBIST switches all 18
+SRAMs at once (about 63 mW of SRAM power at the slow corner and 97 mW at the
+fast), which the functional workload never does, so the drop is checked with
+MBIST activity as well as with the workload's.
