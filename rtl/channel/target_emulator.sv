@@ -1,0 +1,100 @@
+// Word pointer and prefetched image word of the target emulator.
+module target_emulator (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic        pointer_write,
+  input  logic [7:0]  pointer_value,
+  input  logic        read_start,
+  input  logic        byte_sent,
+  output logic        image_read,
+  output logic [7:0]  image_address,
+  input  logic [31:0] image_data,
+  input  logic        image_data_valid,
+  output logic [7:0]  tx_byte,
+  output logic        tx_ready
+);
+
+  logic [7:0]  pointer;
+  logic [1:0]  byte_index;
+  logic [31:0] word;
+  logic        word_valid;
+  logic        fetch_busy;      // one image read in flight for image_address
+
+  // POINTER
+  logic       advance;
+  logic       pointer_change;
+  logic [7:0] pointer_next;
+
+  assign advance = byte_sent && byte_index == 2'd3;
+  assign pointer_change = pointer_write || advance;
+
+  always_comb begin
+    if (pointer_write) begin
+      pointer_next = pointer_value;
+    end else if (advance) begin
+      pointer_next = pointer + 8'd1;
+    end else begin
+      pointer_next = pointer;
+    end
+  end
+
+  // PREFETCH
+  // A word that returns for an older pointer is dropped and read again.
+  logic load;
+  logic valid_next;
+  logic fetch_pending;
+  logic issue;
+
+  assign load = fetch_busy && image_data_valid && !pointer_change && image_address == pointer;
+  assign valid_next = !pointer_change && (load || word_valid);
+  assign fetch_pending = fetch_busy && !image_data_valid;
+  assign issue = enable && !valid_next && !fetch_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer <= 8'd0;
+      byte_index <= 2'd0;
+      word <= 32'd0;
+      word_valid <= 1'b0;
+      fetch_busy <= 1'b0;
+      image_read <= 1'b0;
+      image_address <= 8'd0;
+    end else if (!enable) begin
+      pointer <= 8'd0;
+      byte_index <= 2'd0;
+      word_valid <= 1'b0;
+      fetch_busy <= fetch_pending;
+      image_read <= 1'b0;
+    end else begin
+      pointer <= pointer_next;
+      word_valid <= valid_next;
+      fetch_busy <= issue || fetch_pending;
+      image_read <= issue;
+      if (issue) begin
+        image_address <= pointer_next;
+      end
+      if (load) begin
+        word <= image_data;
+      end
+      if (pointer_write || read_start || advance) begin
+        byte_index <= 2'd0;
+      end else if (byte_sent) begin
+        byte_index <= byte_index + 2'd1;
+      end
+    end
+  end
+
+  // TRANSMIT BYTE
+  always_comb begin
+    case (byte_index)
+      2'd0: tx_byte = word[31:24];
+      2'd1: tx_byte = word[23:16];
+      2'd2: tx_byte = word[15:8];
+      default: tx_byte = word[7:0];
+    endcase
+  end
+
+  assign tx_ready = word_valid;
+
+endmodule

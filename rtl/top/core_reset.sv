@@ -1,0 +1,89 @@
+// Core reset control: rst_n release, software reset and the MBIST hold.
+module core_reset #(
+  parameter int SOFT_RESET_CYCLES = 16
+) (
+  input  logic clk,
+  input  logic rst_n,              // pad level
+  input  logic test_mode,
+  input  logic soft_request,       // pulse
+  input  logic hold_request,       // level, from the MBIST controller
+  input  logic upload_busy,        // a record is on the upload pins
+  output logic rst_sync_n,         // rst_n only
+  output logic core_rst_n,
+  output logic upload_rst_n,
+  output logic upload_stop,
+  output logic chan_reset,
+  output logic core_in_reset,      // handshake view: core logic is held now
+  output logic core_in_reset_flag, // status view, registered for the SPI synchronizer
+  output logic hold_granted,
+  output logic pad_enable
+);
+
+  // RST_N RELEASE
+  // Two stages, the same depth as the partitions, so all core flops leave reset together.
+  reset_sync u_reset_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(rst_sync_n)
+  );
+
+  // SOFTWARE RESET AND HOLD
+  // Both wait until the upload pins are between records, and upload_stop keeps
+  // a new record from starting meanwhile.
+  logic soft_pending;
+  logic soft_active;
+  logic hold_active;
+  logic [$clog2(SOFT_RESET_CYCLES+1)-1:0] soft_count;
+  logic core_run;
+  logic upload_run;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      soft_pending <= 1'b0;
+      soft_active <= 1'b0;
+      soft_count <= '0;
+      hold_active <= 1'b0;
+      core_run <= 1'b1;
+      upload_run <= 1'b1;
+      core_in_reset_flag <= 1'b1;
+      pad_enable <= 1'b0;
+    end else begin
+      if (soft_request && !soft_active) begin
+        soft_pending <= 1'b1;
+      end
+
+      if (soft_pending && !upload_busy) begin
+        soft_pending <= 1'b0;
+        soft_active <= 1'b1;
+        soft_count <= SOFT_RESET_CYCLES[$bits(soft_count)-1:0];
+      end else if (soft_active) begin
+        soft_count <= soft_count - 1'b1;
+        if (soft_count == 1) begin
+          soft_active <= 1'b0;
+        end
+      end
+
+      if (!hold_request) begin
+        hold_active <= 1'b0;
+      end else if (!upload_busy) begin
+        hold_active <= 1'b1;
+      end
+
+      core_run <= ~soft_active;
+      upload_run <= ~(soft_active | hold_active);
+      core_in_reset_flag <= soft_pending | soft_active;
+      pad_enable <= ~(soft_active | hold_active);
+    end
+  end
+
+  // RESET TREES
+  assign core_rst_n = test_mode ? rst_n : (rst_sync_n & core_run);
+  assign upload_rst_n = test_mode ? rst_n : (rst_sync_n & upload_run);
+
+  assign upload_stop = soft_pending | soft_active | hold_request;
+  assign chan_reset = soft_active | hold_active;
+  assign core_in_reset = ~core_run;
+  assign hold_granted = hold_active & ~upload_run;
+
+endmodule

@@ -1,0 +1,125 @@
+// Cross-channel trigger sequencer with eight stages.
+module trig_sequencer #(
+  parameter int HITS = 64
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [HITS-1:0]      hits,           // from the partition input registers
+  input  logic                 trig_in,        // pad level, asynchronous
+  // SETTINGS
+  input  logic                 arm,
+  input  logic                 disarm,
+  input  logic [2:0]           last_stage,
+  input  logic [7:0][HITS-1:0] stage_mask,
+  input  logic [7:0]           stage_trig_in,
+  input  logic [7:0][15:0]     stage_needed,
+  input  logic [7:0][15:0]     stage_timeout,
+  // STATUS AND OUTPUTS
+  output logic                 armed,
+  output logic                 triggered,
+  output logic                 timed_out,
+  output logic [2:0]           stage,
+  output logic                 trig_out,
+  output logic                 trig_mark
+);
+
+  // TRIG_IN EDGE
+  logic trig_in_sync;
+  logic trig_in_previous;
+  logic trig_in_rise;
+
+  sync_2ff u_trig_in_sync (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .data_in (trig_in),
+    .data_out(trig_in_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_in_previous <= 1'b0;
+    end else begin
+      trig_in_previous <= trig_in_sync;
+    end
+  end
+
+  assign trig_in_rise = trig_in_sync & ~trig_in_previous;
+
+  // STAGE MATCH
+  // Hits of one cycle count once, whatever their number.
+  logic        stage_hit;
+  logic [2:0]  next_stage;
+  logic [15:0] needed_first;
+  logic [15:0] needed_next;
+  logic        stage_expired;
+
+  assign stage_hit = (|(hits & stage_mask[stage])) | (trig_in_rise & stage_trig_in[stage]);
+  assign next_stage = stage + 3'd1;
+  assign needed_first = (stage_needed[0] == 16'd0) ? 16'd1 : stage_needed[0];
+  assign needed_next = (stage_needed[next_stage] == 16'd0) ? 16'd1 : stage_needed[next_stage];
+
+  // TIMEOUT
+  logic [7:0]  prescale;
+  logic [15:0] units;
+
+  assign stage_expired = (stage_timeout[stage] != 16'd0) && (units == stage_timeout[stage]);
+
+  // SEQUENCE
+  logic [15:0] remaining;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      triggered <= 1'b0;
+      timed_out <= 1'b0;
+      stage <= '0;
+      remaining <= 16'd1;
+      prescale <= '0;
+      units <= '0;
+      trig_out <= 1'b0;
+      trig_mark <= 1'b0;
+    end else begin
+      trig_mark <= 1'b0;
+      prescale <= prescale + 8'd1;
+      if (prescale == 8'hFF) begin
+        units <= units + 16'd1;
+      end
+
+      if (arm) begin
+        armed <= 1'b1;
+        triggered <= 1'b0;
+        timed_out <= 1'b0;
+        trig_out <= 1'b0;
+        stage <= '0;
+        remaining <= needed_first;
+        prescale <= '0;
+        units <= '0;
+      end else if (disarm) begin
+        armed <= 1'b0;
+      end else if (armed) begin
+        if (stage_hit && remaining == 16'd1) begin
+          prescale <= '0;
+          units <= '0;
+          if (stage == last_stage) begin
+            armed <= 1'b0;
+            triggered <= 1'b1;
+            trig_out <= 1'b1;
+            trig_mark <= 1'b1;
+          end else begin
+            stage <= next_stage;
+            remaining <= needed_next;
+          end
+        end else if (stage_hit) begin
+          remaining <= remaining - 16'd1;
+        end else if (stage_expired) begin
+          timed_out <= 1'b1;
+          stage <= '0;
+          remaining <= needed_first;
+          prescale <= '0;
+          units <= '0;
+        end
+      end
+    end
+  end
+
+endmodule
