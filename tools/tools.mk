@@ -1,0 +1,24 @@
+# SYNTHESIS
+SYNTH_EXE ?= gatesyn
+# $(call synthesize,TOP,OUT,SDC,FILES AND PARAMETERS)
+# Black boxes are written with their parameters, which the layout tools cannot read: they go.
+synthesize = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(SYNTH_EXE) --run-record $(2)/synth.record \
+  tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; false); \
+  sed -i -E 's/^(  [A-Za-z_][A-Za-z0-9_]*) \#\(.*\) (\\\S+ +\()$$/\1 \2/' $(2)/synth.v
+
+# PLACE AND ROUTE
+PNR_EXE ?= /usr/local/bin/laypnr
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/bin/false
+
+# PICTURES
+PICTURE_EXE ?= openroad
+
+# SIMULATION
+SIM_EXE ?= poppy
+# $(call simulate,FILE LIST,TOP,SEED)
+simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
+
+# EQUIVALENCE
+EQUIV_EXE ?= eqcheck
+# $(call prove,JOB FILE)
+prove = $(EQUIV_EXE) --config $(1)
