@@ -1,0 +1,139 @@
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+THREADS ?= 4
+COMPARATORS ?= 8
+
+include tools/tools.mk
+
+.PHONY: synth-pair synth-top place-pair place-top route-pair route-top abstract-pair FORCE
+FORCE:
+
+# SOURCES
+COMMON_RTL := rtl/common/elbe_pkg.sv $(filter-out rtl/common/elbe_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+PAIR_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/channel/*.sv)) $(sort $(wildcard rtl/pair/*.sv))
+TOP_RTL := $(COMMON_RTL) rtl/pair/channel_pair.sv rtl/pair/bist_collar.sv $(sort $(wildcard rtl/top/*.sv))
+SCRIPTS := $(sort $(wildcard flow/common/*.tcl))
+
+# CONTENT HASHES
+# A stage reruns when what it reads changes, not when a file is touched: each .hash file holds the
+# sha256 sums of the stage's inputs and settings, and is rewritten only when they differ.
+define content_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Layout database to DEF, and a picture of it.
+define export_stage
+	STAGE_DB=$(1) STAGE_DEF=$(2) $(PNR_EXE) -no_init -exit -no_splash flow/common/write_def.tcl > $(2).log 2>&1
+	STAGE_DEF=$(2) STAGE_LEVEL=$(3) PAIR_LEF=$(ROOT)/$(PAIR)/channel_pair.lef QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit -no_splash \
+	  flow/common/picture.tcl > $(2:.def=.png).log 2>&1 || echo "no picture of $(2)"
+endef
+
+# CHANNEL PAIR
+PAIR := build/channel_pair
+PAIR_RESULTS := $(PAIR)/results/ihp-sg13g2/channel_pair/base
+PAIR_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/channel_pair/config.mk \
+  WORK_HOME=$(ROOT)/$(PAIR) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
+
+$(PAIR)/synth.hash: FORCE
+	$(call content_hash,$(PAIR_RTL) constraints/channel_pair/*.sdc tools/synth.tcl,COMPARATORS=$(COMPARATORS))
+
+$(PAIR)/synth.v: $(PAIR)/synth.hash
+	$(call synthesize,channel_pair,$(PAIR),constraints/channel_pair/flow.sdc,$(PAIR_RTL) COMPARATORS=$(COMPARATORS))
+	tclsh flow/common/cell_counts.tcl $@ > $(PAIR)/cells_by_unit.txt
+
+synth-pair: $(PAIR)/synth.v
+
+$(PAIR)/floorplan.hash: $(PAIR)/synth.v FORCE
+	$(call content_hash,$(PAIR)/synth.v flow/channel_pair/* $(SCRIPTS) constraints/channel_pair/*.sdc)
+
+$(PAIR)/floorplan.def: $(PAIR)/floorplan.hash
+	mkdir -p $(PAIR_RESULTS)
+	cp $(PAIR)/synth.v $(PAIR_RESULTS)/1_2_yosys.v
+	echo "source $(ROOT)/constraints/channel_pair/flow.sdc" > $(PAIR_RESULTS)/1_2_yosys.sdc
+	$(PAIR_ORFS) do-1_synth do-floorplan
+	$(call export_stage,$(PAIR_RESULTS)/2_floorplan.odb,$@,pair)
+
+$(PAIR)/placed.def: $(PAIR)/floorplan.def
+	$(PAIR_ORFS) do-place do-3_6_place_repair_timing
+	$(call export_stage,$(PAIR_RESULTS)/3_6_place_repair_timing.odb,$@,pair)
+	STAGE_DB=$(PAIR_RESULTS)/3_6_place_repair_timing.odb STAGE_SDC=constraints/channel_pair/func.sdc \
+	  $(PNR_EXE) -no_init -exit -no_splash flow/common/report_timing.tcl > $(PAIR)/placed_timing.rpt 2>&1
+
+place-pair: $(PAIR)/placed.def
+
+$(PAIR)/cts.def: $(PAIR)/placed.def
+	cp $(PAIR_RESULTS)/3_6_place_repair_timing.odb $(PAIR_RESULTS)/3_place.odb
+	$(PAIR_ORFS) do-cts
+	$(call export_stage,$(PAIR_RESULTS)/4_cts.odb,$@,pair)
+
+$(PAIR)/routed.def: $(PAIR)/cts.def
+	$(PAIR_ORFS) do-route
+	$(call export_stage,$(PAIR_RESULTS)/5_route.odb,$@,pair)
+
+route-pair: $(PAIR)/routed.def
+
+# One session a corner: with several loaded, the fast view takes the slow clock-to-output. The views
+# are timed without the driving cells, which name the slow library and would enter every arc.
+$(PAIR)/abstract.stamp: $(PAIR)/routed.def
+	$(PAIR_ORFS) do-finish
+	sed -i '/^set_driving_cell/d' $(PAIR_RESULTS)/6_final.sdc
+	for corner in fast slow; do \
+	  $(PAIR_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(PAIR_RESULTS)/channel_pair_$$corner.lib $(PAIR)/channel_pair_$$corner.lib; \
+	done
+	cp $(PAIR_RESULTS)/channel_pair.lef $(PAIR)/channel_pair.lef
+	cp $(PAIR_RESULTS)/6_final.gds $(PAIR)/channel_pair.gds
+	touch $@
+
+abstract-pair: $(PAIR)/abstract.stamp
+
+# ELBE TOP
+TOP := build/elbe_top
+TOP_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/base
+TOP_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/elbe_top/config.mk \
+  WORK_HOME=$(ROOT)/$(TOP) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) PAIR_VIEWS=$(ROOT)/$(PAIR)
+
+$(TOP)/synth.hash: FORCE
+	$(call content_hash,$(TOP_RTL) constraints/elbe_top/*.sdc tools/synth.tcl,COMPARATORS=$(COMPARATORS))
+
+$(TOP)/synth.v: $(TOP)/synth.hash
+	$(call synthesize,elbe_top,$(TOP),constraints/elbe_top/flow.sdc,$(TOP_RTL) blackbox=channel_pair)
+	tclsh flow/common/cell_counts.tcl $@ > $(TOP)/cells_by_unit.txt
+
+synth-top: $(TOP)/synth.v
+
+$(TOP)/floorplan.hash: $(TOP)/synth.v FORCE
+	$(call content_hash,$(TOP)/synth.v flow/elbe_top/* $(SCRIPTS) constraints/elbe_top/*.sdc $(wildcard $(PAIR)/channel_pair.lef))
+
+$(TOP)/floorplan.def: $(TOP)/floorplan.hash
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	echo "source $(ROOT)/constraints/elbe_top/flow.sdc" > $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan
+	$(call export_stage,$(TOP_RESULTS)/2_floorplan.odb,$@,top)
+
+$(TOP)/placed.def: $(TOP)/floorplan.def
+	$(TOP_ORFS) do-place do-3_6_place_repair_timing
+	$(call export_stage,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$@,top)
+
+place-top: $(TOP)/placed.def
+
+$(TOP)/cts.def: $(TOP)/placed.def
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts
+	$(call export_stage,$(TOP_RESULTS)/4_cts.odb,$@,top)
+
+$(TOP)/routed.def: $(TOP)/cts.def
+	$(TOP_ORFS) do-route
+	$(call export_stage,$(TOP_RESULTS)/5_route.odb,$@,top)
+
+route-top: $(TOP)/routed.def
+
+# INTEGRATION
+# bench, signoff and ci are defined in the files under mk/.
+-include $(sort $(wildcard mk/*.mk))

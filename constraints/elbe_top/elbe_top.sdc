@@ -1,0 +1,121 @@
+source /opt/signoff/sdc.tcl
+
+if {![info exists mode]} {
+  set mode func
+}
+
+# CORE CLOCK
+if {$mode eq "shift"} {
+  set period 40.0
+} else {
+  set period 8.0
+}
+create_clock -name core_clk -period $period [get_ports core_clk]
+
+# SPI CLOCK
+create_clock -name spi_clk -period 50.0 [get_ports spi_sclk]
+
+# UPLOAD CLOCK
+# The divider flop drives the upload_clk pad and clocks nothing inside, so the clock is defined
+# where the board sees it.
+create_generated_clock -name upload_clk -source [get_ports core_clk] -divide_by 2 [get_ports upload_clk]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_max_fanout 8 [current_design]
+
+# MODE PINS
+if {$mode eq "shift"} {
+  # Scan shift and capture: the SPI flops run on core_clk through the test clock mux.
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  # Functional, MBIST and the layout runs: the SPI flops run on spi_clk.
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode in {func mbist}} {
+  # scan_en is low outside scan; the layout runs leave it free so that shift paths get hold repair.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# CROSSINGS
+# SPI and core exchange a request toggle, held fields and status through synchronizers.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks core_clk]
+# Status and read data go back to SPI through synchronizers and held registers.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]
+# SPI and core clocks are asynchronous, so no hold relation exists.
+set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
+# SPI and core clocks are asynchronous, so no hold relation exists.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]
+
+# BOARD
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 10.0 [all_outputs]
+
+if {$mode eq "shift"} {
+  # SCAN SHIFT
+  # The tester gives half of the 40 ns period on each side of every pad.
+  set pins [get_ports {chan_io[*] spi_cs_n spi_mosi trig_in rst_n scan_en}]
+  set_input_delay -clock core_clk -max 20.0 $pins
+  set_input_delay -clock core_clk -min 0.0 $pins
+  set pins [get_ports {chan_io[*] spi_miso trig_out upload_valid upload_data[*]}]
+  set_output_delay -clock core_clk -max 20.0 $pins
+  set_output_delay -clock core_clk -min 0.0 $pins
+  # rst_n is asynchronous to core_clk; in shift it reaches every flop through the bypass.
+  set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+  # rst_n is asynchronous to core_clk, so no hold relation exists.
+  set_false_path -hold -from [get_ports rst_n]
+  return
+}
+
+# CHANNEL PADS
+# Emulator drive must be at the pad within 10 ns of core_clk at its pad, 10 pF on the board.
+set_output_delay -clock core_clk -max -2.0 [get_ports {chan_io[*]}]
+set_output_delay -clock core_clk -min -2.0 [get_ports {chan_io[*]}]
+set_input_delay -clock core_clk -max 4.0 [get_ports {chan_io[*]}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {chan_io[*]}]
+# Channel pads are asynchronous; each enters a two-flop synchronizer in its partition.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {chan_io[*]}]
+# Channel pads are asynchronous, so no hold relation exists.
+set_false_path -hold -from [get_ports {chan_io[*]}]
+
+# TRIGGER, RESET AND TEST PADS
+set_output_delay -clock core_clk -max -2.0 [get_ports trig_out]
+set_output_delay -clock core_clk -min -2.0 [get_ports trig_out]
+set pins [get_ports {trig_in rst_n}]
+if {$mode eq "flow"} {
+  lappend pins scan_en
+}
+set_input_delay -clock core_clk -max 4.0 [get_ports $pins]
+set_input_delay -clock core_clk -min 0.0 [get_ports $pins]
+# trig_in and rst_n are asynchronous to core_clk and enter synchronizers.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {trig_in rst_n}]
+# trig_in and rst_n are asynchronous to core_clk, so no hold relation exists.
+set_false_path -hold -from [get_ports {trig_in rst_n}]
+
+# SPI
+# MOSI and CS are valid 20 ns before SCLK rises; MISO is valid within 25 ns of SCLK falling.
+set_input_delay -clock spi_clk -max 30.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_clk -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock spi_clk -clock_fall -max 25.0 [get_ports spi_miso]
+set_output_delay -clock spi_clk -clock_fall -min 0.0 [get_ports spi_miso]
+# CS falls 20 ns before the first SCLK rise and enables MISO, which the host samples at that rise:
+# one falling edge later than the default check.
+set_multicycle_path 2 -setup -end -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+# Hold stays on the launching edge.
+set_multicycle_path 1 -hold -end -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+# CS low releases the MISO shift register, whose first falling SCLK edge comes 45 ns later, not 25 ns.
+set_multicycle_path 2 -setup -end -from [get_ports spi_cs_n] -fall_to [get_clocks spi_clk]
+# Removal stays on the releasing edge.
+set_multicycle_path 1 -hold -end -from [get_ports spi_cs_n] -fall_to [get_clocks spi_clk]
+
+# UPLOAD
+# Data and valid change with the forwarded clock's falling edge, within 1.5 ns of it at the pins.
+set pins [get_ports {upload_valid upload_data[*]}]
+set_output_delay -clock upload_clk -clock_fall -max -1.5 $pins
+set_output_delay -clock upload_clk -clock_fall -min 1.5 $pins
+# Data is compared with the forwarded edge that the same core_clk edge launches, not with the next one.
+set_multicycle_path 0 -setup -start -to $pins
+# Hold is checked against that same edge.
+set_multicycle_path -1 -hold -start -to $pins

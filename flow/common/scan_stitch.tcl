@@ -1,0 +1,141 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Net of a port or an instance pin (INSTANCE/PIN).
+proc scan_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    return [$bterm getNet]
+  }
+  set cut [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+  [$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet
+}
+
+proc scan_output {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc scan_drop_tie {iterm} {
+  set driver [$iterm getInst]
+  $iterm disconnect
+  if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+  }
+}
+
+proc scan_place_beside {inst anchor} {
+  set box [$anchor getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+# FLOPS IN SERPENTINE ORDER
+# Columns 40 um wide, west to east, alternately up and down, so that neighbours in a chain are neighbours on the die.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    set column [expr {int([ord::dbu_to_microns [$box xMin]] / 40.0)}]
+    set y [ord::dbu_to_microns [$box yMin]]
+    set key [expr {$column % 2 ? -$y : $y}]
+    lappend flops [list $column $key $inst]
+  }
+}
+set flops [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $flops]] { lindex $entry 2 }]
+
+# CHAINS
+# Equal shares in order. A chain never ends on a synchronizer's first stage, which would make the scan
+# output a second reader of an asynchronous sample.
+set chains $::env(SCAN_CHAINS)
+if {![llength $chains]} {
+  puts "Scan: no chains to stitch"
+  return
+}
+set share [expr {double([llength $flops]) / [llength $chains]}]
+set tiehi [$db findMaster sg13g2_tiehi]
+set latch [$db findMaster sg13g2_dllrq_1]
+set index 0
+foreach chain $chains {
+  lassign $chain head tail
+  set first [expr {int(round($index * $share))}]
+  set last [expr {int(round(($index + 1) * $share)) - 1}]
+  set members [lrange $flops $first $last]
+  set end [expr {[llength $members] - 1}]
+  for {set keep $end} {$keep > 0 && [string match *stage1* [[lindex $members $keep] getName]]} {incr keep -1} {}
+  set members [concat [lreplace $members $keep $keep] [list [lindex $members $keep]]]
+
+  # Stitch Q to SCD along the chain.
+  set net [scan_net $head]
+  foreach inst $members {
+    [$inst findITerm SCD] connect $net
+    set net [scan_output $inst]
+  }
+  set last_flop [lindex $members end]
+
+  # Lockup latch where the chain leaves the block: the next segment may be clocked later than this one.
+  if {$::env(SCAN_LOCKUP)} {
+    set lockup [odb::dbInst_create $block $latch "scan_lockup_$index"]
+    set high [odb::dbInst_create $block $tiehi "scan_lockup_tie_$index"]
+    set high_net [odb::dbNet_create $block "scan_lockup_high_$index"]
+    [$high findITerm L_HI] connect $high_net
+    [$lockup findITerm RESET_B] connect $high_net
+    [$lockup findITerm GATE_N] connect [[$last_flop findITerm CLK] getNet]
+    [$lockup findITerm D] connect $net
+    set net [odb::dbNet_create $block "scan_lockup_q_$index"]
+    [$lockup findITerm Q] connect $net
+    scan_place_beside $lockup $last_flop
+    scan_place_beside $high $last_flop
+  }
+
+  # An output port keeps its net and loses its tie cell. The readers of a named net or an inner pin
+  # move onto the chain, and the tie cell that drove them goes.
+  set bterm [$block findBTerm $tail]
+  set tail_net [$block findNet $tail]
+  if {$bterm ne "NULL"} {
+    if {!$::env(SCAN_LOCKUP)} {
+      error "Scan chain $index ends on port $tail without a lockup latch"
+    }
+    set tail_net [$bterm getNet]
+    foreach iterm [$tail_net getITerms] {
+      scan_drop_tie $iterm
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        $iterm disconnect
+        [$source findITerm $pin] connect $tail_net
+      }
+    }
+    odb::dbNet_destroy $net
+  } elseif {$tail_net ne "NULL"} {
+    foreach iterm [$tail_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        scan_drop_tie $iterm
+      } else {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  } else {
+    set cut [string last / $tail]
+    set inst [$block findInst [string range $tail 0 [expr {$cut - 1}]]]
+    if {$cut < 0 || $inst eq "NULL"} {
+      error "Scan chain $index: no port, net or pin named $tail"
+    }
+    set iterm [$inst findITerm [string range $tail [expr {$cut + 1}] end]]
+    $iterm disconnect
+    $iterm connect $net
+  }
+
+  puts "Scan chain $index: $head to $tail, [llength $members] flops, last [$last_flop getName]"
+  incr index
+}

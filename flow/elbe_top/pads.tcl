@@ -1,0 +1,100 @@
+set block [ord::get_db_block]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set partition $::env(PARTITION_HEIGHT)
+set band $::env(BAND_HEIGHT)
+set core $::env(PARTITION_ORIGIN)
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+# PAD ROWS
+make_fake_io_site -name IOLibSite -width 1 -height $::env(IO_LENGTH)
+make_fake_io_site -name IOLibCSite -width $::env(IO_LENGTH) -height $::env(IO_LENGTH)
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
+  -offset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
+
+# The pad cell whose pad pin carries a chip port.
+proc pad_of {port} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "no pad cell on port $port"
+}
+
+# Supply pads of one edge, by kind and name.
+proc supplies {edge} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss)$} [[$inst getMaster] getName]] &&
+        [string match *_${edge}* [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  lsort -dictionary $found
+}
+
+# Pads at the given centres along one row; a pad is placed by its lower end.
+proc place_row {row names centres} {
+  foreach name $names centre $centres {
+    place_pad -row $row -location [expr {$centre - $::env(IO_WIDTH) / 2.0}] $name
+  }
+}
+
+# WEST AND EAST
+# Each channel pad faces its partition's pad pin group: 80 um apart from 60 um inside the partition's
+# outer edge. The south partitions are mirrored, so their bits count northwards.
+set south_bits {}
+set north_bits {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend south_bits [expr {$core + 60.0 + 80.0 * $bit}]
+  lappend north_bits [expr {$core + 2 * $partition + $band - 60.0 - 80.0 * $bit}]
+}
+set low [expr {[lindex $south_bits end] + 100.0}]
+set high [expr {[lindex $north_bits end] - 100.0}]
+set band_slots [lmap index {0 1 2 3} { expr {$low + ($high - $low) * $index / 3.0} }]
+foreach {row first second} {IO_WEST 0 8 IO_EAST 16 24} {
+  place_row $row [lmap bit {0 1 2 3 4 5 6 7} { pad_of "chan_io\[[expr {$first + $bit}]\]" }] $north_bits
+  place_row $row [lmap bit {0 1 2 3 4 5 6 7} { pad_of "chan_io\[[expr {$second + $bit}]\]" }] $south_bits
+}
+place_row IO_WEST [supplies west] $band_slots
+place_row IO_EAST [supplies east] $band_slots
+
+# SOUTH
+# The upload pads form one cluster at the south channel, so that their routes from the upload
+# registers match. The I/O supply pair sits 20 um off each end.
+set upload [concat [lmap bit {0 1 2 3 4 5 6 7} { pad_of "upload_data\[$bit\]" }] \
+  [pad_of upload_clk] [pad_of upload_valid] \
+  [lmap bit {8 9 10 11 12 13 14 15} { pad_of "upload_data\[$bit\]" }]]
+set centre [expr {$die_width / 2.0}]
+set first [expr {$centre - 80.0 * 8.5}]
+place_row IO_SOUTH $upload [lmap index [lsearch -all $upload *] { expr {$first + 80.0 * $index} }]
+place_row IO_SOUTH [supplies south] [list [expr {$first - 100.0}] [expr {$first + 80.0 * 17 + 100.0}]]
+
+# NORTH
+# Signal pads gather round core_clk at the centre, above the north channel; supply pads spread out
+# along both sides to feed the core ring.
+set signals [lmap port {spi_sclk spi_cs_n spi_mosi spi_miso test_mode core_clk rst_n scan_en trig_in trig_out} { pad_of $port }]
+place_row IO_NORTH $signals [lmap index [lsearch -all $signals *] { expr {$centre + 80.0 * ($index - 5)} }]
+set north [supplies north]
+set west_end [expr {$centre - 80.0 * 5 - 100.0}]
+set east_end [expr {$centre + 80.0 * 4 + 100.0}]
+set step [expr {($west_end - 460.0) / 4.0}]
+place_row IO_NORTH [lrange $north 0 4] [lmap index {0 1 2 3 4} { expr {460.0 + $step * $index} }]
+place_row IO_NORTH [lrange $north 5 9] [lmap index {0 1 2 3 4} { expr {$east_end + $step * $index} }]
+
+# CORNERS, FILL AND BOND PADS
+place_corners sg13g2_Corner
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row {*}$::env(IO_FILLER_CELLS)
+}
+connect_by_abutment
+set pads [lmap inst [$block getInsts] {
+  expr {[string match sg13g2_IOPad* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+}]
+place_bondpad -bond $::env(IO_BONDPAD_NAME) $pads -offset [list 5.0 -$::env(IO_BONDPAD_SIZE)]
+remove_io_rows
