@@ -4,7 +4,6 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 THREADS ?= 4
-COMPARATORS ?= 8
 
 include tools/tools.mk
 
@@ -40,10 +39,10 @@ PAIR_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/channel
   WORK_HOME=$(ROOT)/$(PAIR) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
 
 $(PAIR)/synth.hash: FORCE
-	$(call content_hash,$(PAIR_RTL) constraints/channel_pair/*.sdc tools/synth.tcl,COMPARATORS=$(COMPARATORS))
+	$(call content_hash,$(PAIR_RTL) constraints/channel_pair/*.sdc tools/synth.tcl,)
 
 $(PAIR)/synth.v: $(PAIR)/synth.hash
-	$(call synthesize,channel_pair,$(PAIR),constraints/channel_pair/flow.sdc,$(PAIR_RTL) COMPARATORS=$(COMPARATORS))
+	$(call synthesize,channel_pair,$(PAIR),constraints/channel_pair/flow.sdc,$(PAIR_RTL))
 	tclsh flow/common/cell_counts.tcl $@ > $(PAIR)/cells_by_unit.txt
 
 synth-pair: $(PAIR)/synth.v
@@ -99,7 +98,7 @@ TOP_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/elbe_top
   WORK_HOME=$(ROOT)/$(TOP) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) PAIR_VIEWS=$(ROOT)/$(PAIR)
 
 $(TOP)/synth.hash: FORCE
-	$(call content_hash,$(TOP_RTL) constraints/elbe_top/*.sdc tools/synth.tcl,COMPARATORS=$(COMPARATORS))
+	$(call content_hash,$(TOP_RTL) constraints/elbe_top/*.sdc tools/synth.tcl,)
 
 $(TOP)/synth.v: $(TOP)/synth.hash
 	$(call synthesize,elbe_top,$(TOP),constraints/elbe_top/flow.sdc,$(TOP_RTL) blackbox=channel_pair)

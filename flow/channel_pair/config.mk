@@ -22,7 +22,7 @@ export CORNERS = slow fast
 # FLOORPLAN
 # Width is set by the SRAM row, height by 66% utilization of the partition's own cells and macros.
 export PARTITION_WIDTH ?= 1810
-export PARTITION_HEIGHT ?= 820
+export PARTITION_HEIGHT ?= 740
 export DIE_AREA = 0 0 $(PARTITION_WIDTH) $(PARTITION_HEIGHT)
 export CORE_AREA = 2.4 3.78 $(shell echo "$(PARTITION_WIDTH) - 2.4" | bc) $(shell echo "$(PARTITION_HEIGHT) - 3.78" | bc)
 export MAKE_TRACKS = $(COMMON)/tracks.tcl

@@ -22,7 +22,7 @@ export CORNERS = slow fast
 # Pad frame: rows 140 um inside the die edge and 180 um deep, then 60 um for the core ring.
 # Core: two partitions and the north channel across, two partitions and the band up.
 export PARTITION_WIDTH ?= 1810
-export PARTITION_HEIGHT ?= 820
+export PARTITION_HEIGHT ?= 740
 export CHANNEL_WIDTH ?= 40
 export BAND_HEIGHT ?= 240
 CORE_X0 := 380

@@ -23,6 +23,10 @@ package elbe_pkg;
   localparam logic [1:0] PROTOCOL_SPI = 2'd2;
   localparam logic [1:0] PROTOCOL_I3C = 2'd3;
 
+  // SIZING
+  // Comparators per channel, set from the first synthesis count of the partition.
+  localparam int COMPARATORS = 1;
+
   // RING
   localparam int RING_DEPTH  = 512;
   localparam int IMAGE_DEPTH = 256;

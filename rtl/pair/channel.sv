@@ -1,7 +1,7 @@
 // One channel: bus side, record path, comparators, ring, image and registers.
 module channel #(
   parameter int INDEX       = 0,
-  parameter int COMPARATORS = 8
+  parameter int COMPARATORS = elbe_pkg::COMPARATORS
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -1,6 +1,6 @@
 // Two-channel partition with its pin registers, register port slave and pop logic.
 module channel_pair #(
-  parameter int COMPARATORS = 8
+  parameter int COMPARATORS = elbe_pkg::COMPARATORS
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

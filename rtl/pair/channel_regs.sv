@@ -1,6 +1,6 @@
 // Register file of one channel: settings, status, tracker and image accesses.
 module channel_regs #(
-  parameter int COMPARATORS = 8
+  parameter int COMPARATORS = elbe_pkg::COMPARATORS
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

@@ -1,7 +1,5 @@
 // Elbe-BAE chip: pad ring, top units and the four channel partitions.
-module elbe_top #(
-  parameter int COMPARATORS = 8
-) (
+module elbe_top (
   inout  wire  [31:0] chan_io,
   output wire         upload_clk,
   output wire         upload_valid,
@@ -17,6 +15,8 @@ module elbe_top #(
   input  wire         test_mode,
   input  wire         scan_en
 );
+
+  localparam int COMPARATORS = elbe_pkg::COMPARATORS;
 
   localparam int HITS = 8 * COMPARATORS;
 
@@ -532,9 +532,7 @@ module elbe_top #(
     );
 
     // Chain 2p+c enters on the channel's pad 0 and leaves the partition on scan_out[c].
-    channel_pair #(
-      .COMPARATORS(COMPARATORS)
-    ) u_pair (
+    channel_pair u_pair (
       .clk            (clk),
       .rst_n          (rst_n_pad),
       .chan_reset     (chan_reset_pin),

@@ -1,6 +1,6 @@
 // Top-side port registers of one partition.
 module pair_port #(
-  parameter int COMPARATORS = 8
+  parameter int COMPARATORS = elbe_pkg::COMPARATORS
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

@@ -1,6 +1,6 @@
 // Upload arbiter: round robin pops over the eight rings into the staging buffer.
 module upload_arbiter #(
-  parameter int AVAIL_DELAY = 5,         // pop decision to a rec_avail view that shows it
+  parameter int AVAIL_DELAY = 4,         // pop decision to a rec_avail view that shows it
   parameter int POP_SPACING = 4,         // pops of one partition at the pins
   parameter int STAGING_DEPTH = 512
 ) (
@@ -114,9 +114,7 @@ module upload_arbiter #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_grant <= '0;
-      rec_pop <= '0;
     end else begin
-      rec_pop <= grant;
       for (int c = 0; c < 8; c++) begin
         if (grant[c]) begin
           last_grant <= 3'(c);
@@ -125,6 +123,9 @@ module upload_arbiter #(
     end
   end
 
+  // The port register in front of the partition is the only stage on the pop,
+  // so that one busy channel can be popped every fourth cycle.
+  assign rec_pop = grant;
   assign pop_any = |grant;
 
   // MERGE QUEUES
