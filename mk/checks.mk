@@ -1,0 +1,9 @@
+# FLOORPLAN AND SCAN
+# No prerequisites: a check never starts the layout flow, and a missing DEF fails it.
+.PHONY: check-floorplan test-floorplan-cases
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --partition $(PAIR)/placed.def --top $(TOP)/placed.def
+
+test-floorplan-cases:
+	python3 scripts/make_floorplan_cases.py --run
