@@ -19,6 +19,5 @@ SIM_EXE ?= poppy
 simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
 
 # EQUIVALENCE
-EQUIV_EXE ?= eqcheck
-# $(call prove,JOB FILE)
-prove = $(EQUIV_EXE) --config $(1)
+# $(call prove_equal,FOLDER,TOP,NETLIST,SYNTHESIS STAGES,CLOCKS,DROPPED PORTS,BLACK BOXES,RTL FILES)
+prove_equal = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" $(8)
