@@ -7,7 +7,7 @@ THREADS ?= 4
 
 include tools/tools.mk
 
-.PHONY: synth-pair synth-top place-pair place-top route-pair route-top abstract-pair FORCE
+.PHONY: synth-pair synth-top place-pair place-top route-pair route-top abstract-pair global-route-top equiv-pair equiv-top FORCE
 FORCE:
 
 # SOURCES
@@ -28,7 +28,7 @@ endef
 # Layout database to DEF, and a picture of it.
 define export_stage
 	STAGE_DB=$(1) STAGE_DEF=$(2) $(PNR_EXE) -no_init -exit -no_splash flow/common/write_def.tcl > $(2).log 2>&1
-	STAGE_DEF=$(2) STAGE_LEVEL=$(3) PAIR_LEF=$(ROOT)/$(PAIR)/channel_pair.lef QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit -no_splash \
+	STAGE_DEF=$(2) STAGE_LEVEL=$(3) PAIR_LEF=$(ROOT)/$(PAIR)/abstract/channel_pair.lef QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit -no_splash \
 	  flow/common/picture.tcl > $(2:.def=.png).log 2>&1 || echo "no picture of $(2)"
 endef
 
@@ -79,14 +79,16 @@ route-pair: $(PAIR)/routed.def
 # One session a corner: with several loaded, the fast view takes the slow clock-to-output. The views
 # are timed without the driving cells, which name the slow library and would enter every arc.
 $(PAIR)/abstract.stamp: $(PAIR)/routed.def
-	$(PAIR_ORFS) do-finish
+	$(PAIR_ORFS) do-finish do-gds
 	sed -i '/^set_driving_cell/d' $(PAIR_RESULTS)/6_final.sdc
-	for corner in fast slow; do \
+	mkdir -p $(PAIR)/abstract $(PAIR)/final
+	for corner in fast typ slow; do \
 	  $(PAIR_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(PAIR_RESULTS)/channel_pair_$$corner.lib $(PAIR)/channel_pair_$$corner.lib; \
+	  cp $(PAIR_RESULTS)/channel_pair_$$corner.lib $(PAIR)/abstract/; \
 	done
-	cp $(PAIR_RESULTS)/channel_pair.lef $(PAIR)/channel_pair.lef
-	cp $(PAIR_RESULTS)/6_final.gds $(PAIR)/channel_pair.gds
+	cp $(PAIR_RESULTS)/channel_pair.lef $(PAIR)/abstract/
+	cp $(PAIR_RESULTS)/6_final.gds $(PAIR)/final/channel_pair.gds
+	cp $(PAIR_RESULTS)/6_final.def $(PAIR)/final/channel_pair.def
 	touch $@
 
 abstract-pair: $(PAIR)/abstract.stamp
@@ -95,7 +97,7 @@ abstract-pair: $(PAIR)/abstract.stamp
 TOP := build/elbe_top
 TOP_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/base
 TOP_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/elbe_top/config.mk \
-  WORK_HOME=$(ROOT)/$(TOP) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) PAIR_VIEWS=$(ROOT)/$(PAIR)
+  WORK_HOME=$(ROOT)/$(TOP) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) PAIR_VIEWS=$(ROOT)/$(PAIR)/abstract PAIR_GDS=$(ROOT)/$(PAIR)/final/channel_pair.gds
 
 $(TOP)/synth.hash: FORCE
 	$(call content_hash,$(TOP_RTL) constraints/elbe_top/*.sdc tools/synth.tcl,)
@@ -107,7 +109,7 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 synth-top: $(TOP)/synth.v
 
 $(TOP)/floorplan.hash: $(TOP)/synth.v FORCE
-	$(call content_hash,$(TOP)/synth.v flow/elbe_top/* $(SCRIPTS) constraints/elbe_top/*.sdc $(wildcard $(PAIR)/channel_pair.lef))
+	$(call content_hash,$(TOP)/synth.v flow/elbe_top/* $(SCRIPTS) constraints/elbe_top/*.sdc $(wildcard $(PAIR)/abstract/channel_pair.lef))
 
 $(TOP)/floorplan.def: $(TOP)/floorplan.hash
 	mkdir -p $(TOP_RESULTS)
@@ -119,6 +121,8 @@ $(TOP)/floorplan.def: $(TOP)/floorplan.hash
 $(TOP)/placed.def: $(TOP)/floorplan.def
 	$(TOP_ORFS) do-place do-3_6_place_repair_timing
 	$(call export_stage,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$@,top)
+	STAGE_DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb STAGE_SDC=constraints/elbe_top/func.sdc PAIR_LIB=$(PAIR)/abstract/channel_pair_slow.lib \
+	  $(PNR_EXE) -no_init -exit -no_splash flow/common/report_timing.tcl > $(TOP)/placed_timing.rpt 2>&1
 
 place-top: $(TOP)/placed.def
 
@@ -127,11 +131,29 @@ $(TOP)/cts.def: $(TOP)/placed.def
 	$(TOP_ORFS) do-cts
 	$(call export_stage,$(TOP_RESULTS)/4_cts.odb,$@,top)
 
+$(TOP)/global_route.def: $(TOP)/cts.def
+	$(TOP_ORFS) do-5_1_grt
+	$(call export_stage,$(TOP_RESULTS)/5_1_grt.odb,$@,top)
+
+global-route-top: $(TOP)/global_route.def
+
 $(TOP)/routed.def: $(TOP)/cts.def
 	$(TOP_ORFS) do-route
 	$(call export_stage,$(TOP_RESULTS)/5_route.odb,$@,top)
 
 route-top: $(TOP)/routed.def
+
+# EQUIVALENCE
+# The last netlist of each level against its RTL: the routed one once it exists, else the synthesized.
+# Scan ports are held off, and the partition's scan outputs, which the RTL ties low, are left out.
+PAIR_NETLIST = $(firstword $(wildcard $(PAIR_RESULTS)/6_final.v) $(PAIR)/synth.v)
+TOP_NETLIST = $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(TOP)/synth.v)
+
+equiv-pair:
+	$(call prove_equal,build/equiv/channel_pair,channel_pair,$(PAIR_NETLIST),$(PAIR)/stages,clk,scan_out,,$(PAIR_RTL))
+
+equiv-top:
+	$(call prove_equal,build/equiv/elbe_top,elbe_top,$(TOP_NETLIST),$(TOP)/stages,core_clk spi_sclk,,channel_pair,$(TOP_RTL))
 
 # INTEGRATION
 # bench, signoff and ci are defined in the files under mk/.

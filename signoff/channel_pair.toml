@@ -2,9 +2,44 @@ include = "signoff/channel_pair.limits.toml"
 design = "designs/channel_pair.json"
 
 [files]
-synth = "build/channel_pair/synth/channel_pair.v"
+synth = "build/channel_pair/synth.v"
 def = "build/channel_pair/final/channel_pair.def"
 gds = "build/channel_pair/final/channel_pair.gds"
+
+# PORT BUDGETS
+# Band-side ports leave 5 ns of the 8 ns period to the top's register and the wire across
+# the band, and 3 ns to the partition's pin register. Channel pad outputs get 6 ns outside,
+# from the 10 ns pad-to-pad budget (pad cell and board).
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.3, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["pad_out", "pad_oe"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.3, 25.0]
+output_ns = [0.0, 15.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["reg_ack", "reg_rdata", "rec_*", "trig_hit", "bist_fail", "bist_done"]
+modes = ["shift"]
+output_ns = [0.0, 25.0]
+
+[[timing.port]]
+name = ["pad_out", "pad_oe"]
+modes = ["shift"]
+output_ns = [0.0, 38.0]
 
 [[mode]]
 name = "func"

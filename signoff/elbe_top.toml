@@ -2,7 +2,7 @@ include = "signoff/elbe_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/elbe_top/synth/elbe_top.v"
+synth = "build/elbe_top/synth.v"
 def = "build/elbe_top/final/elbe_top.def"
 gds = "build/elbe_top/final/elbe_top.gds"
 

@@ -30,9 +30,21 @@ if {$mode in {func mbist}} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# The registered MBIST enable selects the SRAMs' BIST pins. Functional timing holds it low and MBIST
+# timing high, so that neither mode is timed through the other's SRAM pins.
+set bist_enables [get_pins -of_objects [get_cells {*bist_en*$_DFF*}] -filter "direction == output"]
+if {$mode eq "func"} {
+  # Functional mode: MBIST is off.
+  set_case_analysis 0 $bist_enables
+} elseif {$mode eq "mbist"} {
+  # MBIST mode: the collars own the SRAMs.
+  set_case_analysis 1 $bist_enables
+}
+
 # DRIVERS AND LOADS
-# The clock port has no driving cell, so that the timing views leave it out of every arc.
-set_driving_cell -lib_cell sg13g2_buf_4 [get_ports {rst_n chan_reset pad_in[*] reg_req reg_write reg_addr[*] reg_wdata[*] time_count[*] rec_pop[*] trig_mark
+# The abstract recipe strips these lines before it writes the timing views, which would otherwise
+# count the clock driver into every arc.
+set_driving_cell -lib_cell sg13g2_buf_4 [get_ports {clk rst_n chan_reset pad_in[*] reg_req reg_write reg_addr[*] reg_wdata[*] time_count[*] rec_pop[*] trig_mark
   bist_enable bist_clear bist_addr[*] bist_write bist_read bist_background[*] scan_en scan_in[*]}]
 set_load 0.02 [all_outputs]
 

@@ -39,6 +39,17 @@ if {$mode in {func mbist}} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# The MBIST enable registers select the staging SRAMs' BIST pins and the partitions' BIST inputs.
+# Functional timing holds them low and MBIST timing high.
+set bist_enables [get_pins -of_objects [get_cells {*bist_en*$_DFF*}] -filter "direction == output"]
+if {$mode eq "func"} {
+  # Functional mode: MBIST is off.
+  set_case_analysis 0 $bist_enables
+} elseif {$mode eq "mbist"} {
+  # MBIST mode: the controller owns the SRAMs and the partition BIST ports.
+  set_case_analysis 1 $bist_enables
+}
+
 # CROSSINGS
 # SPI and core exchange a request toggle, held fields and status through synchronizers.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks core_clk]
@@ -50,19 +61,25 @@ set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]
 
 # BOARD
-set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 [get_ports {core_clk rst_n spi_sclk spi_cs_n spi_mosi trig_in test_mode scan_en}]
+# A bus line is shared by several devices and has no single driver. Its edge at the pad is given
+# instead: a buf_4 model would have to charge the chip's own 10 pF output load and would make the
+# input edge 13 ns long.
+set_input_transition 1.0 [get_ports {chan_io[*]}]
 set_load 10.0 [all_outputs]
 
 if {$mode eq "shift"} {
   # SCAN SHIFT
   # The tester gives half of the 40 ns period on each side of every pad.
-  set pins [get_ports {chan_io[*] spi_cs_n spi_mosi trig_in rst_n scan_en}]
+  set pins [get_ports {chan_io[*] spi_cs_n spi_mosi trig_in scan_en}]
   set_input_delay -clock core_clk -max 20.0 $pins
   set_input_delay -clock core_clk -min 0.0 $pins
+  set_input_delay -clock core_clk 0.0 [get_ports rst_n]
   set pins [get_ports {chan_io[*] spi_miso trig_out upload_valid upload_data[*]}]
   set_output_delay -clock core_clk -max 20.0 $pins
   set_output_delay -clock core_clk -min 0.0 $pins
-  # rst_n is asynchronous to core_clk; in shift it reaches every flop through the bypass.
+  # rst_n is asynchronous to core_clk; in shift it reaches every flop through the bypass. It is held
+  # high while the chains shift, so it has this bound and no tester delay.
   set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
   # rst_n is asynchronous to core_clk, so no hold relation exists.
   set_false_path -hold -from [get_ports rst_n]
@@ -79,6 +96,12 @@ set_input_delay -clock core_clk -min 0.0 [get_ports {chan_io[*]}]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {chan_io[*]}]
 # Channel pads are asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_ports {chan_io[*]}]
+if {$mode eq "flow"} {
+  # Synthesis times the board's drive of a channel pad through its 10 pF back out of the same port,
+  # 5 ns over the period, and then relaxes the whole clock. No chip path lies between the two sides
+  # of one inout port, and sign-off's timer sees none.
+  set_false_path -from [get_ports {chan_io[*]}] -to [get_ports {chan_io[*]}]
+}
 
 # TRIGGER, RESET AND TEST PADS
 set_output_delay -clock core_clk -max -2.0 [get_ports trig_out]

@@ -59,6 +59,22 @@ if {![llength $chains]} {
   puts "Scan: no chains to stitch"
   return
 }
+# Shares go out west to east in the order of the chain heads, so that each segment starts near them.
+set placed {}
+foreach chain $chains {
+  set head_net [scan_net [lindex $chain 0]]
+  set x 0
+  foreach iterm [$head_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set x [lindex [[$iterm getInst] getLocation] 0]
+    }
+  }
+  foreach bterm [$head_net getBTerms] {
+    set x [[$bterm getBBox] xMin]
+  }
+  lappend placed [list $x $chain]
+}
+set chains [lmap entry [lsort -integer -index 0 $placed] { lindex $entry 1 }]
 set share [expr {double([llength $flops]) / [llength $chains]}]
 set tiehi [$db findMaster sg13g2_tiehi]
 set latch [$db findMaster sg13g2_dllrq_1]
@@ -72,8 +88,22 @@ foreach chain $chains {
   for {set keep $end} {$keep > 0 && [string match *stage1* [[lindex $members $keep] getName]]} {incr keep -1} {}
   set members [concat [lreplace $members $keep $keep] [list [lindex $members $keep]]]
 
-  # Stitch Q to SCD along the chain.
+  # A chain that ends on "readers" takes over what the head net feeds now, such as the test
+  # multiplexer behind a partition's scan output.
   set net [scan_net $head]
+  set readers {}
+  if {$tail eq "readers"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend readers $iterm
+      }
+    }
+    if {![llength $readers]} {
+      error "Scan chain $index: $head feeds nothing"
+    }
+  }
+
+  # Stitch Q to SCD along the chain.
   foreach inst $members {
     [$inst findITerm SCD] connect $net
     set net [scan_output $inst]
@@ -99,7 +129,12 @@ foreach chain $chains {
   # move onto the chain, and the tie cell that drove them goes.
   set bterm [$block findBTerm $tail]
   set tail_net [$block findNet $tail]
-  if {$bterm ne "NULL"} {
+  if {[llength $readers]} {
+    foreach iterm $readers {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  } elseif {$bterm ne "NULL"} {
     if {!$::env(SCAN_LOCKUP)} {
       error "Scan chain $index ends on port $tail without a lockup latch"
     }

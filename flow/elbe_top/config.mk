@@ -5,17 +5,18 @@ HERE := $(dir $(lastword $(MAKEFILE_LIST)))
 COMMON := $(abspath $(HERE)../common)
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export FLOW_COMMON = $(COMMON)
-PAIR_VIEWS ?= $(abspath $(HERE)../../build/channel_pair)
+PAIR_VIEWS ?= $(abspath $(HERE)../../build/channel_pair/abstract)
+PAIR_GDS ?= $(abspath $(HERE)../../build/channel_pair/final/channel_pair.gds)
 export PAIR_LEF = $(PAIR_VIEWS)/channel_pair.lef
 
 # INPUTS
 export SDC_FILE = $(abspath $(HERE)../../constraints/elbe_top/flow.sdc)
 export ELBE_SDC_FILE = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(PAIR_LEF)
-export ADDITIONAL_GDS = $(SRAM)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(PAIR_VIEWS)/channel_pair.gds
+export ADDITIONAL_GDS = $(SRAM)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(PAIR_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(PAIR_VIEWS)/channel_pair_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $(PAIR_VIEWS)/channel_pair_fast.lib
-export ADDITIONAL_TYP_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib $(PAIR_VIEWS)/channel_pair_typ.lib
 export CORNERS = slow fast
 
 # FLOORPLAN
@@ -40,11 +41,13 @@ export MACRO_PLACEMENT_TCL = $(HERE)macros.tcl
 export MACRO_PLACE_HALO = 6 6
 export PDN_TCL = $(HERE)pdn.tcl
 export SCAN_LOCKUP = 0
+# Chain 2p+c continues from partition p's scan_out[c], whose lockup latch is inside the partition,
+# and ends on the test multiplexer of upload_data[2p+c].
 export SCAN_CHAINS = \
-  {g_pair[0].u_pair/scan_out[0] segment_scan_out[0]} {g_pair[0].u_pair/scan_out[1] segment_scan_out[1]} \
-  {g_pair[1].u_pair/scan_out[0] segment_scan_out[2]} {g_pair[1].u_pair/scan_out[1] segment_scan_out[3]} \
-  {g_pair[2].u_pair/scan_out[0] segment_scan_out[4]} {g_pair[2].u_pair/scan_out[1] segment_scan_out[5]} \
-  {g_pair[3].u_pair/scan_out[0] segment_scan_out[6]} {g_pair[3].u_pair/scan_out[1] segment_scan_out[7]}
+  {g_pair[0].u_pair/scan_out[0] readers} {g_pair[0].u_pair/scan_out[1] readers} \
+  {g_pair[1].u_pair/scan_out[0] readers} {g_pair[1].u_pair/scan_out[1] readers} \
+  {g_pair[2].u_pair/scan_out[0] readers} {g_pair[2].u_pair/scan_out[1] readers} \
+  {g_pair[3].u_pair/scan_out[0] readers} {g_pair[3].u_pair/scan_out[1] readers}
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70

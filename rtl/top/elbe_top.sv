@@ -107,10 +107,23 @@ module elbe_top (
   logic [31:0] chan_oe;
   logic [31:0] chan_drive;
   logic        pad_enable;
-  logic        chan_enable;
+  logic [3:0]  pad_enable_copy;
+  logic [3:0]  chan_enable;
 
-  assign chan_enable = pad_enable & ~test_mode_pad;
-  assign chan_drive = chan_oe & {32{chan_enable}};
+  // One copy of the enable a partition, placed at its pads, keeps the gate off the long wires.
+  always_ff @(posedge clk or negedge rst_n_pad) begin
+    if (!rst_n_pad) begin
+      pad_enable_copy <= '0;
+    end else begin
+      pad_enable_copy <= {4{pad_enable}};
+    end
+  end
+
+  assign chan_enable = pad_enable_copy & {4{~test_mode_pad}};
+
+  for (genvar p = 0; p < 4; p++) begin : g_drive
+    assign chan_drive[8*p+7:8*p] = chan_oe[8*p+7:8*p] & {8{chan_enable[p]}};
+  end
 
   pad_bidir u_pad_chan_io_0  (.pad(chan_io[0]),  .core_out(chan_out[0]),  .core_enable(chan_drive[0]),  .core_in(chan_in[0]));
   pad_bidir u_pad_chan_io_1  (.pad(chan_io[1]),  .core_out(chan_out[1]),  .core_enable(chan_drive[1]),  .core_in(chan_in[1]));
@@ -403,7 +416,7 @@ module elbe_top (
   logic [7:0] segment_scan_out;
   logic [7:0] pair_scan_out;
 
-  assign segment_scan_out = '0;
+  assign segment_scan_out = pair_scan_out;
 
   upload_port u_upload_port (
     .clk         (clk),
