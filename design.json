@@ -80,7 +80,8 @@
       "+test=latency",
       "+test=mbist",
       "+test=resets",
-      "+test=backlog"
+      "+test=backlog",
+      "+test=workload +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -75,7 +75,8 @@
       "+test=latency",
       "+test=mbist",
       "+test=resets",
-      "+test=backlog"
+      "+test=backlog",
+      "+test=workload +seed=2"
     ],
     "instance": "dut.g_pair[0].u_pair"
   },

@@ -1,0 +1,1772 @@
+// Chip-level testbench of the analyzer.
+`timescale 1ns / 1ps
+
+module elbe_tb;
+  import elbe_model_pkg::*;
+  import elbe_scoreboard_pkg::*;
+
+  // RUN SELECTION
+  string       test_name = "workload";
+  int          seed = 1;
+  real         period_ns = 8.0;
+  longint      watchdog_cycles = 400000;
+
+  // CHIP PINS
+  logic        core_clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        spi_sclk = 1'b0;
+  logic        spi_cs_n = 1'b0;
+  logic        spi_mosi = 1'b0;
+  logic        trig_in = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  wire  [31:0] chan_io;
+  wire         upload_clk;
+  wire         upload_valid;
+  wire  [15:0] upload_data;
+  wire         spi_miso;
+  wire         trig_out;
+
+  // Every channel pad has a board pull-up, so undriven pads read 1.
+  logic [31:0] drive_enable = '0;
+  logic [31:0] drive_level = '0;
+
+  for (genvar i = 0; i < 32; i++) begin : g_pad
+    assign chan_io[i] = drive_enable[i] ? drive_level[i] : 1'bz;
+    pullup (chan_io[i]);
+  end
+
+  elbe_top dut (
+    .chan_io      (chan_io),
+    .upload_clk   (upload_clk),
+    .upload_valid (upload_valid),
+    .upload_data  (upload_data),
+    .spi_sclk     (spi_sclk),
+    .spi_cs_n     (spi_cs_n),
+    .spi_mosi     (spi_mosi),
+    .spi_miso     (spi_miso),
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .trig_in      (trig_in),
+    .trig_out     (trig_out),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en)
+  );
+
+  chip_model   model;
+  scoreboard   board;
+
+  // CLOCK AND CYCLE COUNT
+  longint      edge_count = 0;
+  longint      release_edge = 0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    edge_count <= edge_count + 1;
+
+  always @(posedge core_clk)
+    if (edge_count > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: run %s still busy after %0d cycles", test_name, edge_count);
+      $finish;
+    end
+
+  // REPORTING
+  int          errors = 0;
+  logic        started = 1'b0;               // outputs are judged only once the first reset has acted
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL %s (at %0t, cycle %0d)", text, $realtime, edge_count);
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    if (!condition)
+      fail(text);
+  endfunction
+
+  task automatic finish_run();
+    wait_uploads(20000);
+    board.final_check();
+    errors += board.errors;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+    $finish;
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // RESET
+  // The timestamp is 0 in the first cycle out of reset. That cycle starts at the edge at which the
+  // second synchronizer stage takes rst_n high, one edge after the first edge that sees it high.
+  localparam int RESET_DEPTH = 1;
+
+  // spi_cs_n rises and rst_n falls just after time 0. A two-state simulator starts every flop at 0 and
+  // runs no reset branch without an edge, so the first reset would otherwise not act.
+  task automatic chip_reset(int low_cycles = 4);
+    #0.5;
+    spi_cs_n = 1'b1;
+    #0.5;
+    rst_n = 1'b0;
+    @(negedge core_clk);
+    cycles(low_cycles);
+    rst_n = 1'b1;
+    release_edge = edge_count + 1;
+    model.origin = release_edge + RESET_DEPTH;
+    model.reset_all();
+    for (int c = 0; c < 8; c++)
+      board.restart(c);
+    spi_failed_expected = 2'd0;
+    started = 1'b1;
+    #1.0;
+  endtask
+
+  // PAD DRIVERS
+  function automatic void drive(int c, int pad, logic level);
+    drive_enable[4 * c + pad] = 1'b1;
+    drive_level[4 * c + pad] = level;
+  endfunction
+
+  function automatic void open_drain(int c, int pad, logic level);
+    drive_enable[4 * c + pad] = ~level;
+    drive_level[4 * c + pad] = 1'b0;
+  endfunction
+
+  function automatic void release_pad(int c, int pad);
+    drive_enable[4 * c + pad] = 1'b0;
+  endfunction
+
+  function automatic logic pad(int c, int index);
+    return chan_io[4 * c + index];
+  endfunction
+
+  // PAD MONITORS
+  realtime     pad_change_ns [32] = '{default: 0};
+  int          contention = 0;
+
+  for (genvar i = 0; i < 32; i++) begin : g_monitor
+    always @(chan_io[i])
+      if (!drive_enable[i])
+        pad_change_ns[i] = $realtime;
+  end
+
+  // Checked a quarter period after the rising edge, when both sides have settled.
+  always @(posedge core_clk) begin
+    #(period_ns / 4.0);
+    if (rst_n && started && (drive_enable & (chan_io ^ drive_level)) != '0) begin
+      contention++;
+      if (contention <= 5)
+        fail($sformatf("pad contention on chan_io %08h (pads %08h, bench drives %08h with %08h)",
+                       drive_enable & (chan_io ^ drive_level), chan_io, drive_enable, drive_level));
+    end
+  end
+
+  // Emulator reply loop: from the clock edge at the pad to the bit at the pad, in whole cycles.
+  int          reply_worst = 0;
+
+  function automatic void note_reply(realtime clock_ns, realtime bit_ns);
+    int measured;
+    if (bit_ns <= clock_ns + 2.5 * period_ns)
+      return;
+    measured = cycles_between(clock_ns, bit_ns);
+    if (measured > reply_worst)
+      reply_worst = measured;
+  endfunction
+
+  // Edge of the filtered sample that completes a level change made at this negedge.
+  function automatic longint last_sample(int c);
+    return edge_count + longint'(model.channel[c].filter_length());
+  endfunction
+
+  // RECORD PREDICTION
+  typedef struct {
+    longint  edge_number;
+    realtime pad_ns;
+    int      extra;
+  } trigger_t;
+
+  trigger_t    trigger_expected [$];
+  bit          marks_enabled = 1'b1;         // cleared where the ring reserve is known to be in use
+
+  function automatic void emit(int c, logic [3:0] kind, logic [12:0] payload, longint edge_number,
+                               realtime pad_ns, int extra = 0, logic [12:0] care = 13'h1FFF);
+    logic [MAX_COMPARATORS-1:0] hits;
+    logic [79:0] vector;
+    trigger_t item;
+    hits = model.channel[c].form(kind, payload, care, model.stamp(edge_number), edge_number, pad_ns);
+    if (hits == '0)
+      return;
+    vector = '0;
+    for (int k = 0; k < MAX_COMPARATORS; k++)
+      if (hits[k] && k < model.comparators)
+        vector[c * model.comparators + k] = 1'b1;
+    if (model.sequencer.step(vector, 1'b0)) begin
+      item.edge_number = edge_number;
+      item.pad_ns = pad_ns;
+      item.extra = extra;
+      trigger_expected.push_back(item);
+      if (marks_enabled)
+        for (int m = 0; m < 8; m++)
+          board.expect_mark(m, model.stamp(edge_number));
+    end
+  endfunction
+
+  // TRIGGER OUTPUT
+  realtime     trigger_rise [$];
+  int          trigger_cycles_worst = 0;
+
+  always @(posedge trig_out)
+    if (rst_n && started)
+      trigger_rise.push_back($realtime);
+
+  // time of the core_clk edge after which edge_count equals number
+  function automatic realtime edge_time(longint number);
+    return (real'(number) - 0.5) * period_ns;
+  endfunction
+
+  function automatic int cycles_between(realtime start, realtime stop);
+    real span;
+    span = (stop - start) / period_ns;
+    return int'(span + 0.999);
+  endfunction
+
+  // Compares trig_out rises with the model's trigger decisions.
+  task automatic check_triggers(string where);
+    trigger_t item;
+    int measured;
+    realtime rise;
+    cycles(20);
+    while (trigger_expected.size() > 0) begin
+      item = trigger_expected.pop_front();
+      if (trigger_rise.size() == 0) begin
+        fail($sformatf("%s: trigger on the record at cycle %0d did not reach trig_out", where, item.edge_number));
+        continue;
+      end
+      rise = trigger_rise.pop_front();
+      measured = cycles_between(item.pad_ns, rise);
+      if (measured > trigger_cycles_worst)
+        trigger_cycles_worst = measured;
+      // trig_out register at E8, one edge later for the second record of a sample
+      check(rise > edge_time(item.edge_number + 8 + item.extra) - 0.01 &&
+            rise < edge_time(item.edge_number + 8 + item.extra) + 0.01,
+            $sformatf("%s: trig_out rose at %0t, the pipeline gives edge E0+%0d at %0t", where, rise, 8 + item.extra,
+                      edge_time(item.edge_number + 8 + item.extra)));
+      check(measured <= 12, $sformatf("%s: trig_out %0d cycles after the pad edge, limit 12", where, measured));
+      check(measured >= 2, $sformatf("%s: trig_out only %0d cycles after the pad edge", where, measured));
+      check(trig_out === 1'b1, $sformatf("%s: trig_out did not stay high", where));
+    end
+    check(trigger_rise.size() == 0, $sformatf("%s: %0d unexpected trig_out rises", where, trigger_rise.size()));
+    trigger_rise.delete();
+  endtask
+
+  // SPI HOST
+  localparam real SPI_HALF_NS = 25.0;
+
+  logic        spi_busy = 1'b0;
+  logic [1:0]  spi_failed_expected = 2'd0;   // 0 passes, 1 fails, 2 either
+  logic [1:0]  spi_failed_before = 2'd0;
+  logic [7:0]  last_status;
+  int          miso_z_errors = 0;
+  longint      spi_issue_edge = 0;           // edge count at rising edge 24 (read) or 56 (write)
+  longint      spi_last_edge = 0;
+  event        spi_issue;
+  int          spi_edges = 0;                // rising edges of the frame in progress
+
+  // Mode 0 frame, MISO bits returned. stop_edge ends the frame early. spi_cs_n rises with the last
+  // falling edge, 25 ns after the last rising edge, which is the earliest that the port allows.
+  task automatic spi_frame(input logic read, input logic [15:0] address, input logic [31:0] data,
+                           output logic [63:0] received, input int stop_edge = 0);
+    logic [63:0] sent;
+    int          edges;
+    wait (!spi_busy);
+    spi_busy = 1'b1;
+    sent = read ? {8'h80, address, 40'd0} : {8'h00, address, data, 8'd0};
+    edges = read ? 64 : 56;
+    if (stop_edge > 0)
+      edges = stop_edge;
+    received = '0;
+    spi_mosi = sent[63];
+    spi_cs_n = 1'b0;
+    #(SPI_HALF_NS);
+    for (int i = 0; i < edges; i++) begin
+      spi_sclk = 1'b1;
+      spi_edges = i + 1;
+      received[63 - i] = spi_miso;
+      spi_last_edge = edge_count;
+      if ((read && i == 23) || (!read && i == 55)) begin
+        spi_issue_edge = edge_count;
+        -> spi_issue;
+      end
+      #(SPI_HALF_NS);
+      spi_sclk = 1'b0;
+      if (i < 63)
+        spi_mosi = sent[62 - i];
+      if (i < edges - 1)
+        #(SPI_HALF_NS);
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #50.0;
+    spi_busy = 1'b0;
+  endtask
+
+  always @(posedge spi_cs_n)
+    #1.0 if (started && spi_cs_n && spi_miso !== 1'bz && spi_miso !== 1'bx) miso_z_errors++;
+
+  // Status byte of a frame against the expected outcome of the access before it.
+  function automatic void check_status(logic [7:0] status, string where);
+    logic [1:0] failed_expected;
+    check(status[7:6] == 2'b10 && status[2:0] == 3'd0,
+          $sformatf("%s: status byte %02h has wrong constant bits", where, status));
+    failed_expected = status[5] ? spi_failed_expected : spi_failed_before;
+    if (failed_expected != 2'd2)
+      check(status[4] == failed_expected[0],
+            $sformatf("%s: status byte %02h, failed flag should be %0d", where, status, failed_expected[0]));
+    last_status = status;
+  endfunction
+
+  function automatic void issued(logic [1:0] outcome);
+    spi_failed_before = spi_failed_expected;
+    spi_failed_expected = outcome;
+  endfunction
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] value, logic [1:0] outcome = 2'd0);
+    logic [63:0] bits;
+    spi_frame(1'b0, address, value, bits);
+    check_status(bits[63:56], $sformatf("write %04h", address));
+    check(bits[55:0] == '0, $sformatf("write %04h: MISO not 0 after the status byte", address));
+    issued(outcome);
+    if (outcome == 2'd0)
+      model.write(address, value);
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] value, input logic [1:0] outcome = 2'd0);
+    logic [63:0] bits;
+    spi_frame(1'b1, address, 32'd0, bits);
+    check_status(bits[63:56], $sformatf("read %04h", address));
+    check(bits[55:32] == '0, $sformatf("read %04h: MISO not 0 during address and turnaround", address));
+    value = bits[31:0];
+    issued(outcome);
+  endtask
+
+  task automatic reg_check(logic [15:0] address, string where = "");
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] care;
+    reg_read(address, value);
+    model.read(address, expected, care);
+    check(((value ^ expected) & care) == 32'd0,
+          $sformatf("%s register %04h reads %08h, expected %08h (mask %08h)", where, address, value, expected, care));
+  endtask
+
+  task automatic channel_write(int c, logic [9:0] offset, logic [31:0] value);
+    reg_write(channel_address(c, offset), value);
+  endtask
+
+  task automatic channel_read(int c, logic [9:0] offset, output logic [31:0] value);
+    reg_read(channel_address(c, offset), value);
+  endtask
+
+  // UPLOAD RECEIVER
+  logic        upload_first = 1'b0;
+  logic [15:0] upload_high;
+  realtime     upload_change = 0;
+  realtime     upload_last_rise = 0;
+  realtime     record_times [$];
+  int          upload_records = 0;
+  int          uploads_forbidden = 0;
+  logic        upload_forbid = 1'b0;
+
+  always @(upload_data or upload_valid)
+    upload_change = $realtime;
+
+  always @(posedge upload_clk or negedge rst_n)
+    if (!rst_n || !started) begin
+      upload_first = 1'b0;
+      upload_last_rise = 0;
+    end else begin
+      if (upload_last_rise > 0)
+        check($realtime - upload_last_rise > 2.0 * period_ns - 0.01 && $realtime - upload_last_rise < 2.0 * period_ns + 0.01,
+              $sformatf("upload_clk period %0t", $realtime - upload_last_rise));
+      check($realtime - upload_change >= period_ns - 0.01 || upload_change == 0,
+            "upload data changed less than half an upload_clk period before the rising edge");
+      upload_last_rise = $realtime;
+      if (upload_first) begin
+        check(upload_valid === 1'b0, "upload_valid high on a second beat");
+        upload_first = 1'b0;
+        upload_records++;
+        if (upload_forbid)
+          uploads_forbidden++;
+        board.receive({upload_high, upload_data}, $realtime);
+      end else if (upload_valid === 1'b1) begin
+        upload_first = 1'b1;
+        upload_high = upload_data;
+        record_times.push_back($realtime);
+      end else
+        check(upload_valid === 1'b0, "upload_valid unknown");
+    end
+
+  // Waits until every expected record has been uploaded or the limit passes.
+  task automatic wait_uploads(int limit);
+    int waited;
+    waited = 0;
+    while (board.outstanding() > 0 && waited < limit) begin
+      cycles(16);
+      waited += 16;
+    end
+    cycles(64);
+  endtask
+
+  // TWO-WIRE BUS ENGINE (I2C AND I3C SDR)
+  // I2C runs open drain with 12-cycle levels. I3C runs at 12.5 MHz (5 + 5 cycles), and a slot that the
+  // emulator drives gets 9 cycles of SCL low, because the reply reaches the pad 5.5 cycles after the fall.
+  realtime     bit_pad_ns [8] = '{default: 0};
+  longint      bit_edge [8] = '{default: 0};
+
+  logic [1:0]  bus_kind [8] = '{default: 2'd0};   // protocol that the bench drives, kept across chip resets
+
+  function automatic bit is_i2c(int c);
+    return bus_kind[c] == PROTOCOL_I2C;
+  endfunction
+
+  function automatic int scl_low(int c);
+    return is_i2c(c) ? 12 : 5;
+  endfunction
+
+  function automatic int scl_high(int c);
+    return is_i2c(c) ? 12 : 5;
+  endfunction
+
+  localparam int TARGET_LOW = 9;
+
+  // Releases SCL and waits until the pad is high, which covers clock stretching.
+  task automatic scl_rise(int c);
+    if (is_i2c(c))
+      open_drain(c, 0, 1'b1);
+    else
+      drive(c, 0, 1'b1);
+    #0.001;
+    while (pad(c, 0) !== 1'b1)
+      cycles(1);
+    bit_edge[c] = last_sample(c);
+    bit_pad_ns[c] = $realtime;
+  endtask
+
+  realtime     slot_open_ns [8] = '{default: 0};
+
+  task automatic scl_fall(int c);
+    slot_open_ns[c] = $realtime;
+    if (is_i2c(c))
+      open_drain(c, 0, 1'b0);
+    else
+      drive(c, 0, 1'b0);
+  endtask
+
+  task automatic sda_set(int c, logic level, bit push_pull);
+    if (push_pull)
+      drive(c, 1, level);
+    else
+      open_drain(c, 1, level);
+  endtask
+
+  // Controller bit. SCL is low on entry and on return. A late bit waits for the target to let go of SDA.
+  task automatic bit_out(int c, logic level, bit push_pull, bit late = 1'b0);
+    int low;
+    low = late ? TARGET_LOW : scl_low(c);
+    cycles(late ? 7 : 3);
+    sda_set(c, level, push_pull);
+    cycles(low - (late ? 7 : 3));
+    scl_rise(c);
+    cycles(scl_high(c));
+    scl_fall(c);
+  endtask
+
+  // Target bit: SDA released, sampled at the SCL rise. With bench_low the bench acts as another target.
+  task automatic bit_in(int c, output logic level, input bit bench_low = 1'b0);
+    int low;
+    low = is_i2c(c) ? scl_low(c) : TARGET_LOW;
+    cycles(2);
+    if (bench_low)
+      open_drain(c, 1, 1'b0);
+    else
+      release_pad(c, 1);
+    cycles(low - 2);
+    scl_rise(c);
+    level = pad(c, 1);
+    if (!bench_low)
+      note_reply(slot_open_ns[c], pad_change_ns[4 * c + 1]);
+    cycles(scl_high(c));
+    scl_fall(c);
+  endtask
+
+  // START from a free bus (SCL and SDA high), or a repeated START with SCL low.
+  task automatic bus_start(int c, bit repeated);
+    if (repeated) begin
+      cycles(7);
+      sda_set(c, 1'b1, !is_i2c(c));
+      cycles((is_i2c(c) ? scl_low(c) : TARGET_LOW) - 7);
+      scl_rise(c);
+      cycles(scl_high(c) / 2);
+    end else begin
+      if (is_i2c(c)) begin
+        open_drain(c, 0, 1'b1);
+        open_drain(c, 1, 1'b1);
+      end else begin
+        drive(c, 0, 1'b1);
+        drive(c, 1, 1'b1);
+      end
+      cycles(scl_high(c));
+    end
+    sda_set(c, 1'b0, !is_i2c(c));
+    emit(c, KIND_START, {12'd0, repeated}, last_sample(c), $realtime);
+    cycles(scl_high(c) - scl_high(c) / 2);
+    scl_fall(c);
+  endtask
+
+  // STOP with SCL low on entry; leaves the bus free.
+  task automatic bus_stop(int c);
+    cycles(3);
+    sda_set(c, 1'b0, !is_i2c(c));
+    cycles(scl_low(c) - 3);
+    scl_rise(c);
+    cycles(scl_high(c) / 2);
+    sda_set(c, 1'b1, !is_i2c(c));
+    emit(c, KIND_STOP, 13'd0, last_sample(c), $realtime);
+    cycles(scl_high(c));
+    release_pad(c, 0);
+    release_pad(c, 1);
+  endtask
+
+  // I2C CONTROLLER
+  logic        i2c_addressed [8] = '{default: 1'b0};
+  bit          i2c_pointer_next [8];
+
+  task automatic i2c_address(int c, logic [6:0] address, logic read, output logic ack);
+    logic [7:0] value;
+    logic       expected;
+    value = {address, read};
+    for (int i = 7; i >= 0; i--)
+      bit_out(c, value[i], 1'b0);
+    bit_in(c, ack);
+    ack = ~ack;
+    expected = model.channel[c].emulate && address == model.channel[c].i2c_address;
+    check(ack == expected, $sformatf("channel %0d: I2C address %02h acknowledge %0d, expected %0d", c, address, ack, expected));
+    i2c_addressed[c] = expected;
+    i2c_pointer_next[c] = expected && !read;
+    if (expected && read)
+      model.channel[c].byte_index = 0;
+    emit(c, KIND_ADDRESS, {3'd0, expected, ack, value}, bit_edge[c], bit_pad_ns[c]);
+  endtask
+
+  task automatic i2c_write(int c, logic [7:0] value);
+    logic ack;
+    for (int i = 7; i >= 0; i--)
+      bit_out(c, value[i], 1'b0);
+    bit_in(c, ack);
+    ack = ~ack;
+    check(ack == i2c_addressed[c], $sformatf("channel %0d: I2C data %02h acknowledge %0d", c, value, ack));
+    if (i2c_pointer_next[c])
+      model.channel[c].set_pointer(value);
+    i2c_pointer_next[c] = 1'b0;
+    emit(c, KIND_DATA, {2'd0, 1'b0, i2c_addressed[c], ack, value}, bit_edge[c], bit_pad_ns[c]);
+  endtask
+
+  task automatic i2c_read(int c, logic ack, output logic [7:0] value);
+    logic [7:0] expected;
+    logic       level;
+    expected = i2c_addressed[c] ? model.channel[c].next_read_byte() : 8'hFF;
+    for (int i = 7; i >= 0; i--) begin
+      bit_in(c, level);
+      value[i] = level;
+    end
+    check(value == expected, $sformatf("channel %0d: I2C read byte %02h, image gives %02h", c, value, expected));
+    bit_out(c, ~ack, 1'b0);
+    emit(c, KIND_DATA, {2'd0, 1'b1, i2c_addressed[c], ack, value}, bit_edge[c], bit_pad_ns[c]);
+    if (!ack)
+      i2c_addressed[c] = 1'b0;
+  endtask
+
+  // I3C SDR CONTROLLER
+  // The bench acknowledges headers itself where the emulator stays silent and another target is meant.
+  task automatic i3c_header(int c, logic [6:0] address, logic read, logic expected, bit bench_ack,
+                            output logic ack);
+    logic [7:0] value;
+    value = {address, read};
+    for (int i = 7; i >= 0; i--)
+      bit_out(c, value[i], 1'b0);
+    bit_in(c, ack, bench_ack);
+    ack = ~ack;
+    check(ack == (expected | bench_ack),
+          $sformatf("channel %0d: I3C address %02h/%0d acknowledge %0d, expected %0d", c, address, read, ack, expected));
+    emit(c, KIND_ADDRESS, {3'd0, expected, ack, value}, bit_edge[c], bit_pad_ns[c]);
+  endtask
+
+  // Written byte and its T bit. The first bit after an acknowledge waits for the target to release SDA.
+  task automatic i3c_write(int c, logic [3:0] kind, logic [7:0] value, logic emulator_target, bit bad_parity = 1'b0,
+                           bit after_ack = 1'b1);
+    logic parity;
+    parity = odd_parity(value) ^ bad_parity;
+    for (int i = 7; i >= 0; i--)
+      bit_out(c, value[i], 1'b1, after_ack && i == 7);
+    bit_out(c, parity, 1'b1);
+    if (kind == KIND_CCC)
+      emit(c, KIND_CCC, {3'd0, bad_parity, parity, value}, bit_edge[c], bit_pad_ns[c]);
+    else
+      emit(c, KIND_DATA, {1'b0, emulator_target, 1'b0, bad_parity, parity, value}, bit_edge[c], bit_pad_ns[c]);
+  endtask
+
+  // Read byte from the target with its T bit. Returns with SCL high after the T bit when last is set.
+  task automatic i3c_read(int c, logic [7:0] expected, logic expected_t, bit last, output logic [7:0] value,
+                          output logic t_bit);
+    logic level;
+    for (int i = 7; i >= 0; i--) begin
+      bit_in(c, level);
+      value[i] = level;
+    end
+    cycles(2);
+    release_pad(c, 1);
+    cycles(TARGET_LOW - 2);
+    scl_rise(c);
+    t_bit = pad(c, 1);
+    check(value == expected && t_bit == expected_t,
+          $sformatf("channel %0d: I3C read byte %02h T %0d, expected %02h T %0d", c, value, t_bit, expected, expected_t));
+    emit(c, KIND_DATA, {1'b0, 1'b1, 1'b1, 1'b0, t_bit, value}, bit_edge[c], bit_pad_ns[c]);
+    if (!last) begin
+      cycles(scl_high(c));
+      scl_fall(c);
+    end
+  endtask
+
+  // End of a read with SCL high after the T bit: STOP after T = 0, repeated START and STOP after T = 1.
+  task automatic i3c_end_read(int c, logic t_bit);
+    if (!t_bit) begin
+      drive(c, 1, 1'b0);
+      cycles(TARGET_LOW);
+      drive(c, 1, 1'b1);
+      emit(c, KIND_STOP, 13'd0, last_sample(c), $realtime);
+      cycles(scl_high(c));
+    end else begin
+      cycles(TARGET_LOW);
+      drive(c, 1, 1'b0);
+      emit(c, KIND_START, 13'd1, last_sample(c), $realtime);
+      cycles(scl_high(c));
+      scl_fall(c);
+      bus_stop(c);
+    end
+    release_pad(c, 1);
+  endtask
+
+  function automatic logic emulator_on(int c);
+    return model.channel[c].emulate && model.channel[c].protocol == PROTOCOL_I3C;
+  endfunction
+
+  // Broadcast CCC opening: START or repeated START, 7E/W, code.
+  task automatic i3c_ccc(int c, logic [7:0] code, bit repeated);
+    logic ack;
+    bus_start(c, repeated);
+    i3c_header(c, 7'h7E, 1'b0, emulator_on(c), !emulator_on(c), ack);
+    i3c_write(c, KIND_CCC, code, 1'b0);
+  endtask
+
+  // ENTHDR0 or ENTHDR2 from a free bus.
+  task automatic sdr_enter_hdr(int c, logic [7:0] code);
+    i3c_ccc(c, code, 1'b0);
+    cycles(2);
+  endtask
+
+  // ENTDAA with the emulator and, optionally, one more target played by the bench.
+  task automatic i3c_entdaa(int c, logic [6:0] emulator_address, bit second_target, logic [63:0] second_id,
+                            logic [6:0] second_address);
+    logic        ack;
+    logic [63:0] id;
+    logic [7:0]  value;
+    logic        level;
+    logic        takes;
+    bit          bench_pending;
+    bench_pending = second_target;
+    i3c_ccc(c, 8'h07, 1'b0);
+    for (int round = 0; round < 3; round++) begin
+      takes = emulator_on(c) && !model.channel[c].dynamic_valid;
+      if (!takes && !bench_pending) begin
+        bus_start(c, 1'b1);
+        i3c_header(c, 7'h7E, 1'b1, 1'b0, 1'b0, ack);
+        break;
+      end
+      bus_start(c, 1'b1);
+      i3c_header(c, 7'h7E, 1'b1, takes, !takes, ack);
+      id = takes ? {model.channel[c].pid, model.channel[c].bcr, model.channel[c].dcr} : second_id;
+      if (!takes)
+        bench_pending = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        for (int i = 7; i >= 0; i--) begin
+          bit_in(c, level, !takes && !id[63 - 8 * b - (7 - i)]);
+          value[i] = level;
+        end
+        check(value == id[63 - 8 * b -: 8], $sformatf("channel %0d: DAA ID byte %0d reads %02h", c, b, value));
+        emit(c, KIND_DATA, {1'b0, takes, 1'b1, 2'b00, value}, bit_edge[c], bit_pad_ns[c]);
+      end
+      value = takes ? {emulator_address, ~^emulator_address} : {second_address, ~^second_address};
+      for (int i = 7; i >= 0; i--)
+        bit_out(c, value[i], 1'b0);
+      bit_in(c, level, !takes);
+      ack = ~level;
+      check(ack, $sformatf("channel %0d: dynamic address %02h not acknowledged", c, value[7:1]));
+      emit(c, KIND_DAA, {2'd0, takes, 1'b0, ack, value[0], value[7:1]}, bit_edge[c], bit_pad_ns[c]);
+      model.channel[c].assign_entry(value[7:1], id[63:16], id[15:8], id[7:0]);
+      if (takes) begin
+        model.channel[c].dynamic_address = emulator_address;
+        model.channel[c].dynamic_valid = 1'b1;
+      end
+    end
+    scl_fall(c);
+    bus_stop(c);
+  endtask
+
+  // SETDASA to the emulator's static address.
+  task automatic i3c_setdasa(int c, logic [6:0] static_address, logic [6:0] new_address);
+    logic ack;
+    logic expected;
+    i3c_ccc(c, 8'h87, 1'b0);
+    expected = emulator_on(c) && !model.channel[c].dynamic_valid && static_address == model.channel[c].static_address;
+    bus_start(c, 1'b1);
+    i3c_header(c, static_address, 1'b0, expected, 1'b0, ack);
+    if (!ack) begin
+      bus_stop(c);
+      return;
+    end
+    i3c_write(c, KIND_DATA, {new_address, 1'b0}, expected);
+    model.channel[c].assign_entry(new_address, 48'd0, 8'd0, 8'd0);
+    if (expected) begin
+      model.channel[c].dynamic_address = new_address;
+      model.channel[c].dynamic_valid = 1'b1;
+    end
+    bus_stop(c);
+  endtask
+
+  // Direct GET CCC to the emulator's dynamic address.
+  task automatic i3c_get(int c, logic [7:0] code, logic [6:0] address);
+    logic        ack;
+    logic        expected;
+    logic [7:0]  reply [$];
+    logic [7:0]  value;
+    logic        t_bit;
+    i3c_ccc(c, code, 1'b0);
+    expected = emulator_on(c) && model.channel[c].dynamic_valid && address == model.channel[c].dynamic_address;
+    bus_start(c, 1'b1);
+    i3c_header(c, address, 1'b1, expected, 1'b0, ack);
+    if (!ack) begin
+      bus_stop(c);
+      return;
+    end
+    case (code)
+      8'h8D: for (int b = 5; b >= 0; b--) reply.push_back(model.channel[c].pid[8 * b +: 8]);
+      8'h8E: reply.push_back(model.channel[c].bcr);
+      8'h8F: reply.push_back(model.channel[c].dcr);
+      default: begin
+        for (int b = 3; b >= 0; b--)
+          reply.push_back(model.channel[c].mxds[8 * b +: 8]);
+        reply.push_back(8'h00);
+      end
+    endcase
+    foreach (reply[n])
+      i3c_read(c, reply[n], n != reply.size() - 1, n == reply.size() - 1, value, t_bit);
+    i3c_end_read(c, t_bit);
+  endtask
+
+  // Private write of a word pointer, then a private read of count bytes.
+  task automatic i3c_private(int c, logic [6:0] address, logic [7:0] pointer, int count);
+    logic       ack;
+    logic       expected;
+    logic [7:0] value;
+    logic       t_bit;
+    expected = emulator_on(c) && model.channel[c].dynamic_valid && address == model.channel[c].dynamic_address;
+    bus_start(c, 1'b0);
+    i3c_header(c, address, 1'b0, expected, 1'b0, ack);
+    if (!ack) begin
+      bus_stop(c);
+      return;
+    end
+    i3c_write(c, KIND_DATA, pointer, expected);
+    i3c_write(c, KIND_DATA, 8'hA5, expected, 1'b0, 1'b0);
+    if (expected)
+      model.channel[c].set_pointer(pointer);
+    bus_start(c, 1'b1);
+    i3c_header(c, address, 1'b1, expected, 1'b0, ack);
+    if (!ack) begin
+      bus_stop(c);
+      return;
+    end
+    model.channel[c].byte_index = 0;
+    for (int n = 0; n < count; n++)
+      i3c_read(c, model.channel[c].next_read_byte(), 1'b1, n == count - 1, value, t_bit);
+    i3c_end_read(c, t_bit);
+  endtask
+
+  // SPI CONTROLLER
+  // SCLK half period 9 cycles, above the 8 samples that the emulator needs. MISO is driven by the
+  // bench when the emulator is off, so both directions carry sequence-marked bytes.
+  localparam int SPI_HALF = 9;
+
+  task automatic spi_channel_frame(int c, logic [7:0] mosi [$], logic [7:0] bench_miso [$], int cut_bits = 0);
+    logic        cpol;
+    logic        cpha;
+    logic        emulate;
+    logic [7:0]  miso_byte;
+    logic [7:0]  seen;
+    logic [7:0]  expected;
+    int          bytes;
+    realtime     shift_ns;
+    shift_ns = $realtime + 1.0e6;
+    cpol = model.channel[c].cpol;
+    cpha = model.channel[c].cpha;
+    emulate = model.channel[c].emulate && model.channel[c].protocol == PROTOCOL_SPI;
+    if (emulate)
+      release_pad(c, 2);
+    bytes = mosi.size();
+    drive(c, 0, cpol);
+    drive(c, 1, 1'b0);
+    if (!emulate)
+      drive(c, 2, 1'b0);
+    cycles(4);
+    drive(c, 3, 1'b0);
+    emit(c, KIND_START, 13'd0, last_sample(c), $realtime);
+    for (int n = 0; n <= bytes; n++) begin
+      if (n == bytes && cut_bits == 0)
+        break;
+      miso_byte = !emulate && n < bench_miso.size() ? bench_miso[n] : 8'h00;
+      for (int i = 7; i >= 0; i--) begin
+        if (n == bytes && (7 - i) == cut_bits)
+          break;
+        // leading edge: shift for CPHA 1, sample for CPHA 0
+        if (cpha) begin
+          cycles(SPI_HALF);
+          drive(c, 0, ~cpol);
+          shift_ns = $realtime;
+        end
+        cycles(2);
+        drive(c, 1, n < bytes ? mosi[n][i] : 1'b0);
+        if (!emulate)
+          drive(c, 2, miso_byte[i]);
+        cycles(SPI_HALF - 2);
+        drive(c, 0, cpha ? cpol : ~cpol);
+        bit_edge[c] = last_sample(c);
+        bit_pad_ns[c] = $realtime;
+        seen[i] = pad(c, 2);
+        if (emulate)
+          note_reply(shift_ns, pad_change_ns[4 * c + 2]);
+        if (!cpha) begin
+          cycles(SPI_HALF);
+          drive(c, 0, cpol);
+          shift_ns = $realtime;
+        end
+      end
+      if (n == bytes)
+        break;
+      if (emulate) begin
+        expected = n == 0 ? 8'h00 : model.channel[c].next_read_byte();
+        check(seen == expected, $sformatf("channel %0d: SPI MISO byte %0d reads %02h, expected %02h", c, n, seen, expected));
+        if (n == 0)
+          model.channel[c].set_pointer(mosi[0]);
+      end else
+        check(seen == miso_byte, $sformatf("channel %0d: MISO pad reads %02h, bench drives %02h", c, seen, miso_byte));
+      emit(c, KIND_DATA, {2'd0, 1'b0, n == 0, 1'b0, mosi[n]}, bit_edge[c], bit_pad_ns[c]);
+      emit(c, KIND_DATA, {2'd0, emulate, n == 0, 1'b1, seen}, bit_edge[c], bit_pad_ns[c], 1);
+    end
+    cycles(4);
+    drive(c, 3, 1'b1);
+    emit(c, KIND_STOP, {11'd0, cut_bits != 0, 1'b0}, last_sample(c), $realtime);
+    cycles(6);
+    release_pad(c, 2);
+  endtask
+
+  // Lets the pull-ups take every line of a channel high, the idle level of I2C and I3C.
+  task automatic bus_idle(int c);
+    for (int p = 0; p < 4; p++)
+      release_pad(c, p);
+    cycles(8);
+  endtask
+
+  // HDR-DDR CONTROLLER
+  logic [7:0]  serial [8] = '{default: 8'd0};     // next data byte per channel
+
+  // One bit per SCL edge, 5 cycles per edge: SDA is set 3 cycles ahead of the edge.
+  function automatic logic [1:0] word_parity(logic [15:0] data);
+    return {data[15] ^ data[13] ^ data[11] ^ data[9] ^ data[7] ^ data[5] ^ data[3] ^ data[1],
+            ~(data[14] ^ data[12] ^ data[10] ^ data[8] ^ data[6] ^ data[4] ^ data[2] ^ data[0])};
+  endfunction
+
+  function automatic logic [4:0] crc5_word(logic [4:0] crc, logic [15:0] data);
+    logic feedback;
+    for (int i = 15; i >= 0; i--) begin
+      feedback = crc[4] ^ data[i];
+      crc = {crc[3:0], 1'b0};
+      if (feedback)
+        crc = crc ^ 5'h05;
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [15:0] crc16_word(logic [15:0] crc, logic [15:0] data);
+    logic feedback;
+    for (int i = 15; i >= 0; i--) begin
+      feedback = crc[15] ^ data[i];
+      crc = {crc[14:0], 1'b0};
+      if (feedback)
+        crc = crc ^ 16'h1021;
+    end
+    return crc;
+  endfunction
+
+  task automatic ddr_bits(int c, logic [19:0] bits, int count);
+    for (int i = count - 1; i >= 0; i--) begin
+      drive(c, 1, bits[i]);
+      cycles(3);
+      drive(c, 0, ~pad(c, 0));
+      bit_edge[c] = last_sample(c);
+      bit_pad_ns[c] = $realtime;
+      cycles(2);
+    end
+  endtask
+
+  // Command word (command = 1) or data word, both halves recorded.
+  task automatic ddr_word(int c, bit command, logic [15:0] data, logic read_flag, bit bad_parity = 1'b0);
+    logic [1:0] parity;
+    logic [12:0] flags;
+    parity = word_parity(data) ^ {1'b0, bad_parity};
+    ddr_bits(c, {command ? 2'b01 : 2'b10, data, parity}, 20);
+    flags = {1'b0, read_flag, 1'b0, bad_parity, command, 8'd0};
+    emit(c, KIND_HDR_HIGH, flags | data[15:8], bit_edge[c], bit_pad_ns[c]);
+    emit(c, KIND_HDR_LOW, flags | data[7:0], bit_edge[c], bit_pad_ns[c], 1);
+  endtask
+
+  task automatic ddr_crc(int c, logic [4:0] crc);
+    ddr_bits(c, {9'd0, 2'b01, 4'b1100, crc}, 11);
+    emit(c, KIND_HDR_CONTROL, {2'd0, 1'b0, 1'b0, 1'b0, 3'd0, crc}, bit_edge[c], bit_pad_ns[c]);
+  endtask
+
+  // HDR PATTERNS
+  // Both patterns start from SCL low and SDA high. A restart is a repeated START.
+  task automatic hdr_pattern_start(int c);
+    cycles(2);
+    drive(c, 0, 1'b0);
+    cycles(2);
+    drive(c, 1, 1'b1);
+    cycles(5);
+  endtask
+
+  task automatic hdr_restart(int c, logic ternary);
+    hdr_pattern_start(c);
+    for (int i = 0; i < 4; i++) begin
+      drive(c, 1, ~pad(c, 1));
+      cycles(5);
+    end
+    drive(c, 0, 1'b1);
+    emit(c, KIND_START, {1'b1, 1'b0, ternary, 9'd0, 1'b1}, last_sample(c) + (ternary ? 1 : 0), $realtime);
+    cycles(5);
+    drive(c, 0, 1'b0);
+    cycles(5);
+  endtask
+
+  task automatic hdr_exit(int c, logic ternary);
+    hdr_pattern_start(c);
+    for (int i = 0; i < 7; i++) begin
+      drive(c, 1, ~pad(c, 1));
+      if (i == 6)
+        emit(c, KIND_STOP, {1'b1, 1'b0, ternary, 10'd0}, last_sample(c) + (ternary ? 1 : 0), $realtime);
+      cycles(5);
+    end
+    drive(c, 0, 1'b1);
+    cycles(5);
+    drive(c, 1, 1'b1);
+    cycles(10);
+  endtask
+
+  // One HDR-DDR write message with sequence-marked data bytes.
+  task automatic ddr_message(int c, int words, logic [6:0] target);
+    logic [15:0] command_word;
+    logic [15:0] data;
+    logic [4:0]  crc;
+    command_word = {1'b0, 7'h20 + 7'(c), target, 1'b0};
+    ddr_word(c, 1'b1, command_word, 1'b0);
+    crc = 5'h1F;
+    for (int w = 0; w < words; w++) begin
+      data = {serial[c], serial[c] + 8'd1};
+      serial[c] = serial[c] + 8'd2;
+      ddr_word(c, 1'b0, data, 1'b0);
+      crc = crc5_word(crc, data);
+    end
+    ddr_crc(c, crc);
+  endtask
+
+  task automatic ddr_session(int c, int messages, int words);
+    sdr_enter_hdr(c, 8'h20);
+    for (int m = 0; m < messages; m++) begin
+      if (m > 0)
+        hdr_restart(c, 1'b0);
+      ddr_message(c, words, 7'h30 + 7'(c));
+    end
+    hdr_exit(c, 1'b0);
+  endtask
+
+  // HDR-TERNARY CONTROLLER
+  // Symbols 5 cycles apart. Trit 0 toggles SCL, 1 toggles SDA, 2 toggles both in the same cycle.
+  task automatic ternary_symbol(int c, logic [1:0] trit);
+    if (trit != 2'd1)
+      drive(c, 0, ~pad(c, 0));
+    if (trit != 2'd0)
+      drive(c, 1, ~pad(c, 1));
+    bit_edge[c] = last_sample(c) + 1;
+    bit_pad_ns[c] = $realtime;
+    cycles(5);
+  endtask
+
+  task automatic ternary_trits(int c, logic [17:0] value, bit first_two);
+    logic [1:0] trits [12];
+    int number;
+    number = int'(value);
+    for (int i = 0; i < 12; i++) begin
+      trits[i] = 2'(number % 3);
+      number = number / 3;
+    end
+    if (first_two)
+      trits[11] = 2'd2;
+    for (int i = 11; i >= 0; i--)
+      ternary_symbol(c, trits[i]);
+  endtask
+
+  task automatic ternary_word(int c, bit command, logic [15:0] data, logic read_flag);
+    logic [12:0] flags;
+    ternary_trits(c, {data, word_parity(data)}, 1'b0);
+    flags = {1'b0, read_flag, 1'b1, 1'b0, command, 8'd0};
+    emit(c, KIND_HDR_HIGH, flags | data[15:8], bit_edge[c], bit_pad_ns[c]);
+    emit(c, KIND_HDR_LOW, flags | data[7:0], bit_edge[c], bit_pad_ns[c], 1);
+  endtask
+
+  task automatic ternary_crc(int c, logic [15:0] crc);
+    ternary_trits(c, {1'b0, crc, ~^crc}, 1'b1);
+    emit(c, KIND_HDR_CONTROL, {2'd0, 1'b1, 1'b0, 1'b0, crc[15:8]}, bit_edge[c], bit_pad_ns[c]);
+    emit(c, KIND_HDR_CONTROL, {2'd1, 1'b1, 1'b0, 1'b0, crc[7:0]}, bit_edge[c], bit_pad_ns[c], 1);
+  endtask
+
+  task automatic ternary_message(int c, int words);
+    logic [15:0] data;
+    logic [15:0] crc;
+    ternary_word(c, 1'b1, {1'b0, 7'h21, 7'h30 + 7'(c), 1'b0}, 1'b0);
+    crc = 16'hFFFF;
+    for (int w = 0; w < words; w++) begin
+      data = {serial[c], serial[c] + 8'd1};
+      serial[c] = serial[c] + 8'd2;
+      ternary_word(c, 1'b0, data, 1'b0);
+      crc = crc16_word(crc, data);
+    end
+    ternary_crc(c, crc);
+  endtask
+
+  // The ternary decoder takes the levels after the wait for SCL low as its reference.
+  task automatic ternary_session(int c, int messages, int words);
+    sdr_enter_hdr(c, 8'h22);
+    cycles(4);
+    for (int m = 0; m < messages; m++) begin
+      if (m > 0)
+        hdr_restart(c, 1'b1);
+      ternary_message(c, words);
+    end
+    hdr_exit(c, 1'b1);
+  endtask
+
+  // CHANNEL SET-UP
+  task automatic configure(int c, logic [1:0] protocol, bit filter2, bit emulate, bit capture = 1'b1,
+                           logic [2:0] spike = 3'd0, bit cpol = 1'b0, bit cpha = 1'b0);
+    bus_kind[c] = protocol;
+    channel_write(c, OFS_CONFIG, {22'd0, emulate, capture, cpha, cpol, spike, filter2, protocol});
+  endtask
+
+  // RUNS
+  int          active_channels = 0;
+
+  task automatic wait_channels();
+    cycles(1);
+    wait (active_channels == 0);
+  endtask
+
+  task automatic image_fill(int c, int first, int count, logic [31:0] base);
+    for (int w = first; w < first + count; w++)
+      channel_write(c, OFS_IMAGE + 10'(w), base + 32'(w) * 32'h0102_0304);
+  endtask
+
+  task automatic check_channel_registers(int c);
+    logic [31:0] value;
+    reg_check(channel_address(c, OFS_CONFIG));
+    reg_check(channel_address(c, OFS_EMU_STATUS));
+    channel_read(c, OFS_RECORD_COUNT, value);
+    check(value == 32'(board.received[c]),
+          $sformatf("channel %0d: RECORD_COUNT %0d, %0d records uploaded", c, value, board.received[c]));
+    channel_read(c, OFS_RING_STATUS, value);
+    check(value[9:0] == 10'd0, $sformatf("channel %0d: ring fill %0d after the drain", c, value[9:0]));
+  endtask
+
+  // Mean upload spacing, in core cycles, over the records that arrived while a backlog waited.
+  task automatic report_upload_rate();
+    real per_record;
+    check(record_times.size() > 100, $sformatf("backlog drained only %0d records", record_times.size()));
+    if (record_times.size() > 100) begin
+      per_record = (record_times[record_times.size() - 1] - record_times[0]) / period_ns
+                   / real'(record_times.size() - 1);
+      $display("FIGURE upload_cycles_per_record %0.2f", per_record);
+      check(per_record <= 4.0 + 1e-6, $sformatf("upload takes %0.2f cycles per record", per_record));
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    int          held_from;
+    int          messages;
+    int          words;
+    logic [31:0] value;
+
+    for (int c = 0; c < 8; c++)
+      configure(c, PROTOCOL_I3C, 1'b1, 1'b0);
+    for (int c = 0; c < 8; c++)
+      serial[c] = 8'(c * 32 + seed * 7);
+
+    // all channels in HDR-DDR at once
+    messages = 4 + seed % 3;
+    words = 6 + seed % 5;
+    for (int c = 0; c < 8; c++)
+      fork
+        automatic int channel = c;
+        begin
+          active_channels++;
+          cycles(channel * 7 + seed % 5);
+          ddr_session(channel, messages, words);
+          active_channels--;
+        end
+      join_none
+    wait_channels();
+    wait_uploads(20000);
+
+    // backlog behind the upload hold, then released
+    reg_write(REG_CONTROL, 32'h2);
+    held_from = upload_records;
+    for (int c = 0; c < 8; c++)
+      fork
+        automatic int channel = c;
+        begin
+          active_channels++;
+          cycles(channel * 3);
+          ddr_session(channel, 8, 8);
+          active_channels--;
+        end
+      join_none
+    wait_channels();
+    cycles(50);
+    check(upload_records - held_from <= 1, $sformatf("%0d records uploaded while the upload was held",
+                                                     upload_records - held_from));
+    record_times.delete();
+    reg_write(REG_CONTROL, 32'h0);
+    wait_uploads(20000);
+    report_upload_rate();
+
+    reg_read(REG_UPLOAD_COUNT, value);
+    check(value == 32'(upload_records), $sformatf("UPLOAD_COUNT %0d, receiver counted %0d", value, upload_records));
+    for (int c = 0; c < 8; c++)
+      check_channel_registers(c);
+    $display("FIGURE cycles %0d", edge_count);
+  endtask
+
+  // PROTOCOLS
+  task automatic run_protocols();
+    logic [7:0]  mosi [$];
+    logic [7:0]  miso [$];
+    logic        ack;
+    logic [7:0]  value;
+
+    // ch0 I2C target, ch1 SPI target, ch2 I3C with ENTDAA, ch3 I3C with SETDASA,
+    // ch4 HDR-Ternary, ch5 SPI mode 3 without target, ch6 I2C without target, ch7 HDR-DDR errors
+    configure(0, PROTOCOL_I2C, 1'b1, 1'b1);
+    channel_write(0, OFS_EMU_ADDRESS, 32'h0000_0050);
+    image_fill(0, 0, 3, 32'h1020_3040);
+
+    // two stages on channel 0 DATA records: three, then two more
+    channel_write(0, OFS_COMP, {3'd0, KIND_DATA, 25'd0});
+    channel_write(0, OFS_COMP + 10'd1, 32'h1E00_0000);
+    channel_write(0, OFS_COMP + 10'd2, 32'h8000_0000);
+    reg_write(REG_STAGE, 32'h0000_0001);
+    reg_write(REG_STAGE + 16'd3, 32'h0000_0003);
+    reg_write(REG_STAGE + 16'd4, 32'h0000_0001);
+    reg_write(REG_STAGE + 16'd7, 32'h0000_0002);
+    reg_write(REG_TRIG_CONTROL, 32'h0000_0011);
+    reg_check(REG_TRIG_STATUS, "armed");
+    configure(1, PROTOCOL_SPI, 1'b1, 1'b1);
+    image_fill(1, 7, 2, 32'h8899_AABB);
+    configure(2, PROTOCOL_I3C, 1'b1, 1'b1);
+    channel_write(2, OFS_EMU_PID_LOW, 32'h1234_5678);
+    channel_write(2, OFS_EMU_PID_HIGH, 32'h4627_9ABC);
+    channel_write(2, OFS_EMU_MXDS, 32'h0038_1122);
+    image_fill(2, 16, 2, 32'hC0DE_0000);
+    configure(3, PROTOCOL_I3C, 1'b0, 1'b1);
+    channel_write(3, OFS_EMU_ADDRESS, 32'h0000_2A00);
+    channel_write(3, OFS_EMU_PID_HIGH, 32'h0166_0000);
+    channel_write(3, OFS_EMU_MXDS, 32'h0138_0000);
+    configure(4, PROTOCOL_I3C, 1'b1, 1'b0);
+    configure(5, PROTOCOL_SPI, 1'b1, 1'b0, 1'b1, 3'd0, 1'b1, 1'b1);
+    configure(6, PROTOCOL_I2C, 1'b0, 1'b0);
+    configure(7, PROTOCOL_I3C, 1'b1, 1'b0);
+    for (int c = 0; c < 8; c++)
+      serial[c] = 8'(16 * c + seed);
+
+    fork
+      begin
+        i2c_transfer_write(0, 7'h50, 8'd1, 3);
+        i2c_transfer_read(0, 7'h50, 6);
+        i2c_transfer_read(0, 7'h50, 3);
+      end
+      begin
+        mosi = '{8'd7, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55, 8'h66};
+        spi_channel_frame(1, mosi, miso);
+        mosi = '{8'd8, 8'h01, 8'h02};
+        spi_channel_frame(1, mosi, miso, 3);
+      end
+      begin
+        i3c_entdaa(2, 7'h0B, 1'b1, 64'h07C0_0000_1234_2660, 7'h0C);
+        i3c_get(2, 8'h94, 7'h0B);
+        i3c_get(2, 8'h8D, 7'h0B);
+        i3c_private(2, 7'h0B, 8'd16, 6);
+        i3c_private(2, 7'h0C, 8'd3, 2);
+      end
+      begin
+        i3c_setdasa(3, 7'h2A, 7'h1D);
+        i3c_get(3, 8'h94, 7'h1D);
+        i3c_get(3, 8'h8E, 7'h1D);
+        i3c_setdasa(3, 7'h2A, 7'h1E);
+      end
+      begin
+        ternary_session(4, 2, 3);
+      end
+      begin
+        mosi = '{serial[5], serial[5] + 8'd1, serial[5] + 8'd2};
+        miso = '{8'h5A, 8'hC3, 8'h0F};
+        spi_channel_frame(5, mosi, miso);
+      end
+      begin
+        bus_start(6, 1'b0);
+        i2c_address(6, 7'h33, 1'b0, ack);
+        bus_stop(6);
+      end
+      begin
+        ddr_errors(7);
+      end
+    join
+    wait_uploads(20000);
+
+    // registers that the traffic changed
+    for (int c = 0; c < 8; c++)
+      check_channel_registers(c);
+    for (int e = 0; e < 2; e++)
+      for (int k = 0; k < 3; k++) begin
+        reg_check(channel_address(2, OFS_TRACK + 10'(4 * e + k)), "channel 2 tracker");
+        reg_check(channel_address(3, OFS_TRACK + 10'(4 * e + k)), "channel 3 tracker");
+      end
+    check_triggers("two-stage sequence on I2C data");
+    reg_check(REG_TRIG_STATUS, "after the two-stage sequence");
+    reg_check(channel_address(0, OFS_COMP + 10'd3), "channel 0 comparator");
+    reg_check(16'h1800, "partition 0");
+    reg_check(16'h4800, "partition 3");
+    reg_check(16'h5000, "undecoded");
+  endtask
+
+  task automatic i2c_transfer_write(int c, logic [6:0] address, logic [7:0] pointer, int count);
+    logic ack;
+    bus_start(c, 1'b0);
+    i2c_address(c, address, 1'b0, ack);
+    i2c_write(c, pointer);
+    for (int n = 0; n < count; n++) begin
+      i2c_write(c, serial[c]);
+      serial[c]++;
+    end
+    bus_stop(c);
+  endtask
+
+  task automatic i2c_transfer_read(int c, logic [6:0] address, int count);
+    logic       ack;
+    logic [7:0] value;
+    bus_start(c, 1'b0);
+    i2c_address(c, address, 1'b1, ack);
+    for (int n = 0; n < count; n++)
+      i2c_read(c, n < count - 1, value);
+    bus_stop(c);
+  endtask
+
+  // HDR-DDR message with a parity error in one data word and a wrong CRC, then a clean one.
+  task automatic ddr_errors(int c);
+    logic [15:0] data;
+    logic [4:0]  crc;
+    sdr_enter_hdr(c, 8'h20);
+    ddr_word(c, 1'b1, {1'b0, 7'h25, 7'h30, 1'b0}, 1'b0);
+    crc = 5'h1F;
+    for (int w = 0; w < 3; w++) begin
+      data = {serial[c], serial[c] + 8'd1};
+      serial[c] = serial[c] + 8'd2;
+      ddr_word(c, 1'b0, data, 1'b0, w == 1);
+      crc = crc5_word(crc, data);
+    end
+    ddr_bits(c, {9'd0, 2'b01, 4'b1100, crc ^ 5'h04}, 11);
+    emit(c, KIND_HDR_CONTROL, {2'd0, 1'b0, 1'b0, 1'b1, 3'd0, crc ^ 5'h04}, bit_edge[c], bit_pad_ns[c]);
+    hdr_restart(c, 1'b0);
+    ddr_message(c, 2, 7'h31);
+    hdr_exit(c, 1'b0);
+  endtask
+
+  // LATENCY
+  task automatic arm_trigger(int c, logic [31:0] pattern, logic [31:0] mask);
+    channel_write(c, OFS_COMP, pattern);
+    channel_write(c, OFS_COMP + 10'd1, mask);
+    channel_write(c, OFS_COMP + 10'd2, 32'h8000_0001);
+    reg_write(REG_STAGE, 32'h0000_0001);
+    reg_write(REG_STAGE + 16'd3, 32'h0000_0001);
+    reg_write(REG_TRIG_CONTROL, 32'h0000_0001);
+  endtask
+
+  localparam logic [31:0] MASK_KIND_PAYLOAD = 32'h1FFF_F000;
+
+  task automatic run_latency();
+    logic        ack;
+    logic [7:0]  mosi [$];
+    logic [7:0]  miso [$];
+    logic [31:0] value;
+    int          reply;
+
+    // I2C, after more than 4096 idle cycles so the START needs an extension pair
+    configure(0, PROTOCOL_I2C, 1'b1, 1'b1);
+    channel_write(0, OFS_EMU_ADDRESS, 32'h0000_0050);
+    arm_trigger(0, {3'd0, KIND_START, 13'd0, 12'd0}, MASK_KIND_PAYLOAD);
+    cycles(4200);
+    serial[0] = 8'h40;
+    reply_worst = 0;
+    i2c_transfer_write(0, 7'h50, 8'd0, 2);
+    check_triggers("I2C START after an extension pair");
+    reg_check(REG_TRIG_STATUS, "after the I2C trigger");
+
+    // SPI reply on MISO, trigger on the MISO record, which is formed one cycle after the MOSI record
+    configure(0, PROTOCOL_SPI, 1'b1, 1'b1);
+    channel_write(0, OFS_IMAGE + 10'd5, 32'hA55A_F00F);
+    arm_trigger(0, {3'd0, KIND_DATA, 13'h05A5, 12'd0}, MASK_KIND_PAYLOAD);
+    mosi = '{8'd5, 8'h00, 8'h00, 8'h00};
+    spi_channel_frame(0, mosi, miso);
+    check_triggers("SPI MISO record");
+
+    // I3C: SETDASA, GETMXDS
+    bus_idle(0);
+    configure(0, PROTOCOL_I3C, 1'b1, 1'b1);
+    channel_write(0, OFS_EMU_ADDRESS, 32'h0000_1200);
+    channel_write(0, OFS_EMU_MXDS, 32'h0038_0000);
+    i3c_setdasa(0, 7'h12, 7'h13);
+    i3c_get(0, 8'h94, 7'h13);
+
+    // HDR-DDR word, trigger on its second half
+    serial[0] = 8'h60;
+    arm_trigger(0, {3'd0, KIND_HDR_LOW, 5'd0, 8'h63, 12'd0}, 32'h1E0F_F000);
+    ddr_session(0, 1, 3);
+    check_triggers("HDR-DDR second half");
+    reg_check(REG_TRIG_STATUS, "after the HDR trigger");
+
+    $display("FIGURE reply_cycles %0d", reply_worst);
+    $display("FIGURE trigger_cycles %0d", trigger_cycles_worst);
+    check(reply_worst > 0, "no emulator reply measured");
+    check(reply_worst <= 7, $sformatf("reply loop %0d cycles, limit 7", reply_worst));
+  endtask
+
+  // MBIST
+  task automatic mbist_wait(output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_MBIST_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 60);
+    check(!status[0], "MBIST still busy after 60 polls");
+  endtask
+
+  task automatic run_mbist();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [63:0] bits;
+
+    for (int c = 0; c < 4; c++)
+      configure(c, PROTOCOL_I3C, 1'b1, 1'b0);
+    for (int c = 0; c < 4; c++)
+      serial[c] = 8'(c * 64);
+    for (int c = 0; c < 4; c++)
+      fork
+        automatic int channel = c;
+        begin
+          active_channels++;
+          ddr_session(channel, 6, 8);
+          active_channels--;
+        end
+      join_none
+
+    // start in mid-traffic; everything formed from here on may be lost
+    cycles(1500);
+    board.lossy = 1'b1;
+    reg_write(REG_CONTROL, 32'h4);
+    model.reset_channels();
+    cycles(40);
+    for (int c = 0; c < 8; c++)
+      board.restart(c);
+    board.lossy = 1'b0;
+    upload_forbid = 1'b1;
+
+    // a partition access fails during the run, a top access does not
+    spi_frame(1'b1, 16'h1800, 32'd0, bits);
+    check_status(bits[63:56], "read during MBIST");
+    issued(2'd1);
+    reg_read(REG_ID, value);
+    check(value == 32'hE1BE_0001, "ID read during MBIST");
+    mbist_wait(status);
+    upload_forbid = 1'b0;
+    wait_channels();
+    check(status[1] && !status[2], $sformatf("MBIST_STATUS %08h after the run", status));
+    reg_read(REG_MBIST_FAIL, value);
+    check(value == 32'd0, $sformatf("MBIST_FAIL %08h", value));
+    reg_read(REG_MBIST_CYCLES, value);
+    $display("FIGURE mbist_cycles %0d", value);
+    check(value > 10000 && value < 40000, $sformatf("MBIST_CYCLES %0d", value));
+    check(uploads_forbidden == 0, $sformatf("%0d records uploaded during the MBIST run", uploads_forbidden));
+
+    // channel registers are back at reset, the trigger registers are not
+    for (int c = 0; c < 4; c++)
+      reg_check(channel_address(c, OFS_CONFIG), "after MBIST");
+
+    // traffic resumes
+    for (int c = 0; c < 4; c++)
+      configure(c, PROTOCOL_I3C, 1'b1, 1'b0);
+    for (int c = 0; c < 4; c++)
+      fork
+        automatic int channel = c;
+        begin
+          active_channels++;
+          cycles(channel * 5);
+          ddr_session(channel, 2, 4);
+          active_channels--;
+        end
+      join_none
+    wait_channels();
+    wait_uploads(20000);
+  endtask
+
+  // RESETS
+  // rst_n pulse of the given length, placed between core_clk edges.
+  task automatic pulse_rst_n(real length_ns);
+    rst_n = 1'b0;
+    upload_first = 1'b0;
+    for (int c = 0; c < 8; c++)
+      board.restart(c);
+    model.reset_all();
+    #(length_ns / 2.0);
+    check(upload_clk === 1'b0 && upload_valid === 1'b0 && trig_out === 1'b0 && chan_io === 32'hFFFF_FFFF
+          || drive_enable != '0, "outputs not at their reset levels while rst_n is low");
+    #(length_ns / 2.0);
+    rst_n = 1'b1;
+    release_edge = edge_count + 1;
+    model.origin = release_edge + RESET_DEPTH;
+    model.origin_pending = 1'b0;
+    spi_failed_expected = 2'd0;
+    spi_failed_before = 2'd0;
+    #1.0;
+  endtask
+
+  // First frame after rst_n, a read and then a write, every MISO bit checked.
+  task automatic first_frames(string where);
+    logic [63:0] bits;
+    logic [31:0] value;
+    spi_frame(1'b1, REG_ID, 32'd0, bits);
+    check(bits[63:60] == 4'b1010 && bits[58:0] == {3'b000, 24'd0, 32'hE1BE_0001},
+          $sformatf("%s: first read frame MISO %016h", where, bits));
+    issued(2'd0);
+    spi_frame(1'b0, REG_STAGE + 16'd31, 32'h5A5A_0F0F, bits);
+    check(bits[63:56] == 8'hA0 && bits[55:0] == '0, $sformatf("%s: first write frame MISO %016h", where, bits));
+    issued(2'd0);
+    model.write(REG_STAGE + 16'd31, 32'h5A5A_0F0F);
+    reg_check(REG_STAGE + 16'd31, where);
+  endtask
+
+  // Registers written with distinct values, then read back, to catch phantom or lost writes.
+  task automatic register_sweep(int round);
+    logic [15:0] address [6];
+    address[0] = REG_STAGE + 16'd3;
+    address[1] = REG_STAGE + 16'd7;
+    address[2] = REG_STAGE + 16'd11;
+    address[3] = channel_address(1, OFS_EMU_PID_LOW);
+    address[4] = channel_address(6, OFS_EMU_MXDS);
+    address[5] = channel_address(3, OFS_COMP + 10'd1);
+    foreach (address[n])
+      reg_write(address[n], 32'hC0DE_0000 ^ (32'(round) << 8) ^ 32'(n));
+    foreach (address[n])
+      reg_check(address[n], $sformatf("register sweep %0d", round));
+    reg_check(REG_CONTROL, "register sweep");
+  endtask
+
+  // Records around the reset may be lost; the scoreboard starts afresh 40 cycles after the write.
+  task automatic soft_reset(output longint write_edge);
+    board.lossy = 1'b1;
+    reg_write(REG_CONTROL, 32'h1);
+    write_edge = spi_last_edge;
+    model.reset_all();
+    model.origin_pending = 1'b1;
+    model.origin_low = write_edge + 16;
+    model.origin_high = write_edge + 48;
+    fork
+      begin
+        cycles(40);
+        for (int c = 0; c < 8; c++)
+          board.restart(c);
+        board.lossy = 1'b0;
+      end
+    join_none
+  endtask
+
+  // TIME_LOW after a software reset must count from that one reset.
+  task automatic check_time_after(longint write_edge, string where);
+    logic [31:0] value;
+    longint      issue_edge;
+    reg_read(REG_TIME_LOW, value);
+    issue_edge = spi_issue_edge;
+    check(longint'(value) >= issue_edge - (write_edge + 48) && longint'(value) <= issue_edge + 12 - (write_edge + 16),
+          $sformatf("%s: TIME_LOW %0d, a single reset after cycle %0d gives %0d to %0d", where, value, write_edge,
+                    issue_edge - (write_edge + 48), issue_edge + 12 - (write_edge + 16)));
+  endtask
+
+  task automatic traffic_start(int first, int last);
+    for (int c = first; c <= last; c++)
+      fork
+        automatic int channel = c;
+        begin
+          active_channels++;
+          ddr_session(channel, 3, 6);
+          active_channels--;
+        end
+      join_none
+  endtask
+
+  task automatic run_resets();
+    logic [63:0] bits;
+    logic [31:0] value;
+    longint      write_edge;
+
+    // first frames after the power-on reset, in the first cycle after it
+    first_frames("power-on");
+
+    // rst_n alone in mid-traffic, at its minimum length, then an access at once
+    for (int c = 0; c < 4; c++)
+      configure(c, PROTOCOL_I3C, 1'b1, 1'b0);
+    register_sweep(1);
+    traffic_start(0, 3);
+    cycles(900);
+    pulse_rst_n(20.0);
+    first_frames("rst_n in mid-traffic");
+    wait_channels();
+    reg_check(channel_address(0, OFS_CONFIG), "after rst_n");
+    reg_check(REG_STAGE + 16'd3, "after rst_n");
+
+    // spi_cs_n alone in mid-traffic: frames cut before and after the point of issue
+    for (int c = 0; c < 4; c++)
+      configure(c, PROTOCOL_I3C, 1'b1, 1'b0);
+    traffic_start(0, 3);
+    reg_write(REG_STAGE + 16'd11, 32'h1111_2222);
+    spi_frame(1'b0, REG_STAGE + 16'd11, 32'h3333_4444, bits, 55);
+    check_status(bits[63:56], "write cut at edge 55");
+    spi_frame(1'b1, REG_TIME_LOW, 32'd0, bits, 24);
+    check_status(bits[63:56], "read cut at edge 24");
+    issued(2'd0);
+    spi_frame(1'b0, REG_STAGE + 16'd11, 32'h5555_6666, bits, 56);
+    check_status(bits[63:56], "write of exactly 56 edges");
+    issued(2'd0);
+    model.write(REG_STAGE + 16'd11, 32'h5555_6666);
+    reg_check(REG_STAGE + 16'd11, "after cut frames");
+    wait_channels();
+    wait_uploads(20000);
+
+    // software reset alone in mid-traffic, after an even and an odd number of accesses
+    traffic_start(0, 3);
+    cycles(700);
+    soft_reset(write_edge);
+    reg_check(REG_STAGE + 16'd11, "access right after the software reset");
+    check_time_after(write_edge, "even");
+    wait_channels();
+    for (int c = 0; c < 2; c++)
+      configure(c, PROTOCOL_I3C, 1'b1, 1'b0);
+    traffic_start(0, 1);
+    wait_channels();
+    wait_uploads(20000);
+    reg_read(REG_ID, value);
+    soft_reset(write_edge);
+    check_time_after(write_edge, "odd");
+    check_time_after(write_edge, "odd, again");
+
+    // software reset at every quarter-cycle phase of the SPI clock against core_clk: it acts once,
+    // holds the core while the next frame starts, and the access after it works
+    for (int phase = 0; phase < 8; phase++) begin
+      #(real'(phase) * period_ns / 4.0);
+      soft_reset(write_edge);
+      check_time_after(write_edge, $sformatf("phase %0d", phase));
+      check(last_status[3], $sformatf("phase %0d: status byte %02h does not show the core in reset", phase, last_status));
+      reg_write(REG_STAGE + 16'd7, 32'hABC0_0000 + 32'(phase));
+      reg_check(REG_STAGE + 16'd7, $sformatf("phase %0d", phase));
+    end
+
+    // rst_n low from rising edge 20 of a read to after the frame: the read is never issued
+    fork
+      spi_frame(1'b1, REG_TIME_LOW, 32'd0, bits);
+      begin
+        wait (spi_edges == 20);
+        rst_n = 1'b0;
+        wait (spi_cs_n);
+        pulse_rst_n(20.0);
+      end
+    join
+    first_frames("rst_n during a read");
+
+    // rst_n in each cycle of the handshake after a write, at its minimum length and rising after CS
+    for (int offset = 0; offset < 10; offset++) begin
+      fork
+        spi_frame(1'b0, REG_STAGE + 16'd7, 32'h7700_0000 + 32'(offset), bits);
+        begin
+          @(spi_issue);
+          #(real'(offset) * period_ns);
+          pulse_rst_n(real'(offset) * period_ns > 6.0 ? 20.0 : 26.0 - real'(offset) * period_ns + 20.0);
+        end
+      join
+      cycles(1);
+      first_frames($sformatf("rst_n at offset %0d", offset));
+      reg_check(REG_STAGE + 16'd7, "phantom write after rst_n");
+    end
+
+    // resets together: software reset, then rst_n inside its hold, both at their minimum lengths
+    register_sweep(2);
+    soft_reset(write_edge);
+    #(30.0);
+    pulse_rst_n(20.0);
+    first_frames("software reset and rst_n together");
+
+    // rst_n during an MBIST run discards it
+    reg_write(REG_CONTROL, 32'h4);
+    cycles(2000);
+    pulse_rst_n(20.0);
+    first_frames("rst_n during MBIST");
+    reg_read(REG_MBIST_STATUS, value);
+    check(value == 32'd0, $sformatf("MBIST_STATUS %08h after an aborted run", value));
+
+    // traffic still works after all of it
+    for (int c = 0; c < 2; c++)
+      configure(c, PROTOCOL_I3C, 1'b1, 1'b0);
+    traffic_start(0, 1);
+    wait_channels();
+    wait_uploads(20000);
+    register_sweep(3);
+    check(miso_z_errors == 0, $sformatf("spi_miso driven while spi_cs_n was high (%0d frames)", miso_z_errors));
+  endtask
+
+  // BACKLOG
+  // I2C START and STOP pairs at FILTER 1, one record every two cycles, with the upload held.
+  task automatic start_stop_burst(int c, int pairs);
+    drive(c, 0, 1'b1);
+    drive(c, 1, 1'b1);
+    cycles(4);
+    for (int n = 0; n < pairs; n++) begin
+      drive(c, 1, 1'b0);
+      emit(c, KIND_START, 13'd0, last_sample(c), $realtime);
+      cycles(2);
+      drive(c, 1, 1'b1);
+      emit(c, KIND_STOP, 13'd0, last_sample(c), $realtime);
+      cycles(2);
+    end
+    release_pad(c, 0);
+    release_pad(c, 1);
+  endtask
+
+  task automatic run_backlog();
+    int          held_from;
+    logic [31:0] value;
+    int          expected_drops;
+
+    configure(0, PROTOCOL_I2C, 1'b0, 1'b0);
+    channel_write(0, OFS_COMP, {3'd0, KIND_START, 13'd0, 12'd0});
+    channel_write(0, OFS_COMP + 10'd1, 32'h1C00_0000);
+    channel_write(0, OFS_COMP + 10'd2, 32'h8000_0000);
+    reg_write(REG_STAGE, 32'h0000_0001);
+    reg_write(REG_STAGE + 16'd3, 32'h0000_0001);
+    reg_write(REG_CONTROL, 32'h2);
+    held_from = upload_records;
+
+    // fill the staging buffers and the ring, then keep dropping
+    start_stop_burst(0, 1200);
+
+    // after 4096 quiet cycles the mark needs its own pair, which the reserve holds
+    cycles(4200);
+    reg_write(REG_TRIG_CONTROL, 32'h0000_0001);
+    start_stop_burst(0, 1);
+    check_triggers("trigger into a full ring");
+
+    // saturate the occurrence counter; hits go on after saturation
+    start_stop_burst(0, 31700);
+    channel_read(0, OFS_COMP + 10'd3, value);
+    check(value == 32'h0000_FFFF, $sformatf("COMP_COUNT %08h after %0d matches", value, model.channel[0].formed));
+    reg_write(REG_TRIG_CONTROL, 32'h0000_0001);
+    marks_enabled = 1'b0;
+    start_stop_burst(0, 1);
+    check_triggers("trigger after saturation, mark dropped");
+    marks_enabled = 1'b1;
+    reg_check(channel_address(0, OFS_COMP + 10'd3), "saturated counter");
+
+    // release and drain
+    check(upload_records - held_from <= 1, $sformatf("%0d records uploaded while the upload was held",
+                                                     upload_records - held_from));
+    record_times.delete();
+    reg_write(REG_CONTROL, 32'h0);
+    wait_uploads(40000);
+    report_upload_rate();
+    check(board.overflows[0] >= 1, "no overflow record");
+    check(board.marks_received[0] == 1, $sformatf("%0d trigger marks on channel 0", board.marks_received[0]));
+    expected_drops = model.channel[0].formed - board.matched[0] + 1;
+    channel_read(0, OFS_RING_STATUS, value);
+    check(value[31:16] == 16'(expected_drops > 65535 ? 65535 : expected_drops),
+          $sformatf("RING_STATUS %08h, %0d records and marks dropped", value, expected_drops));
+  endtask
+
+  // MAIN
+  initial begin
+    model = new();
+    board = new(model);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace=%d", board.trace_channel));
+    if (test_name == "backlog")
+      watchdog_cycles = 600000;
+    chip_reset();
+    case (test_name)
+      "workload":  run_workload();
+      "protocols": run_protocols();
+      "latency":   run_latency();
+      "mbist":     run_mbist();
+      "resets":    run_resets();
+      "backlog":   run_backlog();
+      default:     fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
