@@ -1,5 +1,5 @@
 # VERIFICATION OUTSIDE THE BENCH
-.PHONY: test-sram-rule sram-rule-bench scan-shift-sim test-scan-shift xprop-sim test-xprop
+.PHONY: test-sram-rule scan-netlists scan-shift-sim test-scan-shift xprop-sim test-xprop
 VERIFY := build/verify
 
 # SRAM BIST SWITCH RULE
@@ -43,3 +43,41 @@ test-xprop:
 	! $(call simulate,$(XPROP)/unreset/files.f,xprop_tb,1) > $(XPROP)/unreset/xprop.log 2>&1
 	grep -q "upload_valid is x" $(XPROP)/unreset/xprop.log
 	@echo "unreset upload_valid caught"
+
+# SCAN SHIFT ON THE LAYOUT NETLISTS
+# Netlists come from the newest DEF of each level, so the check follows the layout as it is rebuilt.
+SCAN := $(VERIFY)/scan
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PAIR_SCAN_DEF = $(firstword $(shell ls -t $(wildcard $(PAIR)/final/channel_pair.def $(PAIR)/routed.def) 2>/dev/null))
+TOP_SCAN_DEF = $(firstword $(shell ls -t $(wildcard $(TOP)/final/elbe_top.def $(TOP)/routed.def) 2>/dev/null))
+PAIR_NETLIST_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+TOP_NETLIST_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(PAIR)/abstract/channel_pair.lef
+SCAN_MODELS := $(CELL_VERILOG) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v $(SRAM_MODELS)
+
+# $(call scan_run,PARTITION NETLIST,FOLDER)
+scan_run = mkdir -p $(2) && printf '%s\n' $(SCAN)/scan_plan.sv $(SCAN)/elbe_top.v $(1) $(SCAN_MODELS) tests/scan/scan_tb.sv > $(2)/files.f \
+  && $(call simulate,$(2)/files.f,scan_tb,1) > $(2)/scan.log 2>&1
+
+scan-netlists:
+	@mkdir -p $(SCAN)
+	@test -n "$(PAIR_SCAN_DEF)" && test -n "$(TOP_SCAN_DEF)" || { echo "no routed DEF of both levels"; false; }
+	@echo "partition $(PAIR_SCAN_DEF), top $(TOP_SCAN_DEF)"
+	NETLIST_LEFS="$(PAIR_NETLIST_LEFS)" NETLIST_DEF=$(PAIR_SCAN_DEF) NETLIST_VERILOG=$(SCAN)/channel_pair.v \
+	  $(PNR_EXE) -no_init -exit -no_splash scripts/write_netlist.tcl > $(SCAN)/channel_pair.log 2>&1
+	NETLIST_LEFS="$(TOP_NETLIST_LEFS)" NETLIST_DEF=$(TOP_SCAN_DEF) NETLIST_VERILOG=$(SCAN)/elbe_top.v \
+	  $(PNR_EXE) -no_init -exit -no_splash scripts/write_netlist.tcl > $(SCAN)/elbe_top.log 2>&1
+	python3 scripts/scan_chains.py --pair $(SCAN)/channel_pair.v --top $(SCAN)/elbe_top.v \
+	  --plan $(SCAN)/scan_plan.sv --swap $(SCAN)/channel_pair_swapped.v | tee $(SCAN)/chains.txt
+
+scan-shift-sim: scan-netlists
+	$(call scan_run,$(SCAN)/channel_pair.v,$(SCAN)/good) || { grep -v warning $(SCAN)/good/scan.log | head -30; false; }
+	grep "SCAN SHIFT PASS" $(SCAN)/good/scan.log
+
+# Two partition flops at the same place in both chains take each other's scan input: the run must fail.
+test-scan-shift: scan-netlists
+	! { $(call scan_run,$(SCAN)/channel_pair_swapped.v,$(SCAN)/swapped); }
+	grep -q "bits wrong" $(SCAN)/swapped/scan.log
+	@echo "swapped scan connections caught: $$(grep -o '[0-9]* of [0-9]* bits wrong' $(SCAN)/swapped/scan.log)"
