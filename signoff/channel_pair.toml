@@ -41,6 +41,15 @@ name = ["pad_out", "pad_oe"]
 modes = ["shift"]
 output_ns = [0.0, 38.0]
 
+# Own SRAM models: the kit's behaviour plus the datasheet rule on A_BIST_EN, checked at every macro.
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/channel_pair/func.sdc"]

@@ -27,6 +27,15 @@ lef = "build/channel_pair/abstract/channel_pair.lef"
 gds = "build/channel_pair/final/channel_pair.gds"
 lib = { slow = "build/channel_pair/abstract/channel_pair_slow.lib", typical = "build/channel_pair/abstract/channel_pair_typ.lib", fast = "build/channel_pair/abstract/channel_pair_fast.lib" }
 
+# Own SRAM models: the kit's behaviour plus the datasheet rule on A_BIST_EN, checked at every macro.
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/elbe_top/func.sdc"]

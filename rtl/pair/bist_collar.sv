@@ -70,16 +70,33 @@ module bist_collar #(
   logic [ADDR_WIDTH-1:0] bist_addr_q;
   logic [31:0]           bist_din_q;
 
+  // A reset must not switch the macro's BIST multiplexer in the cycle after a BIST access.
+  // The memory enables drop with the reset, and the BIST enable follows two edges later.
+  logic reset_late_n;
+
+  sync_2ff u_reset_late (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .data_in (rst_n),
+    .data_out(reset_late_n)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_late_n) begin
+      bist_en_q <= 1'b0;
+    end else begin
+      bist_en_q <= bist_enable;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_en_q <= 1'b0;
       bist_men_q <= 1'b0;
       bist_wen_q <= 1'b0;
       bist_ren_q <= 1'b0;
       bist_addr_q <= '0;
       bist_din_q <= '0;
     end else begin
-      bist_en_q <= bist_enable;
       bist_men_q <= (bist_write | bist_read) & in_range;
       bist_wen_q <= bist_write & in_range;
       bist_ren_q <= bist_read & in_range;
