@@ -94,6 +94,7 @@ module spi_port (
   // HELD REQUEST AND STATUS
   // These outlive the frame, so spi_cs_n does not reset them.
   logic local_failed;
+  logic load_check;              // read data loads at this falling edge
 
   always_ff @(posedge spi_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,7 +103,12 @@ module spi_port (
       request_address <= '0;
       request_data <= '0;
       local_failed <= 1'b0;
+      load_check <= 1'b0;
     end else begin
+      // A late read is caught at the next rising edge, even one in a later
+      // frame, because the host may raise spi_cs_n right after the data load.
+      load_check <= (bit_count == 7'd31) && frame_read && frame_issued;
+
       if (issue && issue_allowed) begin
         request_toggle <= ~request_toggle;
         request_write <= issue_write;
@@ -113,7 +119,7 @@ module spi_port (
         end
       end else if (issue) begin
         local_failed <= 1'b1;
-      end else if (bit_count == 7'd32 && frame_read && frame_issued && !answered) begin
+      end else if (load_check && !answered) begin
         local_failed <= 1'b1;
       end
     end
@@ -122,16 +128,20 @@ module spi_port (
   // TRANSMIT
   // The first status bit is the reset value, because mode 0 gives no falling
   // edge before the first rising edge. Flags load after two rising edges.
+  // A refused access or a late read shows done and failed at once, and the
+  // acknowledge of an earlier access must not change that.
   logic [31:0] transmit_shift;
+  logic        status_done;
   logic        status_failed;
 
+  assign status_done = answered || local_failed;
   assign status_failed = local_failed || (answered && answer_failed);
 
   always_ff @(negedge spi_clk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
       transmit_shift <= 32'h8000_0000;
     end else if (bit_count == 7'd2) begin
-      transmit_shift <= {answered, status_failed, core_in_reset_sync, 29'd0};
+      transmit_shift <= {status_done, status_failed, core_in_reset_sync, 29'd0};
     end else if (bit_count == 7'd32 && frame_read) begin
       transmit_shift <= (frame_issued && answered) ? answer_data : 32'hFFFF_FFFF;
     end else begin
