@@ -338,6 +338,17 @@ module elbe_tb;
     last_status = status;
   endfunction
 
+  // Status bytes that a frame must show in full
+  localparam logic [7:0] STATUS_DONE = 8'hA0;
+  localparam logic [7:0] STATUS_FAILED = 8'hB0;       // done and failed
+  localparam logic [7:0] STATUS_BUSY = 8'h80;
+  localparam logic [7:0] STATUS_AFTER_RST_N = 8'hA0;  // done, not failed, core in reset not judged
+
+  function automatic void check_status_byte(logic [7:0] status, logic [7:0] expected, string where);
+    check(status == expected, $sformatf("%s: status byte %02h, expected %02h", where, status, expected));
+    last_status = status;
+  endfunction
+
   function automatic void issued(logic [1:0] outcome);
     spi_failed_before = spi_failed_expected;
     spi_failed_expected = outcome;
@@ -1119,14 +1130,18 @@ module elbe_tb;
   endtask
 
   // Mean upload spacing, in core cycles, over the records that arrived while a backlog waited.
-  task automatic report_upload_rate();
+  // Only the workload prints the figure, other runs print the same measurement under their own label.
+  task automatic report_upload_rate(string label = "");
     real per_record;
     check(record_times.size() > 100, $sformatf("backlog drained only %0d records", record_times.size()));
     if (record_times.size() > 100) begin
       per_record = (record_times[record_times.size() - 1] - record_times[0]) / period_ns
                    / real'(record_times.size() - 1);
-      $display("FIGURE upload_cycles_per_record %0.2f", per_record);
-      check(per_record <= 4.0 + 1e-6, $sformatf("upload takes %0.2f cycles per record", per_record));
+      if (label == "")
+        $display("FIGURE upload_cycles_per_record %0.2f", per_record);
+      else
+        $display("upload cycles per record, %s: %0.2f over %0d records", label, per_record, record_times.size());
+      check(per_record <= 4.0 + 1e-6, $sformatf("upload takes %0.2f cycles per record %s", per_record, label));
     end
   endtask
 
@@ -1494,7 +1509,7 @@ module elbe_tb;
     logic [63:0] bits;
     logic [31:0] value;
     spi_frame(1'b1, REG_ID, 32'd0, bits);
-    check(bits[63:60] == 4'b1010 && bits[58:0] == {3'b000, 24'd0, 32'hE1BE_0001},
+    check(bits[63:60] == STATUS_AFTER_RST_N[7:4] && bits[58:0] == {3'b000, 24'd0, 32'hE1BE_0001},
           $sformatf("%s: first read frame MISO %016h", where, bits));
     issued(2'd0);
     spi_frame(1'b0, REG_STAGE + 16'd31, 32'h5A5A_0F0F, bits);
@@ -1560,6 +1575,145 @@ module elbe_tb;
           active_channels--;
         end
       join_none
+  endtask
+
+  // CORE CLOCK RATIO
+  // At 8 ns every access is acknowledged long before the next frame can issue one. The handshake
+  // cases slow core_clk instead, and the upload_clk period check restarts at each change.
+  localparam real SLOW_CORE_NS = 4000.0;
+
+  task automatic set_core_period(real period);
+    @(negedge core_clk);
+    period_ns = period;
+    upload_last_rise = 0;
+  endtask
+
+  task automatic soft_reset_expected(longint write_edge);
+    model.reset_all();
+    model.origin_pending = 1'b1;
+    model.origin_low = write_edge + 16;
+    model.origin_high = write_edge + 48;
+    for (int c = 0; c < 8; c++)
+      board.restart(c);
+  endtask
+
+  // REFUSED AND LATE ACCESSES
+  task automatic refused_accesses();
+    logic [63:0] bits;
+    logic [31:0] value;
+
+    reg_write(REG_STAGE + 16'd23, 32'h0000_2323);
+    set_core_period(SLOW_CORE_NS);
+
+    // accepted write, then a write and a read that complete while it is still outstanding
+    spi_frame(1'b0, REG_STAGE + 16'd19, 32'h0000_1919, bits);
+    check_status_byte(bits[63:56], STATUS_DONE, "first write on the slow core");
+    model.write(REG_STAGE + 16'd19, 32'h0000_1919);
+    spi_frame(1'b0, REG_STAGE + 16'd23, 32'h0000_DEAD, bits);
+    check_status_byte(bits[63:56], STATUS_BUSY, "write behind an outstanding write");
+    spi_frame(1'b1, REG_ID, 32'd0, bits);
+    check_status_byte(bits[63:56], STATUS_FAILED, "read after a refused write");
+    check(bits[31:0] == 32'hFFFF_FFFF, $sformatf("refused read returns %08h", bits[31:0]));
+
+    // The first write is acknowledged while no frame runs. Its acknowledge is taken in at the start of
+    // the next frame and must leave the refusal in the status byte.
+    cycles(8);
+    spi_frame(1'b1, REG_ID, 32'd0, bits);
+    check_status_byte(bits[63:56], STATUS_FAILED, "late acknowledge of the first write");
+    check(bits[31:0] == 32'hFFFF_FFFF, $sformatf("read with no acknowledge by edge 32 returns %08h", bits[31:0]));
+
+    // the late read stays failed after its own acknowledge
+    cycles(8);
+    set_core_period(8.0);
+    spi_frame(1'b1, REG_ID, 32'd0, bits);
+    check_status_byte(bits[63:56], STATUS_FAILED, "late read after its acknowledge");
+    check(bits[31:0] == 32'hE1BE_0001, $sformatf("ID reads %08h after the slow accesses", bits[31:0]));
+    issued(2'd0);
+    issued(2'd0);
+    reg_read(REG_ID, value);
+    check_status_byte(last_status, STATUS_DONE, "read after the late read");
+    reg_check(REG_STAGE + 16'd19, "write acknowledged late");
+    reg_check(REG_STAGE + 16'd23, "refused write");
+  endtask
+
+  // An access completed at every point from just after the reset write until long after it. Whether it
+  // is refused, refused for the reset, or issued and cut by the reset, it fails and never runs.
+  task automatic access_across_reset();
+    logic [63:0] bits;
+    logic [7:0]  status;
+    longint      write_edge;
+    int          seen_done = 0;
+
+    for (int step = 0; step < 48; step++) begin
+      set_core_period(SLOW_CORE_NS);
+      spi_frame(1'b0, REG_CONTROL, 32'h1, bits);
+      check_status_byte(bits[63:56], STATUS_DONE, $sformatf("reset write, step %0d", step));
+      write_edge = spi_last_edge;
+      #(real'(step) * 400.0);
+      spi_frame(1'b0, REG_STAGE + 16'd27, 32'h2727_0000 + 32'(step), bits);
+      status = bits[63:56];
+      check(status[7:6] == 2'b10 && status[2:0] == 3'd0 && !(status[5] && status[4]),
+            $sformatf("write after the reset write, step %0d: status byte %02h", step, status));
+      if (status[5] && !status[3])
+        seen_done++;
+      cycles(32);
+      set_core_period(8.0);
+      soft_reset_expected(write_edge);
+      spi_frame(1'b1, REG_STAGE + 16'd27, 32'd0, bits);
+      check_status_byte(bits[63:56], STATUS_FAILED, $sformatf("write around the software reset, step %0d", step));
+      check(bits[31:0] == 32'd0, $sformatf("write around the software reset ran, step %0d: %08h", step, bits[31:0]));
+      issued(2'd0);
+      issued(2'd0);
+    end
+    $display("accesses issued after the reset write was seen done: %0d of 48", seen_done);
+    check(seen_done > 0, "no step reached the window between the reset acknowledge and the reset");
+    reg_check(REG_STAGE + 16'd27, "after the steps around the software reset");
+  endtask
+
+  // rst_n while a write waits on the slow core: it is lost and never runs afterwards
+  task automatic access_lost_at_rst_n();
+    logic [63:0] bits;
+    set_core_period(SLOW_CORE_NS);
+    spi_frame(1'b0, REG_STAGE + 16'd27, 32'h2727_FFFF, bits);
+    check_status_byte(bits[63:56], STATUS_DONE, "write before rst_n on the slow core");
+    pulse_rst_n(20.0);
+    set_core_period(8.0);
+    cycles(2);
+    first_frames("rst_n with a write pending");
+    reg_check(REG_STAGE + 16'd27, "write pending at rst_n");
+  endtask
+
+  // RESETS DURING AN UPLOAD
+  // A software reset or MBIST start lands in each cycle of the four-cycle record while the backlog
+  // drains. The uploaded stream must stay an exact prefix of each channel, so a cut or false record fails.
+  task automatic reset_in_record(logic [31:0] control, int offset);
+    logic [31:0] status;
+    longint      write_edge;
+    configure(0, PROTOCOL_I2C, 1'b0, 1'b0);
+    configure(1, PROTOCOL_I2C, 1'b0, 1'b0);
+    reg_write(REG_CONTROL, 32'h2);
+    fork
+      start_stop_burst(0, 120);
+      start_stop_burst(1, 120);
+    join
+    cycles(20);
+    reg_write(REG_CONTROL, 32'h0);
+    #(real'(offset) * period_ns / 2.0);
+    reg_write(REG_CONTROL, control);
+    write_edge = spi_last_edge;
+    cycles(40);
+    if (control[0])
+      soft_reset_expected(write_edge);
+    else begin
+      model.reset_channels();
+      for (int c = 0; c < 8; c++)
+        board.restart(c);
+      upload_forbid = 1'b1;
+      mbist_wait(status);
+      upload_forbid = 1'b0;
+      check(status[1] && !status[2], $sformatf("MBIST_STATUS %08h after a start during an upload", status));
+    end
+    check(uploads_forbidden == 0, $sformatf("%0d records uploaded during MBIST", uploads_forbidden));
   endtask
 
   task automatic run_resets();
@@ -1670,6 +1824,17 @@ module elbe_tb;
     reg_read(REG_MBIST_STATUS, value);
     check(value == 32'd0, $sformatf("MBIST_STATUS %08h after an aborted run", value));
 
+    // software reset and MBIST start in each half cycle of an upload record
+    for (int offset = 0; offset < 8; offset++)
+      reset_in_record(32'h1, offset);
+    for (int offset = 0; offset < 8; offset++)
+      reset_in_record(32'h4, offset);
+
+    // handshake cases on a slow core, rst_n last
+    access_across_reset();
+    refused_accesses();
+    access_lost_at_rst_n();
+
     // traffic still works after all of it
     for (int c = 0; c < 2; c++)
       configure(c, PROTOCOL_I3C, 1'b1, 1'b0);
@@ -1738,13 +1903,29 @@ module elbe_tb;
     record_times.delete();
     reg_write(REG_CONTROL, 32'h0);
     wait_uploads(40000);
-    report_upload_rate();
+    report_upload_rate("one channel");
     check(board.overflows[0] >= 1, "no overflow record");
     check(board.marks_received[0] == 1, $sformatf("%0d trigger marks on channel 0", board.marks_received[0]));
     expected_drops = model.channel[0].formed - board.matched[0] + 1;
     channel_read(0, OFS_RING_STATUS, value);
     check(value[31:16] == 16'(expected_drops > 65535 ? 65535 : expected_drops),
           $sformatf("RING_STATUS %08h, %0d records and marks dropped", value, expected_drops));
+
+    // one partition: both channels of partition 0 behind the hold
+    configure(1, PROTOCOL_I2C, 1'b0, 1'b0);
+    reg_write(REG_CONTROL, 32'h2);
+    held_from = upload_records;
+    fork
+      start_stop_burst(0, 200);
+      start_stop_burst(1, 200);
+    join
+    cycles(50);
+    check(upload_records == held_from, $sformatf("%0d records uploaded while the upload was held",
+                                                 upload_records - held_from));
+    record_times.delete();
+    reg_write(REG_CONTROL, 32'h0);
+    wait_uploads(40000);
+    report_upload_rate("one partition");
   endtask
 
   // MAIN
