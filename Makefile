@@ -7,7 +7,7 @@ THREADS ?= 4
 
 include tools/tools.mk
 
-.PHONY: synth-pair synth-top place-pair place-top route-pair route-top abstract-pair global-route-top equiv-pair equiv-top FORCE
+.PHONY: synth-pair synth-top place-pair place-top route-pair eco-pair route-top abstract-pair global-route-top equiv-pair equiv-top FORCE
 FORCE:
 
 # SOURCES
@@ -30,6 +30,13 @@ define export_stage
 	STAGE_DB=$(1) STAGE_DEF=$(2) $(PNR_EXE) -no_init -exit -no_splash flow/common/write_def.tcl > $(2).log 2>&1
 	STAGE_DEF=$(2) STAGE_LEVEL=$(3) PAIR_LEF=$(ROOT)/$(PAIR)/abstract/channel_pair.lef QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit -no_splash \
 	  flow/common/picture.tcl > $(2:.def=.png).log 2>&1 || echo "no picture of $(2)"
+endef
+
+# Slack of a saved stage by corner, in one mode and with the given parasitics.
+# $(call stage_timing,FLOW CALL,STAGE,SDC,PARASITICS,REPORT)
+define stage_timing
+	$(1) run RUN_SCRIPT=$(ROOT)/flow/common/stage_timing.tcl RUN_LOG_NAME_STEM=$(2)_timing \
+	  STAGE_NAME=$(2) STAGE_SDC=$(ROOT)/$(3) STAGE_PARASITICS=$(4) > $(5) 2>&1
 endef
 
 # CHANNEL PAIR
@@ -76,9 +83,22 @@ $(PAIR)/routed.def: $(PAIR)/cts.def
 
 route-pair: $(PAIR)/routed.def
 
+# Timing closes on extracted wires: the routed database is repaired where it misses and routed again
+# around the changes. Its output feeds the abstracts, so the top sees the repaired partition.
+$(PAIR)/eco.def: $(PAIR)/routed.def flow/common/eco.tcl
+	rm -f $(PAIR_RESULTS)/5_4_eco.odb
+	$(PAIR_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(PAIR_RESULTS)/5_4_eco.odb
+	$(call export_stage,$(PAIR_RESULTS)/5_4_eco.odb,$@,pair)
+	$(call stage_timing,$(PAIR_ORFS),5_4_eco,constraints/channel_pair/func.sdc,extracted,$(PAIR)/eco_timing.rpt)
+
+eco-pair: $(PAIR)/eco.def
+
 # One session a corner: with several loaded, the fast view takes the slow clock-to-output. The views
 # are timed without the driving cells, which name the slow library and would enter every arc.
-$(PAIR)/abstract.stamp: $(PAIR)/routed.def
+$(PAIR)/abstract.stamp: $(PAIR)/eco.def
+	cp $(PAIR_RESULTS)/5_4_eco.odb $(PAIR_RESULTS)/5_route.odb
+	cp $(PAIR_RESULTS)/5_4_eco.sdc $(PAIR_RESULTS)/5_route.sdc
 	$(PAIR_ORFS) do-finish do-gds
 	sed -i '/^set_driving_cell/d' $(PAIR_RESULTS)/6_final.sdc
 	mkdir -p $(PAIR)/abstract $(PAIR)/final
@@ -134,12 +154,14 @@ $(TOP)/cts.def: $(TOP)/placed.def
 $(TOP)/global_route.def: $(TOP)/cts.def
 	$(TOP_ORFS) do-5_1_grt
 	$(call export_stage,$(TOP_RESULTS)/5_1_grt.odb,$@,top)
+	$(call stage_timing,$(TOP_ORFS),5_1_grt,constraints/elbe_top/func.sdc,global_routing,$(TOP)/global_route_timing.rpt)
 
 global-route-top: $(TOP)/global_route.def
 
 $(TOP)/routed.def: $(TOP)/cts.def
 	$(TOP_ORFS) do-route
 	$(call export_stage,$(TOP_RESULTS)/5_route.odb,$@,top)
+	$(call stage_timing,$(TOP_ORFS),5_route,constraints/elbe_top/func.sdc,extracted,$(TOP)/routed_timing.rpt)
 
 route-top: $(TOP)/routed.def
 

@@ -17,6 +17,13 @@ MACRO_SPACING = 20.0
 CHANNEL_WIDTH = 40.0
 CHANNEL_KEEPOUT = 40.0
 CENTRAL_COLUMN = 190.0
+# A staging SRAM stands at an outer end of the band, at most this far in from the partitions' outer edge.
+BAND_END = 10.0
+# Rows in front of an SRAM pin edge: the capture and BIST registers of one macro (about 133 flops and
+# 300 gates, 11,500 um2) at 66% along its 416.64 um edge, plus the 6 um wiring channel.
+PIN_STRIP = 48.0
+# Gates allowed between a chain's last flop and its pad, besides buffers and inverters (the test multiplexer).
+TAIL_GATES = 2
 CHAIN_SPREAD = 0.05
 CHAINS_PER_PARTITION = 2
 PARTITIONS = 4
@@ -328,6 +335,19 @@ def pin_edge(macro, orient):
     return nearest_edge((0, 0, width, height), *local_point(macro, orient, x, y))[0]
 
 
+def strip_depth(box, edge, obstacles, boundary):
+    """Free depth in front of one edge of a box, up to the nearest obstacle across it or the boundary."""
+    axis = 0 if edge in ("west", "east") else 1
+    across = 1 - axis
+    facing = [other for other in obstacles if other != box
+              and min(other[across + 2], box[across + 2]) - max(other[across], box[across]) > 1e-6]
+    if edge in ("south", "west"):
+        limit = max([other[axis + 2] for other in facing if other[axis + 2] <= box[axis] + 1e-6] + [boundary[axis]])
+        return box[axis] - limit
+    limit = min([other[axis] for other in facing if other[axis] >= box[axis + 2] - 1e-6] + [boundary[axis + 2]])
+    return limit - box[axis + 2]
+
+
 def transform_box(outer, place, box):
     corners = [local_point(outer, place[3], x, y) for x in (box[0], box[2]) for y in (box[1], box[3])]
     xs = [corner[0] + place[1] for corner in corners]
@@ -559,17 +579,29 @@ def check_partition(report, level):
     check_halos(report, level, key, blocks)
     images = [boxes[block] for block in blocks if design.components[block][0] == IMAGE_SRAM]
     rings = [boxes[block] for block in blocks if design.components[block][0] == RING_SRAM]
-    north = max((die[3] - box[3] for box in boxes.values()), default=die[3])
+    north = min((die[3] - box[3] for box in boxes.values()), default=die[3])
     in_order = bool(images) and bool(rings) and max(box[2] for box in images) <= min(box[0] for box in rings)
-    report.item(key, "macro_row", len(images) == 2 and len(rings) == 2 and in_order and north <= MACRO_SPACING,
-                f"{len(images)} image and {len(rings)} ring SRAMs, images at the pad end: {'yes' if in_order else 'no'}, "
-                f"furthest {north:.2f} um below the north edge (at most {MACRO_SPACING:g})")
+    rows = sorted({round(box[3], 1) for box in boxes.values()}, reverse=True)
+    paired = len(images) == 2 and len(rings) == 2 and all(
+        any(abs(image[3] - ring[3]) <= MACRO_SPACING for ring in rings) for image in images)
+    stacked = len(images) == 2 and len(rings) == 2 and min(images, key=lambda box: box[1])[3] <= max(images, key=lambda box: box[1])[1] \
+        and min(rings, key=lambda box: box[1])[3] <= max(rings, key=lambda box: box[1])[1]
+    report.item(key, "macro_rows", in_order and paired and stacked and north <= MACRO_SPACING,
+                f"{len(images)} image and {len(rings)} ring SRAMs in {'two rows' if paired and stacked else 'no two rows'}, "
+                f"images at the pad end: {'yes' if in_order else 'no'}, "
+                f"north row {north:.2f} um below the north edge (at most {MACRO_SPACING:g})")
     facing = {plain(block): (design.components[block][1][3], pin_edge(level.master(block), design.components[block][1][3]))
               for block in blocks}
     wrong = [name for name, (_, edge) in facing.items() if edge != "south"]
     report.item(key, "macro_orientation", bool(blocks) and not wrong,
                 f"orientations {', '.join(sorted({orient for orient, _ in facing.values()}))}, "
                 f"{len(blocks) - len(wrong)} of {len(blocks)} with pins facing south")
+    depths = {plain(block): strip_depth(boxes[block], facing[plain(block)][1] or "south", list(boxes.values()), die)
+              for block in blocks}
+    shallow = min(depths, key=depths.get) if depths else None
+    report.item(key, "pin_strips", bool(depths) and depths[shallow] >= PIN_STRIP,
+                f"{depths[shallow] if depths else 0.0:.2f} um of rows in front of {shallow or 'no macro'} "
+                f"(at least {PIN_STRIP:g} in front of every pin edge)")
 
     # Pins
     misplaced = []
@@ -587,10 +619,13 @@ def check_partition(report, level):
         pad_side += wanted == "west"
         if edge != wanted or gap > 2.0:
             misplaced.append(f"{name} on {edge}")
+        elif wanted == "south" and x + (x0 + x1) / 2 < (die[0] + die[2]) / 2:
+            misplaced.append(f"{name} on the west half of the band edge")
         if LAYER_ORDER.index(layer) > LAYER_ORDER.index(PARTITION_LAYERS["max_routing"]):
             misplaced.append(f"{name} on {layer}")
     report.item(key, "pin_sides", not misplaced,
-                f"{pad_side} pad and scan_in pins west, {len(design.pins) - pad_side} others south or supply; "
+                f"{pad_side} pad and scan_in pins west, {len(design.pins) - pad_side} others on the east half of the south "
+                f"edge or supply; "
                 + (f"{len(misplaced)} wrong, first {misplaced[0]}" if misplaced else "none wrong"))
 
     # Layers
@@ -672,8 +707,10 @@ def check_top(report, level, partition, partition_lengths):
                 f"partition {wanted[0]:.2f} x {wanted[1]:.2f}")
 
     # Utilization
+    # The plain channels carry wiring, so the top's own area is the band and the rim round the partitions.
     core = design.core()
-    own = area(core) - sum(area(box) for box in pair_box.values())
+    lanes = [(pair_box[0][2], pair_box[0][1], pair_box[2][0], core[3]), (pair_box[1][2], core[1], pair_box[3][0], pair_box[1][3])]
+    own = area(core) - sum(area(box) for box in pair_box.values()) - sum(area(lane) for lane in lanes)
     check_utilization(report, level, key, level.logic_cells() + staging, own)
 
     # Partitions
@@ -690,12 +727,12 @@ def check_top(report, level, partition, partition_lengths):
                 + (f"; wrong: {', '.join(wrong)}" if wrong else ""))
 
     # Macros in top coordinates
+    outer_macro = Macro(partition.design.name)
+    outer_macro.width, outer_macro.height = width, height
     inner = []
     for index, name in pairs.items():
         place = design.components[name][1]
-        outer = Macro(partition.design.name)
-        outer.width, outer.height = width, height
-        inner += [transform_box(outer, place, partition.box(block)) for block in partition.blocks()]
+        inner += [transform_box(outer_macro, place, partition.box(block)) for block in partition.blocks()]
     macro_boxes = inner + [level.box(name) for name in staging]
 
     # Plain channels
@@ -713,7 +750,9 @@ def check_top(report, level, partition, partition_lengths):
 
     # Staging SRAMs
     band_box = (die[0], max(pair_box[1][3], pair_box[3][3]), die[2], min(pair_box[0][1], pair_box[2][1]))
+    outer = (min(box[0] for box in pair_box.values()), max(box[2] for box in pair_box.values()))
     problems = []
+    strips = []
     boxes = sorted((level.box(name), name) for name in staging)
     for box, name in boxes:
         orient = design.components[name][1][3]
@@ -721,12 +760,38 @@ def check_top(report, level, partition, partition_lengths):
             problems.append(f"{plain(name)} {orient}")
         if box[1] < band_box[1] or box[3] > band_box[3] or (box[1] + box[3]) / 2 < (band_box[1] + band_box[3]) / 2:
             problems.append(f"{plain(name)} not in the north half of the band")
-    column = boxes[1][0][0] - boxes[0][0][2] if len(boxes) == 2 else 0.0
-    if len(boxes) != 2 or not boxes[0][0][2] <= centre_x <= boxes[1][0][0] or column < CENTRAL_COLUMN:
+        depth = strip_depth(box, "south", macro_boxes + list(pair_box.values()), die)
+        strips.append(depth)
+        if depth < PIN_STRIP:
+            problems.append(f"{plain(name)} has {depth:.2f} um of rows in front")
+    ends = (boxes[0][0][0] - outer[0], outer[1] - boxes[-1][0][2]) if len(boxes) == 2 else (math.inf, math.inf)
+    if max(abs(end) for end in ends) > BAND_END:
+        problems.append(f"SRAMs {ends[0]:.2f} and {ends[1]:.2f} um in from the band ends")
+    column = (boxes[0][0][2], boxes[1][0][0]) if len(boxes) == 2 else (centre_x, centre_x)
+
+    # Every band pin of a partition must lie between the two SRAMs, so that no partition wire crosses one.
+    band_pins = []
+    for index, name in pairs.items():
+        place = design.components[name][1]
+        for pin_name, pin in partition.design.pins.items():
+            if pin["special"] or pin["use"] in ("POWER", "GROUND") or pin["place"] is None or not pin["shapes"]:
+                continue
+            _, x0, y0, x1, y1 = pin["shapes"][0]
+            x, y = pin["place"][0] + (x0 + x1) / 2, pin["place"][1] + (y0 + y1) / 2
+            if nearest_edge(partition.design.die, x, y)[0] == "south":
+                band_pins.append((transform_box(outer_macro, place, (x, y, x, y))[0], f"u_pair{index}/{pin_name}"))
+    blocked = [pin for pin in band_pins if not column[0] <= pin[0] <= column[1]]
+    if blocked:
+        problems.append(f"{len(blocked)} partition band pins outside the central column, first {blocked[0][1]}")
+    if column[1] - column[0] < CENTRAL_COLUMN:
         problems.append("no central column between two SRAMs")
+    span = (min(pin[0] for pin in band_pins), max(pin[0] for pin in band_pins)) if band_pins else (0.0, 0.0)
     report.item(key, "staging_srams", not problems,
-                f"{len(boxes)} SRAMs, central column {column:.2f} um (at least {CENTRAL_COLUMN:g}), band "
-                f"{band_box[3] - band_box[1]:.2f} um high" + (f"; wrong: {', '.join(problems)}" if problems else ""))
+                f"{len(boxes)} SRAMs at the band ends ({min(ends):.2f} to {max(ends):.2f} um in, at most {BAND_END:g}), "
+                f"central column {column[0]:.2f} to {column[1]:.2f} um holding {len(band_pins)} partition band pins "
+                f"({span[0]:.2f} to {span[1]:.2f}), band {band_box[3] - band_box[1]:.2f} um high, "
+                f"{min(strips, default=0.0):.2f} um of rows in front (at least {PIN_STRIP:g})"
+                + (f"; wrong: {', '.join(problems)}" if problems else ""))
     check_halos(report, level, key, staging)
 
     # Pads
@@ -818,14 +883,14 @@ def pad_for(design, port):
     return None
 
 
-def reaches(level, net, target, limit=6):
-    """True if a net reaches the target instance through at most limit cells."""
+def reaches(level, net, target, gates=TAIL_GATES, limit=24):
+    """True if a net reaches the target instance through buffers, inverters and at most a few gates."""
     design = level.design
-    frontier = {net}
+    frontier = [(net, 0)]
     seen = set()
     for _ in range(limit):
-        following = set()
-        for current in frontier:
+        following = []
+        for current, count in frontier:
             for inst, pin in design.nets.get(current, []):
                 if inst == target:
                     return True
@@ -835,8 +900,10 @@ def reaches(level, net, target, limit=6):
                 macro = level.master(inst)
                 if is_flop(macro) or is_latch(macro) or macro.kind.startswith(("BLOCK", "PAD")):
                     continue
-                following.update(design.net_of(inst, out) for out in output_pins(macro))
-        frontier = {item for item in following if item}
+                cost = count + (not PASS_THROUGH.match(macro.name))
+                if cost <= gates:
+                    following += [(design.net_of(inst, out), cost) for out in output_pins(macro)]
+        frontier = [item for item in following if item[0]]
     return False
 
 

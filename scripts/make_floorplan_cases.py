@@ -9,15 +9,24 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "floorplan"
 CHECK = ROOT / "scripts" / "check_floorplan.py"
 
-PARTITION = (1810, 740)
+PARTITION = (1100, 1210)
 ORIGIN = 380
+RIM = 2
 CHANNEL = 40
-BAND = 240
+BAND = 210
 IMAGE = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 RING = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 IMAGE_HEIGHT = 118.78
 RING_HEIGHT = 191.34
 SRAM_WIDTH = 416.64
+IMAGE_X = 40.74
+RING_X = 643.14
+# Chain 5 of the good top leaves as on the placed chip: a repair buffer, the test multiplexer and four
+# repair inverters in front of the pad.
+TAIL_STAGES = [("u_tail_buffer", "sg13g2_buf_1", "A", "X"), ("u_tail_mux", "sg13g2_mux2_2", "A1", "X")] + [(f"u_tail_inv{index}", "sg13g2_inv_8", "A", "Y") for index in range(4)]
+# Band pins stand on the half of the south edge next to the chip's central column.
+BAND_PIN_X = 1040
+SRAM_ROWS = {"u_image0": 1081.08, "u_ring0": 1005.48, "u_image1": 816.48, "u_ring1": 744.66}
 
 
 def dbu(value):
@@ -61,12 +70,9 @@ def supply(layers):
 def partition_parts():
     height = PARTITION[1]
     parts = {"components": [], "pins": [], "nets": [], "special": supply(["Metal5", "TopMetal1"])}
-    row_y = height - 10
-    x = 40.74
-    for name, master, tall in (("u_image0", IMAGE, IMAGE_HEIGHT), ("u_image1", IMAGE, IMAGE_HEIGHT),
-                               ("u_ring0", RING, RING_HEIGHT), ("u_ring1", RING, RING_HEIGHT)):
-        parts["components"].append(component(name, master, x, row_y - tall, "N", "FIXED"))
-        x += SRAM_WIDTH + 20.64
+    for name, y in SRAM_ROWS.items():
+        image = name.startswith("u_image")
+        parts["components"].append(component(name, IMAGE if image else RING, IMAGE_X if image else RING_X, y, "N", "FIXED"))
     for chain in (0, 1):
         first, second, latch = f"u_chain{chain}_a", f"u_chain{chain}_b", f"scan_lockup_{chain}"
         base = 200 + 600 * chain
@@ -86,7 +92,7 @@ def partition_parts():
                              f"+ LAYER Metal3 ( -400 -150 ) ( 400 150 ) + FIXED ( 400 {dbu(100 + 20 * index)} ) N ;")
     for index, (name, direction) in enumerate(south):
         parts["pins"].append(f"- {name} + NET {name} + DIRECTION {direction} + USE SIGNAL + PORT "
-                             f"+ LAYER Metal2 ( -150 -400 ) ( 150 400 ) + FIXED ( {dbu(100 + 20 * index)} 400 ) N ;")
+                             f"+ LAYER Metal2 ( -150 -400 ) ( 150 400 ) + FIXED ( {dbu(BAND_PIN_X - 20 * index)} 400 ) N ;")
     for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         parts["pins"].append(f"- {name} + NET {name} + SPECIAL + DIRECTION INOUT + USE {use} + PORT "
                              f"+ LAYER TopMetal1 ( -2000 -300000 ) ( 2000 300000 ) + FIXED ( 900000 370000 ) N ;")
@@ -159,10 +165,11 @@ def top_parts(pads=None):
     parts["places"] = places
     for index, (x, y, orient) in places.items():
         parts["components"].append(component(f"g_pair\\[{index}\\].u_pair", "channel_pair", x, y, orient, "FIXED"))
-    sram_y = high - 10 - IMAGE_HEIGHT
+    sram_y = high - 2 - IMAGE_HEIGHT
     centre = die[0] / 2
-    parts["components"] += [component("u_staging0", IMAGE, centre - 100.08 - SRAM_WIDTH, sram_y, "N", "FIXED"),
-                            component("u_staging1", IMAGE, centre + 100.08, sram_y, "N", "FIXED")]
+    parts["staging_x"] = (ORIGIN, die[0] - ORIGIN - SRAM_WIDTH)
+    parts["components"] += [component(f"u_staging{index}", IMAGE, x, sram_y, "N", "FIXED")
+                            for index, x in enumerate(parts["staging_x"])]
     for name, master, port, edge, middle in pads or pad_rows():
         parts["components"].append(pad_component(name, master, edge, middle, die))
         if port:
@@ -174,14 +181,20 @@ def top_parts(pads=None):
         flop = f"u_segment{chain}"
         parts["components"].append(component(flop, "sg13g2_sdfrbpq_1", centre - 40 + 10 * chain, ORIGIN + height + 20))
         parts["nets"] += [net(f"scan_head{chain}", (f"u_pad_chan_io_{4 * chain}", "p2c"), (f"g_pair\\[{pair}\\].u_pair", f"scan_in[{local}]")),
-                          net(f"scan_body{chain}", (f"g_pair\\[{pair}\\].u_pair", f"scan_out[{local}]"), (flop, "SCD")),
-                          net(f"scan_tail{chain}", (flop, "Q"), (f"u_pad_upload_data_{chain}", "c2p"))]
+                          net(f"scan_body{chain}", (f"g_pair\\[{pair}\\].u_pair", f"scan_out[{local}]"), (flop, "SCD"))]
+        driver = (flop, "Q")
+        if chain == 5:
+            for name, master, data, out in TAIL_STAGES:
+                parts["components"].append(component(name, master, centre + 20, ORIGIN + height + 30))
+                parts["nets"].append(net(f"{name}_in", driver, (name, data)))
+                driver = (name, out)
+        parts["nets"].append(net(f"scan_tail{chain}", driver, (f"u_pad_upload_data_{chain}", "c2p")))
     return parts
 
 
 def top_def(parts):
     die = parts["die"]
-    lines = header("elbe_top", *die) + rows(ORIGIN - 10, ORIGIN - 10, die[0] - ORIGIN + 10, die[1] - ORIGIN + 10)
+    lines = header("elbe_top", *die) + rows(ORIGIN - RIM, ORIGIN - RIM, die[0] - ORIGIN + RIM, die[1] - ORIGIN + RIM)
     lines += section("COMPONENTS", parts["components"]) + section("PINS", parts["pins"])
     lines += section("SPECIALNETS", parts["special"]) + section("NETS", parts["nets"])
     return "\n".join(lines + ["END DESIGN", ""])
@@ -199,24 +212,38 @@ def partition_cases():
     cases = {}
 
     parts = partition_parts()
-    replace(parts["components"], "u_ring1", component("u_ring1", RING, PARTITION[0] - 30 - SRAM_WIDTH, 538.66, "N", "FIXED"))
+    replace(parts["components"], "u_ring1", component("u_ring1", RING, PARTITION[0] - 30 - SRAM_WIDTH, SRAM_ROWS["u_ring1"], "N", "FIXED"))
     cases["partition_macro_side_margin"] = partition_def(parts)
 
     parts = partition_parts()
-    replace(parts["components"], "u_image1", component("u_image1", IMAGE, 40.74 + SRAM_WIDTH + 10, 611.22, "N", "FIXED"))
+    replace(parts["components"], "u_image1", component("u_image1", IMAGE, IMAGE_X, SRAM_ROWS["u_image0"] - 10 - IMAGE_HEIGHT, "N", "FIXED"))
     cases["partition_macro_spacing"] = partition_def(parts)
 
     parts = partition_parts()
-    parts["components"].append(component("u_stray", "sg13g2_inv_1", 100, 611.22 - 4))
+    parts["components"].append(component("u_stray", "sg13g2_inv_1", 100, SRAM_ROWS["u_image1"] - 4))
     cases["partition_macro_halos"] = partition_def(parts)
 
     parts = partition_parts()
-    replace(parts["components"], "u_ring0", component("u_ring0", RING, 915.3, 538.66, "FS", "FIXED"))
+    for name, y in SRAM_ROWS.items():
+        image = name.startswith("u_image")
+        replace(parts["components"], name, component(name, IMAGE if image else RING, RING_X if image else IMAGE_X, y, "N", "FIXED"))
+    cases["partition_macro_rows"] = partition_def(parts)
+
+    parts = partition_parts()
+    replace(parts["components"], "u_ring0", component("u_ring0", RING, RING_X, SRAM_ROWS["u_ring0"], "FS", "FIXED"))
     cases["partition_macro_orientation"] = partition_def(parts)
+
+    parts = partition_parts()
+    replace(parts["components"], "u_ring1", component("u_ring1", RING, RING_X, SRAM_ROWS["u_ring0"] - 30 - RING_HEIGHT, "N", "FIXED"))
+    cases["partition_pin_strips"] = partition_def(parts)
 
     parts = partition_parts()
     parts["pins"][0] = parts["pins"][0].replace("FIXED ( 400 100000 )", "FIXED ( 300000 400 )")
     cases["partition_pin_sides"] = partition_def(parts)
+
+    parts = partition_parts()
+    parts["pins"][3] = parts["pins"][3].replace(f"FIXED ( {dbu(BAND_PIN_X)} 400 )", "FIXED ( 300000 400 )")
+    cases["partition_pin_sides.half"] = partition_def(parts)
 
     parts = partition_parts()
     parts["special"] = supply(["Metal5", "TopMetal1", "TopMetal2"])
@@ -250,12 +277,32 @@ def top_cases():
     cases["top_channels"] = top_def(parts)
 
     parts = top_parts()
-    replace(parts["components"], "u_staging1", component("u_staging1", IMAGE, parts["die"][0] / 2 + 100.08,
-                                                         ORIGIN + height + 40, "FS", "FIXED"))
+    replace(parts["components"], "u_staging1", component("u_staging1", IMAGE, parts["staging_x"][1],
+                                                         ORIGIN + height + 20, "FS", "FIXED"))
     cases["top_staging_srams"] = top_def(parts)
 
     parts = top_parts()
-    parts["components"].append(component("u_stray", "sg13g2_inv_1", parts["die"][0] / 2 + 100.08 + 100, ORIGIN + height + BAND - 10 + 2))
+    high = parts["places"][0][1]
+    # Still in the north half of the band, with 46 um of rows in front.
+    replace(parts["components"], "u_staging0", component("u_staging0", IMAGE, parts["staging_x"][0],
+                                                         ORIGIN + height + 46, "N", "FIXED"))
+    cases["top_staging_srams.strip"] = top_def(parts)
+
+    # Beside the central column, where the partitions' band wires must pass over the SRAMs.
+    parts = top_parts()
+    centre = parts["die"][0] / 2
+    for index, x in enumerate((centre - 100.08 - SRAM_WIDTH, centre + 100.08)):
+        replace(parts["components"], f"u_staging{index}", component(f"u_staging{index}", IMAGE, x,
+                                                                    high - 2 - IMAGE_HEIGHT, "N", "FIXED"))
+    cases["top_staging_srams.column"] = top_def(parts)
+
+    parts = top_parts()
+    replace(parts["components"], "u_staging1", component("u_staging1", IMAGE, parts["staging_x"][1] - 60,
+                                                         high - 2 - IMAGE_HEIGHT, "N", "FIXED"))
+    cases["top_staging_srams.end"] = top_def(parts)
+
+    parts = top_parts()
+    parts["components"].append(component("u_stray", "sg13g2_inv_1", parts["staging_x"][1] + 100, ORIGIN + height + BAND - 2 - IMAGE_HEIGHT - 4))
     cases["top_macro_halos"] = top_def(parts)
 
     pads = pad_rows()

@@ -3,8 +3,9 @@ set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
 
-# SRAM ROW
-# West to east: the emulator images at the pad end, then the rings. Each pair is sorted by channel.
+# SRAM COLUMNS
+# Emulator images in the west column at the pad end, rings in the east column. Sorted by name, so
+# channel 2p takes the north row beside its own pads and channel 2p+1 the row below.
 set images {}
 set rings {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
@@ -13,34 +14,35 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     RM_IHPSG13_1P_512x32* { lappend rings $inst }
   }
 }
-set row [concat $images $rings]
 
 set edge [expr {ceil(40.0 / 0.48) * 0.48}]
-set total 0.0
-foreach inst $row {
-  set total [expr {$total + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
-}
-set gap [expr {floor(($width - 2 * $edge - $total) / ([llength $row] - 1) / 0.48) * 0.48}]
-if {$gap < 20.0} {
-  error "SRAM row: $gap um between macros, 20 um needed; widen the partition"
+set image_width [ord::dbu_to_microns [[[lindex $images 0] getMaster] getWidth]]
+set ring_width [ord::dbu_to_microns [[[lindex $rings 0] getMaster] getWidth]]
+set ring_height [ord::dbu_to_microns [[[lindex $rings 0] getMaster] getHeight]]
+set ring_x [expr {floor(($width - $edge - $ring_width) / 0.48) * 0.48}]
+if {$ring_x - $edge - $image_width < 20.0} {
+  error "SRAM columns: [expr {$ring_x - $edge - $image_width}] um apart, 20 um needed; widen the partition"
 }
 
-# Pin edges face south into the logic (R0). Macro widths are whole sites, so the row stays on the site grid.
-set x $edge
-foreach inst $row {
-  set master [$inst getMaster]
-  set y [expr {$height - $::env(SRAM_NORTH_MARGIN) - [ord::dbu_to_microns [$master getHeight]]}]
-  set y [expr {floor($y / 3.78) * 3.78}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
-  set x [expr {$x + [ord::dbu_to_microns [$master getWidth]] + $gap}]
+# SRAM ROWS
+# Both macros of a row hang from the same line, pin edges facing south (R0). The north row's pins
+# face a strip of SRAM_ROW_GAP rows above the second row, whose pins face the main logic.
+set row_top [expr {$height - $::env(SRAM_NORTH_MARGIN)}]
+foreach image $images ring $rings {
+  foreach inst [list $image $ring] x [list $edge $ring_x] {
+    set y [expr {floor(($row_top - [ord::dbu_to_microns [[$inst getMaster] getHeight]]) / 3.78) * 3.78}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  }
+  set row_top [expr {$row_top - $ring_height - $::env(SRAM_ROW_GAP)}]
 }
 
 # KEEP-OUTS
-# No cells between the macros, beside them or above them, and a 6 um channel at the pin edge for its wiring.
-set left 0
-foreach inst $row index [lrange [concat $row {{}}] 1 end] {
+# The halo as a hard blockage round each macro, with a 6 um channel at the pin edge for its wiring. No
+# cells between the north row and the die edge.
+set margin [ord::microns_to_dbu 6]
+foreach inst [concat $images $rings] {
   set box [$inst getBBox]
-  set right [expr {$index eq "" ? [$die xMax] : [[$index getBBox] xMin]}]
-  odb::dbBlockage_create $block $left [expr {[$box yMin] - [ord::microns_to_dbu 6]}] $right [$die yMax]
-  set left [$box xMax]
+  set north [expr {$inst in [list [lindex $images 0] [lindex $rings 0]] ? [$die yMax] : [$box yMax] + $margin}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] $north
 }

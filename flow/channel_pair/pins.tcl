@@ -40,12 +40,14 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 
 # BAND EDGE
-# East to west: clock and test pins at the corner nearest the chip's central column, then the record
-# upload and trigger ports, the timestamp, the register port and the BIST bus.
-set band_pins [concat clk rst_n test_mode scan_en \
+# All band pins sit on the half next to the chip's central column, so that no partition wire in the top
+# passes over a staging SRAM at the outer end of the band. Clock and test pins take the corner, then come
+# the record upload and trigger ports, the timestamp, the register port and the BIST bus.
+place_row {clk rst_n test_mode scan_en} south [expr {$width - 30}] [expr {$width - 60}]
+set band_pins [concat \
   [ports rec_avail*] [ports rec_pop*] rec_valid rec_chan [ports rec_data*] \
   trig_mark [ports trig_hit*] [ports time_count*] chan_reset \
   reg_req reg_write [ports reg_addr*] [ports reg_wdata*] reg_ack [ports reg_rdata*] \
   bist_enable bist_clear bist_write bist_read [ports bist_background*] [ports bist_addr*] [ports bist_fail*] bist_done \
   [ports scan_out*]]
-place_row $band_pins south [expr {$width - 30}] 30
+place_row $band_pins south [expr {$width - 70}] [expr {$width / 2.0}]

@@ -76,4 +76,7 @@ foreach inst [$block getInsts] {
   $buffer setPlacementStatus PLACED
   puts "SRAM clock: [$inst getName] from [$source getName], leaf arrival $leaf ns"
 }
+
+# The new buffers get their supply pins here, since the flow connects supplies again only at the end.
+global_connect
 detailed_placement

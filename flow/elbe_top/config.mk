@@ -21,19 +21,23 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 # Pad frame: rows 140 um inside the die edge and 180 um deep, then 60 um for the core ring.
-# Core: two partitions and the north channel across, two partitions and the band up.
-export PARTITION_WIDTH ?= 1810
-export PARTITION_HEIGHT ?= 740
+# Core: two partitions and the north channel across, two partitions and the band up. The band height
+# brings the top's own cells and staging SRAMs to 66% of the band and the core rim. The channels hold
+# wiring and repair buffers only.
+export PARTITION_WIDTH ?= 1100
+export PARTITION_HEIGHT ?= 1210
 export CHANNEL_WIDTH ?= 40
-export BAND_HEIGHT ?= 240
+export BAND_HEIGHT ?= 210
 CORE_X0 := 380
 CORE_X1 := $(shell echo "$(CORE_X0) + 2 * $(PARTITION_WIDTH) + $(CHANNEL_WIDTH)" | bc)
 CORE_Y1 := $(shell echo "$(CORE_X0) + 2 * $(PARTITION_HEIGHT) + $(BAND_HEIGHT)" | bc)
 export DIE_AREA = 0 0 $(shell echo "$(CORE_X1) + $(CORE_X0)" | bc) $(shell echo "$(CORE_Y1) + $(CORE_X0)" | bc)
-# The core reaches 10 um past the partitions, so that snapping to rows keeps them inside.
+# The core reaches 2 um past the partitions, which place_macro moves by less than 0.5 um. The north
+# and east edges are set 4 um out because the rows cut them back to the site grid. Every micron of
+# this rim adds about 10,000 um2 to the top's own area.
 export PARTITION_ORIGIN = $(CORE_X0)
-export CORE_AREA = $(shell echo "$(CORE_X0) - 10" | bc) $(shell echo "$(CORE_X0) - 10" | bc) \
-  $(shell echo "$(CORE_X1) + 10" | bc) $(shell echo "$(CORE_Y1) + 10" | bc)
+export CORE_AREA = $(shell echo "$(CORE_X0) - 2" | bc) $(shell echo "$(CORE_X0) - 2" | bc) \
+  $(shell echo "$(CORE_X1) + 4" | bc) $(shell echo "$(CORE_Y1) + 4" | bc)
 export MAKE_TRACKS = $(COMMON)/tracks.tcl
 export FOOTPRINT_TCL = $(HERE)pads.tcl
 export POST_FLOORPLAN_TCL = $(COMMON)/scan_swap.tcl

@@ -3,14 +3,14 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN channel_pair ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 1810000 740000 ) ;
-ROW ROW_0 CoreSite 2400 3780 N DO 3760 BY 1 STEP 480 0 ;
-ROW ROW_1 CoreSite 2400 729540 FS DO 3760 BY 1 STEP 480 0 ;
+DIEAREA ( 0 0 ) ( 1100000 1210000 ) ;
+ROW ROW_0 CoreSite 2400 3780 N DO 2281 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 2400 1202040 FS DO 2281 BY 1 STEP 480 0 ;
 COMPONENTS 12 ;
-- u_image0 RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 40740 611220 ) N ;
-- u_image1 RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 478020 611220 ) N ;
-- u_ring0 RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 915300 538660 ) N ;
-- u_ring1 RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 1363360 538660 ) N ;
+- u_image0 RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 40740 1081080 ) N ;
+- u_ring0 RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 643140 1005480 ) N ;
+- u_image1 RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 40740 816480 ) N ;
+- u_ring1 RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 653360 744660 ) N ;
 - u_chain0_a sg13g2_sdfrbpq_1 + PLACED ( 200000 100000 ) N ;
 - u_chain0_b sg13g2_sdfrbpq_1 + PLACED ( 220000 100000 ) N ;
 - scan_lockup_0 sg13g2_dllrq_1 + PLACED ( 240000 100000 ) N ;
@@ -24,9 +24,9 @@ PINS 8 ;
 - pad_in[0] + NET pad_in[0] + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal3 ( -400 -150 ) ( 400 150 ) + FIXED ( 400 100000 ) N ;
 - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal3 ( -400 -150 ) ( 400 150 ) + FIXED ( 400 120000 ) N ;
 - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal3 ( -400 -150 ) ( 400 150 ) + FIXED ( 400 140000 ) N ;
-- clk + NET clk + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal2 ( -150 -400 ) ( 150 400 ) + FIXED ( 100000 400 ) N ;
-- scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal2 ( -150 -400 ) ( 150 400 ) + FIXED ( 120000 400 ) N ;
-- scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal2 ( -150 -400 ) ( 150 400 ) + FIXED ( 140000 400 ) N ;
+- clk + NET clk + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal2 ( -150 -400 ) ( 150 400 ) + FIXED ( 1040000 400 ) N ;
+- scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal2 ( -150 -400 ) ( 150 400 ) + FIXED ( 1020000 400 ) N ;
+- scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal2 ( -150 -400 ) ( 150 400 ) + FIXED ( 1000000 400 ) N ;
 - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER + PORT + LAYER TopMetal1 ( -2000 -300000 ) ( 2000 300000 ) + FIXED ( 900000 370000 ) N ;
 - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND + PORT + LAYER TopMetal1 ( -2000 -300000 ) ( 2000 300000 ) + FIXED ( 900000 370000 ) N ;
 END PINS

@@ -20,15 +20,19 @@ export ADDITIONAL_TYP_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p2
 export CORNERS = slow fast
 
 # FLOORPLAN
-# Width is set by the SRAM row, height by 66% utilization of the partition's own cells and macros.
-export PARTITION_WIDTH ?= 1810
-export PARTITION_HEIGHT ?= 740
+# Two SRAM rows set the width. The height brings the routed cells and macros (0.875 mm2) to 66%.
+export PARTITION_WIDTH ?= 1100
+export PARTITION_HEIGHT ?= 1210
 export DIE_AREA = 0 0 $(PARTITION_WIDTH) $(PARTITION_HEIGHT)
 export CORE_AREA = 2.4 3.78 $(shell echo "$(PARTITION_WIDTH) - 2.4" | bc) $(shell echo "$(PARTITION_HEIGHT) - 3.78" | bc)
 export MAKE_TRACKS = $(COMMON)/tracks.tcl
 export FOOTPRINT_TCL = $(HERE)pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(HERE)macros.tcl
+export SRAM_NORTH_MARGIN = 10
+# Rows between the two SRAM rows, for the north row's capture and BIST registers (48 um) and its wiring.
+export SRAM_ROW_GAP = 70
+export MACRO_PLACE_HALO = 6 6
 export PDN_TCL = $(HERE)pdn.tcl
 export SCAN_CHAINS = {scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}
 
@@ -56,7 +60,5 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(COMMON)/fastroute.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
-export SRAM_NORTH_MARGIN = 10
-export MACRO_PLACE_HALO = 6 6
 export FLOW_COMMON = $(COMMON)
 export SCAN_LOCKUP = 1

@@ -3,104 +3,110 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN elbe_top ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 4420000 2480000 ) ;
-ROW ROW_0 CoreSite 370000 370000 N DO 7666 BY 1 STEP 480 0 ;
-ROW ROW_1 CoreSite 370000 2105020 FS DO 7666 BY 1 STEP 480 0 ;
-COMPONENTS 94 ;
-- g_pair\[0\].u_pair channel_pair + FIXED ( 380160 1360180 ) N ;
+DIEAREA ( 0 0 ) ( 3000000 3390000 ) ;
+ROW ROW_0 CoreSite 378000 378000 N DO 4675 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 378000 3005100 FS DO 4675 BY 1 STEP 480 0 ;
+COMPONENTS 100 ;
+- g_pair\[0\].u_pair channel_pair + FIXED ( 380160 1800180 ) N ;
 - g_pair\[1\].u_pair channel_pair + FIXED ( 380160 380360 ) FS ;
-- g_pair\[2\].u_pair channel_pair + FIXED ( 2230160 1360180 ) FN ;
-- g_pair\[3\].u_pair channel_pair + FIXED ( 2230160 380360 ) S ;
-- u_staging0 RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 1693280 1231400 ) N ;
-- u_staging1 RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 2310080 1160000 ) FS ;
-- u_pad_chan_io_0 sg13g2_IOPadInOut30mA + FIXED ( 140000 2000000 ) FW ;
+- g_pair\[2\].u_pair channel_pair + FIXED ( 1520160 1800180 ) FN ;
+- g_pair\[3\].u_pair channel_pair + FIXED ( 1520160 380360 ) S ;
+- u_staging0 RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 380000 1679400 ) N ;
+- u_staging1 RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 2203360 1610000 ) FS ;
+- u_pad_chan_io_0 sg13g2_IOPadInOut30mA + FIXED ( 140000 2910000 ) FW ;
 - u_pad_chan_io_8 sg13g2_IOPadInOut30mA + FIXED ( 140000 400000 ) FW ;
-- u_pad_chan_io_1 sg13g2_IOPadInOut30mA + FIXED ( 140000 1920000 ) FW ;
+- u_pad_chan_io_1 sg13g2_IOPadInOut30mA + FIXED ( 140000 2830000 ) FW ;
 - u_pad_chan_io_9 sg13g2_IOPadInOut30mA + FIXED ( 140000 480000 ) FW ;
-- u_pad_chan_io_2 sg13g2_IOPadInOut30mA + FIXED ( 140000 1840000 ) FW ;
+- u_pad_chan_io_2 sg13g2_IOPadInOut30mA + FIXED ( 140000 2750000 ) FW ;
 - u_pad_chan_io_10 sg13g2_IOPadInOut30mA + FIXED ( 140000 560000 ) FW ;
-- u_pad_chan_io_3 sg13g2_IOPadInOut30mA + FIXED ( 140000 1760000 ) FW ;
+- u_pad_chan_io_3 sg13g2_IOPadInOut30mA + FIXED ( 140000 2670000 ) FW ;
 - u_pad_chan_io_11 sg13g2_IOPadInOut30mA + FIXED ( 140000 640000 ) FW ;
-- u_pad_chan_io_4 sg13g2_IOPadInOut30mA + FIXED ( 140000 1680000 ) FW ;
+- u_pad_chan_io_4 sg13g2_IOPadInOut30mA + FIXED ( 140000 2590000 ) FW ;
 - u_pad_chan_io_12 sg13g2_IOPadInOut30mA + FIXED ( 140000 720000 ) FW ;
-- u_pad_chan_io_5 sg13g2_IOPadInOut30mA + FIXED ( 140000 1600000 ) FW ;
+- u_pad_chan_io_5 sg13g2_IOPadInOut30mA + FIXED ( 140000 2510000 ) FW ;
 - u_pad_chan_io_13 sg13g2_IOPadInOut30mA + FIXED ( 140000 800000 ) FW ;
-- u_pad_chan_io_6 sg13g2_IOPadInOut30mA + FIXED ( 140000 1520000 ) FW ;
+- u_pad_chan_io_6 sg13g2_IOPadInOut30mA + FIXED ( 140000 2430000 ) FW ;
 - u_pad_chan_io_14 sg13g2_IOPadInOut30mA + FIXED ( 140000 880000 ) FW ;
-- u_pad_chan_io_7 sg13g2_IOPadInOut30mA + FIXED ( 140000 1440000 ) FW ;
+- u_pad_chan_io_7 sg13g2_IOPadInOut30mA + FIXED ( 140000 2350000 ) FW ;
 - u_pad_chan_io_15 sg13g2_IOPadInOut30mA + FIXED ( 140000 960000 ) FW ;
 - u_pad_iovdd_west sg13g2_IOPadIOVdd + FIXED ( 140000 1060000 ) FW ;
-- u_pad_iovss_west sg13g2_IOPadIOVss + FIXED ( 140000 1153333 ) FW ;
-- u_pad_vdd_west sg13g2_IOPadVdd + FIXED ( 140000 1246667 ) FW ;
-- u_pad_vss_west sg13g2_IOPadVss + FIXED ( 140000 1340000 ) FW ;
-- u_pad_chan_io_16 sg13g2_IOPadInOut30mA + FIXED ( 4100000 2000000 ) W ;
-- u_pad_chan_io_24 sg13g2_IOPadInOut30mA + FIXED ( 4100000 400000 ) W ;
-- u_pad_chan_io_17 sg13g2_IOPadInOut30mA + FIXED ( 4100000 1920000 ) W ;
-- u_pad_chan_io_25 sg13g2_IOPadInOut30mA + FIXED ( 4100000 480000 ) W ;
-- u_pad_chan_io_18 sg13g2_IOPadInOut30mA + FIXED ( 4100000 1840000 ) W ;
-- u_pad_chan_io_26 sg13g2_IOPadInOut30mA + FIXED ( 4100000 560000 ) W ;
-- u_pad_chan_io_19 sg13g2_IOPadInOut30mA + FIXED ( 4100000 1760000 ) W ;
-- u_pad_chan_io_27 sg13g2_IOPadInOut30mA + FIXED ( 4100000 640000 ) W ;
-- u_pad_chan_io_20 sg13g2_IOPadInOut30mA + FIXED ( 4100000 1680000 ) W ;
-- u_pad_chan_io_28 sg13g2_IOPadInOut30mA + FIXED ( 4100000 720000 ) W ;
-- u_pad_chan_io_21 sg13g2_IOPadInOut30mA + FIXED ( 4100000 1600000 ) W ;
-- u_pad_chan_io_29 sg13g2_IOPadInOut30mA + FIXED ( 4100000 800000 ) W ;
-- u_pad_chan_io_22 sg13g2_IOPadInOut30mA + FIXED ( 4100000 1520000 ) W ;
-- u_pad_chan_io_30 sg13g2_IOPadInOut30mA + FIXED ( 4100000 880000 ) W ;
-- u_pad_chan_io_23 sg13g2_IOPadInOut30mA + FIXED ( 4100000 1440000 ) W ;
-- u_pad_chan_io_31 sg13g2_IOPadInOut30mA + FIXED ( 4100000 960000 ) W ;
-- u_pad_iovdd_east sg13g2_IOPadIOVdd + FIXED ( 4100000 1060000 ) W ;
-- u_pad_iovss_east sg13g2_IOPadIOVss + FIXED ( 4100000 1153333 ) W ;
-- u_pad_vdd_east sg13g2_IOPadVdd + FIXED ( 4100000 1246667 ) W ;
-- u_pad_vss_east sg13g2_IOPadVss + FIXED ( 4100000 1340000 ) W ;
-- u_pad_upload_data_0 sg13g2_IOPadOut30mA + FIXED ( 1490000 140000 ) N ;
-- u_pad_upload_data_1 sg13g2_IOPadOut30mA + FIXED ( 1570000 140000 ) N ;
-- u_pad_upload_data_2 sg13g2_IOPadOut30mA + FIXED ( 1650000 140000 ) N ;
-- u_pad_upload_data_3 sg13g2_IOPadOut30mA + FIXED ( 1730000 140000 ) N ;
-- u_pad_upload_data_4 sg13g2_IOPadOut30mA + FIXED ( 1810000 140000 ) N ;
-- u_pad_upload_data_5 sg13g2_IOPadOut30mA + FIXED ( 1890000 140000 ) N ;
-- u_pad_upload_data_6 sg13g2_IOPadOut30mA + FIXED ( 1970000 140000 ) N ;
-- u_pad_upload_data_7 sg13g2_IOPadOut30mA + FIXED ( 2050000 140000 ) N ;
-- u_pad_upload_clk sg13g2_IOPadOut30mA + FIXED ( 2130000 140000 ) N ;
-- u_pad_upload_valid sg13g2_IOPadOut30mA + FIXED ( 2210000 140000 ) N ;
-- u_pad_upload_data_8 sg13g2_IOPadOut30mA + FIXED ( 2290000 140000 ) N ;
-- u_pad_upload_data_9 sg13g2_IOPadOut30mA + FIXED ( 2370000 140000 ) N ;
-- u_pad_upload_data_10 sg13g2_IOPadOut30mA + FIXED ( 2450000 140000 ) N ;
-- u_pad_upload_data_11 sg13g2_IOPadOut30mA + FIXED ( 2530000 140000 ) N ;
-- u_pad_upload_data_12 sg13g2_IOPadOut30mA + FIXED ( 2610000 140000 ) N ;
-- u_pad_upload_data_13 sg13g2_IOPadOut30mA + FIXED ( 2690000 140000 ) N ;
-- u_pad_upload_data_14 sg13g2_IOPadOut30mA + FIXED ( 2770000 140000 ) N ;
-- u_pad_upload_data_15 sg13g2_IOPadOut30mA + FIXED ( 2850000 140000 ) N ;
-- u_pad_iovdd_south sg13g2_IOPadIOVdd + FIXED ( 1390000 140000 ) N ;
-- u_pad_iovss_south sg13g2_IOPadIOVss + FIXED ( 2950000 140000 ) N ;
-- u_pad_spi_sclk sg13g2_IOPadIn + FIXED ( 1770000 2160000 ) FS ;
-- u_pad_spi_cs_n sg13g2_IOPadIn + FIXED ( 1850000 2160000 ) FS ;
-- u_pad_spi_mosi sg13g2_IOPadIn + FIXED ( 1930000 2160000 ) FS ;
-- u_pad_spi_miso sg13g2_IOPadTriOut30mA + FIXED ( 2010000 2160000 ) FS ;
-- u_pad_test_mode sg13g2_IOPadIn + FIXED ( 2090000 2160000 ) FS ;
-- u_pad_core_clk sg13g2_IOPadIn + FIXED ( 2170000 2160000 ) FS ;
-- u_pad_rst_n sg13g2_IOPadIn + FIXED ( 2250000 2160000 ) FS ;
-- u_pad_scan_en sg13g2_IOPadIn + FIXED ( 2330000 2160000 ) FS ;
-- u_pad_trig_in sg13g2_IOPadIn + FIXED ( 2410000 2160000 ) FS ;
-- u_pad_trig_out sg13g2_IOPadOut30mA + FIXED ( 2490000 2160000 ) FS ;
-- u_pad_iovdd_north_0 sg13g2_IOPadIOVdd + FIXED ( 460000 2160000 ) FS ;
-- u_pad_iovss_north_1 sg13g2_IOPadIOVss + FIXED ( 3880000 2160000 ) FS ;
-- u_pad_vdd_north_2 sg13g2_IOPadVdd + FIXED ( 710000 2160000 ) FS ;
-- u_pad_vss_north_3 sg13g2_IOPadVss + FIXED ( 3630000 2160000 ) FS ;
-- u_pad_vdd_north_4 sg13g2_IOPadVdd + FIXED ( 960000 2160000 ) FS ;
-- u_pad_vss_north_5 sg13g2_IOPadVss + FIXED ( 3380000 2160000 ) FS ;
-- u_pad_iovdd_north_6 sg13g2_IOPadIOVdd + FIXED ( 1210000 2160000 ) FS ;
-- u_pad_iovss_north_7 sg13g2_IOPadIOVss + FIXED ( 3130000 2160000 ) FS ;
-- u_pad_vdd_north_8 sg13g2_IOPadVdd + FIXED ( 1460000 2160000 ) FS ;
-- u_pad_vss_north_9 sg13g2_IOPadVss + FIXED ( 2880000 2160000 ) FS ;
-- u_segment0 sg13g2_sdfrbpq_1 + PLACED ( 2170000 1140000 ) N ;
-- u_segment1 sg13g2_sdfrbpq_1 + PLACED ( 2180000 1140000 ) N ;
-- u_segment2 sg13g2_sdfrbpq_1 + PLACED ( 2190000 1140000 ) N ;
-- u_segment3 sg13g2_sdfrbpq_1 + PLACED ( 2200000 1140000 ) N ;
-- u_segment4 sg13g2_sdfrbpq_1 + PLACED ( 2210000 1140000 ) N ;
-- u_segment5 sg13g2_sdfrbpq_1 + PLACED ( 2220000 1140000 ) N ;
-- u_segment6 sg13g2_sdfrbpq_1 + PLACED ( 2230000 1140000 ) N ;
-- u_segment7 sg13g2_sdfrbpq_1 + PLACED ( 2240000 1140000 ) N ;
+- u_pad_iovss_west sg13g2_IOPadIOVss + FIXED ( 140000 1456667 ) FW ;
+- u_pad_vdd_west sg13g2_IOPadVdd + FIXED ( 140000 1853333 ) FW ;
+- u_pad_vss_west sg13g2_IOPadVss + FIXED ( 140000 2250000 ) FW ;
+- u_pad_chan_io_16 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2910000 ) W ;
+- u_pad_chan_io_24 sg13g2_IOPadInOut30mA + FIXED ( 2680000 400000 ) W ;
+- u_pad_chan_io_17 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2830000 ) W ;
+- u_pad_chan_io_25 sg13g2_IOPadInOut30mA + FIXED ( 2680000 480000 ) W ;
+- u_pad_chan_io_18 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2750000 ) W ;
+- u_pad_chan_io_26 sg13g2_IOPadInOut30mA + FIXED ( 2680000 560000 ) W ;
+- u_pad_chan_io_19 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2670000 ) W ;
+- u_pad_chan_io_27 sg13g2_IOPadInOut30mA + FIXED ( 2680000 640000 ) W ;
+- u_pad_chan_io_20 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2590000 ) W ;
+- u_pad_chan_io_28 sg13g2_IOPadInOut30mA + FIXED ( 2680000 720000 ) W ;
+- u_pad_chan_io_21 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2510000 ) W ;
+- u_pad_chan_io_29 sg13g2_IOPadInOut30mA + FIXED ( 2680000 800000 ) W ;
+- u_pad_chan_io_22 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2430000 ) W ;
+- u_pad_chan_io_30 sg13g2_IOPadInOut30mA + FIXED ( 2680000 880000 ) W ;
+- u_pad_chan_io_23 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2350000 ) W ;
+- u_pad_chan_io_31 sg13g2_IOPadInOut30mA + FIXED ( 2680000 960000 ) W ;
+- u_pad_iovdd_east sg13g2_IOPadIOVdd + FIXED ( 2680000 1060000 ) W ;
+- u_pad_iovss_east sg13g2_IOPadIOVss + FIXED ( 2680000 1456667 ) W ;
+- u_pad_vdd_east sg13g2_IOPadVdd + FIXED ( 2680000 1853333 ) W ;
+- u_pad_vss_east sg13g2_IOPadVss + FIXED ( 2680000 2250000 ) W ;
+- u_pad_upload_data_0 sg13g2_IOPadOut30mA + FIXED ( 780000 140000 ) N ;
+- u_pad_upload_data_1 sg13g2_IOPadOut30mA + FIXED ( 860000 140000 ) N ;
+- u_pad_upload_data_2 sg13g2_IOPadOut30mA + FIXED ( 940000 140000 ) N ;
+- u_pad_upload_data_3 sg13g2_IOPadOut30mA + FIXED ( 1020000 140000 ) N ;
+- u_pad_upload_data_4 sg13g2_IOPadOut30mA + FIXED ( 1100000 140000 ) N ;
+- u_pad_upload_data_5 sg13g2_IOPadOut30mA + FIXED ( 1180000 140000 ) N ;
+- u_pad_upload_data_6 sg13g2_IOPadOut30mA + FIXED ( 1260000 140000 ) N ;
+- u_pad_upload_data_7 sg13g2_IOPadOut30mA + FIXED ( 1340000 140000 ) N ;
+- u_pad_upload_clk sg13g2_IOPadOut30mA + FIXED ( 1420000 140000 ) N ;
+- u_pad_upload_valid sg13g2_IOPadOut30mA + FIXED ( 1500000 140000 ) N ;
+- u_pad_upload_data_8 sg13g2_IOPadOut30mA + FIXED ( 1580000 140000 ) N ;
+- u_pad_upload_data_9 sg13g2_IOPadOut30mA + FIXED ( 1660000 140000 ) N ;
+- u_pad_upload_data_10 sg13g2_IOPadOut30mA + FIXED ( 1740000 140000 ) N ;
+- u_pad_upload_data_11 sg13g2_IOPadOut30mA + FIXED ( 1820000 140000 ) N ;
+- u_pad_upload_data_12 sg13g2_IOPadOut30mA + FIXED ( 1900000 140000 ) N ;
+- u_pad_upload_data_13 sg13g2_IOPadOut30mA + FIXED ( 1980000 140000 ) N ;
+- u_pad_upload_data_14 sg13g2_IOPadOut30mA + FIXED ( 2060000 140000 ) N ;
+- u_pad_upload_data_15 sg13g2_IOPadOut30mA + FIXED ( 2140000 140000 ) N ;
+- u_pad_iovdd_south sg13g2_IOPadIOVdd + FIXED ( 680000 140000 ) N ;
+- u_pad_iovss_south sg13g2_IOPadIOVss + FIXED ( 2240000 140000 ) N ;
+- u_pad_spi_sclk sg13g2_IOPadIn + FIXED ( 1060000 3070000 ) FS ;
+- u_pad_spi_cs_n sg13g2_IOPadIn + FIXED ( 1140000 3070000 ) FS ;
+- u_pad_spi_mosi sg13g2_IOPadIn + FIXED ( 1220000 3070000 ) FS ;
+- u_pad_spi_miso sg13g2_IOPadTriOut30mA + FIXED ( 1300000 3070000 ) FS ;
+- u_pad_test_mode sg13g2_IOPadIn + FIXED ( 1380000 3070000 ) FS ;
+- u_pad_core_clk sg13g2_IOPadIn + FIXED ( 1460000 3070000 ) FS ;
+- u_pad_rst_n sg13g2_IOPadIn + FIXED ( 1540000 3070000 ) FS ;
+- u_pad_scan_en sg13g2_IOPadIn + FIXED ( 1620000 3070000 ) FS ;
+- u_pad_trig_in sg13g2_IOPadIn + FIXED ( 1700000 3070000 ) FS ;
+- u_pad_trig_out sg13g2_IOPadOut30mA + FIXED ( 1780000 3070000 ) FS ;
+- u_pad_iovdd_north_0 sg13g2_IOPadIOVdd + FIXED ( 460000 3070000 ) FS ;
+- u_pad_iovss_north_1 sg13g2_IOPadIOVss + FIXED ( 2460000 3070000 ) FS ;
+- u_pad_vdd_north_2 sg13g2_IOPadVdd + FIXED ( 710000 3070000 ) FS ;
+- u_pad_vss_north_3 sg13g2_IOPadVss + FIXED ( 2210000 3070000 ) FS ;
+- u_pad_vdd_north_4 sg13g2_IOPadVdd + FIXED ( 960000 3070000 ) FS ;
+- u_pad_vss_north_5 sg13g2_IOPadVss + FIXED ( 1960000 3070000 ) FS ;
+- u_pad_iovdd_north_6 sg13g2_IOPadIOVdd + FIXED ( 1210000 3070000 ) FS ;
+- u_pad_iovss_north_7 sg13g2_IOPadIOVss + FIXED ( 1710000 3070000 ) FS ;
+- u_pad_vdd_north_8 sg13g2_IOPadVdd + FIXED ( 1460000 3070000 ) FS ;
+- u_pad_vss_north_9 sg13g2_IOPadVss + FIXED ( 1460000 3070000 ) FS ;
+- u_segment0 sg13g2_sdfrbpq_1 + PLACED ( 1460000 1610000 ) N ;
+- u_segment1 sg13g2_sdfrbpq_1 + PLACED ( 1470000 1610000 ) N ;
+- u_segment2 sg13g2_sdfrbpq_1 + PLACED ( 1480000 1610000 ) N ;
+- u_segment3 sg13g2_sdfrbpq_1 + PLACED ( 1490000 1610000 ) N ;
+- u_segment4 sg13g2_sdfrbpq_1 + PLACED ( 1500000 1610000 ) N ;
+- u_segment5 sg13g2_sdfrbpq_1 + PLACED ( 1510000 1610000 ) N ;
+- u_tail_buffer sg13g2_buf_1 + PLACED ( 1520000 1620000 ) N ;
+- u_tail_mux sg13g2_mux2_2 + PLACED ( 1520000 1620000 ) N ;
+- u_tail_inv0 sg13g2_inv_8 + PLACED ( 1520000 1620000 ) N ;
+- u_tail_inv1 sg13g2_inv_8 + PLACED ( 1520000 1620000 ) N ;
+- u_tail_inv2 sg13g2_inv_8 + PLACED ( 1520000 1620000 ) N ;
+- u_tail_inv3 sg13g2_inv_8 + PLACED ( 1520000 1620000 ) N ;
+- u_segment6 sg13g2_sdfrbpq_1 + PLACED ( 1520000 1610000 ) N ;
+- u_segment7 sg13g2_sdfrbpq_1 + PLACED ( 1530000 1610000 ) N ;
 END COMPONENTS
 PINS 60 ;
 - chan_io[0] + NET chan_io[0] + DIRECTION INOUT + USE SIGNAL ;
@@ -168,7 +174,7 @@ SPECIALNETS 2 ;
 - VDD ( PIN VDD ) + ROUTED TopMetal1 2000 + SHAPE STRIPE ( 10000 10000 ) ( 400000 10000 ) NEW TopMetal2 2000 + SHAPE STRIPE ( 10000 10000 ) ( 400000 10000 ) + USE POWER ;
 - VSS ( PIN VSS ) + ROUTED TopMetal1 2000 + SHAPE STRIPE ( 10000 10000 ) ( 400000 10000 ) NEW TopMetal2 2000 + SHAPE STRIPE ( 10000 10000 ) ( 400000 10000 ) + USE GROUND ;
 END SPECIALNETS
-NETS 84 ;
+NETS 90 ;
 - chan_io[0] ( PIN chan_io[0] ) ( u_pad_chan_io_0 pad ) + USE SIGNAL ;
 - chan_io[8] ( PIN chan_io[8] ) ( u_pad_chan_io_8 pad ) + USE SIGNAL ;
 - chan_io[1] ( PIN chan_io[1] ) ( u_pad_chan_io_1 pad ) + USE SIGNAL ;
@@ -246,7 +252,13 @@ NETS 84 ;
 - scan_tail4 ( u_segment4 Q ) ( u_pad_upload_data_4 c2p ) + USE SIGNAL ;
 - scan_head5 ( u_pad_chan_io_20 p2c ) ( g_pair\[2\].u_pair scan_in[1] ) + USE SIGNAL ;
 - scan_body5 ( g_pair\[2\].u_pair scan_out[1] ) ( u_segment5 SCD ) + USE SIGNAL ;
-- scan_tail5 ( u_segment5 Q ) ( u_pad_upload_data_5 c2p ) + USE SIGNAL ;
+- u_tail_buffer_in ( u_segment5 Q ) ( u_tail_buffer A ) + USE SIGNAL ;
+- u_tail_mux_in ( u_tail_buffer X ) ( u_tail_mux A1 ) + USE SIGNAL ;
+- u_tail_inv0_in ( u_tail_mux X ) ( u_tail_inv0 A ) + USE SIGNAL ;
+- u_tail_inv1_in ( u_tail_inv0 Y ) ( u_tail_inv1 A ) + USE SIGNAL ;
+- u_tail_inv2_in ( u_tail_inv1 Y ) ( u_tail_inv2 A ) + USE SIGNAL ;
+- u_tail_inv3_in ( u_tail_inv2 Y ) ( u_tail_inv3 A ) + USE SIGNAL ;
+- scan_tail5 ( u_tail_inv3 Y ) ( u_pad_upload_data_5 c2p ) + USE SIGNAL ;
 - scan_head6 ( u_pad_chan_io_24 p2c ) ( g_pair\[3\].u_pair scan_in[0] ) + USE SIGNAL ;
 - scan_body6 ( g_pair\[3\].u_pair scan_out[0] ) ( u_segment6 SCD ) + USE SIGNAL ;
 - scan_tail6 ( u_segment6 Q ) ( u_pad_upload_data_6 c2p ) + USE SIGNAL ;
