@@ -9,7 +9,7 @@ FLOW_CHECK = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_TOOL_VARS) run RUN_SCRIPT=$
 check-flow-pair:
 	$(FLOW_CHECK) DESIGN_CONFIG=$(ROOT)/flow/channel_pair/config.mk WORK_HOME=$(ROOT)/$(PAIR) \
 	  CHECK_STAGE=6_final CHECK_LEVEL=pair CHECK_SDC=$(ROOT)/constraints/channel_pair/flow.sdc \
-	  CHECK_DRC=$(ROOT)/$(PAIR)/reports/ihp-sg13g2/channel_pair/base/5_route_drc.rpt
+	  CHECK_DRC=$(ROOT)/$(PAIR)/reports/ihp-sg13g2/channel_pair/base/5_4_eco_drc.rpt
 
 check-flow-top:
 	$(FLOW_CHECK) DESIGN_CONFIG=$(ROOT)/flow/elbe_top/config.mk WORK_HOME=$(ROOT)/$(TOP) PAIR_VIEWS=$(ROOT)/$(PAIR) \

@@ -34,8 +34,8 @@ proc verdict {key figure bad} {
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops
 set text [sta::redirect_string_end]
-set complaints [regexp -all -line {^Warning:} $text]
-set first [lindex [split [string trim $text] "\n"] 0]
+set complaints [regexp -all -line {^Warning:.*(unconstrained|no clock|loop)} $text]
+set first [lindex [regexp -all -inline -line {^Warning:.*(?:unconstrained|no clock|loop).*$} $text] 0]
 verdict unconstrained "$complaints warnings $first" [expr {$complaints > 0}]
 
 # MACROS

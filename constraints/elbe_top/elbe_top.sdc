@@ -61,11 +61,10 @@ set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]
 
 # BOARD
-set_driving_cell -lib_cell sg13g2_buf_4 [get_ports {core_clk rst_n spi_sclk spi_cs_n spi_mosi trig_in test_mode scan_en}]
-# A bus line is shared by several devices and has no single driver. Its edge at the pad is given
-# instead: a buf_4 model would have to charge the chip's own 10 pF output load and would make the
-# input edge 13 ns long.
-set_input_transition 1.0 [get_ports {chan_io[*]}]
+# Every chip input is a pad, so the board's edge at the pad is given instead of a driving cell. A
+# buf_4 model would have to charge the bond pad's own metal (1.9 pF extracted) and, on the channel
+# lines, the chip's 10 pF output load, which makes edges of 2 to 13 ns that no board source has.
+set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
 if {$mode eq "shift"} {
