@@ -5,8 +5,8 @@ Design review
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and who reported faults only with a failing case.
 Findings R1 to R10 were serious and M1 to M14 minor. The fixed plan was
-reviewed again, which gave S1 to S6. Every fix below is part of the
-specification.
+reviewed again, which gave S1 to S6. Faults that later work on the design
+found are listed as L1 to L5. Every fix below is part of the specification.
 
 Bench runs are named by their ``test`` argument. "Open" means that no run
 covers the case yet.
@@ -54,14 +54,15 @@ covers the case yet.
      - serious
      - Channels, arbiter and upload held in reset for the run, guard cycle
        on each side of ``A_BIST_EN`` edges, SRAM contents lost.
-     - test=mbist. The guard-cycle rule at the macros is open
+     - test=mbist, test=resets, with the SRAM models checking the rule at
+       every macro in every run
    * - R6
      - A registered ``scan_en`` or ``test_mode`` at a partition pin is
        itself shifted, turning shift into capture.
      - serious
      - ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` feed the trees
        directly, with budgets of their own.
-     - scan shift simulation on the final netlist
+     - scan shift simulation (``make scan-shift-sim``)
    * - R7
      - Extension pairs decided in the record builder are dropped with a full
        ring, and later records carry 12-bit times in an unknown epoch.
@@ -79,15 +80,18 @@ covers the case yet.
      - A 2.2 mm edge leaves 1,560 um between corner pads for 20 pads of
        80 um, and the core does not fit the opening.
      - serious
-     - Die derived from the pad frame and the outlines, about 4.42 x 2.32 mm.
-     - top floorplan run
+     - Die derived from the pad frame and the outlines, 3,000 x 3,390 um
+       with 20 pads per edge.
+     - floorplan check (``make check-floorplan``), top global and detailed
+       routing
    * - R10
      - A 170 um band is 90% full with the top's cells and SRAMs, and the
        SRAMs block the band centre.
      - serious
-     - Band height from the top's area (about 240 um), free central column
-       about 200 um wide, one staging SRAM on each side.
-     - top placement and global route
+     - Band height from the top's area (210 um for 68.0% routed), staging
+       SRAMs at the band ends, partition band pins between them.
+     - floorplan check (``make check-floorplan``), top global and detailed
+       routing
    * - M1
      - The scan flop's 0.34 ns setup leaves 0.39 ns for wire and skew on the
        SRAM read.
@@ -103,8 +107,9 @@ covers the case yet.
    * - M3
      - Four 416.64 um macros fill a 1,700 um row with no gaps.
      - minor
-     - Partition about 1,810 um wide, 20 um gaps, 40 um from the edges.
-     - partition floorplan run
+     - Two rows of two SRAMs in a 1,100 um wide partition, 186 um between
+       the columns and 40 um from the edges.
+     - floorplan check (``make check-floorplan``)
    * - M4
      - MISO drives while the chip is deselected.
      - minor
@@ -118,8 +123,9 @@ covers the case yet.
    * - M6
      - A reset during MBIST drops ``A_BIST_EN`` and ``A_BIST_MEN`` together.
      - minor
-     - The run is aborted and its result discarded.
-     - test=mbist
+     - The run is aborted and its result discarded. The collars hold
+       ``A_BIST_EN`` two edges into the reset (see L1).
+     - test=mbist, test=resets, with the SRAM models
    * - M7
      - Drop and occurrence counters could wrap.
      - minor
@@ -150,7 +156,8 @@ covers the case yet.
      - The address tracker takes about 2,500 cells per channel, and a
        partition about 25,600.
      - minor
-     - COMPARATORS is set from the first synthesis.
+     - COMPARATORS set to 1 from the first synthesis (26,566 cells a
+       partition).
      - partition synthesis
    * - M13
      - Upload pads spread along the south edge add about 0.3 ns to the
@@ -187,20 +194,59 @@ covers the case yet.
      - Turned staging SRAMs (416.64 um tall) do not fit the 240 um band at
        66%.
      - serious
-     - Staging SRAMs unturned, band height from the first synthesis.
-     - top floorplan run
+     - Staging SRAMs unturned at the band ends, partitions with two SRAM
+       rows, band 210 um.
+     - floorplan check (``make check-floorplan``), top global and detailed
+       routing
    * - S5
      - One outstanding pop per partition gives one record per seven cycles
        against one per four.
      - serious
      - Two outstanding pops per partition, at least 4 cycles apart.
-     - test=workload
+     - test=backlog (one channel and one partition drain at 4.00 cycles a
+       record)
    * - S6
      - A reset between the two beats of a record cuts it, and the receiver
        frames a false record.
      - serious
      - Software reset and MBIST start wait for the second beat.
-     - test=resets, test=mbist
+     - test=resets, test=backlog (reset and MBIST start in each half cycle of
+       a record)
+   * - L1
+     - An ``rst_n`` during an MBIST run drops ``A_BIST_EN`` together with
+       ``A_BIST_MEN``, one cycle after a BIST access.
+     - serious
+     - The collars drop the memory enables at once and hold ``A_BIST_EN``
+       two edges into their reset. ``rst_n`` stays low for at least 20 ns
+       with ``core_clk`` running.
+     - test=resets, with the SRAM models
+   * - L2
+     - With the staging SRAMs beside the central column, 340 partition nets
+       cross each macro and the top's global route fails (272% demand).
+     - serious
+     - Staging SRAMs at the band ends, partition band pins between them.
+     - top global and detailed routing
+   * - L3
+     - The board model of the inout channel pads (a ``sg13g2_buf_4``
+       charging the chip's own 10 pF) gives a 13 ns input edge and a
+       15.8 ns miss.
+     - serious for sign-off timing
+     - Chip inputs get a 1 ns input edge at the pad instead of a driving
+       cell.
+     - sign-off timing
+   * - L4
+     - One pad enable register for 32 pads misses by 1.44 ns, and was first
+       covered by a multicycle path that nothing proved.
+     - minor
+     - One pad enable register per partition, no multicycle path.
+     - sign-off timing
+   * - L5
+     - The handshake model reports a refused access as done once the earlier
+       access is acknowledged, and a late read as done once its acknowledge
+       arrives.
+     - minor
+     - A refused access owns the status, and a late read stays failed.
+     - test=resets, ``make model``
 
 The first review left three items to the designers. The partition port
 budgets are now derived in the specification (*Timing budgets*). Strap and

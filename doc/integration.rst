@@ -16,18 +16,21 @@ Partition
 Views
 -----
 
-The partition build hands these views to the top:
+The views are taken from the routed partition after its ECO stage, so the
+top sees the repaired netlist. The partition build hands these to the top:
 
 - LEF abstract with pins on the west edge (pads) and the south edge (band) in
   R0, routing obstructions on Metal1 to Metal5 and supply pins on TopMetal1.
-- Timing views for the slow (1.08 V, 125 C) and fast corners in each mode
-  (``func``, ``mbist``, ``shift``), with the clock insertion delay of ``clk``.
+- One timing view per corner (fast, typical and slow at 1.08 V, 125 C), with
+  the clock insertion delay of ``clk``. The views use the layout constraints,
+  which leave ``scan_en`` and the BIST enables free.
 - The gate-level netlist, with the scan chains stitched, and SPEF for flat
   timing across both levels.
 
-The partition SDC used for the timing views must not carry the
-``set_driving_cell`` lines that name the slow library, so that the views are
-usable at both corners.
+Each timing view is written in a session of its own. With several corners
+loaded in one session, the fast view took the slow clock-to-output. The
+``set_driving_cell`` lines are removed from the partition SDC before the views
+are written, because they name the slow library and would enter every arc.
 
 The instances are ``u_pair0`` R0 (north-west), ``u_pair1`` MX (south-west),
 ``u_pair2`` MY (north-east) and ``u_pair3`` R180 (south-east). Mirroring
@@ -46,9 +49,25 @@ for uncertainty, OCV and skew between the levels. ``pad_out`` and ``pad_oe``
 are the exception. They leave the partition's pin registers and go straight
 to the pad cells, with 5.1 ns for the top including the 4.4 ns pad.
 
-The partition constrains its side with an input and output delay equal to
-the top's share. The top checks its side against the partition's timing
-views, and flat timing with the SPEF of both levels closes the loop.
+The partition is signed off alone with external delays that stand for the
+top's side:
+
+=======================  =========  ==========  ==========================
+Ports                    Modes      Outside     Left to the partition
+=======================  =========  ==========  ==========================
+band-side inputs         func,      5 ns        3 ns to the pin register
+                         mbist
+band-side outputs        func,      5 ns        3 ns from the pin register
+                         mbist
+``pad_out``, ``pad_oe``  func,      6 ns        2 ns from the pin register
+                         mbist
+=======================  =========  ==========  ==========================
+
+The partition's 3 ns on the band side is its 2.0 ns share plus the 1.0 ns
+reserve, and the 6 ns outside a pad output is the top's 5.1 ns with its
+0.6 ns reserve, rounded up. Every port is driven by a ``sg13g2_buf_4`` model
+into 20 fF in these checks. The top checks its side against the partition's
+timing views, and flat timing with the SPEF of both levels closes the loop.
 
 
 Clocking
@@ -63,8 +82,8 @@ top register and a partition register.
 ``time_count`` must carry T(k) - 2 in cycle k at the partition pin (see
 *Interface*, section *Time alignment*). The top's counter feeds one output
 register per partition, so the counter itself runs one count behind the
-timestamp that TIME_LOW reads. Any register added on either side of the
-boundary moves this offset by one.
+timestamp and starts at -1. TIME_LOW reads the counter. Any register added on
+either side of the boundary moves this offset by one.
 
 
 Resets
@@ -123,7 +142,7 @@ spi_cs_n            north  IOPadIn                 valid 20 ns before spi_sclk r
 spi_mosi            north  IOPadIn                 valid 20 ns before spi_sclk rises
 spi_miso            north  IOPadTriOut30mA         valid 25 ns after spi_sclk falls, high impedance while spi_cs_n is high
 core_clk            north  IOPadIn                 125 MHz
-rst_n               north  IOPadIn                 asynchronous, at least 20 ns low, rises while spi_cs_n is high
+rst_n               north  IOPadIn                 asynchronous, 20 ns low with core_clk running, rises while spi_cs_n is high
 trig_in             north  IOPadIn                 asynchronous, at least 20 ns high and 20 ns low
 trig_out            north  IOPadOut30mA            valid 10 ns after core_clk
 test_mode           north  IOPadIn                 static, 0 in functional use
@@ -132,7 +151,11 @@ VDD, VSS            all    IOPadVdd, IOPadVss      five pairs: 1 west, 1 east, 3
 IOVDD, IOVSS        all    IOPadIOVdd, IOPadIOVss  five pairs: 1 west, 1 east, 1 south, 2 north
 ==================  =====  ======================  ============================================================
 
-Cell names are those of the kit's ``sg13g2_io`` library. The upload pads are
+Cell names are those of the kit's ``sg13g2_io`` library. Every chip input
+is constrained with an input edge of 1 ns at the pad instead of a driving
+cell. A ``sg13g2_buf_4`` model on an inout channel pad would have to charge
+the bond pad and the chip's own 10 pF output load, which gives edges of up
+to 13 ns that no board source has. The upload pads are
 clustered at the south plain channel and launched by one edge from one group
 of registers. The receiver samples on the rising edge of ``upload_clk``,
 which leaves it 6.5 ns of setup and hold. The channel pads carry their
@@ -169,10 +192,13 @@ Scan procedure
 ==============
 
 The eight chains run at up to 25 MHz on ``core_clk`` with ``test_mode`` at 1.
-Chain k starts at ``chan_io[4k]``, runs through half of partition k/2's
-flops and one eighth of the top's, and ends at ``upload_data[k]``. The chains
-are equal within 5%. The stitching report of the final netlist gives each
-chain's length and order.
+Chain k starts at ``chan_io[4k]``, runs through 3,041 flops of partition k/2
+and 299 or 300 of the top's, and ends at ``upload_data[k]``. A chain shifts
+through in as many cycles as it has flops (3,340 or 3,341), except chain 2.
+It holds the SPI port's 32 falling-edge transmit flops and shifts through in
+3,335 cycles, so patterns for chain 2 must use 3,335. The stitching report of
+the final netlist (``make scan-netlists``) gives each chain's length and
+order.
 
 1. Hold ``rst_n`` high. In test mode the asynchronous resets come straight
    from ``rst_n``, so a low level clears every flop.
@@ -180,8 +206,8 @@ chain's length and order.
    held idle, and the SPI flops move onto ``core_clk``.
 3. Set ``scan_en`` to 1 and apply one bit per ``core_clk`` period on each
    ``chan_io[4k]``. Inputs settle within the first half of the 40 ns period,
-   and ``upload_data[k]`` is valid in the second half. After as many clocks as
-   the longest chain the whole chain has been shifted once.
+   and ``upload_data[k]`` is valid in the second half. A chain has been
+   shifted once after as many clocks as its shift length.
 4. For a capture cycle set ``scan_en`` to 0 for one ``core_clk`` period, then
    shift out while the next pattern shifts in.
 5. Set ``test_mode`` to 0 and pulse ``rst_n`` before functional use.

@@ -187,6 +187,11 @@ from at least 2 cycles before ``bist_enable`` rises until 2 cycles after it
 falls, and issues no operation in the cycle before or after a change of
 ``bist_enable`` at the macros.
 
+A reset during a run must keep the same rule. Each collar drops its memory
+enables (``A_MEN``, ``A_BIST_MEN``) as soon as its reset asserts and holds
+``A_BIST_EN`` for two clock edges into the reset, so ``rst_n`` must stay low
+for two ``core_clk`` edges (see *Elbe-BAE specification*, section *Resets*).
+
 
 SPI port
 ========
@@ -228,8 +233,8 @@ Bit    Meaning
 =====  =====================================================================
 7      1
 6      0
-5      done: the last access issued has completed (1 after rst_n)
-4      failed: the last completed access failed (0 after rst_n)
+5      done: the last access has completed, or was refused (1 after rst_n)
+4      failed: the last access failed or was refused (0 after rst_n)
 3      core in reset: the core domain is held in reset (rst_n release or software core reset)
 2:0    0
 =====  =====================================================================
@@ -248,12 +253,25 @@ Access rules:
   read has a side effect.
 - Read data is loaded at the falling edge after rising edge 32 if the core's
   acknowledge has been synchronized by then. Otherwise the frame returns
-  32'hFFFF_FFFF and the access counts as failed. At ``spi_sclk`` up to 20 MHz
-  every read that is acknowledged within the 32-cycle timeout returns its data.
+  32'hFFFF_FFFF and the read stays failed, also when the frame ends right
+  after rising edge 32 and also when its acknowledge arrives later. At
+  ``spi_sclk`` up to 20 MHz every read that is acknowledged within the
+  32-cycle timeout returns its data.
+- An access that completes while the previous one is still pending, or while
+  status bit 3 is 1, is refused. Nothing is issued, and the next status byte
+  shows done and failed at once. A later acknowledge of the earlier access
+  changes neither flag.
 - An access fails when it is not acknowledged within 32 core cycles, when it
   reaches the core while the core is in reset, when a core reset starts while
   it is pending, and when it addresses a partition (address bits 15:12 = 1 to
-  4) during an MBIST run. A failed access has no effect.
+  4) during an MBIST run. A failed access has no effect. While the core is in
+  reset the register master answers every request at once as failed, so
+  nothing is pending when a reset ends.
+- The software reset write is acknowledged at the core edge at which the
+  core-in-reset flag rises, and the core reset asserts one cycle later at the
+  earliest. An access can be issued into that reset only if the SPI port's
+  two synchronizers (acknowledge and core-in-reset) resolve one SCLK edge
+  apart. It is then answered as failed.
 - ``spi_cs_n`` must rise at least 25 ns after the last rising edge and stay
   high for at least 50 ns. Raising it does not cancel an access that has been
   issued. At 20 MHz an access always completes before the next frame can
@@ -307,7 +325,9 @@ Top addresses not listed read 0.
   ``rst_n`` and after a software core reset until a new run starts, and a
   reset during a run discards its result. A start while busy is ignored.
 - The timestamp counts ``core_clk`` cycles from 0, starting when the core
-  leaves reset. An MBIST run does not stop it.
+  leaves reset. An MBIST run does not stop it. The counter behind TIME_LOW
+  runs one cycle behind the timestamp (see *Time alignment*), so a TIME_LOW
+  read in core cycle k returns T(k) - 1.
 - UPLOAD_COUNT counts records whose first beat has left the upload port. An
   MBIST run does not clear it.
 - The trigger registers (TRIG_*, STAGE_*) and CONTROL.upload_hold keep their
@@ -428,11 +448,11 @@ Code    Kind            Written by
 ======  ==============  =====================================================
 
 Payloads and times of the bus-side kinds are given in *Bus protocols*. The
-comparators see every bus-side record as it is formed, with the channel field
-set to the channel's index within its partition (0 for channel 2p, 1 for
-channel 2p+1, because the four partitions are identical), whether or not
-capture is enabled and whether or not the ring keeps it. They never see the records written by the ring
-writer.
+comparators see every bus-side record as it is formed, with bits 31:29 set
+to the channel's index within its partition (0 for channel 2p, 1 for channel
+2p+1, because the four partitions are identical). They see it whether or not
+capture is enabled and whether or not the ring keeps it, and they never see
+the records written by the ring writer.
 
 
 Ring writer

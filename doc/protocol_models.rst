@@ -34,12 +34,12 @@ Results
    * - register_handshake
      - 3 access labels, 3 access kinds, top or partition target
      - 5,649,887
-     - 72 s, 250 MB
+     - 76 s, 248 MB
      - no error
    * - record_pop
      - ring depth 3, 2 channels, sequence modulo 4, 2 pops in flight, 2 staging entries
      - 2,638,374
-     - 147 s, 140 MB
+     - 142 s, 140 MB
      - no error
    * - record_pop, DEPTH 5, no liveness
      - as above with ring depth 5
@@ -74,7 +74,7 @@ Checks
 
 - An issued access runs at most once, and only if the host completed it (phantom check).
 - A write that was reported failed, refused or lost at rst_n never runs later.
-- The status byte read after the two synchronizing edges matches the last access. Done without failed means the access ran. Done with failed means it did not run, or for a read that the data came too late. After rst_n the flags read done and failed.
+- The status byte read after the two synchronizing edges matches the last access. Done without failed means the access ran. Done with failed means it did not run, or for a read that the data came too late. After rst_n the flags read done and not failed.
 - Read data that is loaded as valid belongs to an access that has run.
 - A software reset write causes exactly one reset. The toggle parity covers odd and even numbers of earlier accesses.
 - Liveness: from every reachable state the host can complete a further access that succeeds, without rst_n. A checker rule arms the property and disables rst_n from then on, because a pad reset would otherwise hide every deadlock.
@@ -83,12 +83,12 @@ Decisions
 ~~~~~~~~~
 
 - The SPI port refuses an access that completes while the previous one is still outstanding (request toggle differs from ``ack_sync2``) or while the synchronized core reset flag is set. The refused access is reported failed at once and never reaches the core.
-- The refused access owns the status. A later acknowledge of the earlier access changes neither flag.
+- The refused access owns the status. A later acknowledge of the earlier access changes neither flag. In the RTL a refusal sets a local failed flag in the SPI domain, and the status reads done while the request is answered or that flag is set, and failed while the flag is set or the answer carries failed.
 - A read is issued when its address is complete and runs even if the host raises CS before the data. Only the TIME_LOW snapshot makes this visible.
-- A read whose acknowledge has not arrived when the data is loaded returns 0xFFFF_FFFF, and its status stays failed when the acknowledge arrives later.
-- After rst_n the status flags read done and failed, because an access completed before the reset may or may not have run.
-- The software reset write is executed and acknowledged in one cycle, and the core reset asserts in the next.
-- On leaving any core reset, the register master loads ``seen`` from ``req_sync2``. If the acknowledge toggle differs from ``req_sync2`` at that moment, it toggles the acknowledge with failed set. This is how an access pending across a reset is reported failed.
+- A read whose acknowledge has not arrived when the data is loaded returns 0xFFFF_FFFF, and its status stays failed when the acknowledge arrives later. The RTL catches the late read at the next rising edge, also when it falls in a later frame, because the host may raise CS right after rising edge 32.
+- After rst_n the status flags read done and not failed, as *Interface* specifies. No access is outstanding then, and the host must not read the flags as the outcome of an access completed before the reset, which may or may not have run.
+- The software reset write is acknowledged at the core edge at which the core-in-reset flag rises, and the core reset asserts in the next cycle at the earliest. An access can reach that reset only if the acknowledge and core-in-reset synchronizers of the SPI port resolve one SCLK edge apart. RTL simulation cannot produce that, and the model covers it.
+- On leaving any core reset, the register master loads ``seen`` from ``req_sync2``. If the acknowledge toggle differs from ``req_sync2`` at that moment, it toggles the acknowledge with failed set. This is how an access pending across a reset is reported failed. The RTL answers every request at once as failed while the core is in reset, so nothing is pending when the reset ends. The model gives that answer at the end of the reset, which is the latest the RTL can give it.
 - The timeout is longer than any partition answer (8 cycles plus the pin registers), so the model lets it fire only for a request that the partition dropped, and a dropped request does not run. A reg_ack while the master is idle or in reset is an error.
 
 Counterexamples

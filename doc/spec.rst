@@ -33,7 +33,7 @@ core clock             ``core_clk``, 8 ns, pad ``core_clk``
 SPI clock              ``spi_clk``, 50 ns at the fastest, pad ``spi_sclk``
 upload clock           ``upload_clk``, core_clk divided by 2, forwarded on pad ``upload_clk``
 modes                  ``func``, ``mbist``, ``shift``
-sizing parameter       ``COMPARATORS``, comparators per channel, 1 to 10, 8 until the first synthesis
+sizing parameter       ``COMPARATORS``, comparators per channel, range 1 to 10, set to 1
 =====================  ==========================================================
 
 
@@ -198,7 +198,7 @@ record ring        RM_IHPSG13_1P_512x32_c2_bm_bist,     8      two per partition
                    416.64 x 191.34
 emulator image     RM_IHPSG13_1P_256x32_c2_bm_bist,     8      two per partition
                    416.64 x 118.78
-staging buffer     RM_IHPSG13_1P_256x32_c2_bm_bist      2      top band
+staging buffer     RM_IHPSG13_1P_256x32_c2_bm_bist      2      band ends
 =================  ===================================  =====  ================
 
 Every macro sits behind one wrapper (``sram_512x32``, ``sram_256x32``). The
@@ -213,7 +213,10 @@ times ``A_DOUT`` from ``A_CLK`` only. In test mode the wrapper holds
 The datasheet forbids any access in the cycle before and the cycle after
 ``A_BIST_EN`` changes. No timing arc covers this, so the MBIST controller
 issues no operation in those cycles and the functional side is held in reset
-for the whole run.
+for the whole run. A reset can also end a run, so every collar holds
+``A_BIST_EN`` for two clock edges into its own reset while the memory enables
+drop at once. The SRAM models in ``tb/models`` check the rule at all 18
+macros in every testbench run.
 
 
 Clocks and modes
@@ -257,15 +260,17 @@ levels of every port in reset are given in *Interface*.
 =====================  =============================  ===============================================
 Reset                  Minimum length                 Clears
 =====================  =============================  ===============================================
-rst_n                  20 ns low                      both domains, asynchronously
+rst_n                  20 ns low, core_clk running    both domains, asynchronously
 spi_cs_n high          50 ns                          SPI bit counter and shift register
 software core reset    16 core cycles, fixed          the core domain except the parts listed below
 MBIST run              the run, about 10,300 cycles   channels, arbiter and upload logic
 =====================  =============================  ===============================================
 
 rst_n
-  Asserts every flop of both domains asynchronously, so no clock needs to run
-  while it is low. The core releases it through a two-flop synchronizer of
+  Asserts every flop of both domains asynchronously. The exception is the
+  collars' ``A_BIST_EN`` register, which follows two ``core_clk`` edges later
+  (see *Memories*), so ``rst_n`` must stay low for at least 20 ns with
+  ``core_clk`` running. The core releases it through a two-flop synchronizer of
   the same depth in the top and in every partition, so all ``core_clk`` flops
   leave reset at the same edge, 2 or 3 cycles after ``rst_n`` rises. It must
   rise while ``spi_cs_n`` is high. ``upload_clk`` and ``upload_valid`` stay
@@ -282,17 +287,19 @@ spi_cs_n
   access outlives its frame.
 
 Software core reset
-  Written as CONTROL bit 0. The write is acknowledged first. The reset then
-  waits until the upload port has finished the second beat of its record (at
-  most 4 core cycles), and holds the core domain for 16 cycles, longer than
+  Written as CONTROL bit 0. The write is acknowledged at the core edge at
+  which the core-in-reset flag for the SPI status rises. The reset asserts
+  one cycle later, or once the upload port has finished the second beat of
+  its record (at most 4 core cycles), and holds the core domain for 16 cycles, longer than
   the release pipeline. A length counter in logic that only ``rst_n`` resets
   times it. The top raises ``chan_reset`` to the partitions for the same
   time. Not cleared are: the core reset logic, the register master's request
   synchronizer and seen flag, the ``upload_clk`` divider, and inside the
   partitions the register port slave and the BIST collars. On leaving any
   core reset the register master loads the synchronized request toggle as
-  seen, so no access is replayed. While the core is in reset the SPI port
-  answers "failed" and issues nothing. The timestamp restarts at 0.
+  seen, so no access is replayed. While the core is in reset the register
+  master answers every request at once as failed, so nothing is pending when
+  the reset ends. The timestamp restarts at 0.
 
 MBIST run
   Started by CONTROL bit 2. The start waits for the upload beat like the
@@ -332,7 +339,9 @@ One operation per cycle gives 2 x 10 x 512 = 10,240 cycles, and the guard,
 pipeline and done cycles bring a run to about 10,300, under the 40,000-cycle
 limit. After a run the rings, images and staging buffers hold test patterns,
 and the channel registers are at their reset values. A reset during a run
-aborts it and discards its result.
+aborts it and discards its result. An ``rst_n`` during a run keeps the
+guard cycles at every macro, because the collars drop the memory enables at
+once and ``A_BIST_EN`` two edges later (see *Memories*).
 
 
 Scan
@@ -341,12 +350,29 @@ Scan
 There are eight chains. Chain k enters on ``chan_io[4k]``, runs through half
 of the flops of partition k/2 (``scan_in[k mod 2]`` to ``scan_out[k mod 2]``),
 then through one eighth of the top's flops, and leaves on ``upload_data[k]``.
-The chains are equal within 5%. A lockup latch sits where a chain leaves a
-partition, and no chain ends on a synchronizer's first stage. The flow swaps
-and stitches the flops after the floorplan and the first global placement.
-``test_mode`` and ``scan_en`` never pass through a scan flop. Clock gates take
-``scan_en`` as test enable. In test mode the asynchronous resets come straight
-from ``rst_n`` and the SPI flops run on ``core_clk``.
+A lockup latch sits where a chain leaves a partition, and no chain ends on a
+synchronizer's first stage.
+
+=====  ===============  =========  =====  =====================
+Chain  Partition flops  Top flops  Flops  Shift cycles
+=====  ===============  =========  =====  =====================
+0      3,041            300        3,341  3,341
+1      3,041            299        3,340  3,340
+2      3,041            300        3,341  3,335
+3      3,041            300        3,341  3,341
+4      3,041            299        3,340  3,340
+5      3,041            300        3,341  3,341
+6      3,041            299        3,340  3,340
+7      3,041            300        3,341  3,341
+=====  ===============  =========  =====  =====================
+
+Chain 2 holds the SPI port's 32 transmit flops, which shift on the falling
+edge among rising-edge flops, so it shifts through in 3,335 cycles. Patterns
+for chain 2 must use 3,335. The flow swaps and stitches the flops after the
+floorplan and the first global placement. ``test_mode`` and ``scan_en``
+never pass through a scan flop. Clock gates take ``scan_en`` as test enable.
+In test mode the asynchronous resets come straight from ``rst_n`` and the SPI
+flops run on ``core_clk``.
 
 
 Timing budgets
@@ -404,82 +430,166 @@ and 0.6 ns of reserve for derate and uncertainty.
 Size
 ====
 
-Cell estimates at COMPARATORS = 8 (the first synthesis replaces them):
+Cell counts from synthesis:
 
-=====================================================  =======
-Unit, per channel                                      Cells
-=====================================================  =======
-sampler and filter                                     150
-I2C, SPI, I3C SDR and CCC, HDR-DDR, HDR-Ternary        3,250
-parity and CRC checks                                  250
-address tracker (1,152 flops and its read mux)         2,500
-target emulator                                        1,500
-record builder                                         600
-trigger comparators, about 350 each                    2,800
-ring control and channel registers                     1,150
-channel                                                12,200
-=====================================================  =======
+=====================  ================  ================
+Level                  COMPARATORS = 8   COMPARATORS = 1
+=====================  ================  ================
+partition              34,731            26,566
+top                    10,575            8,168
+chip                   149,499           114,432
+=====================  ================  ================
 
-Two channels and about 1,200 shared cells (pin and macro-edge registers) give
-about 25,600 cells for a partition. Each comparator step moves a partition by
-about 700 cells, so COMPARATORS will likely settle near 6. The top's units
-add up to about 12,500 cells against the planned 22,000, and the first
-synthesis sets the top's figure. With these figures the chip holds about
-124,000 cells against the planned 118,000.
+The first synthesis ran at eight comparators a channel, against a planned
+24,000 cells a partition. One channel splits as follows:
+
+==============================  ======
+Unit, per channel               Cells
+==============================  ======
+bus side (sampler to emulator)  8,320
+channel registers               3,776
+ring writer and ring            2,657
+record builder                  287
+image port                      229
+one comparator                  185
+==============================  ======
+
+Each comparator step moves a partition by about 1,170 cells (the comparator
+and its pattern, mask, target and counter registers, in both channels), and
+the top shrinks with the sequencer masks. COMPARATORS is 1, the value in the
+range 1 to 10 nearest the planned 24,000. The hit vector index is then the
+chip channel number (``channel * COMPARATORS + comparator``). The netlists as
+built have 26,625 cells a partition (6,090 registers) and 8,131 at the top
+(2,402 registers).
 
 The SRAMs take 0.638 mm2 (eight 512x32 at 79,720 um2) and 0.495 mm2 (ten
-256x32 at 49,488 um2), 1.13 mm2 in all. At about 21.8 um2 per cell a
-partition needs 0.558 mm2 of cells and 0.258 mm2 of SRAM.
+256x32 at 49,488 um2), 1.13 mm2 in all. After the clock tree a partition's
+cells and SRAMs take 0.875 mm2, and the top's own cells and staging SRAMs
+0.336 mm2.
 
 
 Floorplan
 =========
 
-The outlines below come from the estimates. They are set again at RTL freeze
-so that each level's own cells and macros fill 66% of its area.
+Each level is sized so that its own cells and macros fill 66% of the area
+open to them after the clock tree. The partition's figure is taken from its
+routed database, and the top's from its placed and routed databases. The
+floorplan check (``make check-floorplan``) also requires the placed figure
+to lie within two points of 66%.
 
-Partition (R0), about 1,810 x 660 um:
+=========  =====================  ===========  ===============================
+Level      Size (um)              Routed util  Area counted
+=========  =====================  ===========  ===============================
+partition  1,100 x 1,210          66.8%        partition core
+top        2,240 x 2,630 and rim  68.0%        band and rim, channels excluded
+die        3,000 x 3,390                       10.17 mm2
+=========  =====================  ===========  ===============================
 
-- The four SRAMs stand in one row along the north edge, the emulator SRAMs at
-  the pad end, at least 20 um apart and at least 40 um inside the east and
-  west edges: 4 x 416.64 + 3 x 20 + 2 x 40 = 1,807 um.
-- The pin edges face south into the logic, which gets the 469 um below the
-  191 um row.
-- Channel pads enter on the west edge, and the band-side pins sit on the
-  south edge.
-- 1,810 x 660 um holds 24,000 cells at 66%, and 25,600 at 68%.
-- ``u_pair0`` is R0 (north-west), ``u_pair1`` MX (south-west), ``u_pair2``
-  MY (north-east) and ``u_pair3`` R180 (south-east).
 
-Top:
+Partition
+---------
 
-- The band spans the core width (2 x 1,810 + 40 = 3,660 um) between the north
-  and south partition pairs. At 22,000 cells and two staging SRAMs the top
-  needs 0.579 mm2, and 66% asks for 0.877 mm2, a band of about 240 um. The
-  first synthesis sets its height.
-- A free central column about 200 um wide holds the clock root, the SPI
-  port, the register master and the upload output registers.
-- One staging SRAM lies on each side of the column, unturned, against the
-  north edge of the band with its pin edge facing south. A turned macro
-  (416.64 um tall) does not fit in the band.
-- The logic that serves the west and east partitions sits on those sides of
-  the band.
-- The plain channels between ``u_pair0`` and ``u_pair2`` (north) and between
-  ``u_pair1`` and ``u_pair3`` (south) are at most 40 um wide, with no macro
-  within 40 um, and carry the north and south pad signals to the central
-  column.
+The four SRAMs of ``channel_pair`` (R0) stand in two rows of two, with every
+pin edge facing south:
 
-Die and pads:
+- The emulator images are in the west column at the pad end, because the
+  reply loop runs from the image read port through the emulator to the pad
+  output register. The rings have no pad timing and are placed in the east
+  column, next to the band's central column that reads them.
+- Channel 2p takes the north row, which faces its own pads, and channel 2p+1
+  the row below.
+- The north row hangs 10 um below the north edge, and the rows are 70 um
+  apart. The capture and BIST registers of one macro (about 133 flops and 300
+  gates, 11,500 um2) need 42 um of rows along a 416.64 um edge at 66%, and
+  their wiring 6 um more, so at least 48 um of rows is kept in front of every
+  pin edge.
+- The second row faces south rather than north, so that no pin edge meets
+  the back of another macro and the band edge stays free of macros.
 
-- Each pad row stands 140 um inside the die edge (70 um seal ring offset and
-  70 um bond pad), then come 180 um of pad and 60 um to the core power ring.
-  The die is the core plus 2 x 380 um: (3,660 + 760) x (1,560 + 760) = about
-  4.42 x 2.32 mm. The west and east rows then have 2,320 - 2 x 320 = 1,680 um
-  for 20 pads of 80 um.
-- Channel pads sit on the west (channels 0 to 3) and east (4 to 7) edges,
-  the upload pads on the south edge clustered at the south channel, and the
-  SPI, clock, reset, trigger and test pads on the north edge. Each edge has
-  20 pads of the 80-lead QFN.
+The width is set by the SRAM rows. Two 416.64 um macros with 40 um side
+margins and a 20 um gap need 933.3 um, and at 1,100 um the columns are
+186 um apart. For the height, the cells and macros take 0.875 mm2 after the
+clock tree, so 66% needs 1.326 mm2 of core. The core is 4.8 um narrower and
+7.56 um lower than the outline, which gives 1,326,000 / 1,095.2 + 7.56 =
+1,218 um. We use 1,210 um.
+
+Pins:
+
+- Channel pads and ``scan_in`` enter on the west edge at the 80 um pad pitch,
+  from 60 um below the north edge.
+- Every band pin lies on the half of the south edge next to the chip's
+  central column. The clock and test pins lie 30 to 60 um from the corner
+  nearest the central column, and the other 191 pins share the stretch from
+  70 to 550 um (2.5 um apart).
+
+``u_pair0`` is R0 (north-west), ``u_pair1`` MX (south-west), ``u_pair2`` MY
+(north-east) and ``u_pair3`` R180 (south-east).
+
+
+Top
+---
+
+The core holds two partitions and the north channel across, and two
+partitions and the band up: 2 x 1,100 + 40 = 2,240 um wide and
+2 x 1,210 + 210 = 2,630 um high. It reaches 2 um past the partitions on the
+south and west and about 3 um on the north and east, where the rows snap it
+to the site grid (2,245.44 um wide with rows).
+
+Band height. The plain channels carry the pad wiring and hold only clock and
+repair buffers, so the top's own area is the band and the rim, and the
+floorplan check measures it that way. The top's cells and staging SRAMs take
+0.324 mm2 placed and 0.336 mm2 after the clock tree, and 66% of their mean
+needs 0.500 mm2. The rim gives 0.025 mm2, which leaves 0.475 mm2 for the
+band, or 212 um. We use 210 um, which gives 0.496 mm2 (65.3% placed, 67.7%
+after the clock tree).
+
+Staging SRAMs. Each staging SRAM (416.64 x 118.78 um) is placed unturned at
+the west or east end of the band, flush with the partitions' outer edge and
+2 um below the north partitions, with its pin edge facing south into the band
+logic. That leaves 88 um of rows in front of it (48 um needed), and a 6 um
+keep-out surrounds it. Every partition band pin lies between the two SRAMs,
+in the 1,407 um central stretch of the band, so no partition net crosses a
+macro.
+
+Plain channels. The channels between ``u_pair0`` and ``u_pair2`` (north) and
+between ``u_pair1`` and ``u_pair3`` (south) are 39.68 um wide, because the
+east partitions are moved down to the site grid, and no macro lies within
+40 um of them. A soft placement blockage covers each channel. Without it
+(at a band of 174 um), 811 band cells went into the south channel and 852
+into the north one, and 203 nets had to leave the south channel through its
+40 um mouth, where the router counts 160 tracks.
+
+Why the shapes changed. The plan had the four SRAMs in one row (partition
+1,810 x 660 um), a 240 um band and the staging SRAMs beside the central
+column:
+
+- With one SRAM row the core was about 3,660 um wide, and at 66% the band
+  would have been about 120 um high, too low for a 119 um staging SRAM. Two
+  rows narrow the core to 2,240 um.
+- With the staging SRAMs beside the central column, they stood between the
+  partitions' band pins and the column, 340 partition nets had to cross each
+  of them, and the top's global route failed (272% demand over the east one).
+  At the band ends only the staging logic reaches them.
+- At 174 um the band still overflowed in global routing, and at 210 um both
+  global and detailed routing pass. The extra 36 um of die height cost
+  0.108 mm2 (1.1% of the die).
+
+
+Die and pads
+------------
+
+Each pad row stands 140 um inside the die edge (70 um seal ring offset and
+70 um bond pad), followed by 180 um of pad and 60 um to the core power ring,
+so the die is the core plus 2 x 380 um:
+(2,240 + 760) x (2 x 1,210 + 210 + 760) = 3,000 x 3,390 um.
+
+- Every edge has 20 pads of the 80-lead QFN at 80 um. The west and east rows
+  have 3,390 - 2 x 320 = 2,750 um for them, and the north and south rows
+  2,360 um.
+- Channel pads sit on the west (channels 0 to 3) and east (4 to 7) edges, and
+  the SPI, clock, reset, trigger and test pads on the north edge.
+- The upload pads are clustered on the south edge around the south channel:
+  pad centres from 820 to 2,180 um, channel from x = 1,480 to 1,520 um.
 
 
 Power

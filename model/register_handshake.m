@@ -81,7 +81,7 @@ end;
 procedure check_status();
 begin
   if !last_valid then
-    assert status_done & status_failed "status after rst_n must say failed";
+    assert status_done & !status_failed "status after rst_n must say done, not failed";
   elsif last_refused then
     assert status_done & status_failed "refused access not reported failed";
   elsif !status_done then
@@ -150,7 +150,7 @@ begin
   reset_sync1 := true;
   reset_sync2 := true;
   status_done := true;
-  status_failed := true;
+  status_failed := false;
   read_late := false;
   waiting := false;
   req_sync1 := 0;
