@@ -28,6 +28,8 @@ CHAIN_SPREAD = 0.05
 CHAINS_PER_PARTITION = 2
 PARTITIONS = 4
 PADS_PER_EDGE = 20
+# Core ring: 10 um off the core, two 10 um rings 5 um apart, and room for the pad connections.
+RING_GAP = 50.0
 PAD_PITCH = 80.0
 PARTITION_ORIENT = {0: "N", 1: "FS", 2: "FN", 3: "S"}
 PARTITION_CORNER = {0: ("west", "north"), 1: ("west", "south"), 2: ("east", "north"), 3: ("east", "south")}
@@ -463,13 +465,56 @@ def output_pins(macro):
 
 # CHECKS
 
-def check_utilization(report, level, key, cells, own_area):
-    used = sum(area(level.box(name)) for name in cells)
+def keepouts(level):
+    """Macros grown by their halos and the placement blockages the flow draws itself."""
+    halo = level.config.get("MACRO_PLACE_HALO", "0 0").split()
+    halo_x, halo_y = (float(halo[0]), float(halo[1])) if len(halo) == 2 else (0.0, 0.0)
+    boxes = [grow(level.box(block), halo_x, halo_y) for block in level.blocks()]
+    boxes += [box for kind, component, box in level.design.blockages if kind == "PLACEMENT" and component is None]
+    return boxes
+
+
+def free_row_area(level, zones):
+    """Row area outside the keep-outs. A keep-out that touches a row takes the row over its width."""
+    design = level.design
+    total = 0.0
+    for _, x, y, count_x, count_y, step_x, step_y in design.rows:
+        for index in range(max(count_y, 1)):
+            bottom = y + index * step_y
+            top = bottom + design.row_height
+            right = x + count_x * step_x
+            cuts = sorted((max(zone[0], x), min(zone[2], right)) for zone in zones
+                          if zone[1] < top - 1e-6 and zone[3] > bottom + 1e-6 and zone[0] < right and zone[2] > x)
+            covered = 0.0
+            reach = x
+            for start, end in cuts:
+                if end > reach:
+                    covered += end - max(start, reach)
+                    reach = end
+            total += (right - x - covered) * design.row_height
+    return total
+
+
+def check_utilization(report, level, key, counted_blocks):
+    """Cells and counted macros over the row area less the keep-outs, plus those macros."""
+    zones = keepouts(level)
+    blocks = sum(area(level.box(name)) for name in counted_blocks)
+    cells = 0.0
+    for name in level.logic_cells():
+        box = level.box(name)
+        middle = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        if not any(zone[0] <= middle[0] <= zone[2] and zone[1] <= middle[1] <= zone[3] for zone in zones):
+            cells += area(box)
+    rows = free_row_area(level, zones)
+    own_area = rows + blocks
+    used = cells + blocks
     figure = used / own_area if own_area > 0 else 0.0
     good = abs(figure - UTILIZATION) <= UTILIZATION_TOLERANCE
     report.item(key, "utilization", good,
-                f"{figure * 100:.1f}% ({used / 1e6:.3f} of {own_area / 1e6:.3f} mm2, "
+                f"{figure * 100:.1f}% ({used / 1e6:.3f} of {own_area / 1e6:.3f} mm2: "
+                f"{rows / 1e6:.3f} of rows outside keep-outs and {blocks / 1e6:.3f} of macros, "
                 f"target {UTILIZATION * 100:.0f} +- {UTILIZATION_TOLERANCE * 100:.0f}%)")
+    return figure
 
 
 def check_halos(report, level, key, blocks):
@@ -528,26 +573,62 @@ def trace_segment(level, net, limit=8):
 
 
 def trace_chain(level, net):
-    """Flops of one chain from a start net, the latches met, and the end (port or None)."""
+    """Flops of one chain from a start net, the latches met, the end (port or None) and every
+    flop and latch in shift order."""
     flops = []
     latches = []
+    order = []
     seen = set()
     while True:
         found = trace_segment(level, net)
         if not found:
-            return flops, latches, None
+            return flops, latches, None, order
         if len(found) > 1:
             raise CheckError(f"scan path forks after {plain(flops[-1]) if flops else 'its start'}")
         inst, pin = found[0]
         if inst == "PIN":
-            return flops, latches, pin
+            return flops, latches, pin, order
         if inst in seen:
             raise CheckError(f"scan path loops at {plain(inst)}")
         seen.add(inst)
         (latches if pin == "D" else flops).append(inst)
+        order.append(inst)
         net = level.design.net_of(inst, "Q")
         if net is None:
-            return flops, latches, None
+            return flops, latches, None, order
+
+
+def falling_edge(level, inst, limit=32):
+    """True for a flop whose clock pin sits behind an odd number of inverters."""
+    design = level.design
+    net = design.net_of(inst, "CLK")
+    inverted = False
+    for _ in range(limit):
+        drivers = [(member, pin) for member, pin in design.nets.get(net, [])
+                   if member != "PIN" and level.master(member).pins.get(pin, {}).get("direction") == "OUTPUT"]
+        if not drivers:
+            break
+        member, _ = drivers[0]
+        macro = level.master(member)
+        if macro.name.startswith("sg13g2_inv"):
+            inverted = not inverted
+        elif not macro.name.startswith("sg13g2_buf"):
+            break
+        net = design.net_of(member, "A")
+    return inverted
+
+
+def shift_time(level, order, time=None):
+    """Shift edge, in cycles, at which the last element of a chain takes the bit that the first one
+    took at time 0 or 0.5. A flop takes its bit at the first of its own edges after the one before
+    it; a low-transparent lockup latch passes it on at the next falling edge."""
+    for inst in order:
+        if is_latch(level.master(inst)):
+            time = time + 0.5 if time % 1 == 0 else time
+            continue
+        phase = 0.5 if falling_edge(level, inst) else 0.0
+        time = phase if time is None else math.floor(time - phase) + 1 + phase
+    return time
 
 
 def first_stage(name):
@@ -565,7 +646,7 @@ def check_partition(report, level):
     if design.scanchains:
         print(f"note  {design.path}: SCANCHAINS section present, chains are traced in the netlist")
 
-    check_utilization(report, level, key, level.logic_cells() + blocks, area(core))
+    check_utilization(report, level, key, blocks)
 
     # Macros
     boxes = {block: level.box(block) for block in blocks}
@@ -643,6 +724,7 @@ def check_partition_scan(report, level):
     design = level.design
     key = "partition"
     chains = {}
+    times = {}
     problems = []
     for index in range(CHAINS_PER_PARTITION):
         start = design.port_net(f"scan_in[{index}]")
@@ -650,10 +732,11 @@ def check_partition_scan(report, level):
             problems.append(f"scan_in[{index}] has no net")
             continue
         try:
-            flops, latches, end = trace_chain(level, start)
+            flops, latches, end, order = trace_chain(level, start)
         except CheckError as error:
             problems.append(f"chain {index}: {error}")
             continue
+        times[index] = shift_time(level, order)
         if end != f"scan_out[{index}]":
             problems.append(f"chain {index} ends at {end or 'no port'}")
         if not latches:
@@ -671,10 +754,11 @@ def check_partition_scan(report, level):
         problems.append(f"SCAN_CHAINS lists {len(configured)} chains")
     lengths = [len(chains.get(index, [])) for index in range(CHAINS_PER_PARTITION)]
     ends = ", ".join(plain(members[-1]) for members in chains.values() if members)
+    falling = sum(falling_edge(level, name) for name in stitched)
     report.item(key, "scan_chains", not problems,
-                f"lengths {' '.join(map(str, lengths))} of {len(flops)} flops, last {ends or 'none'}"
-                + (f"; {problems[0]}" if problems else ""))
-    return lengths
+                f"lengths {' '.join(map(str, lengths))} of {len(flops)} flops ({falling} on the falling edge), "
+                f"last {ends or 'none'}" + (f"; {problems[0]}" if problems else ""))
+    return [(lengths[index], times.get(index, 0.0)) for index in range(CHAINS_PER_PARTITION)]
 
 
 # TOP
@@ -702,16 +786,32 @@ def check_top(report, level, partition, partition_lengths):
     band = config_number(config, "BAND_HEIGHT")
     wanted = (2 * origin + 2 * width + channel, 2 * origin + 2 * height + band)
     good = abs(die[2] - die[0] - wanted[0]) < 0.01 and abs(die[3] - die[1] - wanted[1]) < 0.01
+
+    # Gap from the core to the inner edge of each pad row, which holds the core ring.
+    core = design.core()
+    inner = {"west": [], "east": [], "south": [], "north": []}
+    for name, (master, place) in design.components.items():
+        if master.startswith("sg13g2_IOPad"):
+            box = level.box(name)
+            edge, _ = nearest_edge(die, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            inner[edge].append(box)
+    gaps = {
+        "west": core[0] - max((box[2] for box in inner["west"]), default=die[0]),
+        "east": min((box[0] for box in inner["east"]), default=die[2]) - core[2],
+        "south": core[1] - max((box[3] for box in inner["south"]), default=die[1]),
+        "north": min((box[1] for box in inner["north"]), default=die[3]) - core[3],
+    }
+    good = good and min(gaps.values()) >= RING_GAP
     report.item(key, "outline", good,
                 f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, from a {width:g} x {height:g} um "
-                f"partition {wanted[0]:.2f} x {wanted[1]:.2f}")
+                f"partition {wanted[0]:.2f} x {wanted[1]:.2f}, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f}, "
+                f"pad rows " + " ".join(f"{edge} {gap:.2f}" for edge, gap in gaps.items())
+                + f" um off the core (at least {RING_GAP:g})")
 
     # Utilization
-    # The plain channels carry wiring, so the top's own area is the band and the rim round the partitions.
-    core = design.core()
-    lanes = [(pair_box[0][2], pair_box[0][1], pair_box[2][0], core[3]), (pair_box[1][2], core[1], pair_box[3][0], pair_box[1][3])]
-    own = area(core) - sum(area(box) for box in pair_box.values()) - sum(area(lane) for lane in lanes)
-    check_utilization(report, level, key, level.logic_cells() + staging, own)
+    # The plain channels are blockages and the rim round the partitions lies inside their halos, so
+    # the rows that count are those of the band.
+    check_utilization(report, level, key, staging)
 
     # Partitions
     centre_x, centre_y = (die[0] + die[2]) / 2, (die[1] + die[3]) / 2
@@ -833,9 +933,13 @@ def check_pads(report, level, pair_box):
         if counts[edge] != PADS_PER_EDGE:
             problems.append(f"{counts[edge]} pads {edge}")
         for master, count in supplies.items():
-            found = sum(1 for pad in pads.values() if pad[0] == master and pad[1] == edge)
-            if found != count:
-                problems.append(f"{found} {master} {edge}")
+            found = [plain(name) for name, pad in pads.items() if pad[0] == master and pad[1] == edge]
+            if len(found) != count:
+                problems.append(f"{len(found)} {master} {edge} (wanted {count})")
+            problems += [f"{name} {edge}" for name in found if edge not in name]
+    for name, (master, edge, _, _) in pads.items():
+        if master in SUPPLY_PADS["north"] and master not in SUPPLY_PADS[edge]:
+            problems.append(f"{plain(name)} {edge}")
     ports = {}
     for name, (master, edge, box, port) in pads.items():
         if master in SUPPLY_PADS["north"]:
@@ -861,18 +965,38 @@ def check_pads(report, level, pair_box):
                 "pads per edge " + " ".join(f"{edge} {count}" for edge, count in counts.items())
                 + (f"; wrong: {', '.join(problems[:4])}" if problems else ""))
 
+    # Pad order along each edge, west to east and south to north
+    for edge in SUPPLY_PADS:
+        axis = 1 if edge in ("west", "east") else 0
+        row = sorted((pad[2][axis] + pad[2][axis + 2], pad_label(name, pad)) for name, pad in pads.items() if pad[1] == edge)
+        print(f"note  pads {edge}: {' '.join(label for _, label in row)}")
+
     # Upload cluster
+    # The I/O pair of the south edge stands in the middle of the cluster, with half the upload pads on each side.
     upload = sorted(box for port, (edge, box) in ports.items() if port.startswith("upload_"))
     south_lane = (pair_box[1][2], pair_box[3][0])
-    good = len(upload) == 18
     span = (upload[0][0], upload[-1][2]) if upload else (0.0, 0.0)
+    middle = lambda box: (box[0] + box[2]) / 2
+    supply = sorted(middle(pad[2]) for pad in pads.values() if pad[1] == "south" and pad[0] in SUPPLY_PADS["south"])
     inside = [plain(name) for name, pad in pads.items() if pad[1] == "south" and not (pad[3] or "").startswith("upload_")
-              and span[0] < (pad[2][0] + pad[2][2]) / 2 < span[1]]
-    good = good and not inside and span[0] <= south_lane[0] and south_lane[1] <= span[1]
+              and pad[0] not in SUPPLY_PADS["south"] and span[0] < middle(pad[2]) < span[1]]
+    west = sum(1 for box in upload if supply and middle(box) < supply[0])
+    east = sum(1 for box in upload if supply and middle(box) > supply[-1])
+    paired = len(supply) == 2 and span[0] < supply[0] and supply[-1] < span[1] and west == east == len(upload) // 2 \
+        and supply[1] - supply[0] <= PAD_PITCH + 0.01
+    good = len(upload) == 18 and paired and not inside and span[0] <= south_lane[0] and south_lane[1] <= span[1]
     report.item(key, "upload_cluster", good,
-                f"{len(upload)} upload pads from x {span[0]:.1f} to {span[1]:.1f} um, "
+                f"{len(upload)} upload pads from x {span[0]:.1f} to {span[1]:.1f} um, I/O pair at x "
+                f"{' and '.join(f'{x:.1f}' for x in supply) or 'none'} with {west} and {east} upload pads either side, "
                 f"{len(inside)} other pads between, south channel {south_lane[0]:.1f} to {south_lane[1]:.1f}")
     return ports
+
+
+def pad_label(name, pad):
+    """Port of a signal pad, or the supply of a supply pad."""
+    if pad[3]:
+        return pad[3]
+    return pad[0].replace("sg13g2_IOPad", "").upper()
 
 
 def pad_for(design, port):
@@ -933,6 +1057,8 @@ def check_top_scan(report, level, pairs, partition_lengths, ports):
     key = "top"
     problems = []
     lengths = []
+    shifts = []
+    falling = 0
     ends = []
     for index in range(PARTITIONS * CHAINS_PER_PARTITION):
         pair, local = divmod(index, CHAINS_PER_PARTITION)
@@ -943,11 +1069,12 @@ def check_top_scan(report, level, pairs, partition_lengths, ports):
             problems.append(f"chain {index} does not enter on chan_io[{4 * index}]")
         start = design.net_of(inst, f"scan_out[{local}]")
         flops = []
+        order = []
         if start is None:
             problems.append(f"chain {index}: u_pair{pair} scan_out[{local}] unconnected")
         else:
             try:
-                flops, latches, end = trace_chain(level, start)
+                flops, latches, end, order = trace_chain(level, start)
             except CheckError as error:
                 problems.append(f"chain {index}: {error}")
         if not flops:
@@ -959,7 +1086,16 @@ def check_top_scan(report, level, pairs, partition_lengths, ports):
             if first_stage(flops[-1]):
                 problems.append(f"chain {index} ends on {plain(flops[-1])}")
             ends.append(plain(flops[-1]))
-        lengths.append(partition_lengths[local] + len(flops))
+        length, time = partition_lengths[local]
+        lengths.append(length + len(flops))
+        time = shift_time(level, order, time)
+        falling += sum(falling_edge(level, name) for name in flops)
+        # The chain ends on a rising edge, so a chain that shifts in its flop count ends at count - 1.
+        shifts.append(time + 1)
+        if time % 1:
+            problems.append(f"chain {index} ends on a falling-edge flop")
+        elif shifts[-1] != lengths[-1]:
+            problems.append(f"chain {index} shifts in {shifts[-1]:g} cycles, not its {lengths[-1]} flops")
     flops = {name for name, (master, _) in design.components.items() if is_flop(level.macros[master])}
     configured = re.findall(r"\{([^}]*)\}", level.config.get("SCAN_CHAINS", ""))
     if len(configured) != PARTITIONS * CHAINS_PER_PARTITION:
@@ -968,7 +1104,8 @@ def check_top_scan(report, level, pairs, partition_lengths, ports):
     if spread > CHAIN_SPREAD:
         problems.append(f"lengths differ by {spread * 100:.1f}%")
     report.item(key, "scan_chains", not problems,
-                f"lengths {' '.join(map(str, lengths))} ({len(flops)} top flops), spread {spread * 100:.1f}% "
+                f"lengths {' '.join(map(str, lengths))} ({len(flops)} top flops, {falling} on the falling edge), "
+                f"shift cycles {' '.join(f'{shift:g}' for shift in shifts)}, spread {spread * 100:.1f}% "
                 f"(at most {CHAIN_SPREAD * 100:g}%)" + (f"; {len(problems)} faults, first: {problems[0]}" if problems else ""))
 
 

@@ -13,7 +13,7 @@ PARTITION = (1100, 1210)
 ORIGIN = 380
 RIM = 2
 CHANNEL = 40
-BAND = 210
+BAND = 240
 IMAGE = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 RING = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 IMAGE_HEIGHT = 118.78
@@ -123,12 +123,14 @@ def pad_rows():
             pads.append((f"u_pad_chan_io_{first + 8 + bit}", "sg13g2_IOPadInOut30mA", f"chan_io[{first + 8 + bit}]", edge, south_bits[bit]))
         for slot, kind in zip(slots, ("IOVdd", "IOVss", "Vdd", "Vss")):
             pads.append((f"u_pad_{kind.lower()}_{edge}", f"sg13g2_IOPad{kind}", None, edge, slot))
-    upload = [f"upload_data[{bit}]" for bit in range(8)] + ["upload_clk", "upload_valid"] + [f"upload_data[{bit}]" for bit in range(8, 16)]
-    first = die_x / 2 - 80 * 8.5
-    for index, port in enumerate(upload):
-        pads.append(("u_pad_" + re.sub(r"\W", "_", port).strip("_"), "sg13g2_IOPadOut30mA", port, "south", first + 80 * index))
-    pads.append(("u_pad_iovdd_south", "sg13g2_IOPadIOVdd", None, "south", first - 100))
-    pads.append(("u_pad_iovss_south", "sg13g2_IOPadIOVss", None, "south", first + 80 * 17 + 100))
+    south = [f"upload_data[{bit}]" for bit in range(8)] + ["upload_clk", "IOVdd", "IOVss", "upload_valid"] \
+        + [f"upload_data[{bit}]" for bit in range(8, 16)]
+    first = die_x / 2 - 80 * 9.5
+    for index, port in enumerate(south):
+        if port.startswith("IO"):
+            pads.append((f"u_pad_{port.lower()}_south", f"sg13g2_IOPad{port}", None, "south", first + 80 * index))
+        else:
+            pads.append(("u_pad_" + re.sub(r"\W", "_", port).strip("_"), "sg13g2_IOPadOut30mA", port, "south", first + 80 * index))
     north = [("spi_sclk", "sg13g2_IOPadIn"), ("spi_cs_n", "sg13g2_IOPadIn"), ("spi_mosi", "sg13g2_IOPadIn"),
              ("spi_miso", "sg13g2_IOPadTriOut30mA"), ("test_mode", "sg13g2_IOPadIn"), ("core_clk", "sg13g2_IOPadIn"),
              ("rst_n", "sg13g2_IOPadIn"), ("scan_en", "sg13g2_IOPadIn"), ("trig_in", "sg13g2_IOPadIn"),
@@ -155,7 +157,7 @@ def pad_component(name, master, edge, centre, die):
     return component(name, master, centre - 40, die_y - 320, "FS", "FIXED")
 
 
-def top_parts(pads=None):
+def top_parts(pads=None, extra=()):
     width, height = PARTITION
     die = (2 * ORIGIN + 2 * width + CHANNEL, 2 * ORIGIN + 2 * height + BAND)
     parts = {"die": die, "components": [], "pins": [], "nets": [], "special": supply(["TopMetal1", "TopMetal2"])}
@@ -180,8 +182,17 @@ def top_parts(pads=None):
         pair, local = divmod(chain, 2)
         flop = f"u_segment{chain}"
         parts["components"].append(component(flop, "sg13g2_sdfrbpq_1", centre - 40 + 10 * chain, ORIGIN + height + 20))
-        parts["nets"] += [net(f"scan_head{chain}", (f"u_pad_chan_io_{4 * chain}", "p2c"), (f"g_pair\\[{pair}\\].u_pair", f"scan_in[{local}]")),
-                          net(f"scan_body{chain}", (f"g_pair\\[{pair}\\].u_pair", f"scan_out[{local}]"), (flop, "SCD"))]
+        parts["nets"].append(net(f"scan_head{chain}", (f"u_pad_chan_io_{4 * chain}", "p2c"), (f"g_pair\\[{pair}\\].u_pair", f"scan_in[{local}]")))
+        driver = (f"g_pair\\[{pair}\\].u_pair", f"scan_out[{local}]")
+        # Flops ahead of the segment's own, some of them clocked through an inverter.
+        for index, falling in enumerate(extra):
+            name = f"u_segment{chain}_{index}"
+            parts["components"].append(component(name, "sg13g2_sdfrbpq_1", centre - 40 + 10 * chain, ORIGIN + height + 30 + 6 * index))
+            parts["nets"].append(net(f"scan_body{chain}_{index}", driver, (name, "SCD")))
+            if falling:
+                parts.setdefault("falling", []).append((name, "CLK"))
+            driver = (name, "Q")
+        parts["nets"].append(net(f"scan_body{chain}", driver, (flop, "SCD")))
         driver = (flop, "Q")
         if chain == 5:
             for name, master, data, out in TAIL_STAGES:
@@ -189,6 +200,9 @@ def top_parts(pads=None):
                 parts["nets"].append(net(f"{name}_in", driver, (name, data)))
                 driver = (name, out)
         parts["nets"].append(net(f"scan_tail{chain}", driver, (f"u_pad_upload_data_{chain}", "c2p")))
+    if parts.get("falling"):
+        parts["components"].append(component("u_clock_inverter", "sg13g2_inv_1", centre, ORIGIN + height + 60))
+        parts["nets"].append(net("falling_clock", ("u_clock_inverter", "Y"), *parts["falling"]))
     return parts
 
 
@@ -317,6 +331,23 @@ def top_cases():
     pads[first], pads[second] = (pads[first][:3] + pads[second][3:]), (pads[second][:3] + pads[first][3:])
     cases["top_upload_cluster"] = top_def(top_parts(pads))
 
+    # The I/O pair of the south edge at the two ends of the cluster instead of its middle.
+    pads = [pad for pad in pad_rows() if pad[3] != "south"]
+    upload = [f"upload_data[{bit}]" for bit in range(8)] + ["upload_clk", "upload_valid"] + [f"upload_data[{bit}]" for bit in range(8, 16)]
+    first = parts["die"][0] / 2 - 80 * 8.5
+    for index, port in enumerate(upload):
+        pads.append(("u_pad_" + re.sub(r"\W", "_", port).strip("_"), "sg13g2_IOPadOut30mA", port, "south", first + 80 * index))
+    pads.append(("u_pad_iovdd_south", "sg13g2_IOPadIOVdd", None, "south", first - 100))
+    pads.append(("u_pad_iovss_south", "sg13g2_IOPadIOVss", None, "south", first + 80 * 17 + 100))
+    cases["top_upload_cluster.ends"] = top_def(top_parts(pads))
+
+    # A core supply pad of the west edge and an I/O supply pad of the north edge change places.
+    pads = pad_rows()
+    names = [pad[0] for pad in pads]
+    first, second = names.index("u_pad_vdd_west"), names.index("u_pad_iovdd_north_0")
+    pads[first], pads[second] = (pads[first][:3] + pads[second][3:]), (pads[second][:3] + pads[first][3:])
+    cases["top_pad_order.supply"] = top_def(top_parts(pads))
+
     parts = top_parts()
     parts["special"] = supply(["TopMetal1"])
     cases["top_power_layers"] = top_def(parts)
@@ -326,6 +357,9 @@ def top_cases():
     cases["top_scan_chains.stage1"] = text.replace("u_segment5", "u_sync_trig_in.stage1")
     cases["top_scan_chains.head"] = text.replace("( u_pad_chan_io_12 p2c )", "( u_pad_chan_io_13 p2c )")
     extra = component("u_segment0_extra", "sg13g2_sdfrbpq_1", 2000, ORIGIN + height + 40)
+    # A falling-edge flop behind a rising-edge one takes its bit in the same cycle, so each chain
+    # shifts one cycle short of its flop count. With the falling one first it would not.
+    cases["top_scan_chains.shifts"] = top_def(top_parts(extra=(False, True)))
     cases["top_scan_chains.lengths"] = (text.replace("END COMPONENTS", extra + "\nEND COMPONENTS")
                                         .replace("( u_segment0 Q ) ( u_pad_upload_data_0 c2p )",
                                                  "( u_segment0 Q ) ( u_segment0_extra SCD ) + USE SIGNAL ;\n"

@@ -225,7 +225,8 @@ def trace(pair_path, top_path):
     for index, (partition, side, flops) in enumerate(chains):
         top_times = shift_times(top, flops)
         offset = pair_times[side][-1]
-        if flops and top_times[0] <= offset % 1:
+        # The partition's lockup latch passes its bit half a cycle late.
+        if flops and top_times[0] <= offset % 1 + 0.5:
             top_times = [time + 1 for time in top_times]
         times.append(pair_times[side] + [math.floor(offset) + time for time in top_times])
         if times[index][-1] % 1:

@@ -37,6 +37,32 @@ proc scan_place_beside {inst anchor} {
   $inst setPlacementStatus PLACED
 }
 
+# True for a flop whose clock pin sits behind an odd number of inverters.
+proc scan_falling {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverted 0
+  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return $inverted
+}
+
 # FLOPS IN SERPENTINE ORDER
 # Columns 40 um wide, west to east, alternately up and down, so that neighbours in a chain are neighbours on the die.
 set flops {}
@@ -83,10 +109,23 @@ foreach chain $chains {
   lassign $chain head tail
   set first [expr {int(round($index * $share))}]
   set last [expr {int(round(($index + 1) * $share)) - 1}]
-  set members [lrange $flops $first $last]
-  set end [expr {[llength $members] - 1}]
-  for {set keep $end} {$keep > 0 && [string match *stage1* [[lindex $members $keep] getName]]} {incr keep -1} {}
-  set members [concat [lreplace $members $keep $keep] [list [lindex $members $keep]]]
+  set falling {}
+  set rising {}
+  foreach inst [lrange $flops $first $last] {
+    if {[scan_falling $inst]} {
+      lappend falling $inst
+    } else {
+      lappend rising $inst
+    }
+  }
+  set end [expr {[llength $rising] - 1}]
+  for {set keep $end} {$keep > 0 && [string match *stage1* [[lindex $rising $keep] getName]]} {incr keep -1} {}
+  set rising [concat [lreplace $rising $keep $keep] [list [lindex $rising $keep]]]
+
+  # Falling-edge flops go first, as one run behind the lockup latch or the scan input, where each takes
+  # one shift. Behind a rising-edge flop a run takes its bit in the same cycle, so the shift count
+  # would depend on the placement.
+  set members [concat $falling $rising]
 
   # A chain that ends on "readers" takes over what the head net feeds now, such as the test
   # multiplexer behind a partition's scan output.
@@ -171,6 +210,6 @@ foreach chain $chains {
     $iterm connect $net
   }
 
-  puts "Scan chain $index: $head to $tail, [llength $members] flops, last [$last_flop getName]"
+  puts "Scan chain $index: $head to $tail, [llength $members] flops ([llength $falling] on the falling edge), last [$last_flop getName]"
   incr index
 }

@@ -20,14 +20,16 @@ export ADDITIONAL_TYP_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p2
 export CORNERS = slow fast
 
 # FLOORPLAN
-# Pad frame: rows 140 um inside the die edge and 180 um deep, then 60 um for the core ring.
-# Core: two partitions and the north channel across, two partitions and the band up. The band height
-# brings the top's own cells and staging SRAMs to 66% of the band and the core rim. The channels hold
-# wiring and repair buffers only.
+# Pad frame: rows 140 um inside the die edge and 180 um deep, then 60 um to the partitions. The rows
+# reach 2 to 3.7 um past the partitions, which leaves the core ring 56.3 to 58.2 um.
+# Core: two partitions and the north channel across, two partitions and the band up. Only the band
+# holds rows for the top's own cells, less the 6 um partition halos on both sides. At 240 um it holds
+# the placed cells and staging SRAMs at 64.5% and those after the clock tree at 66.8%.
+# The channels hold wiring and repair buffers only.
 export PARTITION_WIDTH ?= 1100
 export PARTITION_HEIGHT ?= 1210
 export CHANNEL_WIDTH ?= 40
-export BAND_HEIGHT ?= 210
+export BAND_HEIGHT ?= 240
 CORE_X0 := 380
 CORE_X1 := $(shell echo "$(CORE_X0) + 2 * $(PARTITION_WIDTH) + $(CHANNEL_WIDTH)" | bc)
 CORE_Y1 := $(shell echo "$(CORE_X0) + 2 * $(PARTITION_HEIGHT) + $(BAND_HEIGHT)" | bc)

@@ -66,26 +66,28 @@ place_row IO_EAST [supplies east] $band_slots
 
 # SOUTH
 # The upload pads form one cluster at the south channel, so that their routes from the upload
-# registers match. The I/O supply pair sits 20 um off each end.
-set upload [concat [lmap bit {0 1 2 3 4 5 6 7} { pad_of "upload_data\[$bit\]" }] \
-  [pad_of upload_clk] [pad_of upload_valid] \
-  [lmap bit {8 9 10 11 12 13 14 15} { pad_of "upload_data\[$bit\]" }]]
+# registers match. All 18 switch on one edge, so the I/O supply pair sits in the middle of the
+# cluster, nine pads on each side.
+set south [concat [lmap bit {0 1 2 3 4 5 6 7} { pad_of "upload_data\[$bit\]" }] [pad_of upload_clk] \
+  [supplies south] \
+  [pad_of upload_valid] [lmap bit {8 9 10 11 12 13 14 15} { pad_of "upload_data\[$bit\]" }]]
 set centre [expr {$die_width / 2.0}]
-set first [expr {$centre - 80.0 * 8.5}]
-place_row IO_SOUTH $upload [lmap index [lsearch -all $upload *] { expr {$first + 80.0 * $index} }]
-place_row IO_SOUTH [supplies south] [list [expr {$first - 100.0}] [expr {$first + 80.0 * 17 + 100.0}]]
+set first [expr {$centre - 80.0 * 9.5}]
+place_row IO_SOUTH $south [lmap index [lsearch -all $south *] { expr {$first + 80.0 * $index} }]
 
 # NORTH
-# Signal pads gather round core_clk at the centre, above the north channel; supply pads spread out
-# along both sides to feed the core ring.
+# Signal pads gather round core_clk at the centre, above the north channel. The supply pads spread
+# out along both sides in whole pairs, two core pairs and an I/O pair west, a core and an I/O pair east.
 set signals [lmap port {spi_sclk spi_cs_n spi_mosi spi_miso test_mode core_clk rst_n scan_en trig_in trig_out} { pad_of $port }]
 place_row IO_NORTH $signals [lmap index [lsearch -all $signals *] { expr {$centre + 80.0 * ($index - 5)} }]
 set north [supplies north]
 set west_end [expr {$centre - 80.0 * 5 - 100.0}]
 set east_end [expr {$centre + 80.0 * 4 + 100.0}]
-set step [expr {($west_end - 460.0) / 4.0}]
-place_row IO_NORTH [lrange $north 0 4] [lmap index {0 1 2 3 4} { expr {460.0 + $step * $index} }]
-place_row IO_NORTH [lrange $north 5 9] [lmap index {0 1 2 3 4} { expr {$east_end + $step * $index} }]
+set step [expr {($west_end - 460.0) / 5.0}]
+place_row IO_NORTH [lmap index {4 7 0 2 5 8} { lindex $north $index }] \
+  [lmap index {0 1 2 3 4 5} { expr {460.0 + $step * $index} }]
+place_row IO_NORTH [lmap index {1 3 6 9} { lindex $north $index }] \
+  [lmap index {0 1 2 3} { expr {$east_end + $step * $index} }]
 
 # CORNERS, FILL AND BOND PADS
 place_corners sg13g2_Corner
