@@ -291,10 +291,12 @@ module channel_pair #(
   end
 
   // OUTPUT PIN REGISTERS
+  logic [7:0] pad_oe_q;
+
   always_ff @(posedge clk or negedge channel_rst_n) begin
     if (!channel_rst_n) begin
       pad_out <= '0;
-      pad_oe <= '0;
+      pad_oe_q <= '0;
       rec_avail <= '0;
       rec_valid <= 1'b0;
       rec_chan <= 1'b0;
@@ -302,7 +304,7 @@ module channel_pair #(
       trig_hit <= '0;
     end else begin
       pad_out <= {channel_pad_out[1], channel_pad_out[0]};
-      pad_oe <= {channel_pad_oe[1], channel_pad_oe[0]};
+      pad_oe_q <= {channel_pad_oe[1], channel_pad_oe[0]};
       rec_avail <= available_next;
       rec_valid <= take;
       if (take) begin
@@ -312,6 +314,10 @@ module channel_pair #(
       trig_hit <= {channel_hit[1], channel_hit[0]};
     end
   end
+
+  // The enable register is a scan flop, so test mode turns the drivers off behind it. The gate
+  // sits at the pin because the top has no rows beside the channel pads.
+  assign pad_oe = pad_oe_q & {8{~test_mode}};
 
   always_ff @(posedge clk or negedge pair_rst_n) begin
     if (!pair_rst_n) begin

@@ -16,7 +16,7 @@ module core_reset #(
   output logic core_in_reset,      // handshake view: core logic is held now
   output logic core_in_reset_flag, // status view, registered for the SPI synchronizer
   output logic hold_granted,
-  output logic pad_enable
+  output logic mbist_stop          // level, asks the MBIST controller to end its run
 );
 
   // RST_N RELEASE
@@ -30,7 +30,8 @@ module core_reset #(
 
   // SOFTWARE RESET AND HOLD
   // Both wait until the upload pins are between records, and upload_stop keeps
-  // a new record from starting meanwhile.
+  // a new record from starting meanwhile. The software reset also waits until an
+  // MBIST run has been ended through mbist_stop and has released its hold.
   logic soft_pending;
   logic soft_active;
   logic hold_active;
@@ -47,13 +48,12 @@ module core_reset #(
       core_run <= 1'b1;
       upload_run <= 1'b1;
       core_in_reset_flag <= 1'b1;
-      pad_enable <= 1'b0;
     end else begin
       if (soft_request && !soft_active) begin
         soft_pending <= 1'b1;
       end
 
-      if (soft_pending && !upload_busy) begin
+      if (soft_pending && !upload_busy && !hold_request) begin
         soft_pending <= 1'b0;
         soft_active <= 1'b1;
         soft_count <= SOFT_RESET_CYCLES[$bits(soft_count)-1:0];
@@ -73,7 +73,6 @@ module core_reset #(
       core_run <= ~soft_active;
       upload_run <= ~(soft_active | hold_active);
       core_in_reset_flag <= soft_pending | soft_active;
-      pad_enable <= ~(soft_active | hold_active);
     end
   end
 
@@ -85,5 +84,6 @@ module core_reset #(
   assign chan_reset = soft_active | hold_active;
   assign core_in_reset = ~core_run;
   assign hold_granted = hold_active & ~upload_run;
+  assign mbist_stop = soft_pending | soft_active;
 
 endmodule

@@ -100,30 +100,11 @@ module elbe_top (
   pad_output u_pad_upload_data_15 (.pad(upload_data[15]), .core_out(upload_data_core[15]));
 
   // CHANNEL PADS
-  // Output enables are forced off in test mode, in reset and during MBIST.
-  // The partition drives the pad cells directly, with one gate for the enable.
+  // The partition drives the pad cells directly. Its channels hold their enables off in every
+  // reset and during MBIST, and it gates them with test_mode behind its pin register.
   logic [31:0] chan_in;
   logic [31:0] chan_out;
-  logic [31:0] chan_oe;
   logic [31:0] chan_drive;
-  logic        pad_enable;
-  logic [3:0]  pad_enable_copy;
-  logic [3:0]  chan_enable;
-
-  // One copy of the enable a partition, placed at its pads, keeps the gate off the long wires.
-  always_ff @(posedge clk or negedge rst_n_pad) begin
-    if (!rst_n_pad) begin
-      pad_enable_copy <= '0;
-    end else begin
-      pad_enable_copy <= {4{pad_enable}};
-    end
-  end
-
-  assign chan_enable = pad_enable_copy & {4{~test_mode_pad}};
-
-  for (genvar p = 0; p < 4; p++) begin : g_drive
-    assign chan_drive[8*p+7:8*p] = chan_oe[8*p+7:8*p] & {8{chan_enable[p]}};
-  end
 
   pad_bidir u_pad_chan_io_0  (.pad(chan_io[0]),  .core_out(chan_out[0]),  .core_enable(chan_drive[0]),  .core_in(chan_in[0]));
   pad_bidir u_pad_chan_io_1  (.pad(chan_io[1]),  .core_out(chan_out[1]),  .core_enable(chan_drive[1]),  .core_in(chan_in[1]));
@@ -170,6 +151,7 @@ module elbe_top (
   logic hold_granted;
   logic soft_reset_request;
   logic mbist_hold_request;
+  logic mbist_stop;
   logic upload_busy;
 
   // The SPI flops run on core_clk in test mode so that they can be scanned.
@@ -195,7 +177,7 @@ module elbe_top (
     .core_in_reset     (core_in_reset),
     .core_in_reset_flag(core_in_reset_flag),
     .hold_granted      (hold_granted),
-    .pad_enable        (pad_enable)
+    .mbist_stop        (mbist_stop)
   );
 
   // SPI PORT AND REGISTER MASTER
@@ -444,6 +426,7 @@ module elbe_top (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .start          (mbist_start),
+    .stop           (mbist_stop),
     .hold_request   (mbist_hold_request),
     .hold_granted   (hold_granted),
     .bist_enable    (bist_enable),
@@ -551,7 +534,7 @@ module elbe_top (
       .chan_reset     (chan_reset_pin),
       .pad_in         (chan_in[8*p+7:8*p]),
       .pad_out        (chan_out[8*p+7:8*p]),
-      .pad_oe         (chan_oe[8*p+7:8*p]),
+      .pad_oe         (chan_drive[8*p+7:8*p]),
       .reg_req        (reg_req_pin),
       .reg_write      (reg_write_pin),
       .reg_addr       (reg_addr_pin),

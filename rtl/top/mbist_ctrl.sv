@@ -6,6 +6,7 @@ module mbist_ctrl #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
+  input  logic        stop,              // a software reset is waiting
   // HOLD OF THE FUNCTIONAL SIDE
   output logic        hold_request,
   input  logic        hold_granted,
@@ -34,7 +35,8 @@ module mbist_ctrl #(
     MARCH,
     DRAIN,
     DISABLE,
-    RELEASE
+    RELEASE,
+    STOP
   } state_t;
 
   // MARCH C- ELEMENTS
@@ -112,7 +114,7 @@ module mbist_ctrl #(
 
       case (state)
         IDLE: begin
-          if (start) begin
+          if (start && !stop) begin
             busy <= 1'b1;
             done <= 1'b0;
             failed <= 1'b0;
@@ -198,15 +200,39 @@ module mbist_ctrl #(
         RELEASE: begin
           if (!hold_granted) begin
             busy <= 1'b0;
-            done <= 1'b1;
+            done <= !stop;
             state <= IDLE;
           end
+        end
+
+        // One idle cycle lies between the last operation and the bist_enable edge.
+        STOP: begin
+          bist_enable <= 1'b0;
+          wait_count <= '0;
+          state <= DISABLE;
         end
 
         default: begin
           state <= IDLE;
         end
       endcase
+
+      // WIND-DOWN FOR A SOFTWARE RESET
+      // The partition collars stay out of the core reset, so a run cut off by it would drop
+      // A_BIST_EN right behind an access. The run is ended here first, and the reset clears its result.
+      if (stop) begin
+        if (state == HOLD) begin
+          bist_enable <= 1'b0;
+          bist_clear <= 1'b0;
+          hold_request <= 1'b0;
+          state <= RELEASE;
+        end else if (state == CLEAR || state == MARCH || state == DRAIN) begin
+          bist_write <= 1'b0;
+          bist_read <= 1'b0;
+          watching <= 1'b0;
+          state <= STOP;
+        end
+      end
     end
   end
 
