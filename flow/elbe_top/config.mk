@@ -27,7 +27,7 @@ export CORNERS = slow fast
 # the placed cells and staging SRAMs at 64.5% and those after the clock tree at 66.8%.
 # The channels hold wiring and repair buffers only.
 export PARTITION_WIDTH ?= 1100
-export PARTITION_HEIGHT ?= 1210
+export PARTITION_HEIGHT ?= 1230
 export CHANNEL_WIDTH ?= 40
 export BAND_HEIGHT ?= 240
 CORE_X0 := 380
