@@ -19,6 +19,12 @@ create_clock -name spi_clk -period 50.0 [get_ports spi_sclk]
 # The divider flop drives the upload_clk pad and clocks nothing inside, so the clock is defined
 # where the board sees it.
 create_generated_clock -name upload_clk -source [get_ports core_clk] -divide_by 2 [get_ports upload_clk]
+if {$mode eq "flow"} {
+  # The layout timer also takes the clock's own arrival at upload_clk for a path to an output, and
+  # drops any output delay there. Sign-off leaves a clock's source pin out of that check. The layout
+  # runs bound the arrival from core_clk at its pad to one upload period instead.
+  set_max_delay 16.0 -to [get_ports upload_clk]
+}
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -105,12 +111,14 @@ if {$mode eq "flow"} {
 # TRIGGER, RESET AND TEST PADS
 set_output_delay -clock core_clk -max -2.0 [get_ports trig_out]
 set_output_delay -clock core_clk -min -2.0 [get_ports trig_out]
-set pins [get_ports {trig_in rst_n}]
+set_input_delay -clock core_clk -max 4.0 [get_ports {trig_in rst_n}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {trig_in rst_n}]
 if {$mode eq "flow"} {
-  lappend pins scan_en
+  # scan_en stays free here so that shift paths get hold repair. It only switches in shift mode,
+  # where it has 20 ns of the 40 ns period, so the whole 8 ns core period is still the tighter bound.
+  set_input_delay -clock core_clk -max 0.0 [get_ports scan_en]
+  set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]
 }
-set_input_delay -clock core_clk -max 4.0 [get_ports $pins]
-set_input_delay -clock core_clk -min 0.0 [get_ports $pins]
 # trig_in and rst_n are asynchronous to core_clk and enter synchronizers.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {trig_in rst_n}]
 # trig_in and rst_n are asynchronous to core_clk, so no hold relation exists.

@@ -142,6 +142,16 @@ foreach chain $chains {
     }
   }
 
+  # A scan port gets a buffer of its own, as every switching port needs one.
+  set buffer_master [$db findMaster sg13g2_buf_2]
+  if {[$block findBTerm $head] ne "NULL"} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$buffer findITerm X] connect $net
+    scan_place_beside $buffer [lindex $members 0]
+  }
+
   # Stitch Q to SCD along the chain.
   foreach inst $members {
     [$inst findITerm SCD] connect $net
@@ -181,15 +191,10 @@ foreach chain $chains {
     foreach iterm [$tail_net getITerms] {
       scan_drop_tie $iterm
     }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set source [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        $iterm disconnect
-        [$source findITerm $pin] connect $tail_net
-      }
-    }
-    odb::dbNet_destroy $net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $tail_net
+    scan_place_beside $buffer $last_flop
   } elseif {$tail_net ne "NULL"} {
     foreach iterm [$tail_net getITerms] {
       if {[$iterm isOutputSignal]} {

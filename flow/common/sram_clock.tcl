@@ -60,9 +60,9 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  set name "[$inst getName]_early_clock"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set early [odb::dbNet_create $block $name]
+  # The buffer and its net need names of their own, or the written netlist declares one name twice.
+  set buffer [odb::dbInst_create $block $buffer_master "[$inst getName]_early_clock_buffer"]
+  set early [odb::dbNet_create $block "[$inst getName]_early_clock"]
   $early setSigType CLOCK
   [$buffer findITerm A] connect $source
   [$buffer findITerm X] connect $early

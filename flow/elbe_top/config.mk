@@ -56,7 +56,9 @@ export SCAN_CHAINS = \
   {g_pair[3].u_pair/scan_out[0] readers} {g_pair[3].u_pair/scan_out[1] readers}
 
 # PLACEMENT
+# The upload registers and pad drivers are placed by hand before the first global placement.
 export PLACE_DENSITY = 0.70
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HERE)upload.tcl
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
 export REMOVE_ABC_BUFFERS = 1
