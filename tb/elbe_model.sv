@@ -305,6 +305,15 @@ package elbe_model_pkg;
       track_dcr[entry] = dcr_value;
     endfunction
 
+    // SETNEWDA: every valid entry of the addressed target is renamed, other fields kept
+    function void rename_entries(logic [6:0] address, logic [6:0] new_address);
+      foreach (track_valid[e])
+        if (track_valid[e] && track_address[e] == address)
+          track_address[e] = new_address;
+      if (dynamic_valid && dynamic_address == address && emulate && protocol == PROTOCOL_I3C)
+        dynamic_address = new_address;
+    endfunction
+
     function void reset_dynamic_addresses();
       foreach (track_valid[e])
         track_valid[e] = 1'b0;
