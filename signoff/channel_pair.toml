@@ -6,6 +6,22 @@ synth = "build/channel_pair/synth.v"
 def = "build/channel_pair/final/channel_pair.def"
 gds = "build/channel_pair/final/channel_pair.gds"
 
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+# The testbench runs the partition inside the chip, pads included.
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 # PORT BUDGETS
 # Band-side ports leave 5 ns of the 8 ns period to the top's register and the wire across
 # the band, and 3 ns to the partition's pin register. Channel pad outputs get 6 ns outside,

@@ -6,6 +6,17 @@ synth = "build/elbe_top/synth.v"
 def = "build/elbe_top/final/elbe_top.def"
 gds = "build/elbe_top/final/elbe_top.gds"
 
+# The pad ring's cells and bond pads are part of the layout.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
+# The board's 10 pF lies beyond the output pads' Liberty limits (0.7 to 10 pF, 1.2 ns), though
+# their tables reach it.
+[[timing.macro_pin]]
+name = ["u_pad_*.u_cell/pad"]
+reason = "the specification's 10 pF board load on every output pad lies beyond the pad cells' own capacitance and slew limits"
+
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"

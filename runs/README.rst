@@ -1,0 +1,25 @@
+Runs
+====
+
+One row a layout run that decided something; its record is the file named in the first column.
+Timing is func mode at the slow corner, as the flow reports it (placed: placement parasitics;
+routed: extracted wires). Utilization is the level's own cells and macros over its rows less
+keep-outs (before run 04: over the core). Area is the die (top) or the outline (partition).
+
+=============================  ======  ========  =========  =========  ========  ======  ==========  ===========
+Run                            Level   Stage     WNS (ns)   TNS (ns)   Hold      GR      Router DRC  Area (mm2)
+                                                                       (ns)      overf.
+=============================  ======  ========  =========  =========  ========  ======  ==========  ===========
+01_first_synthesis (8 comp.)   pair    routed    0.00       0.00       +0.06     0       0           1.48
+01_first_synthesis (1 comp.)   pair    routed    +0.63      0.00       +0.11     0       0           1.34
+02_top_band                    top     placed    -15.83     -945.6     +0.11     1,778   0           10.96
+03_two_row_partition (174)     top     GR        failed     failed     n/a       19,808  n/a         10.06
+03_two_row_partition (210)     top     routed    -1.17      n/a        +0.27     2       0           10.17
+03_two_row_partition           pair    routed    +0.68      0.00       +0.29     0       0           1.33
+04_floorplan_review (240)      top     routed    -1.53      n/a        +0.21     n/a     0           10.26
+05_top_gate                    top     routed    +0.38      0.00       +0.076    n/a     0           10.38
+05_top_gate                    pair    routed    +0.52      0.00       +0.106    0       0           1.35
+=============================  ======  ========  =========  =========  ========  ======  ==========  ===========
+
+"n/a" marks a figure that the run did not report. Records written from the flow's logs name the
+report they quote; the first two rows predate the ECO stage and the extraction-based reports.
