@@ -1,7 +1,7 @@
 # FLOW GATE
 # A routed level is held to its constraints, macros, supplies, wiring, router markers and slack.
 # Misses that stand in signoff/pending under flow_<level>_<item> are reported as open.
-.PHONY: check-flow-pair check-flow-top test-flow-check ci ci-function ci-flow ci-equiv ci-early ci-checks
+.PHONY: check-flow-pair check-flow-top test-flow-check ci ci-function-pair ci-function-top ci-flow ci-equiv ci-early ci-checks
 
 FLOW_CHECK = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_TOOL_VARS) run RUN_SCRIPT=$(ROOT)/scripts/check_flow.tcl \
   CHECK_PENDING=$(ROOT)/signoff/pending
@@ -25,27 +25,31 @@ test-flow-check:
 	grep -q "^FAIL  flow_pair_router_drc" $(PAIR)/test_flow_check.log
 
 # CONTINUOUS INTEGRATION
+# The function checks of both levels and the layout run side by side (make -j 3 ci); equivalence,
+# the early checks and the floorplan checks follow the layout.
 CI := build/ci
 SIGNOFF ?= signoff
-CI_CORES ?= 8
+CI_CORES ?= 4
 
-ci: ci-function ci-flow ci-equiv ci-early ci-checks
+ci: ci-function-pair ci-function-top ci-flow ci-equiv ci-early ci-checks
 
-ci-function:
+ci-function-pair:
 	$(SIGNOFF) run signoff/channel_pair.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI)/pair-function
+
+ci-function-top:
 	$(SIGNOFF) run signoff/elbe_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI)/top-function
 
 ci-flow:
-	$(MAKE) route-pair abstract-pair THREADS=$(CI_CORES)
-	$(MAKE) route-top THREADS=$(CI_CORES)
-	$(MAKE) check-flow-pair check-flow-top
+	$(MAKE) -j1 route-pair abstract-pair THREADS=8
+	$(MAKE) -j1 route-top THREADS=8
+	$(MAKE) -j1 check-flow-pair check-flow-top
 
 ci-equiv: ci-flow
-	$(MAKE) equiv-pair equiv-top
+	$(MAKE) -j1 equiv-pair equiv-top
 
-ci-early: ci-flow
-	$(SIGNOFF) run signoff/channel_pair.toml --early $(PAIR)/placed.def -j $(CI_CORES) --out $(CI)/early-pair
-	$(SIGNOFF) run signoff/elbe_top.toml --early $(TOP)/placed.def -j $(CI_CORES) --out $(CI)/early-top
+ci-early: ci-equiv
+	$(SIGNOFF) run signoff/channel_pair.toml --early $(PAIR)/placed.def -j 4 --out $(CI)/early-pair
+	$(SIGNOFF) run signoff/elbe_top.toml --early $(TOP)/placed.def -j 4 --out $(CI)/early-top
 
-ci-checks: ci-flow
-	$(MAKE) check-floorplan test-floorplan-cases test-flow-check
+ci-checks: ci-early
+	$(MAKE) -j1 check-floorplan test-floorplan-cases test-flow-check

@@ -88,3 +88,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops, lockup latches and chain wiring are added by the layout flow"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n is released through a two-flop reset synchronizer; the SRAM collars take the synchronized reset through two more flops so that A_BIST_EN falls two edges into a reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode every asynchronous reset comes straight from rst_n, which is held high while the chains shift"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain leaves the partition, added by the layout flow"
