@@ -6,7 +6,9 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and who reported faults only with a failing case.
 Findings R1 to R10 were serious and M1 to M14 minor. The fixed plan was
 reviewed again, which gave S1 to S6. Faults that later work on the design
-found are listed as L1 to L5. Every fix below is part of the specification.
+found are listed as L1 to L5. The changed floorplan was reviewed in the same
+way, which gave F1 to F3 (serious) and F4 to F9 (minor). Every fix below is
+part of the specification.
 
 Bench runs are named by their ``test`` argument. "Open" means that no run
 covers the case yet.
@@ -80,16 +82,16 @@ covers the case yet.
      - A 2.2 mm edge leaves 1,560 um between corner pads for 20 pads of
        80 um, and the core does not fit the opening.
      - serious
-     - Die derived from the pad frame and the outlines, 3,000 x 3,390 um
-       with 20 pads per edge.
+     - Die derived from the pad frame and the outlines, 20 pads per edge.
+       Now 3,000 x 3,452 um (see F7).
      - floorplan check (``make check-floorplan``), top global and detailed
        routing
    * - R10
      - A 170 um band is 90% full with the top's cells and SRAMs, and the
        SRAMs block the band centre.
      - serious
-     - Band height from the top's area (210 um for 68.0% routed), staging
-       SRAMs at the band ends, partition band pins between them.
+     - Band height from the top's area, staging SRAMs at the band ends,
+       partition band pins between them. The band is now 232 um (see F2).
      - floorplan check (``make check-floorplan``), top global and detailed
        routing
    * - M1
@@ -195,7 +197,7 @@ covers the case yet.
        66%.
      - serious
      - Staging SRAMs unturned at the band ends, partitions with two SRAM
-       rows, band 210 um.
+       rows, band 210 um, later 232 um (see F2).
      - floorplan check (``make check-floorplan``), top global and detailed
        routing
    * - S5
@@ -238,7 +240,8 @@ covers the case yet.
      - One pad enable register for 32 pads misses by 1.44 ns, and was first
        covered by a multicycle path that nothing proved.
      - minor
-     - One pad enable register per partition, no multicycle path.
+     - One pad enable register per partition, no multicycle path. Since
+       F1 the top has no pad enable register or gate.
      - sign-off timing
    * - L5
      - The handshake model reports a refused access as done once the earlier
@@ -247,6 +250,75 @@ covers the case yet.
      - minor
      - A refused access owns the status, and a late read stays failed.
      - test=resets, ``make model``
+   * - F1
+     - The top has no rows beside the channel pads, so its ``test_mode``
+       gate on the pad enables lands in the band and adds 1.2 to 2.3 mm of
+       wire to each ``pad_oe`` path. The open-drain reply loop has 0.6 ns of
+       margin and breaks.
+     - serious
+     - The partition ANDs its ``pad_oe`` pin register with ``test_mode``.
+       Its channels already hold the enables off in every reset and during
+       MBIST, so the top's pad enable register and gate are gone.
+     - sign-off timing of ``chan_io``, landing gate
+   * - F2
+     - The top's 66% holds only when the rim, which holds no row, is
+       counted. Over its rows the 210 um band is at 74.9% placed.
+     - serious
+     - Utilization over the rows less keep-outs plus the macros at both
+       levels. Band 232 um (65.4% placed), partition 1,230 um high (66.6%).
+     - floorplan check (``make check-floorplan``)
+   * - F3
+     - The pad plan has no supply pads, and the south edge has two slots left
+       for 18 upload outputs that switch on one edge.
+     - serious
+     - Supply pads in the pad plan, in whole pairs per edge. The south I/O
+       pair sits in the middle of the upload cluster, nine pads each side.
+       The switching noise of 17 upload outputs against the clock pad is not
+       estimated.
+     - open
+   * - F4
+     - The 1.0 ns boundary reserve counts 5% OCV on the 8 ns data path only,
+       not on the unshared clock paths below the trunk split, and there is no
+       hold budget.
+     - minor
+     - None yet. Flat timing across both levels, which would show the miss,
+       is not built.
+     - open
+   * - F5
+     - The 9.5 ns channel output budget bounds the reply loop only while the
+       capture insertion is at least 2.5 ns.
+     - minor
+     - The specification states the rule as output time minus capture
+       insertion, at most 7.0 ns.
+     - open
+   * - F6
+     - ``trig_out`` measured from the pad edge can reach 12.03 cycles (HDR
+       second half, FILTER 2, worst sampling phase).
+     - minor
+     - The specification states the reference as E0, the capture of the
+       last sample, as the requirement has it.
+     - test=latency
+   * - F7
+     - The die arithmetic uses the unsnapped core and leaves the gap between
+       the pad rows and the core unstated.
+     - minor
+     - Die and rows derived from the snapped core. The pad rows stand 56 to
+       59 um off the core.
+     - floorplan check (``make check-floorplan``)
+   * - F8
+     - A chain's shift count depends on how many runs of falling-edge flops
+       follow rising-edge flops, so 3,335 held for one stitch order only.
+     - minor
+     - Each chain takes its falling-edge flops first, as one run, and shifts
+       in its flop count.
+     - floorplan check (``make check-floorplan``) counts shifts, scan shift
+       simulation
+   * - F9
+     - The stated reason for the second SRAM row facing south is false.
+     - minor
+     - Sentence fixed: facing pin edges would need 96 um of rows in a 70 um
+       gap.
+     - none (document)
 
 The first review left three items to the designers. The partition port
 budgets are now derived in the specification (*Timing budgets*). Strap and

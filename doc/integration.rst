@@ -47,7 +47,10 @@ period, split as in *Elbe-BAE specification*, section *Partition port
 budgets*: 5.0 ns for the top and 2.0 ns for the partition, with 1.0 ns kept
 for uncertainty, OCV and skew between the levels. ``pad_out`` and ``pad_oe``
 are the exception. They leave the partition's pin registers and go straight
-to the pad cells, with 5.1 ns for the top including the 4.4 ns pad.
+to the pad cells, with 5.1 ns for the top including the 4.4 ns pad. The
+``test_mode`` gate on ``pad_oe`` sits behind its pin register inside the
+partition, because the top has no rows beside the channel pads. The top has
+no cell on a ``pad_out`` or ``pad_oe`` path.
 
 The partition is signed off alone with external delays that stand for the
 top's side:
@@ -98,7 +101,10 @@ test mode ``reset_sync`` passes ``rst_n`` straight through.
 reset and for an MBIST run. It holds the bus side, record path, ring control,
 comparators, channel registers and pop logic, and leaves the register port
 slave and the BIST collars running. The top sends no channel register access
-and no pop while it is high.
+and no pop while it is high. The channels hold their pad enables off in
+every reset, so a channel pad is released two cycles after ``chan_reset``
+rises at the partition pin, and three after it rises in the top's reset
+logic.
 
 
 MBIST bus
@@ -118,7 +124,8 @@ Scan ports
 ``scan_in[1:0]`` and ``scan_out[1:0]`` carry chains 2p and 2p+1 of partition
 p. ``scan_in`` pins sit on the pad edge, next to ``chan_io[4k]``, and
 ``scan_out`` on the band edge. The RTL ties ``scan_out`` to 0, and the layout
-flow stitches the chains and ends each with a lockup latch before the pin.
+flow stitches the chains, ends each with a lockup latch, and puts a buffer
+behind every scan pin.
 ``test_mode`` and ``scan_en`` feed the partition's trees directly and never
 pass through a scan flop. ``scan_en`` gets a buffer tree in the partition.
 
@@ -151,16 +158,29 @@ VDD, VSS            all    IOPadVdd, IOPadVss      five pairs: 1 west, 1 east, 3
 IOVDD, IOVSS        all    IOPadIOVdd, IOPadIOVss  five pairs: 1 west, 1 east, 1 south, 2 north
 ==================  =====  ======================  ============================================================
 
+Pad order, west to east on the north and south edges and south to north on
+the west and east edges:
+
+=====  ==================================================================================================
+Edge   Pads in order
+=====  ==================================================================================================
+west   chan_io[8] to chan_io[15], IOVDD, IOVSS, VDD, VSS, chan_io[7] to chan_io[0]
+east   chan_io[24] to chan_io[31], IOVDD, IOVSS, VDD, VSS, chan_io[23] to chan_io[16]
+south  upload_data[0] to upload_data[7], upload_clk, IOVDD, IOVSS, upload_valid, upload_data[8] to upload_data[15]
+north  VDD, VSS, IOVDD, IOVSS, VDD, VSS, spi_sclk, spi_cs_n, spi_mosi, spi_miso, test_mode, core_clk, rst_n, scan_en, trig_in, trig_out, IOVDD, IOVSS, VDD, VSS
+=====  ==================================================================================================
+
 Cell names are those of the kit's ``sg13g2_io`` library. Every chip input
 is constrained with an input edge of 1 ns at the pad instead of a driving
 cell. A ``sg13g2_buf_4`` model on an inout channel pad would have to charge
 the bond pad and the chip's own 10 pF output load, which gives edges of up
 to 13 ns that no board source has. The upload pads are
 clustered at the south plain channel and launched by one edge from one group
-of registers. The receiver samples on the rising edge of ``upload_clk``,
-which leaves it 6.5 ns of setup and hold. The channel pads carry their
-register-to-pad timing only for the reply loop, because the buses they serve
-are asynchronous to ``core_clk``.
+of registers, each through its own pad driver, with the I/O supply pair in
+the middle of the cluster. The receiver samples on the rising edge of
+``upload_clk``, which leaves it 6.5 ns of setup and hold. The channel pads
+carry their register-to-pad timing only for the reply loop, because the
+buses they serve are asynchronous to ``core_clk``.
 
 
 MBIST procedure
@@ -181,7 +201,8 @@ MBIST runs at 125 MHz with ``test_mode`` low. Over SPI:
 
 During the run, accesses to a partition (address bits 15:12 = 1 to 4) fail
 and top registers answer as usual. A reset during the run aborts it, and the
-MBIST registers then read 0.
+MBIST registers then read 0. A software core reset during the run waits at
+most 11 core cycles for the controller to end it.
 
 MBIST_FAIL bit 4p+m is macro m of partition p (0 ring of channel 2p, 1 ring
 of channel 2p+1, 2 image of channel 2p, 3 image of channel 2p+1). Bits 16
@@ -192,13 +213,12 @@ Scan procedure
 ==============
 
 The eight chains run at up to 25 MHz on ``core_clk`` with ``test_mode`` at 1.
-Chain k starts at ``chan_io[4k]``, runs through 3,041 flops of partition k/2
-and 299 or 300 of the top's, and ends at ``upload_data[k]``. A chain shifts
-through in as many cycles as it has flops (3,340 or 3,341), except chain 2.
-It holds the SPI port's 32 falling-edge transmit flops and shifts through in
-3,335 cycles, so patterns for chain 2 must use 3,335. The stitching report of
-the final netlist (``make scan-netlists``) gives each chain's length and
-order.
+Chain k starts at ``chan_io[4k]``, runs through 3,045 flops of partition k/2
+and 299 or 300 of the top's, and ends at ``upload_data[k]``. Every chain
+shifts through in as many cycles as it has flops (3,344 or 3,345), because
+each segment takes its falling-edge flops first. The stitching report of the
+final netlist (``make scan-netlists``) gives each chain's length and order,
+and patterns take their lengths from it.
 
 1. Hold ``rst_n`` high. In test mode the asynchronous resets come straight
    from ``rst_n``, so a low level clears every flop.

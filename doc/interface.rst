@@ -53,8 +53,8 @@ All functional inputs and outputs of ``channel_pair`` are registered next to
 their pins inside the partition. ``clk``, ``rst_n``, ``test_mode`` and
 ``scan_en`` feed the clock, reset and test trees directly. The top registers
 every signal that it sends to or takes from a partition, except ``pad_out`` and
-``pad_oe``, which go straight to the pad cells. Cycle counts below are counted
-at the partition pins.
+``pad_oe``, which go straight to the pad cells with no logic in the top. Cycle
+counts below are counted at the partition pins.
 
 ============================  ====  ======================================================
 Port                          Dir   Function
@@ -64,7 +64,7 @@ rst_n                         in    chip reset from the pad, synchronized inside
 chan_reset                    in    holds both channels in reset while 1 (level)
 pad_in[7:0]                   in    pads of channel 2p (bits 3:0) and 2p+1 (bits 7:4), asynchronous
 pad_out[7:0]                  out   pad levels, same bit order
-pad_oe[7:0]                   out   pad output enables, 1 drives pad_out
+pad_oe[7:0]                   out   pad output enables, 1 drives pad_out. Forced to 0 while test_mode is 1
 reg_req                       in    register access request, one-cycle pulse
 reg_write                     in    1 for a write, valid with reg_req
 reg_addr[11:0]                in    partition register address, valid with reg_req
@@ -105,6 +105,14 @@ rec_chan, rec_data      0                           0
 trig_hit                0                           0, trig_mark is ignored
 bist_fail, bist_done    0                           unaffected
 ======================  ==========================  ==========================================
+
+``pad_oe`` goes to 0 as soon as ``rst_n`` falls, because the partition's reset
+synchronizer asserts asynchronously. After ``chan_reset`` rises at the pin it
+is 0 from the second clock edge on, once the pin register and one more stage
+have taken the level into the channel reset. In test mode ``pad_oe`` is 0,
+because its pin register is a scan flop that shifts random data while
+``chan_io[4k]`` serves as a scan input, so the partition gates it with
+``test_mode``.
 
 
 Register port
@@ -334,7 +342,8 @@ Top addresses not listed read 0.
   values across an MBIST run. TRIG_CONTROL reads back the value written.
 - The write that starts a software core reset is acknowledged and reported
   done before the reset starts. When the same write sets bits 0 and 2, only
-  the software core reset is carried out.
+  the software core reset is carried out, and a start written while a
+  software core reset waits is ignored too.
 
 
 Trigger sequencer
@@ -537,7 +546,8 @@ SPI access during a core reset                      reported failed, nothing is 
 software core reset and a pending SPI access        the access is reported failed
 SPI register access to a partition during MBIST     reported failed
 rst_n during an MBIST run                           the run is aborted and its result discarded
-software core reset during an MBIST run             the run is aborted and its result discarded
+software core reset during an MBIST run             the run ends first (no further operation, bist_enable drops after one idle cycle, the hold is released 8 cycles later), then the reset starts. The result is discarded
+MBIST start with or behind a software core reset    ignored
 TIME_LOW read and counter carry                     TIME_LOW and the TIME_HIGH snapshot come from the same cycle
 two hits for one stage in one cycle                 counted once
 ==================================================  ==================================================================

@@ -92,7 +92,8 @@ E8     sequencer and trig_out register
 =====  =======================================================================
 
 The emulator drives its pads from the E4 registers straight through the top
-to the pad cells, with no register in the top.
+to the pad cells, with no register or gate in the top. The only gate on the
+way is the ``test_mode`` gate behind the partition's ``pad_oe`` register.
 
 
 Latencies
@@ -123,16 +124,24 @@ are therefore budgeted at 9.5 ns from ``core_clk`` at its pad, tighter than
 the 10 ns of the other outputs, which brings the loop to 56.0 ns at the
 budget. FILTER 1 takes one cycle less.
 
+What the loop depends on is the output time less the insertion delay of the
+capture flops, because both are measured from the same clock edge at its pad.
+The 9.5 ns budget holds the loop only while that insertion is at least 2.5 ns,
+so the rule for timing is an output time minus capture insertion of at most
+7.0 ns.
+
 Trigger, from the capture of a matching record's last sample (E0) to
 ``trig_out`` at its pad: E0 to E8 is 8 cycles, and the output path adds at
 most 10 ns (1.25 cycles), 9.25 cycles in all. The second half of an HDR word
 is formed one cycle later, 10.25 cycles. The limit is 12 cycles. Extension
 records ahead of a record never delay it, because the comparators see the
-record before the queue. Measured from the bus edge at the pad, the sampling
-wait adds up to FILTER cycles before E0.
+record before the queue. The trigger limit is counted from E0, which is the
+capture of the record's last sample in the requirement. The sampling wait
+before E0 (up to FILTER cycles) is not part of it.
 
-The testbench measures both in core cycles from the pad edge to the pad, and
-the latency script adds the pad delays from timing.
+The testbench measures both in core cycles from the pad edge to the pad,
+which for the trigger is stricter than the limit. Pad delays are not yet
+added to these counts.
 
 
 Records and throughput
@@ -183,9 +192,10 @@ Top units
 - Upload port. 16 data bits, valid and the forwarded clock, two beats per
   record.
 - MBIST controller. March C- on all 18 SRAMs at once.
-- Clock, reset and test control. The test clock mux of the SPI flops, the
-  scan-out muxes on the upload pads and the channel output enables, which are
-  forced off in test mode, in reset and during an MBIST run.
+- Clock, reset and test control. The test clock mux of the SPI flops and the
+  scan-out muxes on the upload pads. The top has no logic on the channel pad
+  outputs. The partitions force their output enables off in test mode, in
+  every reset and during an MBIST run.
 
 
 Memories
@@ -213,9 +223,10 @@ times ``A_DOUT`` from ``A_CLK`` only. In test mode the wrapper holds
 The datasheet forbids any access in the cycle before and the cycle after
 ``A_BIST_EN`` changes. No timing arc covers this, so the MBIST controller
 issues no operation in those cycles and the functional side is held in reset
-for the whole run. A reset can also end a run, so every collar holds
-``A_BIST_EN`` for two clock edges into its own reset while the memory enables
-drop at once. The SRAM models in ``tb/models`` check the rule at all 18
+for the whole run. ``rst_n`` can end a run in any cycle, so every collar
+holds ``A_BIST_EN`` for two clock edges into its own reset while the memory
+enables drop at once. A software core reset first has the controller end the
+run (see *MBIST*). The SRAM models in ``tb/models`` check the rule at all 18
 macros in every testbench run.
 
 
@@ -262,9 +273,12 @@ Reset                  Minimum length                 Clears
 =====================  =============================  ===============================================
 rst_n                  20 ns low, core_clk running    both domains, asynchronously
 spi_cs_n high          50 ns                          SPI bit counter and shift register
-software core reset    16 core cycles, fixed          the core domain except the parts listed below
+software core reset    16 core cycles, fixed (1)      the core domain except the parts listed below
 MBIST run              the run, about 10,300 cycles   channels, arbiter and upload logic
 =====================  =============================  ===============================================
+
+(1) After a wait of at most 4 core cycles for the upload beat or at most 11
+core cycles for an MBIST run to end.
 
 rst_n
   Asserts every flop of both domains asynchronously. The exception is the
@@ -289,13 +303,18 @@ spi_cs_n
 Software core reset
   Written as CONTROL bit 0. The write is acknowledged at the core edge at
   which the core-in-reset flag for the SPI status rises. The reset asserts
-  one cycle later, or once the upload port has finished the second beat of
-  its record (at most 4 core cycles), and holds the core domain for 16 cycles, longer than
-  the release pipeline. A length counter in logic that only ``rst_n`` resets
-  times it. The top raises ``chan_reset`` to the partitions for the same
-  time. Not cleared are: the core reset logic, the register master's request
-  synchronizer and seen flag, the ``upload_clk`` divider, and inside the
-  partitions the register port slave and the BIST collars. On leaving any
+  one cycle later. It waits instead until the upload port has finished the
+  second beat of its record (at most 4 core cycles), or until a running MBIST
+  has ended (at most 11 core cycles, see *MBIST*). It then holds the core
+  domain for 16 cycles, longer than the release pipeline. A length counter in
+  logic that only ``rst_n`` resets times it. The top raises ``chan_reset`` to
+  the partitions for the same time. The channel pads are released at the
+  second core edge after the core domain enters reset, because ``chan_reset``
+  passes the top's port register and two registers in the partition before it
+  resets the pad enable registers. Not cleared are: the core reset logic,
+  the register master's request synchronizer and seen flag, the
+  ``upload_clk`` divider, and inside the partitions the register port slave
+  and the BIST collars. On leaving any
   core reset the register master loads the synchronized request toggle as
   seen, so no access is replayed. While the core is in reset the register
   master answers every request at once as failed, so nothing is pending when
@@ -321,7 +340,7 @@ MBIST runs in ``func`` with ``test_mode`` low. On the start bit:
 
 1. The upload port finishes its record, and ``chan_reset`` and the arbiter
    and upload resets rise.
-2. Two cycles later ``bist_enable`` rises, with ``A_MEN`` and ``A_BIST_MEN``
+2. Five cycles later ``bist_enable`` rises, with ``A_MEN`` and ``A_BIST_MEN``
    low in the cycle before and after the edge at every macro, and
    ``bist_clear`` clears the sticky flags.
 3. March C- runs on all 18 macros in parallel over 512 addresses, first with
@@ -331,17 +350,25 @@ MBIST runs in ``func`` with ``test_mode`` low. On the start bit:
    256 to 511.
 4. After the last read the controller waits for ``bist_done`` from every
    partition, drops ``bist_enable`` with the same guard cycles, and releases
-   the resets 2 cycles later.
+   the resets 8 cycles later.
 5. MBIST_STATUS shows done, fail and the first failing macro, MBIST_FAIL
    the 18 flags, and MBIST_CYCLES the run length.
 
 One operation per cycle gives 2 x 10 x 512 = 10,240 cycles, and the guard,
 pipeline and done cycles bring a run to about 10,300, under the 40,000-cycle
 limit. After a run the rings, images and staging buffers hold test patterns,
-and the channel registers are at their reset values. A reset during a run
-aborts it and discards its result. An ``rst_n`` during a run keeps the
-guard cycles at every macro, because the collars drop the memory enables at
-once and ``A_BIST_EN`` two edges later (see *Memories*).
+and the channel registers are at their reset values.
+
+A software core reset during a run ends it. The controller issues no further
+operation, drops ``bist_enable`` after one idle cycle and releases the hold
+8 cycles later, and only then does the reset begin, so no SRAM sees an
+access next to an ``A_BIST_EN`` change. The result of the run is discarded,
+and MBIST_STATUS, MBIST_FAIL and MBIST_CYCLES read 0 afterwards. An MBIST
+start written together with the reset, or while it waits, is ignored.
+
+An ``rst_n`` during a run also aborts it and discards its result. It keeps
+the guard cycles at every macro, because the collars drop the memory enables
+at once and ``A_BIST_EN`` two edges later (see *Memories*).
 
 
 Scan
@@ -350,29 +377,37 @@ Scan
 There are eight chains. Chain k enters on ``chan_io[4k]``, runs through half
 of the flops of partition k/2 (``scan_in[k mod 2]`` to ``scan_out[k mod 2]``),
 then through one eighth of the top's flops, and leaves on ``upload_data[k]``.
-A lockup latch sits where a chain leaves a partition, and no chain ends on a
-synchronizer's first stage.
+Each partition scan pin has a buffer of its own. A lockup latch sits where a
+chain leaves a partition, and no chain ends on a synchronizer's first stage.
 
-=====  ===============  =========  =====  =====================
-Chain  Partition flops  Top flops  Flops  Shift cycles
-=====  ===============  =========  =====  =====================
-0      3,041            300        3,341  3,341
-1      3,041            299        3,340  3,340
-2      3,041            300        3,341  3,335
-3      3,041            300        3,341  3,341
-4      3,041            299        3,340  3,340
-5      3,041            300        3,341  3,341
-6      3,041            299        3,340  3,340
-7      3,041            300        3,341  3,341
-=====  ===============  =========  =====  =====================
+Every segment takes its falling-edge flops first, as one run behind the scan
+input or the partition's lockup latch, where each of them takes one shift. A
+run behind a rising-edge flop would take its bit in the same cycle and make
+the shift count depend on the stitch order. Every chain therefore shifts
+through in as many cycles as it has flops:
 
-Chain 2 holds the SPI port's 32 transmit flops, which shift on the falling
-edge among rising-edge flops, so it shifts through in 3,335 cycles. Patterns
-for chain 2 must use 3,335. The flow swaps and stitches the flops after the
-floorplan and the first global placement. ``test_mode`` and ``scan_en``
-never pass through a scan flop. Clock gates take ``scan_en`` as test enable.
-In test mode the asynchronous resets come straight from ``rst_n`` and the SPI
-flops run on ``core_clk``.
+=====  ===============  =========  ===================
+Chain  Partition flops  Top flops  Flops and shifts
+=====  ===============  =========  ===================
+0      3,045            300        3,345
+1      3,045            299        3,344
+2      3,045            300        3,345
+3      3,045            300        3,345
+4      3,045            299        3,344
+5      3,045            300        3,345
+6      3,045            299        3,344
+7      3,045            300        3,345
+=====  ===============  =========  ===================
+
+The top has 2,397 scan flops, of which the SPI port's 32 transmit flops run
+on the falling edge. They fall into whichever chain the placement gives them
+(chain 4 in the current netlist). The flow swaps and stitches the flops after
+the floorplan and the first global placement, and the floorplan check
+compares each chain's shift count with its flop count.
+
+``test_mode`` and ``scan_en`` never pass through a scan flop. Clock gates take
+``scan_en`` as test enable. In test mode the asynchronous resets come straight
+from ``rst_n`` and the SPI flops run on ``core_clk``.
 
 
 Timing budgets
@@ -392,6 +427,19 @@ upload                      data and valid within 1.5 ns of the forwarded clock'
 SPI                         MOSI and CS 20 ns setup to SCLK rising, MISO valid 25 ns after SCLK falling (about 8 ns used)
 crossings and async inputs  set_max_delay of one core period, with set_false_path -hold
 ==========================  ===========================================================
+
+Routed results, func mode, extracted wires, worst of the slow and fast
+corners:
+
+======================================  ================  ================
+Check                                   Setup             Hold
+======================================  ================  ================
+partition, landing gate                 +0.54 ns          +0.04 ns
+top, landing gate                       +0.548 ns         +0.094 ns
+upload window with pad nets, slow/fast  +0.46/+0.63 ns    +0.75/+1.19 ns
+======================================  ================  ================
+
+Sign-off timing of the partition passes in all three modes at every corner.
 
 
 Partition port budgets
@@ -420,7 +468,8 @@ outputs are ``reg_ack``, ``reg_rdata``, ``rec_avail``, ``rec_valid``,
 The reserve covers the 0.25 ns uncertainty, the 0.4 ns OCV (5% of 8 ns) and
 0.35 ns of clock skew between the top's trunk and a partition's tree. The
 partition's own share includes the clock to output of its pin register, or
-the setup of its pin register. ``clk`` has no budget in time but an insertion
+the setup of its pin register, and on ``pad_oe`` the ``test_mode`` gate
+behind that register. ``clk`` has no budget in time but an insertion
 delay that the top's trunk matches, and ``test_mode`` is static. The channel
 outputs add up to their 9.5 ns as 2.8 ns of clock path (pad and insertion) up
 to the partition's pin register, 1.0 ns in the partition, 5.1 ns in the top
@@ -459,31 +508,31 @@ and its pattern, mask, target and counter registers, in both channels), and
 the top shrinks with the sequencer masks. COMPARATORS is 1, the value in the
 range 1 to 10 nearest the planned 24,000. The hit vector index is then the
 chip channel number (``channel * COMPARATORS + comparator``). The netlists as
-built have 26,625 cells a partition (6,090 registers) and 8,131 at the top
-(2,402 registers).
+built have 26,717 cells a partition (6,090 scan flops) and 8,077 at the top
+(2,397 scan flops).
 
 The SRAMs take 0.638 mm2 (eight 512x32 at 79,720 um2) and 0.495 mm2 (ten
-256x32 at 49,488 um2), 1.13 mm2 in all. After the clock tree a partition's
-cells and SRAMs take 0.875 mm2, and the top's own cells and staging SRAMs
-0.336 mm2.
+256x32 at 49,488 um2), 1.13 mm2 in all. The areas that size the floorplan
+are given in *Floorplan*.
 
 
 Floorplan
 =========
 
-Each level is sized so that its own cells and macros fill 66% of the area
-open to them after the clock tree. The partition's figure is taken from its
-routed database, and the top's from its placed and routed databases. The
-floorplan check (``make check-floorplan``) also requires the placed figure
-to lie within two points of 66%.
+Each level is sized so that its own cells and macros fill about 66% of the
+area that can hold them, which is the rows outside the macro keep-outs plus
+the macro area. Rim strips that hold no row do not count, and the top counts
+its band only, not the plain channels. The floorplan check (``make
+check-floorplan``) computes the figure from the placed database and requires
+it to lie within two points of 66%.
 
-=========  =====================  ===========  ===============================
-Level      Size (um)              Routed util  Area counted
-=========  =====================  ===========  ===============================
-partition  1,100 x 1,210          66.8%        partition core
-top        2,240 x 2,630 and rim  68.0%        band and rim, channels excluded
-die        3,000 x 3,390                       10.17 mm2
-=========  =====================  ===========  ===============================
+=========  ==========================  ============  ======  ================
+Level      Size (um)                   Counted area  Placed  After clock tree
+=========  ==========================  ============  ======  ================
+partition  1,100 x 1,230               1.304 mm2     66.6%   67.3%
+top        core 2,245.44 x 2,695.14    0.480 mm2     65.4%   66.5%
+die        3,000 x 3,452 (10.36 mm2)
+=========  ==========================  ============  ======  ================
 
 
 Partition
@@ -503,15 +552,17 @@ pin edge facing south:
   gates, 11,500 um2) need 42 um of rows along a 416.64 um edge at 66%, and
   their wiring 6 um more, so at least 48 um of rows is kept in front of every
   pin edge.
-- The second row faces south rather than north, so that no pin edge meets
-  the back of another macro and the band edge stays free of macros.
+- The second row faces south like the first. Facing the north row instead,
+  its pin edge would share the gap with the north row's pin edge, and the two
+  would need 2 x 48 = 96 um of rows where the gap has 70 um.
 
 The width is set by the SRAM rows. Two 416.64 um macros with 40 um side
 margins and a 20 um gap need 933.3 um, and at 1,100 um the columns are
-186 um apart. For the height, the cells and macros take 0.875 mm2 after the
-clock tree, so 66% needs 1.326 mm2 of core. The core is 4.8 um narrower and
-7.56 um lower than the outline, which gives 1,326,000 / 1,095.2 + 7.56 =
-1,218 um. We use 1,210 um.
+186 um apart. For the height, the cells and macros take 0.868 mm2 placed and
+0.877 mm2 after the clock tree. At 1,210 um they came to 67.5% placed and
+68.7% after the tree. Each micron of height adds about 1,095 um2 of rows (the
+core width). We use 1,230 um, which gives 1.304 mm2 counted (1.045 mm2 of
+rows and 0.258 mm2 of macros), 66.6% placed and 67.3% after the clock tree.
 
 Pins:
 
@@ -531,25 +582,26 @@ Top
 
 The core holds two partitions and the north channel across, and two
 partitions and the band up: 2 x 1,100 + 40 = 2,240 um wide and
-2 x 1,210 + 210 = 2,630 um high. It reaches 2 um past the partitions on the
-south and west and about 3 um on the north and east, where the rows snap it
-to the site grid (2,245.44 um wide with rows).
+2 x 1,230 + 232 = 2,692 um high. The rows snap it to 2,245.44 x 2,695.14 um,
+which leaves a rim of 1 to 4 um round the partitions. The floorplan check
+does not count the rim.
 
 Band height. The plain channels carry the pad wiring and hold only clock and
-repair buffers, so the top's own area is the band and the rim, and the
-floorplan check measures it that way. The top's cells and staging SRAMs take
-0.324 mm2 placed and 0.336 mm2 after the clock tree, and 66% of their mean
-needs 0.500 mm2. The rim gives 0.025 mm2, which leaves 0.475 mm2 for the
-band, or 212 um. We use 210 um, which gives 0.496 mm2 (65.3% placed, 67.7%
-after the clock tree).
+repair buffers and the upload group, so the top's own area is the band's
+rows less the keep-outs, plus the staging SRAMs. The top's cells and staging
+SRAMs take 0.314 mm2 placed and 0.319 mm2 after the clock tree. For 66%
+placed they need 0.476 mm2, and each micron of band height adds about
+2,245 um2 of rows, which gives about 230 um. We use 232 um: 0.480 mm2 counted
+(0.381 mm2 of rows and 0.099 mm2 of macros), 65.4% placed and 66.5% after the
+clock tree.
 
 Staging SRAMs. Each staging SRAM (416.64 x 118.78 um) is placed unturned at
 the west or east end of the band, flush with the partitions' outer edge and
 2 um below the north partitions, with its pin edge facing south into the band
-logic. That leaves 88 um of rows in front of it (48 um needed), and a 6 um
-keep-out surrounds it. Every partition band pin lies between the two SRAMs,
-in the 1,407 um central stretch of the band, so no partition net crosses a
-macro.
+logic. That leaves about 110 um of rows in front of it (48 um needed), and a
+6 um keep-out surrounds it. Every partition band pin lies between the two
+SRAMs, in the 1,407 um central stretch of the band, so no partition net
+crosses a macro.
 
 Plain channels. The channels between ``u_pair0`` and ``u_pair2`` (north) and
 between ``u_pair1`` and ``u_pair3`` (south) are 39.68 um wide, because the
@@ -558,6 +610,12 @@ east partitions are moved down to the site grid, and no macro lies within
 (at a band of 174 um), 811 band cells went into the south channel and 852
 into the north one, and 203 nets had to leave the south channel through its
 40 um mouth, where the router counts 160 tracks.
+
+Upload group. Each upload port has its own ``sg13g2_buf_8`` pad driver. The
+upload registers, the test multiplexers and the drivers are placed as one
+group, one port a row in pad order, at the mouth of the south channel next
+to the upload pads. One branch of the clock tree then serves them all, and
+no pad wire runs up the channel.
 
 Why the shapes changed. The plan had the four SRAMs in one row (partition
 1,810 x 660 um), a 240 um band and the staging SRAMs beside the central
@@ -571,25 +629,35 @@ column:
   of them, and the top's global route failed (272% demand over the east one).
   At the band ends only the staging logic reaches them.
 - At 174 um the band still overflowed in global routing, and at 210 um both
-  global and detailed routing pass. The extra 36 um of die height cost
-  0.108 mm2 (1.1% of the die).
+  global and detailed routing passed.
+- The 210 um band reached 66% only with the rim counted. Over its rows less
+  keep-outs it was at 74.9% placed, so the band went to 240 um (64.5% placed)
+  and then back to 232 um. From 174 um the band has cost 58 um of die
+  height, 0.174 mm2 (1.7% of the die).
 
 
 Die and pads
 ------------
 
 Each pad row stands 140 um inside the die edge (70 um seal ring offset and
-70 um bond pad), followed by 180 um of pad and 60 um to the core power ring,
-so the die is the core plus 2 x 380 um:
-(2,240 + 760) x (2 x 1,210 + 210 + 760) = 3,000 x 3,390 um.
+70 um bond pad), followed by 180 um of pad and 60 um to the partitions, so
+the die is the core without its rim plus 2 x 380 um:
+(2,240 + 760) x (2 x 1,230 + 232 + 760) = 3,000 x 3,452 um. The snapped
+core leaves 56.3 to 58.9 um between the pad rows and the core for the core
+power ring, and the floorplan check requires at least 50 um.
 
 - Every edge has 20 pads of the 80-lead QFN at 80 um. The west and east rows
-  have 3,390 - 2 x 320 = 2,750 um for them, and the north and south rows
+  have 3,452 - 2 x 320 = 2,812 um for them, and the north and south rows
   2,360 um.
 - Channel pads sit on the west (channels 0 to 3) and east (4 to 7) edges, and
-  the SPI, clock, reset, trigger and test pads on the north edge.
-- The upload pads are clustered on the south edge around the south channel:
-  pad centres from 820 to 2,180 um, channel from x = 1,480 to 1,520 um.
+  the SPI, clock, reset, trigger and test pads on the north edge. Each edge
+  has its supply pads in whole pairs. The pad order is given in *Integration
+  notes*, section *Pads and board timing*.
+- The upload pads are clustered on the south edge around the south channel,
+  with pad centres from 740 to 2,260 um and the channel from x = 1,480 to
+  1,520 um. All 18 switch on one edge, so the south edge's I/O supply pair
+  sits in the middle of the cluster (1,460 and 1,540 um), with nine upload
+  pads on each side.
 
 
 Power

@@ -21,10 +21,10 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 # Pad frame: rows 140 um inside the die edge and 180 um deep, then 60 um to the partitions. The rows
-# reach 2 to 3.7 um past the partitions, which leaves the core ring 56.3 to 58.2 um.
+# reach 2 to 3.7 um past the partitions, which leaves the core ring 56.3 to 58.9 um.
 # Core: two partitions and the north channel across, two partitions and the band up. Only the band
-# holds rows for the top's own cells, less the 6 um partition halos on both sides. At 240 um it holds
-# the placed cells and staging SRAMs at 64.5% and those after the clock tree at 66.8%.
+# holds rows for the top's own cells, less the 6 um partition halos on both sides. At 232 um it holds
+# the placed cells and staging SRAMs at 65.4% and those after the clock tree at 66.5%.
 # The channels hold wiring and repair buffers only.
 export PARTITION_WIDTH ?= 1100
 export PARTITION_HEIGHT ?= 1230
