@@ -12,7 +12,7 @@ check-flow-pair:
 	  CHECK_DRC=$(ROOT)/$(PAIR)/reports/ihp-sg13g2/channel_pair/base/5_4_eco_drc.rpt
 
 check-flow-top:
-	$(FLOW_CHECK) DESIGN_CONFIG=$(ROOT)/flow/elbe_top/config.mk WORK_HOME=$(ROOT)/$(TOP) PAIR_VIEWS=$(ROOT)/$(PAIR) \
+	$(FLOW_CHECK) DESIGN_CONFIG=$(ROOT)/flow/elbe_top/config.mk WORK_HOME=$(ROOT)/$(TOP) PAIR_VIEWS=$(ROOT)/$(PAIR)/abstract \
 	  CHECK_STAGE=5_route CHECK_LEVEL=top CHECK_SDC=$(ROOT)/constraints/elbe_top/flow.sdc \
 	  CHECK_DRC=$(ROOT)/$(TOP)/reports/ihp-sg13g2/elbe_top/base/5_route_drc.rpt
 
