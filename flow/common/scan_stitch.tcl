@@ -150,6 +150,8 @@ foreach chain $chains {
     set net [odb::dbNet_create $block "scan_in_buffered_$index"]
     [$buffer findITerm X] connect $net
     scan_place_beside $buffer [lindex $members 0]
+    # Timing repair would take a buffer on an untimed path out again.
+    $buffer setDoNotTouch 1
   }
 
   # Stitch Q to SCD along the chain.
@@ -195,6 +197,7 @@ foreach chain $chains {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $tail_net
     scan_place_beside $buffer $last_flop
+    $buffer setDoNotTouch 1
   } elseif {$tail_net ne "NULL"} {
     foreach iterm [$tail_net getITerms] {
       if {[$iterm isOutputSignal]} {
