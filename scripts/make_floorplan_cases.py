@@ -9,11 +9,19 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "floorplan"
 CHECK = ROOT / "scripts" / "check_floorplan.py"
 
-PARTITION = (1100, 1210)
+
+
+def setting(config, name):
+    text = (ROOT / config).read_text()
+    return float(re.search(rf"^export {name} \??= *(\S+)", text, re.M).group(1))
+
+
+# The good cases follow the outlines that the flow sets, so that they stay good when those move.
+PARTITION = (setting("flow/channel_pair/config.mk", "PARTITION_WIDTH"), setting("flow/channel_pair/config.mk", "PARTITION_HEIGHT"))
 ORIGIN = 380
 RIM = 2
 CHANNEL = 40
-BAND = 240
+BAND = setting("flow/elbe_top/config.mk", "BAND_HEIGHT")
 IMAGE = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 RING = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 IMAGE_HEIGHT = 118.78
@@ -26,7 +34,7 @@ RING_X = 643.14
 TAIL_STAGES = [("u_tail_buffer", "sg13g2_buf_1", "A", "X"), ("u_tail_mux", "sg13g2_mux2_2", "A1", "X")] + [(f"u_tail_inv{index}", "sg13g2_inv_8", "A", "Y") for index in range(4)]
 # Band pins stand on the half of the south edge next to the chip's central column.
 BAND_PIN_X = 1040
-SRAM_ROWS = {"u_image0": 1081.08, "u_ring0": 1005.48, "u_image1": 816.48, "u_ring1": 744.66}
+SRAM_ROWS = {name: y + PARTITION[1] - 1210 for name, y in {"u_image0": 1081.08, "u_ring0": 1005.48, "u_image1": 816.48, "u_ring1": 744.66}.items()}
 
 
 def dbu(value):

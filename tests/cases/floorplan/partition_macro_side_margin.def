@@ -3,14 +3,14 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN channel_pair ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 1100000 1210000 ) ;
+DIEAREA ( 0 0 ) ( 1100000 1230000 ) ;
 ROW ROW_0 CoreSite 2400 3780 N DO 2281 BY 1 STEP 480 0 ;
-ROW ROW_1 CoreSite 2400 1202040 FS DO 2281 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 2400 1220940 FS DO 2281 BY 1 STEP 480 0 ;
 COMPONENTS 12 ;
-- u_image0 RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 40740 1081080 ) N ;
-- u_ring0 RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 643140 1005480 ) N ;
-- u_image1 RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 40740 816480 ) N ;
-- u_ring1 RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 653360 744660 ) N ;
+- u_image0 RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 40740 1101080 ) N ;
+- u_ring0 RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 643140 1025480 ) N ;
+- u_image1 RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 40740 836480 ) N ;
+- u_ring1 RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 653360 764660 ) N ;
 - u_chain0_a sg13g2_sdfrbpq_1 + PLACED ( 200000 100000 ) N ;
 - u_chain0_b sg13g2_sdfrbpq_1 + PLACED ( 220000 100000 ) N ;
 - scan_lockup_0 sg13g2_dllrq_1 + PLACED ( 240000 100000 ) N ;

@@ -22,7 +22,7 @@ export CORNERS = slow fast
 # FLOORPLAN
 # Two SRAM rows set the width. The height brings the routed cells and macros (0.875 mm2) to 66%.
 export PARTITION_WIDTH ?= 1100
-export PARTITION_HEIGHT ?= 1210
+export PARTITION_HEIGHT ?= 1230
 export DIE_AREA = 0 0 $(PARTITION_WIDTH) $(PARTITION_HEIGHT)
 export CORE_AREA = 2.4 3.78 $(shell echo "$(PARTITION_WIDTH) - 2.4" | bc) $(shell echo "$(PARTITION_HEIGHT) - 3.78" | bc)
 export MAKE_TRACKS = $(COMMON)/tracks.tcl

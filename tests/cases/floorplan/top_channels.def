@@ -3,56 +3,56 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN elbe_top ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 3000000 3420000 ) ;
+DIEAREA ( 0 0 ) ( 3000000 3452000 ) ;
 ROW ROW_0 CoreSite 378000 378000 N DO 4675 BY 1 STEP 480 0 ;
-ROW ROW_1 CoreSite 378000 3035340 FS DO 4675 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 378000 3069360 FS DO 4675 BY 1 STEP 480 0 ;
 COMPONENTS 100 ;
-- g_pair\[0\].u_pair channel_pair + FIXED ( 380160 1830180 ) N ;
+- g_pair\[0\].u_pair channel_pair + FIXED ( 380160 1842180 ) N ;
 - g_pair\[1\].u_pair channel_pair + FIXED ( 380160 380360 ) FS ;
-- g_pair\[2\].u_pair channel_pair + FIXED ( 1540160 1830180 ) FN ;
+- g_pair\[2\].u_pair channel_pair + FIXED ( 1540160 1842180 ) FN ;
 - g_pair\[3\].u_pair channel_pair + FIXED ( 1540160 380360 ) S ;
-- u_staging0 RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 380000 1709400 ) N ;
-- u_staging1 RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 2203360 1709400 ) N ;
-- u_pad_chan_io_0 sg13g2_IOPadInOut30mA + FIXED ( 140000 2940000 ) FW ;
+- u_staging0 RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 380000 1721400 ) N ;
+- u_staging1 RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 2203360 1721400 ) N ;
+- u_pad_chan_io_0 sg13g2_IOPadInOut30mA + FIXED ( 140000 2972000 ) FW ;
 - u_pad_chan_io_8 sg13g2_IOPadInOut30mA + FIXED ( 140000 400000 ) FW ;
-- u_pad_chan_io_1 sg13g2_IOPadInOut30mA + FIXED ( 140000 2860000 ) FW ;
+- u_pad_chan_io_1 sg13g2_IOPadInOut30mA + FIXED ( 140000 2892000 ) FW ;
 - u_pad_chan_io_9 sg13g2_IOPadInOut30mA + FIXED ( 140000 480000 ) FW ;
-- u_pad_chan_io_2 sg13g2_IOPadInOut30mA + FIXED ( 140000 2780000 ) FW ;
+- u_pad_chan_io_2 sg13g2_IOPadInOut30mA + FIXED ( 140000 2812000 ) FW ;
 - u_pad_chan_io_10 sg13g2_IOPadInOut30mA + FIXED ( 140000 560000 ) FW ;
-- u_pad_chan_io_3 sg13g2_IOPadInOut30mA + FIXED ( 140000 2700000 ) FW ;
+- u_pad_chan_io_3 sg13g2_IOPadInOut30mA + FIXED ( 140000 2732000 ) FW ;
 - u_pad_chan_io_11 sg13g2_IOPadInOut30mA + FIXED ( 140000 640000 ) FW ;
-- u_pad_chan_io_4 sg13g2_IOPadInOut30mA + FIXED ( 140000 2620000 ) FW ;
+- u_pad_chan_io_4 sg13g2_IOPadInOut30mA + FIXED ( 140000 2652000 ) FW ;
 - u_pad_chan_io_12 sg13g2_IOPadInOut30mA + FIXED ( 140000 720000 ) FW ;
-- u_pad_chan_io_5 sg13g2_IOPadInOut30mA + FIXED ( 140000 2540000 ) FW ;
+- u_pad_chan_io_5 sg13g2_IOPadInOut30mA + FIXED ( 140000 2572000 ) FW ;
 - u_pad_chan_io_13 sg13g2_IOPadInOut30mA + FIXED ( 140000 800000 ) FW ;
-- u_pad_chan_io_6 sg13g2_IOPadInOut30mA + FIXED ( 140000 2460000 ) FW ;
+- u_pad_chan_io_6 sg13g2_IOPadInOut30mA + FIXED ( 140000 2492000 ) FW ;
 - u_pad_chan_io_14 sg13g2_IOPadInOut30mA + FIXED ( 140000 880000 ) FW ;
-- u_pad_chan_io_7 sg13g2_IOPadInOut30mA + FIXED ( 140000 2380000 ) FW ;
+- u_pad_chan_io_7 sg13g2_IOPadInOut30mA + FIXED ( 140000 2412000 ) FW ;
 - u_pad_chan_io_15 sg13g2_IOPadInOut30mA + FIXED ( 140000 960000 ) FW ;
 - u_pad_iovdd_west sg13g2_IOPadIOVdd + FIXED ( 140000 1060000 ) FW ;
-- u_pad_iovss_west sg13g2_IOPadIOVss + FIXED ( 140000 1466667 ) FW ;
-- u_pad_vdd_west sg13g2_IOPadVdd + FIXED ( 140000 1873333 ) FW ;
-- u_pad_vss_west sg13g2_IOPadVss + FIXED ( 140000 2280000 ) FW ;
-- u_pad_chan_io_16 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2940000 ) W ;
+- u_pad_iovss_west sg13g2_IOPadIOVss + FIXED ( 140000 1477333 ) FW ;
+- u_pad_vdd_west sg13g2_IOPadVdd + FIXED ( 140000 1894667 ) FW ;
+- u_pad_vss_west sg13g2_IOPadVss + FIXED ( 140000 2312000 ) FW ;
+- u_pad_chan_io_16 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2972000 ) W ;
 - u_pad_chan_io_24 sg13g2_IOPadInOut30mA + FIXED ( 2680000 400000 ) W ;
-- u_pad_chan_io_17 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2860000 ) W ;
+- u_pad_chan_io_17 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2892000 ) W ;
 - u_pad_chan_io_25 sg13g2_IOPadInOut30mA + FIXED ( 2680000 480000 ) W ;
-- u_pad_chan_io_18 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2780000 ) W ;
+- u_pad_chan_io_18 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2812000 ) W ;
 - u_pad_chan_io_26 sg13g2_IOPadInOut30mA + FIXED ( 2680000 560000 ) W ;
-- u_pad_chan_io_19 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2700000 ) W ;
+- u_pad_chan_io_19 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2732000 ) W ;
 - u_pad_chan_io_27 sg13g2_IOPadInOut30mA + FIXED ( 2680000 640000 ) W ;
-- u_pad_chan_io_20 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2620000 ) W ;
+- u_pad_chan_io_20 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2652000 ) W ;
 - u_pad_chan_io_28 sg13g2_IOPadInOut30mA + FIXED ( 2680000 720000 ) W ;
-- u_pad_chan_io_21 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2540000 ) W ;
+- u_pad_chan_io_21 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2572000 ) W ;
 - u_pad_chan_io_29 sg13g2_IOPadInOut30mA + FIXED ( 2680000 800000 ) W ;
-- u_pad_chan_io_22 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2460000 ) W ;
+- u_pad_chan_io_22 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2492000 ) W ;
 - u_pad_chan_io_30 sg13g2_IOPadInOut30mA + FIXED ( 2680000 880000 ) W ;
-- u_pad_chan_io_23 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2380000 ) W ;
+- u_pad_chan_io_23 sg13g2_IOPadInOut30mA + FIXED ( 2680000 2412000 ) W ;
 - u_pad_chan_io_31 sg13g2_IOPadInOut30mA + FIXED ( 2680000 960000 ) W ;
 - u_pad_iovdd_east sg13g2_IOPadIOVdd + FIXED ( 2680000 1060000 ) W ;
-- u_pad_iovss_east sg13g2_IOPadIOVss + FIXED ( 2680000 1466667 ) W ;
-- u_pad_vdd_east sg13g2_IOPadVdd + FIXED ( 2680000 1873333 ) W ;
-- u_pad_vss_east sg13g2_IOPadVss + FIXED ( 2680000 2280000 ) W ;
+- u_pad_iovss_east sg13g2_IOPadIOVss + FIXED ( 2680000 1477333 ) W ;
+- u_pad_vdd_east sg13g2_IOPadVdd + FIXED ( 2680000 1894667 ) W ;
+- u_pad_vss_east sg13g2_IOPadVss + FIXED ( 2680000 2312000 ) W ;
 - u_pad_upload_data_0 sg13g2_IOPadOut30mA + FIXED ( 700000 140000 ) N ;
 - u_pad_upload_data_1 sg13g2_IOPadOut30mA + FIXED ( 780000 140000 ) N ;
 - u_pad_upload_data_2 sg13g2_IOPadOut30mA + FIXED ( 860000 140000 ) N ;
@@ -73,40 +73,40 @@ COMPONENTS 100 ;
 - u_pad_upload_data_13 sg13g2_IOPadOut30mA + FIXED ( 2060000 140000 ) N ;
 - u_pad_upload_data_14 sg13g2_IOPadOut30mA + FIXED ( 2140000 140000 ) N ;
 - u_pad_upload_data_15 sg13g2_IOPadOut30mA + FIXED ( 2220000 140000 ) N ;
-- u_pad_spi_sclk sg13g2_IOPadIn + FIXED ( 1060000 3100000 ) FS ;
-- u_pad_spi_cs_n sg13g2_IOPadIn + FIXED ( 1140000 3100000 ) FS ;
-- u_pad_spi_mosi sg13g2_IOPadIn + FIXED ( 1220000 3100000 ) FS ;
-- u_pad_spi_miso sg13g2_IOPadTriOut30mA + FIXED ( 1300000 3100000 ) FS ;
-- u_pad_test_mode sg13g2_IOPadIn + FIXED ( 1380000 3100000 ) FS ;
-- u_pad_core_clk sg13g2_IOPadIn + FIXED ( 1460000 3100000 ) FS ;
-- u_pad_rst_n sg13g2_IOPadIn + FIXED ( 1540000 3100000 ) FS ;
-- u_pad_scan_en sg13g2_IOPadIn + FIXED ( 1620000 3100000 ) FS ;
-- u_pad_trig_in sg13g2_IOPadIn + FIXED ( 1700000 3100000 ) FS ;
-- u_pad_trig_out sg13g2_IOPadOut30mA + FIXED ( 1780000 3100000 ) FS ;
-- u_pad_iovdd_north_0 sg13g2_IOPadIOVdd + FIXED ( 460000 3100000 ) FS ;
-- u_pad_iovss_north_1 sg13g2_IOPadIOVss + FIXED ( 2460000 3100000 ) FS ;
-- u_pad_vdd_north_2 sg13g2_IOPadVdd + FIXED ( 710000 3100000 ) FS ;
-- u_pad_vss_north_3 sg13g2_IOPadVss + FIXED ( 2210000 3100000 ) FS ;
-- u_pad_vdd_north_4 sg13g2_IOPadVdd + FIXED ( 960000 3100000 ) FS ;
-- u_pad_vss_north_5 sg13g2_IOPadVss + FIXED ( 1960000 3100000 ) FS ;
-- u_pad_iovdd_north_6 sg13g2_IOPadIOVdd + FIXED ( 1210000 3100000 ) FS ;
-- u_pad_iovss_north_7 sg13g2_IOPadIOVss + FIXED ( 1710000 3100000 ) FS ;
-- u_pad_vdd_north_8 sg13g2_IOPadVdd + FIXED ( 1460000 3100000 ) FS ;
-- u_pad_vss_north_9 sg13g2_IOPadVss + FIXED ( 1460000 3100000 ) FS ;
-- u_segment0 sg13g2_sdfrbpq_1 + PLACED ( 1460000 1610000 ) N ;
-- u_segment1 sg13g2_sdfrbpq_1 + PLACED ( 1470000 1610000 ) N ;
-- u_segment2 sg13g2_sdfrbpq_1 + PLACED ( 1480000 1610000 ) N ;
-- u_segment3 sg13g2_sdfrbpq_1 + PLACED ( 1490000 1610000 ) N ;
-- u_segment4 sg13g2_sdfrbpq_1 + PLACED ( 1500000 1610000 ) N ;
-- u_segment5 sg13g2_sdfrbpq_1 + PLACED ( 1510000 1610000 ) N ;
-- u_tail_buffer sg13g2_buf_1 + PLACED ( 1520000 1620000 ) N ;
-- u_tail_mux sg13g2_mux2_2 + PLACED ( 1520000 1620000 ) N ;
-- u_tail_inv0 sg13g2_inv_8 + PLACED ( 1520000 1620000 ) N ;
-- u_tail_inv1 sg13g2_inv_8 + PLACED ( 1520000 1620000 ) N ;
-- u_tail_inv2 sg13g2_inv_8 + PLACED ( 1520000 1620000 ) N ;
-- u_tail_inv3 sg13g2_inv_8 + PLACED ( 1520000 1620000 ) N ;
-- u_segment6 sg13g2_sdfrbpq_1 + PLACED ( 1520000 1610000 ) N ;
-- u_segment7 sg13g2_sdfrbpq_1 + PLACED ( 1530000 1610000 ) N ;
+- u_pad_spi_sclk sg13g2_IOPadIn + FIXED ( 1060000 3132000 ) FS ;
+- u_pad_spi_cs_n sg13g2_IOPadIn + FIXED ( 1140000 3132000 ) FS ;
+- u_pad_spi_mosi sg13g2_IOPadIn + FIXED ( 1220000 3132000 ) FS ;
+- u_pad_spi_miso sg13g2_IOPadTriOut30mA + FIXED ( 1300000 3132000 ) FS ;
+- u_pad_test_mode sg13g2_IOPadIn + FIXED ( 1380000 3132000 ) FS ;
+- u_pad_core_clk sg13g2_IOPadIn + FIXED ( 1460000 3132000 ) FS ;
+- u_pad_rst_n sg13g2_IOPadIn + FIXED ( 1540000 3132000 ) FS ;
+- u_pad_scan_en sg13g2_IOPadIn + FIXED ( 1620000 3132000 ) FS ;
+- u_pad_trig_in sg13g2_IOPadIn + FIXED ( 1700000 3132000 ) FS ;
+- u_pad_trig_out sg13g2_IOPadOut30mA + FIXED ( 1780000 3132000 ) FS ;
+- u_pad_iovdd_north_0 sg13g2_IOPadIOVdd + FIXED ( 460000 3132000 ) FS ;
+- u_pad_iovss_north_1 sg13g2_IOPadIOVss + FIXED ( 2460000 3132000 ) FS ;
+- u_pad_vdd_north_2 sg13g2_IOPadVdd + FIXED ( 710000 3132000 ) FS ;
+- u_pad_vss_north_3 sg13g2_IOPadVss + FIXED ( 2210000 3132000 ) FS ;
+- u_pad_vdd_north_4 sg13g2_IOPadVdd + FIXED ( 960000 3132000 ) FS ;
+- u_pad_vss_north_5 sg13g2_IOPadVss + FIXED ( 1960000 3132000 ) FS ;
+- u_pad_iovdd_north_6 sg13g2_IOPadIOVdd + FIXED ( 1210000 3132000 ) FS ;
+- u_pad_iovss_north_7 sg13g2_IOPadIOVss + FIXED ( 1710000 3132000 ) FS ;
+- u_pad_vdd_north_8 sg13g2_IOPadVdd + FIXED ( 1460000 3132000 ) FS ;
+- u_pad_vss_north_9 sg13g2_IOPadVss + FIXED ( 1460000 3132000 ) FS ;
+- u_segment0 sg13g2_sdfrbpq_1 + PLACED ( 1460000 1630000 ) N ;
+- u_segment1 sg13g2_sdfrbpq_1 + PLACED ( 1470000 1630000 ) N ;
+- u_segment2 sg13g2_sdfrbpq_1 + PLACED ( 1480000 1630000 ) N ;
+- u_segment3 sg13g2_sdfrbpq_1 + PLACED ( 1490000 1630000 ) N ;
+- u_segment4 sg13g2_sdfrbpq_1 + PLACED ( 1500000 1630000 ) N ;
+- u_segment5 sg13g2_sdfrbpq_1 + PLACED ( 1510000 1630000 ) N ;
+- u_tail_buffer sg13g2_buf_1 + PLACED ( 1520000 1640000 ) N ;
+- u_tail_mux sg13g2_mux2_2 + PLACED ( 1520000 1640000 ) N ;
+- u_tail_inv0 sg13g2_inv_8 + PLACED ( 1520000 1640000 ) N ;
+- u_tail_inv1 sg13g2_inv_8 + PLACED ( 1520000 1640000 ) N ;
+- u_tail_inv2 sg13g2_inv_8 + PLACED ( 1520000 1640000 ) N ;
+- u_tail_inv3 sg13g2_inv_8 + PLACED ( 1520000 1640000 ) N ;
+- u_segment6 sg13g2_sdfrbpq_1 + PLACED ( 1520000 1630000 ) N ;
+- u_segment7 sg13g2_sdfrbpq_1 + PLACED ( 1530000 1630000 ) N ;
 END COMPONENTS
 PINS 60 ;
 - chan_io[0] + NET chan_io[0] + DIRECTION INOUT + USE SIGNAL ;

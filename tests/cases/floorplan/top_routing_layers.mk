@@ -20,16 +20,16 @@ export ADDITIONAL_TYP_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p2
 export CORNERS = slow fast
 
 # FLOORPLAN
-# Pad frame: rows 140 um inside the die edge and 180 um deep, then 60 um to the partitions. The core
-# rim takes 2 to 3.4 um of that, so the core ring has 57 um (56.6 east to 58 west and south).
+# Pad frame: rows 140 um inside the die edge and 180 um deep, then 60 um to the partitions. The rows
+# reach 2 to 3.7 um past the partitions, which leaves the core ring 56.3 to 58.9 um.
 # Core: two partitions and the north channel across, two partitions and the band up. Only the band
-# holds rows for the top's own cells, less the 6 um partition halos on both sides. At 240 um it
-# holds the placed cells and staging SRAMs at about 65% and those after the clock tree at 67%.
+# holds rows for the top's own cells, less the 6 um partition halos on both sides. At 232 um it holds
+# the placed cells and staging SRAMs at 65.4% and those after the clock tree at 66.5%.
 # The channels hold wiring and repair buffers only.
 export PARTITION_WIDTH ?= 1100
-export PARTITION_HEIGHT ?= 1210
+export PARTITION_HEIGHT ?= 1230
 export CHANNEL_WIDTH ?= 40
-export BAND_HEIGHT ?= 240
+export BAND_HEIGHT ?= 232
 CORE_X0 := 380
 CORE_X1 := $(shell echo "$(CORE_X0) + 2 * $(PARTITION_WIDTH) + $(CHANNEL_WIDTH)" | bc)
 CORE_Y1 := $(shell echo "$(CORE_X0) + 2 * $(PARTITION_HEIGHT) + $(BAND_HEIGHT)" | bc)
@@ -56,7 +56,9 @@ export SCAN_CHAINS = \
   {g_pair[3].u_pair/scan_out[0] readers} {g_pair[3].u_pair/scan_out[1] readers}
 
 # PLACEMENT
+# The upload registers and pad drivers are placed by hand before the first global placement.
 export PLACE_DENSITY = 0.70
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HERE)upload.tcl
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
 export REMOVE_ABC_BUFFERS = 1
