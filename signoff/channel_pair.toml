@@ -105,3 +105,7 @@ reason = "in test mode every asynchronous reset comes straight from rst_n, which
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain leaves the partition, added by the layout flow"
+
+[[retimed]]
+registers = ["g_channel[*].u_channel.u_bus.u_tracker.*", "g_channel[*].u_channel.u_bus.u_hdr_ternary.*"]
+reason = "synthesis restructures the tracker's allocation stages and the ternary decoder's payload registers, which the RTL check cannot pair; the equivalence checker proves the routed partition equal to the RTL"
