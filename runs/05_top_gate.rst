@@ -35,3 +35,8 @@ setup -3.99 ns from ``scan_en`` to the SPI port's falling-edge flops, output set
 repairs that hold, since its constraints drop hold from the channel pads). Electrical failed on 52
 pad pins over the pads' own limits at the 10 pF board load, which the configuration now lists as
 macro pins. These stay open.
+
+Later runs of the same flow lowered the band to 232 um (the top at 65.2% placed by the row-area
+rule) and kept the partition's scan port buffers through repair, which a whole sign-off run of the
+partition had found missing. The landing gate then read +0.30 ns setup and +0.093 ns hold at the
+top, and +0.68 and +0.094 ns at the partition.

@@ -19,6 +19,8 @@ Run                            Level   Stage     WNS (ns)   TNS (ns)   Hold     
 04_floorplan_review (240)      top     routed    -1.53      n/a        +0.21     n/a     0           10.26
 05_top_gate                    top     routed    +0.38      0.00       +0.076    n/a     0           10.38
 05_top_gate                    pair    routed    +0.52      0.00       +0.106    0       0           1.35
+05_top_gate (band 232 um)      top     routed    +0.30      0.00       +0.093    n/a     0           10.36
+05_top_gate (scan buffers)     pair    routed    +0.68      0.00       +0.094    0       0           1.35
 =============================  ======  ========  =========  =========  ========  ======  ==========  ===========
 
 "n/a" marks a figure that the run did not report. Records written from the flow's logs name the
