@@ -737,29 +737,35 @@ module elbe_tb;
     cycles(2);
   endtask
 
-  // ENTDAA with the emulator and, optionally, one more target played by the bench.
-  task automatic i3c_entdaa(int c, logic [6:0] emulator_address, bit second_target, logic [63:0] second_id,
-                            logic [6:0] second_address);
+  // ENTDAA with the emulator and any number of targets played by the bench. Bench target n
+  // answers with the PID and the address of the first one plus n.
+  task automatic i3c_entdaa(int c, logic [6:0] emulator_address, int bench_targets, logic [63:0] bench_id,
+                            logic [6:0] bench_address);
     logic        ack;
     logic [63:0] id;
+    logic [6:0]  address;
     logic [7:0]  value;
     logic        level;
     logic        takes;
-    bit          bench_pending;
-    bench_pending = second_target;
+    int          bench_left;
+    int          rounds;
+    bench_left = bench_targets;
+    rounds = bench_targets + 2;
     i3c_ccc(c, 8'h07, 1'b0);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < rounds; round++) begin
       takes = emulator_on(c) && !model.channel[c].dynamic_valid;
-      if (!takes && !bench_pending) begin
+      if (!takes && bench_left == 0) begin
         bus_start(c, 1'b1);
         i3c_header(c, 7'h7E, 1'b1, 1'b0, 1'b0, ack);
         break;
       end
       bus_start(c, 1'b1);
       i3c_header(c, 7'h7E, 1'b1, takes, !takes, ack);
-      id = takes ? {model.channel[c].pid, model.channel[c].bcr, model.channel[c].dcr} : second_id;
+      id = takes ? {model.channel[c].pid, model.channel[c].bcr, model.channel[c].dcr}
+                 : bench_id + (64'(bench_targets - bench_left) << 16);
+      address = takes ? emulator_address : bench_address + 7'(bench_targets - bench_left);
       if (!takes)
-        bench_pending = 1'b0;
+        bench_left--;
       for (int b = 0; b < 8; b++) begin
         for (int i = 7; i >= 0; i--) begin
           bit_in(c, level, !takes && !id[63 - 8 * b - (7 - i)]);
@@ -768,7 +774,7 @@ module elbe_tb;
         check(value == id[63 - 8 * b -: 8], $sformatf("channel %0d: DAA ID byte %0d reads %02h", c, b, value));
         emit(c, KIND_DATA, {1'b0, takes, 1'b1, 2'b00, value}, bit_edge[c], bit_pad_ns[c]);
       end
-      value = takes ? {emulator_address, ~^emulator_address} : {second_address, ~^second_address};
+      value = {address, ~^address};
       for (int i = 7; i >= 0; i--)
         bit_out(c, value[i], 1'b0);
       bit_in(c, level, !takes);
@@ -1130,13 +1136,17 @@ module elbe_tb;
     emit(c, KIND_HDR_CONTROL, {2'd1, 1'b1, 1'b0, crc_error, crc[7:0]}, bit_edge[c], bit_pad_ns[c], 1);
   endtask
 
-  task automatic ternary_message(int c, int words, bit bad_crc = 1'b0);
+  // A data word from FA00 to FAFF starts with three SDA-only symbols and a trit 0. The decoder
+  // must read it as data and not drop it as the start of a pattern.
+  task automatic ternary_message(int c, int words, bit bad_crc = 1'b0, bit leading_ones = 1'b0);
     logic [15:0] data;
     logic [15:0] crc;
     ternary_word(c, 1'b1, {1'b0, 7'h21, 7'h30 + 7'(c), 1'b0}, 1'b0);
     crc = 16'hFFFF;
     for (int w = 0; w < words; w++) begin
       data = {serial[c], serial[c] + 8'd1};
+      if (leading_ones && w == 0)
+        data[15:8] = 8'hFA;
       serial[c] = serial[c] + 8'd2;
       ternary_word(c, 1'b0, data, 1'b0);
       crc = crc16_word(crc, data);
@@ -1264,6 +1274,9 @@ module elbe_tb;
   endtask
 
   // PROTOCOLS
+  // Channel 3 sees one address more than its tracker holds, so the last one replaces the oldest.
+  int          tracker_entries = 16;
+
   task automatic run_protocols();
     logic [7:0]  mosi [$];
     logic [7:0]  miso [$];
@@ -1317,7 +1330,7 @@ module elbe_tb;
         spi_channel_frame(1, mosi, miso, 3);
       end
       begin
-        i3c_entdaa(2, 7'h0B, 1'b1, 64'h07C0_0000_1234_2660, 7'h0C);
+        i3c_entdaa(2, 7'h0B, 1, 64'h07C0_0000_1234_2660, 7'h0C);
         i3c_get(2, 8'h94, 7'h0B);
         i3c_get(2, 8'h8D, 7'h0B);
         i3c_private(2, 7'h0B, 8'd16, 6);
@@ -1328,6 +1341,7 @@ module elbe_tb;
         i3c_get(3, 8'h94, 7'h1D);
         i3c_get(3, 8'h8E, 7'h1D);
         i3c_setdasa(3, 7'h2A, 7'h1E);
+        i3c_entdaa(3, 7'h1D, tracker_entries, 64'h0455_0000_0100_2731, 7'h50);
       end
       begin
         ternary_session(4, 2, 3);
@@ -1351,9 +1365,10 @@ module elbe_tb;
     // registers that the traffic changed
     for (int c = 0; c < 8; c++)
       check_channel_registers(c);
-    for (int e = 0; e < 2; e++)
+    for (int e = 0; e < tracker_entries; e++)
       for (int k = 0; k < 3; k++) begin
-        reg_check(channel_address(2, OFS_TRACK + 10'(4 * e + k)), "channel 2 tracker");
+        if (e < 2)
+          reg_check(channel_address(2, OFS_TRACK + 10'(4 * e + k)), "channel 2 tracker");
         reg_check(channel_address(3, OFS_TRACK + 10'(4 * e + k)), "channel 3 tracker");
       end
     check_triggers("two-stage sequence on I2C data");
@@ -1454,7 +1469,7 @@ module elbe_tb;
         2: i3c_private(c, address, code, count);
         3: i3c_setnewda(c, address, other);
         4: i3c_rstdaa(c);
-        5: i3c_entdaa(c, 7'h40 + 7'(c), 1'b1, {40'hC5_0000_0000 + 40'(c), 8'(8'h10 * c), 8'h27, 8'h60}, 7'h30 + 7'(c));
+        5: i3c_entdaa(c, 7'h40 + 7'(c), 1, {40'hC5_0000_0000 + 40'(c), 8'(8'h10 * c), 8'h27, 8'h60}, 7'h30 + 7'(c));
         default: ;
       endcase
     end
@@ -1505,7 +1520,7 @@ module elbe_tb;
     for (int m = 0; m < 2; m++) begin
       if (m > 0)
         hdr_restart(c, 1'b1);
-      ternary_message(c, 2 - m, m == 1);
+      ternary_message(c, 2 - m, m == 1, m == 1);
     end
     hdr_exit(c, 1'b1);
   endtask
@@ -2133,14 +2148,16 @@ module elbe_tb;
 
   // BACKLOG
   // I2C START and STOP pairs at FILTER 1, one record every two cycles, with the upload held.
-  task automatic start_stop_burst(int c, int pairs);
+  // A one-cycle low writes the ring in two of every three cycles, so pops issued four cycles apart
+  // wait for the ring by different amounts.
+  task automatic start_stop_burst(int c, int pairs, int low_cycles = 2);
     drive(c, 0, 1'b1);
     drive(c, 1, 1'b1);
     cycles(4);
     for (int n = 0; n < pairs; n++) begin
       drive(c, 1, 1'b0);
       emit(c, KIND_START, 13'd0, last_sample(c), $realtime);
-      cycles(2);
+      cycles(low_cycles);
       drive(c, 1, 1'b1);
       emit(c, KIND_STOP, 13'd0, last_sample(c), $realtime);
       cycles(2);
@@ -2212,6 +2229,31 @@ module elbe_tb;
     reg_write(REG_CONTROL, 32'h0);
     wait_uploads(40000);
     report_upload_rate("one partition");
+
+    // every partition: the staging buffer fills at the full pop rate, so the merge orders answers
+    // from four partitions at once
+    for (int c = 2; c < channel_count; c++)
+      configure(c, PROTOCOL_I2C, 1'b0, 1'b0);
+    reg_write(REG_CONTROL, 32'h2);
+    held_from = upload_records;
+    for (int c = 0; c < channel_count; c++)
+      fork
+        automatic int channel = c;
+        begin
+          active_channels++;
+          cycles(channel);
+          start_stop_burst(channel, 150, 1);
+          active_channels--;
+        end
+      join_none
+    wait_channels();
+    cycles(50);
+    check(upload_records == held_from, $sformatf("%0d records uploaded while the upload was held",
+                                                 upload_records - held_from));
+    record_times.delete();
+    reg_write(REG_CONTROL, 32'h0);
+    wait_uploads(40000);
+    report_upload_rate("all partitions");
   endtask
 
   // MAIN
