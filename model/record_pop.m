@@ -58,7 +58,7 @@ var
   expected: array [Channel] of Seq;
   armed: boolean;                       -- no more writes or resets
 
--- HELPERS
+-- PROCEDURES
 
 procedure clear_record(var r: Entry);
 begin
