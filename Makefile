@@ -7,7 +7,7 @@ THREADS ?= 4
 
 include tools/tools.mk
 
-.PHONY: synth-pair synth-top place-pair place-top route-pair eco-pair route-top abstract-pair global-route-top equiv-pair equiv-top FORCE
+.PHONY: synth-pair synth-top place-pair place-top route-pair eco-pair route-top finish-top abstract-pair global-route-top equiv-pair equiv-top FORCE
 FORCE:
 
 # SOURCES
@@ -146,9 +146,14 @@ $(TOP)/placed.def: $(TOP)/floorplan.def
 
 place-top: $(TOP)/placed.def
 
+# Shift-mode hold is repaired on the tree's database, which the routing stages then read.
 $(TOP)/cts.def: $(TOP)/placed.def
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) do-cts
+	rm -f $(TOP_RESULTS)/4_2_shift_hold.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/elbe_top/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	test -f $(TOP_RESULTS)/4_2_shift_hold.odb
+	cp $(TOP_RESULTS)/4_2_shift_hold.odb $(TOP_RESULTS)/4_cts.odb
 	$(call export_stage,$(TOP_RESULTS)/4_cts.odb,$@,top)
 
 $(TOP)/global_route.def: $(TOP)/cts.def
@@ -164,6 +169,16 @@ $(TOP)/routed.def: $(TOP)/cts.def
 	$(call stage_timing,$(TOP_ORFS),5_route,constraints/elbe_top/func.sdc,extracted,$(TOP)/routed_timing.rpt)
 
 route-top: $(TOP)/routed.def
+
+# The flow's last stage and its GDS, merged with the SRAMs, pads and partitions. The seal ring and
+# fill are added to that GDS by the die-gds step.
+$(TOP)/finish.stamp: $(TOP)/routed.def
+	$(TOP_ORFS) do-finish do-gds
+	mkdir -p $(TOP)/final
+	cp $(TOP_RESULTS)/6_final.def $(TOP)/final/elbe_top.def
+	touch $@
+
+finish-top: $(TOP)/finish.stamp
 
 # EQUIVALENCE
 # The last netlist of each level against its RTL: the routed one once it exists, else the synthesized.

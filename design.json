@@ -29,6 +29,7 @@
     "rtl/pair/record_builder.sv",
     "rtl/pair/ring_writer.sv",
     "rtl/pair/trigger_comparator.sv",
+    "rtl/top/clock_inverter.sv",
     "rtl/top/core_reset.sv",
     "rtl/top/elbe_top.sv",
     "rtl/top/mbist_ctrl.sv",
@@ -38,6 +39,7 @@
     "rtl/top/pad_tristate.sv",
     "rtl/top/pair_port.sv",
     "rtl/top/reg_master.sv",
+    "rtl/top/reset_mux.sv",
     "rtl/top/spi_port.sv",
     "rtl/top/staging_buffer.sv",
     "rtl/top/timestamp.sv",

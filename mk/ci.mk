@@ -34,10 +34,10 @@ CI_CORES ?= 4
 ci: ci-function-pair ci-function-top ci-flow ci-equiv ci-early ci-checks
 
 ci-function-pair:
-	$(SIGNOFF) run signoff/channel_pair.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI)/pair-function
+	$(SIGNOFF) run signoff/channel_pair.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI)/pair-function
 
 ci-function-top:
-	$(SIGNOFF) run signoff/elbe_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI)/top-function
+	$(SIGNOFF) run signoff/elbe_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI)/top-function
 
 ci-flow:
 	$(MAKE) -j1 route-pair abstract-pair THREADS=8

@@ -78,6 +78,13 @@ foreach inst [$block getInsts] {
 }
 verdict supplies "[llength $loose] supply pins unconnected [lrange $loose 0 2]" [expr {[llength $loose] > 0}]
 
+# GRID CONNECTIVITY
+# Every shape of each supply, macro and partition pins included, must reach the rest of its grid.
+foreach net {VDD VSS} {
+  set cut [catch {check_power_grid -net $net} message]
+  verdict grid_$net [expr {$cut ? "cut off: $message" : "all shapes connected"}] $cut
+}
+
 # WIRING
 set unrouted {}
 foreach net [$block getNets] {

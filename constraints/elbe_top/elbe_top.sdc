@@ -76,18 +76,22 @@ set_load 10.0 [all_outputs]
 if {$mode eq "shift"} {
   # SCAN SHIFT
   # The tester gives half of the 40 ns period on each side of every pad.
-  set pins [get_ports {chan_io[*] spi_cs_n spi_mosi trig_in scan_en}]
+  set pins [get_ports {chan_io[*] spi_cs_n spi_mosi scan_en}]
   set_input_delay -clock core_clk -max 20.0 $pins
   set_input_delay -clock core_clk -min 0.0 $pins
-  set_input_delay -clock core_clk 0.0 [get_ports rst_n]
   set pins [get_ports {chan_io[*] spi_miso trig_out upload_valid upload_data[*]}]
   set_output_delay -clock core_clk -max 20.0 $pins
   set_output_delay -clock core_clk -min 0.0 $pins
+  set_input_delay -clock core_clk 0.0 [get_ports {rst_n trig_in}]
   # rst_n is asynchronous to core_clk; in shift it reaches every flop through the bypass. It is held
-  # high while the chains shift, so it has this bound and no tester delay.
-  set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
-  # rst_n is asynchronous to core_clk, so no hold relation exists.
-  set_false_path -hold -from [get_ports rst_n]
+  # high while the chains shift, so it has this bound and no tester delay. trig_in only enters its
+  # synchronizer, as in functional mode.
+  set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n trig_in}]
+  # rst_n and trig_in are asynchronous to core_clk, so no hold relation exists.
+  set_false_path -hold -from [get_ports {rst_n trig_in}]
+  # A synchronizer's first stage takes the channel pads as asynchronous inputs, whose captured value
+  # the patterns treat as unknown. Only the scan inputs on pads 4k keep their hold check.
+  set_false_path -hold -from [get_ports {chan_io[*]}] -through [get_pins {g_pair*/pad_in[*]}]
   return
 }
 
@@ -99,8 +103,20 @@ set_input_delay -clock core_clk -max 4.0 [get_ports {chan_io[*]}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {chan_io[*]}]
 # Channel pads are asynchronous; each enters a two-flop synchronizer in its partition.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {chan_io[*]}]
-# Channel pads are asynchronous, so no hold relation exists.
-set_false_path -hold -from [get_ports {chan_io[*]}]
+if {$mode in {func mbist}} {
+  # Pads 4k also feed the scan inputs, which only shift with scan_en high. With scan_en held low the
+  # partitions never read them: sign-off's RTL check proves the netlist equal to an RTL that leaves
+  # scan_in open.
+  set_false_path -from [get_ports {chan_io[*]}] -through [get_pins {g_pair*/scan_in[*]}]
+}
+if {$mode eq "flow"} {
+  # Channel pads are asynchronous, so no hold relation exists on the bus side. Pads 4k also feed
+  # the scan inputs, whose shift-mode hold the layout runs must repair, so those stay timed.
+  set_false_path -hold -from [get_ports {chan_io[*]}] -through [get_pins {g_pair*/pad_in[*]}]
+} else {
+  # Channel pads are asynchronous, so no hold relation exists.
+  set_false_path -hold -from [get_ports {chan_io[*]}]
+}
 if {$mode eq "flow"} {
   # Synthesis times the board's drive of a channel pad through its 10 pF back out of the same port,
   # 5 ns over the period, and then relaxes the whole clock. No chip path lies between the two sides

@@ -70,6 +70,8 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON)/post_cts.tcl
 export SRAM_CLOCK_ADVANCE = 0.5
+# Shift-mode hold is repaired after the tree against the shift constraints (shift_hold.tcl).
+export SHIFT_SDC_FILE = $(abspath $(HERE)../../constraints/elbe_top/shift.sdc)
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.1

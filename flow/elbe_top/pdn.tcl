@@ -19,9 +19,9 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # PARTITIONS
-# Their supply pins are TopMetal1 straps; TopMetal2 crosses them and lands on each.
+# Their supply pins are TopMetal1 straps. The core grid's TopMetal2 stripes run on over them and
+# land on each pin. Stripes of a grid of their own stopped inside the partitions and were cut off.
 define_pdn_grid -name partitions -macro -cells channel_pair -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid partitions -layer TopMetal2 -width 5.0 -pitch 60.0 -offset 20.0
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # STAGING SRAMS

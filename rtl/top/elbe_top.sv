@@ -162,6 +162,22 @@ module elbe_top (
     .clk_out(spi_clk)
   );
 
+  // The MISO register takes the falling SCLK edge as the rising edge of an inverted clock.
+  logic spi_sclk_n;
+  logic spi_transmit_clk;
+
+  clock_inverter u_spi_clock_inverter (
+    .clk  (spi_sclk_pad),
+    .clk_n(spi_sclk_n)
+  );
+
+  clock_mux u_spi_transmit_clock_mux (
+    .clk0   (spi_sclk_n),
+    .clk1   (clk),
+    .select (test_mode_pad),
+    .clk_out(spi_transmit_clk)
+  );
+
   core_reset u_core_reset (
     .clk               (clk),
     .rst_n             (rst_n_pad),
@@ -191,6 +207,7 @@ module elbe_top (
 
   spi_port u_spi_port (
     .spi_clk        (spi_clk),
+    .transmit_clk   (spi_transmit_clk),
     .rst_n          (rst_n_pad),
     .test_mode      (test_mode_pad),
     .spi_cs_n       (spi_cs_n_pad),

@@ -1,6 +1,7 @@
 // SPI register port in the spi_clk domain, SPI mode 0.
 module spi_port (
   input  logic        spi_clk,
+  input  logic        transmit_clk,    // inverted spi_clk, core_clk in test mode
   input  logic        rst_n,           // pad level, not synchronized
   input  logic        test_mode,
   input  logic        spi_cs_n,
@@ -23,8 +24,16 @@ module spi_port (
   // SCLK only runs inside frames, so the frame logic is released by spi_cs_n
   // falling rather than by a synchronizer. Scan takes the reset from rst_n alone.
   logic frame_rst_n;
+  logic cs_rst_n;
 
-  assign frame_rst_n = test_mode ? rst_n : (rst_n & ~spi_cs_n);
+  assign cs_rst_n = rst_n & ~spi_cs_n;
+
+  reset_mux u_frame_reset_mux (
+    .rst0_n   (cs_rst_n),
+    .rst1_n   (rst_n),
+    .select   (test_mode),
+    .rst_out_n(frame_rst_n)
+  );
 
   // SYNCHRONIZERS
   logic answer_toggle_sync;
@@ -126,6 +135,8 @@ module spi_port (
   end
 
   // TRANSMIT
+  // MISO changes on the falling SCLK edge. The register runs on the inverted clock rather than on
+  // the falling edge, so that in test mode it shifts on the rising core_clk edge like every chain.
   // The first status bit is the reset value, because mode 0 gives no falling
   // edge before the first rising edge. Flags load after two rising edges.
   // A refused access or a late read shows done and failed at once, and the
@@ -137,7 +148,7 @@ module spi_port (
   assign status_done = answered || local_failed;
   assign status_failed = local_failed || (answered && answer_failed);
 
-  always_ff @(negedge spi_clk or negedge frame_rst_n) begin
+  always_ff @(posedge transmit_clk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
       transmit_shift <= 32'h8000_0000;
     end else if (bit_count == 7'd2) begin
@@ -150,6 +161,8 @@ module spi_port (
   end
 
   assign spi_miso = transmit_shift[31];
-  assign spi_miso_enable = ~spi_cs_n;
+  // MISO stays off in test mode, as the channel pads do, so that no pad-to-pad path through
+  // spi_cs_n meets the tester's budget at both ends.
+  assign spi_miso_enable = ~spi_cs_n & ~test_mode;
 
 endmodule
