@@ -1,7 +1,7 @@
 # FLOW GATE
 # A routed level is held to its constraints, macros, supplies, wiring, router markers and slack.
 # Misses that stand in signoff/pending under flow_<level>_<item> are reported as open.
-.PHONY: check-flow-pair check-flow-top test-flow-check ci ci-function-pair ci-function-top ci-flow ci-equiv ci-early ci-checks
+.PHONY: check-flow-pair check-flow-top test-flow-check test-flow-check-grid ci ci-function-pair ci-function-top ci-flow ci-equiv ci-early ci-checks
 
 FLOW_CHECK = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_TOOL_VARS) run RUN_SCRIPT=$(ROOT)/scripts/check_flow.tcl \
   CHECK_PENDING=$(ROOT)/signoff/pending
@@ -23,6 +23,21 @@ test-flow-check:
 	  CHECK_DRC=$(ROOT)/$(PAIR)/no_such_report.rpt > $(PAIR)/test_flow_check.log 2>&1
 	grep -q "^FAIL  flow_pair_unmatched_constraints" $(PAIR)/test_flow_check.log
 	grep -q "^FAIL  flow_pair_router_drc" $(PAIR)/test_flow_check.log
+
+# The gate must also fail on a supply shape that is cut off from its grid.
+CUT_GRID := build/flow_check_cut_grid
+CUT_GRID_RESULTS := $(CUT_GRID)/results/ihp-sg13g2/channel_pair/base
+
+test-flow-check-grid:
+	mkdir -p $(CUT_GRID_RESULTS)
+	GOOD_DB=$(PAIR_RESULTS)/6_final.odb BAD_DB=$(CUT_GRID_RESULTS)/6_final.odb \
+	  $(PNR_EXE) -no_init -exit -no_splash tests/cases/flow/cut_grid.tcl > $(CUT_GRID)/cut_grid.log 2>&1
+	cp $(PAIR_RESULTS)/6_final.sdc $(CUT_GRID_RESULTS)/
+	! $(FLOW_CHECK) DESIGN_CONFIG=$(ROOT)/flow/channel_pair/config.mk WORK_HOME=$(ROOT)/$(CUT_GRID) \
+	  CHECK_STAGE=6_final CHECK_LEVEL=pair CHECK_SDC=$(ROOT)/constraints/channel_pair/flow.sdc \
+	  CHECK_DRC=$(ROOT)/$(PAIR)/reports/ihp-sg13g2/channel_pair/base/5_4_eco_drc.rpt > $(CUT_GRID)/check.log 2>&1
+	grep -q "^FAIL  flow_pair_grid_VDD" $(CUT_GRID)/check.log
+	grep -q "^PASS  flow_pair_grid_VSS" $(CUT_GRID)/check.log
 
 # CONTINUOUS INTEGRATION
 # The function checks of both levels and the layout run side by side (make -j 3 ci); equivalence,
@@ -52,4 +67,4 @@ ci-early: ci-equiv
 	$(SIGNOFF) run signoff/elbe_top.toml --early $(TOP)/placed.def -j 4 --out $(CI)/early-top
 
 ci-checks: ci-early
-	$(MAKE) -j1 check-floorplan test-floorplan-cases test-flow-check
+	$(MAKE) -j1 check-floorplan test-floorplan-cases test-flow-check test-flow-check-grid
