@@ -46,6 +46,7 @@
   "bench": {
     "top": "elbe_tb",
     "files": [
+      "rtl/top/clock_inverter.sv",
       "rtl/top/core_reset.sv",
       "rtl/top/elbe_top.sv",
       "rtl/top/mbist_ctrl.sv",
@@ -55,6 +56,7 @@
       "rtl/top/pad_tristate.sv",
       "rtl/top/pair_port.sv",
       "rtl/top/reg_master.sv",
+      "rtl/top/reset_mux.sv",
       "rtl/top/spi_port.sv",
       "rtl/top/staging_buffer.sv",
       "rtl/top/timestamp.sv",

@@ -1069,18 +1069,19 @@ module elbe_tb;
     cycles(10);
   endtask
 
-  // One HDR-DDR write message with sequence-marked data bytes.
-  task automatic ddr_message(int c, int words, logic [6:0] target);
+  // One HDR-DDR message with sequence-marked data bytes. A read message carries R/W = 1 in its command
+  // word, and the decoder repeats that flag on every data word of the message.
+  task automatic ddr_message(int c, int words, logic [6:0] target, logic read = 1'b0);
     logic [15:0] command_word;
     logic [15:0] data;
     logic [4:0]  crc;
-    command_word = {1'b0, 7'h20 + 7'(c), target, 1'b0};
-    ddr_word(c, 1'b1, command_word, 1'b0);
+    command_word = {read, 7'h20 + 7'(c), target, 1'b0};
+    ddr_word(c, 1'b1, command_word, read);
     crc = 5'h1F;
     for (int w = 0; w < words; w++) begin
       data = {serial[c], serial[c] + 8'd1};
       serial[c] = serial[c] + 8'd2;
-      ddr_word(c, 1'b0, data, 1'b0);
+      ddr_word(c, 1'b0, data, read);
       crc = crc5_word(crc, data);
     end
     ddr_crc(c, crc);
@@ -1098,17 +1099,28 @@ module elbe_tb;
 
   // HDR-TERNARY CONTROLLER
   // Symbols 5 cycles apart. Trit 0 toggles SCL, 1 toggles SDA, 2 toggles both in the same cycle.
-  task automatic ternary_symbol(int c, logic [1:0] trit);
+  task automatic ternary_symbol(int c, logic [1:0] trit, bit glitch = 1'b0);
     if (trit != 2'd1)
       drive(c, 0, ~pad(c, 0));
     if (trit != 2'd0)
       drive(c, 1, ~pad(c, 1));
     bit_edge[c] = last_sample(c) + 1;
     bit_pad_ns[c] = $realtime;
-    cycles(5);
+    if (!glitch) begin
+      cycles(5);
+      return;
+    end
+
+    // One-cycle SCL pulse between two symbols. With FILTER 1 the decoder sees SCL back at its old
+    // level in the second sample of the window, so no symbol may be counted. FILTER 2 removes it.
+    cycles(2);
+    drive(c, 0, ~pad(c, 0));
+    cycles(1);
+    drive(c, 0, ~pad(c, 0));
+    cycles(2);
   endtask
 
-  task automatic ternary_trits(int c, logic [17:0] value, bit first_two);
+  task automatic ternary_trits(int c, logic [17:0] value, bit first_two, bit glitch = 1'b0);
     logic [1:0] trits [12];
     int number;
     number = int'(value);
@@ -1119,12 +1131,12 @@ module elbe_tb;
     if (first_two)
       trits[11] = 2'd2;
     for (int i = 11; i >= 0; i--)
-      ternary_symbol(c, trits[i]);
+      ternary_symbol(c, trits[i], glitch && i == 6);
   endtask
 
-  task automatic ternary_word(int c, bit command, logic [15:0] data, logic read_flag);
+  task automatic ternary_word(int c, bit command, logic [15:0] data, logic read_flag, bit glitch = 1'b0);
     logic [12:0] flags;
-    ternary_trits(c, {data, word_parity(data)}, 1'b0);
+    ternary_trits(c, {data, word_parity(data)}, 1'b0, glitch);
     flags = {1'b0, read_flag, 1'b1, 1'b0, command, 8'd0};
     emit(c, KIND_HDR_HIGH, flags | data[15:8], bit_edge[c], bit_pad_ns[c]);
     emit(c, KIND_HDR_LOW, flags | data[7:0], bit_edge[c], bit_pad_ns[c], 1);
@@ -1138,7 +1150,7 @@ module elbe_tb;
 
   // A data word from FA00 to FAFF starts with three SDA-only symbols and a trit 0. The decoder
   // must read it as data and not drop it as the start of a pattern.
-  task automatic ternary_message(int c, int words, bit bad_crc = 1'b0, bit leading_ones = 1'b0);
+  task automatic ternary_message(int c, int words, bit bad_crc = 1'b0, bit leading_ones = 1'b0, bit glitch = 1'b0);
     logic [15:0] data;
     logic [15:0] crc;
     ternary_word(c, 1'b1, {1'b0, 7'h21, 7'h30 + 7'(c), 1'b0}, 1'b0);
@@ -1148,7 +1160,7 @@ module elbe_tb;
       if (leading_ones && w == 0)
         data[15:8] = 8'hFA;
       serial[c] = serial[c] + 8'd2;
-      ternary_word(c, 1'b0, data, 1'b0);
+      ternary_word(c, 1'b0, data, 1'b0, glitch && w == 0);
       crc = crc16_word(crc, data);
     end
     if (bad_crc)
@@ -1379,6 +1391,7 @@ module elbe_tb;
     reg_check(16'h5000, "undecoded");
 
     run_all_channels();
+    comparator_targets();
   endtask
 
   // EVERY PROTOCOL ON EVERY CHANNEL
@@ -1512,7 +1525,7 @@ module elbe_tb;
     end
   endtask
 
-  // HDR-DDR with errors, HDR-Ternary with a CRC error
+  // HDR-DDR with errors, HDR-Ternary with an SCL glitch and a CRC error
   task automatic hdr_steps(int c);
     ddr_errors(c);
     sdr_enter_hdr(c, 8'h22);
@@ -1520,7 +1533,7 @@ module elbe_tb;
     for (int m = 0; m < 2; m++) begin
       if (m > 0)
         hdr_restart(c, 1'b1);
-      ternary_message(c, 2 - m, m == 1, m == 1);
+      ternary_message(c, 2 - m, m == 1, m == 1, m == 0);
     end
     hdr_exit(c, 1'b1);
   endtask
@@ -1600,6 +1613,33 @@ module elbe_tb;
       check_channel_registers(c);
   endtask
 
+  // OCCURRENCE TARGETS
+  // One comparator on I2C DATA records, re-armed for each target on channels 0 and 1. The trigger
+  // must come from the target'th DATA record of the transfer, which carries one record more.
+  task automatic comparator_targets();
+    logic [15:0] targets [4];
+    int          c;
+    targets = '{16'd2, 16'd3, 16'd5, 16'd6};
+    release_all();
+    for (int channel = 0; channel < 2; channel++) begin
+      configure(channel, PROTOCOL_I2C, 1'b0, 1'b1);
+      channel_write(channel, OFS_COMP, {3'd0, KIND_DATA, 25'd0});
+      channel_write(channel, OFS_COMP + 10'd1, 32'h1E00_0000);
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      c = n % 2;
+      channel_write(c, OFS_COMP + 10'd2, {16'h8000, targets[n]});
+      reg_write(REG_STAGE, 32'd1 << (c * model.comparators));
+      reg_write(REG_STAGE + 16'd3, 32'h0000_0001);
+      reg_write(REG_TRIG_CONTROL, 32'h0000_0001);
+      i2c_transfer_write(c, 7'h50 + 7'(c), 8'd0, int'(targets[n]));
+      check_triggers($sformatf("comparator target %0d on channel %0d", targets[n], c));
+      reg_check(channel_address(c, OFS_COMP + 10'd3), $sformatf("count after target %0d", targets[n]));
+    end
+    reg_check(REG_TRIG_STATUS, "after the comparator targets");
+  endtask
+
   task automatic i2c_transfer_write(int c, logic [6:0] address, logic [7:0] pointer, int count);
     logic ack;
     bus_start(c, 1'b0);
@@ -1622,7 +1662,7 @@ module elbe_tb;
     bus_stop(c);
   endtask
 
-  // HDR-DDR message with a parity error in one data word and a wrong CRC, then a clean one.
+  // HDR-DDR message with a parity error in one data word and a wrong CRC, then a clean read message.
   task automatic ddr_errors(int c);
     logic [15:0] data;
     logic [4:0]  crc;
@@ -1638,7 +1678,7 @@ module elbe_tb;
     ddr_bits(c, {9'd0, 2'b01, 4'b1100, crc ^ 5'h04}, 11);
     emit(c, KIND_HDR_CONTROL, {2'd0, 1'b0, 1'b0, 1'b1, 3'd0, crc ^ 5'h04}, bit_edge[c], bit_pad_ns[c]);
     hdr_restart(c, 1'b0);
-    ddr_message(c, 2, 7'h31);
+    ddr_message(c, 2, 7'h31, 1'b1);
     hdr_exit(c, 1'b0);
   endtask
 
