@@ -129,7 +129,7 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 synth-top: $(TOP)/synth.v
 
 $(TOP)/floorplan.hash: $(TOP)/synth.v FORCE
-	$(call content_hash,$(TOP)/synth.v flow/elbe_top/* $(SCRIPTS) constraints/elbe_top/*.sdc $(wildcard $(PAIR)/abstract/channel_pair.lef))
+	$(call content_hash,$(TOP)/synth.v flow/elbe_top/* $(SCRIPTS) constraints/elbe_top/*.sdc $(wildcard $(PAIR)/abstract/channel_pair.lef $(PAIR)/abstract/channel_pair_*.lib))
 
 $(TOP)/floorplan.def: $(TOP)/floorplan.hash
 	mkdir -p $(TOP_RESULTS)

@@ -109,3 +109,8 @@ reason = "lockup latches where a scan chain leaves the partition, added by the l
 [[retimed]]
 registers = ["g_channel[*].u_channel.u_bus.u_tracker.*", "g_channel[*].u_channel.u_bus.u_hdr_ternary.*"]
 reason = "synthesis restructures the tracker's allocation stages and the ternary decoder's payload registers, which the RTL check cannot pair; the equivalence checker proves the routed partition equal to the RTL"
+
+# Useful skew for the reply loop.
+[[timing.offset]]
+name = ["*u_sampler*u_sync.stage1*"]
+reason = "the first stage of each channel pad synchronizer is clocked about 1.2 ns late, so that the reply loop from a pad edge to the driven bit fits its 7 cycles; its input is asynchronous and the second stage keeps a full cycle"

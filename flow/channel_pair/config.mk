@@ -48,6 +48,10 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON)/post_cts.tcl
 export SRAM_CLOCK_ADVANCE = 0.5
+# The reply loop runs from a channel pad edge through the synchronizer to the pad output. Clocking
+# the synchronizers' first stage about 1.2 ns late (slow corner) moves the sampling point with it.
+export LATE_CLOCK_REGISTERS = *u_sampler*u_sync.stage1*
+export LATE_CLOCK_CELLS = 2
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.1
