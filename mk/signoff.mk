@@ -1,0 +1,19 @@
+# SIGN-OFF
+# Every level from the sources to the die GDS, the sign-off command on each level (partition first,
+# since the top reads its verdict), then the project's own checks. Each step runs even after another
+# has failed, so one run lists every miss; the target fails if any did.
+.PHONY: signoff own-checks
+SIGNOFF_CORES ?= 8
+OWN_CHECKS := check-floorplan scan-shift-sim test-scan-shift xprop-sim test-xprop flat-timing test-flat-timing \
+  power-grid test-power-grid check-density check-tm2-spacing test-tm2-spacing latency test-latency
+
+signoff:
+	$(MAKE) -j1 route-pair abstract-pair THREADS=8
+	$(MAKE) -j1 finish-top die-gds THREADS=8
+	@status=0; \
+	$(SIGNOFF) run signoff/channel_pair.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/elbe_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k -j1 own-checks THREADS=8 || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
