@@ -118,9 +118,9 @@ proc write_shapes {net file} {
 
 set channel [open $out/macros.csv w]
 puts $channel "name,xmin,ymin,xmax,ymax"
-# Macros and pad cells: their own supply metal is the kit's or the partition's, checked there.
+# Macros, pad cells and bond pads: their own supply metal is the kit's or the partition's, checked there.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [string match PAD* [[$inst getMaster] getType]]} {
+  if {[[$inst getMaster] isBlock] || [regexp {^(PAD|COVER)} [[$inst getMaster] getType]]} {
     puts $channel "[$inst getName],[microns [$inst getBBox]]"
   }
 }
