@@ -21,6 +21,9 @@ Run                            Level   Stage     WNS (ns)   TNS (ns)   Hold     
 05_top_gate                    pair    routed    +0.52      0.00       +0.106    0       0           1.35
 05_top_gate (band 232 um)      top     routed    +0.30      0.00       +0.093    n/a     0           10.36
 05_top_gate (scan buffers)     pair    routed    +0.68      0.00       +0.094    0       0           1.35
+06_top_shift_mode              top     routed    +0.25      0.00       +0.071    n/a     0           10.36
+07_own_checks (late sync.)     pair    routed    +0.50      0.00       +0.102    0       0           1.35
+07_own_checks                  top     routed    +0.21      0.00       +0.094    n/a     0           10.36
 =============================  ======  ========  =========  =========  ========  ======  ==========  ===========
 
 "n/a" marks a figure that the run did not report. Records written from the flow's logs name the
