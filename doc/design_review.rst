@@ -6,7 +6,7 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and who reported faults only with a failing case.
 Findings R1 to R10 were serious and M1 to M14 minor. The fixed plan was
 reviewed again, which gave S1 to S6. Faults that later work on the design
-found are listed as L1 to L5. The changed floorplan was reviewed in the same
+found are listed as L1 to L8. The changed floorplan was reviewed in the same
 way, which gave F1 to F3 (serious) and F4 to F9 (minor). Every fix below is
 part of the specification.
 
@@ -115,7 +115,8 @@ covers the case yet.
    * - M4
      - MISO drives while the chip is deselected.
      - minor
-     - Tristate MISO pad, enabled while ``spi_cs_n`` is low.
+     - Tristate MISO pad, enabled while ``spi_cs_n`` is low and
+       ``test_mode`` is 0.
      - test=resets
    * - M5
      - In mode 0 the first MISO bit has no falling edge to launch it.
@@ -250,6 +251,34 @@ covers the case yet.
      - minor
      - A refused access owns the status, and a late read stays failed.
      - test=resets, ``make model``
+   * - L6
+     - The kit's bidirectional and three-state pads are characterized up to
+       10 pF. The required 10 pF board load with the pad's 0.37 pF pin and
+       about 0.02 pF of bond pad metal makes 10.39 pF on 32 channel pads and
+       ``spi_miso``.
+     - limit conflict
+     - None possible in the design, because no such pad of the kit goes past
+       10 pF. Left open at sign-off with this reason.
+     - open (sign-off electrical check fails on the 33 pads)
+   * - L7
+     - The top's macro grid gave the partitions TopMetal2 stripes of their
+       own, which stopped inside them, so all four partitions were cut off
+       from the top grid. It showed when the finish stage first ran.
+     - serious
+     - The core grid's TopMetal2 stripes run on over the partitions and land
+       on their TopMetal1 pins.
+     - grid connectivity check of the landing gate (seen failing on a cut-off
+       strap), IR check (``make power-grid``)
+   * - L8
+     - In shift the SPI port's falling-edge MISO register shifted on the
+       falling ``core_clk`` edge, where ``scan_en`` had no setup time left
+       (-3.99 ns), and ``spi_cs_n`` still reached its resets and the MISO
+       enable.
+     - serious
+     - MISO register on the rising edge of an inverted SCLK, with its own
+       test clock mux. Frame reset selected by a mux cell, MISO enable held
+       off in test mode. Shift hold repaired after the clock tree.
+     - sign-off timing of the top in shift, flat timing
    * - F1
      - The top has no rows beside the channel pads, so its ``test_mode``
        gate on the pad enables lands in the band and adds 1.2 to 2.3 mm of
@@ -281,16 +310,18 @@ covers the case yet.
        not on the unshared clock paths below the trunk split, and there is no
        hold budget.
      - minor
-     - None yet. Flat timing across both levels, which would show the miss,
-       is not built.
-     - open
+     - No change. Flat timing across both levels, with OCV on the clock paths
+       too, passes in all three modes at both corners.
+     - flat timing (``make flat-timing``)
    * - F5
      - The 9.5 ns channel output budget bounds the reply loop only while the
        capture insertion is at least 2.5 ns.
      - minor
-     - The specification states the rule as output time minus capture
-       insertion, at most 7.0 ns.
-     - open
+     - The built trees give less insertion, and the loop first came to
+       56.83 ns. The first synchronizer stage of each channel pad is clocked
+       about 1.2 ns late, and the rule is now the sum of pad input and output
+       time, at most 8.0 ns.
+     - latency check with pad timing (``make latency``)
    * - F6
      - ``trig_out`` measured from the pad edge can reach 12.03 cycles (HDR
        second half, FILTER 2, worst sampling phase).
@@ -310,7 +341,7 @@ covers the case yet.
        follow rising-edge flops, so 3,335 held for one stitch order only.
      - minor
      - Each chain takes its falling-edge flops first, as one run, and shifts
-       in its flop count.
+       in its flop count. Since L8 neither level has a falling-edge flop.
      - floorplan check (``make check-floorplan``) counts shifts, scan shift
        simulation
    * - F9

@@ -23,7 +23,9 @@ top sees the repaired netlist. The partition build hands these to the top:
   R0, routing obstructions on Metal1 to Metal5 and supply pins on TopMetal1.
 - One timing view per corner (fast, typical and slow at 1.08 V, 125 C), with
   the clock insertion delay of ``clk``. The views use the layout constraints,
-  which leave ``scan_en`` and the BIST enables free.
+  which leave ``scan_en`` and the BIST enables free. The first stage of each
+  channel pad synchronizer is clocked about 1.2 ns late, so ``pad_in`` shows
+  a setup of about -1.3 ns in the slow view.
 - The gate-level netlist, with the scan chains stitched, and SPEF for flat
   timing across both levels.
 
@@ -71,6 +73,8 @@ reserve, and the 6 ns outside a pad output is the top's 5.1 ns with its
 0.6 ns reserve, rounded up. Every port is driven by a ``sg13g2_buf_4`` model
 into 20 fF in these checks. The top checks its side against the partition's
 timing views, and flat timing with the SPEF of both levels closes the loop.
+Both pass in all three modes at both corners (see *Elbe-BAE specification*,
+section *Timing budgets*).
 
 
 Clocking
@@ -87,6 +91,16 @@ top register and a partition register.
 register per partition, so the counter itself runs one count behind the
 timestamp and starts at -1. TIME_LOW reads the counter. Any register added on
 either side of the boundary moves this offset by one.
+
+
+Power
+-----
+
+The partition's supply pins are TopMetal1 straps. The top's core grid runs
+its TopMetal2 stripes on over the partitions and lands them on these pins,
+and it gives the partitions no grid of their own. The landing gate checks
+that VDD and VSS are connected throughout. Of the 3% static IR drop limit,
+1% is the partition's and 2% the top's, from the pads to the partition pins.
 
 
 Resets
@@ -139,7 +153,7 @@ pad with 10 pF of load.
 ==================  =====  ======================  ============================================================
 Pads                Edge   Cell                    Board timing
 ==================  =====  ======================  ============================================================
-chan_io[15:0]       west   IOPadInOut30mA          channels 0 to 3, inputs asynchronous, outputs valid 9.5 ns after core_clk
+chan_io[15:0]       west   IOPadInOut30mA          channels 0 to 3, inputs asynchronous, outputs valid within 10 ns of core_clk
 chan_io[31:16]      east   IOPadInOut30mA          channels 4 to 7, as above
 upload_clk          south  IOPadOut30mA            62.5 MHz, core_clk divided by 2
 upload_valid        south  IOPadOut30mA            changes within 1.5 ns of upload_clk falling
@@ -147,7 +161,7 @@ upload_data[15:0]   south  IOPadOut30mA            changes within 1.5 ns of uplo
 spi_sclk            north  IOPadIn                 up to 20 MHz, mode 0
 spi_cs_n            north  IOPadIn                 valid 20 ns before spi_sclk rises
 spi_mosi            north  IOPadIn                 valid 20 ns before spi_sclk rises
-spi_miso            north  IOPadTriOut30mA         valid 25 ns after spi_sclk falls, high impedance while spi_cs_n is high
+spi_miso            north  IOPadTriOut30mA         valid 25 ns after spi_sclk falls, high impedance while spi_cs_n is high or test_mode is 1
 core_clk            north  IOPadIn                 125 MHz
 rst_n               north  IOPadIn                 asynchronous, 20 ns low with core_clk running, rises while spi_cs_n is high
 trig_in             north  IOPadIn                 asynchronous, at least 20 ns high and 20 ns low
@@ -181,6 +195,12 @@ the middle of the cluster. The receiver samples on the rising edge of
 ``upload_clk``, which leaves it 6.5 ns of setup and hold. The channel pads
 carry their register-to-pad timing only for the reply loop, because the
 buses they serve are asynchronous to ``core_clk``.
+
+The kit characterizes its bidirectional and three-state pads up to 10 pF.
+The 10 pF board load, the pad's own 0.37 pF pin and about 0.02 pF of bond
+pad metal come to 10.39 pF on each of the 32 channel pads and on
+``spi_miso``, so sign-off's electrical check fails on these 33 pads. No such
+pad of the kit avoids this, and the board load is the requirement's.
 
 
 MBIST procedure
@@ -216,14 +236,14 @@ The eight chains run at up to 25 MHz on ``core_clk`` with ``test_mode`` at 1.
 Chain k starts at ``chan_io[4k]``, runs through 3,045 flops of partition k/2
 and 299 or 300 of the top's, and ends at ``upload_data[k]``. Every chain
 shifts through in as many cycles as it has flops (3,344 or 3,345), because
-each segment takes its falling-edge flops first. The stitching report of the
+no flop of either level runs on the falling edge. The stitching report of the
 final netlist (``make scan-netlists``) gives each chain's length and order,
 and patterns take their lengths from it.
 
 1. Hold ``rst_n`` high. In test mode the asynchronous resets come straight
    from ``rst_n``, so a low level clears every flop.
-2. Set ``test_mode`` to 1. The channel pad drivers turn off, the SRAMs are
-   held idle, and the SPI flops move onto ``core_clk``.
+2. Set ``test_mode`` to 1. The channel pad drivers and ``spi_miso`` turn
+   off, the SRAMs are held idle, and the SPI flops move onto ``core_clk``.
 3. Set ``scan_en`` to 1 and apply one bit per ``core_clk`` period on each
    ``chan_io[4k]``. Inputs settle within the first half of the 40 ns period,
    and ``upload_data[k]`` is valid in the second half. A chain has been

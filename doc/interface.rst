@@ -30,7 +30,7 @@ chan_io[31:0]       inout  channel k uses bits 4k+3:4k (pad 0 SCL or SCLK, pad 1
 spi_sclk            in     SPI clock, mode 0, up to 20 MHz, low between frames
 spi_cs_n            in     SPI frame select, active low
 spi_mosi            in     SPI data in, sampled on the rising edge of spi_sclk
-spi_miso            out    SPI data out, changes on the falling edge of spi_sclk, driven only while spi_cs_n is low, high impedance otherwise and while rst_n is low
+spi_miso            out    SPI data out, changes on the falling edge of spi_sclk, driven only while spi_cs_n is low and test_mode is 0, high impedance otherwise. It is 1 while rst_n and spi_cs_n are both low
 upload_clk          out    forwarded clock, core_clk / 2. Low in reset
 upload_valid        out    1 on the first beat of a record only. 0 in reset
 upload_data[15:0]   out    record beats, high half first. In test mode upload_data[k] (k = 0 to 7) is the scan output of chain k

@@ -61,28 +61,11 @@ Reply loop
 
 The loop runs from a clock edge at the channel pad to the emulator's bit at
 the pad. With FILTER 2 the edge is first captured at E0, accepted with the
-second sample at E0+1 and reaches the pad register at E0+5. The capture edge
-and the launch edge have the same clock insertion delay (about 2.5 ns), and
-an edge that just misses a capture waits at most one period:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20
-
-   * - part
-     - ns
-   * - wait for the first capture, at most
-     - 8.0
-   * - capture to pad register, 5 cycles
-     - 40.0
-   * - pad output budget (10 ns) less the clock insertion
-     - 7.5
-   * - input pad
-     - 0.3
-   * - total, against 56 ns (7 cycles)
-     - 55.8
-
-FILTER 1 is one cycle shorter (47.8 ns).
+second sample at E0+1 and reaches the pad register at E0+5. An edge that
+just misses a capture waits at most one period, so the loop is 6 cycles plus
+the pad's input and output time. With the pad timing of the routed chip it
+fits the 56 ns limit (7 cycles), and FILTER 1 is one cycle shorter. The
+figures are in *Elbe-BAE specification*, section *Latencies*.
 
 Bus limits
 ~~~~~~~~~~

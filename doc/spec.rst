@@ -99,49 +99,51 @@ way is the ``test_mode`` gate behind the partition's ``pad_oe`` register.
 Latencies
 ---------
 
-Both targets are met only with FILTER 1 or 2. We budget with FILTER 2 at the
-slow corner. The channel output path (``core_clk`` at its pad to a channel pad
-output valid) is estimated at 8.9 ns: 0.3 pad input, 2.5 clock insertion, 0.4
-clock to output, 0.6 wire, 4.4 output pad and 0.65 derate and uncertainty. The
-capture flops see the same 2.5 ns insertion, and the pad input and wire to the
-synchronizer take about 1.0 ns.
+Both targets are met only with FILTER 1 or 2, and we time them with FILTER 2
+at the slow corner. The testbench counts whole core cycles from a pad edge,
+and the latency check adds the pad and clock timing of the routed top to
+those counts. Both times below are measured from ``core_clk`` at its pad. The
+input time is how long before a ``core_clk`` edge a pad change must arrive to
+be captured by that edge, and it is negative when the change may come after
+the edge.
 
 Reply loop, from the channel clock edge at its pad to the driven bit at the
 pad:
 
-=================================================  ========
-Step                                               ns
-=================================================  ========
-wait for the first capture of the new level        8.0
-first capture to the pad register (E0 - 1 to E4)   40.0
-pad register clock to the pad, less insertion      6.4
-input pad and wire to the synchronizer             1.0
-total                                              55.4
-=================================================  ========
+=======================================================  ======
+Step                                                     ns
+=======================================================  ======
+wait for the first capture, 8.0 ns plus the input time   7.541
+first capture to the pad output register (E0 - 1 to E4)  40.000
+core_clk at its pad to channel pad output valid, 10 pF   8.281
+total                                                    55.822
+=======================================================  ======
 
-The limit is 56 ns (7 cycles), and the margin is 0.6 ns. Channel pad outputs
-are therefore budgeted at 9.5 ns from ``core_clk`` at its pad, tighter than
-the 10 ns of the other outputs, which brings the loop to 56.0 ns at the
-budget. FILTER 1 takes one cycle less.
+The limit is 56 ns (7 cycles), so the margin is 0.18 ns. FILTER 1 takes one
+cycle less. What the loop depends on is the sum of the input and the output
+time, which must stay within 8.0 ns (56 ns less the 6 counted cycles). It is
+7.822 ns.
 
-What the loop depends on is the output time less the insertion delay of the
-capture flops, because both are measured from the same clock edge at its pad.
-The 9.5 ns budget holds the loop only while that insertion is at least 2.5 ns,
-so the rule for timing is an output time minus capture insertion of at most
-7.0 ns.
+The plan took 2.5 ns of clock insertion for the capture flops, which the
+built trees do not give: ``core_clk`` reaches the partition clock pin about
+0.7 ns after its pad. Without a correction the loop came to 56.83 ns. The
+first stage of each channel pad synchronizer therefore takes its clock
+through two delay cells after the partition's tree, about 1.2 ns late at the
+slow corner (``LATE_CLOCK_REGISTERS`` in the partition's flow settings). Its
+input is asynchronous, so only the sampling point moves, and the path to the
+second stage keeps about 6.8 ns. The partition's sign-off configuration lists
+the late stage as a timing offset with this reason.
 
 Trigger, from the capture of a matching record's last sample (E0) to
-``trig_out`` at its pad: E0 to E8 is 8 cycles, and the output path adds at
-most 10 ns (1.25 cycles), 9.25 cycles in all. The second half of an HDR word
-is formed one cycle later, 10.25 cycles. The limit is 12 cycles. Extension
-records ahead of a record never delay it, because the comparators see the
-record before the queue. The trigger limit is counted from E0, which is the
-capture of the record's last sample in the requirement. The sampling wait
-before E0 (up to FILTER cycles) is not part of it.
-
-The testbench measures both in core cycles from the pad edge to the pad,
-which for the trigger is stricter than the limit. Pad delays are not yet
-added to these counts.
+``trig_out`` at its pad. E0 to E8 is 8 cycles, and the second half of an HDR
+word is formed one cycle later. The testbench's worst case is 9 cycles from
+E0 to the ``trig_out`` register, and the output path adds 9.047 ns, which
+gives 81.047 ns against the limit of 96 ns (12 cycles). Extension records
+ahead of a record never delay it, because the comparators see the record
+before the queue. The limit is counted from E0, which is the capture of the
+record's last sample in the requirement. The sampling wait before E0 (up to
+FILTER cycles) is not part of it. Counted from the pad edge, as the
+testbench does, the same case takes 96.588 ns.
 
 
 Records and throughput
@@ -192,10 +194,11 @@ Top units
 - Upload port. 16 data bits, valid and the forwarded clock, two beats per
   record.
 - MBIST controller. March C- on all 18 SRAMs at once.
-- Clock, reset and test control. The test clock mux of the SPI flops and the
-  scan-out muxes on the upload pads. The top has no logic on the channel pad
-  outputs. The partitions force their output enables off in test mode, in
-  every reset and during an MBIST run.
+- Clock, reset and test control. The two test clock muxes of the SPI port,
+  the inverter of its transmit clock, the test-mode select of its frame
+  reset and the scan-out muxes on the upload pads. The top has no logic on
+  the channel pad outputs. The partitions force their output enables off in
+  test mode, in every reset and during an MBIST run.
 
 
 Memories
@@ -238,7 +241,7 @@ Mode   core_clk  spi_clk      upload_clk  Setting
 =====  ========  ===========  ==========  ==============================================
 func   8 ns      50 ns        16 ns       test_mode 0, scan_en 0, MBIST enable 0
 mbist  8 ns      50 ns        16 ns       MBIST enable 1, every SRAM on its BIST port
-shift  40 ns     core_clk     80 ns       test_mode 1, scan_en timed, SPI flops on core_clk through the test clock mux
+shift  40 ns     core_clk     80 ns       test_mode 1, scan_en timed, SPI flops on core_clk through the test clock muxes
 =====  ========  ===========  ==========  ==============================================
 
 The clocks are asynchronous to each other except ``upload_clk``, which is
@@ -249,9 +252,14 @@ toggle handshake and are constrained with a maximum delay of one core period.
 the central column of the band, and a balanced trunk there feeds the four
 partition clock pins, placed symmetrically, and the band's own tree. The top
 tree is balanced against the partitions' insertion delay from their timing
-views. ``spi_clk`` has a small tree at the SPI port. ``upload_clk`` is divided
-by a flop next to the upload output registers and leaves through its own pad,
-so it clocks no flop inside the chip.
+views. ``spi_clk`` has a small tree at the SPI port. The MISO register
+changes on the falling SCLK edge, but it runs on the rising edge of an
+inverted SCLK (``u_spi_clock_inverter``), so the chip has no falling-edge
+flop. In test mode ``u_spi_clock_mux`` and ``u_spi_transmit_clock_mux`` put
+both SPI clocks on ``core_clk``, and every flop then shifts on the rising
+``core_clk`` edge. ``upload_clk`` is divided by a flop next to the upload
+output registers and leaves through its own pad, so it clocks no flop inside
+the chip.
 
 Each SRAM clock pin is driven about 0.5 ns ahead of the registers around it.
 The 512x32 read (clock to ``A_DOUT`` 6.4 to 6.7 ns, 7.0 ns with derate) plus
@@ -298,7 +306,9 @@ spi_cs_n
   falling 20 ns before the first rising edge (timed as a recovery check). The
   request toggle, the held command, address and data, the acknowledge
   synchronizer and the status flags are reset by ``rst_n`` alone, so an
-  access outlives its frame.
+  access outlives its frame. In test mode the frame reset comes from
+  ``rst_n`` alone through a mux cell (``reset_mux``), so that case analysis
+  on ``test_mode`` removes ``spi_cs_n`` from the resets in shift.
 
 Software core reset
   Written as CONTROL bit 0. The write is acknowledged at the core edge at
@@ -380,11 +390,11 @@ then through one eighth of the top's flops, and leaves on ``upload_data[k]``.
 Each partition scan pin has a buffer of its own. A lockup latch sits where a
 chain leaves a partition, and no chain ends on a synchronizer's first stage.
 
-Every segment takes its falling-edge flops first, as one run behind the scan
-input or the partition's lockup latch, where each of them takes one shift. A
-run behind a rising-edge flop would take its bit in the same cycle and make
-the shift count depend on the stitch order. Every chain therefore shifts
-through in as many cycles as it has flops:
+The stitching puts any falling-edge flop first in its segment, as one run
+behind the scan input or the lockup latch, because a run behind a
+rising-edge flop would take its bit in the same cycle and make the shift
+count depend on the stitch order. Neither level has such a flop now, so
+every chain shifts through in as many cycles as it has flops:
 
 =====  ===============  =========  ===================
 Chain  Partition flops  Top flops  Flops and shifts
@@ -399,15 +409,15 @@ Chain  Partition flops  Top flops  Flops and shifts
 7      3,045            300        3,345
 =====  ===============  =========  ===================
 
-The top has 2,397 scan flops, of which the SPI port's 32 transmit flops run
-on the falling edge. They fall into whichever chain the placement gives them
-(chain 4 in the current netlist). The flow swaps and stitches the flops after
-the floorplan and the first global placement, and the floorplan check
-compares each chain's shift count with its flop count.
+The top has 2,397 scan flops and the partition 6,090, none of them on the
+falling edge, so the chain lengths spread by 0.0%. The flow swaps and
+stitches the flops after the floorplan and the first global placement, and
+the floorplan check compares each chain's shift count with its flop count.
 
 ``test_mode`` and ``scan_en`` never pass through a scan flop. Clock gates take
 ``scan_en`` as test enable. In test mode the asynchronous resets come straight
-from ``rst_n`` and the SPI flops run on ``core_clk``.
+from ``rst_n``, the SPI flops run on ``core_clk``, and the output enables of
+the channel pads and of ``spi_miso`` are held off.
 
 
 Timing budgets
@@ -421,7 +431,7 @@ Path                        Budget
 ==========================  ===========================================================
 SRAM read                   into its capture register, with the early SRAM clock (see *Clocks and modes*)
 SRAM inputs                 from registers at the pin edge, hold met by the early SRAM clock
-channel outputs             9.5 ns from core_clk at its pad, 10 pF (see *Latencies*)
+channel outputs             10 ns from core_clk at its pad, 10 pF, and the reply loop's rule (see *Latencies*)
 trig_out                    10 ns from core_clk at its pad, 10 pF
 upload                      data and valid within 1.5 ns of the forwarded clock's falling edge, 10 pF. All 18 pads launched by one edge from one cluster of registers through matched routes, the pads alone use about 0.7 ns
 SPI                         MOSI and CS 20 ns setup to SCLK rising, MISO valid 25 ns after SCLK falling (about 8 ns used)
@@ -439,7 +449,55 @@ top, landing gate                       +0.548 ns         +0.094 ns
 upload window with pad nets, slow/fast  +0.46/+0.63 ns    +0.75/+1.19 ns
 ======================================  ================  ================
 
-Sign-off timing of the partition passes in all three modes at every corner.
+Sign-off timing passes in all three modes at every corner at both levels.
+At the top the worst slacks are +0.260 ns of setup and +0.083 ns of hold.
+
+Flat timing links the routed partition, with its own parasitics, into the
+four instances of the routed top and times every mode at the slow and fast
+corners, with 5% OCV on data and clock paths alike. All six runs pass:
+
+=====  ======  ===============================================  =========================================
+Mode   Corner  Worst setup                                      Worst hold
+=====  ======  ===============================================  =========================================
+func   slow    +0.209 ns, ``upload_data[12]``                   +0.267 ns, ring SRAM ``A_DIN``
+func   fast    +0.515 ns, ``upload_data[12]``                   +0.094 ns, staging SRAM ``A_BIST_ADDR``
+mbist  slow    +0.209 ns                                        +0.267 ns
+mbist  fast    +0.515 ns                                        +0.094 ns
+shift  slow    +0.015 ns, ``rst_n`` to an image collar's reset  +0.319 ns, scan link in a partition
+shift  fast    +4.234 ns                                        +0.102 ns, scan link in a partition
+=====  ======  ===============================================  =========================================
+
+In shift, ``rst_n`` has one 8 ns bound from its pad to every reset flop, and
+the two levels share it with no split between them.
+
+
+Constraints by mode
+-------------------
+
+Every mode is timed from one constraint file with the mode set. Where the
+modes differ:
+
+- func and mbist. Paths from the channel pads through the partitions'
+  ``scan_in`` pins are false. ``scan_en`` is held low, so the partitions
+  never read ``scan_in``, and sign-off's RTL check proves the netlist equal
+  to an RTL that leaves ``scan_in`` open.
+- shift. The tester gives 20 ns of the 40 ns period on each side of every
+  pad. The first stages of the synchronizers take the channel pads and
+  ``trig_in`` without a hold check, because these inputs are asynchronous and
+  the patterns treat the captured value as unknown. Only the scan inputs on
+  ``chan_io[4k]`` keep their hold check. ``rst_n`` and ``trig_in`` have the
+  8 ns bound.
+- Layout runs. ``test_mode`` is held low and ``scan_en`` is left free, so
+  that shift paths get hold repair. The scan inputs' hold from the channel
+  pads is timed, and their setup is left to shift, because the 8 ns bound of
+  the bus side would fight the hold cells that shift needs there.
+
+In test mode the SPI flops take ``core_clk`` through the test clock muxes,
+about 1 ns later than the other flops, which the layout runs do not see. A
+stage after the clock tree (``flow/elbe_top/shift_hold.tcl``) therefore
+repairs hold against the shift constraints alone, with a margin of 0.3 ns.
+It adds about 2,100 hold buffers (2,115 in the current layout), most of them
+on scan links.
 
 
 Partition port budgets
@@ -470,10 +528,12 @@ The reserve covers the 0.25 ns uncertainty, the 0.4 ns OCV (5% of 8 ns) and
 partition's own share includes the clock to output of its pin register, or
 the setup of its pin register, and on ``pad_oe`` the ``test_mode`` gate
 behind that register. ``clk`` has no budget in time but an insertion
-delay that the top's trunk matches, and ``test_mode`` is static. The channel
-outputs add up to their 9.5 ns as 2.8 ns of clock path (pad and insertion) up
-to the partition's pin register, 1.0 ns in the partition, 5.1 ns in the top
-and 0.6 ns of reserve for derate and uncertainty.
+delay that the top's trunk matches, and ``test_mode`` is static. The plan
+split 9.5 ns for the channel outputs as 2.8 ns of clock path (pad and
+insertion) up to the partition's pin register, 1.0 ns in the partition,
+5.1 ns in the top and 0.6 ns of reserve for derate and uncertainty. The
+built clock path is shorter, and the bound that matters for these ports is
+the reply loop's rule in *Latencies*.
 
 
 Size
@@ -659,6 +719,25 @@ power ring, and the floorplan check requires at least 50 um.
   sits in the middle of the cluster (1,460 and 1,540 um), with nine upload
   pads on each side.
 
+The die GDS takes the kit's seal ring and fill in its top cell. Activ and
+GatPoly fill stays outside every cell outline, and the metal fill also runs
+over the partitions at its spacing, so the partition needs no fill of its
+own. The kit's density rules give, over the whole die:
+
+=========  ========  =======
+Layer      Limits    Density
+=========  ========  =======
+Activ      35-55%    38.0%
+GatPoly    15%-      16.3%
+Metal1     35-60%    41.8%
+Metal2     35-60%    36.3%
+Metal3     35-60%    48.4%
+Metal4     35-60%    51.7%
+Metal5     35-60%    54.8%
+TopMetal1  25-70%    43.6%
+TopMetal2  25-70%    40.9%
+=========  ========  =======
+
 
 Power
 =====
@@ -666,12 +745,79 @@ Power
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
 (horizontal, crossing the SRAMs' Metal4 supply pins) and TopMetal1 (vertical,
 the block's supply pins). The top routes signals up to TopMetal1 and carries
-its ring and grid on TopMetal1 and TopMetal2, and joins each partition from
-TopMetal2. TopMetal2 lines wider than 5 um that run side by side for more
-than 50 um keep 5 um apart (TM2.bR), in straps and rings too.
+its ring and grid on TopMetal1 and TopMetal2. The top's TopMetal2 stripes
+run on over the partitions and land on their TopMetal1 supply pins. A macro
+grid with TopMetal2 stripes of its own had stopped inside the partitions and
+left all four cut off from the top grid, which showed when the finish stage
+first ran, so the landing gate now checks the grid connectivity of VDD and
+VSS. TopMetal2 lines wider than 5 um that run side by side for more than
+50 um keep 5 um apart (TM2.bR), in straps and rings too. On the die GDS the
+closest such run is 5.000 um.
 
 The static IR drop limit of 3% per rail is split: 1% inside a partition and
 2% in the top, from the pads to the partition pins. MBIST switches all 18
 SRAMs at once (about 63 mW of SRAM power at the slow corner and 97 mW at the
 fast), which the functional workload never does, so the drop is checked with
 MBIST activity as well as with the workload's.
+
+The IR check writes every macro in every cycle, and at the top each
+partition draws its own measured MBIST power (67.7 mW at the slow corner,
+beside 35.7 mW for the top's own cells). Every wire and via current is
+compared with the DC limit of its layer in the technology LEF. Results at
+the slow corner:
+
+=========  ====  ==========  ===========  ======================================
+Level      Rail  Worst drop  Share limit  Worst current against its LEF limit
+=========  ====  ==========  ===========  ======================================
+partition  VDD   0.23%       1%           0.87 (Via1 to Via4 under a Metal1 rail)
+partition  VSS   0.39%       1%           0.68
+top        VDD   1.25%       2%           0.64
+top        VSS   1.02%       2%           0.76 (TopVia1)
+=========  ====  ==========  ===========  ======================================
+
+The two levels add up to at most 1.48%, under the 3% limit. Currents inside
+the SRAMs and pad cells are left to the kit. The kit states no current limit
+for a supply pad. The check takes the pad ring as ideal and gives each strap
+end to the nearest supply pad, which puts about 220 mA of VDD on the west
+and east pads together and none on the second north pair.
+
+
+Verification
+============
+
+The self-checking testbench runs the RTL of both levels and the netlists.
+Sign-off scores it with mutants and coverage:
+
+=========  ======================  ======================  =====  ========
+Level      Mutants caught (85%)    Control mutants (70%)   Lines  Branches
+=========  ======================  ======================  =====  ========
+partition  28 of 30                18 of 20                97.4%  97.0%
+top        27 of 30                14 of 20                95.3%  94.9%
+=========  ======================  ======================  =====  ========
+
+The percentages in the heading are the scores that sign-off requires. The
+bench's runs include HDR-DDR read messages, a ternary line pulse between
+symbols and comparator targets of 2, 3, 5 and 6, which catch mutants of the
+DDR read flag, the ternary change detection and the target compare.
+
+Our own checks cover what the sign-off command does not measure. ``make
+signoff`` rebuilds both levels to the die GDS, runs sign-off on the
+partition and then on the top, and runs every check below. It fails if any
+of them does.
+
+============================  ==========================  =============================================
+Check                         Command                     Result
+============================  ==========================  =============================================
+floorplan, utilization, scan  ``make check-floorplan``    passes (see *Floorplan* and *Scan*)
+scan shift simulation         ``make scan-shift-sim``     passes through all eight chains
+four-state simulation         ``make xprop-sim``          passes, no control output unknown after reset
+flat timing, both levels      ``make flat-timing``        passes (see *Timing budgets*)
+IR drop and grid currents     ``make power-grid``         passes (see *Power*)
+TopMetal2 spacing             ``make check-tm2-spacing``  passes (see *Power*)
+die GDS, seal ring and fill   ``make die-gds``            built (see *Die and pads*)
+density                       ``make check-density``      passes (see *Die and pads*)
+reply loop and trigger        ``make latency``            passes (see *Latencies*)
+============================  ==========================  =============================================
+
+The constraints set no slew limit on clock paths, so there is no check of
+our own for clock slew.

@@ -1,10 +1,16 @@
 include = "signoff/elbe_top.limits.toml"
 design = "design.json"
+# The die is 10 mm2 with fill in its top cell: every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/elbe_top/synth.v"
 def = "build/elbe_top/final/elbe_top.def"
 gds = "build/elbe_top/final/elbe_top.gds"
+
+# Over 10,000 cells the release leaves out the kit's extra rules; runs do the same.
+[decks]
+extra_rules = false
 
 # The pad ring's cells and bond pads are part of the layout.
 [platform]

@@ -1,0 +1,19 @@
+name,figure,value
+channel_pair,bench_cycles,35440
+channel_pair,bench_mbist_cycles,10282
+channel_pair,bench_reply_cycles,6
+channel_pair,bench_trigger_cycles,11
+channel_pair,bench_upload_cycles_per_record,4
+channel_pair,cell_area_um2,619616
+channel_pair,core_area_um2,1.33678e+06
+channel_pair,die_area_um2,1.353e+06
+channel_pair,excepted_endpoints,12240
+channel_pair,exceptions,10
+channel_pair,hold_slack_ns,0.104214
+channel_pair,max_delays_ns,11
+channel_pair,period_ns,8
+channel_pair,power_mw,43.1245
+channel_pair,setup_slack_ns,0.572798
+channel_pair,synth_cells,26713
+channel_pair,timed_endpoints,61756
+channel_pair,wire_length_um,1.60913e+06
