@@ -15,3 +15,14 @@ test-floorplan-cases:
 picture:
 	mkdir -p doc/images
 	convert $(TOP)/routed.png -resize 480x -strip doc/images/elbe_top.png
+
+# SIGNAL LAYERS
+# The die's ports stand on the bond pads in TopMetal2, so only wiring is held to TopMetal1 here.
+.PHONY: check-signal-layers test-signal-layers
+
+check-signal-layers:
+	python3 scripts/check_signal_layers.py $(TOP)/final/elbe_top.def --top-layer TopMetal1
+
+test-signal-layers:
+	! python3 scripts/check_signal_layers.py tests/cases/layers/above.def --top-layer TopMetal1
+	python3 scripts/check_signal_layers.py tests/cases/layers/above.def --top-layer TopMetal2

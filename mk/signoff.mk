@@ -5,7 +5,8 @@
 .PHONY: signoff own-checks
 SIGNOFF_CORES ?= 8
 OWN_CHECKS := check-floorplan scan-shift-sim test-scan-shift xprop-sim test-xprop flat-timing test-flat-timing \
-  power-grid test-power-grid check-density check-tm2-spacing test-tm2-spacing latency test-latency
+  power-grid test-power-grid check-density check-tm2-spacing test-tm2-spacing latency test-latency \
+  check-signal-layers test-signal-layers
 
 signoff:
 	$(MAKE) -j1 route-pair abstract-pair THREADS=8

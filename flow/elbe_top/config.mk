@@ -82,5 +82,6 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(COMMON)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HERE)boundary_antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
