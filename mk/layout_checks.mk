@@ -1,5 +1,5 @@
 # LAYOUT AND LATENCY CHECKS
-.PHONY: check-tm2-spacing test-tm2-spacing latency test-latency
+.PHONY: check-tm2-spacing test-tm2-spacing latency test-latency check-antenna-strict
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 
@@ -50,3 +50,18 @@ test-latency:
 	  fi; \
 	  echo "case $$case failed as expected"; \
 	done
+
+# STRICT ANTENNA RULES
+# The kit's antenna deck counts a diode that only a higher metal joins, so it passes nets across the
+# partition boundary that the layout left unprotected. A copy made at run time counts a diode only on
+# the metal where it is joined. It takes over half an hour on the die.
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA := build/antenna
+
+check-antenna-strict:
+	mkdir -p $(ANTENNA)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $(KIT_DRC)/antenna.drc > $(ANTENNA)/strict.drc
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(ROOT)/$(TOP)/final/elbe_top.gds -rd topcell=elbe_top \
+	  -rd report=$(ROOT)/$(ANTENNA)/antenna.lyrdb > $(ANTENNA)/antenna.log 2>&1
+	python3 -c "import re,sys; t=open('$(ANTENNA)/antenna.lyrdb').read(); n=len(re.findall('<item>',t)); print(n, 'antenna markers'); sys.exit(n > 0)"

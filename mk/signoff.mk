@@ -6,7 +6,7 @@
 SIGNOFF_CORES ?= 8
 OWN_CHECKS := check-floorplan scan-shift-sim test-scan-shift xprop-sim test-xprop flat-timing test-flat-timing \
   power-grid test-power-grid check-density check-tm2-spacing test-tm2-spacing latency test-latency \
-  check-signal-layers test-signal-layers
+  check-signal-layers test-signal-layers check-antenna-strict
 
 signoff:
 	$(MAKE) -j1 route-pair abstract-pair THREADS=8

@@ -67,14 +67,43 @@ sdc = ["constraints/elbe_top/shift.sdc"]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["chan_io", "trig_in"]
-reason = "bus pads and the trigger input are asynchronous to core_clk"
+from = ["trig_in"]
+reason = "the trigger input is asynchronous to core_clk"
 
+[[crossing]]
+scheme = "other"
+from = ["chan_io"]
+reason = "the bus pads are asynchronous to core_clk and enter the partitions, whose own crossing check proves a two-flop synchronizer behind every pad input; pads 4k also feed the partitions' scan inputs, read only in shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.core_in_reset_flag", "u_reg_master.answer_toggle", "u_spi_port.request_toggle"]
+reason = "the SPI port and the register master exchange a request toggle, an answer toggle and the core reset flag through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_master.answer_data", "u_reg_master.answer_failed"]
+to = ["u_spi_port.transmit_shift"]
+reason = "read data and the failed flag are held from before the answer toggle changes until the next request, and the MISO register loads them only after the synchronized toggle shows the answer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_port.request_write", "u_spi_port.request_data", "u_spi_port.request_address"]
+to = ["u_reg_master.write_q", "u_reg_master.data_q", "u_reg_master.address_q"]
+reason = "the request fields are held from before the request toggle changes until the answer, and the register master loads them only after the synchronized toggle shows a new request"
+
+# The chip's scan ports are channel and upload pads that the RTL already has, so no port is added.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops, lockup latches and chain wiring are added by the layout flow"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["g_pair*", "u_spi_port.*"]
+modes = ["func", "mbist"]
+reason = "each partition takes the pad reset and releases it through its own two-flop reset synchronizer, which the partition's crossing check proves; the SPI flops are reset by rst_n directly and released while SCLK is still, because SCLK runs only inside a frame"
 
 [[crossing]]
 scheme = "reset"

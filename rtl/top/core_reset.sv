@@ -20,12 +20,23 @@ module core_reset #(
 );
 
   // RST_N RELEASE
-  // Two stages, the same depth as the partitions, so all core flops leave reset together.
+  // Two stages, the same depth as the partitions, so all core flops leave reset together. The
+  // test-mode bypass is a mux cell here, so that case analysis keeps the raw rst_n off the reset
+  // trees outside test mode.
+  logic rst_release_n;
+
   reset_sync u_reset_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(rst_sync_n)
+    .test_mode(1'b0),
+    .rst_n_out(rst_release_n)
+  );
+
+  reset_mux u_reset_bypass (
+    .rst0_n   (rst_release_n),
+    .rst1_n   (rst_n),
+    .select   (test_mode),
+    .rst_out_n(rst_sync_n)
   );
 
   // SOFTWARE RESET AND HOLD
@@ -77,8 +88,27 @@ module core_reset #(
   end
 
   // RESET TREES
-  assign core_rst_n = test_mode ? rst_n : (rst_sync_n & core_run);
-  assign upload_rst_n = test_mode ? rst_n : (rst_sync_n & upload_run);
+  // Mux cells, so that case analysis on test_mode keeps the raw rst_n off every flop but the
+  // synchronizer's outside test mode.
+  logic core_run_rst_n;
+  logic upload_run_rst_n;
+
+  assign core_run_rst_n = rst_sync_n & core_run;
+  assign upload_run_rst_n = rst_sync_n & upload_run;
+
+  reset_mux u_core_reset_mux (
+    .rst0_n   (core_run_rst_n),
+    .rst1_n   (rst_n),
+    .select   (test_mode),
+    .rst_out_n(core_rst_n)
+  );
+
+  reset_mux u_upload_reset_mux (
+    .rst0_n   (upload_run_rst_n),
+    .rst1_n   (rst_n),
+    .select   (test_mode),
+    .rst_out_n(upload_rst_n)
+  );
 
   assign upload_stop = soft_pending | soft_active | hold_request;
   assign chan_reset = soft_active | hold_active;
