@@ -113,20 +113,20 @@ pad:
 =======================================================  ======
 Step                                                     ns
 =======================================================  ======
-wait for the first capture, 8.0 ns plus the input time   7.541
+wait for the first capture, 8.0 ns plus the input time   7.462
 first capture to the pad output register (E0 - 1 to E4)  40.000
-core_clk at its pad to channel pad output valid, 10 pF   8.281
-total                                                    55.822
+core_clk at its pad to channel pad output valid, 10 pF   8.337
+total                                                    55.799
 =======================================================  ======
 
-The limit is 56 ns (7 cycles), so the margin is 0.18 ns. FILTER 1 takes one
+The limit is 56 ns (7 cycles), so the margin is 0.20 ns. FILTER 1 takes one
 cycle less. What the loop depends on is the sum of the input and the output
 time, which must stay within 8.0 ns (56 ns less the 6 counted cycles). It is
-7.822 ns.
+7.799 ns.
 
 The plan took 2.5 ns of clock insertion for the capture flops, which the
 built trees do not give: ``core_clk`` reaches the partition clock pin about
-0.7 ns after its pad. Without a correction the loop came to 56.83 ns. The
+0.8 ns after its pad. Without a correction the loop came to 56.83 ns. The
 first stage of each channel pad synchronizer therefore takes its clock
 through two delay cells after the partition's tree, about 1.2 ns late at the
 slow corner (``LATE_CLOCK_REGISTERS`` in the partition's flow settings). Its
@@ -137,13 +137,13 @@ the late stage as a timing offset with this reason.
 Trigger, from the capture of a matching record's last sample (E0) to
 ``trig_out`` at its pad. E0 to E8 is 8 cycles, and the second half of an HDR
 word is formed one cycle later. The testbench's worst case is 9 cycles from
-E0 to the ``trig_out`` register, and the output path adds 9.047 ns, which
-gives 81.047 ns against the limit of 96 ns (12 cycles). Extension records
+E0 to the ``trig_out`` register, and the output path adds 9.149 ns, which
+gives 81.149 ns against the limit of 96 ns (12 cycles). Extension records
 ahead of a record never delay it, because the comparators see the record
 before the queue. The limit is counted from E0, which is the capture of the
 record's last sample in the requirement. The sampling wait before E0 (up to
 FILTER cycles) is not part of it. Counted from the pad edge, as the
-testbench does, the same case takes 96.588 ns.
+testbench does, the same case takes 96.611 ns.
 
 
 Records and throughput
@@ -417,7 +417,11 @@ the floorplan check compares each chain's shift count with its flop count.
 ``test_mode`` and ``scan_en`` never pass through a scan flop. Clock gates take
 ``scan_en`` as test enable. In test mode the asynchronous resets come straight
 from ``rst_n``, the SPI flops run on ``core_clk``, and the output enables of
-the channel pads and of ``spi_miso`` are held off.
+the channel pads and of ``spi_miso`` are held off. At the top the test-mode
+selects of the reset synchronizer's bypass and of the core and upload reset
+trees are mux cells, so that case analysis on ``test_mode`` keeps the raw
+``rst_n`` off the reset trees in func and mbist, as sign-off's crossing check
+requires.
 
 
 Timing budgets
@@ -450,25 +454,30 @@ upload window with pad nets, slow/fast  +0.46/+0.63 ns    +0.75/+1.19 ns
 ======================================  ================  ================
 
 Sign-off timing passes in all three modes at every corner at both levels.
-At the top the worst slacks are +0.260 ns of setup and +0.083 ns of hold.
+At the top the worst slacks are +0.433 ns of setup and +0.071 ns of hold.
 
 Flat timing links the routed partition, with its own parasitics, into the
 four instances of the routed top and times every mode at the slow and fast
-corners, with 5% OCV on data and clock paths alike. All six runs pass:
+corners, with 5% OCV on data and clock paths alike. Five of the six runs pass:
 
 =====  ======  ===============================================  =========================================
 Mode   Corner  Worst setup                                      Worst hold
 =====  ======  ===============================================  =========================================
-func   slow    +0.209 ns, ``upload_data[12]``                   +0.267 ns, ring SRAM ``A_DIN``
-func   fast    +0.515 ns, ``upload_data[12]``                   +0.094 ns, staging SRAM ``A_BIST_ADDR``
-mbist  slow    +0.209 ns                                        +0.267 ns
-mbist  fast    +0.515 ns                                        +0.094 ns
-shift  slow    +0.015 ns, ``rst_n`` to an image collar's reset  +0.319 ns, scan link in a partition
-shift  fast    +4.234 ns                                        +0.102 ns, scan link in a partition
+func   slow    +0.400 ns, ``upload_data[7]``                    +0.267 ns, ring SRAM ``A_DIN``
+func   fast    +0.613 ns, ``upload_data[1]``                    +0.102 ns, scan link in a partition
+mbist  slow    +0.400 ns                                        +0.267 ns
+mbist  fast    +0.613 ns                                        +0.102 ns
+shift  slow    -0.239 ns, ``rst_n`` to an image collar's reset  +0.319 ns, scan link in a partition
+shift  fast    +4.131 ns                                        +0.102 ns, scan link in a partition
 =====  ======  ===============================================  =========================================
 
 In shift, ``rst_n`` has one 8 ns bound from its pad to every reset flop, and
-the two levels share it with no split between them.
+the two levels share it with no split between them. The top takes about
+2.1 ns of it and the partition's test-mode reset path about 6 ns, which the
+partition's layout runs do not time because they hold ``test_mode`` low.
+Four registers of partition 2 miss setup by up to 0.239 ns and six miss
+recovery by up to 0.031 ns. Shift has no removal check, because every
+asynchronous reset then comes from ``rst_n``, which has no hold relation.
 
 
 Constraints by mode
@@ -771,11 +780,11 @@ Level      Rail  Worst drop  Share limit  Worst current against its LEF limit
 =========  ====  ==========  ===========  ======================================
 partition  VDD   0.23%       1%           0.87 (Via1 to Via4 under a Metal1 rail)
 partition  VSS   0.39%       1%           0.68
-top        VDD   1.25%       2%           0.64
-top        VSS   1.02%       2%           0.76 (TopVia1)
+top        VDD   1.20%       2%           0.58
+top        VSS   0.98%       2%           0.71 (TopVia1)
 =========  ====  ==========  ===========  ======================================
 
-The two levels add up to at most 1.48%, under the 3% limit. Currents inside
+The two levels add up to at most 1.43%, under the 3% limit. Currents inside
 the SRAMs and pad cells are left to the kit. The kit states no current limit
 for a supply pad. The check takes the pad ring as ideal and gives each strap
 end to the nearest supply pad, which puts about 220 mA of VDD on the west
@@ -811,7 +820,7 @@ Check                         Command                     Result
 floorplan, utilization, scan  ``make check-floorplan``    passes (see *Floorplan* and *Scan*)
 scan shift simulation         ``make scan-shift-sim``     passes through all eight chains
 four-state simulation         ``make xprop-sim``          passes, no control output unknown after reset
-flat timing, both levels      ``make flat-timing``        passes (see *Timing budgets*)
+flat timing, both levels      ``make flat-timing``        fails in shift, slow corner (*Timing budgets*)
 IR drop and grid currents     ``make power-grid``         passes (see *Power*)
 TopMetal2 spacing             ``make check-tm2-spacing``  passes (see *Power*)
 die GDS, seal ring and fill   ``make die-gds``            built (see *Die and pads*)

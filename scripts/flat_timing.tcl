@@ -229,9 +229,14 @@ foreach side {max min} {
         }
       }
     }
-    if {[dict get $result worst] eq ""} {
+    # In shift every asynchronous reset comes from rst_n, which has no hold relation, so shift has
+    # no removal check at all. Anywhere else an empty check means the run did not time.
+    if {[dict get $result worst] eq "" && !($mode eq "shift" && $check eq "removal")} {
       fail "$check: no checks found"
       dict set result worst 0.0
+    }
+    if {[dict get $result worst] eq ""} {
+      continue
     }
     if {[dict get $result count]} {
       fail "$check: [dict get $result count] endpoints, worst [format %.3f [dict get $result worst]] ns at [dict get $result endpoint]"
