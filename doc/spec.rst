@@ -801,7 +801,7 @@ Sign-off scores it with mutants and coverage:
 Level      Mutants caught (85%)    Control mutants (70%)   Lines  Branches
 =========  ======================  ======================  =====  ========
 partition  28 of 30                18 of 20                97.4%  97.0%
-top        27 of 30                14 of 20                95.3%  94.9%
+top        26 of 30                15 of 20                95.3%  95.3%
 =========  ======================  ======================  =====  ========
 
 The percentages in the heading are the scores that sign-off requires. The

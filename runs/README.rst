@@ -24,6 +24,8 @@ Run                            Level   Stage     WNS (ns)   TNS (ns)   Hold     
 06_top_shift_mode              top     routed    +0.25      0.00       +0.071    n/a     0           10.36
 07_own_checks (late sync.)     pair    routed    +0.50      0.00       +0.102    0       0           1.35
 07_own_checks                  top     routed    +0.21      0.00       +0.094    n/a     0           10.36
+07_own_checks (diodes)         top     routed    +0.16      0.00       +0.073    n/a     0           10.36
+08_top_signoff                 top     routed    +0.40      0.00       +0.141    n/a     0           10.36
 =============================  ======  ========  =========  =========  ========  ======  ==========  ===========
 
 "n/a" marks a figure that the run did not report. Records written from the flow's logs name the
