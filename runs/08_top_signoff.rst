@@ -47,8 +47,16 @@ it in DRC::
     rtl/top/core_reset.sv
 
 The partition's bench runs through the top's RTL, so its PASS no longer stood once the top's
-reset bypass changed. The record row was the one kept for the run that fills it. Both are cleared
-by running the partition again and then the top, which ``runs/README.rst`` follows up.
+reset bypass changed. The record row was the one kept for the run that fills it. The partition
+was run again (SIGNOFF PASS, its figures within 2% of the record) and then the top, on the same
+layouts and sources at commit 0e3e2c6::
+
+    SIGNOFF OPEN elbe_top (not signed off): 29 passed; open: routing, electrical;
+    not applicable: frozen, rebuilt, faults
+
+The levels check now finds the partition's passing run on the same GDS and RTL, and the top's
+figures lie within 2% of those recorded by the first run. The two open checks are the ones
+listed in ``signoff/pending``: the pad load beyond the pad tables and the bond-pad ports.
 
 ==================================  ====================================
 Figure (top, sign-off)              Value
