@@ -311,7 +311,9 @@ covers the case yet.
        hold budget.
      - minor
      - No change. Flat timing across both levels, with OCV on the clock paths
-       too, passes in all three modes at both corners.
+       too, passes in func and mbist at both corners and in shift at the fast
+       corner. In shift at the slow corner ``rst_n`` into partition 2 misses
+       by 0.239 ns, because the two levels share its 8 ns bound (open).
      - flat timing (``make flat-timing``)
    * - F5
      - The 9.5 ns channel output budget bounds the reply loop only while the
