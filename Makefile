@@ -95,12 +95,16 @@ $(PAIR)/eco.def: $(PAIR)/routed.def flow/common/eco.tcl
 eco-pair: $(PAIR)/eco.def
 
 # One session a corner: with several loaded, the fast view takes the slow clock-to-output. The views
-# are timed without the driving cells, which name the slow library and would enter every arc.
+# are timed without the driving cells, which name the slow library and would enter every arc, and
+# with test_mode low: the layout runs leave it free to time the test-mode reset path, whose arcs
+# would otherwise stand in the views of every mode.
 $(PAIR)/abstract.stamp: $(PAIR)/eco.def
 	cp $(PAIR_RESULTS)/5_4_eco.odb $(PAIR_RESULTS)/5_route.odb
 	cp $(PAIR_RESULTS)/5_4_eco.sdc $(PAIR_RESULTS)/5_route.sdc
 	$(PAIR_ORFS) do-finish do-gds
 	sed -i '/^set_driving_cell/d' $(PAIR_RESULTS)/6_final.sdc
+	printf '%s\n' '# The views serve every mode of the top: test_mode is held low, as in functional use.' \
+	  'set_case_analysis 0 [get_ports test_mode]' >> $(PAIR_RESULTS)/6_final.sdc
 	mkdir -p $(PAIR)/abstract $(PAIR)/final
 	for corner in fast typ slow; do \
 	  $(PAIR_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \

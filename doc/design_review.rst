@@ -310,10 +310,12 @@ covers the case yet.
        not on the unshared clock paths below the trunk split, and there is no
        hold budget.
      - minor
-     - No change. Flat timing across both levels, with OCV on the clock paths
-       too, passes in func and mbist at both corners and in shift at the fast
-       corner. In shift at the slow corner ``rst_n`` into partition 2 misses
-       by 0.239 ns, because the two levels share its 8 ns bound (open).
+     - No change to the reserve. Flat timing across both levels, with OCV
+       on the clock paths too, passes in every mode at both corners. Its
+       first run missed ``rst_n`` into partition 2 in shift by 0.239 ns,
+       because the two levels shared its 8 ns bound; that bound is now split
+       3.4 ns to 4.6 ns, and the partition's layout runs time the test-mode
+       reset path.
      - flat timing (``make flat-timing``)
    * - F5
      - The 9.5 ns channel output budget bounds the reply loop only while the

@@ -23,7 +23,8 @@ top sees the repaired netlist. The partition build hands these to the top:
   R0, routing obstructions on Metal1 to Metal5 and supply pins on TopMetal1.
 - One timing view per corner (fast, typical and slow at 1.08 V, 125 C), with
   the clock insertion delay of ``clk``. The views use the layout constraints,
-  which leave ``scan_en`` and the BIST enables free. The first stage of each
+  which leave ``scan_en`` and the BIST enables free and hold ``test_mode``
+  low. The first stage of each
   channel pad synchronizer is clocked about 1.2 ns late, so ``pad_in`` shows
   a setup of about -1.3 ns in the slow view.
 - The gate-level netlist, with the scan chains stitched, and SPEF for flat
@@ -33,6 +34,14 @@ Each timing view is written in a session of its own. With several corners
 loaded in one session, the fast view took the slow clock-to-output. The
 ``set_driving_cell`` lines are removed from the partition SDC before the views
 are written, because they name the slow library and would enter every arc.
+
+The LEF states each pin's antenna areas. The top puts a diode beside each
+partition input on the band side and beside each top gate that a partition
+output drives. It has no rows between the pad ring and a partition's pad
+edge, so the partition protects its ten pad-side inputs (``pad_in`` and
+``scan_in``) itself, with a diode beside each pin; the LEF gives it as the
+pin's diffusion area. Without it, one channel pad net missed the cumulative
+antenna ratio at the top (269 against 200 on Metal5).
 
 The instances are ``u_pair0`` R0 (north-west), ``u_pair1`` MX (south-west),
 ``u_pair2`` MY (north-east) and ``u_pair3`` R180 (south-east). Mirroring
@@ -109,7 +118,10 @@ Resets
 ``rst_n`` reaches every partition unsynchronized within 8 ns of its pad. The
 partition synchronizes it with a two-flop ``reset_sync``, the same depth as
 the top's, so that all ``core_clk`` flops leave reset at the same edge. In
-test mode ``reset_sync`` passes ``rst_n`` straight through.
+test mode ``reset_sync`` passes ``rst_n`` straight through, and the 8 ns
+from the pad to every flop are split: 3.4 ns for the top up to the
+partition pin and 4.6 ns inside the partition, which its shift sign-off
+holds.
 
 ``chan_reset`` is a registered level. The top raises it for a software core
 reset and for an MBIST run. It holds the bus side, record path, ring control,

@@ -113,16 +113,18 @@ pad:
 =======================================================  ======
 Step                                                     ns
 =======================================================  ======
-wait for the first capture, 8.0 ns plus the input time   7.462
+wait for the first capture, 8.0 ns plus the input time   7.703
 first capture to the pad output register (E0 - 1 to E4)  40.000
-core_clk at its pad to channel pad output valid, 10 pF   8.337
-total                                                    55.799
+core_clk at its pad to channel pad output valid, 10 pF   8.249
+total                                                    55.952
 =======================================================  ======
 
-The limit is 56 ns (7 cycles), so the margin is 0.20 ns. FILTER 1 takes one
+The limit is 56 ns (7 cycles), so the margin is 0.048 ns (layouts of run
+09), which is thin: a trial that sped up the partition's pad outputs gained
+0.36 ns here but lengthened the top's clock tree. FILTER 1 takes one
 cycle less. What the loop depends on is the sum of the input and the output
 time, which must stay within 8.0 ns (56 ns less the 6 counted cycles). It is
-7.799 ns.
+7.952 ns.
 
 The plan took 2.5 ns of clock insertion for the capture flops, which the
 built trees do not give: ``core_clk`` reaches the partition clock pin about
@@ -137,13 +139,13 @@ the late stage as a timing offset with this reason.
 Trigger, from the capture of a matching record's last sample (E0) to
 ``trig_out`` at its pad. E0 to E8 is 8 cycles, and the second half of an HDR
 word is formed one cycle later. The testbench's worst case is 9 cycles from
-E0 to the ``trig_out`` register, and the output path adds 9.149 ns, which
-gives 81.149 ns against the limit of 96 ns (12 cycles). Extension records
+E0 to the ``trig_out`` register, and the output path adds 9.296 ns, which
+gives 81.296 ns against the limit of 96 ns (12 cycles). Extension records
 ahead of a record never delay it, because the comparators see the record
 before the queue. The limit is counted from E0, which is the capture of the
 record's last sample in the requirement. The sampling wait before E0 (up to
 FILTER cycles) is not part of it. Counted from the pad edge, as the
-testbench does, the same case takes 96.611 ns.
+testbench does, the same case takes 96.999 ns.
 
 
 Records and throughput
@@ -458,26 +460,30 @@ At the top the worst slacks are +0.433 ns of setup and +0.071 ns of hold.
 
 Flat timing links the routed partition, with its own parasitics, into the
 four instances of the routed top and times every mode at the slow and fast
-corners, with 5% OCV on data and clock paths alike. Five of the six runs pass:
+corners, with 5% OCV on data and clock paths alike. All six runs pass
+(layouts of run 09, *Shift reset budget and pad-side diodes*):
 
 =====  ======  ===============================================  =========================================
 Mode   Corner  Worst setup                                      Worst hold
 =====  ======  ===============================================  =========================================
-func   slow    +0.400 ns, ``upload_data[7]``                    +0.267 ns, ring SRAM ``A_DIN``
-func   fast    +0.613 ns, ``upload_data[1]``                    +0.102 ns, scan link in a partition
-mbist  slow    +0.400 ns                                        +0.267 ns
-mbist  fast    +0.613 ns                                        +0.102 ns
-shift  slow    -0.239 ns, ``rst_n`` to an image collar's reset  +0.319 ns, scan link in a partition
-shift  fast    +4.131 ns                                        +0.102 ns, scan link in a partition
+func   slow    +0.189 ns, ``upload_data[1]``                    +0.190 ns, ring SRAM ``A_DIN``
+func   fast    +0.514 ns, ``upload_data[15]``                   +0.077 ns, ring SRAM ``A_DIN``
+mbist  slow    +0.189 ns                                        +0.190 ns
+mbist  fast    +0.514 ns                                        +0.077 ns
+shift  slow    +2.556 ns, ``rst_n`` to a ring collar's reset    +0.293 ns, scan link in a partition
+shift  fast    +5.292 ns                                        +0.099 ns, scan link in a partition
 =====  ======  ===============================================  =========================================
 
-In shift, ``rst_n`` has one 8 ns bound from its pad to every reset flop, and
-the two levels share it with no split between them. The top takes about
-2.1 ns of it and the partition's test-mode reset path about 6 ns, which the
-partition's layout runs do not time because they hold ``test_mode`` low.
-Four registers of partition 2 miss setup by up to 0.239 ns and six miss
-recovery by up to 0.031 ns. Shift has no removal check, because every
-asynchronous reset then comes from ``rst_n``, which has no hold relation.
+In shift, ``rst_n`` has one 8 ns bound from its pad to every flop, split
+3.4 ns to the partition pin and 4.6 ns inside (*Partition port budgets*).
+The first flat run missed it by 0.239 ns in partition 2 at the slow corner,
+because the partition's layout runs held ``test_mode`` low and never timed
+the bypass path: a chain of 25 buffers carried the reset across the
+partition, about 6 ns. With ``test_mode`` free in the layout runs the
+partition's share fell to 3.2 ns, and the worst reset end in a partition
+now has 2.556 ns to spare. Shift has no removal
+check, because every asynchronous reset then comes from ``rst_n``, which
+has no hold relation.
 
 
 Constraints by mode
@@ -496,8 +502,10 @@ modes differ:
   the patterns treat the captured value as unknown. Only the scan inputs on
   ``chan_io[4k]`` keep their hold check. ``rst_n`` and ``trig_in`` have the
   8 ns bound.
-- Layout runs. ``test_mode`` is held low and ``scan_en`` is left free, so
-  that shift paths get hold repair. The scan inputs' hold from the channel
+- Layout runs. ``scan_en`` is left free, so that shift paths get hold
+  repair. The top holds ``test_mode`` low; the partition leaves it free, so
+  that its test-mode reset path is timed against its 4.6 ns share, and its
+  timing views are written with ``test_mode`` low. The scan inputs' hold from the channel
   pads is timed, and their setup is left to shift, because the 8 ns bound of
   the bus side would fight the hold cells that shift needs there.
 
@@ -523,7 +531,8 @@ functional inputs    5.0 ns  2.0 ns     1.0 ns   top register to pin, pin to pin
 functional outputs   5.0 ns  2.0 ns     1.0 ns   pin register to pin, pin to top register
 pad_in               3.0 ns  1.0 ns              pad to pin, pin to synchronizer, skew within a channel 1.0 ns
 pad_out, pad_oe      5.1 ns  1.0 ns     0.6 ns   pin to pad output valid (4.4 ns of pad), pin register to pin
-rst_n                8.0 ns                      pad to the reset synchronizers, asynchronous, recovery timed there
+rst_n (func, mbist)  8.0 ns  3.0 ns               pad to the reset synchronizers, asynchronous, recovery timed there; the top holds the whole bound
+rst_n (shift)        3.4 ns  4.6 ns               pad to the pin, pin through the test-mode bypass to every flop
 scan_en (shift)      15 ns   20 ns      5 ns     in the 40 ns shift period, with a buffer tree in the partition
 scan_in, scan_out    20 ns   20 ns               half of the 40 ns shift period on each side
 ===================  ======  =========  =======  ==============================================
@@ -536,7 +545,12 @@ The reserve covers the 0.25 ns uncertainty, the 0.4 ns OCV (5% of 8 ns) and
 0.35 ns of clock skew between the top's trunk and a partition's tree. The
 partition's own share includes the clock to output of its pin register, or
 the setup of its pin register, and on ``pad_oe`` the ``test_mode`` gate
-behind that register. ``clk`` has no budget in time but an insertion
+behind that register. In shift ``rst_n`` reaches every flop through the
+test-mode bypass. The partition's layout runs leave ``test_mode`` free and
+time that path against the partition's 4.6 ns share, which its shift
+sign-off holds. The top's 3.4 ns share from the pad to the pin has no
+constraint of its own, because the top's timing views of the partition hold
+``test_mode`` low; flat timing checks the sum. ``clk`` has no budget in time but an insertion
 delay that the top's trunk matches, and ``test_mode`` is static. The plan
 split 9.5 ns for the channel outputs as 2.8 ns of clock path (pad and
 insertion) up to the partition's pin register, 1.0 ns in the partition,
@@ -820,7 +834,7 @@ Check                         Command                     Result
 floorplan, utilization, scan  ``make check-floorplan``    passes (see *Floorplan* and *Scan*)
 scan shift simulation         ``make scan-shift-sim``     passes through all eight chains
 four-state simulation         ``make xprop-sim``          passes, no control output unknown after reset
-flat timing, both levels      ``make flat-timing``        fails in shift, slow corner (*Timing budgets*)
+flat timing, both levels      ``make flat-timing``        passes in every mode at both corners (*Timing budgets*)
 IR drop and grid currents     ``make power-grid``         passes (see *Power*)
 TopMetal2 spacing             ``make check-tm2-spacing``  passes (see *Power*)
 die GDS, seal ring and fill   ``make die-gds``            built (see *Die and pads*)

@@ -21,10 +21,13 @@ set_max_fanout 8 [current_design]
 if {$mode eq "shift"} {
   # Scan shift and capture: resets come straight from rst_n and the SRAMs are idle.
   set_case_analysis 1 [get_ports test_mode]
-} else {
-  # Functional, MBIST and the layout runs: test_mode is low outside scan.
+} elseif {$mode in {func mbist}} {
+  # Functional and MBIST: test_mode is low outside scan.
   set_case_analysis 0 [get_ports test_mode]
 }
+# The layout runs leave test_mode free, so that the test-mode reset path from rst_n through the
+# bypass muxes is timed and repaired to its shift budget. test_mode has no input delay, so no path
+# starts at it; it is static for a whole test session.
 if {$mode in {func mbist}} {
   # scan_en is low outside scan; the layout runs leave it free so that shift paths get hold repair.
   set_case_analysis 0 [get_ports scan_en]
@@ -69,7 +72,7 @@ set_output_delay {*}$outside -min -0.3 $band_outputs
 set_output_delay {*}$outside -max [expr {$period - 2.0}] [get_ports {pad_out[*] pad_oe[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {pad_out[*] pad_oe[*]}]
 
-# Channel pads are asynchronous; the sampler synchronizer is placed at the pins.
+# Channel pads are asynchronous and enter the sampler's two-flop synchronizers.
 set_input_delay -clock core_clk 0.0 [get_ports {pad_in[*]}]
 # pad_in is asynchronous to core_clk and enters a two-flop synchronizer.
 set_max_delay 3.0 -ignore_clock_latency -from [get_ports {pad_in[*]}]
@@ -78,8 +81,10 @@ set_false_path -hold -from [get_ports {pad_in[*]}]
 
 # RESET
 set_input_delay -clock core_clk 0.0 [get_ports rst_n]
-# rst_n is the pad reset, asynchronous to core_clk; in shift it reaches every flop through the bypass.
-set_max_delay [expr {$mode eq "shift" ? 8.0 : 3.0}] -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is the pad reset, asynchronous to core_clk. In functional and MBIST mode it reaches only the
+# reset synchronizers; in shift, and in the layout runs, it reaches every flop through the bypass,
+# with the partition's 4.6 ns of the 8 ns pad-to-flop bound (the top takes 3.4 ns to the pin).
+set_max_delay [expr {$mode in {func mbist} ? 3.0 : 4.6}] -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous to core_clk, so no hold relation exists.
 set_false_path -hold -from [get_ports rst_n]
 

@@ -62,6 +62,7 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(COMMON)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HERE)pad_antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
 export FLOW_COMMON = $(COMMON)
