@@ -4,6 +4,9 @@
 # has failed, so one run lists every miss; the target fails if any did.
 .PHONY: signoff own-checks
 SIGNOFF_CORES ?= 8
+# Extra arguments for both sign-off runs, such as --record after a change that moves the recorded
+# figures (runs/signoff.csv, which is then committed).
+SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan scan-shift-sim test-scan-shift xprop-sim test-xprop flat-timing test-flat-timing \
   power-grid test-power-grid check-density check-tm2-spacing test-tm2-spacing latency test-latency \
   check-signal-layers test-signal-layers check-antenna-strict
@@ -12,8 +15,8 @@ signoff:
 	$(MAKE) -j1 route-pair abstract-pair THREADS=8
 	$(MAKE) -j1 finish-top die-gds THREADS=8
 	@status=0; \
-	$(SIGNOFF) run signoff/channel_pair.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/elbe_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/channel_pair.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/elbe_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k -j1 own-checks THREADS=8 || status=1; \
 	exit $$status
 
