@@ -46,6 +46,7 @@ export POST_FLOORPLAN_TCL = $(COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(HERE)macros.tcl
 export MACRO_PLACE_HALO = 6 6
 export PDN_TCL = $(HERE)pdn.tcl
+export POST_PDN_TCL = $(HERE)pad_straps.tcl
 export SCAN_LOCKUP = 0
 # Chain 2p+c continues from partition p's scan_out[c], whose lockup latch is inside the partition,
 # and ends on the test multiplexer of upload_data[2p+c].
