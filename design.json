@@ -83,7 +83,8 @@
       "+test=mbist",
       "+test=resets",
       "+test=backlog",
-      "+test=workload +seed=2"
+      "+test=workload +seed=2",
+      "+test=tracker"
     ]
   },
   "spec": "doc/spec.rst",

@@ -78,7 +78,8 @@
       "+test=mbist",
       "+test=resets",
       "+test=backlog",
-      "+test=workload +seed=2"
+      "+test=workload +seed=2",
+      "+test=tracker"
     ],
     "instance": "dut.g_pair[0].u_pair"
   },

@@ -791,14 +791,14 @@ module elbe_tb;
     bus_stop(c);
   endtask
 
-  // SETDASA to the emulator's static address.
-  task automatic i3c_setdasa(int c, logic [6:0] static_address, logic [6:0] new_address);
+  // SETDASA to the emulator's static address, or to a target played by the bench.
+  task automatic i3c_setdasa(int c, logic [6:0] static_address, logic [6:0] new_address, bit bench_target = 1'b0);
     logic ack;
     logic expected;
     i3c_ccc(c, 8'h87, 1'b0);
     expected = emulator_on(c) && !model.channel[c].dynamic_valid && static_address == model.channel[c].static_address;
     bus_start(c, 1'b1);
-    i3c_header(c, static_address, 1'b0, expected, 1'b0, ack);
+    i3c_header(c, static_address, 1'b0, expected, bench_target && !expected, ack);
     if (!ack) begin
       bus_stop(c);
       return;
@@ -1752,10 +1752,59 @@ module elbe_tb;
     check(!status[0], "MBIST still busy after 60 polls");
   endtask
 
+  // One run, and an image read of partition 2 issued lead cycles after the start was issued. The
+  // read fails or returns the word that a read after the run returns.
+  task automatic race_read(longint lead, output bit failed);
+    logic [31:0] status;
+    logic [31:0] early;
+    logic [31:0] late;
+    longint      start_edge;
+    reg_write(REG_CONTROL, 32'h4);
+    start_edge = spi_issue_edge;
+    model.reset_channels();
+    wait (edge_count >= start_edge + lead - longint'(1175.0 / period_ns));
+    @(negedge core_clk);
+    reg_read(channel_address(4, OFS_IMAGE + 10'd1), early, 2'd2);
+    mbist_wait(status);
+    reg_read(channel_address(4, OFS_IMAGE + 10'd1), late);
+    check(early == 32'hFFFF_FFFF || early == late,
+          $sformatf("image read %0d cycles after an MBIST start returns %08h, the word is %08h", lead, early, late));
+    failed = early == 32'hFFFF_FFFF;
+  endtask
+
+  // Reads that reach the register master in the cycles around the end of a run. The end is found
+  // by bisection from the run's length, then the first reads after it are checked one cycle apart.
+  task automatic race_reads_at_run_end(logic [31:0] run_cycles);
+    longint low;
+    longint high;
+    longint middle;
+    bit     failed;
+    low = longint'(run_cycles) - 100;
+    high = longint'(run_cycles) + 2000;
+    race_read(low, failed);
+    check(failed, "image read during an MBIST run did not fail");
+    race_read(high, failed);
+    check(!failed, "image read long after an MBIST run failed");
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      race_read(middle, failed);
+      if (failed)
+        low = middle;
+      else
+        high = middle;
+    end
+    for (longint lead = high + 1; lead <= high + 4; lead++)
+      race_read(lead, failed);
+  endtask
+
   task automatic run_mbist();
     logic [31:0] status;
     logic [31:0] value;
     logic [63:0] bits;
+    longint      write_edge;
+    longint      idle_delay;
+    longint      run_delay;
+    logic [31:0] run_cycles;
 
     for (int c = 0; c < 4; c++)
       configure(c, PROTOCOL_I3C, 1'b1, 1'b0);
@@ -1795,6 +1844,7 @@ module elbe_tb;
     reg_read(REG_MBIST_FAIL, value);
     check(value == 32'd0, $sformatf("MBIST_FAIL %08h", value));
     reg_read(REG_MBIST_CYCLES, value);
+    run_cycles = value;
     $display("FIGURE mbist_cycles %0d", value);
     check(value > 10000 && value < 40000, $sformatf("MBIST_CYCLES %0d", value));
     check(uploads_forbidden == 0, $sformatf("%0d records uploaded during the MBIST run", uploads_forbidden));
@@ -1818,6 +1868,39 @@ module elbe_tb;
       join_none
     wait_channels();
     wait_uploads(20000);
+
+    // Image reads of partition 2 that reach the register master in the cycles around the end of a
+    // run. Each one fails or returns the word that a read after the run returns.
+    race_reads_at_run_end(run_cycles);
+
+    // A software reset in mid-run ends the run before the reset acts and discards its result. The
+    // timestamp origin, against that of a reset with no run, shows the wind-down of 9 to 11 cycles.
+    soft_reset(write_edge);
+    reg_read(REG_TIME_LOW, value);
+    idle_delay = spi_issue_edge - longint'(value) - write_edge;
+    reg_write(REG_CONTROL, 32'h4);
+    cycles(3000);
+    soft_reset(write_edge);
+    reg_read(REG_TIME_LOW, value);
+    run_delay = spi_issue_edge - longint'(value) - write_edge;
+    check(run_delay - idle_delay >= 8 && run_delay - idle_delay <= 12,
+          $sformatf("software reset during MBIST began %0d cycles later than one with no run, the wind-down takes 9 to 11",
+                    run_delay - idle_delay));
+    mbist_wait(status);
+    check(status == 32'd0, $sformatf("MBIST_STATUS %08h after a run ended by a software reset", status));
+    reg_read(REG_MBIST_FAIL, value);
+    check(value == 32'd0, $sformatf("MBIST_FAIL %08h after a run ended by a software reset", value));
+    reg_read(REG_MBIST_CYCLES, value);
+    check(value == 32'd0, $sformatf("MBIST_CYCLES %0d after a run ended by a software reset", value));
+
+    // a start written together with the reset is ignored
+    reg_write(REG_CONTROL, 32'h5);
+    write_edge = spi_last_edge;
+    soft_reset_expected(write_edge);
+    reg_read(REG_MBIST_STATUS, status);
+    check(status == 32'd0, $sformatf("MBIST_STATUS %08h after a start written with the reset", status));
+    reg_write(REG_STAGE + 16'd3, 32'h0505_0505);
+    reg_check(REG_STAGE + 16'd3, "after the software reset with an MBIST start");
   endtask
 
   // RESETS
@@ -2296,6 +2379,58 @@ module elbe_tb;
     report_upload_rate("all partitions");
   endtask
 
+  // ADDRESS TRACKER
+  // Bench targets only: seven from one ENTDAA, so the table fills past its fifth entry, one renamed,
+  // its old address given again to a new target, SETDASA to a new address and to one that entry 0
+  // holds already, then seven more targets to fill the table. Last, SETNEWDA moves every entry in
+  // turn to an address that no entry holds, so a rename is seen at each entry.
+  function automatic logic [6:0] unused_address(int c);
+    for (int a = 1; a < 7'h7E; a++) begin
+      bit taken;
+      taken = 1'b0;
+      for (int e = 0; e < 16; e++)
+        if (model.channel[c].track_valid[e] && model.channel[c].track_address[e] == 7'(a))
+          taken = 1'b1;
+      if (!taken)
+        return 7'(a);
+    end
+    return 7'h7D;
+  endfunction
+
+  task automatic tracker_steps(int c);
+    logic [6:0] base;
+    base = 7'h08 + 7'(3 * c);
+    i3c_entdaa(c, 7'h00, 7, {40'h0455_0000_00 + 40'(c), 8'h10, 8'h27, 8'h31}, base);
+    i3c_setnewda(c, base + 7'd2, base + 7'h40);
+    i3c_entdaa(c, 7'h00, 1, {40'h0A66_0000_00 + 40'(c), 8'h20, 8'h46, 8'h62}, base + 7'd2);
+    i3c_setdasa(c, 7'h3A, base + 7'h48, 1'b1);
+    i3c_setdasa(c, 7'h3B, base, 1'b1);
+    i3c_entdaa(c, 7'h00, 7, {40'h0C77_0000_00 + 40'(c), 8'h30, 8'h55, 8'h73}, base + 7'h28);
+    for (int e = 0; e < 16; e++)
+      i3c_setnewda(c, model.channel[c].track_address[e], unused_address(c));
+  endtask
+
+  task automatic run_tracker();
+    for (int c = 0; c < channel_count; c++)
+      configure(c, PROTOCOL_I3C, 1'(c % 2), 1'b0);
+    for (int c = 0; c < channel_count; c++)
+      fork
+        automatic int channel = c;
+        begin
+          active_channels++;
+          cycles(channel * 5);
+          tracker_steps(channel);
+          active_channels--;
+        end
+      join_none
+    wait_channels();
+    wait_uploads(20000);
+    for (int c = 0; c < channel_count; c++)
+      for (int e = 0; e < 16; e++)
+        for (int k = 0; k < 3; k++)
+          reg_check(channel_address(c, OFS_TRACK + 10'(4 * e + k)), $sformatf("channel %0d tracker", c));
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -2313,6 +2448,7 @@ module elbe_tb;
       "mbist":     run_mbist();
       "resets":    run_resets();
       "backlog":   run_backlog();
+      "tracker":   run_tracker();
       default:     fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
