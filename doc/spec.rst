@@ -517,6 +517,39 @@ It adds about 2,100 hold buffers (2,115 in the current layout), most of them
 on scan links.
 
 
+Multicycle paths
+----------------
+
+The top has three pairs of multicycle paths, all at its pads. Each one moves
+the capture edge to the instant that the interface itself defines, so the
+argument below is their proof. Sign-off does not prove them, and the
+testbench, which runs without delays, cannot check them.
+
+- ``spi_cs_n`` to ``spi_miso``, setup 2 and hold 1. ``spi_cs_n`` falls at
+  least 20 ns before the first rising ``spi_sclk`` edge of a frame, 30 ns
+  after the rise before it (its input delay). The host takes the first MISO
+  bit at that first rising edge. The default check captures at the first
+  falling edge after the launching rise, which lies 5 ns before
+  ``spi_cs_n`` even moves. One falling edge later, less the 25 ns output
+  delay, is exactly the first rising edge, when the host samples. Hold stays
+  on the launching edge.
+- ``spi_cs_n`` to the falling-edge ``spi_clk`` registers, setup 2 and hold 1.
+  A low ``spi_cs_n`` releases the MISO shift register's reset. ``spi_sclk``
+  is low and still before the first rise of a frame, so the first falling
+  edge that the register sees comes 45 ns after ``spi_cs_n`` falls, not the
+  one 5 ns before it that the default recovery check picks. Removal stays on
+  the releasing edge.
+- ``upload_valid`` and ``upload_data`` against ``upload_clk``, setup 0 and
+  hold -1, from the launching clock. The forwarded clock and the data leave
+  the chip on the same ``core_clk`` edge, and the receiver samples on the
+  forwarded rising edge half a period later. The output delays of -1.5 ns
+  and +1.5 ns against the forwarded falling edge turn the checks into the
+  required pad skew of 1.5 ns between clock and data, which only makes sense
+  against the edge that the same ``core_clk`` edge launches. The default
+  check would compare the data with the next falling edge, one core period
+  later.
+
+
 Partition port budgets
 ----------------------
 
