@@ -456,7 +456,8 @@ upload window with pad nets, slow/fast  +0.46/+0.63 ns    +0.75/+1.19 ns
 ======================================  ================  ================
 
 Sign-off timing passes in all three modes at every corner at both levels.
-At the top the worst slacks are +0.433 ns of setup and +0.071 ns of hold.
+At the top the worst slacks are +0.238 ns of setup and +0.121 ns of hold
+(run 10, *Sign-off from a clean checkout*).
 
 Flat timing links the routed partition, with its own parasitics, into the
 four instances of the routed top and times every mode at the slow and fast
@@ -817,26 +818,36 @@ fast), which the functional workload never does, so the drop is checked with
 MBIST activity as well as with the workload's.
 
 The IR check writes every macro in every cycle, and at the top each
-partition draws its own measured MBIST power (67.7 mW at the slow corner,
-beside 35.7 mW for the top's own cells). Every wire and via current is
+partition draws its own measured MBIST power (64.2 mW at the slow corner,
+beside 34.7 mW for the top's own cells). Every wire and via current is
 compared with the DC limit of its layer in the technology LEF. Results at
-the slow corner:
+the slow corner (run 10, *Sign-off from a clean checkout*):
 
 =========  ====  ==========  ===========  ======================================
 Level      Rail  Worst drop  Share limit  Worst current against its LEF limit
 =========  ====  ==========  ===========  ======================================
-partition  VDD   0.23%       1%           0.87 (Via1 to Via4 under a Metal1 rail)
-partition  VSS   0.39%       1%           0.68
-top        VDD   1.20%       2%           0.58
-top        VSS   0.98%       2%           0.71 (TopVia1)
+partition  VDD   0.27%       1%           0.65 (Via4)
+partition  VSS   0.27%       1%           0.63 (Via4)
+top        VDD   1.17%       2%           0.56 (Via4)
+top        VSS   0.94%       2%           0.71 (TopVia1)
 =========  ====  ==========  ===========  ======================================
 
-The two levels add up to at most 1.43%, under the 3% limit. Currents inside
-the SRAMs and pad cells are left to the kit. The kit states no current limit
-for a supply pad. The check takes the pad ring as ideal and gives each strap
-end to the nearest supply pad, which puts about 220 mA of VDD on the west
-and east pads together and none on the second north pair.
+The two levels add up to at most 1.44%, under the 3% limit. With the
+workload's activity, sign-off gives the top 1.87% (VDD) and 1.85% (VSS) and
+the partition 0.07%. Currents inside the SRAMs and pad cells are left to
+the kit, which states no current limit for a supply pad.
 
+The ring reaches the east and west pads along its TopMetal2 stripes. The
+north edge holds three pairs of supply pads, which the grid at first joined
+only through the pad ring's own rails. A hook after the grid
+(``flow/elbe_top/pad_straps.tcl``) adds three 15 um straps to each of them:
+TopMetal2 from the outer VDD ring to a VDD pad's TopMetal2 rail, and
+TopMetal1 from the inner VSS ring, under the VDD ring, to a VSS pad's
+TopMetal1 rail. The kit wants slots in TopMetal1 and TopMetal2 lines wider
+than 30 um, hence three narrow straps. Our IR check takes the pad ring as
+ideal and gives each strap end to the nearest supply pad, which still puts
+about 210 mA of VDD on the west and east pads together and almost none on
+the middle north pair.
 
 Verification
 ============
@@ -847,14 +858,41 @@ Sign-off scores it with mutants and coverage:
 =========  ======================  ======================  =====  ========
 Level      Mutants caught (85%)    Control mutants (70%)   Lines  Branches
 =========  ======================  ======================  =====  ========
-partition  28 of 30                18 of 20                97.4%  97.0%
-top        26 of 30                15 of 20                95.3%  95.3%
+partition  28 of 30                19 of 20                97.4%  97.0%
+top        27 of 30                20 of 20                96.0%  95.6%
 =========  ======================  ======================  =====  ========
 
 The percentages in the heading are the scores that sign-off requires. The
 bench's runs include HDR-DDR read messages, a ternary line pulse between
 symbols and comparator targets of 2, 3, 5 and 6, which catch mutants of the
-DDR read flag, the ternary change detection and the target compare.
+DDR read flag, the ternary change detection and the target compare. A
+tracker run fills the 16-entry address table with bench targets through
+ENTDAA, SETDASA and SETNEWDA and renames every entry in turn, and the MBIST
+run reads an image word in each cycle around a run's end, resets the core in
+mid-run and writes a start together with a reset. These killed seven of the
+thirteen survivors of the runs before (run 10).
+
+Six survivors remain:
+
+- top 17, ``second_shown`` stuck at 0 in the upload port. It only shortens
+  the upload busy flag, which delays a software reset or an MBIST hold by at
+  most four cycles; the reset still waits for the second beat, so nothing
+  changes at the pins within the specified bound.
+- top 20, read data taken on a write's acknowledge. The SPI port loads
+  answer data only in read frames, so a write's answer never reaches MISO.
+- top 23, the merge queue's tail when an answer meets a queued one. No run
+  makes an answer arrive at a non-empty queue, so this one may be reachable
+  and is not covered.
+- partition 10, ``image_reading`` set by writes. The flag only counts
+  together with the image read's valid, which follows a read grant that sets
+  it anyway.
+- partition 17, the collar's reset inverted in test mode. In test mode the
+  SRAM enables are held low and the pads are off, so only the scan chains
+  could show it, and the RTL has none.
+- partition 97, entry 5 left out of the free-entry search. Valid entries
+  always form one block from entry 0, because they are freed all at once and
+  new ones take the lowest free entry, so a free entry 5 means free entries
+  6 to 15.
 
 Our own checks cover what the sign-off command does not measure. ``make
 signoff`` rebuilds both levels to the die GDS, runs sign-off on the

@@ -28,6 +28,8 @@ Run                            Level   Stage     WNS (ns)   TNS (ns)   Hold     
 08_top_signoff                 top     routed    +0.40      0.00       +0.141    n/a     0           10.36
 09_shift_reset_budget          pair    routed    +0.49      0.00       +0.08     0       0           1.35
 09_shift_reset_budget          top     routed    +0.23      0.00       +0.13     n/a     0           10.36
+10_clean_signoff               pair    routed    +0.49      0.00       +0.08     0       0           1.35
+10_clean_signoff               top     routed    +0.23      0.00       +0.13     n/a     0           10.36
 =============================  ======  ========  =========  =========  ========  ======  ==========  ===========
 
 "n/a" marks a figure that the run did not report. Records written from the flow's logs name the
