@@ -119,8 +119,8 @@ core_clk at its pad to channel pad output valid, 10 pF   8.249
 total                                                    55.952
 =======================================================  ======
 
-The limit is 56 ns (7 cycles), so the margin is 0.048 ns (layouts of run
-09), which is thin: a trial that sped up the partition's pad outputs gained
+The limit is 56 ns (7 cycles), so the margin is 0.048 ns (layouts of the run
+record *Shift reset budget and pad-side diodes*), which is thin: a trial that sped up the partition's pad outputs gained
 0.36 ns here but lengthened the top's clock tree. FILTER 1 takes one
 cycle less. What the loop depends on is the sum of the input and the output
 time, which must stay within 8.0 ns (56 ns less the 6 counted cycles). It is
@@ -457,12 +457,12 @@ upload window with pad nets, slow/fast  +0.46/+0.63 ns    +0.75/+1.19 ns
 
 Sign-off timing passes in all three modes at every corner at both levels.
 At the top the worst slacks are +0.238 ns of setup and +0.121 ns of hold
-(run 10, *Sign-off from a clean checkout*).
+(run record *Sign-off from a clean checkout*).
 
 Flat timing links the routed partition, with its own parasitics, into the
 four instances of the routed top and times every mode at the slow and fast
 corners, with 5% OCV on data and clock paths alike. All six runs pass
-(layouts of run 09, *Shift reset budget and pad-side diodes*):
+(layouts of the run record *Shift reset budget and pad-side diodes*):
 
 =====  ======  ===============================================  =========================================
 Mode   Corner  Worst setup                                      Worst hold
@@ -821,7 +821,7 @@ The IR check writes every macro in every cycle, and at the top each
 partition draws its own measured MBIST power (64.2 mW at the slow corner,
 beside 34.7 mW for the top's own cells). Every wire and via current is
 compared with the DC limit of its layer in the technology LEF. Results at
-the slow corner (run 10, *Sign-off from a clean checkout*):
+the slow corner (run record *Sign-off from a clean checkout*):
 
 =========  ====  ==========  ===========  ======================================
 Level      Rail  Worst drop  Share limit  Worst current against its LEF limit
@@ -870,7 +870,8 @@ tracker run fills the 16-entry address table with bench targets through
 ENTDAA, SETDASA and SETNEWDA and renames every entry in turn, and the MBIST
 run reads an image word in each cycle around a run's end, resets the core in
 mid-run and writes a start together with a reset. These killed seven of the
-thirteen survivors of the runs before (run 10).
+thirteen survivors of the runs before (run record *Sign-off from a clean
+checkout*).
 
 Six survivors remain:
 

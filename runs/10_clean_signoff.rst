@@ -15,7 +15,7 @@ ended with exit code 0::
     POWER GRID PASS elbe_top
     0 antenna markers
 
-The layouts came out equal to those of run 09, built in the working tree at the same thread
+The layouts came out equal to those of *Shift reset budget and pad-side diodes*, built in the working tree at the same thread
 count: the same slacks to the picosecond, flat timing and latency alike. CI passed on the same
 commit from a fresh clone with an empty HOME in 25 minutes.
 
@@ -73,5 +73,5 @@ project's IR check also still gives the middle north pair almost no current, bec
 each strap end to the nearest pad.
 
 The figures in ``runs/signoff.csv`` were renewed by these runs. The first clean run had recorded
-the partition's, whose reset budget (run 09) moved the hold slack and the bound on ``rst_n``
+the partition's, whose reset budget (*Shift reset budget and pad-side diodes*) moved the hold slack and the bound on ``rst_n``
 (``max_delays_ns`` from 11 to 7.6), and the second renewed both levels.
