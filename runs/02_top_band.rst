@@ -15,4 +15,4 @@ SRAMs in one row, a 240 um band across the full core width and two 40 um plain c
   covered it with a multicycle path. It is now one register a partition, at its pads.
 
 The top routed with no router violation. We then stacked each partition's SRAMs in two rows to
-narrow the core (run 03).
+narrow the core (run record *Two SRAM rows in the partition*).

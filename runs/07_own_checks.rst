@@ -22,7 +22,7 @@ parasitics. Its first run, on the 15:38 top, failed in three modes::
   through ``scan_in`` miss the 8 ns bus bound. With scan_en low it is no path at all, so func and
   mbist now declare it false.
 - MISO's enable was a pad-to-pad path through ``spi_cs_n``. It is held off in test mode
-  (run 06).
+  (run record *Top shift mode and grid*).
 - A synchronizer's first stage captures an asynchronous pad, so its hold in shift has no meaning
   for the patterns. Those paths are false for hold in shift. The hold check from the pads to the
   scan inputs stays.
@@ -44,7 +44,7 @@ IR drop, currents, spacing and density
 --------------------------------------
 
 - The first top IR run stopped because all four partitions were cut off from the top's grid
-  (run 06). After the grid fix it counted 1,026 resistors of the pad cells' own rails as
+  (run record *Top shift mode and grid*). After the grid fix it counted 1,026 resistors of the pad cells' own rails as
   unmatched, which the check now leaves to the kit, like the macros.
 - The die GDS takes the kit's seal ring and fill in its top cell (``make die-gds``), 8 minutes.
   Alone, the partition's Metal2 to Metal5 lay at 11 to 17%, under the 25% window minimum. The top's

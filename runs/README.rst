@@ -4,7 +4,7 @@ Runs
 One row a layout run that decided something; its record is the file named in the first column.
 Timing is func mode at the slow corner, as the flow reports it (placed: placement parasitics;
 routed: extracted wires). Utilization is the level's own cells and macros over its rows less
-keep-outs (before run 04: over the core). Area is the die (top) or the outline (partition).
+keep-outs (before the run record *Review of the changed floorplan*: over the core). Area is the die (top) or the outline (partition).
 
 =============================  ======  ========  =========  =========  ========  ======  ==========  ===========
 Run                            Level   Stage     WNS (ns)   TNS (ns)   Hold      GR      Router DRC  Area (mm2)
