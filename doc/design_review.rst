@@ -302,9 +302,11 @@ covers the case yet.
      - serious
      - Supply pads in the pad plan, in whole pairs per edge. The south I/O
        pair sits in the middle of the upload cluster, nine pads each side.
-       The switching noise of 17 upload outputs against the clock pad is not
-       estimated.
-     - open
+       The switching noise of the upload outputs is estimated at 1.19 V per
+       nH of IOVSS return at the fast corner (specification, *Upload
+       switching noise*), which no single bond wire meets. It needs the
+       package model.
+     - open (estimate: ``make sso-estimate``)
    * - F4
      - The 1.0 ns boundary reserve counts 5% OCV on the 8 ns data path only,
        not on the unshared clock paths below the trunk split, and there is no

@@ -795,6 +795,34 @@ TopMetal1  25-70%    43.6%
 TopMetal2  25-70%    40.9%
 =========  ========  =======
 
+Upload switching noise
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 18 upload pads drive 10 pF each and all switch on the forwarded clock's
+falling edge, so their load current returns through the I/O supply at once.
+No package model is given, so we estimate the bounce for each nH of shared
+IOVSS return inductance (``make sso-estimate``). Each pad's current is taken
+as a triangle over its full swing, which the kit's Liberty gives as a
+10-90% transition, and the faster of the two edges is used:
+
+=====================  ======  ==========  ==========  ===========  =================
+Pad                    Corner  Transition  di/dt       Bounce a nH  nH for 0.4 V
+=====================  ======  ==========  ==========  ===========  =================
+IOPadOut30mA (built)   fast    1.18 ns     66 mA/ns    1.19 V       0.34
+IOPadOut30mA (built)   typ     1.62 ns     32 mA/ns    0.58 V       0.69
+IOPadOut16mA           fast    1.61 ns     35 mA/ns    0.64 V       0.63
+IOPadOut16mA           typ     2.26 ns     17 mA/ns    0.30 V       1.35
+=====================  ======  ==========  ==========  ===========  =================
+
+At the fast corner the built pads need less than 0.34 nH of return
+inductance to keep the bounce under 0.4 V, the low output level of 3.3 V
+CMOS. One bond wire with its lead has more than that, so the package must
+share the return among several IOVSS paths (the other four I/O supply pairs
+and any exposed pad bond), or the upload pads must change to the 16 mA
+cell, which halves the bounce and changes the pad delay by less than 0.1 ns
+at 10 pF. This estimate does not close the point. It needs the package
+model, and it stays open in the review table (F3).
+
 
 Power
 =====

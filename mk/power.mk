@@ -36,3 +36,10 @@ test-power-grid:
 	@! { $(call power_run,channel_pair,$(POWER)/missing/6_final.odb,$(POWER)/missing,); } > /dev/null
 	grep -q "missing input" $(POWER)/missing/run.log
 	@echo "missing layout caught"
+
+# UPLOAD SWITCHING NOISE
+# An estimate, not a check: with no package model it gives the bounce for each nH of IOVSS return.
+.PHONY: sso-estimate
+sso-estimate:
+	mkdir -p build/sso
+	python3 scripts/sso_estimate.py | tee build/sso/estimate.txt; test $${PIPESTATUS[0]} -eq 0
