@@ -2289,6 +2289,28 @@ module elbe_tb;
     release_pad(c, 1);
   endtask
 
+  // START and STOP pairs in runs, each run followed by a gap, until the length in cycles has passed.
+  task automatic paced_burst(int c, int length, int pairs, int low_cycles, int high_cycles, int gap);
+    longint stop_edge;
+    drive(c, 0, 1'b1);
+    drive(c, 1, 1'b1);
+    cycles(4);
+    stop_edge = edge_count + length;
+    while (edge_count < stop_edge) begin
+      for (int n = 0; n < pairs; n++) begin
+        drive(c, 1, 1'b0);
+        emit(c, KIND_START, 13'd0, last_sample(c), $realtime);
+        cycles(low_cycles);
+        drive(c, 1, 1'b1);
+        emit(c, KIND_STOP, 13'd0, last_sample(c), $realtime);
+        cycles(high_cycles);
+      end
+      cycles(gap);
+    end
+    release_pad(c, 0);
+    release_pad(c, 1);
+  endtask
+
   task automatic run_backlog();
     int          held_from;
     logic [31:0] value;
@@ -2377,6 +2399,31 @@ module elbe_tb;
     reg_write(REG_CONTROL, 32'h0);
     wait_uploads(40000);
     report_upload_rate("all partitions");
+
+    // bunched ring writes while the staging buffer fills
+    // Pops run at the full rate only while the staging buffer has room, so each round starts
+    // empty and the upload stays on. Odd channels write runs of twelve records, one per cycle,
+    // and their pops wait for the gap. Even channels write a single record every 24 cycles, and
+    // the arbiter takes the even channel of a partition first whenever it holds one. Its prompt
+    // answer then follows a delayed odd one in the next cycle, while the merge queue of that
+    // partition still holds a record and another partition may win the merge.
+    for (int round = 0; round < 12; round++) begin
+      for (int c = 0; c < channel_count; c++)
+        fork
+          automatic int channel = c;
+          begin
+            active_channels++;
+            cycles(channel + round);
+            if (channel % 2 == 0)
+              paced_burst(channel, 150, 1, 12, 12, (channel / 2 + round) % 3);
+            else
+              paced_burst(channel, 150, 6, 1, 1, 1 + (channel / 2 + round) % 3);
+            active_channels--;
+          end
+        join_none
+      wait_channels();
+      wait_uploads(20000);
+    end
   endtask
 
   // ADDRESS TRACKER
