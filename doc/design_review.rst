@@ -6,7 +6,7 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and who reported faults only with a failing case.
 Findings R1 to R10 were serious and M1 to M14 minor. The fixed plan was
 reviewed again, which gave S1 to S6. Faults that later work on the design
-found are listed as L1 to L8. The changed floorplan was reviewed in the same
+found are listed as L1 to L9. The changed floorplan was reviewed in the same
 way, which gave F1 to F3 (serious) and F4 to F9 (minor). Every fix below is
 part of the specification.
 
@@ -279,6 +279,20 @@ covers the case yet.
        test clock mux. Frame reset selected by a mux cell, MISO enable held
        off in test mode. Shift hold repaired after the clock tree.
      - sign-off timing of the top in shift, flat timing
+   * - L9
+     - While the staging buffers fill, the arbiter skips a channel whose
+       partition popped within four cycles. With every ring holding
+       records, the odd channel of each pair is always the one skipped, so
+       the even channels are served first until their rings empty or the
+       staging buffers are full. An odd ring can then wait about 700 cycles
+       (512 staging entries filling at three records in four cycles), and
+       it overflows only if it takes more records than it has free entries
+       in that time.
+     - minor
+     - Not fixed (RTL frozen). The interface notes state the order. Once the
+       staging buffers are full, pops follow the upload and take the eight
+       rings in turn, which holds every channel in HDR-DDR at once.
+     - ``backlog`` (drops come with their overflow records)
    * - F1
      - The top has no rows beside the channel pads, so its ``test_mode``
        gate on the pad enables lands in the band and adds 1.2 to 2.3 mm of

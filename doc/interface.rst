@@ -518,7 +518,13 @@ takes the next beat as its low half, and it restarts this framing after
 after ``rst_n``, also through a software core reset and an MBIST run.
 
 Records of one channel leave in ring order. The arbiter serves the eight
-rings in round robin and writes the channel index into bits 31:29. CONTROL
+rings in round robin and writes the channel index into bits 31:29. Its
+search skips a channel whose partition has two pops outstanding or popped
+within the last four cycles. While the staging buffers fill and every ring
+holds records, the skip always falls on the odd channel of a pair, so the
+even channels are served first until their rings are empty or the staging
+buffers are full. From then on each pop follows an upload, and the eight
+rings are taken in turn. CONTROL
 bit 1 (upload hold) stops the port after the record in progress, and records
 collect in the staging buffers and the rings until it is cleared.
 

@@ -887,7 +887,7 @@ Sign-off scores it with mutants and coverage:
 Level      Mutants caught (85%)    Control mutants (70%)   Lines  Branches
 =========  ======================  ======================  =====  ========
 partition  28 of 30                19 of 20                97.4%  97.0%
-top        27 of 30                20 of 20                96.0%  95.6%
+top        28 of 30                20 of 20                96.1%  95.7%
 =========  ======================  ======================  =====  ========
 
 The percentages in the heading are the scores that sign-off requires. The
@@ -899,9 +899,13 @@ ENTDAA, SETDASA and SETNEWDA and renames every entry in turn, and the MBIST
 run reads an image word in each cycle around a run's end, resets the core in
 mid-run and writes a start together with a reset. These killed seven of the
 thirteen survivors of the runs before (run record *Sign-off from a clean
-checkout*).
+checkout*). The backlog run ends with rounds in which the odd channels write
+runs of records in consecutive cycles while the staging buffers fill, so
+that a delayed answer and a prompt one of the same partition reach the merge
+queue back to back. That kills the mutant of the queue's tail (run record
+*Extra rules, merge queue and switching noise*).
 
-Six survivors remain:
+Five survivors remain:
 
 - top 17, ``second_shown`` stuck at 0 in the upload port. It only shortens
   the upload busy flag, which delays a software reset or an MBIST hold by at
@@ -909,9 +913,6 @@ Six survivors remain:
   changes at the pins within the specified bound.
 - top 20, read data taken on a write's acknowledge. The SPI port loads
   answer data only in read frames, so a write's answer never reaches MISO.
-- top 23, the merge queue's tail when an answer meets a queued one. No run
-  makes an answer arrive at a non-empty queue, so this one may be reachable
-  and is not covered.
 - partition 10, ``image_reading`` set by writes. The flag only counts
   together with the image read's valid, which follows a read grant that sets
   it anyway.
