@@ -523,8 +523,10 @@ Multicycle paths
 
 The top has three pairs of multicycle paths, all at its pads. Each one moves
 the capture edge to the instant that the interface itself defines, so the
-argument below is their proof. Sign-off does not prove them, and the
-testbench, which runs without delays, cannot check them.
+argument below is their proof. Sign-off does not prove them. The
+testbench runs without delays, so it checks only the cycle relation of the
+upload pair: a run fails if data or valid change at a rising ``upload_clk``
+edge or less than half a period before it.
 
 - ``spi_cs_n`` to ``spi_miso``, setup 2 and hold 1. ``spi_cs_n`` falls at
   least 20 ns before the first rising ``spi_sclk`` edge of a frame, 30 ns

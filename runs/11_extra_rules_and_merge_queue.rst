@@ -52,6 +52,22 @@ partition coverage                 97.4% / 97.0%      97.4% / 97.0%
 The recorded figures in ``runs/signoff.csv`` came out unchanged. The routing check's tool row
 was tried again with signoff 1.6d and gave the same result.
 
+Upload edge check
+-----------------
+
+The multicycle pair at the upload pads rests on data and valid changing with the forwarded
+clock's falling edge. The receiver's check, that data changes at least half a period before a
+rising edge, was tried on a copy of the upload port that loads its beats on the rising edge
+instead: every run passed. Both changes fall in one time step of a simulation without delays,
+and the receiver read the edge first. A second check now takes data and valid in the low half
+of ``upload_clk`` and compares them in the high half. On the same copy it fails all seven test
+runs at their first uploads::
+
+    BENCH FAIL upload data or valid changed at a rising upload_clk edge (at 23088000, cycle 2886)
+
+On the real RTL all runs pass. Top mutant 17 (``second_shown`` stuck at 0) was run against it
+as well and still passes every run, as the specification argues.
+
 Arbiter order at the full pop rate
 ----------------------------------
 

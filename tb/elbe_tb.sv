@@ -469,6 +469,24 @@ module elbe_tb;
         check(upload_valid === 1'b0, "upload_valid unknown");
     end
 
+  // Data and valid must hold across each rising upload_clk edge, where the board samples them.
+  // They are taken in the low half of upload_clk and compared in the high half, so that a change
+  // at the rising edge itself fails although the simulation has no delays.
+  logic [16:0] upload_low_sample;
+  logic        upload_low_seen = 1'b0;
+
+  always @(negedge core_clk)
+    if (!rst_n || !started || test_mode !== 1'b0) begin
+      upload_low_seen = 1'b0;
+    end else if (upload_clk === 1'b0) begin
+      upload_low_sample = {upload_valid, upload_data};
+      upload_low_seen = 1'b1;
+    end else if (upload_low_seen) begin
+      check({upload_valid, upload_data} === upload_low_sample,
+            "upload data or valid changed at a rising upload_clk edge");
+      upload_low_seen = 1'b0;
+    end
+
   // Waits until every expected record has been uploaded or the limit passes.
   task automatic wait_uploads(int limit);
     int waited;
