@@ -2,8 +2,9 @@ Extra rules, merge queue and switching noise
 ============================================
 
 No layout changed in this record. It covers a test for the last surviving mutant that could be
-reached, a fault of the arbiter that the new test showed, the kit's extra DRC rules, which the
-sign-off configuration leaves out, and a first estimate of the upload pads' switching noise.
+reached, a fault of the arbiter that the new test showed, a testbench check that passed a bad
+input, the kit's extra DRC rules, which the sign-off configuration leaves out, and a first
+estimate of the upload pads' switching noise.
 The layouts are those of *Sign-off from a clean checkout* (commit 0b5c430).
 
 Merge queue mutant
@@ -66,7 +67,10 @@ runs at their first uploads::
     BENCH FAIL upload data or valid changed at a rising upload_clk edge (at 23088000, cycle 2886)
 
 On the real RTL all runs pass. Top mutant 17 (``second_shown`` stuck at 0) was run against it
-as well and still passes every run, as the specification argues.
+as well and still passes every run, as the specification argues. With this testbench (commit
+50f44ec) sign-off's bench, mutant and coverage checks gave the same figures as above at the top
+(28 of 30, 20 of 20, 96.1% and 95.7%), and its bench and coverage checks the same at the
+partition. The whole runs were not repeated for it.
 
 Arbiter order at the full pop rate
 ----------------------------------
