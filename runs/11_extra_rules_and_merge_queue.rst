@@ -100,8 +100,18 @@ All 1,024 markers of ``metal1_pin_Offgrid`` lie inside the kit's SRAM macros (51
 Metal1 pin shapes. None lies in our cells or wiring.
 
 The extra rules alone on the die GDS (the deck ``sg13g2_maximal.drc`` run by KLayout with the
-kit's switches, four threads, a limit of 3.5 hours) had not ended when this record was
-written, so the die has no result for them.
+kit's switches, four threads) reached their 3.5-hour limit while printing the rule counts, so
+the die's result is incomplete. 235 of the 292 counts were printed, and the report holds 220
+rule categories. Only two recommended rules have markers, all on the kit's pad frame::
+
+    Rule Pad.d1R: 81 error(s)     Pad to Activ space 11.2 um (recommended)
+    Rule Pad.kR: 576 error(s)     TopVia2 under a pad (recommended)
+
+The 576 ``Pad.kR`` markers lie inside the kit's bond pad cell, on its own TopVia2. Of the
+``Pad.d1R`` markers, one lies inside the bond pad cell and 80 at the top, one at each pad, where
+the I/O cell's Activ comes 8.1 um from the passivation opening of the bond pad that the kit's
+pad frame places against it. The counts of the other 57 rules, among them the latch-up, slot
+and N-well rules of the partition's run, were not printed.
 
 Upload switching noise
 ----------------------
