@@ -108,9 +108,10 @@ rule categories. Only two recommended rules have markers, all on the kit's pad f
     Rule Pad.kR: 576 error(s)     TopVia2 under a pad (recommended)
 
 The 576 ``Pad.kR`` markers lie inside the kit's bond pad cell, on its own TopVia2. Of the
-``Pad.d1R`` markers, one lies inside the bond pad cell and 80 at the top, one at each pad, where
-the I/O cell's Activ comes 8.1 um from the passivation opening of the bond pad that the kit's
-pad frame places against it. The counts of the other 57 rules, among them the latch-up, slot
+``Pad.d1R`` markers, one lies inside the bond pad cell and 80 at the top on the north, west and
+east edges (38, 21 and 21), where Activ inside the kit's I/O cells, 6 um from their outer edge,
+comes 8.1 um from the passivation opening of the bond pad placed against them. The south
+edge's cells give none. The counts of the other 57 rules, among them the latch-up, slot
 and N-well rules of the partition's run, were not printed.
 
 Upload switching noise
