@@ -32,3 +32,8 @@ name = ["*"]
 modes = ["func", "mbist"]
 period_ns = 8.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline set at RTL freeze from 66% utilization: 1,100 x 1,230 um
+[[goal]]
+figure = "die_area_um2"
+max = 1353000

@@ -107,3 +107,8 @@ max = 4.0
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 39999
+
+# die set at RTL freeze: core from 66% utilization, pad frame from the kit: 3,000 x 3,452 um
+[[goal]]
+figure = "die_area_um2"
+max = 10356000
