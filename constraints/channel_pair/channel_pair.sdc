@@ -17,6 +17,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_max_fanout 8 [current_design]
 
+# EDGE RATES
+set_max_transition -clock_path 0.23 [all_clocks]
+set_max_transition -data_path 1.2 [all_clocks]
+
 # MODE PINS
 if {$mode eq "shift"} {
   # Scan shift and capture: resets come straight from rst_n and the SRAMs are idle.

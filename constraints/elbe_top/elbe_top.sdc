@@ -32,6 +32,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_max_fanout 8 [current_design]
 
+# EDGE RATES
+# Data edges keep the Liberty limits. A design-wide data limit would also bind the output pads,
+# whose 10 pF board load makes edges of 2.4 to 3.8 ns at the slow corner.
+set_max_transition -clock_path 0.23 [all_clocks]
+
 # MODE PINS
 if {$mode eq "shift"} {
   # Scan shift and capture: the SPI flops run on core_clk through the test clock mux.
