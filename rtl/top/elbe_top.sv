@@ -79,25 +79,25 @@ module elbe_top (
   logic        upload_valid_core;
   logic [15:0] upload_data_core;
 
-  pad_output u_pad_upload_clk   (.pad(upload_clk),   .core_out(upload_clk_core));
-  pad_output u_pad_upload_valid (.pad(upload_valid), .core_out(upload_valid_core));
+  pad_output_16ma u_pad_upload_clk   (.pad(upload_clk),   .core_out(upload_clk_core));
+  pad_output_16ma u_pad_upload_valid (.pad(upload_valid), .core_out(upload_valid_core));
 
-  pad_output u_pad_upload_data_0  (.pad(upload_data[0]),  .core_out(upload_data_core[0]));
-  pad_output u_pad_upload_data_1  (.pad(upload_data[1]),  .core_out(upload_data_core[1]));
-  pad_output u_pad_upload_data_2  (.pad(upload_data[2]),  .core_out(upload_data_core[2]));
-  pad_output u_pad_upload_data_3  (.pad(upload_data[3]),  .core_out(upload_data_core[3]));
-  pad_output u_pad_upload_data_4  (.pad(upload_data[4]),  .core_out(upload_data_core[4]));
-  pad_output u_pad_upload_data_5  (.pad(upload_data[5]),  .core_out(upload_data_core[5]));
-  pad_output u_pad_upload_data_6  (.pad(upload_data[6]),  .core_out(upload_data_core[6]));
-  pad_output u_pad_upload_data_7  (.pad(upload_data[7]),  .core_out(upload_data_core[7]));
-  pad_output u_pad_upload_data_8  (.pad(upload_data[8]),  .core_out(upload_data_core[8]));
-  pad_output u_pad_upload_data_9  (.pad(upload_data[9]),  .core_out(upload_data_core[9]));
-  pad_output u_pad_upload_data_10 (.pad(upload_data[10]), .core_out(upload_data_core[10]));
-  pad_output u_pad_upload_data_11 (.pad(upload_data[11]), .core_out(upload_data_core[11]));
-  pad_output u_pad_upload_data_12 (.pad(upload_data[12]), .core_out(upload_data_core[12]));
-  pad_output u_pad_upload_data_13 (.pad(upload_data[13]), .core_out(upload_data_core[13]));
-  pad_output u_pad_upload_data_14 (.pad(upload_data[14]), .core_out(upload_data_core[14]));
-  pad_output u_pad_upload_data_15 (.pad(upload_data[15]), .core_out(upload_data_core[15]));
+  pad_output_16ma u_pad_upload_data_0  (.pad(upload_data[0]),  .core_out(upload_data_core[0]));
+  pad_output_16ma u_pad_upload_data_1  (.pad(upload_data[1]),  .core_out(upload_data_core[1]));
+  pad_output_16ma u_pad_upload_data_2  (.pad(upload_data[2]),  .core_out(upload_data_core[2]));
+  pad_output_16ma u_pad_upload_data_3  (.pad(upload_data[3]),  .core_out(upload_data_core[3]));
+  pad_output_16ma u_pad_upload_data_4  (.pad(upload_data[4]),  .core_out(upload_data_core[4]));
+  pad_output_16ma u_pad_upload_data_5  (.pad(upload_data[5]),  .core_out(upload_data_core[5]));
+  pad_output_16ma u_pad_upload_data_6  (.pad(upload_data[6]),  .core_out(upload_data_core[6]));
+  pad_output_16ma u_pad_upload_data_7  (.pad(upload_data[7]),  .core_out(upload_data_core[7]));
+  pad_output_16ma u_pad_upload_data_8  (.pad(upload_data[8]),  .core_out(upload_data_core[8]));
+  pad_output_16ma u_pad_upload_data_9  (.pad(upload_data[9]),  .core_out(upload_data_core[9]));
+  pad_output_16ma u_pad_upload_data_10 (.pad(upload_data[10]), .core_out(upload_data_core[10]));
+  pad_output_16ma u_pad_upload_data_11 (.pad(upload_data[11]), .core_out(upload_data_core[11]));
+  pad_output_16ma u_pad_upload_data_12 (.pad(upload_data[12]), .core_out(upload_data_core[12]));
+  pad_output_16ma u_pad_upload_data_13 (.pad(upload_data[13]), .core_out(upload_data_core[13]));
+  pad_output_16ma u_pad_upload_data_14 (.pad(upload_data[14]), .core_out(upload_data_core[14]));
+  pad_output_16ma u_pad_upload_data_15 (.pad(upload_data[15]), .core_out(upload_data_core[15]));
 
   // CHANNEL PADS
   // The partition drives the pad cells directly. Its channels hold their enables off in every
