@@ -7,6 +7,10 @@ module sg13g2_IOPadOut30mA (output pad, input c2p);
   assign pad = c2p;
 endmodule
 
+module sg13g2_IOPadOut16mA (output pad, input c2p);
+  assign pad = c2p;
+endmodule
+
 module sg13g2_IOPadTriOut30mA (output pad, input c2p, input c2p_en);
   assign pad = c2p_en ? c2p : 1'bz;
 endmodule
