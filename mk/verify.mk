@@ -45,11 +45,11 @@ test-xprop:
 	@echo "unreset upload_valid caught"
 
 # SCAN SHIFT ON THE LAYOUT NETLISTS
-# Netlists come from the newest DEF of each level, so the check follows the layout as it is rebuilt.
+# Netlists come from the final DEF of each level, the layouts that sign-off reads.
 SCAN := $(VERIFY)/scan
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-PAIR_SCAN_DEF = $(firstword $(shell ls -t $(wildcard $(PAIR)/final/channel_pair.def $(PAIR)/routed.def) 2>/dev/null))
-TOP_SCAN_DEF = $(firstword $(shell ls -t $(wildcard $(TOP)/final/elbe_top.def $(TOP)/routed.def) 2>/dev/null))
+PAIR_SCAN_DEF := $(PAIR)/final/channel_pair.def
+TOP_SCAN_DEF := $(TOP)/final/elbe_top.def
 PAIR_NETLIST_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 TOP_NETLIST_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -63,7 +63,7 @@ scan_run = mkdir -p $(2) && printf '%s\n' $(SCAN)/scan_plan.sv $(SCAN)/elbe_top.
 
 scan-netlists:
 	@mkdir -p $(SCAN)
-	@test -n "$(PAIR_SCAN_DEF)" && test -n "$(TOP_SCAN_DEF)" || { echo "no routed DEF of both levels"; false; }
+	@for def in $(PAIR_SCAN_DEF) $(TOP_SCAN_DEF); do test -f $$def || { echo "missing $$def"; exit 1; }; done
 	@echo "partition $(PAIR_SCAN_DEF), top $(TOP_SCAN_DEF)"
 	NETLIST_LEFS="$(PAIR_NETLIST_LEFS)" NETLIST_DEF=$(PAIR_SCAN_DEF) NETLIST_VERILOG=$(SCAN)/channel_pair.v \
 	  $(PNR_EXE) -no_init -exit -no_splash scripts/write_netlist.tcl > $(SCAN)/channel_pair.log 2>&1

@@ -36,6 +36,39 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   wire [31:0] din = A_BIST_EN ? A_BIST_DIN : A_DIN;
   wire [31:0] bm = A_BIST_EN ? A_BIST_BM : A_BM;
 
+  // STUCK BIT
+  // Off by default. A run plants one by naming this instance as %m prints it, for example
+  // +sram_stuck=tb.dut.u_macro +sram_stuck_word=5 +sram_stuck_bit=3 +sram_stuck_level=1.
+  reg [8*256-1:0] stuck_path;
+  reg [8*256-1:0] own_path;
+  reg             stuck;
+  reg [7:0]       stuck_word;
+  reg [4:0]       stuck_bit;
+  reg             stuck_level;
+
+  initial begin
+    stuck = 1'b0;
+    if ($value$plusargs("sram_stuck=%s", stuck_path)) begin
+      $sformat(own_path, "%m");
+      stuck = stuck_path == own_path
+              && $value$plusargs("sram_stuck_word=%d", stuck_word)
+              && $value$plusargs("sram_stuck_bit=%d", stuck_bit)
+              && $value$plusargs("sram_stuck_level=%d", stuck_level);
+      if (stuck)
+        $display("%m: bit %0d of word %0d stuck at %0d", stuck_bit, stuck_word, stuck_level);
+    end
+  end
+
+  function [31:0] stored;
+    input [7:0]  address;
+    input [31:0] data;
+    begin
+      stored = data;
+      if (stuck && address == stuck_word)
+        stored[stuck_bit] = stuck_level;
+    end
+  endfunction
+
   // ACCESS
   reg [31:0] written;
   integer    word;
@@ -46,7 +79,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
         for (word = 0; word < WORDS; word = word + 1)
           memory[word] = {32{1'bx}};
       end else begin
-        written = (memory[addr] & ~bm) | (din & bm);
+        written = stored(addr, (memory[addr] & ~bm) | (din & bm));
         memory[addr] <= written;
         if (ren === 1'b1)
           dout <= written;
