@@ -53,6 +53,7 @@
       "rtl/top/pad_bidir.sv",
       "rtl/top/pad_input.sv",
       "rtl/top/pad_output.sv",
+      "rtl/top/pad_output_16ma.sv",
       "rtl/top/pad_tristate.sv",
       "rtl/top/pair_port.sv",
       "rtl/top/reg_master.sv",
