@@ -365,6 +365,41 @@ module elbe_tb;
   always @(posedge spi_cs_n)
     #1.0 if (started && spi_cs_n && spi_miso !== 1'bz && spi_miso !== 1'bx) miso_z_errors++;
 
+  // FRAME START ON MISO
+  // spi_cs_n launches the first MISO bit for the first rising edge and releases the MISO shift
+  // register for the first falling edge, both multicycle paths. MISO is sampled in the middle of the
+  // first three half periods, so that a change at the wrong edge fails although nothing has a delay.
+  localparam logic [1:0] STATUS_LEAD = 2'b10;   // status bits 7:6 of every frame
+
+  logic        miso_before_rise;
+  logic        miso_before_fall;
+  logic        miso_after_fall;
+
+  always @(negedge spi_cs_n)
+    if (started && rst_n === 1'b1 && test_mode === 1'b0) begin
+      #(SPI_HALF_NS / 2.0);
+      miso_before_rise = spi_miso;
+
+      #(SPI_HALF_NS);
+      miso_before_fall = spi_miso;
+      if (rst_n === 1'b1) begin
+        check(spi_cs_n === 1'b0 && spi_sclk === 1'b1 && spi_edges == 1, "MISO frame start checks out of step with the SPI host");
+        check(miso_before_rise === STATUS_LEAD[1] && miso_before_fall === STATUS_LEAD[1],
+              $sformatf("first MISO bit not held from spi_cs_n falling through the first rising spi_sclk edge (%b, then %b)",
+                        miso_before_rise, miso_before_fall));
+      end
+
+      // A frame cut at its first falling edge raises spi_cs_n there and has no shift to judge.
+      #(SPI_HALF_NS);
+      miso_after_fall = spi_miso;
+      if (rst_n === 1'b1 && spi_cs_n === 1'b0) begin
+        check(spi_sclk === 1'b0 && spi_edges == 1, "MISO frame start checks out of step with the SPI host");
+        check(miso_before_fall === STATUS_LEAD[1] && miso_after_fall === STATUS_LEAD[0],
+              $sformatf("MISO shift register did not first move at the first falling spi_sclk edge (%b, then %b)",
+                        miso_before_fall, miso_after_fall));
+      end
+    end
+
   // Status byte of a frame against the expected outcome of the access before it.
   function automatic void check_status(logic [7:0] status, string where);
     logic [1:0] failed_expected;
