@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set advance $::env(SRAM_CLOCK_ADVANCE)
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set tapped {}
 
 # Late arrival of the rising clock at a pin, in ns.
 proc clock_rise_arrival {iterm} {
@@ -61,6 +62,7 @@ foreach inst [$block getInsts] {
   }
 
   # The buffer and its net need names of their own, or the written netlist declares one name twice.
+  lappend tapped $source
   set buffer [odb::dbInst_create $block $buffer_master "[$inst getName]_early_clock_buffer"]
   set early [odb::dbNet_create $block "[$inst getName]_early_clock"]
   $early setSigType CLOCK
@@ -75,6 +77,20 @@ foreach inst [$block getInsts] {
   $buffer setLocation [$box xMin] [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu 8]}]
   $buffer setPlacementStatus PLACED
   puts "SRAM clock: [$inst getName] from [$source getName], leaf arrival $leaf ns"
+}
+
+# STRONGER TAPS
+# A tapped tree net now also drives the SRAM buffers, which took an inv_4 net to 0.28 ns at the slow
+# corner. Its driver goes up one size, to inv_8 or buf_8 and so on.
+foreach net [lsort -unique $tapped] {
+  set driver [[$net getFirstOutput] getInst]
+  if {[regexp {^(sg13g2_(?:inv|buf))_(\d+)$} [[$driver getMaster] getName] -> family size] && $size < 16} {
+    set stronger [[ord::get_db] findMaster ${family}_[expr {2 * $size}]]
+    if {$stronger ne "NULL"} {
+      puts "SRAM clock: [$driver getName] [[$driver getMaster] getName] to [$stronger getName]"
+      $driver swapMaster $stronger
+    }
+  }
 }
 
 # The new buffers get their supply pins here, since the flow connects supplies again only at the end.
