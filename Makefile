@@ -94,6 +94,16 @@ $(PAIR)/eco.def: $(PAIR)/routed.def flow/common/eco.tcl
 
 eco-pair: $(PAIR)/eco.def
 
+# The top's tree is built against a copy of each view whose clock tree path ends at the middle of the
+# partition's flip-flops. The views' own path ends at the pad synchronizers' first stages, which run
+# about 1.2 ns late on purpose, and a top balanced to them clocks its registers that much late.
+# $(call cts_view,CORNER)
+cts_view = INSERTION_CORNER=$(1) INSERTION_DB=$(PAIR_RESULTS)/6_final.odb INSERTION_SDC=$(PAIR_RESULTS)/6_final.sdc \
+  INSERTION_SPEF=$(PAIR_RESULTS)/6_final.spef $(PNR_EXE) -threads $(THREADS) -no_init -exit -no_splash \
+  scripts/clock_insertion.tcl > $(PAIR)/abstract/cts/insertion_$(1).log 2>&1 && \
+  python3 scripts/cts_view.py --lib $(PAIR)/abstract/channel_pair_$(1).lib --corner $(1) \
+  --insertion $(PAIR)/abstract/cts/insertion_$(1).log --out $(PAIR)/abstract/cts/channel_pair_$(1).lib
+
 # One session a corner: with several loaded, the fast view takes the slow clock-to-output. The views
 # are timed without the driving cells, which name the slow library and would enter every arc, and
 # with test_mode low: the layout runs leave it free to time the test-mode reset path, whose arcs
@@ -105,10 +115,11 @@ $(PAIR)/abstract.stamp: $(PAIR)/eco.def
 	sed -i '/^set_driving_cell/d' $(PAIR_RESULTS)/6_final.sdc
 	printf '%s\n' '# The views serve every mode of the top: test_mode is held low, as in functional use.' \
 	  'set_case_analysis 0 [get_ports test_mode]' >> $(PAIR_RESULTS)/6_final.sdc
-	mkdir -p $(PAIR)/abstract $(PAIR)/final
+	mkdir -p $(PAIR)/abstract/cts $(PAIR)/final
 	for corner in fast typ slow; do \
 	  $(PAIR_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
 	  cp $(PAIR_RESULTS)/channel_pair_$$corner.lib $(PAIR)/abstract/; \
+	  $(call cts_view,$$corner) || exit 1; \
 	done
 	cp $(PAIR_RESULTS)/channel_pair.lef $(PAIR)/abstract/
 	cp $(PAIR_RESULTS)/6_final.gds $(PAIR)/final/channel_pair.gds
@@ -133,7 +144,7 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 synth-top: $(TOP)/synth.v
 
 $(TOP)/floorplan.hash: $(TOP)/synth.v FORCE
-	$(call content_hash,$(TOP)/synth.v flow/elbe_top/* $(SCRIPTS) constraints/elbe_top/*.sdc $(wildcard $(PAIR)/abstract/channel_pair.lef $(PAIR)/abstract/channel_pair_*.lib))
+	$(call content_hash,$(TOP)/synth.v flow/elbe_top/* $(SCRIPTS) constraints/elbe_top/*.sdc $(wildcard $(PAIR)/abstract/channel_pair.lef $(PAIR)/abstract/channel_pair_*.lib $(PAIR)/abstract/cts/channel_pair_*.lib))
 
 $(TOP)/floorplan.def: $(TOP)/floorplan.hash
 	mkdir -p $(TOP_RESULTS)

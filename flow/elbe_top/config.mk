@@ -14,9 +14,12 @@ export SDC_FILE = $(abspath $(HERE)../../constraints/elbe_top/flow.sdc)
 export ELBE_SDC_FILE = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(PAIR_LEF)
 export ADDITIONAL_GDS = $(SRAM)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(PAIR_GDS)
-export ADDITIONAL_SLOW_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(PAIR_VIEWS)/channel_pair_slow.lib
-export ADDITIONAL_FAST_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $(PAIR_VIEWS)/channel_pair_fast.lib
-export ADDITIONAL_TYP_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib $(PAIR_VIEWS)/channel_pair_typ.lib
+# The partition's views with the clock tree path at its flip-flops, which the tree is balanced to.
+# Their arcs are the views' own.
+PAIR_CTS_VIEWS = $(PAIR_VIEWS)/cts
+export ADDITIONAL_SLOW_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(PAIR_CTS_VIEWS)/channel_pair_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $(PAIR_CTS_VIEWS)/channel_pair_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib $(PAIR_CTS_VIEWS)/channel_pair_typ.lib
 export CORNERS = slow fast
 
 # FLOORPLAN
