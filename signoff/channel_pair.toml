@@ -114,3 +114,16 @@ reason = "synthesis restructures the tracker's allocation stages and the ternary
 [[timing.offset]]
 name = ["*u_sampler*u_sync.stage1*"]
 reason = "the first stage of each channel pad synchronizer is clocked about 1.2 ns late, so that the reply loop from a pad edge to the driven bit fits its 7 cycles; its input is asynchronous and the second stage keeps a full cycle"
+
+# Released views in views/, which must equal those that make handoff built from this layout.
+[[rebuilt]]
+committed = "views/channel_pair.lef"
+built = "build/handoff/channel_pair.lef"
+
+[[rebuilt]]
+committed = "views/channel_pair_*.lib"
+built = "build/handoff/channel_pair_*.lib"
+
+[[rebuilt]]
+committed = "views/channel_pair_*.sdc"
+built = "build/handoff/channel_pair_*.sdc"

@@ -117,3 +117,7 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode every asynchronous reset comes straight from rst_n, which is held high while the chains shift"
 
+# Released constraints in views/, which must equal those that make handoff built from this layout.
+[[rebuilt]]
+committed = "views/elbe_top_*.sdc"
+built = "build/handoff/elbe_top_*.sdc"
