@@ -28,7 +28,7 @@ top sees the repaired netlist. The partition build hands these to the top:
   channel pad synchronizer is clocked about 1.2 ns late, so ``pad_in`` shows
   a setup of about -1.3 ns in the slow view.
 - The gate-level netlist, with the scan chains stitched, and SPEF for flat
-  timing across both levels.
+  timing across both levels (see *Hand-off views*).
 
 Each timing view is written in a session of its own. With several corners
 loaded in one session, the fast view took the slow clock-to-output. The
@@ -64,26 +64,32 @@ partition, because the top has no rows beside the channel pads. The top has
 no cell on a ``pad_out`` or ``pad_oe`` path.
 
 The partition is signed off alone with external delays that stand for the
-top's side:
+top's side. The asynchronous inputs have a maximum delay instead:
 
-=======================  =========  ==========  ==========================
-Ports                    Modes      Outside     Left to the partition
-=======================  =========  ==========  ==========================
-band-side inputs         func,      5 ns        3 ns to the pin register
-                         mbist
-band-side outputs        func,      5 ns        3 ns from the pin register
-                         mbist
-``pad_out``, ``pad_oe``  func,      6 ns        2 ns from the pin register
-                         mbist
-=======================  =========  ==========  ==========================
+==============================  ===========  =======  ======================================
+Ports                           Modes        Outside  Left to the partition
+==============================  ===========  =======  ======================================
+band-side inputs                func, mbist  5 ns     3 ns to the pin register
+band-side outputs               func, mbist  5 ns     3 ns from the pin register
+``pad_out``, ``pad_oe``         func, mbist  6 ns     2 ns from the pin register
+band-side inputs, ``scan_in``,  shift        25 ns    15 ns to the flops
+``scan_en``
+band-side outputs               shift        25 ns    15 ns from the pin register
+``scan_out``                    shift        15 ns    25 ns from the lockup latch
+``pad_out``, ``pad_oe``         shift        38 ns    2 ns from the pin register
+``pad_in``                      all          none     at most 3 ns to the synchronizer
+``rst_n``                       func, mbist  none     at most 3 ns to the reset synchronizer
+``rst_n``                       shift        none     at most 4.6 ns to every flop
+==============================  ===========  =======  ======================================
 
 The partition's 3 ns on the band side is its 2.0 ns share plus the 1.0 ns
 reserve, and the 6 ns outside a pad output is the top's 5.1 ns with its
-0.6 ns reserve, rounded up. Every port is driven by a ``sg13g2_buf_4`` model
-into 20 fF in these checks. The top checks its side against the partition's
-timing views, and flat timing with the SPEF of both levels closes the loop.
-Both pass in all three modes at both corners (see *Elbe-BAE specification*,
-section *Timing budgets*).
+0.6 ns reserve, rounded up. In shift the band side keeps the same five
+eighths of the 40 ns period outside. Every port is driven by a
+``sg13g2_buf_4`` model into 20 fF in these checks. The top checks its side
+against the partition's timing views, and flat timing with the SPEF of both
+levels closes the loop. Both pass in all three modes at both corners (see
+*Elbe-BAE specification*, section *Timing budgets*).
 
 
 Clocking
@@ -92,8 +98,19 @@ Clocking
 ``clk`` enters the partition's own tree, which drives each SRAM clock pin
 about 0.5 ns ahead of the registers around it. The top's trunk starts in the
 central column of the band and is balanced against the partitions' insertion
-delay taken from their timing views, with 0.35 ns of skew allowed between a
-top register and a partition register.
+delay, with 0.35 ns of skew allowed between a top register and a partition
+register.
+
+The mean ``core_clk`` arrival at the registers of the released layout, with
+the extracted wires of each level, is as follows. The partition's figure runs
+from its ``clk`` pin and the top's from the ``core_clk`` pad:
+
+=========  ===================  ==================  ==================
+Level      Slow                 Typical             Fast
+=========  ===================  ==================  ==================
+partition  |pair_clock_slow|    |pair_clock_typ|    |pair_clock_fast|
+top        |top_clock_slow|     |top_clock_typ|     |top_clock_fast|
+=========  ===================  ==================  ==================
 
 ``time_count`` must carry T(k) - 2 in cycle k at the partition pin (see
 *Interface*, section *Time alignment*). The top's counter feeds one output
@@ -167,9 +184,9 @@ Pads                Edge   Cell                    Board timing
 ==================  =====  ======================  ============================================================
 chan_io[15:0]       west   IOPadInOut30mA          channels 0 to 3, inputs asynchronous, outputs valid within 10 ns of core_clk
 chan_io[31:16]      east   IOPadInOut30mA          channels 4 to 7, as above
-upload_clk          south  IOPadOut30mA            62.5 MHz, core_clk divided by 2
-upload_valid        south  IOPadOut30mA            changes within 1.5 ns of upload_clk falling
-upload_data[15:0]   south  IOPadOut30mA            changes within 1.5 ns of upload_clk falling
+upload_clk          south  |upload_pad_cell|       62.5 MHz, core_clk divided by 2
+upload_valid        south  |upload_pad_cell|       changes within 1.5 ns of upload_clk falling
+upload_data[15:0]   south  |upload_pad_cell|       changes within 1.5 ns of upload_clk falling
 spi_sclk            north  IOPadIn                 up to 20 MHz, mode 0
 spi_cs_n            north  IOPadIn                 valid 20 ns before spi_sclk rises
 spi_mosi            north  IOPadIn                 valid 20 ns before spi_sclk rises
@@ -187,16 +204,20 @@ IOVDD, IOVSS        all    IOPadIOVdd, IOPadIOVss  five pairs: 1 west, 1 east, 1
 Pad order, west to east on the north and south edges and south to north on
 the west and east edges:
 
+.. Pad order of the released layout (elbe_top_pads.csv), renewed with the views.
+
 =====  ==================================================================================================
 Edge   Pads in order
 =====  ==================================================================================================
-west   chan_io[8] to chan_io[15], IOVDD, IOVSS, VDD, VSS, chan_io[7] to chan_io[0]
-east   chan_io[24] to chan_io[31], IOVDD, IOVSS, VDD, VSS, chan_io[23] to chan_io[16]
+west   chan_io[8] to chan_io[15], VDD, VSS, IOVDD, IOVSS, chan_io[7] to chan_io[0]
+east   chan_io[24] to chan_io[31], VDD, VSS, IOVDD, IOVSS, chan_io[23] to chan_io[16]
 south  upload_data[0] to upload_data[7], upload_clk, IOVDD, IOVSS, upload_valid, upload_data[8] to upload_data[15]
 north  VDD, VSS, IOVDD, IOVSS, VDD, VSS, spi_sclk, spi_cs_n, spi_mosi, spi_miso, test_mode, core_clk, rst_n, scan_en, trig_in, trig_out, IOVDD, IOVSS, VDD, VSS
 =====  ==================================================================================================
 
-Cell names are those of the kit's ``sg13g2_io`` library. Every chip input
+Cell names are those of the kit's ``sg13g2_io`` library. The hand-off pad
+list (``elbe_top_pads.csv``) gives every pad with its cell, edge, position
+and the constraint figures of its port in func and shift. Every chip input
 is constrained with an input edge of 1 ns at the pad instead of a driving
 cell. A ``sg13g2_buf_4`` model on an inout channel pad would have to charge
 the bond pad and the chip's own 10 pF output load, which gives edges of up
@@ -224,8 +245,8 @@ MBIST runs at 125 MHz with ``test_mode`` low. Over SPI:
    bit 0 clear, because a software reset in the same write cancels the
    start.
 2. Read MBIST_STATUS (0x0002) until done (bit 1) is 1 and busy (bit 0) is 0.
-   A run takes about 10,300 core cycles (82 us), which is about 25 read
-   frames at 20 MHz.
+   A run takes |mbist_cycles| core cycles (|mbist_time|), which is about 25
+   read frames at 20 MHz.
 3. Read fail (bit 2) and the first failing macro (bits 8:4), MBIST_FAIL
    (0x0003) for all 18 flags, and MBIST_CYCLES (0x0004).
 4. Reconfigure the channels and reload the emulator images. The rings start
@@ -245,12 +266,27 @@ Scan procedure
 ==============
 
 The eight chains run at up to 25 MHz on ``core_clk`` with ``test_mode`` at 1.
-Chain k starts at ``chan_io[4k]``, runs through 3,045 flops of partition k/2
-and 299 or 300 of the top's, and ends at ``upload_data[k]``. Every chain
-shifts through in as many cycles as it has flops (3,344 or 3,345), because
-no flop of either level runs on the falling edge. The stitching report of the
-final netlist (``make scan-netlists``) gives each chain's length and order,
-and patterns take their lengths from it.
+Chain k starts at ``chan_io[4k]``, runs through partition k/2 from its
+``scan_in[k mod 2]`` to its lockup latch, then through the top's flops, and
+ends at ``upload_data[k]``. Every chain shifts through in as many cycles as
+it has flops, because no flop of either level runs on the falling edge. The
+table gives the chains of the released netlists from their stitching report
+(``make scan-netlists``), and patterns take their lengths from it:
+
+.. Chain table of the released layout, renewed with the views.
+
+=====  ===============  =================  ===============  =========  ======  ==================
+Chain  Scan input       Partition          Partition flops  Top flops  Shifts  Scan output
+=====  ===============  =================  ===============  =========  ======  ==================
+0      ``chan_io[0]``   0, ``scan_in[0]``  3,045            300        3,345   ``upload_data[0]``
+1      ``chan_io[4]``   0, ``scan_in[1]``  3,045            299        3,344   ``upload_data[1]``
+2      ``chan_io[8]``   1, ``scan_in[0]``  3,045            300        3,345   ``upload_data[2]``
+3      ``chan_io[12]``  1, ``scan_in[1]``  3,045            300        3,345   ``upload_data[3]``
+4      ``chan_io[16]``  2, ``scan_in[0]``  3,045            299        3,344   ``upload_data[4]``
+5      ``chan_io[20]``  2, ``scan_in[1]``  3,045            300        3,345   ``upload_data[5]``
+6      ``chan_io[24]``  3, ``scan_in[0]``  3,045            299        3,344   ``upload_data[6]``
+7      ``chan_io[28]``  3, ``scan_in[1]``  3,045            300        3,345   ``upload_data[7]``
+=====  ===============  =================  ===============  =========  ======  ==================
 
 1. Hold ``rst_n`` high. In test mode the asynchronous resets come straight
    from ``rst_n``, so a low level clears every flop.
@@ -266,3 +302,83 @@ and patterns take their lengths from it.
 
 ``upload_data[15:8]``, ``upload_valid`` and ``upload_clk`` carry no test
 function.
+
+
+Hand-off views
+==============
+
+``make handoff`` collects every view that leaves the project in
+``build/handoff``. It reads the final layouts as they stand and starts no
+layout stage. A missing input stops it before it writes a view, and so does
+a die GDS older than the top's last finishing run or a top DEF older than the
+partition LEF, because the die would then hold another partition than the
+views describe. ``make test-handoff`` shows both failures on stand-in files.
+
+========================================  ============================================================
+File                                      Use
+========================================  ============================================================
+``elbe_top.gds``                          die for tape-out, with the kit's seal ring and density fill
+``channel_pair.gds``                      partition layout, as merged four times into the die
+``channel_pair.lef``                      partition abstract, for placing and routing the top
+``channel_pair_{slow,typ,fast}.lib``      partition timing views, one a corner, for timing the top
+``channel_pair.v``, ``elbe_top.v``        final netlists with the scan chains stitched, for gate-level
+                                          simulation, equivalence and test patterns
+``channel_pair_{slow,typ,fast}.spef``     partition parasitics, read once for each instance in flat
+                                          timing
+``elbe_top_{slow,typ,fast}.spef``         top parasitics, with the partitions as macros
+``channel_pair_{func,mbist,shift}.sdc``   partition constraints of each mode
+``elbe_top_{func,mbist,shift}.sdc``       top constraints of each mode
+``elbe_top_pads.csv``                     pad list: edge, position in the pad order above, cell, port,
+                                          direction and the board timing of each port in func and shift
+``MANIFEST.csv``                          size, sha256, commit and tree state of every file above
+========================================  ============================================================
+
+The netlists are written from the final DEFs, which are also the files that
+sign-off reads. Each level's parasitics come from one extraction of its final
+DEF with the platform's extraction rules, as in the flow's final stage. The
+slow and fast files scale every capacitance by 1.12 and 0.88 through the SPEF
+unit line, the factors of sign-off's own parasitics, and keep the extracted
+resistance. Sign-off extracts again with its own via resistances, so its
+slack is not computed from these files.
+
+Each SDC is the mode's constraint file read on the final layout, with the
+parasitics of all three corners, and written out whole with the clocks
+propagated. It therefore needs neither the helper file that the files under
+``constraints/`` source nor the mode variable. The partition's port delays
+name a reference register (``-reference_pin``), the one nearest the mean
+clock arrival of the built tree at every corner, so a new partition layout
+needs new SDCs. The layout runs keep using the files under ``constraints/``.
+
+Releasing the views
+-------------------
+
+After the final layout of both levels we release the views as follows:
+
+1. ``make die-gds`` if the top has been finished again, then
+   ``make handoff``. It prints the manifest and the mean clock arrivals.
+2. ``make release-views`` copies the partition's LEF and Liberty and the SDCs
+   of both levels to ``views/``, where they are committed.
+3. The rebuilt check of each level's sign-off compares the committed copies
+   with the ones just built, Liberty figures within 1% or 0.5 ps. The sign-off
+   runs read ``build/handoff``, so ``make handoff`` must come first.
+
+Each view begins with a comment line naming ``make handoff`` and its source,
+in the built copy as well, so the committed and built files compare byte for
+byte. The writer's own first line is left out. The GDS, netlists and SPEF are
+not committed.
+
+.. FIGURES OF THE RELEASED LAYOUT
+   Renewed with the views after each final layout: the upload pad cell from
+   elbe_top_pads.csv, the clock arrivals from make handoff, the MBIST run
+   length from the testbench. The pad order and chain tables above are
+   marked where they stand.
+
+.. |upload_pad_cell| replace:: IOPadOut16mA
+.. |mbist_cycles| replace:: 10,282
+.. |mbist_time| replace:: 82.3 us at 125 MHz
+.. |pair_clock_slow| replace:: 1.736 ns
+.. |pair_clock_typ| replace:: 1.113 ns
+.. |pair_clock_fast| replace:: 0.769 ns
+.. |top_clock_slow| replace:: 2.964 ns
+.. |top_clock_typ| replace:: 1.863 ns
+.. |top_clock_fast| replace:: 1.243 ns

@@ -253,8 +253,8 @@ toggle handshake and are constrained with a maximum delay of one core period.
 ``core_clk`` enters at the north centre, runs down the north plain channel to
 the central column of the band, and a balanced trunk there feeds the four
 partition clock pins, placed symmetrically, and the band's own tree. The top
-tree is balanced against the partitions' insertion delay from their timing
-views. ``spi_clk`` has a small tree at the SPI port. The MISO register
+tree is balanced against the middle of the partitions' flip-flop insertion
+delays (*Skew*). ``spi_clk`` has a small tree at the SPI port. The MISO register
 changes on the falling SCLK edge, but it runs on the rising edge of an
 inverted SCLK (``u_spi_clock_inverter``), so the chip has no falling-edge
 flop. In test mode ``u_spi_clock_mux`` and ``u_spi_transmit_clock_mux`` put
@@ -270,6 +270,92 @@ and skew into the capture register, and about 0.9 ns with the early clock.
 The same early clock meets the 0.78 to 0.97 ns hold of ``A_ADDR`` and
 ``A_DIN`` at the slow corner, which would otherwise take about 2,700 delay
 cells per partition.
+
+Edge rates
+----------
+
+Every clock pin is held to 0.23 ns at every corner by
+``set_max_transition -clock_path`` in the constraints of both levels. The
+limit is sign-off's bar for clock pins at the typical corner (0.15 ns),
+carried to the slow corner. At the tree's loads the kit's tree cells switch
+1.53 to 1.55 times slower at the slow corner than at the typical one, so
+0.15 ns at typical is 0.23 ns at slow. One limit serves all corners, and the
+slow corner binds.
+
+The trees are built of ``sg13g2_buf_4`` to ``sg13g2_buf_16`` and
+``sg13g2_inv_4`` to ``sg13g2_inv_16``. A leaf drives at most 8 clock pins
+(the Liberty fanout limit) over at most 150 um of wire, and the trunk has a
+buffer every 151 um. From the slow Liberty, with 2.75 fF a scan flop clock
+pin and 0.145 fF/um of clock wire:
+
+==============================  ======  ===============  =================
+Stage                           Load    ``buf_4``        ``inv_4``
+==============================  ======  ===============  =================
+leaf, 8 flops and 150 um        44 fF   0.094 ns         0.087 ns
+trunk, 151 um and a ``buf_8``   30 fF   0.073 ns         0.063 ns
+==============================  ======  ===============  =================
+
+A tree built as planned therefore uses under half of the limit. The rest
+covers the SRAM clock pins, detours around macros and the long nets from the
+clock pad. A ``sg13g2_buf_1`` at a full leaf would take 0.29 ns, so the
+limit also keeps the weakest buffers off the leaves. The tree builder takes
+the limit from the constraints and aims its leaves at 0.167 ns.
+
+Data pins in the partition are held to 1.2 ns, 15% of the 8 ns period, so a
+weak driver on a long net cannot slow the paths that follow it. Before the
+limit the worst data pin of the partition was at 1.19 ns. The top keeps the
+Liberty limits on data, because a design-wide limit would also bind the
+output pads, whose 10 pF board load makes edges of 2.4 to 3.8 ns at the slow
+corner. Those pads are held to their tables' range instead (*Integration notes*,
+section *Pads and board timing*).
+
+Skew
+----
+
+The flops of both levels share one window of ``core_clk`` arrival. Each
+partition's tree holds its own flops within 0.2 ns at the slow corner. The
+top's tree is then balanced so that its flops arrive at the middle of the
+partitions' flops, which the port budgets assume (0.35 ns between the top and
+a partition, *Partition port budgets*). Sign-off's bar for registers on port
+paths is 0.5 ns around their mean with macros, so the top's own flops are
+built to stay within that too.
+
+The tree builder balances a block against the clock tree path of its timing
+view, and the partition's views end that path at the latest flop. Those are
+the pad synchronizers' first stages, 1.2 ns late on purpose (*Latencies*), so
+a top balanced to the views clocked every top flop 1.2 ns after the
+partitions' flops (1.71 ns of skew across the levels at the slow corner). The
+top's layout therefore reads a copy of each view whose clock tree path ends
+at the middle of the partition's other flops (``scripts/cts_view.py``, from
+``scripts/clock_insertion.tcl`` on the routed partition). Only the tree
+builder uses that path, and the copies' timing arcs are the views' own.
+
+``make clock-tree`` measures every tree flat across both levels in every mode
+and corner. On the layouts of *Routed results*:
+
+=================================  ============  ============  ============
+``core_clk`` (late arrival)        slow          typical       fast
+=================================  ============  ============  ============
+partition flops                    2.80-3.03 ns  1.77-1.92 ns  1.22-1.32 ns
+top flops                          2.73-3.09 ns  1.74-1.97 ns  1.18-1.37 ns
+skew across both levels            0.37 ns       0.23 ns       0.19 ns
+worst clock pin slew               0.192 ns      0.129 ns      0.085 ns
+=================================  ============  ============  ============
+
+Three offsets are built on purpose and are reported apart:
+
+- Every SRAM clock pin runs 0.56 to 0.92 ns ahead of the flops of its collar
+  at the slow corner (*Clocks and modes*). The tap is the highest tree net at
+  least 0.5 ns early, so the advance comes in steps of one tree stage.
+- The pad synchronizers' first stages run 1.2 ns late.
+- The SPI flops on the inverted branch run 0.9 ns after the others. The
+  branch is counted from the falling SCLK edge, and the input pad passes a
+  falling edge about 1.2 ns slower than a rising one. At the 50 ns SPI period
+  this costs nothing.
+
+Sign-off's own skew figure for the top (0.85 ns at the slow corner) is the
+latest top flop against the staging SRAMs' early clock pins, so it holds the
+SRAM advance.
 
 
 Resets
@@ -524,9 +610,18 @@ Multicycle paths
 The top has three pairs of multicycle paths, all at its pads. Each one moves
 the capture edge to the instant that the interface itself defines, so the
 argument below is their proof. Sign-off does not prove them. The
-testbench runs without delays, so it checks only the cycle relation of the
-upload pair: a run fails if data or valid change at a rising ``upload_clk``
-edge or less than half a period before it.
+testbench runs without delays, so it checks the cycle relation of each pair
+instead, sampling the pads between edges where a change at the wrong edge
+shows. A run fails with ``first MISO bit not held from spi_cs_n falling
+through the first rising spi_sclk edge`` unless ``spi_miso`` carries status
+bit 7 in the half periods before and after the first rising ``spi_sclk``
+edge of a frame. It fails with ``MISO shift register did not first move at
+the first falling spi_sclk edge`` unless ``spi_miso`` carries bit 7 before
+the first falling edge and bit 6 after it. It fails with ``upload data or
+valid changed at a rising upload_clk edge`` if data or valid change at a
+rising ``upload_clk`` edge or less than half a period before it. Copies of
+the RTL that break either SPI relation must fail with the matching message,
+which ``make test-spi-multicycle`` checks.
 
 - ``spi_cs_n`` to ``spi_miso``, setup 2 and hold 1. ``spi_cs_n`` falls at
   least 20 ns before the first rising ``spi_sclk`` edge of a frame, 30 ns
@@ -810,20 +905,76 @@ as a triangle over its full swing, which the kit's Liberty gives as a
 =====================  ======  ==========  ==========  ===========  =================
 Pad                    Corner  Transition  di/dt       Bounce a nH  nH for 0.4 V
 =====================  ======  ==========  ==========  ===========  =================
-IOPadOut30mA (built)   fast    1.18 ns     66 mA/ns    1.19 V       0.34
-IOPadOut30mA (built)   typ     1.62 ns     32 mA/ns    0.58 V       0.69
-IOPadOut16mA           fast    1.61 ns     35 mA/ns    0.64 V       0.63
-IOPadOut16mA           typ     2.26 ns     17 mA/ns    0.30 V       1.35
+IOPadOut30mA           fast    1.18 ns     66 mA/ns    1.19 V       0.34
+IOPadOut30mA           typ     1.62 ns     32 mA/ns    0.58 V       0.69
+IOPadOut16mA (built)   fast    1.61 ns     35 mA/ns    0.64 V       0.63
+IOPadOut16mA (built)   typ     2.26 ns     17 mA/ns    0.30 V       1.35
 =====================  ======  ==========  ==========  ===========  =================
 
-At the fast corner the built pads need less than 0.34 nH of return
+At the fast corner the 30 mA pads need less than 0.34 nH of return
 inductance to keep the bounce under 0.4 V, the low output level of 3.3 V
-CMOS. One bond wire with its lead has more than that, so the package must
-share the return among several IOVSS paths (the other four I/O supply pairs
-and any exposed pad bond), or the upload pads must change to the 16 mA
-cell, which halves the bounce and changes the pad delay by less than 0.1 ns
-at 10 pF. This estimate does not close the point. It needs the package
-model, and it stays open in the review table (F3).
+CMOS. One bond wire with its lead has more than that, and the south edge has
+no room for another supply pair.
+
+Upload drive strength
+~~~~~~~~~~~~~~~~~~~~~
+
+The upload group therefore uses the kit's 16 mA output pad
+(``pad_output_16ma``) for all 18 pads, the forwarded clock included. This is
+the one change to the RTL after its freeze, and its reason is the noise
+estimate above. The 16 mA pad is 0.14 to 0.16 ns slower at the slow corner
+and under 0.08 ns slower at the others, but all 18 pads change together, so
+only the spread of the data pads' rise and fall delays about the clock pad's
+fall delay reaches the skew (``make pad-tables``, 10 pF, with the 5% derate
+of the constraints):
+
+======  ==============  ==============  ====================
+Corner  30 mA pads      16 mA pads      Left of 1.5 ns, 16 mA
+======  ==============  ==============  ====================
+slow    0.604 ns        0.636 ns        0.864 ns
+typ     0.586 ns        0.587 ns        0.913 ns
+fast    0.538 ns        0.511 ns        0.989 ns
+======  ==============  ==============  ====================
+
+The board samples on the rising edge 8 ns after the falling edge that moves
+the data. With the whole 1.5 ns of skew and half of the 16 mA pad's 10-90%
+edge (3.75 ns at the slow corner), the receiver keeps at least 4.85 ns of
+setup and 4.41 ns of hold at every corner. Sign-off times the pair at every
+corner against the 1.5 ns window itself (*Timing budgets*).
+
+The 16 mA pads halve the bounce, to 0.64 V per nH at the fast corner, so the
+return must stay under 0.63 nH. That is still less than one bond wire, so
+the package must share the return among several IOVSS paths (the other four
+I/O supply pairs and any exposed pad bond). The point stays open in the
+review table (F3) until the package model is known.
+
+
+Board load on the three-state pads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the pad's own pin (0.37 pF) and the bond pad's metal (0.02 pF), the
+required 10 pF board load is 10.39 pF at a channel pad or ``spi_miso``.
+Every cell of the kit that can drive a bus or a three-state output (the InOut
+and TriOut pads at 4, 16 and 30 mA) has delay and transition tables that end
+at 10 pF at all three corners, and a max_capacitance of at most 10.08 pF
+(``make pad-tables``). No other pad can serve these ports, so sign-off's
+capacitance check stays pending on them.
+
+Extrapolated linearly from the tables' 7 and 10 pF points, the built pads
+take at most 0.044 ns longer at 10.39 pF than at 10 pF (slow corner), 0.046 ns
+with the derate:
+
+===================================  ======  ============  ================
+Requirement                          Corner  As timed      At 10.39 pF
+===================================  ======  ============  ================
+reply loop within 56 ns              slow    0.048 ns      0.003 ns or more
+MISO within 25 ns of SCLK falling    slow    12.941 ns     12.894 ns
+===================================  ======  ============  ================
+
+The reply loop figure is the least that is left if the whole step were
+added again. The latency check already times the pad at 12.0 pF (the board,
+the pin and 1.64 pF of net from the layout's own extraction), and the timers
+extrapolate the tables in the same way.
 
 
 Power
