@@ -61,8 +61,10 @@ foreach {row first second} {IO_WEST 0 8 IO_EAST 16 24} {
   place_row $row [lmap bit {0 1 2 3 4 5 6 7} { pad_of "chan_io\[[expr {$first + $bit}]\]" }] $north_bits
   place_row $row [lmap bit {0 1 2 3 4 5 6 7} { pad_of "chan_io\[[expr {$second + $bit}]\]" }] $south_bits
 }
-place_row IO_WEST [supplies west] $band_slots
-place_row IO_EAST [supplies east] $band_slots
+# The core pair takes the two lower slots. Only the north edge has core pads above the band, and with
+# the pair higher up the core current of the south half ran up the pad ring's edges to it.
+place_row IO_WEST {u_pad_vdd_west u_pad_vss_west u_pad_iovdd_west u_pad_iovss_west} $band_slots
+place_row IO_EAST {u_pad_vdd_east u_pad_vss_east u_pad_iovdd_east u_pad_iovss_east} $band_slots
 
 # SOUTH
 # The upload pads form one cluster at the south channel, so that their routes from the upload
@@ -76,9 +78,11 @@ set first [expr {$centre - 80.0 * 9.5}]
 place_row IO_SOUTH $south [lmap index [lsearch -all $south *] { expr {$first + 80.0 * $index} }]
 
 # NORTH
-# Signal pads gather round core_clk at the centre, above the north channel. The supply pads spread
-# out along both sides in whole pairs, two core pairs and an I/O pair west, a core and an I/O pair east.
-set signals [lmap port {spi_sclk spi_cs_n spi_mosi spi_miso test_mode core_clk rst_n scan_en trig_in trig_out} { pad_of $port }]
+# Signal pads gather round core_clk at the centre, above the north channel. spi_sclk sits next to it,
+# since the SPI tree's root buffer stands in that channel too: from 400 um away the pad's own output
+# took its edge past the clock-path limit. The supply pads spread out along both sides in whole pairs,
+# two core pairs and an I/O pair west, a core and an I/O pair east.
+set signals [lmap port {test_mode spi_cs_n spi_mosi spi_miso spi_sclk core_clk rst_n scan_en trig_in trig_out} { pad_of $port }]
 place_row IO_NORTH $signals [lmap index [lsearch -all $signals *] { expr {$centre + 80.0 * ($index - 5)} }]
 set north [supplies north]
 set west_end [expr {$centre - 80.0 * 5 - 100.0}]

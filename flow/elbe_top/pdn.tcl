@@ -9,9 +9,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE RING AND GRID
 # TopMetal2 lines wider than 5 um keep 5 um apart (TM2.bR), so the ring pairs are spaced by 5 um.
+# The ring is not joined to the pads here. Stubs to every west and east pad cut the other net's
+# stripes back short of their ring legs, so the hook after the grid carries each stripe on to the
+# pad ring instead (pad_straps.tcl).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {5.0 5.0} \
-  -core_offsets {10.0 10.0} -connect_to_pads
+  -core_offsets {10.0 10.0}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
