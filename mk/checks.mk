@@ -8,14 +8,6 @@ check-floorplan:
 test-floorplan-cases:
 	python3 scripts/make_floorplan_cases.py --run
 
-# README PICTURE
-# Generated from the routed top; commit it with the run whose figures the README gives.
-.PHONY: picture
-
-picture:
-	mkdir -p doc/images
-	convert $(TOP)/routed.png -resize 480x -strip doc/images/elbe_top.png
-
 # SIGNAL LAYERS
 # The die's ports stand on the bond pads in TopMetal2, so only wiring is held to TopMetal1 here.
 .PHONY: check-signal-layers test-signal-layers
