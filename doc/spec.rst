@@ -998,37 +998,71 @@ SRAMs at once (about 63 mW of SRAM power at the slow corner and 97 mW at the
 fast), which the functional workload never does, so the drop is checked with
 MBIST activity as well as with the workload's.
 
-The IR check writes every macro in every cycle, and at the top each
-partition draws its own measured MBIST power (64.2 mW at the slow corner,
-beside 34.7 mW for the top's own cells). Every wire and via current is
-compared with the DC limit of its layer in the technology LEF. Results at
-the slow corner (run record *Sign-off from a clean checkout*):
+The IR check (``make power-grid``) writes every macro in every cycle with
+MBIST activity, and uses sign-off's power of the workload run for the
+workload case. At the top, every core supply pad is a source at its own
+cell, and the pad ring, the pad straps, the core ring, the stripes and their
+joins to the partitions' TopMetal1 pins are solved as one resistive network
+with the cells and partitions as loads. Each pad's current and each piece's
+current density are then the grid's own. Every wire and via is compared with
+the DC limit of its layer in the technology LEF, vias by the cut. Results on
+the layouts of run record *Closure of clock trees, grid and upload pads*:
 
-=========  ====  ==========  ===========  ======================================
-Level      Rail  Worst drop  Share limit  Worst current against its LEF limit
-=========  ====  ==========  ===========  ======================================
-partition  VDD   0.27%       1%           0.65 (Via4)
-partition  VSS   0.27%       1%           0.63 (Via4)
-top        VDD   1.17%       2%           0.56 (Via4)
-top        VSS   0.94%       2%           0.71 (TopVia1)
-=========  ====  ==========  ===========  ======================================
+=========  ====  ==============  ==============  ===========  ===========================
+Level      Rail  MBIST, slow     workload, typ   Share limit  Worst current against limit
+=========  ====  ==============  ==============  ===========  ===========================
+partition  VDD   0.36%           not solved      1%           0.20 (Metal1 rail)
+partition  VSS   0.29%           not solved      1%           0.21 (Metal1 rail)
+top        VDD   1.59%           0.83%           2%           0.23 (Metal1 rail, MBIST)
+top        VSS   1.41%           0.71%           2%
+=========  ====  ==============  ==============  ===========  ===========================
 
-The two levels add up to at most 1.44%, under the 3% limit. With the
-workload's activity, sign-off gives the top 1.87% (VDD) and 1.85% (VSS) and
-the partition 0.07%. Currents inside the SRAMs and pad cells are left to
-the kit, which states no current limit for a supply pad.
+The two levels add up to at most 1.95%, under the 3% limit. The own check
+solves the partition with MBIST activity only, the heavier case. Sign-off
+gives each level's workload drop from its own model. Currents inside the
+SRAMs and pad cells are left to the kit, which states no current limit for a
+supply pad.
 
-The ring reaches the east and west pads along its TopMetal2 stripes. The
-north edge holds three pairs of supply pads, which the grid at first joined
-only through the pad ring's own rails. A hook after the grid
-(``flow/elbe_top/pad_straps.tcl``) adds three 15 um straps to each of them:
-TopMetal2 from the outer VDD ring to a VDD pad's TopMetal2 rail, and
+Supply pads and straps
+----------------------
+
+The west and east core supply pairs stand in the two lower band slots
+(1,100 and 1,517 um), and the I/O pairs above them. The north edge has three
+core pairs, so the pairs at the sides serve the south half. With the core
+pair in the upper slots the south half's current ran up the pad ring's edges,
+and the top's MBIST drop was 3.39% on VDD.
+
+Every TopMetal2 stripe runs on past its ring leg onto the pad ring's
+TopMetal1 rail of its net at its own 5 um width, with a TopVia2 array on the
+rail (``flow/elbe_top/pad_straps.tcl``). A VDD stripe that meets the VDD pad
+ends on the pad's TopMetal2 rail without vias, because the pad's own TopVia2
+arrays lie under it. The grid generator does not join the ring to the pads:
+its stubs at every pad cut the other net's stripes back short of their ring
+legs, and only 9 of 45 VDD stripes reached theirs.
+
+The north edge holds three pairs of supply pads, each joined by three 15 um
+straps: TopMetal2 from the outer VDD ring to a VDD pad's TopMetal2 rail, and
 TopMetal1 from the inner VSS ring, under the VDD ring, to a VSS pad's
 TopMetal1 rail. The kit wants slots in TopMetal1 and TopMetal2 lines wider
-than 30 um, hence three narrow straps. Our IR check takes the pad ring as
-ideal and gives each strap end to the nearest supply pad, which still puts
-about 210 mA of VDD on the west and east pads together and almost none on
-the middle north pair.
+than 30 um, hence three narrow straps.
+
+With MBIST activity the pads carry:
+
+=====================  ==========  ==========
+Pad pair               VDD         VSS
+=====================  ==========  ==========
+west                   88.3 mA     100.3 mA
+east                   90.0 mA     101.6 mA
+north, west            45.2 mA     34.5 mA
+north, middle          6.2 mA      0.8 mA
+north, east            36.0 mA     28.6 mA
+=====================  ==========  ==========
+
+The middle north pair carries little, because the north ring joins the core
+only at its corners and one TopMetal1 stripe. Jumpers from the partitions'
+pin ends to the ring would share the north pads' current better. They were
+not built, since the drop is within its share.
+
 
 Verification
 ============
@@ -1078,23 +1112,28 @@ Five survivors remain:
   6 to 15.
 
 Our own checks cover what the sign-off command does not measure. ``make
-signoff`` rebuilds both levels to the die GDS, runs sign-off on the
-partition and then on the top, and runs every check below. It fails if any
-of them does.
+signoff`` rebuilds both levels to the die GDS and the hand-off views, runs
+sign-off on the partition and then on the top, and runs every check below.
+It fails if any of them does. Each check has a ``test-`` target that shows it
+failing on a bad input.
 
-============================  ==========================  =============================================
-Check                         Command                     Result
-============================  ==========================  =============================================
-floorplan, utilization, scan  ``make check-floorplan``    passes (see *Floorplan* and *Scan*)
-scan shift simulation         ``make scan-shift-sim``     passes through all eight chains
-four-state simulation         ``make xprop-sim``          passes, no control output unknown after reset
-flat timing, both levels      ``make flat-timing``        passes in every mode at both corners (*Timing budgets*)
-IR drop and grid currents     ``make power-grid``         passes (see *Power*)
-TopMetal2 spacing             ``make check-tm2-spacing``  passes (see *Power*)
-die GDS, seal ring and fill   ``make die-gds``            built (see *Die and pads*)
-density                       ``make check-density``      passes (see *Die and pads*)
-reply loop and trigger        ``make latency``            passes (see *Latencies*)
-============================  ==========================  =============================================
-
-The constraints set no slew limit on clock paths, so there is no check of
-our own for clock slew.
+==============================  ============================  ================================================
+Check                           Command                       Result
+==============================  ============================  ================================================
+floorplan, utilization, scan    ``make check-floorplan``      passes (see *Floorplan* and *Scan*)
+scan shift, routed netlists     ``make scan-shift-sim``       passes through all eight chains
+MBIST, routed netlists          ``make mbist-gate-sim``       passes in 10,282 cycles, stuck bits in channel
+                                                              5's ring and staging buffer 1 report exactly
+                                                              their flags (``test-mbist-gate-sim``)
+four-state simulation           ``make xprop-sim``            passes, no control output unknown after reset
+SPI multicycle pairs            ``make test-spi-multicycle``  each check fails on its broken RTL copy
+flat timing, both levels        ``make flat-timing``          passes in every mode at both corners (*Timing budgets*)
+clock trees, both levels        ``make clock-tree``           passes in every mode and corner (*Skew*)
+IR drop and grid currents       ``make power-grid``           passes (see *Power*)
+pad tables at the board load    ``make pad-tables``           see *Board load on the three-state pads*
+TopMetal2 spacing               ``make check-tm2-spacing``    passes (see *Power*)
+die GDS, seal ring and fill     ``make die-gds``              built (see *Die and pads*)
+density                         ``make check-density``        passes (see *Die and pads*)
+reply loop and trigger          ``make latency``              passes (see *Latencies*)
+hand-off views                  ``make handoff``              built, with a manifest (*Integration notes*)
+==============================  ============================  ================================================
