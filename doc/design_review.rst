@@ -6,7 +6,7 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and who reported faults only with a failing case.
 Findings R1 to R10 were serious and M1 to M14 minor. The fixed plan was
 reviewed again, which gave S1 to S6. Faults that later work on the design
-found are listed as L1 to L9. The changed floorplan was reviewed in the same
+found are listed as L1 to L12. The changed floorplan was reviewed in the same
 way, which gave F1 to F3 (serious) and F4 to F9 (minor). Every fix below is
 part of the specification.
 
@@ -293,6 +293,33 @@ covers the case yet.
        staging buffers are full, pops follow the upload and take the eight
        rings in turn, which holds every channel in HDR-DDR at once.
      - ``backlog`` (drops come with their overflow records)
+   * - L10
+     - The top's tree balanced its flops to the partition views' clock tree
+       path, which ends at the late pad synchronizer stages. The top's flops
+       came 1.2 ns after the partitions' flops, 1.71 ns of skew across the
+       levels at the slow corner.
+     - serious
+     - The top's layout reads copies of the views whose path ends at the
+       middle of the partition's other flops. Skew across the levels 0.20 ns.
+     - clock tree check (``make clock-tree``)
+   * - L11
+     - The early SRAM clock taps added ``buf_8`` inputs to tree nets sized
+       before them. 28 clock pins reached 0.26 to 0.28 ns at the slow corner
+       against the 0.23 ns clock-path limit.
+     - minor
+     - The tapped net's driver goes up one size.
+     - clock tree check, sign-off electrical check
+   * - L12
+     - The IR check gave each strap end to the nearest supply pad. Solved
+       from the pads, the top's MBIST drop was 3.39% (VDD) and 3.95% (VSS)
+       of its 2% share: the core pads stood high on the west and east edges,
+       and the ring stubs to the pads cut 36 of 45 VDD stripes short of
+       their ring legs.
+     - serious
+     - Core pairs in the lower band slots, every stripe carried onto the pad
+       ring's rail. MBIST drop 1.59% and 1.41%.
+     - IR check (``make power-grid``), with a pad removed and a scaled
+       current in ``test-power-grid``
    * - F1
      - The top has no rows beside the channel pads, so its ``test_mode``
        gate on the pad enables lands in the band and adds 1.2 to 2.3 mm of
@@ -316,11 +343,14 @@ covers the case yet.
      - serious
      - Supply pads in the pad plan, in whole pairs per edge. The south I/O
        pair sits in the middle of the upload cluster, nine pads each side.
-       The switching noise of the upload outputs is estimated at 1.19 V per
-       nH of IOVSS return at the fast corner (specification, *Upload
-       switching noise*), which no single bond wire meets. It needs the
-       package model.
-     - open (estimate: ``make sso-estimate``)
+       The switching noise of the upload outputs was estimated at 1.19 V
+       per nH of IOVSS return at the fast corner with the 30 mA pads, which
+       no single bond wire meets. The upload group now uses the 16 mA pad
+       (0.64 V per nH), whose clock-to-data skew stays within 1.5 ns at
+       every corner (specification, *Upload drive strength*). 0.63 nH for
+       0.4 V is still less than one bond wire, so the return must be shared.
+       It needs the package model.
+     - open (estimate: ``make sso-estimate``, ``make pad-tables``)
    * - F4
      - The 1.0 ns boundary reserve counts 5% OCV on the 8 ns data path only,
        not on the unshared clock paths below the trunk split, and there is no
