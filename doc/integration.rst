@@ -97,9 +97,13 @@ Clocking
 
 ``clk`` enters the partition's own tree, which drives each SRAM clock pin
 about 0.5 ns ahead of the registers around it. The top's trunk starts in the
-central column of the band and is balanced against the partitions' insertion
-delay, with 0.35 ns of skew allowed between a top register and a partition
-register.
+central column of the band and is balanced against the middle of the
+partitions' flip-flop insertion delays, with 0.35 ns of skew allowed between
+a top register and a partition register. The timing views' own clock tree
+path ends at the late first stages of the pad synchronizers, so the top's
+tree is built against copies of the views whose path ends at the other flops
+(specification, *Skew*). An integrator who builds another top must do the
+same, or its registers come about 1.2 ns late.
 
 The mean ``core_clk`` arrival at the registers of the released layout, with
 the extracted wires of each level, is as follows. The partition's figure runs
@@ -212,7 +216,7 @@ Edge   Pads in order
 west   chan_io[8] to chan_io[15], VDD, VSS, IOVDD, IOVSS, chan_io[7] to chan_io[0]
 east   chan_io[24] to chan_io[31], VDD, VSS, IOVDD, IOVSS, chan_io[23] to chan_io[16]
 south  upload_data[0] to upload_data[7], upload_clk, IOVDD, IOVSS, upload_valid, upload_data[8] to upload_data[15]
-north  VDD, VSS, IOVDD, IOVSS, VDD, VSS, spi_sclk, spi_cs_n, spi_mosi, spi_miso, test_mode, core_clk, rst_n, scan_en, trig_in, trig_out, IOVDD, IOVSS, VDD, VSS
+north  VDD, VSS, IOVDD, IOVSS, VDD, VSS, test_mode, spi_cs_n, spi_mosi, spi_miso, spi_sclk, core_clk, rst_n, scan_en, trig_in, trig_out, IOVDD, IOVSS, VDD, VSS
 =====  ==================================================================================================
 
 Cell names are those of the kit's ``sg13g2_io`` library. The hand-off pad
@@ -225,7 +229,9 @@ to 13 ns that no board source has. The upload pads are
 clustered at the south plain channel and launched by one edge from one group
 of registers, each through its own pad driver, with the I/O supply pair in
 the middle of the cluster. The receiver samples on the rising edge of
-``upload_clk``, which leaves it 6.5 ns of setup and hold. The channel pads
+``upload_clk``. With the whole 1.5 ns of skew and the 16 mA pads' edges at
+10 pF, that leaves it at least 4.85 ns of setup and 4.41 ns of hold at every
+corner (specification, *Upload drive strength*). The channel pads
 carry their register-to-pad timing only for the reply loop, because the
 buses they serve are asynchronous to ``core_clk``.
 
@@ -233,7 +239,10 @@ The kit characterizes its bidirectional and three-state pads up to 10 pF.
 The 10 pF board load, the pad's own 0.37 pF pin and about 0.02 pF of bond
 pad metal come to 10.39 pF on each of the 32 channel pads and on
 ``spi_miso``, so sign-off's electrical check fails on these 33 pads. No such
-pad of the kit avoids this, and the board load is the requirement's.
+pad of the kit avoids this, and the board load is the requirement's. By the
+kit's tables extrapolated to that load the reply loop and MISO keep their
+margins (``make pad-tables``, specification *Board load on the three-state
+pads*).
 
 
 MBIST procedure
@@ -379,6 +388,6 @@ not committed.
 .. |pair_clock_slow| replace:: 1.736 ns
 .. |pair_clock_typ| replace:: 1.113 ns
 .. |pair_clock_fast| replace:: 0.769 ns
-.. |top_clock_slow| replace:: 2.964 ns
-.. |top_clock_typ| replace:: 1.863 ns
-.. |top_clock_fast| replace:: 1.243 ns
+.. |top_clock_slow| replace:: 2.733 ns
+.. |top_clock_typ| replace:: 1.693 ns
+.. |top_clock_fast| replace:: 1.107 ns
