@@ -21,3 +21,5 @@ simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
 # EQUIVALENCE
 # $(call prove_equal,FOLDER,TOP,NETLIST,SYNTHESIS STAGES,CLOCKS,DROPPED PORTS,BLACK BOXES,RTL FILES)
 prove_equal = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" $(8)
+# $(call prove_mutant,FOLDER,PATCH,TOP,SDC,CLOCKS,DROPPED PORTS,BLACK BOXES,RTL FILES)
+prove_mutant = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/mutant_proof.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" $(8)
