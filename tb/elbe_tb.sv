@@ -522,6 +522,13 @@ module elbe_tb;
       upload_low_seen = 1'b0;
     end
 
+  // Core edge that put the last second beat on the pins, taken at the falling core_clk edge after it.
+  longint      second_beat_edge = 0;
+
+  always @(negedge core_clk)
+    if (started && rst_n && upload_clk === 1'b0 && upload_first)
+      second_beat_edge = edge_count;
+
   // Waits until every expected record has been uploaded or the limit passes.
   task automatic wait_uploads(int limit);
     int waited;
@@ -2163,9 +2170,15 @@ module elbe_tb;
   // RESETS DURING AN UPLOAD
   // A software reset or MBIST start lands in each cycle of the four-cycle record while the backlog
   // drains. The uploaded stream must stay an exact prefix of each channel, so a cut or false record fails.
+
+  // The second beat stays on the pins for two cycles. The reset asserts two edges after it has gone
+  // and holds the core for 16 cycles, so the timestamp restarts 20 edges after the beat at the earliest.
+  localparam int BEAT_TO_ORIGIN = 20;
+
   task automatic reset_in_record(logic [31:0] control, int offset);
     logic [31:0] status;
     longint      write_edge;
+    longint      beat_edge;
     configure(0, PROTOCOL_I2C, 1'b0, 1'b0);
     configure(1, PROTOCOL_I2C, 1'b0, 1'b0);
     reg_write(REG_CONTROL, 32'h2);
@@ -2179,9 +2192,18 @@ module elbe_tb;
     reg_write(REG_CONTROL, control);
     write_edge = spi_last_edge;
     cycles(40);
-    if (control[0])
+    if (control[0]) begin
+      beat_edge = second_beat_edge;
       soft_reset_expected(write_edge);
-    else begin
+
+      // One record after the reset gives the exact timestamp origin.
+      configure(0, PROTOCOL_I2C, 1'b0, 1'b0);
+      start_stop_burst(0, 1);
+      wait_uploads(2000);
+      check(!model.origin_pending && model.origin >= beat_edge + BEAT_TO_ORIGIN,
+            $sformatf("software reset at offset %0d: timestamp origin %0d edges after the last second beat, at least %0d",
+                      offset, model.origin - beat_edge, BEAT_TO_ORIGIN));
+    end else begin
       model.reset_channels();
       for (int c = 0; c < 8; c++)
         board.restart(c);
