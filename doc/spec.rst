@@ -1092,24 +1092,68 @@ that a delayed answer and a prompt one of the same partition reach the merge
 queue back to back. That kills the mutant of the queue's tail (run record
 *Extra rules, merge queue and switching noise*).
 
-Five survivors remain:
+Five mutants survived the bench of the first full pass. Each survivor is a
+patch of a copy of the RTL (``tests/cases/mutants``) that changes
+exactly the instance that sign-off mutated. The mutated copy is synthesized with the layout's
+settings and compared with the unmutated RTL by the equivalence checker, with ``scan_en`` and
+``test_mode`` held at 0 as in the project's own equivalence runs. A change that is hidden only as
+a sequence is proved by a model checker instead, and a change that the pins can show gets a test.
 
-- top 17, ``second_shown`` stuck at 0 in the upload port. It only shortens
-  the upload busy flag, which delays a software reset or an MBIST hold by at
-  most four cycles; the reset still waits for the second beat, so nothing
-  changes at the pins within the specified bound.
-- top 20, read data taken on a write's acknowledge. The SPI port loads
-  answer data only in read frames, so a write's answer never reaches MISO.
-- partition 10, ``image_reading`` set by writes. The flag only counts
-  together with the image read's valid, which follows a read grant that sets
-  it anyway.
-- partition 17, the collar's reset inverted in test mode. In test mode the
-  SRAM enables are held low and the pads are off, so only the scan chains
-  could show it, and the RTL has none.
-- partition 97, entry 5 left out of the free-entry search. Valid entries
-  always form one block from entry 0, because they are freed all at once and
-  new ones take the lowest free entry, so a free entry 5 means free entries
-  6 to 15.
+=============  =========  ==========================================  ===========  ======================
+Mutant         Level      Change                                      Result       How
+=============  =========  ==========================================  ===========  ======================
+top 17         top        ``second_shown`` never set, so the upload   killed       testbench check
+                          busy flag falls when the second beat is
+                          loaded
+top 20         chip       partition 1 loads its read data on the      stays        argued, see below
+                          acknowledge of a write
+partition 10   partition  channel 1 sets ``image_reading`` on image   stays        argued, see below
+                          writes too
+partition 17   partition  the test-mode bypass of the reset           proved       equivalence checker,
+                          synchronizer takes ``rst_n`` inverted                    ``test_mode`` = 0
+partition 97   partition  channel 0 leaves entry 5 out of             proved       model checker (PDR)
+                          ``free_found``
+=============  =========  ==========================================  ===========  ======================
+
+``make mutant-proofs`` runs the two proofs and fails unless both pass. ``make test-mutant-proofs``
+runs the same checks on mutants that change the pins (partition mutant 7, whose trigger mark is
+stuck at 1, top mutant 0, which never arms the trigger, and the address table with entry 15 left
+out) and fails unless each is rejected.
+
+- Top 17 is not equivalent. The software reset must wait until the upload port has finished the
+  second beat, but the mutant starts it one edge after that beat is loaded, while it is still on the
+  pins, so the core reset asserts two cycles early. The pins show the same beats, and the bench
+  accepts any timestamp origin from 16 to 48 edges after the write. A check in the resets run kills
+  it: after each software reset in mid-record one record is captured, and its origin must lie at
+  least 20 edges after the edge that put the last second beat on the pins (two cycles of the beat,
+  two edges to assert the reset and 16 cycles of reset). The RTL gives 20 at all eight offsets, the
+  mutant 18 or 19. The equivalence checker ends without an answer (exit 2).
+- Top 20 changes a partition output, so it can only be hidden by the top. The write's data reaches
+  the register master's answer, but MISO loads answer data only in a read frame and only once that
+  read has been answered, which replaces it. No test at the pins can kill it. The equivalence
+  checker, with the partitions read as RTL, ends without an answer (exit 2, 420 s). A proof would
+  need a sequential check across ``spi_sclk`` and ``core_clk`` of the SPI port, the register master,
+  the port registers and the partition's register slave.
+- Partition 10 is not equivalent at the partition's pins. The checker finds a difference on
+  ``reg_rdata`` (exit 1) with a request in every cycle: a read valid clears the flag while a second
+  image read is still in flight, and a write grant in the same cycle keeps it set. The register
+  master keeps one access outstanding and starts the next only after the answer or its 32-cycle
+  timeout, so the chip never sends two image reads within three cycles and no test at the pins can
+  kill it. A proof would need a sequential check of the partition with that pacing assumed.
+- Partition 17 is equivalent only with ``test_mode`` low, which the testbench never raises (exit 0).
+  With ``test_mode`` free the checker finds a difference on ``bist_done`` (exit 1), because the
+  mutant holds every flop on the partition's synchronized reset in reset while ``rst_n`` is high.
+- Partition 97 changes the next state of the table's write index when only entry 5 is free. That
+  state cannot be reached, but the equivalence checker finds no relation between the registers that
+  rules it out (exit 2, also after 1178 s with ``rst_n`` named as the reset). The model checker
+  proves that the address table as written and the mutated table give the same read data for every
+  input sequence after one reset (PDR, 190 s). The proof covers the module, so it holds for every
+  instance. With entry 15 left out instead, it finds a difference about 100
+  cycles after the reset, because the table can hold exactly entries 0 to 14.
+
+Partition 17 cannot show at the chip's pins in the RTL either: in test mode
+the channel pads and ``spi_miso`` are off and the scan outputs are tied low,
+so only the stitched chains could show it. This is an argument, not a proof.
 
 Our own checks cover what the sign-off command does not measure. ``make
 signoff`` rebuilds both levels to the die GDS and the hand-off views, runs
