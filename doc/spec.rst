@@ -331,21 +331,22 @@ at the middle of the partition's other flops (``scripts/cts_view.py``, from
 builder uses that path, and the copies' timing arcs are the views' own.
 
 ``make clock-tree`` measures every tree flat across both levels in every mode
-and corner. On the layouts of *Routed results*:
+and corner. On the layouts of run record *Closure of clock trees, grid and
+upload pads* (from the ``core_clk`` pad):
 
 =================================  ============  ============  ============
 ``core_clk`` (late arrival)        slow          typical       fast
 =================================  ============  ============  ============
-partition flops                    2.80-3.03 ns  1.77-1.92 ns  1.22-1.32 ns
-top flops                          2.73-3.09 ns  1.74-1.97 ns  1.18-1.37 ns
-skew across both levels            0.37 ns       0.23 ns       0.19 ns
-worst clock pin slew               0.192 ns      0.129 ns      0.085 ns
+partition flops                    2.65-2.83 ns  1.71-1.83 ns  1.18-1.26 ns
+top flops                          2.64-2.81 ns  1.66-1.79 ns  1.11-1.18 ns
+skew across both levels            0.20 ns       0.17 ns       0.15 ns
+worst clock pin slew               0.210 ns      0.140 ns      0.093 ns
 =================================  ============  ============  ============
 
 Three offsets are built on purpose and are reported apart:
 
-- Every SRAM clock pin runs 0.56 to 0.92 ns ahead of the flops of its collar
-  at the slow corner (*Clocks and modes*). The tap is the highest tree net at
+- Every SRAM clock pin runs 0.56 to 0.92 ns ahead of the median flop of its
+  collar at the slow corner (*Clocks and modes*). The tap is the highest tree net at
   least 0.5 ns early, so the advance comes in steps of one tree stage.
 - The pad synchronizers' first stages run 1.2 ns late.
 - The SPI flops on the inverted branch run 0.9 ns after the others. The

@@ -76,7 +76,7 @@ Figure                                     first full pass         this record
 clock pins over 0.23 ns, slow (own check)  no limit set            0
 core_clk skew, both levels, slow           1.71 ns                 0.20 ns
 top flops' spread, slow                    0.31 ns                 0.18 ns
-top clock latency (sign-off, quick)        3.90 ns                 2.73 ns
+top clock latency (sign-off, quick)        3.90 ns                 2.67 ns
 partition setup / hold (quick)             +0.573 / +0.077 ns      +0.553 / +0.117 ns
 top setup / hold (quick)                   +0.238 / +0.121 ns      +0.411 / +0.124 ns
 flat timing, worst setup / hold            +0.189 / +0.077 ns      +0.380 / +0.120 ns
