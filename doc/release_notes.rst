@@ -1,0 +1,127 @@
+=============
+Release notes
+=============
+
+Release 1.0
+===========
+
+Release 1.0 of Elbe-BAE is commit ``2b84299``. It holds one hardened partition, ``channel_pair``,
+placed four times, and the top ``elbe_top`` with the pad ring, on a 3,000 x 3,452 um die in IHP
+SG13G2. Its layouts and figures come from ``make signoff`` in a clean clone, and its verdicts
+from ``signoff run --release`` on both levels of the same build (run record *Release 1.0*).
+
+================  ==========================================================================
+Level             Verdict
+================  ==========================================================================
+``channel_pair``  ``make signoff``: SIGNOFF PASS, 30 checks passed. Release run: SIGNOFF PASS,
+                  31 checks passed.
+``elbe_top``      ``make signoff``: SIGNOFF OPEN, 29 checks passed, open on the two rows of
+                  ``signoff/pending``. Release run: SIGNOFF FAIL, 30 passed,
+                  failed on the same two rows (routing, electrical).
+================  ==========================================================================
+
+Results
+-------
+
+=====================================  ======================  ==================================
+Target                                 Required                Measured
+=====================================  ======================  ==================================
+Core clock, slow corner                125 MHz, 0.25 ns unc.   met in func, mbist and shift at
+                                                               every corner (sign-off):
+                                                               partition setup +0.553 ns, hold
+                                                               +0.117 ns; top +0.411 ns,
+                                                               +0.124 ns
+Flat timing across both levels         closes in all modes     met in func, mbist and shift at
+                                                               both corners: worst setup
+                                                               +0.380 ns, hold +0.120 ns
+Clock pin edges                        0.23 ns, every corner   worst 0.210 ns (slow); sign-off's
+                                       (constraints)           typical bar of 150 ps: 91 and
+                                                               106 ps
+Clock skew across both levels          0.35 ns budget          0.20 ns (slow), 0.15 ns (fast)
+Size                                   about 118,000 cells     114,908 (26,713 a partition,
+                                                               8,056 top), COMPARATORS = 1
+SRAMs                                  18                      18 (16 in partitions, 2 staging)
+Upload rate, record waiting            one per 4 cycles        4.00
+Upload clock-to-data skew at 10 pF     within 1.5 ns           met at every corner (sign-off);
+                                                               0.636 ns from the 16 mA pad
+                                                               tables with derate
+MISO valid after SCLK falling          within 25 ns            met (sign-off), 12.9 ns to spare
+Reply loop                             at most 7 cycles        6 cycles, 55.835 ns of 56 with
+                                       (56 ns)                 pad timing
+Trigger latency                        at most 12 cycles       11 cycles; 80.978 ns of 96 from
+                                                               the last sample
+MBIST run                              under 40,000 cycles     10,282, in the bench and on the
+                                                               routed netlists
+Utilization                            66% both levels         partition 66.1%, top 64.6% placed
+Plain channels                         at most 40 um           39.68 um
+Scan chains                            8, within 5%            8 of 3,344 or 3,345 flops
+                                                               (0.03%), shift passes on the
+                                                               routed netlists
+Static IR drop                         3% per rail             workload (sign-off): top 0.68%,
+                                                               partition 0.05%; MBIST (own
+                                                               check from the pads): top 1.59%,
+                                                               partition 0.36%
+Grid currents                          within the LEF limits   worst 0.22 of the limit
+Antennas                               kit's rules             clean (sign-off); die: no marker
+                                                               with the strict deck
+TopMetal2 spacing (TM2.bR)             5 um beside wide lines  met, closest 5.000 um
+Die density                            kit's rules             met (Metal2 36.3%, GatPoly 16.3%)
+Router violations                      none                    0 at both levels
+DRC and LVS                            clean                   clean at both levels (sign-off,
+                                                               main rules)
+Power, workload, typical corner        none given              211.0 mW (42.2 mW a partition)
+Mutants, all and control               85% and 70%             partition 28 of 30, 19 of 20;
+                                                               top 29 of 30, 20 of 20
+Coverage                               90% lines and branches  partition 97.4% and 97.0%, top
+                                                               96.1% and 95.7%
+=====================================  ======================  ==================================
+
+Sign-off figures come from the release run and ``runs/signoff.csv``; the others from the own
+checks that ``make signoff`` ran on the same layouts.
+
+Open items
+----------
+
+- The 33 three-state pads see 10.39 pF, beyond every table of the kit (pending row). By the
+  tables extrapolated to that load the reply loop keeps at least 0.003 ns and MISO 12.89 ns.
+- Sign-off's routing check counts the 60 signal ports on the TopMetal2 bond pads as nets above
+  TopMetal1 (pending ``tool:`` row). ``make check-signal-layers`` finds no signal wire above
+  TopMetal1.
+- Upload switching noise is estimated at 0.64 V for each nH of IOVSS return (fast corner), and
+  needs the package model and a shared return.
+- Mutants top 20 and partition 10 survive, argued unobservable at the chip's pins.
+- The arbiter serves the even channel of each pair first while the staging buffers fill (review
+  table, L9).
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view into ``build/handoff`` from the final layouts, with
+``MANIFEST.csv`` giving each file's size, sha256 and the commit that built it:
+
+- the die GDS with seal ring and fill, and the partition GDS,
+- the partition LEF and its Liberty at the slow, typical and fast corners,
+- the final netlists of both levels, with the scan chains stitched,
+- SPEF of both levels for each corner,
+- the SDC of each mode (func, mbist, shift) at both levels,
+- the pad list with the board timing of each port.
+
+The partition's LEF and Liberty and the SDCs are also committed in ``views/``, and sign-off's
+rebuilt check proves them equal to the views that were just built. The use of each view, the
+partition budgets, the pad list and the MBIST and scan procedures are given in *Integration
+notes*.
+
+Rebuilding
+----------
+
+The build needs the tools listed in the README. From a clean clone::
+
+    ln -sfn /path/to/an/empty/folder build
+    make signoff SIGNOFF_ARGS=--record
+    signoff run signoff/channel_pair.toml --release --out build/release/channel_pair
+    signoff run signoff/elbe_top.toml --release --out build/release/elbe_top
+
+``make signoff`` builds the partition from synthesis through routing, its ECO stage and one
+timing view per corner, then the top and the die GDS, then the hand-off views, signs off both
+levels and runs the project's own checks. At eight threads the release build took about
+30 minutes for the layouts and views and 125 minutes for sign-off and the own checks. ``--record`` renews ``runs/signoff.csv``, which the release runs compare with.
