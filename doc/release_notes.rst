@@ -83,7 +83,7 @@ Open items
 ----------
 
 - The 33 three-state pads see 10.39 pF, beyond every table of the kit (pending row). By the
-  tables extrapolated to that load the reply loop keeps at least 0.003 ns and MISO 12.89 ns.
+  tables extrapolated to that load the reply loop keeps at least 0.120 ns and MISO 12.96 ns.
 - Sign-off's routing check counts the 60 signal ports on the TopMetal2 bond pads as nets above
   TopMetal1 (pending ``tool:`` row). ``make check-signal-layers`` finds no signal wire above
   TopMetal1.

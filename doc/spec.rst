@@ -113,18 +113,18 @@ pad:
 =======================================================  ======
 Step                                                     ns
 =======================================================  ======
-wait for the first capture, 8.0 ns plus the input time   7.703
+wait for the first capture, 8.0 ns plus the input time   7.213
 first capture to the pad output register (E0 - 1 to E4)  40.000
-core_clk at its pad to channel pad output valid, 10 pF   8.249
-total                                                    55.952
+core_clk at its pad to channel pad output valid, 10 pF   8.622
+total                                                    55.835
 =======================================================  ======
 
-The limit is 56 ns (7 cycles), so the margin is 0.048 ns (layouts of the run
-record *Shift reset budget and pad-side diodes*), which is thin: a trial that sped up the partition's pad outputs gained
-0.36 ns here but lengthened the top's clock tree. FILTER 1 takes one
+The limit is 56 ns (7 cycles), so the margin is 0.165 ns (layouts of run
+record *Release 1.0*), which is thin: a trial that sped up the partition's
+pad outputs gained 0.36 ns here but lengthened the top's clock tree. FILTER 1 takes one
 cycle less. What the loop depends on is the sum of the input and the output
 time, which must stay within 8.0 ns (56 ns less the 6 counted cycles). It is
-7.952 ns.
+7.835 ns.
 
 The plan took 2.5 ns of clock insertion for the capture flops, which the
 built trees do not give: ``core_clk`` reaches the partition clock pin about
@@ -543,23 +543,23 @@ upload window with pad nets, slow/fast  +0.46/+0.63 ns    +0.75/+1.19 ns
 ======================================  ================  ================
 
 Sign-off timing passes in all three modes at every corner at both levels.
-At the top the worst slacks are +0.238 ns of setup and +0.121 ns of hold
-(run record *Sign-off from a clean checkout*).
+At the top the worst slacks are +0.411 ns of setup and +0.124 ns of hold,
+in the partition +0.553 ns and +0.117 ns (run record *Release 1.0*).
 
 Flat timing links the routed partition, with its own parasitics, into the
 four instances of the routed top and times every mode at the slow and fast
 corners, with 5% OCV on data and clock paths alike. All six runs pass
-(layouts of the run record *Shift reset budget and pad-side diodes*):
+(layouts of run record *Release 1.0*):
 
 =====  ======  ===============================================  =========================================
 Mode   Corner  Worst setup                                      Worst hold
 =====  ======  ===============================================  =========================================
-func   slow    +0.189 ns, ``upload_data[1]``                    +0.190 ns, ring SRAM ``A_DIN``
-func   fast    +0.514 ns, ``upload_data[15]``                   +0.077 ns, ring SRAM ``A_DIN``
-mbist  slow    +0.189 ns                                        +0.190 ns
-mbist  fast    +0.514 ns                                        +0.077 ns
-shift  slow    +2.556 ns, ``rst_n`` to a ring collar's reset    +0.293 ns, scan link in a partition
-shift  fast    +5.292 ns                                        +0.099 ns, scan link in a partition
+func   slow    +0.380 ns, ``upload_data[11]``                   +0.362 ns, scan link in a partition
+func   fast    +0.628 ns, ``upload_data[11]``                   +0.120 ns, scan link in a partition
+mbist  slow    +0.380 ns                                        +0.362 ns
+mbist  fast    +0.628 ns                                        +0.120 ns
+shift  slow    +1.926 ns, ``rst_n`` to a ring collar's reset    +0.362 ns, scan link in a partition
+shift  fast    +5.011 ns                                        +0.120 ns, scan link in a partition
 =====  ======  ===============================================  =========================================
 
 In shift, ``rst_n`` has one 8 ns bound from its pad to every flop, split
@@ -968,8 +968,8 @@ with the derate:
 ===================================  ======  ============  ================
 Requirement                          Corner  As timed      At 10.39 pF
 ===================================  ======  ============  ================
-reply loop within 56 ns              slow    0.048 ns      0.003 ns or more
-MISO within 25 ns of SCLK falling    slow    12.941 ns     12.894 ns
+reply loop within 56 ns              slow    0.165 ns      0.120 ns or more
+MISO within 25 ns of SCLK falling    slow    13.009 ns     12.963 ns
 ===================================  ======  ============  ================
 
 The reply loop figure is the least that is left if the whole step were

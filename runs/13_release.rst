@@ -99,3 +99,9 @@ pad tables                  no three-state pad characterized at 10.39 pF; upload
 Not run or not checked: the kit's extra DRC rules, which sign-off leaves out above 10,000 cells
 (they ran on the partition GDS of the first full pass and found nothing of ours), a package model
 for the upload switching noise, and timing of the gate-level MBIST run (zero-delay simulation).
+
+After the release runs the specification's latency figures were renewed to the release layout
+(reply loop 55.835 ns, margin 0.165 ns). The pad-table check of the release build had read the
+loop from the specification before that, 55.952 ns, and so gave the capacitance row 0.003 ns of
+margin at 10.39 pF; run again on the same build with the renewed figures it gives 0.120 ns, and
+MISO 12.96 ns (``make pad-tables``). The pending row now carries those figures.
