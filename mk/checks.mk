@@ -1,8 +1,10 @@
 # FLOORPLAN AND SCAN
-# No prerequisites: a check never starts the layout flow, and a missing DEF fails it.
+# A check names the layout files it reads by their absolute paths, which no layout rule matches. It
+# never starts the layout flow, and a missing DEF stops it.
 .PHONY: check-floorplan test-floorplan-cases
 
-check-floorplan:
+check-floorplan: $(abspath $(PAIR)/placed.def $(TOP)/placed.def) flow/channel_pair/config.mk flow/elbe_top/config.mk \
+  signoff/pending scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --partition $(PAIR)/placed.def --top $(TOP)/placed.def
 
 test-floorplan-cases:
@@ -12,9 +14,9 @@ test-floorplan-cases:
 # The die's ports stand on the bond pads in TopMetal2, so only wiring is held to TopMetal1 here.
 .PHONY: check-signal-layers test-signal-layers
 
-check-signal-layers:
+check-signal-layers: $(abspath $(TOP)/final/elbe_top.def) scripts/check_signal_layers.py
 	python3 scripts/check_signal_layers.py $(TOP)/final/elbe_top.def --top-layer TopMetal1
 
-test-signal-layers:
+test-signal-layers: tests/cases/layers/above.def scripts/check_signal_layers.py
 	! python3 scripts/check_signal_layers.py tests/cases/layers/above.def --top-layer TopMetal1
 	python3 scripts/check_signal_layers.py tests/cases/layers/above.def --top-layer TopMetal2

@@ -13,6 +13,11 @@ CLOCK_PAIR_SDC_DIR ?= constraints/channel_pair
 CLOCK_MODES ?= func mbist shift
 CLOCK_CORNERS ?= slow typ fast
 
+# The layout files are named by their absolute paths, which no layout rule matches, so the check
+# reads them as they stand and never starts the flow.
+CLOCK_INPUTS = $(abspath $(CLOCK_TOP_NETLIST) $(CLOCK_TOP_SPEF) $(CLOCK_PAIR_NETLIST) $(CLOCK_PAIR_SPEF)) \
+  $(CLOCK_SDC_DIR)/elbe_top.sdc $(CLOCK_PAIR_SDC_DIR)/channel_pair.sdc scripts/clock_tree.tcl scripts/clock_tree.py
+
 # $(call clock_run,MODE,CORNER,TOP SDC,PARTITION SDC,OUTPUT STEM,OVERRIDES)
 clock_run = rm -f $(5).data; \
   CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=$(3) CLOCK_PAIR_SDC=$(4) CLOCK_DATA=$(5).data \
@@ -21,7 +26,7 @@ clock_run = rm -f $(5).data; \
   $(PNR_EXE) -threads 2 -no_init -exit -no_splash scripts/clock_tree.tcl > $(5).log 2>&1
 
 # A failing run does not stop the others. The report is written from all of them and fails after.
-clock-tree:
+clock-tree: $(CLOCK_INPUTS) $(foreach mode,$(CLOCK_MODES),$(CLOCK_SDC_DIR)/$(mode).sdc $(CLOCK_PAIR_SDC_DIR)/$(mode).sdc)
 	@mkdir -p $(CLOCKS)
 	@status=0; start=$$(date +%s); \
 	for mode in $(CLOCK_MODES); do \
@@ -44,7 +49,7 @@ CLOCK_TEST := $(CLOCKS)/test
 clock_test_sdc = printf 'source [file join [pwd] %s]\nset_max_transition %s -clock_path [all_clocks]\n' $(1) $(2) > $(3)
 clock_test_report = python3 scripts/clock_tree.py --report $(CLOCK_TEST)/$(1).txt $(CLOCK_TEST)/$(1)/func_slow.data > /dev/null
 
-test-clock-tree:
+test-clock-tree: $(CLOCK_INPUTS) $(CLOCK_SDC_DIR)/func.sdc $(CLOCK_PAIR_SDC_DIR)/func.sdc
 	@rm -rf $(CLOCK_TEST)
 	@mkdir -p $(CLOCK_TEST)/tight $(CLOCK_TEST)/missing $(CLOCK_TEST)/no_limit
 	$(call clock_test_sdc,$(CLOCK_SDC_DIR)/func.sdc,0.1,$(CLOCK_TEST)/tight.sdc)

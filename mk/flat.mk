@@ -13,6 +13,11 @@ FLAT_PAIR_SPEF ?= $(PAIR_RESULTS)/6_final.spef
 FLAT_MODES ?= func mbist shift
 FLAT_CORNERS ?= slow fast
 
+# The layout files are named by their absolute paths, which no layout rule matches, so the check
+# reads them as they stand and never starts the flow.
+FLAT_INPUTS = $(abspath $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PAIR_NETLIST) $(FLAT_PAIR_SPEF)) \
+  constraints/elbe_top/elbe_top.sdc scripts/flat_timing.tcl
+
 # $(call flat_run,MODE,CORNER,SDC,OUTPUT STEM,OVERRIDES)
 flat_run = rm -f $(4).row $(4).worst; \
   FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_ROW=$(4).row FLAT_WORST=$(4).worst \
@@ -26,7 +31,7 @@ flat-netlist-top:
 	  $(PNR_EXE) -no_init -exit -no_splash scripts/write_netlist.tcl > $(FLAT)/elbe_top_routed.log 2>&1
 
 # A failing run does not stop the others, so the table is always complete. The target fails afterwards.
-flat-timing:
+flat-timing: $(FLAT_INPUTS) $(FLAT_MODES:%=constraints/elbe_top/%.sdc)
 	@mkdir -p $(FLAT)
 	@echo "top $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)"
 	@echo "partition $(FLAT_PAIR_NETLIST) $(FLAT_PAIR_SPEF)"
@@ -56,7 +61,7 @@ flat-timing:
 # and on a functional period of 3 ns, each for that reason alone.
 FLAT_TEST := $(FLAT)/test
 
-test-flat-timing:
+test-flat-timing: $(FLAT_INPUTS) constraints/elbe_top/func.sdc
 	@mkdir -p $(FLAT_TEST)
 	! { $(call flat_run,func,slow,constraints/elbe_top/func.sdc,$(FLAT_TEST)/missing,FLAT_PAIR_SPEF=$(FLAT_TEST)/no_such.spef); }
 	grep -q "failed: missing input .*no_such.spef" $(FLAT_TEST)/missing.worst

@@ -5,11 +5,15 @@
 MBIST := build/mbist
 MBIST_FILES = $(SCAN)/elbe_top.v $(SCAN)/channel_pair.v $(SCAN_MODELS) tests/mbist/mbist_tb.sv
 
+# SCAN and SCAN_MODELS are set in mk/verify.mk, which is read after this file, so the file list is
+# expanded a second time when the prerequisites are needed.
+.SECONDEXPANSION:
+
 # $(call mbist_run,FOLDER,PLUSARGS)
 mbist_run = mkdir -p $(1) && printf '%s\n' $(MBIST_FILES) > $(1)/files.f \
   && $(call simulate,$(1)/files.f,mbist_tb,1) $(2) > $(1)/mbist.log 2>&1
 
-mbist-gate-sim: scan-netlists
+mbist-gate-sim: $$(MBIST_FILES)
 	$(call mbist_run,$(MBIST)/pass) || { grep -v warning $(MBIST)/pass/mbist.log | tail -20; false; }
 	grep "MBIST GATE PASS" $(MBIST)/pass/mbist.log
 
@@ -23,7 +27,7 @@ mbist_fault = $(call mbist_run,$(1),'+sram_stuck=$(2)' +sram_stuck_word=$(3) +sr
 
 # Each run must report its macro's flag alone and that macro as the first failure. The bench
 # without an expected flag must fail on the same fault.
-test-mbist-gate-sim: scan-netlists
+test-mbist-gate-sim: $$(MBIST_FILES)
 	$(call mbist_fault,$(MBIST)/ring,$(RING_FAULT),300,17,1,+expect_fail=9) || { grep -v warning $(MBIST)/ring/mbist.log | tail -20; false; }
 	grep "MBIST GATE FAULT CAUGHT: MBIST_FAIL 00000200, first failing macro 9," $(MBIST)/ring/mbist.log
 	$(call mbist_fault,$(MBIST)/staging,$(STAGING_FAULT),77,4,0,+expect_fail=17) || { grep -v warning $(MBIST)/staging/mbist.log | tail -20; false; }

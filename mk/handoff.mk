@@ -136,7 +136,10 @@ HANDOFF_TEST_RUN = $(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_TEST)/
   HANDOFF_TOP_DEF=$(HANDOFF_TEST)/in/elbe_top.def HANDOFF_TOP_FLOW_GDS=$(HANDOFF_TEST)/in/6_final.gds \
   HANDOFF_DIE_GDS=$(HANDOFF_TEST)/in/elbe_top.gds > $(HANDOFF_TEST)/$(1).log 2>&1
 
-test-handoff:
+# The stand-ins replace the partition's views and both levels' layouts. The partition's abstract LEF,
+# which the top's netlist reads, and the constraints are the real ones.
+test-handoff: scripts/handoff_manifest.py $(abspath $(PAIR)/abstract/channel_pair.lef) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),constraints/$(level)/$(mode).sdc) constraints/$(level)/$(level).sdc)
 	rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)/in
 	cd $(HANDOFF_TEST)/in && for file in channel_pair.lef channel_pair_slow.lib channel_pair_typ.lib channel_pair_fast.lib \
 	  channel_pair.gds channel_pair.def elbe_top.def 6_final.gds elbe_top.gds; do echo "stand-in" > $$file; done

@@ -7,9 +7,15 @@ PADS := build/pads
 PAD_LIBRARIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 PAD_CORNERS := sg13g2_io_slow_1p08V_3p0V_125C sg13g2_io_typ_1p2V_3p3V_25C sg13g2_io_fast_1p32V_3p6V_m40C
 PAD_SIGNOFF ?= build/signoff/elbe_top/timing/func
-PAD_LATENCY_LOG ?= build/latency/pads.log
+PAD_LATENCY_LOG ?= $(LATENCY)/pads.log
 
-pad-tables:
+# The latency log has its rule in mk/layout_checks.mk. No rule writes the sign-off reports: the
+# sign-off runs of make signoff must have left them, or the check stops.
+PAD_LIBRARY_FILES := $(PAD_CORNERS:%=$(PAD_LIBRARIES)/%.lib)
+PAD_SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+PAD_SIGNOFF_REPORTS = $(foreach corner,$(PAD_SIGNOFF_CORNERS),$(foreach report,setup hold max_capacitance,$(PAD_SIGNOFF)/$(corner)/$(report).rpt))
+
+pad-tables: $(PAD_LIBRARY_FILES) $(PAD_SIGNOFF_REPORTS) $(PAD_LATENCY_LOG) doc/spec.rst scripts/pad_tables.py scripts/sso_estimate.py
 	mkdir -p $(PADS)
 	python3 scripts/pad_tables.py --lib-dir $(PAD_LIBRARIES) --extrapolate --signoff $(PAD_SIGNOFF) \
 	  --latency-log $(PAD_LATENCY_LOG) | tee $(PADS)/pad_tables.txt; test $${PIPESTATUS[0]} -eq 0
@@ -19,7 +25,7 @@ pad-tables:
 # files must still pass, and must fail at 10.39 pF without --extrapolate or with no sign-off reports.
 PAD_TEST := $(PADS)/test
 
-test-pad-tables:
+test-pad-tables: $(PAD_LIBRARY_FILES) doc/spec.rst scripts/pad_tables.py
 	rm -rf $(PAD_TEST)
 	mkdir -p $(PAD_TEST)/renamed $(PAD_TEST)/short_table $(PAD_TEST)/cut_file $(PAD_TEST)/missing
 	for case in renamed short_table cut_file; do \

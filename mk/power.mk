@@ -1,5 +1,6 @@
 # POWER GRID WITH MBIST AND WORKLOAD ACTIVITY
-# No prerequisites: the check reads the layouts as they stand, and a missing one fails it.
+# The layout files are named by their absolute paths, which no layout rule matches, so the check
+# reads them as they stand and never starts the flow. A missing one stops it.
 .PHONY: power-grid test-power-grid
 
 POWER := build/power
@@ -8,6 +9,13 @@ POWER_PAIR_DB ?= $(PAIR_RESULTS)/6_final.odb
 POWER_TOP_DB ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb) $(TOP_RESULTS)/5_route.odb)
 # The top's workload case takes sign-off's power figures from its reports of both levels.
 POWER_SIGNOFF ?= build/signoff
+
+# No rule writes the sign-off reports: the sign-off runs of make signoff must have left them.
+POWER_INPUTS = $(abspath $(POWER_PAIR_DB) $(basename $(POWER_PAIR_DB)).spef $(POWER_TOP_DB) $(basename $(POWER_TOP_DB)).spef \
+  $(PAIR)/abstract/channel_pair_slow.lib) $(TECH_LEF) scripts/power_grid.tcl scripts/power_check.py constraints/elbe_top/func.sdc \
+  $(foreach level,channel_pair elbe_top,constraints/$(level)/$(level).sdc constraints/$(level)/mbist.sdc \
+  signoff/$(level).limits.toml $(POWER_SIGNOFF)/$(level)/report.json)
+
 POWER_SOLVE := OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) python3 scripts/power_check.py
 
 # $(call power_run,LEVEL,DATABASE,FOLDER,MORE SETTINGS)
@@ -40,7 +48,7 @@ power_top_check = $(POWER_SOLVE) --level elbe_top --out $(1) --pair-out $(2) --l
   --workload-pair $(POWER_SIGNOFF)/channel_pair/report.json $(4) | tee $(3); test $${PIPESTATUS[0]:-1} -eq 0
 
 # The top takes each partition's power and pin feeds from the partition's run, so the partition goes first.
-power-grid:
+power-grid: $(POWER_INPUTS)
 	@echo "partition $(POWER_PAIR_DB), top $(POWER_TOP_DB)"
 	@$(call power_run,channel_pair,$(POWER_PAIR_DB),$(POWER)/channel_pair,); pair=$$?; \
 	test -s $(POWER)/channel_pair/power.txt || exit 1; \
@@ -54,7 +62,7 @@ power-grid:
 # limit, a missing sign-off report must stop the check, and with the middle north VDD pad left out both
 # of its north neighbours must carry more than with it.
 TEST_TOP := $(POWER)/test_top
-test-power-grid:
+test-power-grid: $(POWER_INPUTS)
 	@! { $(call power_run,channel_pair,$(POWER_PAIR_DB),$(POWER)/scaled,POWER_SCALE=6); } > /dev/null
 	grep -q "MISS VDD drop" $(POWER)/scaled/power_grid.rpt
 	grep -q "POWER GRID FAIL channel_pair" $(POWER)/scaled/power_grid.rpt

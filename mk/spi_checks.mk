@@ -35,7 +35,11 @@ define spi_broken
 	@echo "$(1) caught"
 endef
 
-test-spi-multicycle:
+# CELL_VERILOG and SRAM_MODELS are set in mk/verify.mk, which is read after this file, so the bench
+# list is expanded a second time when the prerequisites are needed.
+.SECONDEXPANSION:
+
+test-spi-multicycle: $$(SPI_BENCH_FILES)
 	@mkdir -p $(addprefix $(SPI_CHECKS)/,real late_enable late_shift rising_shift late_host)
 	@printf '%s\n' $(SPI_BENCH_FILES) > $(SPI_CHECKS)/real/files.f
 	$(call simulate,$(SPI_CHECKS)/real/files.f,elbe_tb,1) +test=$(SPI_CHECK_TEST) > $(SPI_CHECKS)/real/bench.log 2>&1

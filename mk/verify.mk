@@ -28,14 +28,14 @@ SRAM_MODELS := tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v tb/models/RM_IHPSG13_
 XPROP := $(VERIFY)/xprop
 XPROP_FILES := $(PAIR_RTL) $(sort $(wildcard rtl/top/*.sv)) tools/pad_models.v $(CELL_VERILOG) $(SRAM_MODELS) tests/xprop/xprop_tb.sv
 
-xprop-sim:
+xprop-sim: $(XPROP_FILES)
 	@mkdir -p $(XPROP)
 	@printf '%s\n' $(XPROP_FILES) > $(XPROP)/files.f
 	$(call simulate,$(XPROP)/files.f,xprop_tb,1) > $(XPROP)/xprop.log 2>&1 || { grep -v warning $(XPROP)/xprop.log | head -20; false; }
 	grep "XPROP PASS" $(XPROP)/xprop.log
 
 # A copy of the upload port whose valid flop has lost its reset must fail.
-test-xprop:
+test-xprop: $(XPROP_FILES)
 	@mkdir -p $(XPROP)/unreset
 	sed '0,/valid_q <= 1.b0;/{//d}' rtl/top/upload_port.sv > $(XPROP)/unreset/upload_port.sv
 	! cmp -s rtl/top/upload_port.sv $(XPROP)/unreset/upload_port.sv
@@ -45,7 +45,9 @@ test-xprop:
 	@echo "unreset upload_valid caught"
 
 # SCAN SHIFT ON THE LAYOUT NETLISTS
-# Netlists come from the final DEF of each level, the layouts that sign-off reads.
+# Netlists come from the final DEF of each level, the layouts that sign-off reads. The DEFs and the
+# partition's abstract are named by their absolute paths, which no layout rule matches, so they are
+# read as they stand and a missing one stops the run.
 SCAN := $(VERIFY)/scan
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PAIR_SCAN_DEF := $(PAIR)/final/channel_pair.def
@@ -61,7 +63,11 @@ SCAN_MODELS := $(CELL_VERILOG) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog
 scan_run = mkdir -p $(2) && printf '%s\n' $(SCAN)/scan_plan.sv $(SCAN)/elbe_top.v $(1) $(SCAN_MODELS) tests/scan/scan_tb.sv > $(2)/files.f \
   && $(call simulate,$(2)/files.f,scan_tb,1) > $(2)/scan.log 2>&1
 
-scan-netlists:
+# The MBIST runs of mk/gatesim.mk read the same netlists.
+SCAN_OUTPUTS := $(addprefix $(SCAN)/,channel_pair.v elbe_top.v scan_plan.sv channel_pair_swapped.v chains.txt)
+
+$(SCAN_OUTPUTS) &: $(abspath $(PAIR_SCAN_DEF) $(TOP_SCAN_DEF) $(PAIR_NETLIST_LEFS) $(TOP_NETLIST_LEFS)) \
+  scripts/write_netlist.tcl scripts/scan_chains.py
 	@mkdir -p $(SCAN)
 	@for def in $(PAIR_SCAN_DEF) $(TOP_SCAN_DEF); do test -f $$def || { echo "missing $$def"; exit 1; }; done
 	@echo "partition $(PAIR_SCAN_DEF), top $(TOP_SCAN_DEF)"
@@ -72,12 +78,16 @@ scan-netlists:
 	python3 scripts/scan_chains.py --pair $(SCAN)/channel_pair.v --top $(SCAN)/elbe_top.v \
 	  --plan $(SCAN)/scan_plan.sv --swap $(SCAN)/channel_pair_swapped.v | tee $(SCAN)/chains.txt
 
-scan-shift-sim: scan-netlists
+scan-netlists: $(SCAN_OUTPUTS)
+
+SCAN_BENCH := $(SCAN)/scan_plan.sv $(SCAN)/elbe_top.v $(SCAN_MODELS) tests/scan/scan_tb.sv
+
+scan-shift-sim: $(SCAN_BENCH) $(SCAN)/channel_pair.v
 	$(call scan_run,$(SCAN)/channel_pair.v,$(SCAN)/good) || { grep -v warning $(SCAN)/good/scan.log | head -30; false; }
 	grep "SCAN SHIFT PASS" $(SCAN)/good/scan.log
 
 # Two partition flops at the same place in both chains take each other's scan input: the run must fail.
-test-scan-shift: scan-netlists
+test-scan-shift: $(SCAN_BENCH) $(SCAN)/channel_pair_swapped.v
 	! { $(call scan_run,$(SCAN)/channel_pair_swapped.v,$(SCAN)/swapped); }
 	grep -q "bits wrong" $(SCAN)/swapped/scan.log
 	@echo "swapped scan connections caught: $$(grep -o '[0-9]* of [0-9]* bits wrong' $(SCAN)/swapped/scan.log)"
