@@ -7,7 +7,7 @@ THREADS ?= 4
 
 include tools/tools.mk
 
-.PHONY: synth-pair synth-top place-pair place-top route-pair eco-pair route-top finish-top abstract-pair global-route-top equiv-pair equiv-top FORCE
+.PHONY: base-rtl synth-pair synth-top place-pair place-top route-pair eco-pair route-top finish-top abstract-pair global-route-top equiv-pair equiv-top FORCE
 FORCE:
 
 # SOURCES
@@ -15,6 +15,12 @@ COMMON_RTL := rtl/common/elbe_pkg.sv $(filter-out rtl/common/elbe_pkg.sv,$(sort 
 PAIR_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/channel/*.sv)) $(sort $(wildcard rtl/pair/*.sv))
 TOP_RTL := $(COMMON_RTL) rtl/pair/channel_pair.sv rtl/pair/bist_collar.sv $(sort $(wildcard rtl/top/*.sv))
 SCRIPTS := $(sort $(wildcard flow/common/*.tcl))
+
+# RELEASE BASE
+# Release 1.0's RTL: a copy of rtl/ with the source patches of later ECOs (eco/*.patch) reversed.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+BASE_RTL := build/base_rtl
+TOP_BASE_RTL := $(addprefix $(BASE_RTL)/,$(TOP_RTL))
 
 # CONTENT HASHES
 # A stage reruns when what it reads changes, not when a file is touched: each .hash file holds the
@@ -38,6 +44,20 @@ define stage_timing
 	$(1) run RUN_SCRIPT=$(ROOT)/flow/common/stage_timing.tcl RUN_LOG_NAME_STEM=$(2)_timing \
 	  STAGE_NAME=$(2) STAGE_SDC=$(ROOT)/$(3) STAGE_PARASITICS=$(4) > $(5) 2>&1
 endef
+
+$(BASE_RTL)/source.hash: FORCE
+	$(call content_hash,$(TOP_RTL) $(ECO_PATCHES),)
+
+# Patches are reversed last first. A patch that does not reverse cleanly stops the build.
+$(BASE_RTL)/stamp: $(BASE_RTL)/source.hash
+	rm -rf $(BASE_RTL)/rtl
+	mkdir -p $(BASE_RTL)
+	cp -r rtl $(BASE_RTL)/rtl
+	for patch in $(shell echo $(ECO_PATCHES) | tr ' ' '\n' | tac); do \
+	  patch -R -p1 --no-backup-if-mismatch -d $(BASE_RTL) < $$patch || exit 1; done
+	touch $@
+
+base-rtl: $(BASE_RTL)/stamp
 
 # CHANNEL PAIR
 PAIR := build/channel_pair

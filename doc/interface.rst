@@ -517,14 +517,17 @@ takes the next beat as its low half, and it restarts this framing after
 ``rst_n``. ``upload_clk`` runs continuously once the core has left reset
 after ``rst_n``, also through a software core reset and an MBIST run.
 
-Records of one channel leave in ring order. The arbiter serves the eight
-rings in round robin and writes the channel index into bits 31:29. Its
-search skips a channel whose partition has two pops outstanding or popped
-within the last four cycles. While the staging buffers fill and every ring
-holds records, the skip always falls on the odd channel of a pair, so the
-even channels are served first until their rings are empty or the staging
-buffers are full. From then on each pop follows an upload, and the eight
-rings are taken in turn. CONTROL
+Records of one channel leave in ring order. The arbiter takes the four
+partitions in turn and the two channels of each partition alternately, and
+writes the channel index into bits 31:29. A partition is skipped while it
+has two pops outstanding or popped within the last four cycles. When all
+eight rings hold records, the upload port carries channels 0, 2, 4, 6, 1, 3,
+5, 7 in turn, both while the staging buffers fill (one pop a cycle) and once
+they are full, when each pop follows an upload. Where a partition answers
+late because its rings are being written, its turn passes to the next
+partition and comes back within four pops. Release 1.0 served the even
+channel of each partition first while the staging buffers filled, and
+carried 0, 2, 4, 6 until those rings were empty. CONTROL
 bit 1 (upload hold) stops the port after the record in progress, and records
 collect in the staging buffers and the rings until it is cleared.
 

@@ -172,6 +172,31 @@ The upload port moves one record every four core cycles, 31.25 M records/s.
   START and STOP records come on top and are absorbed by the rings.
 - With the upload held, an HDR-DDR channel fills its ring in about 205 us.
 
+Upload arbitration
+------------------
+
+The arbiter takes the four partitions in turn and, within a partition, the
+two channels alternately. Each cycle it pops at most one ring. A partition
+can take a pop when it has fewer than two pops outstanding and its last pop
+was at least four cycles ago, and any pop needs a free staging entry. The
+partition writes its rings ahead of pop reads and answers in pop order, so
+during long runs of ring writes it can hold two pops outstanding for many
+cycles, and its rings then wait whatever the arbiter does.
+
+Fairness is therefore counted only over the cycles in which a ring could be
+served. A ring waits from the first cycle in which the arbiter sees it
+holding records (``rec_avail`` from the top's input register) and not
+blocked by its own last pop, until it is popped. Over its wait we count the
+pops of other rings issued in cycles in which its partition can take a pop
+and the staging buffers have space.
+
+Rule: no ring waits for more than 7 pops of other rings, counted so. Three
+pops can go to the other partitions before its own comes up, that pop can
+go to the other channel of its partition, and three more can follow.
+``make test-arbiter-fairness`` checks the rule for every ring, together
+with the order of each channel's records, and fails on the arbiter of
+release 1.0.
+
 
 Top units
 =========
@@ -188,8 +213,9 @@ Top units
 - Trigger sequencer. Eight stages over the comparator hits and ``trig_in``.
   The last stage drives ``trig_out`` and sends a trigger mark to every
   channel.
-- Upload arbiter. Round robin over the eight rings, two pops outstanding per
-  partition issued at least 4 cycles apart. It fills the channel field and
+- Upload arbiter. Round robin over the four partitions and alternately over
+  the two channels of each, two pops outstanding per partition issued at
+  least 4 cycles apart. It fills the channel field and
   writes the staging buffers.
 - Staging buffers. Two 256x32 SRAMs used as a ping-pong buffer in front of
   the upload port.
