@@ -947,9 +947,9 @@ Upload drive strength
 ~~~~~~~~~~~~~~~~~~~~~
 
 The upload group therefore uses the kit's 16 mA output pad
-(``pad_output_16ma``) for all 18 pads, the forwarded clock included. This is
-the one change to the RTL after its freeze, and its reason is the noise
-estimate above. The 16 mA pad is 0.14 to 0.16 ns slower at the slow corner
+(``pad_output_16ma``) for all 18 pads, the forwarded clock included. This
+change came after the RTL freeze (see *RTL changes after the freeze*), and
+its reason is the noise estimate above. The 16 mA pad is 0.14 to 0.16 ns slower at the slow corner
 and under 0.08 ns slower at the others, but all 18 pads change together, so
 only the spread of the data pads' rise and fall delays about the clock pad's
 fall delay reaches the skew (``make pad-tables``, 10 pF, with the 5% derate
@@ -1208,3 +1208,24 @@ density                         ``make check-density``        passes (see *Die a
 reply loop and trigger          ``make latency``              passes (see *Latencies*)
 hand-off views                  ``make handoff``              built, with a manifest (*Integration notes*)
 ==============================  ============================  ================================================
+
+
+RTL changes after the freeze
+============================
+
+The RTL was frozen at ``5bc61f2``. Each later change has a reason from a
+report or a test, and the top's layout was redone or patched for it.
+
+=========  ===================================  ==========================================  ===================
+Release    Change                               Reason                                      Layout
+=========  ===================================  ==========================================  ===================
+1.0        top reset bypasses as mux cells      sign-off's crossing check                   top laid out again
+1.0        upload pads on the 16 mA cell        upload switching noise (*Edge rates*)       top laid out again
+1.1        upload arbiter order                 review finding L9 and the failing           ECO on the routed
+                                                ``make test-arbiter-fairness``              top of release 1.0
+                                                (*Upload arbitration*)
+=========  ===================================  ==========================================  ===================
+
+The 1.1 change is kept as a patch under ``eco/``. The base of the ECO is
+built from a copy of the RTL with that patch reversed, which is the RTL of
+release 1.0.
