@@ -7,7 +7,7 @@ THREADS ?= 4
 
 include tools/tools.mk
 
-.PHONY: base-rtl synth-pair synth-top place-pair place-top route-pair eco-pair route-top finish-top abstract-pair global-route-top equiv-pair equiv-top FORCE
+.PHONY: base-rtl base-top synth-pair synth-top place-pair place-top route-pair eco-pair route-top finish-top abstract-pair global-route-top equiv-pair equiv-top FORCE
 FORCE:
 
 # SOURCES
@@ -17,7 +17,8 @@ TOP_RTL := $(COMMON_RTL) rtl/pair/channel_pair.sv rtl/pair/bist_collar.sv $(sort
 SCRIPTS := $(sort $(wildcard flow/common/*.tcl))
 
 # RELEASE BASE
-# Release 1.0's RTL: a copy of rtl/ with the source patches of later ECOs (eco/*.patch) reversed.
+# The top of this release is an ECO on the routed top of release 1.0. Its layout is built from a copy
+# of rtl/ with the ECO's source patches (eco/*.patch) reversed, which is the RTL of release 1.0.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 BASE_RTL := build/base_rtl
 TOP_BASE_RTL := $(addprefix $(BASE_RTL)/,$(TOP_RTL))
@@ -44,20 +45,6 @@ define stage_timing
 	$(1) run RUN_SCRIPT=$(ROOT)/flow/common/stage_timing.tcl RUN_LOG_NAME_STEM=$(2)_timing \
 	  STAGE_NAME=$(2) STAGE_SDC=$(ROOT)/$(3) STAGE_PARASITICS=$(4) > $(5) 2>&1
 endef
-
-$(BASE_RTL)/source.hash: FORCE
-	$(call content_hash,$(TOP_RTL) $(ECO_PATCHES),)
-
-# Patches are reversed last first. A patch that does not reverse cleanly stops the build.
-$(BASE_RTL)/stamp: $(BASE_RTL)/source.hash
-	rm -rf $(BASE_RTL)/rtl
-	mkdir -p $(BASE_RTL)
-	cp -r rtl $(BASE_RTL)/rtl
-	for patch in $(shell echo $(ECO_PATCHES) | tr ' ' '\n' | tac); do \
-	  patch -R -p1 --no-backup-if-mismatch -d $(BASE_RTL) < $$patch || exit 1; done
-	touch $@
-
-base-rtl: $(BASE_RTL)/stamp
 
 # CHANNEL PAIR
 PAIR := build/channel_pair
@@ -149,16 +136,33 @@ $(PAIR)/abstract.stamp: $(PAIR)/eco.def
 abstract-pair: $(PAIR)/abstract.stamp
 
 # ELBE TOP
+# The release 1.0 base goes through the stock stages in the flow variant base; the ECO stage
+# (mk/eco.mk) writes the final layout in the variant eco, which every later check reads.
 TOP := build/elbe_top
-TOP_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/base
+TOP_BASE_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/base
+TOP_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/eco
 TOP_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/elbe_top/config.mk \
   WORK_HOME=$(ROOT)/$(TOP) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) PAIR_VIEWS=$(ROOT)/$(PAIR)/abstract PAIR_GDS=$(ROOT)/$(PAIR)/final/channel_pair.gds
 
-$(TOP)/synth.hash: FORCE
-	$(call content_hash,$(TOP_RTL) constraints/elbe_top/*.sdc tools/synth.tcl,)
+$(BASE_RTL)/source.hash: FORCE
+	$(call content_hash,$(TOP_RTL) $(ECO_PATCHES),)
+
+# Patches are reversed last first. A patch that does not reverse cleanly stops the build.
+$(BASE_RTL)/stamp: $(BASE_RTL)/source.hash
+	rm -rf $(BASE_RTL)/rtl
+	mkdir -p $(BASE_RTL)
+	cp -r rtl $(BASE_RTL)/rtl
+	for patch in $(shell echo $(ECO_PATCHES) | tr ' ' '\n' | tac); do \
+	  patch -R -p1 --no-backup-if-mismatch -d $(BASE_RTL) < $$patch || exit 1; done
+	touch $@
+
+base-rtl: $(BASE_RTL)/stamp
+
+$(TOP)/synth.hash: $(BASE_RTL)/stamp FORCE
+	$(call content_hash,$(TOP_BASE_RTL) constraints/elbe_top/*.sdc tools/synth.tcl,)
 
 $(TOP)/synth.v: $(TOP)/synth.hash
-	$(call synthesize,elbe_top,$(TOP),constraints/elbe_top/flow.sdc,$(TOP_RTL) blackbox=channel_pair)
+	$(call synthesize,elbe_top,$(TOP),constraints/elbe_top/flow.sdc,$(TOP_BASE_RTL) blackbox=channel_pair)
 	tclsh flow/common/cell_counts.tcl $@ > $(TOP)/cells_by_unit.txt
 
 synth-top: $(TOP)/synth.v
@@ -167,53 +171,52 @@ $(TOP)/floorplan.hash: $(TOP)/synth.v FORCE
 	$(call content_hash,$(TOP)/synth.v flow/elbe_top/* $(SCRIPTS) constraints/elbe_top/*.sdc $(wildcard $(PAIR)/abstract/channel_pair.lef $(PAIR)/abstract/channel_pair_*.lib $(PAIR)/abstract/cts/channel_pair_*.lib))
 
 $(TOP)/floorplan.def: $(TOP)/floorplan.hash
-	mkdir -p $(TOP_RESULTS)
-	cp $(TOP)/synth.v $(TOP_RESULTS)/1_2_yosys.v
-	echo "source $(ROOT)/constraints/elbe_top/flow.sdc" > $(TOP_RESULTS)/1_2_yosys.sdc
+	mkdir -p $(TOP_BASE_RESULTS)
+	cp $(TOP)/synth.v $(TOP_BASE_RESULTS)/1_2_yosys.v
+	echo "source $(ROOT)/constraints/elbe_top/flow.sdc" > $(TOP_BASE_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) do-1_synth do-floorplan
-	$(call export_stage,$(TOP_RESULTS)/2_floorplan.odb,$@,top)
+	$(call export_stage,$(TOP_BASE_RESULTS)/2_floorplan.odb,$@,top)
 
 $(TOP)/placed.def: $(TOP)/floorplan.def
 	$(TOP_ORFS) do-place do-3_6_place_repair_timing
-	$(call export_stage,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$@,top)
-	STAGE_DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb STAGE_SDC=constraints/elbe_top/func.sdc PAIR_LIB=$(PAIR)/abstract/channel_pair_slow.lib \
+	$(call export_stage,$(TOP_BASE_RESULTS)/3_6_place_repair_timing.odb,$@,top)
+	STAGE_DB=$(TOP_BASE_RESULTS)/3_6_place_repair_timing.odb STAGE_SDC=constraints/elbe_top/func.sdc PAIR_LIB=$(PAIR)/abstract/channel_pair_slow.lib \
 	  $(PNR_EXE) -no_init -exit -no_splash flow/common/report_timing.tcl > $(TOP)/placed_timing.rpt 2>&1
 
 place-top: $(TOP)/placed.def
 
 # Shift-mode hold is repaired on the tree's database, which the routing stages then read.
 $(TOP)/cts.def: $(TOP)/placed.def
-	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_BASE_RESULTS)/3_6_place_repair_timing.odb $(TOP_BASE_RESULTS)/3_place.odb
 	$(TOP_ORFS) do-cts
-	rm -f $(TOP_RESULTS)/4_2_shift_hold.odb
+	rm -f $(TOP_BASE_RESULTS)/4_2_shift_hold.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/elbe_top/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
-	test -f $(TOP_RESULTS)/4_2_shift_hold.odb
-	cp $(TOP_RESULTS)/4_2_shift_hold.odb $(TOP_RESULTS)/4_cts.odb
-	$(call export_stage,$(TOP_RESULTS)/4_cts.odb,$@,top)
+	test -f $(TOP_BASE_RESULTS)/4_2_shift_hold.odb
+	cp $(TOP_BASE_RESULTS)/4_2_shift_hold.odb $(TOP_BASE_RESULTS)/4_cts.odb
+	$(call export_stage,$(TOP_BASE_RESULTS)/4_cts.odb,$@,top)
 
 $(TOP)/global_route.def: $(TOP)/cts.def
 	$(TOP_ORFS) do-5_1_grt
-	$(call export_stage,$(TOP_RESULTS)/5_1_grt.odb,$@,top)
+	$(call export_stage,$(TOP_BASE_RESULTS)/5_1_grt.odb,$@,top)
 	$(call stage_timing,$(TOP_ORFS),5_1_grt,constraints/elbe_top/func.sdc,global_routing,$(TOP)/global_route_timing.rpt)
 
 global-route-top: $(TOP)/global_route.def
 
 $(TOP)/routed.def: $(TOP)/cts.def
 	$(TOP_ORFS) do-route
-	$(call export_stage,$(TOP_RESULTS)/5_route.odb,$@,top)
+	$(call export_stage,$(TOP_BASE_RESULTS)/5_route.odb,$@,top)
 	$(call stage_timing,$(TOP_ORFS),5_route,constraints/elbe_top/func.sdc,extracted,$(TOP)/routed_timing.rpt)
 
 route-top: $(TOP)/routed.def
 
-# The flow's last stage and its GDS, merged with the SRAMs, pads and partitions. The seal ring and
-# fill are added to that GDS by the die-gds step.
-$(TOP)/finish.stamp: $(TOP)/routed.def
+# The base's last stage and its GDS, merged with the SRAMs, pads and partitions: release 1.0's top.
+$(TOP)/base.stamp: $(TOP)/routed.def
 	$(TOP_ORFS) do-finish do-gds
-	mkdir -p $(TOP)/final
-	cp $(TOP_RESULTS)/6_final.def $(TOP)/final/elbe_top.def
+	mkdir -p $(TOP)/base
+	cp $(TOP_BASE_RESULTS)/6_final.def $(TOP)/base/elbe_top.def
 	touch $@
 
-finish-top: $(TOP)/finish.stamp
+base-top: $(TOP)/base.stamp
 
 # EQUIVALENCE
 # The last netlist of each level against its RTL: the routed one once it exists, else the synthesized.

@@ -1031,7 +1031,7 @@ def reaches(level, net, target, gates=TAIL_GATES, limit=24):
     return False
 
 
-def drives(level, net, target, limit=6):
+def drives(level, net, target, limit=16):
     """True if the net is driven from the target instance through at most limit buffers or inverters."""
     design = level.design
     for _ in range(limit):
@@ -1052,9 +1052,8 @@ def drives(level, net, target, limit=6):
     return False
 
 
-def check_top_scan(report, level, pairs, partition_lengths, ports):
+def check_top_scan(report, level, pairs, partition_lengths, ports, key="top"):
     design = level.design
-    key = "top"
     problems = []
     lengths = []
     shifts = []
@@ -1117,6 +1116,7 @@ def main():
     parser.add_argument("--top", help="placed DEF of elbe_top")
     parser.add_argument("--partition-config", default="flow/channel_pair/config.mk")
     parser.add_argument("--top-config", default="flow/elbe_top/config.mk")
+    parser.add_argument("--top-final", help="final DEF of elbe_top, whose scan chains are checked again")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -1148,6 +1148,20 @@ def main():
             check_top(report, top, partition, lengths)
         except CheckError as error:
             report.broken("top", "input", error)
+
+    # The final layout has hold buffers and, after an ECO, added and removed flops in its chains.
+    if args.top and args.top_final:
+        try:
+            final = Level(Design(args.top_final), macros, read_config(args.top_config))
+            pairs = {}
+            for name in final.blocks():
+                if final.design.components[name][0] == partition.design.name:
+                    match = re.search(r"(\d+)", plain(name))
+                    if match:
+                        pairs[int(match.group(1))] = name
+            check_top_scan(report, final, pairs, lengths, None, key="top_final")
+        except CheckError as error:
+            report.broken("top_final", "input", error)
 
     levels = ["partition"] + (["top"] if args.top else [])
     for row in report.pending:

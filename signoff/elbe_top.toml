@@ -1,10 +1,13 @@
-include = "signoff/elbe_top.limits.toml"
+include = ["signoff/elbe_top.limits.toml", "signoff/elbe_top.frozen.toml"]
 design = "design.json"
 # The die is 10 mm2 with fill in its top cell: every tool gets three times its usual time.
 patience = 3
 
+# The layout is an ECO on the routed top of release 1.0, so the netlist it is compared with is the
+# synthesis of the current RTL, and the frozen check (signoff/elbe_top.frozen.toml) holds the rest
+# of the base's layout.
 [files]
-synth = "build/elbe_top/synth.v"
+synth = "build/elbe_top/eco/synth.v"
 def = "build/elbe_top/final/elbe_top.def"
 gds = "build/elbe_top/final/elbe_top.gds"
 
@@ -121,3 +124,8 @@ reason = "in test mode every asynchronous reset comes straight from rst_n, which
 [[rebuilt]]
 committed = "views/elbe_top_*.sdc"
 built = "build/handoff/elbe_top_*.sdc"
+
+# The frozen check's exceptions, which the ECO stage writes from what it changed.
+[[rebuilt]]
+committed = "signoff/elbe_top.frozen.toml"
+built = "build/elbe_top/eco/frozen.toml"

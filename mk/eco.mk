@@ -1,0 +1,77 @@
+# TOP ECO
+# Release 1.1 changes the upload arbiter on the routed top of release 1.0. The new RTL is synthesized
+# on its own, the registers whose next state differs from the base's routed netlist are found by an
+# equivalence run, and flow/eco/elbe_top.tcl brings their fan-in cones into the base database.
+.PHONY: synth-eco eco-diff eco-top finish-top
+
+ECO := $(TOP)/eco
+ECO_ORFS := $(TOP_ORFS) FLOW_VARIANT=eco
+ECO_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PAIR)/abstract/channel_pair_slow.lib
+
+$(ECO)/synth.hash: FORCE
+	$(call content_hash,$(TOP_RTL) constraints/elbe_top/*.sdc tools/synth.tcl,)
+
+$(ECO)/synth.v: $(ECO)/synth.hash
+	$(call synthesize,elbe_top,$(ECO),constraints/elbe_top/flow.sdc,$(TOP_RTL) blackbox=channel_pair)
+	tclsh flow/common/cell_counts.tcl $@ > $(ECO)/cells_by_unit.txt
+
+synth-eco: $(ECO)/synth.v
+
+# Registers are paired by name. Random states over both netlists show which ones differ, and the
+# equivalence run proves the rest equal with those cut out. A pass is what makes the list complete.
+$(ECO)/changed.txt: $(ECO)/synth.v $(TOP)/base.stamp tools/eco_diff.sh scripts/eco_registers.py
+	mkdir -p $(ECO)/cut
+	python3 scripts/eco_registers.py --liberty $(ECO_LIBS) --new $(ECO)/synth.v --base $(TOP_BASE_RESULTS)/6_final.v \
+	  --cut-new $(ECO)/cut/new.v --cut-base $(ECO)/cut/base.v > $@.new
+	$(call eco_diff,$(ECO)/diff,elbe_top,$(ECO)/cut/new.v,$(ECO)/cut/base.v,core_clk spi_sclk,channel_pair,$(TOP_RTL)) \
+	  > $(ECO)/diff.log 2>&1 || { cat $(ECO)/diff.log; exit 1; }
+	cat $(ECO)/diff.log
+	mv $@.new $@
+	grep -c '^changed' $@
+
+eco-diff: $(ECO)/changed.txt
+
+# PATCH
+# The cones in the new netlist of every register in that list, as Tcl lists for the ECO stage.
+$(ECO)/patch.tcl: $(ECO)/changed.txt scripts/eco_patch.py
+	python3 scripts/eco_patch.py --liberty $(ECO_LIBS) --new $(ECO)/synth.v --base $(TOP_BASE_RESULTS)/6_final.v \
+	  --registers $(ECO)/changed.txt > $@.new
+	mv $@.new $@
+	head -1 $@
+
+# ECO STAGE
+# From the base's final database, in the flow variant eco. Its database stands in as 6_1_fill.odb,
+# from which the flow's own final report and GDS stages run.
+# Leaves of the clock, reset and scan enable trees stay within the library's fanout limit of 8.
+# Fillers are taken out within 30 um and two rows of each new cell's first place, where the legalizer
+# puts it. Timing is repaired to 0.35 ns of setup and 0.1 ns of hold on the stage's own extraction.
+ECO_SETTINGS := ECO_MAX_FANOUT=8 ECO_WINDOW_X=30 ECO_WINDOW_Y=8 ECO_SETUP_MARGIN=0.35 ECO_HOLD_MARGIN=0.1
+
+$(ECO)/stage.hash: $(ECO)/patch.tcl $(TOP)/base.stamp FORCE
+	$(call content_hash,$(ECO)/patch.tcl flow/eco/* $(TOP_BASE_RESULTS)/6_final.odb $(TOP_BASE_RESULTS)/6_final.sdc,$(ECO_SETTINGS))
+
+$(ECO)/routed.def: $(ECO)/stage.hash
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BASE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_0_base.odb
+	cp $(TOP_BASE_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_0_base.sdc
+	rm -f $(TOP_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/elbe_top.tcl RUN_LOG_NAME_STEM=6_1_eco \
+	  ECO_PATCH=$(ROOT)/$(ECO)/patch.tcl ECO_RECORD=$(ROOT)/$(ECO)/record.txt $(ECO_SETTINGS)
+	test -f $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_BASE_RESULTS)/5_route.sdc $(TOP_BASE_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/
+	$(call export_stage,$(TOP_RESULTS)/6_1_fill.odb,$@,top)
+
+eco-top: $(ECO)/routed.def
+
+# FINISH
+# The frozen check's table follows the stage's record, and signoff/elbe_top.frozen.toml must equal it.
+$(TOP)/finish.stamp: $(ECO)/routed.def scripts/eco_frozen.py
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+	mkdir -p $(TOP)/final
+	cp $(TOP_RESULTS)/6_final.def $(TOP)/final/elbe_top.def
+	python3 scripts/eco_frozen.py $(ECO)/record.txt --start $(TOP)/base/elbe_top.def > $(ECO)/frozen.toml
+	touch $@
+
+finish-top: $(TOP)/finish.stamp
