@@ -220,15 +220,16 @@ base-top: $(TOP)/base.stamp
 
 # EQUIVALENCE
 # The last netlist of each level against its RTL: the routed one once it exists, else the synthesized.
+# The top's are those of the ECO, which the current RTL is synthesized for.
 # Scan ports are held off, and the partition's scan outputs, which the RTL ties low, are left out.
 PAIR_NETLIST = $(firstword $(wildcard $(PAIR_RESULTS)/6_final.v) $(PAIR)/synth.v)
-TOP_NETLIST = $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(TOP)/synth.v)
+TOP_NETLIST = $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(TOP)/eco/synth.v)
 
 equiv-pair:
 	$(call prove_equal,build/equiv/channel_pair,channel_pair,$(PAIR_NETLIST),$(PAIR)/stages,clk,scan_out,,$(PAIR_RTL))
 
 equiv-top:
-	$(call prove_equal,build/equiv/elbe_top,elbe_top,$(TOP_NETLIST),$(TOP)/stages,core_clk spi_sclk,,channel_pair,$(TOP_RTL))
+	$(call prove_equal,build/equiv/elbe_top,elbe_top,$(TOP_NETLIST),$(TOP)/eco/stages,core_clk spi_sclk,,channel_pair,$(TOP_RTL))
 
 # INTEGRATION
 # bench, signoff and ci are defined in the files under mk/.

@@ -4,10 +4,10 @@
 .PHONY: check-floorplan test-floorplan-cases
 
 # The floorplan is the base's placement, which the ECO keeps. The scan chains are checked again on
-# the final layout, with the ECO's flops in them.
-check-floorplan: $(abspath $(PAIR)/placed.def $(TOP)/placed.def $(TOP)/final/elbe_top.def) flow/channel_pair/config.mk \
+# the ECO stage's routed layout, with its flops in them.
+check-floorplan: $(abspath $(PAIR)/placed.def $(TOP)/placed.def $(TOP)/eco/routed.def) flow/channel_pair/config.mk \
   flow/elbe_top/config.mk signoff/pending scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py --partition $(PAIR)/placed.def --top $(TOP)/placed.def --top-final $(TOP)/final/elbe_top.def
+	python3 scripts/check_floorplan.py --partition $(PAIR)/placed.def --top $(TOP)/placed.def --top-final $(TOP)/eco/routed.def
 
 test-floorplan-cases:
 	python3 scripts/make_floorplan_cases.py --run

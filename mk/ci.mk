@@ -41,7 +41,8 @@ test-flow-check-grid:
 
 # CONTINUOUS INTEGRATION
 # The function checks of both levels and the layout run side by side (make -j 3 ci); equivalence,
-# the early checks and the floorplan checks follow the layout.
+# the early checks and the floorplan checks follow the layout. The layout runs through the top's
+# ECO stage, whose detailed routing is the last step here.
 CI := build/ci
 SIGNOFF ?= signoff
 CI_CORES ?= 4
@@ -57,6 +58,7 @@ ci-function-top:
 ci-flow:
 	$(MAKE) -j1 route-pair abstract-pair THREADS=8
 	$(MAKE) -j1 route-top THREADS=8
+	$(MAKE) -j1 eco-top THREADS=8
 	$(MAKE) -j1 check-flow-pair check-flow-top
 
 ci-equiv: ci-flow
@@ -67,4 +69,5 @@ ci-early: ci-equiv
 	$(SIGNOFF) run signoff/elbe_top.toml --early $(TOP)/placed.def -j 4 --out $(CI)/early-top
 
 ci-checks: ci-early
-	$(MAKE) -j1 check-floorplan test-floorplan-cases test-flow-check test-flow-check-grid
+	$(MAKE) -j1 check-floorplan test-floorplan-cases test-flow-check test-flow-check-grid test-arbiter-fairness \
+	  test-arbiter-fairness-base test-arbiter-fairness-checker test-eco-diff check-base test-check-base test-extra-rules

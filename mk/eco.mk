@@ -33,6 +33,17 @@ $(ECO)/changed.txt: $(ECO)/synth.v $(TOP)/base.stamp tools/eco_diff.sh scripts/e
 
 eco-diff: $(ECO)/changed.txt
 
+# With one changed register left in, the equivalence run must fail.
+.PHONY: test-eco-diff
+test-eco-diff: $(ECO)/changed.txt
+	mkdir -p $(ECO)/test_diff
+	python3 scripts/eco_registers.py --liberty $(ECO_LIBS) --new $(ECO)/synth.v --base $(TOP_BASE_RESULTS)/6_final.v \
+	  --cut-new $(ECO)/test_diff/new.v --cut-base $(ECO)/test_diff/base.v \
+	  --leave-uncut "$$(grep -m1 '^changed' $(ECO)/changed.txt | cut -d' ' -f2)" > $(ECO)/test_diff/changed.txt
+	! $(call eco_diff,$(ECO)/test_diff/run,elbe_top,$(ECO)/test_diff/new.v,$(ECO)/test_diff/base.v,core_clk spi_sclk,channel_pair,$(TOP_RTL)) \
+	  > $(ECO)/test_diff/run.log 2>&1
+	grep -H 'exit' $(ECO)/test_diff/run.log
+
 # PATCH
 # The cones in the new netlist of every register in that list, as Tcl lists for the ECO stage.
 $(ECO)/patch.tcl: $(ECO)/changed.txt scripts/eco_patch.py
@@ -75,3 +86,24 @@ $(TOP)/finish.stamp: $(ECO)/routed.def scripts/eco_frozen.py
 	touch $@
 
 finish-top: $(TOP)/finish.stamp
+
+# RELEASE 1.0 BASE
+# The base rebuilt from the reversed patch, and the partition, must be release 1.0's: databases,
+# DEFs, netlists and views byte for byte at 8 threads, the GDS with their dates zeroed.
+.PHONY: check-base test-check-base
+BASE_RECORD := eco/release_1.0.sha256
+BASE_FILES = $(shell awk '!/^\#/ && NF == 3 {print $$3}' $(BASE_RECORD))
+
+check-base: $(BASE_RECORD) scripts/check_release_base.py scripts/gds_digest.py $(abspath $(BASE_FILES))
+	python3 scripts/check_release_base.py $(BASE_RECORD)
+
+# One checksum changed and one file missing must both fail the check.
+test-check-base: $(BASE_RECORD) scripts/check_release_base.py
+	mkdir -p $(ECO)/test_base
+	sed '0,/^sha256  \([0-9a-f]\)/s//sha256  f\1/' $(BASE_RECORD) > $(ECO)/test_base/changed.sha256
+	! cmp -s $(BASE_RECORD) $(ECO)/test_base/changed.sha256
+	! python3 scripts/check_release_base.py $(ECO)/test_base/changed.sha256 > $(ECO)/test_base/changed.log
+	grep -q '^DIFF ' $(ECO)/test_base/changed.log
+	printf 'sha256  %064d  %s\n' 0 $(ECO)/test_base/no_such_file > $(ECO)/test_base/missing.sha256
+	! python3 scripts/check_release_base.py $(ECO)/test_base/missing.sha256 > $(ECO)/test_base/missing.log
+	grep -q '^DIFF .*no_such_file' $(ECO)/test_base/missing.log

@@ -301,6 +301,7 @@ def main():
     parser.add_argument("--hold", nargs="*", default=["scan_en", "test_mode"], help="inputs held at 0")
     parser.add_argument("--cut-new", help="write the new netlist with the changed registers cut")
     parser.add_argument("--cut-base", help="write the base netlist with the changed registers cut")
+    parser.add_argument("--leave-uncut", action="append", default=[], help="a changed register not to cut (tests)")
     args = parser.parse_args()
 
     try:
@@ -361,7 +362,11 @@ def main():
         print(f"pin {pin}")
 
     if args.cut_new and args.cut_base:
-        cut = {register: f"eco_cut_{index}" for index, register in enumerate(changed)}
+        unknown = [name for name in args.leave_uncut if name not in changed]
+        if unknown:
+            print(f"ECO REGISTERS ERROR: {unknown[0]} is not a changed register")
+            return 1
+        cut = {register: f"eco_cut_{index}" for index, register in enumerate(changed) if register not in args.leave_uncut}
         free_new = {register: f"eco_free_{index}" for index, register in enumerate(only_new)}
         free_base = {register: f"eco_free_{index + len(only_new)}" for index, register in enumerate(only_base)}
         ports = list(cut.values()) + list(free_new.values()) + list(free_base.values())
