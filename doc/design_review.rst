@@ -7,7 +7,8 @@ requirements and the plan, and who reported faults only with a failing case.
 Findings R1 to R10 were serious and M1 to M14 minor. The fixed plan was
 reviewed again, which gave S1 to S6. Faults that later work on the design
 found are listed as L1 to L12. The changed floorplan was reviewed in the same
-way, which gave F1 to F3 (serious) and F4 to F9 (minor). Every fix below is
+way, which gave F1 to F3 (serious) and F4 to F9 (minor). E1 to E5 are the
+points of the release 1.1 ECO. Every fix below is
 part of the specification.
 
 Bench runs are named by their ``test`` argument. "Open" means that no run
@@ -289,10 +290,12 @@ covers the case yet.
        it overflows only if it takes more records than it has free entries
        in that time.
      - minor
-     - Not fixed (RTL frozen). The interface notes state the order. Once the
-       staging buffers are full, pops follow the upload and take the eight
-       rings in turn, which holds every channel in HDR-DDR at once.
-     - ``backlog`` (drops come with their overflow records)
+     - Release 1.1: the arbiter takes the four partitions in turn and the
+       two channels of each alternately. No ring waits for more than 7 pops
+       of other rings, counted as E1 says (specification, *Upload
+       arbitration*). Applied as an ECO on the routed top of release 1.0.
+     - ``make test-arbiter-fairness``, which fails on release 1.0 (ring 7
+       waits 200 pops over 1,005 cycles); ``backlog``
    * - L10
      - The top's tree balanced its flops to the partition views' clock tree
        path, which ends at the late pad synchronizer stages. The top's flops
@@ -320,6 +323,58 @@ covers the case yet.
        ring's rail. MBIST drop 1.59% and 1.41%.
      - IR check (``make power-grid``), with a pad removed and a scaled
        current in ``test-power-grid``
+   * - E1
+     - A wait bound counted over all cycles cannot hold. A partition whose
+       rings are being written answers its pops late and holds two pops
+       outstanding, in the backlog case for 52 to 62 cycles, and its rings
+       wait whatever the arbiter does.
+     - serious
+     - The bound counts only pops issued while the waiting ring's partition
+       can take a pop and the staging buffers have space.
+     - ``make test-arbiter-fairness`` (backlog and fill cases), its mutants
+       of the new order logic (``test-arbiter-fairness-mutants``)
+   * - E2
+     - The grant reaches the pop registers of ``pair_port`` in the same
+       cycle, and the blocking, spacing and outstanding counts follow it. An
+       ECO of the arbiter's module alone would leave those registers on
+       their old cones.
+     - serious
+     - The ECO's registers come from an equivalence run over the whole top:
+       40 changed (8 pop, 16 blocking, 8 spacing and 8 outstanding), 6
+       added and 3 removed. The run proves every other register equal once
+       these are cut.
+     - ``make eco-diff``, ``test-eco-diff``, sign-off's equivalence of the
+       ECO netlist with the new synthesis
+   * - E3
+     - Removed flops leave gaps in their chains, and an added flop has none.
+       A removed flop's output can reach the next scan input through buffers
+       that also drive functional logic: the first ECO moved those buffers
+       to the scan path, the logic they fed then saw two values of one
+       register, and sign-off's equivalence failed on 10 registers.
+     - serious
+     - The next scan input moves to the removed flop's scan input, with an
+       inverter where the old path inverted. Buffers stay on the removed
+       output, which is tied low. Added flops go behind the nearest flop
+       that links straight into the next. Chains hold 3,344 to 3,346 flops.
+     - floorplan check of the routed ECO layout (``make check-floorplan``),
+       scan shift simulation of the final netlist, sign-off equivalence
+   * - E4
+     - An ECO on a base that differs from release 1.0 would not patch the
+       released layout.
+     - serious
+     - The base is built from a copy of the RTL with ``eco/*.patch``
+       reversed. Its databases, DEFs, netlists and the partition's views
+       are byte for byte release 1.0's, and its GDS equal with the dates
+       zeroed.
+     - ``make check-base`` (13 files), ``test-check-base``
+   * - E5
+     - The kit's extra DRC rules never finished on a release die (235 of 292
+       counts in 3.5 hours).
+     - minor
+     - Run without a time limit, hierarchical, with every marker placed in
+       a kit cell, a partition or the top's own cells (*Release 1.1* run
+       record).
+     - ``make extra-rules``, ``test-extra-rules``
    * - F1
      - The top has no rows beside the channel pads, so its ``test_mode``
        gate on the pad enables lands in the band and adds 1.2 to 2.3 mm of

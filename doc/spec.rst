@@ -192,10 +192,20 @@ and the staging buffers have space.
 
 Rule: no ring waits for more than 7 pops of other rings, counted so. Three
 pops can go to the other partitions before its own comes up, that pop can
-go to the other channel of its partition, and three more can follow.
-``make test-arbiter-fairness`` checks the rule for every ring, together
+go to the other channel of its partition, and three more can follow. Once
+the staging buffers are full every ring waits exactly 7, so the bound has
+no margin by design.
+
+Rule: a channel is popped twice in a row only while the other channel of
+its partition shows no records or is still blocked by its own last pop.
+
+``make test-arbiter-fairness`` checks both rules for every ring, together
 with the order of each channel's records, and fails on the arbiter of
-release 1.0.
+release 1.0. ``make test-arbiter-fairness-mutants`` shows it catching 19
+mutants of the order logic. Four more meet both rules and are kept as
+expected survivors: the partitions taken in falling order, other reset
+values of the partition pointer and of the channel choice, and a channel
+choice without reset, which the first pop of each partition sets.
 
 
 Top units

@@ -15,7 +15,7 @@ extra-rules: $(abspath $(EXTRA_RULES_GDS) $(EXTRA_RULES_DEF)) $(EXTRA_RULES_DECK
 	mkdir -p $(EXTRA_RULES)
 	start=$$(date +%s); \
 	klayout -b -r $(EXTRA_RULES_DECK) -rd input=$(abspath $(EXTRA_RULES_GDS)) -rd topcell=elbe_top \
-	  -rd report=$(ROOT)/$(EXTRA_RULES)/maximal.lyrdb -rd log=$(ROOT)/$(EXTRA_RULES)/maximal.log \
+	  -rd report=$(abspath $(EXTRA_RULES))/maximal.lyrdb -rd log=$(abspath $(EXTRA_RULES))/maximal.log \
 	  -rd threads=$(THREADS) -rd run_mode=deep > $(EXTRA_RULES)/rules.log 2>&1; \
 	status=$$?; echo "$$(( $$(date +%s) - start )) s, exit $$status" > $(EXTRA_RULES)/time.txt; cat $(EXTRA_RULES)/time.txt
 	python3 scripts/extra_rules.py $(EXTRA_RULES)/rules.log $(EXTRA_RULES)/maximal.lyrdb --def $(EXTRA_RULES_DEF) \

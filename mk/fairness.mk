@@ -1,6 +1,7 @@
 # UPLOAD ARBITER FAIRNESS
 # The arbiter and the four pair ports run against behavioural partitions and a staging buffer
-# model. Every case checks the fairness bound and the order of each channel's records.
+# model. Every case checks the fairness bound, the alternation of the two channels of each
+# partition and the order of each channel's records.
 .PHONY: test-arbiter-fairness test-arbiter-fairness-base test-arbiter-fairness-checker
 
 FAIRNESS := build/fairness
@@ -23,9 +24,10 @@ test-arbiter-fairness: $(FAIRNESS_RTL) $(FAIRNESS_BENCH)
 	@printf '%s\n' $(FAIRNESS_RTL) $(FAIRNESS_BENCH) > $(FAIRNESS)/current/files.f
 	@status=0; for run in $(FAIRNESS_RUNS); do \
 	  name=$${run%:*}; seed=$${run#*:}; log=$(FAIRNESS)/current/$$name-$$seed.log; start=$$(date +%s%N); \
-	  $(call fairness_run,$(FAIRNESS)/current) && grep -q '^FAIRNESS PASS' $$log && grep -q '^ORDER PASS' $$log || status=1; \
+	  $(call fairness_run,$(FAIRNESS)/current) && grep -q '^FAIRNESS PASS' $$log && grep -q '^ORDER PASS' $$log \
+	    && grep -q '^ALTERNATION PASS' $$log || status=1; \
 	  $(fairness_time); \
-	  grep -E '^(FAIRNESS|ORDER|PROTOCOL|PARTITION)' $$log || tail -5 $$log; \
+	  grep -E '^(FAIRNESS|ORDER|ALTERNATION|PROTOCOL|PARTITION)' $$log || tail -5 $$log; \
 	done; exit $$status
 
 # Release 1.0 served the even channels first while the staging buffers filled, so the bench must
@@ -46,7 +48,7 @@ test-arbiter-fairness-base: $(BASE_RTL)/stamp $(FAIRNESS_BASE_RTL) $(FAIRNESS_BE
 	  fi; \
 	  grep -q '^ORDER PASS' $$log && ! grep -q -E '^(PROTOCOL|PARTITION)' $$log || status=1; \
 	  $(fairness_time); \
-	  grep -E '^(FAIRNESS|ORDER|PROTOCOL|PARTITION)' $$log || tail -5 $$log; \
+	  grep -E '^(FAIRNESS|ORDER|ALTERNATION PASS|ALTERNATION FAILS|PROTOCOL|PARTITION)' $$log || tail -5 $$log; \
 	done; \
 	if [ $$misses = 0 ]; then echo "release 1.0 met the fairness bound in every case: the bench misses its fault"; status=1; fi; \
 	echo "longest wait on release 1.0:"; \
@@ -77,4 +79,99 @@ test-arbiter-fairness-checker: $(FAIRNESS_RTL) $(FAIRNESS_BENCH)
 	grep -q '^ORDER FAIL .*ring 1: 400 records written, 399 reached' $(FAIRNESS_CHECKER)/drop/fill-1.log || status=1; \
 	grep -q '^ORDER FAIL .*ring 4 record 41, expected 40' $(FAIRNESS_CHECKER)/swap/fill-1.log || status=1; \
 	grep -q '^ORDER FAIL .*ring 5 record 40, expected 42' $(FAIRNESS_CHECKER)/swap/fill-1.log || status=1; \
+	exit $$status
+
+# ORDER LOGIC MUTANTS
+# Each mutant is one sed edit in the ROUND ROBIN section of the arbiter, and one of the cases must
+# fail on it with a report line. A run that fails without one (a copy that does not compile, say)
+# kills nothing.
+.PHONY: test-arbiter-fairness-mutants
+
+FAIRNESS_MUTANTS_DIR := $(FAIRNESS)/mutants
+FAIRNESS_ARBITER := rtl/top/upload_arbiter.sv
+FAIRNESS_ORDER := /ROUND ROBIN/,/MERGE QUEUES/
+
+FAIRNESS_MUTANTS := search_ascending search_from_second search_without_last rotation_skip \
+  pair_even_only grant_not_cleared choice_inverted choice_no_fallback choice_unchecked_odd \
+  choice_wrong_partition even_slot_to_odd last_pair_frozen next_odd_inverted next_odd_toggle \
+  next_odd_stuck update_even_only update_three_partitions last_pair_unreset reset_inverted
+
+# Partition search
+mutant.search_ascending := s/step = 4; step >= 1; step--/step = 1; step <= 4; step++/
+mutant.search_from_second := s/step >= 1;/step >= 2;/
+mutant.search_without_last := s/int step = 4;/int step = 3;/
+mutant.rotation_skip := s/last_pair <= 2'(p);/last_pair <= 2'(p + 1);/
+mutant.pair_even_only := s/if (eligible\[2\*pair_candidate\] || eligible\[2\*pair_candidate+1\])/if (eligible[2*pair_candidate])/
+mutant.grant_not_cleared := s/^        grant = '0;$$//
+
+# Channel choice
+mutant.choice_inverted := s/(next_odd\[pair_candidate\] ||/(!next_odd[pair_candidate] ||/
+mutant.choice_no_fallback := s/ || !eligible\[2\*pair_candidate\])/)/
+mutant.choice_unchecked_odd := s/if (eligible\[2\*pair_candidate+1\] && /if (/
+mutant.choice_wrong_partition := s/next_odd\[pair_candidate\]/next_odd[last_pair]/
+mutant.even_slot_to_odd := s/grant\[2\*pair_candidate\] = 1'b1;/grant[2*pair_candidate+1] = 1'b1;/
+
+# Updates
+mutant.last_pair_frozen := s/last_pair <= 2'(p);/last_pair <= last_pair;/
+mutant.next_odd_inverted := s/next_odd\[p\] <= grant\[2\*p\];/next_odd[p] <= grant[2*p+1];/
+mutant.next_odd_toggle := s/next_odd\[p\] <= grant\[2\*p\];/next_odd[p] <= !next_odd[p];/
+mutant.next_odd_stuck := s/next_odd\[p\] <= grant\[2\*p\];/next_odd[p] <= 1'b1;/
+mutant.update_even_only := s/if (grant\[2\*p\] || grant\[2\*p+1\])/if (grant[2*p])/
+mutant.update_three_partitions := s/p < 4;/p < 3;/
+
+# Resets
+mutant.last_pair_unreset := s/last_pair <= '0;/last_pair <= last_pair;/
+mutant.reset_inverted := s/if (!rst_n)/if (rst_n)/
+
+# Expected survivors. These arbiters meet the specification too, so they must pass every case, which
+# also shows that the bench asks for no more than the rule.
+# rotation_reversed takes the partitions in falling order. The specification sets no direction, and
+# in either one every other partition is served at most once before a waiting partition's turn.
+# last_pair_reset and next_odd_reset start from partition 0 and from the odd channels, and the
+# specification sets no first partition or channel.
+# next_odd_unreset leaves next_odd unknown until the partition's first pop. The choice then takes its
+# else branch and grants the even channel, as after a reset to zero, and that pop loads a known
+# value, so it behaves exactly as the design in simulation. In silicon it is a random start.
+FAIRNESS_ALLOWED := rotation_reversed last_pair_reset next_odd_reset next_odd_unreset
+
+mutant.rotation_reversed := s/last_pair + 2'(step)/last_pair - 2'(step)/
+mutant.last_pair_reset := s/last_pair <= '0;/last_pair <= 2'd3;/
+mutant.next_odd_reset := s/next_odd <= '0;/next_odd <= '1;/
+mutant.next_odd_unreset := s/next_odd <= '0;/next_odd <= next_odd;/
+
+# One mutant: copy, check the edit, then the cases until one fails. The loop around it sets status
+# and the counts.
+# $(call fairness_mutant,NAME,EXPECTED VERDICT)
+define fairness_mutant
+mutant=$(1); folder=$(FAIRNESS_MUTANTS_DIR)/$$mutant; mkdir -p $$folder; \
+sed -e '$(FAIRNESS_ORDER) $(subst ','\'',$(mutant.$(1)))' $(FAIRNESS_ARBITER) > $$folder/upload_arbiter.sv; \
+changed=$$(diff $(FAIRNESS_ARBITER) $$folder/upload_arbiter.sv | grep -c '^[<>]'); \
+if [ $$changed != 2 ]; then \
+  echo "$$mutant: the edit changed $$((changed / 2)) lines, not one"; status=1; \
+else \
+  printf '%s\n' $(filter-out $(FAIRNESS_ARBITER),$(FAIRNESS_RTL)) $$folder/upload_arbiter.sv $(FAIRNESS_BENCH) > $$folder/files.f; \
+  verdict=survived; \
+  for run in $(FAIRNESS_RUNS); do \
+    name=$${run%:*}; seed=$${run#*:}; log=$$folder/$$name-$$seed.log; \
+    if $(call fairness_run,$$folder) && grep -q '^FAIRNESS PASS' $$log && grep -q '^ORDER PASS' $$log \
+      && grep -q '^ALTERNATION PASS' $$log; then continue; fi; \
+    line=$$(grep -m 1 -E '^(FAIRNESS FAIL|ORDER FAIL|ALTERNATION FAIL|PROTOCOL|PARTITION)' $$log); \
+    if [ -n "$$line" ]; then verdict=killed; else verdict="no verdict"; line="see $$log"; fi; \
+    break; \
+  done; \
+  case $$verdict in \
+    killed) echo "$$mutant: killed by $$name seed $$seed: $$line"; killed=$$((killed + 1)) ;; \
+    survived) echo "$$mutant: survived every case"; survived=$$((survived + 1)) ;; \
+    *) echo "$$mutant: $$verdict, $$line" ;; \
+  esac; \
+  [ "$$verdict" = $(2) ] || { echo "$$mutant: expected to be $(2)"; status=1; }; \
+fi;
+endef
+
+test-arbiter-fairness-mutants: $(FAIRNESS_RTL) $(FAIRNESS_BENCH)
+	@rm -rf $(FAIRNESS_MUTANTS_DIR)
+	@status=0; killed=0; survived=0; \
+	$(foreach mutant,$(FAIRNESS_MUTANTS),$(call fairness_mutant,$(mutant),killed)) \
+	$(foreach mutant,$(FAIRNESS_ALLOWED),$(call fairness_mutant,$(mutant),survived)) \
+	echo "$$killed of $(words $(FAIRNESS_MUTANTS)) mutants killed, $$survived of $(words $(FAIRNESS_ALLOWED)) allowed arbiters passed"; \
 	exit $$status

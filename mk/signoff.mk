@@ -10,7 +10,9 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan scan-shift-sim test-scan-shift mbist-gate-sim test-mbist-gate-sim xprop-sim test-xprop \
   flat-timing test-flat-timing clock-tree test-clock-tree power-grid test-power-grid pad-tables test-pad-tables \
   check-density check-tm2-spacing test-tm2-spacing latency test-latency test-spi-multicycle \
-  check-signal-layers test-signal-layers check-antenna-strict test-handoff mutant-proofs test-mutant-proofs
+  check-signal-layers test-signal-layers check-antenna-strict test-handoff mutant-proofs test-mutant-proofs \
+  test-arbiter-fairness test-arbiter-fairness-base test-arbiter-fairness-checker test-arbiter-fairness-mutants \
+  check-base test-check-base test-eco-diff test-extra-rules
 
 signoff:
 	$(MAKE) -j1 route-pair abstract-pair THREADS=8

@@ -154,12 +154,15 @@ module arbiter_fairness_tb;
   int  committed;
   int  outstanding [4];
   int  partition_last_pop [4];
+  int  partition_last_ring [4];
   int  ring_last_pop [RINGS];
   int  errors;
   int  order_errors;
   int  protocol_errors;
+  int  alternation_errors;
   int  order_reports;
   int  protocol_reports;
+  int  alternation_reports;
 
   // FAIRNESS STATE
   bit  waiting [RINGS];
@@ -191,6 +194,14 @@ module arbiter_fairness_tb;
     if (order_reports < REPORT_LIMIT) begin
       $display("ORDER FAIL cycle %0d: %s", cycle, text);
       order_reports++;
+    end
+  endtask
+
+  task automatic alternation_fault(string text);
+    alternation_errors++;
+    if (alternation_reports < REPORT_LIMIT) begin
+      $display("ALTERNATION FAIL cycle %0d: %s", cycle, text);
+      alternation_reports++;
     end
   endtask
 
@@ -359,6 +370,7 @@ module arbiter_fairness_tb;
     bit can_take [4];
     bit space;
     int popped;
+    int partner;
     int pops;
     pops = $countones(pop_before);
     popped = -1;
@@ -402,6 +414,14 @@ module arbiter_fairness_tb;
     end
 
     if (popped >= 0) begin
+      // A channel may follow itself only while the other channel of its partition shows no
+      // records or is still blocked by its own last pop.
+      partner = popped ^ 1;
+      if (partition_last_ring[popped / 2] == popped && avail_before[partner]
+          && now - ring_last_pop[partner] >= POP_SPACING) begin
+        alternation_fault($sformatf("ring %0d popped again in cycle %0d, ring %0d waiting since cycle %0d",
+                                    popped, now, partner, wait_start[partner]));
+      end
       if (!avail_before[popped]) begin
         protocol_fault($sformatf("pop of ring %0d, which shows no records, in cycle %0d", popped, now));
       end
@@ -416,6 +436,7 @@ module arbiter_fairness_tb;
       outstanding[popped / 2]++;
       committed++;
       partition_last_pop[popped / 2] = now;
+      partition_last_ring[popped / 2] = popped;
       ring_last_pop[popped] = now;
     end
   endtask
@@ -458,10 +479,15 @@ module arbiter_fairness_tb;
     end else begin
       $display("ORDER FAILS %0d", order_errors);
     end
+    if (alternation_errors == 0) begin
+      $display("ALTERNATION PASS");
+    end else begin
+      $display("ALTERNATION FAILS %0d", alternation_errors);
+    end
     if (protocol_errors > 0) begin
       $display("PROTOCOL FAILS %0d", protocol_errors);
     end
-    errors = failing + order_errors + protocol_errors;
+    errors = failing + order_errors + alternation_errors + protocol_errors;
     for (int p = 0; p < 4; p++) begin
       errors += partition_faults[p];
     end
@@ -526,8 +552,10 @@ module arbiter_fairness_tb;
     errors = 0;
     order_errors = 0;
     protocol_errors = 0;
+    alternation_errors = 0;
     order_reports = 0;
     protocol_reports = 0;
+    alternation_reports = 0;
     pop_before = '0;
     avail_before = '0;
     taken_before = 1'b0;
@@ -549,6 +577,7 @@ module arbiter_fairness_tb;
     for (int p = 0; p < 4; p++) begin
       outstanding[p] = 0;
       partition_last_pop[p] = -1000;
+      partition_last_ring[p] = -1;
       full_run[p] = 0;
       longest_full_run[p] = 0;
     end
