@@ -55,10 +55,11 @@ $(ECO)/patch.tcl: $(ECO)/changed.txt scripts/eco_patch.py
 # ECO STAGE
 # From the base's final database, in the flow variant eco. Its database stands in as 6_1_fill.odb,
 # from which the flow's own final report and GDS stages run.
-# Leaves of the clock, reset and scan enable trees stay within the library's fanout limit of 8.
+# Leaves of the clock, reset and scan enable trees stay within the library's fanout limit of 8, and
+# an added flop with no clock leaf of room within 50 um gets a new leaf buffer.
 # Fillers are taken out within 30 um and two rows of each new cell's first place, where the legalizer
 # puts it. Timing is repaired to 0.35 ns of setup and 0.1 ns of hold on the stage's own extraction.
-ECO_SETTINGS := ECO_MAX_FANOUT=8 ECO_WINDOW_X=30 ECO_WINDOW_Y=8 ECO_SETUP_MARGIN=0.35 ECO_HOLD_MARGIN=0.1
+ECO_SETTINGS := ECO_MAX_FANOUT=8 ECO_CLOCK_REACH=50 ECO_WINDOW_X=30 ECO_WINDOW_Y=8 ECO_SETUP_MARGIN=0.35 ECO_HOLD_MARGIN=0.1
 
 $(ECO)/stage.hash: $(ECO)/patch.tcl $(TOP)/base.stamp FORCE
 	$(call content_hash,$(ECO)/patch.tcl flow/eco/* $(TOP_BASE_RESULTS)/6_final.odb $(TOP_BASE_RESULTS)/6_final.sdc,$(ECO_SETTINGS))

@@ -29,8 +29,16 @@ proc touch {net} {
   }
 }
 
+# Names from the netlist are plain; the database keeps the brackets of flattened names escaped.
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 proc find_inst {name} {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
   if {$inst eq "NULL"} {
     error "ECO: no instance $name"
   }
@@ -70,9 +78,9 @@ proc resolve {reference} {
   lassign $reference kind first second
   switch $kind {
     net {
-      set net [$::block findNet $first]
+      set net [$::block findNet [db_name $first]]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $first]
+        set net [odb::dbNet_create $::block [db_name $first]]
       }
       return $net
     }
@@ -90,6 +98,9 @@ proc resolve {reference} {
   error "ECO: cannot resolve $reference"
 }
 
+# The global router follows every edit from here, so that it routes the new and changed nets again.
+global_route -start_incremental
+
 # NEW CELLS
 foreach cell $eco_cells {
   lassign $cell name master_name
@@ -97,7 +108,7 @@ foreach cell $eco_cells {
   if {$master eq "NULL"} {
     error "ECO: no master $master_name"
   }
-  odb::dbInst_create $block $master $name
+  odb::dbInst_create $block $master [db_name $name]
 }
 foreach connection $eco_pins {
   lassign $connection inst_name pin
@@ -251,9 +262,7 @@ foreach name $removed_outputs {
   }
 }
 
-# CLOCK AND RESET OF ADDED FLOPS
-# Each takes the net of the nearest partner register whose net is below the library's fanout limit,
-# so that no leaf of the clock or reset tree goes past it.
+# FIRST PLACES
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -310,33 +319,6 @@ foreach inst $new_insts {
   }
 }
 
-foreach entry $eco_flop_pins {
-  lassign $entry name pin partners
-  set inst [find_inst $name]
-  set best ""
-  foreach partner $partners {
-    set other [$block findInst $partner]
-    if {$other eq "NULL"} {
-      continue
-    }
-    set net [[find_iterm $other $pin] getNet]
-    if {[loads $net] >= $::env(ECO_MAX_FANOUT)} {
-      continue
-    }
-    set score [distance $inst $other]
-    if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $net]
-    }
-  }
-  if {$best eq ""} {
-    error "ECO: no net for $name/$pin below $::env(ECO_MAX_FANOUT) loads"
-  }
-  set net [lindex $best 1]
-  [find_iterm $inst $pin] connect $net
-  touch $net
-  puts "ECO $name $pin on [$net getName], [loads $net] loads"
-}
-
 # PLACEMENT
 # Fillers around each new cell go, and every cell of the base is locked, so that only new cells move.
 proc legalize {} {
@@ -379,6 +361,83 @@ proc legalize {} {
 }
 legalize
 
+# CLOCK AND RESET OF ADDED FLOPS
+# Once placed, each added flop takes the net, among those of its partner registers, whose driver is
+# nearest and which is below the library's fanout limit, so that no leaf of the clock or reset tree
+# goes past it.
+set eco_clock_leaf ""
+set clock_leaves 0
+foreach entry $eco_flop_pins {
+  lassign $entry name pin partners
+  set inst [find_inst $name]
+  set best ""
+  foreach partner $partners {
+    if {[catch {find_inst $partner} other]} {
+      continue
+    }
+    set net [[find_iterm $other $pin] getNet]
+    if {[loads $net] >= $::env(ECO_MAX_FANOUT)} {
+      continue
+    }
+    set driver $other
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set score [distance $inst $driver]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $net]
+    }
+  }
+  # No leaf with room within reach: a new leaf buffer beside the flop, fed by the parent of the
+  # nearest leaf buffer, as a sibling at the same depth of the tree.
+  set reach [expr {$::env(ECO_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
+  if {$pin eq "CLK" && ($best eq "" || [lindex $best 0] > $reach)} {
+    if {$eco_clock_leaf eq "" || [loads $eco_clock_leaf] >= $::env(ECO_MAX_FANOUT)} {
+      set sibling ""
+      foreach partner $partners {
+        if {[catch {find_inst $partner} other]} {
+          continue
+        }
+        foreach iterm [[[find_iterm $other CLK] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            set parent [[lindex [lmap input [$driver getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getNet]
+            if {[loads $parent] < $::env(ECO_MAX_FANOUT) && ($sibling eq "" || [distance $inst $driver] < [lindex $sibling 0])} {
+              set sibling [list [distance $inst $driver] $driver $parent]
+            }
+          }
+        }
+      }
+      lassign $sibling score driver parent
+      set buffer [odb::dbInst_create $block [$driver getMaster] "eco_clkbuf_[incr clock_leaves]"]
+      lappend eco_cells [list [$buffer getName] [[$driver getMaster] getName]]
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      set eco_clock_leaf [odb::dbNet_create $block "eco_clknet_$clock_leaves"]
+      $eco_clock_leaf setSigType CLOCK
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $parent
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $eco_clock_leaf
+        }
+      }
+      touch $parent
+      puts "ECO clock: [$buffer getName] ([[$driver getMaster] getName]) beside $name, a sibling of [$driver getName]"
+    }
+    set best [list 0 $eco_clock_leaf]
+  }
+  if {$best eq ""} {
+    error "ECO: no net for $name/$pin below $::env(ECO_MAX_FANOUT) loads"
+  }
+  set net [lindex $best 1]
+  [find_iterm $inst $pin] connect $net
+  touch $net
+  puts "ECO $name $pin on [$net getName], [loads $net] loads"
+}
+
 # SCAN
 # Each added flop goes into the nearest chain, behind a flop whose output feeds the next scan input
 # directly, and takes that flop's scan enable.
@@ -386,7 +445,7 @@ foreach name $added_flops {
   set inst [find_inst $name]
   set best ""
   foreach other [$block getInsts] {
-    if {$other eq $inst || [lsearch -exact $added_flops [$other getName]] >= 0} {
+    if {$other eq $inst || [lsearch -exact [lmap flop $added_flops {db_name $flop}] [$other getName]] >= 0} {
       continue
     }
     set scan_in [$other findITerm SCD]
@@ -458,7 +517,6 @@ global_connect
 # ROUTING
 # Wires come off every net whose pins changed, and only those are routed again.
 proc reroute {} {
-  global_route -start_incremental
   set cleared 0
   foreach name [lsort -unique $::touched_nets] {
     set net [$::block findNet $name]
@@ -477,6 +535,7 @@ reroute
 # ANTENNAS
 if {[check_antennas] > 0} {
   set before [instance_states]
+  global_route -start_incremental
   repair_antennas
   dict for {name state} [instance_states] {
     if {![dict exists $before $name]} {
@@ -520,6 +579,7 @@ for {set round 1} {$round <= 2 && ($setup < $::env(ECO_SETUP_MARGIN) || $hold < 
       lappend locked $inst
     }
   }
+  global_route -start_incremental
   repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT)
   foreach inst $locked {
