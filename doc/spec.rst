@@ -1111,8 +1111,13 @@ Sign-off scores it with mutants and coverage:
 Level      Mutants caught (85%)    Control mutants (70%)   Lines  Branches
 =========  ======================  ======================  =====  ========
 partition  28 of 30                19 of 20                97.4%  97.0%
-top        28 of 30                20 of 20                96.1%  95.7%
+top        29 of 30                19 of 20                96.1%  95.7%
 =========  ======================  ======================  =====  ========
+
+These are the figures of release 1.1. The changed arbiter moved the draw of
+the top's control mutants, which now holds top 104 (see below), so the top
+went from 20 to 19 of 20 control mutants while killing the same mutants as
+before.
 
 The percentages in the heading are the scores that sign-off requires. The
 bench's runs include HDR-DDR read messages, a ternary line pulse between
@@ -1150,6 +1155,9 @@ partition 17   partition  the test-mode bypass of the reset           proved    
                           synchronizer takes ``rst_n`` inverted                    ``test_mode`` = 0
 partition 97   partition  channel 0 leaves entry 5 out of             proved       model checker (PDR)
                           ``free_found``
+top 104        chip       partition 1, channel 0 loads its dynamic     stays        argued, see below
+                          address on any ninth bit with the DAA
+                          acknowledge, in any phase
 =============  =========  ==========================================  ===========  ======================
 
 ``make mutant-proofs`` runs the two proofs and fails unless both pass. ``make test-mutant-proofs``
@@ -1177,6 +1185,15 @@ out) and fails unless each is rejected.
   master keeps one access outstanding and starts the next only after the answer or its 32-cycle
   timeout, so the chip never sends two image reads within three cycles and no test at the pins can
   kill it. A proof would need a sequential check of the partition with that pacing assumed.
+- Top 104 holds the I3C decoder's ``PHASE_DAA_ADDRESS`` match at 1 in the load of
+  ``dynamic_address``, so the address loads on any ninth bit while ``emu_daa_ack`` is high. That
+  flag is set only on the eighth bit of a DAA address, in that phase, and the target block clears
+  it in every cycle in which the phase leaves ``PHASE_DAA_ADDRESS`` (the DAA ninth bit, a start or
+  stop, a disabled channel). It is therefore high only in that phase, and the mutant equals the RTL
+  in every state reachable from reset. The bench drives DAA with the acknowledge on this channel
+  (nine such ninth bits in the protocols run, two of them on partition 1 channel 0), and a monitor
+  on a copy of the RTL never saw the flag high in another phase. Sign-off's own proof ran out of its
+  time, so it stays a survivor.
 - Partition 17 is equivalent only with ``test_mode`` low, which the testbench never raises (exit 0).
   With ``test_mode`` free the checker finds a difference on ``bist_done`` (exit 1), because the
   mutant holds every flop on the partition's synchronized reset in reset while ``rst_n`` is high.

@@ -68,6 +68,13 @@ Every own check and its ``test-`` target passed (``make signoff`` exit 0, 125 mi
 sign-off runs and own checks after the layouts). The layouts and hand-off views had taken about
 30 minutes in the first invocation.
 
+Correction. The exit 0 depended on the clone's history: the latency check had already written its
+pad timing log there, which ``pad-tables`` reads. From a clean checkout (a fresh clone of
+``cf48614``, 191 minutes) ``make signoff`` gave the same layouts, verdicts and figures but exited
+1, because ``pad-tables`` ran before ``latency`` and stopped on ``PAD TABLES ERROR: cannot read
+latency log build/latency/pads.log``. Run again after the latency check, it passed. Release 1.1
+names every own check's inputs as make prerequisites (run record *Release 1.1*).
+
 ::
 
     PASS  floorplan_top_channels   north 39.68 um wide, nearest macro 40.22 um; south 39.68 um wide
