@@ -291,8 +291,8 @@ Chain  Scan input       Partition          Partition flops  Top flops  Shifts  S
 1      ``chan_io[4]``   0, ``scan_in[1]``  3,045            299        3,344   ``upload_data[1]``
 2      ``chan_io[8]``   1, ``scan_in[0]``  3,045            300        3,345   ``upload_data[2]``
 3      ``chan_io[12]``  1, ``scan_in[1]``  3,045            300        3,345   ``upload_data[3]``
-4      ``chan_io[16]``  2, ``scan_in[0]``  3,045            299        3,344   ``upload_data[4]``
-5      ``chan_io[20]``  2, ``scan_in[1]``  3,045            300        3,345   ``upload_data[5]``
+4      ``chan_io[16]``  2, ``scan_in[0]``  3,045            301        3,346   ``upload_data[4]``
+5      ``chan_io[20]``  2, ``scan_in[1]``  3,045            301        3,346   ``upload_data[5]``
 6      ``chan_io[24]``  3, ``scan_in[0]``  3,045            299        3,344   ``upload_data[6]``
 7      ``chan_io[28]``  3, ``scan_in[1]``  3,045            300        3,345   ``upload_data[7]``
 =====  ===============  =================  ===============  =========  ======  ==================

@@ -528,16 +528,19 @@ Chain  Partition flops  Top flops  Flops and shifts
 1      3,045            299        3,344
 2      3,045            300        3,345
 3      3,045            300        3,345
-4      3,045            299        3,344
-5      3,045            300        3,345
+4      3,045            301        3,346
+5      3,045            301        3,346
 6      3,045            299        3,344
 7      3,045            300        3,345
 =====  ===============  =========  ===================
 
-The top has 2,397 scan flops and the partition 6,090, none of them on the
-falling edge, so the chain lengths spread by 0.0%. The flow swaps and
+The top has 2,400 scan flops and the partition 6,090, none of them on the
+falling edge, so the chain lengths spread by 0.1%. The flow swaps and
 stitches the flops after the floorplan and the first global placement, and
 the floorplan check compares each chain's shift count with its flop count.
+The release 1.1 ECO spliced its 6 new flops into the nearest chains and took
+out the 3 it removed, which left chain 4 two flops and chain 5 one flop
+longer.
 
 ``test_mode`` and ``scan_en`` never pass through a scan flop. Clock gates take
 ``scan_en`` as test enable. In test mode the asynchronous resets come straight
