@@ -582,13 +582,16 @@ upload window with pad nets, slow/fast  +0.46/+0.63 ns    +0.75/+1.19 ns
 ======================================  ================  ================
 
 Sign-off timing passes in all three modes at every corner at both levels.
-At the top the worst slacks are +0.411 ns of setup and +0.124 ns of hold,
-in the partition +0.553 ns and +0.117 ns (run record *Release 1.0*).
+At the top the worst slacks are +0.177 ns of setup and +0.125 ns of hold,
+in the partition +0.553 ns and +0.117 ns (run record *Release 1.1*). The
+top's worst path is now the release 1.1 ECO's, from ``committed`` to the new
+``last_pair``; release 1.0 had +0.411 ns.
 
 Flat timing links the routed partition, with its own parasitics, into the
 four instances of the routed top and times every mode at the slow and fast
-corners, with 5% OCV on data and clock paths alike. All six runs pass
-(layouts of run record *Release 1.0*):
+corners, with 5% OCV on data and clock paths alike. All six runs pass, with
+the same worst slacks on the layouts of run records *Release 1.0* and
+*Release 1.1*:
 
 =====  ======  ===============================================  =========================================
 Mode   Corner  Worst setup                                      Worst hold
@@ -763,7 +766,8 @@ the top shrinks with the sequencer masks. COMPARATORS is 1, the value in the
 range 1 to 10 nearest the planned 24,000. The hit vector index is then the
 chip channel number (``channel * COMPARATORS + comparator``). The netlists as
 built have 26,717 cells a partition (6,090 scan flops) and 8,077 at the top
-(2,397 scan flops).
+(2,397 scan flops) in release 1.0. The release 1.1 ECO adds 6 flops and
+removes 3, which gives the top 2,400.
 
 The SRAMs take 0.638 mm2 (eight 512x32 at 79,720 um2) and 0.495 mm2 (ten
 256x32 at 49,488 um2), 1.13 mm2 in all. The areas that size the floorplan
