@@ -2,6 +2,102 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 of Elbe-BAE is commit ``a2daf05``. It changes one function, the upload arbiter's
+order, by an ECO on the routed top of release 1.0; the partition is release 1.0's.
+
+Finding
+-------
+
+While the staging buffers filled, release 1.0's round robin over the eight rings skipped the odd
+channel of each partition every time, because that partition had popped within four cycles. The
+even channels were served first, and an odd ring could wait about 700 cycles (review table, L9).
+
+Fix
+---
+
+The arbiter takes the four partitions in turn and, within a partition, the channel it served less
+recently. No ring that holds records waits for more than 7 pops of other rings, counted over the
+cycles in which its partition can take a pop and the staging buffers have space, and the two
+channels of a partition alternate (specification, *Upload arbitration*). With all eight rings
+loaded the upload port carries channels 0, 2, 4, 6, 1, 3, 5, 7 in turn. The grant still reaches
+the pop registers in the same cycle, so one busy channel is still popped every fourth cycle.
+
+Test
+----
+
+``make test-arbiter-fairness`` runs the arbiter and the pair ports against behavioural partitions
+with the staging buffers filling from empty, the odd channels' backlog and random mixes. It was
+committed before the fix and fails on release 1.0 in all five runs (ring 7 waits 200 pops over
+1,005 cycles). On release 1.1 every ring's longest wait is 7 pops and every channel's records
+arrive in order. It catches 19 mutants of the new order logic.
+
+ECO
+---
+
+====================================  ==========================================================
+Item                                  Figure
+====================================  ==========================================================
+registers changed, added, removed     40, 6, 3 (equivalence run over the whole top)
+cells added, removed                  306, 87 (sign-off's frozen check)
+cells resized, moved                  0, 0
+nets rerouted                         644
+scan chains                           3,344 to 3,346 flops, 0.1% spread
+base against release 1.0              13 of 13 files the same (``make check-base``)
+====================================  ==========================================================
+
+Verdicts
+--------
+
+================  ==========================================================================
+Level             Verdict
+================  ==========================================================================
+``channel_pair``  ``make signoff``: SIGNOFF PASS, 30 checks passed. Release run: SIGNOFF PASS,
+                  31 checks passed. GDS (dates aside), LEF, Liberty, netlist and SPEF are
+                  release 1.0's.
+``elbe_top``      ``make signoff``: SIGNOFF OPEN, 30 checks passed (frozen and equivalence
+                  among them), open on the two rows of ``signoff/pending``. Release run:
+                  SIGNOFF FAIL, 31 passed, failed on the same two rows (routing,
+                  electrical).
+================  ==========================================================================
+
+The figures come from ``make signoff --record`` in a clean clone at ``4ae0201``, which exited 0
+after 148 minutes, and the verdicts of the release runs from the same build (run record
+*Release 1.1*).
+
+Results
+-------
+
+=====================================  ======================  ==================================
+Target                                 Release 1.0             Release 1.1
+=====================================  ======================  ==================================
+Top setup and hold slack (sign-off)    +0.411 ns, +0.124 ns    +0.177 ns, +0.125 ns
+Flat timing, worst setup and hold      +0.380 ns, +0.120 ns    +0.380 ns, +0.120 ns
+Clock skew across both levels (slow)   0.20 ns                 0.198 ns
+Reply loop                             55.835 ns of 56         55.835 ns of 56
+Trigger latency                        80.978 ns of 96         80.980 ns of 96
+MBIST IR drop, top (own check)         1.59%, 1.41%            1.60%, 1.41%
+Scan chains                            3,344 to 3,345 flops    3,344 to 3,346 flops
+Top mutants, all and control           29 of 30, 20 of 20      29 of 30, 19 of 20
+Longest ring wait (counted pops)       200                     7
+=====================================  ======================  ==================================
+
+Every other figure of release 1.0 stands.
+
+Open items
+----------
+
+- The two pending rows of release 1.0 stay: the 10.39 pF board load beyond the pad tables, and
+  the routing check, which counts the die's ports, all of them kit bond pads in TopMetal2.
+- Upload switching noise needs the package model.
+- Mutants top 20, top 104 and partition 10 survive, argued.
+- The kit's extra rules mark the bond pads of the north, west and east edges (``Pad.d1R``,
+  recommended); moving them is outside the ECO.
+- The kit's extra rules on the release 1.1 die had not finished when these notes were
+  written (run record *Release 1.1*).
+
 Release 1.0
 ===========
 
