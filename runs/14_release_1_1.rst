@@ -45,8 +45,9 @@ reaches the pop registers of ``pair_port`` in the same cycle. The change is
 reversed.
 
 The testbench passes at both levels. The top still catches 29 of 30 mutants; its control draw
-moved with the changed RTL and now holds top 104, a mutant of the I3C decoder that equals the RTL
-in every reachable state (specification, *Verification*), so it gives 19 of 20.
+moved with the changed RTL and now holds top 104, a mutant of the I3C decoder that, by the argued
+case in the specification (*Verification*), equals the RTL in every reachable state, so it gives
+19 of 20.
 
 ECO
 ---
