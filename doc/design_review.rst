@@ -372,7 +372,10 @@ covers the case yet.
        counts in 3.5 hours).
      - minor
      - Run without a time limit, hierarchical, with every marker placed in
-       a kit cell, a partition or the top's own cells (*Release 1.1* run
+       a kit cell, a partition or the top's own cells. On the release 1.0
+       and 1.1 dies: 292 counts in about 4 hours, 657 markers, all on the
+       kit's bond pad cell or between our bond pads and the kit's I/O cells
+       (``Pad.d1R``, recommended), none in our cells (*Release 1.1* run
        record).
      - ``make extra-rules``, ``test-extra-rules``
    * - F1

@@ -95,8 +95,8 @@ Open items
 - Mutants top 20, top 104 and partition 10 survive, argued.
 - The kit's extra rules mark the bond pads of the north, west and east edges (``Pad.d1R``,
   recommended); moving them is outside the ECO.
-- The kit's extra rules on the release 1.1 die had not finished when these notes were
-  written (run record *Release 1.1*).
+- The kit's extra rules on the release 1.1 die give release 1.0's 657 markers, none in our
+  cells (run record *Release 1.1*).
 
 Release 1.0
 ===========

@@ -193,13 +193,13 @@ end on the release 1.0 die, which is the rebuilt base's (its top GDS matches): 2
 - No marker lies in our own cells or wiring, so the ECO stage had nothing to fix.
 
 On the release 1.1 die, the die of the clean build (GDS digest ``8c549a1d``, dates zeroed), the
-same deck was started in the same way at 19:30 with ``make extra-rules``. It had not finished when
-this record was written; its counts follow in a later commit.
+same deck ran with ``make extra-rules`` to the end in 14,879 s (4 h 8 min): the same 292 counts
+and the same 657 markers in ``Pad.d1R`` (81) and ``Pad.kR`` (576), none in our cells or in the
+ECO's (``runs/14_extra_rules_1_1.txt``).
 
 Not checked
 -----------
 
-- The kit's extra rules on the release 1.1 die: started at 19:30 with ``make extra-rules``, not finished when this record was written.
 - The protocol models' note on the pop path gives two cycles from a ring read to the partition's
   ``rec_valid`` pin register; the fairness bench, written from the partition's RTL, found four.
   The model's rules were not reviewed against this.
