@@ -10,6 +10,9 @@ synthesize = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(SYNTH_EXE) --run-
 PNR_EXE ?= /usr/local/bin/laypnr
 ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/bin/false
 
+# The metal stage keeps its parasitics with this once its own connection check has passed.
+METAL_EXTRACT_HOOK = $(ROOT)/tools/extract_pad_joins.tcl
+
 # PICTURES
 PICTURE_EXE ?= openroad
 
