@@ -136,11 +136,15 @@ $(PAIR)/abstract.stamp: $(PAIR)/eco.def
 abstract-pair: $(PAIR)/abstract.stamp
 
 # ELBE TOP
-# The release 1.0 base goes through the stock stages in the flow variant base; the ECO stage
-# (mk/eco.mk) writes the final layout in the variant eco, which every later check reads.
+# The release 1.0 base goes through the stock stages in the flow variant base, and the release 1.1
+# ECO stage (mk/eco.mk) writes its layout in the variant eco. The release 1.2 metal stage
+# (mk/metal.mk) starts from that and writes the final layout in the variant metal, which every
+# later check reads.
 TOP := build/elbe_top
 TOP_BASE_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/base
-TOP_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/eco
+TOP_ECO_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/eco
+TOP_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/metal
+TOP_FINAL := $(TOP)/metal/final
 TOP_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/elbe_top/config.mk \
   WORK_HOME=$(ROOT)/$(TOP) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) PAIR_VIEWS=$(ROOT)/$(PAIR)/abstract PAIR_GDS=$(ROOT)/$(PAIR)/final/channel_pair.gds
 
@@ -220,7 +224,8 @@ base-top: $(TOP)/base.stamp
 
 # EQUIVALENCE
 # The last netlist of each level against its RTL: the routed one once it exists, else the synthesized.
-# The top's are those of the ECO, which the current RTL is synthesized for.
+# The top's are those of the metal stage, whose netlist is the ECO's, which the current RTL is
+# synthesized for.
 # Scan ports are held off, and the partition's scan outputs, which the RTL ties low, are left out.
 PAIR_NETLIST = $(firstword $(wildcard $(PAIR_RESULTS)/6_final.v) $(PAIR)/synth.v)
 TOP_NETLIST = $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(TOP)/eco/synth.v)

@@ -5,9 +5,9 @@
 
 # The floorplan is the base's placement, which the ECO keeps. The scan chains are checked again on
 # the ECO stage's routed layout, with its flops in them.
-check-floorplan: $(abspath $(PAIR)/placed.def $(TOP)/placed.def $(TOP)/eco/routed.def) flow/channel_pair/config.mk \
+check-floorplan: $(abspath $(PAIR)/placed.def $(TOP)/placed.def $(METAL)/routed.def) flow/channel_pair/config.mk \
   flow/elbe_top/config.mk signoff/pending scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py --partition $(PAIR)/placed.def --top $(TOP)/placed.def --top-final $(TOP)/eco/routed.def
+	python3 scripts/check_floorplan.py --partition $(PAIR)/placed.def --top $(TOP)/placed.def --top-final $(METAL)/routed.def
 
 test-floorplan-cases:
 	python3 scripts/make_floorplan_cases.py --run
@@ -16,8 +16,8 @@ test-floorplan-cases:
 # The die's ports stand on the bond pads in TopMetal2, so only wiring is held to TopMetal1 here.
 .PHONY: check-signal-layers test-signal-layers
 
-check-signal-layers: $(abspath $(TOP)/final/elbe_top.def) scripts/check_signal_layers.py
-	python3 scripts/check_signal_layers.py $(TOP)/final/elbe_top.def --top-layer TopMetal1
+check-signal-layers: $(abspath $(TOP_FINAL)/elbe_top.def) scripts/check_signal_layers.py
+	python3 scripts/check_signal_layers.py $(TOP_FINAL)/elbe_top.def --top-layer TopMetal1 --supplies VDD VSS IOVDD IOVSS
 
 test-signal-layers: tests/cases/layers/above.def scripts/check_signal_layers.py
 	! python3 scripts/check_signal_layers.py tests/cases/layers/above.def --top-layer TopMetal1

@@ -1,7 +1,7 @@
 # FLOW GATE
 # A routed level is held to its constraints, macros, supplies, wiring, router markers and slack.
 # Misses that stand in signoff/pending under flow_<level>_<item> are reported as open.
-.PHONY: check-flow-pair check-flow-top test-flow-check test-flow-check-grid ci ci-function-pair ci-function-top ci-flow ci-equiv ci-early ci-checks
+.PHONY: check-flow-pair check-flow-top check-flow-metal test-flow-check-metal test-flow-check test-flow-check-grid ci ci-function-pair ci-function-top ci-flow ci-equiv ci-early ci-checks
 
 FLOW_CHECK = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_TOOL_VARS) run RUN_SCRIPT=$(ROOT)/scripts/check_flow.tcl \
   CHECK_PENDING=$(ROOT)/signoff/pending
@@ -15,6 +15,14 @@ check-flow-top:
 	$(FLOW_CHECK) DESIGN_CONFIG=$(ROOT)/flow/elbe_top/config.mk WORK_HOME=$(ROOT)/$(TOP) PAIR_VIEWS=$(ROOT)/$(PAIR)/abstract \
 	  CHECK_STAGE=5_route CHECK_LEVEL=top CHECK_SDC=$(ROOT)/constraints/elbe_top/flow.sdc \
 	  CHECK_DRC=$(ROOT)/$(TOP)/reports/ihp-sg13g2/elbe_top/base/5_route_drc.rpt
+
+# The metal stage's layout, whose bond pads must each be joined to their I/O cells.
+METAL_FLOW_CHECK = $(FLOW_CHECK) DESIGN_CONFIG=$(ROOT)/flow/elbe_top/config.mk WORK_HOME=$(ROOT)/$(TOP) FLOW_VARIANT=metal \
+  PAIR_VIEWS=$(ROOT)/$(PAIR)/abstract CHECK_LEVEL=metal CHECK_SDC=$(ROOT)/constraints/elbe_top/flow.sdc \
+  CHECK_PAD_JOINS=$(ROOT)/flow/metal/pad_joins.tcl CHECK_EXTRACT=$(METAL_EXTRACT_HOOK)
+
+check-flow-metal:
+	$(METAL_FLOW_CHECK) CHECK_STAGE=6_1_fill CHECK_DRC=$(ROOT)/$(TOP)/reports/ihp-sg13g2/elbe_top/metal/6_1_metal_drc.rpt
 
 # The gate must fail on a constraint that matches nothing and on a missing router report.
 test-flow-check:
@@ -39,6 +47,20 @@ test-flow-check-grid:
 	grep -q "^FAIL  flow_pair_grid_VDD" $(CUT_GRID)/check.log
 	grep -q "^PASS  flow_pair_grid_VSS" $(CUT_GRID)/check.log
 
+# The metal gate must fail on a bond pad left without its join.
+UNJOIN := build/flow_check_unjoin
+UNJOIN_RESULTS := $(UNJOIN)/results/ihp-sg13g2/elbe_top/metal
+
+test-flow-check-metal:
+	mkdir -p $(UNJOIN_RESULTS)
+	GOOD_DB=$(TOP_RESULTS)/6_1_fill.odb BAD_DB=$(UNJOIN_RESULTS)/6_1_fill.odb UNJOIN_NET='chan_io[0]' \
+	  $(PNR_EXE) -no_init -exit -no_splash tests/cases/flow/unjoin_pad.tcl > $(UNJOIN)/unjoin.log 2>&1
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(UNJOIN_RESULTS)/
+	! $(METAL_FLOW_CHECK) WORK_HOME=$(ROOT)/$(UNJOIN) CHECK_STAGE=6_1_fill \
+	  CHECK_DRC=$(ROOT)/$(TOP)/reports/ihp-sg13g2/elbe_top/metal/6_1_metal_drc.rpt > $(UNJOIN)/check.log 2>&1
+	grep "^FAIL  flow_metal_pad_joins" $(UNJOIN)/check.log
+	grep "IO_BOND_u_pad_chan_io_0.u_cell not joined" $(UNJOIN)/check.log
+
 # CONTINUOUS INTEGRATION
 # The function checks of both levels and the layout run side by side (make -j 3 ci); equivalence,
 # the early checks and the floorplan checks follow the layout. The layout runs through the top's
@@ -59,7 +81,8 @@ ci-flow:
 	$(MAKE) -j1 route-pair abstract-pair THREADS=8
 	$(MAKE) -j1 route-top THREADS=8
 	$(MAKE) -j1 eco-top THREADS=8
-	$(MAKE) -j1 check-flow-pair check-flow-top
+	$(MAKE) -j1 metal-top THREADS=8
+	$(MAKE) -j1 check-flow-pair check-flow-top check-flow-metal test-flow-check-metal
 
 ci-equiv: ci-flow
 	$(MAKE) -j1 equiv-pair equiv-top

@@ -2,7 +2,7 @@
 # Release 1.1 changes the upload arbiter on the routed top of release 1.0. The new RTL is synthesized
 # on its own, the registers whose next state differs from the base's routed netlist are found by an
 # equivalence run, and flow/eco/elbe_top.tcl brings their fan-in cones into the base database.
-.PHONY: synth-eco eco-diff eco-top finish-top
+.PHONY: synth-eco eco-diff eco-top finish-eco
 
 ECO := $(TOP)/eco
 ECO_ORFS := $(TOP_ORFS) FLOW_VARIANT=eco
@@ -65,38 +65,43 @@ $(ECO)/stage.hash: $(ECO)/patch.tcl $(TOP)/base.stamp FORCE
 	$(call content_hash,$(ECO)/patch.tcl flow/eco/* $(TOP_BASE_RESULTS)/6_final.odb $(TOP_BASE_RESULTS)/6_final.sdc,$(ECO_SETTINGS))
 
 $(ECO)/routed.def: $(ECO)/stage.hash
-	mkdir -p $(TOP_RESULTS)
-	cp $(TOP_BASE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_0_base.odb
-	cp $(TOP_BASE_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_0_base.sdc
-	rm -f $(TOP_RESULTS)/6_1_fill.odb
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_BASE_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_base.odb
+	cp $(TOP_BASE_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_base.sdc
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/elbe_top.tcl RUN_LOG_NAME_STEM=6_1_eco \
 	  ECO_PATCH=$(ROOT)/$(ECO)/patch.tcl ECO_RECORD=$(ROOT)/$(ECO)/record.txt $(ECO_SETTINGS)
-	test -f $(TOP_RESULTS)/6_1_fill.odb
-	cp $(TOP_BASE_RESULTS)/5_route.sdc $(TOP_BASE_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/
-	$(call export_stage,$(TOP_RESULTS)/6_1_fill.odb,$@,top)
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_BASE_RESULTS)/5_route.sdc $(TOP_BASE_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
+	$(call export_stage,$(TOP_ECO_RESULTS)/6_1_fill.odb,$@,top)
 
 eco-top: $(ECO)/routed.def
 
 # FINISH
-# The frozen check's table follows the stage's record, and signoff/elbe_top.frozen.toml must equal it.
+# Release 1.1's final report, GDS and DEF, and its frozen table, which are kept in eco/ as a record.
 $(TOP)/finish.stamp: $(ECO)/routed.def scripts/eco_frozen.py
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 	mkdir -p $(TOP)/final
-	cp $(TOP_RESULTS)/6_final.def $(TOP)/final/elbe_top.def
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP)/final/elbe_top.def
 	python3 scripts/eco_frozen.py $(ECO)/record.txt --start $(TOP)/base/elbe_top.def > $(ECO)/frozen.toml
 	touch $@
 
-finish-top: $(TOP)/finish.stamp
+finish-eco: $(TOP)/finish.stamp
 
-# RELEASE 1.0 BASE
+# RELEASE BASES
 # The base rebuilt from the reversed patch, and the partition, must be release 1.0's: databases,
-# DEFs, netlists and views byte for byte at 8 threads, the GDS with their dates zeroed.
-.PHONY: check-base test-check-base
+# DEFs, netlists and views byte for byte at 8 threads, the GDS with their dates zeroed. The ECO's
+# layout and die must likewise be release 1.1's, on which the metal stage of release 1.2 starts.
+.PHONY: check-base check-base-1-1 test-check-base
 BASE_RECORD := eco/release_1.0.sha256
-BASE_FILES = $(shell awk '!/^\#/ && NF == 3 {print $$3}' $(BASE_RECORD))
+ECO_RECORD := eco/release_1.1.sha256
+record_files = $(shell awk '!/^\#/ && NF == 3 {print $$3}' $(1))
 
-check-base: $(BASE_RECORD) scripts/check_release_base.py scripts/gds_digest.py $(abspath $(BASE_FILES))
+check-base: $(BASE_RECORD) scripts/check_release_base.py scripts/gds_digest.py $(abspath $(call record_files,$(BASE_RECORD)))
 	python3 scripts/check_release_base.py $(BASE_RECORD)
+
+check-base-1-1: $(ECO_RECORD) scripts/check_release_base.py scripts/gds_digest.py $(abspath $(call record_files,$(ECO_RECORD)))
+	python3 scripts/check_release_base.py $(ECO_RECORD)
 
 # One checksum changed and one file missing must both fail the check.
 test-check-base: $(BASE_RECORD) scripts/check_release_base.py

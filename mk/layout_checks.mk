@@ -7,8 +7,8 @@ SIGNOFF ?= signoff
 
 # TOPMETAL2 SPACING
 # The partitions are gridded on Metal5 and TopMetal1 only, so TopMetal2 there is not expected.
-check-tm2-spacing: $(abspath $(TOP)/final/elbe_top.gds $(PAIR)/final/channel_pair.gds) scripts/check_tm2_spacing.py
-	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TOP)/final/elbe_top.gds --cell elbe_top
+check-tm2-spacing: $(abspath $(DIE_GDS) $(PAIR)/final/channel_pair.gds) scripts/check_tm2_spacing.py
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(DIE_GDS) --cell elbe_top
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(PAIR)/final/channel_pair.gds --cell channel_pair --expect-none
 
 test-tm2-spacing: tests/tm2/make_cases.py scripts/check_tm2_spacing.py
@@ -66,11 +66,11 @@ test-latency: scripts/latency.py
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA := build/antenna
 
-check-antenna-strict: $(abspath $(TOP)/final/elbe_top.gds) $(KIT_DRC)/antenna.drc
+check-antenna-strict: $(abspath $(DIE_GDS)) $(KIT_DRC)/antenna.drc
 	mkdir -p $(ANTENNA)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $(KIT_DRC)/antenna.drc > $(ANTENNA)/strict.drc
-	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(ROOT)/$(TOP)/final/elbe_top.gds -rd topcell=elbe_top \
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(ROOT)/$(DIE_GDS) -rd topcell=elbe_top \
 	  -rd report=$(ROOT)/$(ANTENNA)/antenna.lyrdb > $(ANTENNA)/antenna.log 2>&1
 	python3 -c "import re,sys; t=open('$(ANTENNA)/antenna.lyrdb').read(); n=len(re.findall('<item>',t)); print(n, 'antenna markers'); sys.exit(n > 0)"
 

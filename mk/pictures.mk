@@ -5,7 +5,7 @@
 
 PICTURES := build/pictures
 PICTURE_PAIR_DEF ?= $(PAIR)/final/channel_pair.def
-PICTURE_TOP_DEF ?= $(TOP)/final/elbe_top.def
+PICTURE_TOP_DEF ?= $(TOP_FINAL)/elbe_top.def
 PICTURE_RECORD ?= $(TOP)/eco/record.txt
 PICTURE_NAMES := channel_pair channel_pair_density die elbe_top_density eco
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen timeout 600 $(PICTURE_EXE) -gui -exit -no_init -no_splash -threads 2

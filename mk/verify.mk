@@ -51,7 +51,7 @@ test-xprop: $(XPROP_FILES)
 SCAN := $(VERIFY)/scan
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PAIR_SCAN_DEF := $(PAIR)/final/channel_pair.def
-TOP_SCAN_DEF := $(TOP)/final/elbe_top.def
+TOP_SCAN_DEF := $(TOP_FINAL)/elbe_top.def
 PAIR_NETLIST_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 TOP_NETLIST_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \

@@ -98,6 +98,14 @@ foreach net [$block getNets] {
 }
 verdict unrouted_nets "[llength $unrouted] nets without wires [lrange $unrouted 0 2]" [expr {[llength $unrouted] > 0}]
 
+# PAD JOINS
+# A layout whose bond pads stand apart from their I/O cells must join each one in metal.
+if {[info exists ::env(CHECK_PAD_JOINS)]} {
+  source $::env(CHECK_PAD_JOINS)
+  set unjoined [check_pad_joins]
+  verdict pad_joins "$unjoined bond pads not joined to their I/O cells" [expr {$unjoined > 0}]
+}
+
 # ROUTER MARKERS
 set markers 0
 set report $::env(CHECK_DRC)
@@ -112,7 +120,11 @@ if {[file exists $report]} {
 
 # SLACK
 set spef [file join $::env(RESULTS_DIR) check_flow.spef]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+if {[info exists ::env(CHECK_EXTRACT)]} {
+  source $::env(CHECK_EXTRACT)
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
 write_spef $spef
 read_spef $spef
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

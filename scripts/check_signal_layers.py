@@ -44,12 +44,15 @@ def main():
 
     limit = LAYERS.index(args.top_layer)
     above = set()
+    supplies_above = set()
     wires = 0
     for section in ("NETS", "SPECIALNETS"):
         for net, layer in wiring_layers(lines, section):
             if layer not in LAYERS:
                 continue
             if section == "SPECIALNETS" and net in args.supplies:
+                if LAYERS.index(layer) > limit:
+                    supplies_above.add(net)
                 continue
             wires += 1
             if LAYERS.index(layer) > limit:
@@ -58,6 +61,9 @@ def main():
     if wires == 0:
         print(f"FAIL {args.def_file}: no signal wiring found")
         return 2
+    # The requirements put power on TopMetal1 and TopMetal2.
+    if supplies_above:
+        print(f"supply nets on {', '.join(LAYERS[limit + 1:])}, left out: {' '.join(sorted(supplies_above))}")
     for net, layer in sorted(above)[:10]:
         print(f"  {net} on {layer}")
     if above:

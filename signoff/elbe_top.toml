@@ -3,13 +3,13 @@ design = "design.json"
 # The die is 10 mm2 with fill in its top cell: every tool gets three times its usual time.
 patience = 3
 
-# The layout is an ECO on the routed top of release 1.0, so the netlist it is compared with is the
-# synthesis of the current RTL, and the frozen check (signoff/elbe_top.frozen.toml) holds the rest
-# of the base's layout.
+# The layout is release 1.2's metal stage on the routed top of release 1.1, itself an ECO on release
+# 1.0. The netlist it is compared with is the synthesis of the current RTL, which the release 1.1 ECO
+# brought in, and the frozen check (signoff/elbe_top.frozen.toml) holds release 1.1's layout.
 [files]
 synth = "build/elbe_top/eco/synth.v"
-def = "build/elbe_top/final/elbe_top.def"
-gds = "build/elbe_top/final/elbe_top.gds"
+def = "build/elbe_top/metal/final/elbe_top.def"
+gds = "build/elbe_top/metal/final/elbe_top.gds"
 
 # Over 10,000 cells the release leaves out the kit's extra rules; runs do the same.
 [decks]
@@ -125,7 +125,7 @@ reason = "in test mode every asynchronous reset comes straight from rst_n, which
 committed = "views/elbe_top_*.sdc"
 built = "build/handoff/elbe_top_*.sdc"
 
-# The frozen check's exceptions, which the ECO stage writes from what it changed.
+# The frozen check's exceptions, which the metal stage writes from what it moved.
 [[rebuilt]]
 committed = "signoff/elbe_top.frozen.toml"
-built = "build/elbe_top/eco/frozen.toml"
+built = "build/elbe_top/metal/frozen.toml"
