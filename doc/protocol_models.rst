@@ -37,17 +37,12 @@ Results
      - 76 s, 248 MB
      - no error
    * - record_pop
-     - ring depth 3, 2 channels, sequence modulo 4, 2 pops in flight, 2 staging entries
-     - 2,638,374
-     - 142 s, 140 MB
-     - no error
-   * - record_pop, DEPTH 5, no liveness
-     - as above with ring depth 5
-     - 17,874,406
-     - 329 s, 760 MB
+     - ring depth 6, 2 channels, sequence modulo 4, 2 pops in flight, 2 staging entries
+     - 1,230,630
+     - 120 s, 67 MB
      - no error
 
-Run times are for one thread of the project machine and include the liveness pass. The depth 5 run is not part of ``make model``, because it is past five minutes. It was made once by setting ``DEPTH`` to 5 and deleting the liveness property, and its liveness pass did not finish within ten minutes.
+Run times are for one thread of the project machine and include the liveness pass.
 
 Register access handshake
 -------------------------
@@ -131,18 +126,46 @@ The model (``model/record_pop.m``) is cycle by cycle. One rule firing is one cor
 
 Tables and registers:
 
-- per channel: ring contents, ring write and read pointers, fill (written, not read), unpopped count, rec_avail output register
-- partition pin registers: rec_pop, chan_reset, and the rec_valid, rec_chan and rec_data output register
-- read queue of two accepted pops, SRAM capture register
-- top: rec_pop output register, rec_avail and rec_valid input registers, outstanding count, cycles since the last pop, round-robin pointer, staging entries, upload port phase
+- per channel: ring contents (oldest first), fill (written, not read), unpopped count, pops waiting for their read, the read in flight with its stage and sequence number, rec_avail output register
+- partition: rec_pop and chan_reset pin registers, order queue of two pops, rec_valid, rec_chan and rec_data output register
+- top: rec_pop output register, rec_avail and rec_valid input registers, merge queue, outstanding count, cycles since the last pop, round-robin pointer, staging entries, upload port phase
 
-The pipeline follows the partition ports. A pop decided by the arbiter in cycle t is in the top output register in t+1 and accepted at the partition pin register in t+2, where the unpopped count falls. The new rec_avail is in the partition output register in t+3 and in the top input register in t+4, which is the first cycle the arbiter can use it. A ring write in a cycle blocks the read of that ring. The read data enters the capture register one cycle after the read and the rec_valid pin register one cycle later, and reaches the top input register in the next cycle.
+The timing is that of the RTL (``channel_pair`` and ``ring_writer`` in the partition, ``pair_port`` and ``upload_arbiter`` in the top). For a grant in cycle t to a ring that is not written in cycle t+2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register or event
+   * - t
+     - grant, decided from the registers at the start of the cycle
+   * - t+1
+     - top rec_pop output register
+   * - t+2
+     - partition rec_pop pin register, pop accepted (unpopped count falls), ring read issued
+   * - t+3
+     - new rec_avail in the partition output register
+   * - t+4
+     - rec_avail in the top input register, earliest next pop of the partition
+   * - t+5
+     - record in the ring's capture register, taken if its pop is the oldest
+   * - t+6
+     - partition rec_valid, rec_chan and rec_data output register
+   * - t+7
+     - top input register
+   * - t+8
+     - merge queue, record written to staging, outstanding count falls
+   * - t+9
+     - earliest pop that uses the freed place
+
+A ring read thus takes four cycles to the partition's output register. A read waits for a cycle without a write to its own ring, and each ring has one read in flight. The next read of a ring can be issued in the cycle its answer is taken. Answers leave in pop order, so a record read early waits in its capture register until the older pop has been answered.
 
 Checks
 ~~~~~~
 
 - Every record reaches the upload pads in order per channel, none dropped or duplicated by the pop path (sequence number checked against the expected one at the end of the second beat).
 - A pop is never accepted for a ring with no unpopped record, and never read from an empty ring.
+- A pop never finds the order queue full, and the two channels are never popped in the same cycle.
 - No answer arrives without a pop, and no answer arrives at a full staging buffer.
 - No record is cut by a reset (the upload port is idle whenever the top is in reset).
 - Liveness: once the checker's arming rule has stopped writes and resets, the path can drain every record it holds to the pads. A lost pop or a stuck answer fails this check.
@@ -151,6 +174,7 @@ Decisions
 ~~~~~~~~~
 
 - Two pops per partition in flight and at least 4 cycles between pops. Four is exact for this pipeline.
+- The ring read follows the RTL cycle for cycle. The first version of the model read in two cycles, from one read queue for both rings, and that was not a safe shortcut. It kept the partition from holding a second pop before the first record had left, because the first read then had to wait for three ring writes on top of the record it read, four entries in a ring of three. The RTL gets there with two writes. The first pop is accepted in cycle t+2 and its ring is written in t+2 and t+3, so its read is issued in t+4, and the second pop is accepted in t+6 while that read is in its second stage. The old model passed at depth 3 with a variant that loses a pop finding the queue occupied. With the RTL timing the same variant fails the liveness check.
 - The arbiter reserves a staging entry for every pop in flight, so it pops only when staged plus outstanding is below the staging size.
 - A reset request is held until the upload port ends its record. No new record starts while a reset waits, so the wait is at most 4 cycles.
 - The top holds its arbiter and upload logic in reset for 3 cycles after the reset takes effect. chan_reset leaves the top through an output register and enters the partition through its pin register.
@@ -161,16 +185,16 @@ Counterexamples
 
 **Reset during a record.** Found with the first version, in which a reset waited only for the current record and the upload port could start a new one in the same cycle. The reset then cut the new record after its first beat. Rule: once a software reset or an MBIST start is waiting, the upload port starts no new record. Test: test=resets, with a software reset requested in each of the four cycles of a record during a backlog.
 
-**Pops 3 cycles apart.** With the pop gap set to 3, the verifier finds in about 1,400 states:
+**Pops 3 cycles apart.** With the pop gap set to 3, the verifier finds in about 3,300 states:
 
-1. Cycle 0: ring 0 holds one unpopped record, and the arbiter pops it.
+1. Cycle 0: ring 1 holds one unpopped record, and the arbiter pops it.
 2. Cycle 2: the pop is accepted, and the unpopped count falls to 0.
-3. Cycle 3: the arbiter still sees rec_avail[0] = 1 (the new value reaches its input register in cycle 4) and pops again.
+3. Cycle 3: the arbiter still sees rec_avail[1] = 1 (the new value reaches its input register in cycle 4) and pops again.
 4. Cycle 5: the second pop is accepted for an empty ring.
 
 Rule: pops of one partition are issued at least 4 cycles apart, and the arbiter uses rec_avail only from its input register. Test: test=backlog, where both channels stay available and the arbiter pops at the highest rate.
 
-**Arbiter released before the partition's reset has come back.** With the top reset shortened to 1 cycle, the verifier finds in about 500 states:
+**Arbiter released before the partition's reset has come back.** With the top reset shortened to 1 cycle, the verifier finds in about 700 states:
 
 1. Cycle 1: a reset takes effect at the top, and chan_reset enters its output register.
 2. Cycle 2: the partition is not in reset yet, writes a record to ring 1 and raises rec_avail[1].
@@ -182,9 +206,9 @@ Rule: the top keeps its arbiter in reset until the partition's reset-cleared rec
 Left out
 ~~~~~~~~
 
-- One partition. The arbiter is checked against one partition's two channels, and the round robin over four partitions is not modeled.
-- Ring depth 3 instead of 512, and sequence numbers modulo 4. A drop or duplicate of exactly four records of one channel would not show.
-- At depth 3 the read queue never holds two pops. An accepted pop finds at least one record in its ring, so at most two writes can delay its read, and the next pop comes 4 cycles later. Depth 5 is the smallest ring at which a read waits past the next pop. The depth 5 run checks the safety properties there, but its liveness is unchecked, so a pop lost in the second queue entry would not be found. A variant that drops a pop finding the queue occupied passes at depth 3, which confirms the gap.
+- One partition. The arbiter is checked against one partition's two channels, and the round robin over four partitions is not modeled. With one partition the merge queue never holds more than one record.
+- Ring depth 6 instead of 512, and sequence numbers modulo 4. A drop or duplicate of exactly four records of one channel would not show. Six is the smallest depth at which two pops of one ring wait for their read. This needs the first pop's record and a write in each cycle from t+2 to t+6, when the second pop is accepted. A variant that loses a pop arriving while another of its ring waits passes at depth 5 and fails the liveness check at depth 6. The order queue already holds two pops at depth 3.
+- Ring addresses. The ring is kept as a queue with the oldest record first, because the RTL's pointers only choose the SRAM word. With the pointers the model had nine times the states.
 - Time extension records, overflow groups, trigger marks and the drop counter. The ring writer writes a record or drops it when the ring is full.
 - The staging buffer is a two-entry queue, not the two 256-word SRAMs. The upload hold register was removed to keep the run under five minutes (with it and the liveness pass the run took over five minutes). The staging reservation is still exercised because writes delay reads and the upload port takes 4 cycles a record.
 - Liveness covers draining only. Starvation of a read by writes in every cycle is allowed, because a full ring stops the writes.

@@ -1,10 +1,11 @@
 -- Record pop path of one partition, from ring write to the upload pads, one rule firing per core cycle.
 
 const
-  DEPTH: 3;                             -- ring entries
+  DEPTH: 6;                             -- ring entries
   SEQ: 4;                               -- sequence numbers, modulo
   OUTSTANDING: 2;                       -- pops in flight per partition
   POP_GAP: 4;                           -- cycles between pops
+  READ_CYCLES: 3;                       -- ring read to the capture register
   STAGING: 2;                           -- staging entries
   RESET_CYCLES: 3;                      -- top reset length
 
@@ -15,6 +16,7 @@ type
   Seq: 0..SEQ-1;
   Gap: 0..POP_GAP;
   Count: 0..OUTSTANDING;
+  Stage: 0..READ_CYCLES;
   Slot: 0..STAGING-1;
   Entry: record
     valid: boolean;
@@ -24,17 +26,18 @@ type
 
 var
   -- PARTITION
-  ring: array [Channel] of array [Index] of Seq;
-  write_pointer: array [Channel] of Index;
-  read_pointer: array [Channel] of Index;
+  ring: array [Channel] of array [Index] of Seq; -- oldest first
   fill: array [Channel] of Fill;        -- written, not yet read
   unpopped: array [Channel] of Fill;    -- written, not yet popped
   pop_pin: array [Channel] of boolean;  -- rec_pop pin register
   avail_out: array [Channel] of boolean;
-  read_queue: array [0..OUTSTANDING-1] of Channel;
-  read_queued: 0..OUTSTANDING;
-  capture: Entry;                      -- SRAM capture register
-  rec_out: Entry;                      -- rec_valid, rec_chan, rec_data pin register
+  waiting: array [Channel] of Count;    -- accepted, read not issued
+  read_stage: array [Channel] of Stage; -- 0 idle, READ_CYCLES in the capture register
+  read_seq: array [Channel] of Seq;
+  order_count: Count;
+  order_head: Channel;
+  order_next: Channel;
+  rec_out: Entry;                       -- rec_valid, rec_chan, rec_data pin register
   reset_pin: boolean;                   -- chan_reset pin register
 
   -- TOP
@@ -45,6 +48,7 @@ var
   pop_out: array [Channel] of boolean;  -- rec_pop output register
   avail_view: array [Channel] of boolean;
   rec_in: Entry;
+  merge: Entry;                         -- merge queue, one entry with one partition
   since_pop: Gap;
   outstanding: Count;
   round_robin: Channel;
@@ -73,19 +77,18 @@ begin
     for i: Index do
       undefine ring[c][i];
     end;
-    write_pointer[c] := 0;
-    read_pointer[c] := 0;
     fill[c] := 0;
     unpopped[c] := 0;
     avail_out[c] := false;
+    waiting[c] := 0;
+    read_stage[c] := 0;
+    undefine read_seq[c];
     written[c] := 0;
     expected[c] := 0;
   end;
-  for q: 0..OUTSTANDING-1 do
-    undefine read_queue[q];
-  end;
-  read_queued := 0;
-  clear_record(capture);
+  order_count := 0;
+  undefine order_head;
+  undefine order_next;
   clear_record(rec_out);
 end;
 
@@ -96,6 +99,7 @@ begin
     avail_view[c] := false;
   end;
   clear_record(rec_in);
+  clear_record(merge);
   since_pop := POP_GAP;
   outstanding := 0;
   round_robin := 0;
@@ -130,9 +134,13 @@ rule "core cycle"
 ==>
 var
   writes: array [Channel] of boolean;
-  next_avail: array [Channel] of boolean;
-  next_capture: Entry;
-  head: Channel;
+  accept: array [Channel] of boolean;
+  released: array [Channel] of boolean;
+  issue: boolean;
+  push: boolean;
+  push_channel: Channel;
+  take: boolean;
+  next_out: Entry;
   chosen: Channel;
   picked: boolean;
   pop_wire: array [Channel] of boolean;
@@ -151,13 +159,16 @@ begin
   if reset_pin then
     reset_partition();
   else
+    -- pops from the pin register
+    assert !(pop_pin[0] & pop_pin[1]) "pops of both channels in one cycle";
+    push := false;
     for c: Channel do
+      accept[c] := pop_pin[c];
       if pop_pin[c] then
         assert unpopped[c] > 0 "pop to an empty ring";
-        assert read_queued < OUTSTANDING "more pops than the read queue holds";
         unpopped[c] := unpopped[c] - 1;
-        read_queue[read_queued] := c;
-        read_queued := read_queued + 1;
+        push := true;
+        push_channel := c;
       end;
     end;
 
@@ -167,42 +178,86 @@ begin
         writes[c] := false;
       end;
       if writes[c] then
-        ring[c][write_pointer[c]] := written[c];
-        write_pointer[c] := (write_pointer[c] + 1) % DEPTH;
+        ring[c][fill[c]] := written[c];
         fill[c] := fill[c] + 1;
         unpopped[c] := unpopped[c] + 1;
         written[c] := (written[c] + 1) % SEQ;
       end;
     end;
 
-    -- reads wait for a cycle without a write to the same ring
-    clear_record(next_capture);
-    if read_queued > 0 then
-      head := read_queue[0];
-      if !writes[head] then
-        assert fill[head] > 0 "read of an empty ring";
-        next_capture.valid := true;
-        next_capture.chan := head;
-        next_capture.seq := ring[head][read_pointer[head]];
-        undefine ring[head][read_pointer[head]];
-        read_pointer[head] := (read_pointer[head] + 1) % DEPTH;
-        fill[head] := fill[head] - 1;
-        if read_queued > 1 then
-          read_queue[0] := read_queue[1];
-        else
-          undefine read_queue[0];
-        end;
-        undefine read_queue[OUTSTANDING-1];
-        read_queued := read_queued - 1;
+    -- answer of the oldest pop
+    take := false;
+    clear_record(next_out);
+    for c: Channel do
+      released[c] := false;
+    end;
+    if order_count > 0 then
+      if read_stage[order_head] = READ_CYCLES then
+        take := true;
+        released[order_head] := true;
+        next_out.valid := true;
+        next_out.chan := order_head;
+        next_out.seq := read_seq[order_head];
       end;
     end;
 
+    -- reads wait for a cycle without a write, one in flight per ring
     for c: Channel do
-      next_avail[c] := unpopped[c] > 0;
+      issue := !writes[c] & (waiting[c] > 0 | accept[c]) & (read_stage[c] = 0 | released[c]);
+      if accept[c] & !issue then
+        waiting[c] := waiting[c] + 1;
+      elsif !accept[c] & issue then
+        waiting[c] := waiting[c] - 1;
+      end;
+      if issue then
+        assert fill[c] > 0 "read of an empty ring";
+        read_seq[c] := ring[c][0];
+        for i: Index do
+          if i < fill[c] - 1 then
+            ring[c][i] := ring[c][i + 1];
+          end;
+        end;
+        undefine ring[c][fill[c] - 1];
+        fill[c] := fill[c] - 1;
+        read_stage[c] := 1;
+      elsif released[c] then
+        read_stage[c] := 0;
+        undefine read_seq[c];
+      elsif read_stage[c] > 0 & read_stage[c] < READ_CYCLES then
+        read_stage[c] := read_stage[c] + 1;
+      end;
     end;
-    rec_out := capture;
-    capture := next_capture;
-    avail_out := next_avail;
+
+    -- answer order
+    if push & !take then
+      assert order_count < OUTSTANDING "more pops than the order queue holds";
+      if order_count = 0 then
+        order_head := push_channel;
+      else
+        order_next := push_channel;
+      end;
+      order_count := order_count + 1;
+    elsif !push & take then
+      if order_count > 1 then
+        order_head := order_next;
+      else
+        undefine order_head;
+      end;
+      undefine order_next;
+      order_count := order_count - 1;
+    elsif push & take then
+      if order_count = 1 then
+        order_head := push_channel;
+      else
+        order_head := order_next;
+        order_next := push_channel;
+      end;
+    end;
+
+    rec_out := next_out;
+    for c: Channel do
+      avail_out[c] := unpopped[c] > 0;
+    end;
   end;
 
   -- TOP
@@ -215,6 +270,18 @@ begin
       reset_count := 0;
     end;
   else
+    -- arbiter on the cycle-start registers, reserving staging for every pop in flight
+    picked := false;
+    if since_pop = POP_GAP & outstanding < OUTSTANDING & staged + outstanding < STAGING then
+      if avail_view[round_robin] then
+        chosen := round_robin;
+        picked := true;
+      elsif avail_view[1 - round_robin] then
+        chosen := 1 - round_robin;
+        picked := true;
+      end;
+    end;
+
     -- upload port, one record every four cycles
     if upload_phase = 4 then
       assert upload_record.seq = expected[upload_record.chan] "record out of order, dropped or duplicated";
@@ -239,28 +306,19 @@ begin
       staged := staged - 1;
     end;
 
-    -- answers into staging
-    if rec_in.valid then
+    -- answers through the merge queue into staging
+    if merge.valid then
       assert outstanding > 0 "answer without a pop";
       assert staged < STAGING "staging overrun";
-      staging[staged] := rec_in;
+      staging[staged] := merge;
       staged := staged + 1;
       outstanding := outstanding - 1;
     end;
+    merge := rec_in;
 
-    -- arbiter, reserving staging for every pop in flight
-    picked := false;
+    -- pop register
     for c: Channel do
       pop_out[c] := false;
-    end;
-    if since_pop = POP_GAP & outstanding < OUTSTANDING & staged + outstanding < STAGING then
-      if avail_view[round_robin] then
-        chosen := round_robin;
-        picked := true;
-      elsif avail_view[1 - round_robin] then
-        chosen := 1 - round_robin;
-        picked := true;
-      end;
     end;
     if picked then
       pop_out[chosen] := true;
@@ -308,5 +366,5 @@ invariant "upload never holds a reset record"
 
 liveness "every written record leaves"
   armed & !top_reset & !reset_pin & !chan_reset_out
-  & fill[0] = 0 & fill[1] = 0 & read_queued = 0 & outstanding = 0 & staged = 0 & upload_phase = 0
+  & fill[0] = 0 & fill[1] = 0 & order_count = 0 & outstanding = 0 & staged = 0 & upload_phase = 0
   & expected[0] = written[0] & expected[1] = written[1];
