@@ -112,7 +112,7 @@ handoff:
 
 # PAD LIST
 	python3 scripts/handoff_manifest.py pads --def $(HANDOFF_TOP_DEF) --netlist $(HANDOFF)/elbe_top.v \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --func $(HANDOFF)/elbe_top_func.sdc --shift $(HANDOFF)/elbe_top_shift.sdc \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --bond-lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef --func $(HANDOFF)/elbe_top_func.sdc --shift $(HANDOFF)/elbe_top_shift.sdc \
 	  --out $(HANDOFF)/elbe_top_pads.csv
 
 # MANIFEST

@@ -39,13 +39,14 @@ def read_def_pads(path):
                       re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M).groups())
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
     pads = {}
+    bond_pads = {}
     for statement in section.split(";"):
-        found = re.match(r"\s*-\s+(\S+)\s+(sg13g2_IOPad\w+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
-                         statement, re.S)
+        found = re.match(r"\s*-\s+(\S+)\s+(sg13g2_IOPad\w+|bondpad\w+)\s.*?\+\s+(?:PLACED|FIXED|COVER)\s+"
+                         r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement, re.S)
         if found:
             name, cell, x, y, orient = found.groups()
-            pads[name] = (cell, float(x) / unit, float(y) / unit, orient)
-    return (x0, y0, x1, y1), pads
+            (bond_pads if cell.startswith("bondpad") else pads)[name] = (cell, float(x) / unit, float(y) / unit, orient)
+    return (x0, y0, x1, y1), pads, bond_pads
 
 
 def read_sizes(path):
@@ -156,8 +157,9 @@ def edge_of(die, size, x, y, orient):
 
 
 def write_pads(args):
-    die, placed = read_def_pads(args.def_file)
+    die, placed, bond_pads = read_def_pads(args.def_file)
     sizes = read_sizes(args.lef)
+    sizes.update(read_sizes(args.bond_lef))
     directions, ports = read_netlist(args.netlist)
     functional = board_timing(args.func)
     shift = board_timing(args.shift)
@@ -178,12 +180,19 @@ def write_pads(args):
         else:
             fail(f"pad {name} ({cell}) has no port in {args.netlist}")
         edge, along = edge_of(die, sizes[cell], x, y, orient)
-        rows.append((edge, along, name, cell, port, direction))
+        # The place_bondpad naming: each bond pad is its pad cell's name behind IO_BOND_.
+        bond = bond_pads.get(f"IO_BOND_{name}")
+        if bond is None or bond[0] not in sizes:
+            fail(f"pad {name} has no bond pad in {args.def_file}")
+        bond_width, bond_height = sizes[bond[0]] if bond[3] in ("N", "S", "FN", "FS") else sizes[bond[0]][::-1]
+        centre = (bond[1] + bond_width / 2, bond[2] + bond_height / 2)
+        rows.append((edge, along, name, cell, port, direction, centre))
     unpadded = sorted(set(directions) - set(ports.values()))
     if unpadded:
         fail(f"ports without a pad cell: {' '.join(unpadded)}")
 
-    columns = ["edge", "position", "pad", "cell", "port", "direction", "clock", "input_min_ns", "input_max_ns",
+    columns = ["edge", "position", "pad", "cell", "port", "direction", "bond_pad_x_um", "bond_pad_y_um", "clock",
+               "input_min_ns", "input_max_ns",
                "output_min_ns", "output_max_ns", "max_delay_ns", "input_transition_ns", "load_pf",
                "shift_input_max_ns", "shift_output_max_ns"]
     functional_keys = ["input_min", "input_max", "output_min", "output_max", "max_delay", "transition", "load"]
@@ -193,7 +202,7 @@ def write_pads(args):
         writer = csv.writer(file, lineterminator="\n")
         writer.writerow(columns)
         position = {}
-        for edge, along, name, cell, port, direction in rows:
+        for edge, along, name, cell, port, direction, centre in rows:
             position[edge] = position.get(edge, 0) + 1
             timing = functional.get(port, {})
             clocks = []
@@ -202,7 +211,8 @@ def write_pads(args):
                     clocks.append(timing[key])
             figures = [figure(timing, key) for key in functional_keys]
             figures += [figure(shift.get(port, {}), key) for key in ("input_max", "output_max")]
-            writer.writerow([edge, position[edge], name, cell, port, direction, "; ".join(clocks), *figures])
+            writer.writerow([edge, position[edge], name, cell, port, direction, f"{centre[0]:.3f}", f"{centre[1]:.3f}",
+                             "; ".join(clocks), *figures])
     counts = ", ".join(f"{position.get(edge, 0)} {edge}" for edge in order)
     print(f"pads: {len(rows)} ({counts}) in {args.out}")
 
@@ -245,6 +255,7 @@ def main():
     pads.add_argument("--def", dest="def_file", required=True)
     pads.add_argument("--netlist", required=True)
     pads.add_argument("--lef", required=True)
+    pads.add_argument("--bond-lef", required=True, help="LEF of the bond pad cell")
     pads.add_argument("--func", required=True)
     pads.add_argument("--shift", required=True)
     pads.add_argument("--out", required=True)
