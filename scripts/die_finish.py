@@ -28,6 +28,35 @@ NO_METAL_FILLER = (160, 0)
 EDGESEAL = (39, 0)
 EDGESEAL_BOUNDARY = (39, 4)
 
+# LAYER CLASSES
+# GDS layer numbers of the kit's layer list (sg13g2.lyp), every datatype of a number in its class.
+# A die's front end is everything below Metal1: the layers that are not metallization.
+METALLIZATION = {
+    "Metal1": 8, "Via1": 19, "Metal2": 10, "Via2": 29, "Metal3": 30, "Via3": 49, "Metal4": 50, "Via4": 66,
+    "Metal5": 67, "MIM": 36, "Vmim": 129, "TopVia1": 125, "TopMetal1": 126, "TopVia2": 133, "TopMetal2": 134,
+    "Passiv": 9, "dfpad": 41, "Polimide": 98, "NoMetFiller": 160,
+}
+FRONT_END_LAYERS = {
+    "Substrate": 40, "Activ": 1, "GatPoly": 5, "PolyRes": 128, "NWell": 31, "nBuLay": 32, "PWell": 46,
+    "pSD": 14, "nSD": 7, "SalBlock": 28, "ThickGateOx": 44, "Cont": 6, "ThinFilmRes": 146, "IND": 27,
+    "EdgeSeal": 39, "TEXT": 63, "Recog": 99, "DigiBnd": 16, "RES": 24, "SRAM": 25, "TRANS": 26,
+    "DigiSub": 60, "HeatTrans": 51, "HeatRes": 52, "NoRCX": 148, "BiWind": 3, "BasPoly": 13, "EmWind": 33,
+    "DeepCo": 35, "EmPoly": 55, "Varicap": 70, "EmWind3": 90, "EmWiHV3": 91, "ColOpen": 101, "ColWind": 139,
+    "EmWiHV": 156, "DeepVia": 152, "LBE": 157, "BackMetal1": 20, "BackPassiv": 23, "IntBondVia": 72,
+    "IntBondMet": 73, "DevBondVia": 74, "DevBondMet": 75, "DevTrench": 76, "Redist": 77, "FBE": 54,
+    "AntVia1": 83, "AntMetal2": 84, "AntMetal1": 132, "FLM": 142, "SNSRing": 135, "Sensor": 136,
+    "SNSArms": 137, "SNSCMOSVia": 138, "SNSBotVia": 149, "SNSTopVia": 151, "NLDB": 15, "PLDB": 45,
+    "RedBuLay": 92, "NLDD": 112, "PLDD": 113, "NExt": 114, "PExt": 115, "INLDPWL": 127, "nBuLayCut": 131,
+    "GraphBot": 78, "GraphTop": 79, "GraphCont": 85, "SiWG": 86, "SiGrating": 87, "SiNGrating": 88,
+    "GraphPas": 89, "GraphPad": 97, "GraphMetal1": 109, "GraphMet1L": 110, "GraphGate": 118, "SiNWG": 119,
+    "IC": 48, "NoDRC": 62, "RadHard": 68, "MemCap": 69, "SMOS": 93, "EXTBlock": 111, "NExtHV": 116,
+    "PExtHV": 117, "MEMPAD": 124, "HafniumOx": 143, "MEMVia": 145, "RFMEM": 147, "FGEtch": 153,
+    "CtrGat": 154, "FGImp": 155, "AlCuStop": 159, "prBoundary": 189, "Exchange0": 190, "Exchange1": 191,
+    "Exchange2": 192, "Exchange3": 193, "Exchange4": 194, "isoNWell": 257,
+}
+FRONT_END_NUMBERS = set(FRONT_END_LAYERS.values())
+METALLIZATION_NUMBERS = set(METALLIZATION.values())
+
 # Global density limits of the kit's rules, for the report only.
 LIMITS = {
     "Activ": (35, 55), "GatPoly": (15, None),
@@ -114,10 +143,12 @@ def outlines(layout, top, prefixes, recursive):
 
 
 # SEAL RING
-def add_seal_ring(layout, top, seal_layout):
+def add_seal_ring(layout, top, seal_layout, metal_only=False):
     seal_top = seal_layout.top_cells()[0]
     for index in seal_layout.layer_indexes():
         info = seal_layout.get_info(index)
+        if metal_only and info.layer not in METALLIZATION_NUMBERS:
+            continue
         target = top.shapes(layer_index(layout, info.layer, info.datatype))
         iterator = seal_top.begin_shapes_rec(index)
         while not iterator.at_end():
@@ -131,6 +162,87 @@ def seal_ring_inside(layout, top):
     if inside.is_empty():
         sys.exit("die_finish: the seal ring is not closed")
     return inside.sized(-int(SEAL_MARGIN / layout.dbu))
+
+
+# FRONT END FROM A BASE DIE
+def check_listed(layout, cell, what, recursive):
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        present = not cell.bbox_per_layer(index).empty() if recursive else not cell.shapes(index).is_empty()
+        if present and info.layer not in FRONT_END_NUMBERS | METALLIZATION_NUMBERS:
+            sys.exit(f"die_finish: {what} holds shapes on {info.layer}/{info.datatype}, "
+                     f"which is not in the kit's layer list")
+
+
+def front_end(layout, cell, recursive):
+    """Polygons and labels of every front-end layer, by (layer, datatype)."""
+    content = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer not in FRONT_END_NUMBERS:
+            continue
+        if recursive:
+            # A region read through a shape iterator that meets only labels is not empty, but holds
+            # no polygon, so the labels are left to their own iterator.
+            iterator = cell.begin_shapes_rec(index)
+            iterator.shape_flags = db.Shapes.SAll & ~db.Shapes.STexts
+            polygons = db.Region(iterator)
+            labels = set()
+            iterator = cell.begin_shapes_rec(index)
+            iterator.shape_flags = db.Shapes.STexts
+            while not iterator.at_end():
+                text = iterator.shape().text.transformed(iterator.trans())
+                labels.add((text.string, text.x, text.y))
+                iterator.next()
+        else:
+            polygons = db.Region(cell.shapes(index))
+            texts = cell.shapes(index).each(db.Shapes.STexts)
+            labels = {(shape.text.string, shape.text.x, shape.text.y) for shape in texts}
+        if not polygons.is_empty() or labels:
+            content[(info.layer, info.datatype)] = (polygons, labels)
+    return content
+
+
+def not_in_base(content, base):
+    missing = []
+    for (layer, datatype), (polygons, labels) in sorted(content.items()):
+        base_polygons, base_labels = base.get((layer, datatype), (db.Region(), set()))
+        extra = polygons - base_polygons
+        if not extra.is_empty() or labels - base_labels:
+            missing.append(f"{layer}/{datatype} ({extra.count()} polygons, {len(labels - base_labels)} labels)")
+    return missing
+
+
+def read_base_die(path, layout, top):
+    base_layout = db.Layout()
+    base_layout.read(path)
+    tops = [cell for cell in base_layout.top_cells() if cell.name == top.name]
+    if len(tops) != 1 or base_layout.dbu != layout.dbu:
+        sys.exit(f"die_finish: {path} has no top cell {top.name} at {layout.dbu} um per unit")
+    base_top = tops[0]
+    check_listed(layout, top, "the input's top cell", False)
+    check_listed(base_layout, base_top, "the base die's top cell", False)
+    base = front_end(base_layout, base_top, False)
+    missing = not_in_base(front_end(layout, top, False), base)
+    if missing:
+        sys.exit(f"die_finish: the input's top cell holds front-end shapes that {path} lacks: {', '.join(missing)}")
+    log(f"read {path}: {sum(base_top.shapes(base_layout.find_layer(*key)).size() for key in base)} "
+        f"front-end shapes in {base_top.name}")
+    return base_layout, base_top, base
+
+
+# The flow's own front-end shapes of the top cell are dropped before the copy, because the base die
+# already holds them and a second copy would double every such shape.
+def replace_front_end(layout, top, base_layout, base_top):
+    mapping = db.LayerMapping()
+    for index in base_layout.layer_indexes():
+        info = base_layout.get_info(index)
+        if info.layer in FRONT_END_NUMBERS:
+            mapping.map(index, layer_index(layout, info.layer, info.datatype))
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer in FRONT_END_NUMBERS:
+            top.shapes(index).clear()
+    top.copy_shapes(base_top, mapping)
 
 
 # DENSITY
@@ -244,8 +356,12 @@ def main():
                         help="layers to fill, comma separated (Activ brings GatPoly)")
     parser.add_argument("--no-partition-metal", action="store_true",
                         help="keep metal filler off the channel_pair instances")
+    parser.add_argument("--base-die", metavar="GDS",
+                        help="take every layer below Metal1 of the top cell from this die and fill metal only")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
+    if args.base_die and not args.seal_ring:
+        parser.error("--base-die needs --seal-ring")
     STORE.threads = args.threads
     names = [name for name in args.layers.split(",") if name]
 
@@ -257,6 +373,8 @@ def main():
         sys.exit(f"die_finish: expected one top cell, found {[cell.name for cell in tops]}")
     top = tops[0]
     log(f"read {args.input}: top cell {top.name}, {layout.cells()} cells")
+    if args.base_die:
+        base_layout, base_top, base = read_base_die(args.base_die, layout, top)
 
     # The seal ring's boundary is the die, and the kit's density rules take their area from it.
     if args.seal_ring:
@@ -266,8 +384,15 @@ def main():
         design = top.bbox()
         if die.empty() or not die.contains(design.p1) or not die.contains(design.p2):
             sys.exit(f"die_finish: the seal ring boundary {die} does not hold the design {design}")
+        if args.base_die:
+            check_listed(seal_layout, seal_layout.top_cells()[0], args.seal_ring, True)
+            missing = not_in_base(front_end(seal_layout, seal_layout.top_cells()[0], True), base)
+            if missing:
+                sys.exit(f"die_finish: the seal ring's front end differs from {args.base_die}: {', '.join(missing)}")
         before = densities(layout, top, die)
-        add_seal_ring(layout, top, seal_layout)
+        if args.base_die:
+            replace_front_end(layout, top, base_layout, base_top)
+        add_seal_ring(layout, top, seal_layout, metal_only=bool(args.base_die))
         inside = seal_ring_inside(layout, top)
     else:
         die = top.bbox()
@@ -279,7 +404,9 @@ def main():
     srams = outlines(layout, top, SRAM_CELLS, True)
     if args.no_partition_metal:
         pads += outlines(layout, top, ("channel_pair",), False)
-    if "Activ" in names:
+    if args.base_die:
+        log(f"Activ and GatPoly: taken from {args.base_die}")
+    elif "Activ" in names:
         fill_front_end(layout, top, inside)
     fill_metals(layout, top, inside, pads, srams, [name for name in names if name in METALS])
 
