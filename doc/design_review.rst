@@ -8,7 +8,8 @@ Findings R1 to R10 were serious and M1 to M14 minor. The fixed plan was
 reviewed again, which gave S1 to S6. Faults that later work on the design
 found are listed as L1 to L12. The changed floorplan was reviewed in the same
 way, which gave F1 to F3 (serious) and F4 to F9 (minor). E1 to E5 are the
-points of the release 1.1 ECO. Every fix below is
+points of the release 1.1 ECO, and P1 to P8 those of the release 1.2 metal
+ECO. Every fix below is
 part of the specification.
 
 Bench runs are named by their ``test`` argument. "Open" means that no run
@@ -378,6 +379,87 @@ covers the case yet.
        (``Pad.d1R``, recommended), none in our cells (*Release 1.1* run
        record).
      - ``make extra-rules``, ``test-extra-rules``
+   * - P1
+     - A hierarchical run of the extra rules reports a marker held in a cell
+       variant once. The one ``Pad.d1R`` marker "in cell bondpad_70x70:r0"
+       of release 1.1 stood for the 20 bond pads of the south row, which the
+       count then called clean. Counted per instance, all 80 bond pads were
+       8.14 um from the Activ of the I/O cell they abut, against 11.2 um.
+     - serious
+     - Markers held in a cell are counted at every instance of the variant,
+       and ``Pad.d1R`` is listed per bond pad. Every bond pad moves 3.1 um
+       away from the core, to 11.24 um, in a metal-only ECO.
+     - ``make extra-rules`` and ``test-extra-rules`` (a held marker counts at
+       20 instances), ``make pad-rules`` on a clip of the pad ring
+   * - P2
+     - The moved bond pads must reach their I/O cells across a 3.1 um gap.
+       Signals end in TopMetal1, and the kit wants a slot in any line wider
+       than 30 um.
+     - serious
+     - A TopMetal1 join across the pad's width (70 by 8.1 um, so 8.1 um
+       wide) from 2 um inside the bond pad over the I/O cell's 3 um pad pin.
+       The bond pad's own TopVia2 array carries it to TopMetal2. Supply pads
+       get the same join in TopMetal2. At 15 mA/um a TopMetal1 join carries
+       1,050 mA, against 16 mA on an upload pad and at most 86 mA on a
+       core supply pad.
+     - sign-off DRC and LVS of the die, ``make check-signal-layers``, the
+       pad join check of the landing gate (``make check-flow-metal``,
+       ``test-flow-check-metal``)
+   * - P3
+     - The die's own fill keeps Activ and GatPoly 1.5 um from every cell
+       outline, bond pads included. Refilling after the move would change
+       the base layers beside every moved pad.
+     - serious
+     - Every layer below Metal1 of the 1.2 die, seal ring and fill included,
+       is taken from the rebuilt 1.1 die, and only the metals are refilled.
+     - ``make check-base-layers`` (KLayout's XOR of the 19 layers below
+       Metal1 against release 1.1), ``test-base-layers`` (one filler moved)
+   * - P4
+     - A metal stage that wrote over release 1.1's folders would leave no
+       base to compare with, and a check that still read the 1.1 layout
+       would pass on the wrong design.
+     - serious
+     - The stage has its own flow variant (``metal``) and final folder
+       (``build/elbe_top/metal/final``). Sign-off's files, the frozen start,
+       the rebuilt tables and every own check's layout variables point at
+       it, and the run record lists the file that each check read.
+     - frozen check (release 1.1 layout as start), run record *Release 1.2*
+   * - P5
+     - A metal ECO with no gate in CI could land an open pad net or a loose
+       supply join.
+     - minor
+     - CI runs the metal stage and its landing gate, which checks every
+       bond pad's join and the connectivity of both core grids.
+     - ``make check-flow-metal``, ``test-flow-check-metal`` (one join
+       taken out)
+   * - P6
+     - The router's extractor reads every signal pad net joined in
+       TopMetal1 alone as open, because it does not join the bond pad's
+       layers, so the flow's final report stops.
+     - minor
+     - The metal stage's final step checks the joins and the grids, then
+       keeps the parasitics despite those faults (``tools/``). LVS of the
+       die proves the joins.
+     - pad join check, sign-off LVS
+   * - P7
+     - The north ring joined the core only at its corners and one
+       TopMetal1 stripe. Under MBIST the middle north pair carried 6.2 mA of
+       VDD and 0.8 mA of VSS.
+     - minor
+     - TopMetal1 jumpers from 68 partition pin ends and one band stripe to
+       the ring, and the inner ring widened in TopMetal2. The middle pair
+       now carries 29.7 and 26.9 mA against the 26.6 mA aimed at (half an
+       even share).
+     - ``make power-grid``
+   * - P8
+     - The protocol model of the pop path read the ring in two cycles
+       where the partition takes four, and could not reach two pops of one
+       partition in flight, which the RTL reaches with two ring writes.
+     - minor
+     - The model follows the RTL's pipeline, one read in flight a ring and
+       the two-entry order queue. No counterexample (protocol models,
+       *Record pop path*).
+     - ``make model``
    * - F1
      - The top has no rows beside the channel pads, so its ``test_mode``
        gate on the pad enables lands in the band and adds 1.2 to 2.3 mm of

@@ -113,18 +113,18 @@ pad:
 =======================================================  ======
 Step                                                     ns
 =======================================================  ======
-wait for the first capture, 8.0 ns plus the input time   7.213
+wait for the first capture, 8.0 ns plus the input time   7.198
 first capture to the pad output register (E0 - 1 to E4)  40.000
-core_clk at its pad to channel pad output valid, 10 pF   8.622
-total                                                    55.835
+core_clk at its pad to channel pad output valid, 10 pF   8.602
+total                                                    55.800
 =======================================================  ======
 
-The limit is 56 ns (7 cycles), so the margin is 0.165 ns (layouts of run
-record *Release 1.0*), which is thin: a trial that sped up the partition's
+The limit is 56 ns (7 cycles), so the margin is 0.200 ns (layouts of run
+record *Release 1.2*; 0.165 ns on release 1.0's), which is thin: a trial that sped up the partition's
 pad outputs gained 0.36 ns here but lengthened the top's clock tree. FILTER 1 takes one
 cycle less. What the loop depends on is the sum of the input and the output
 time, which must stay within 8.0 ns (56 ns less the 6 counted cycles). It is
-7.835 ns.
+7.800 ns.
 
 The plan took 2.5 ns of clock insertion for the capture flops, which the
 built trees do not give: ``core_clk`` reaches the partition clock pin about
@@ -917,6 +917,22 @@ power ring, and the floorplan check requires at least 50 um.
   sits in the middle of the cluster (1,460 and 1,540 um), with nine upload
   pads on each side.
 
+The kit's bond pad (70 x 70 um) has its opening 2.135 um inside its outline,
+and every I/O cell has Activ 6.0 um inside its bond edge. A bond pad that
+abuts its cell therefore has its opening 8.14 um from that Activ, against the
+recommended 11.2 um (``Pad.d1R``). Since release 1.2 every bond pad stands
+3.1 um out from its cell, towards the seal ring, which gives 11.24 um, and
+the opening stays 32.6 um from the seal ring's Activ (25 um recommended,
+``Pad.dR``). A join
+across the pad's width bridges the gap, from 2 um inside the bond pad over
+the cell's 3 um pad pin, in TopMetal1 for a signal pad (the bond pad's own
+TopVia2 array carries it to TopMetal2) and in TopMetal1 and TopMetal2 for a
+supply pad. A join is 8.1 um wide, under the 30 um above which the kit wants
+slots, and carries 1,050 mA in TopMetal1 at the LEF's 15 mA/um (1,120 mA in
+TopMetal2 at 16 mA/um), against 16 mA on an upload pad and at most 86 mA on a
+core supply pad under MBIST. The die ports stand on the bond pads, and the
+hand-off pad list gives their centres.
+
 The die GDS takes the kit's seal ring and fill in its top cell. Activ and
 GatPoly fill stays outside every cell outline, and the metal fill also runs
 over the partitions at its spacing, so the partition needs no fill of its
@@ -1090,22 +1106,35 @@ TopMetal1 from the inner VSS ring, under the VDD ring, to a VSS pad's
 TopMetal1 rail. The kit wants slots in TopMetal1 and TopMetal2 lines wider
 than 30 um, hence three narrow straps.
 
-With MBIST activity the pads carry:
+Since release 1.2 the north ring also meets the core grid along its length.
+Each TopMetal1 supply pin end of the two north partitions and the band's
+last VSS stripe get a TopMetal1 jumper up to the ring edge of their net, with
+a TopVia2 array under it (``flow/metal/supply_joins.tcl``). The VDD jumpers
+pass under the inner VSS ring, which is TopMetal2 only. The inner ring is
+widened in TopMetal2 towards the core, up to 5 um from the top VDD stripe,
+and the VSS jumpers and the north VSS pad straps tie into the widening. A
+jumper is 20 um wide where the neighbours leave room (10 um between jumpers
+on the pins' 30 um pitch), else 10 um or the width of the line it continues.
+Four VDD pin ends get none, because the north VSS pad straps run over them
+in TopMetal1. TopMetal2 cannot run down from the ring, since the VSS ring
+lies between the VDD ring and the top VDD stripe.
 
-=====================  ==========  ==========
-Pad pair               VDD         VSS
-=====================  ==========  ==========
-west                   88.3 mA     100.3 mA
-east                   90.0 mA     101.6 mA
-north, west            45.2 mA     34.5 mA
-north, middle          6.2 mA      0.8 mA
-north, east            36.0 mA     28.6 mA
-=====================  ==========  ==========
+With MBIST activity (266.1 mA) the pads carry:
 
-The middle north pair carries little, because the north ring joins the core
-only at its corners and one TopMetal1 stripe. Jumpers from the partitions'
-pin ends to the ring would share the north pads' current better. They were
-not built, since the drop is within its share.
+=====================  ================  ================
+Pad pair               VDD               VSS
+=====================  ================  ================
+west                   76.8 mA (88.3)    84.8 mA (100.3)
+east                   78.0 mA (90.0)    85.9 mA (101.6)
+north, west            31.3 mA (45.2)    27.9 mA (34.5)
+north, middle          29.7 mA (6.2)     26.9 mA (0.8)
+north, east            50.4 mA (36.0)    40.6 mA (28.6)
+=====================  ================  ================
+
+The figures in brackets are release 1.1's. Every pair now carries at least
+half of an even share, 26.6 mA. The middle VSS pad has the least margin
+(0.3 mA); its three pad straps and the partitions' 4 um pins bound it. The
+MBIST drop fell to 1.27% on VDD and 1.25% on VSS.
 
 
 Verification

@@ -7,7 +7,7 @@ PICTURES := build/pictures
 PICTURE_PAIR_DEF ?= $(PAIR)/final/channel_pair.def
 PICTURE_TOP_DEF ?= $(TOP_FINAL)/elbe_top.def
 PICTURE_RECORD ?= $(TOP)/eco/record.txt
-PICTURE_NAMES := channel_pair channel_pair_density die elbe_top_density eco
+PICTURE_NAMES := channel_pair channel_pair_density die elbe_top_density eco metal
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen timeout 600 $(PICTURE_EXE) -gui -exit -no_init -no_splash -threads 2
 
 # $(call draw_pictures,LEFS,DEF,LAYOUT PICTURE,DENSITY PICTURE)
@@ -39,6 +39,13 @@ pictures:
 	grep '^ECO PICTURE' $(PICTURES)/eco.log
 	sha256sum --quiet --check $(PICTURES)/eco.drawn && test -s $(PICTURES)/eco.png
 	mv $(PICTURES)/eco.drawn $(PICTURES)/eco.source
+	sha256sum $(PICTURE_TOP_DEF) > $(PICTURES)/metal.drawn
+	PICTURE_LEFS="$(TOP_NETLIST_LEFS)" PICTURE_DEF=$(PICTURE_TOP_DEF) PICTURE_PAD=u_pad_vdd_north_1 \
+	  PICTURE_LAYOUT=$(PICTURES)/metal.png $(PICTURE_RUN) scripts/metal_picture.tcl > $(PICTURES)/metal.log 2>&1 \
+	  || { tail -5 $(PICTURES)/metal.log; false; }
+	grep '^METAL PICTURE' $(PICTURES)/metal.log
+	sha256sum --quiet --check $(PICTURES)/metal.drawn && test -s $(PICTURES)/metal.png
+	mv $(PICTURES)/metal.drawn $(PICTURES)/metal.source
 	@for name in $(PICTURE_NAMES); do \
 	  convert $(PICTURES)/$$name.png +dither -colors 256 -set comment "Drawn by scripts/pictures.tcl (make pictures)" \
 	    -define png:exclude-chunks=date,time PNG8:doc/images/$$name.png || exit 1; \
