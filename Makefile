@@ -145,6 +145,9 @@ TOP_BASE_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/base
 TOP_ECO_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/eco
 TOP_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/metal
 TOP_FINAL := $(TOP)/metal/final
+# The dies with seal ring and fill: release 1.1's, whose base layers release 1.2's keeps.
+BASE_DIE_GDS := $(TOP)/final/elbe_top.gds
+DIE_GDS := $(TOP_FINAL)/elbe_top.gds
 TOP_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/elbe_top/config.mk \
   WORK_HOME=$(ROOT)/$(TOP) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) PAIR_VIEWS=$(ROOT)/$(PAIR)/abstract PAIR_GDS=$(ROOT)/$(PAIR)/final/channel_pair.gds
 

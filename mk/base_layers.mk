@@ -1,10 +1,8 @@
 # BASE LAYERS
 # Release 1.2 changes the die in metal only, so every layer below Metal1 of DIE_GDS must equal that
-# of BASE_DIE_GDS. Both are set in mk/finish.mk, which is read after this file, so the prerequisites
-# are expanded a second time. They are named by absolute path, which no flow rule matches, so the
-# check never starts the flow and a missing die stops it.
+# of BASE_DIE_GDS. The dies are named by absolute path, which no flow rule matches, so the check never
+# starts the flow and a missing die stops it.
 .PHONY: check-base-layers test-base-layers
-.SECONDEXPANSION:
 
 BASE_LAYERS := build/base_layers
 BASE_LAYERS_TILE := 250
@@ -27,7 +25,7 @@ report_front_end = $(PYTHON_EXE) scripts/base_layers.py report $(1) $(2) --summa
   --status "$$(cat $(3)/strmxor.status)" --xor $(3)/xor.gds --table $(3)/layers.txt
 
 # A die compared with itself would pass whatever it holds, so the two paths must differ.
-check-base-layers: $$(abspath $$(DIE_GDS) $$(BASE_DIE_GDS)) $(BASE_LAYERS_SCRIPTS)
+check-base-layers: $(abspath $(DIE_GDS) $(BASE_DIE_GDS)) $(BASE_LAYERS_SCRIPTS)
 	test -n "$(DIE_GDS)" -a -n "$(BASE_DIE_GDS)"
 	test "$(abspath $(DIE_GDS))" != "$(abspath $(BASE_DIE_GDS))"
 	$(call xor_front_end,$(DIE_GDS),$(BASE_DIE_GDS),$(BASE_LAYERS))
@@ -40,7 +38,7 @@ check-base-layers: $$(abspath $$(DIE_GDS) $$(BASE_DIE_GDS)) $(BASE_LAYERS_SCRIPT
 # an error rather than a difference.
 BASE_LAYERS_TEST := $(BASE_LAYERS)/test
 
-test-base-layers: $$(abspath $$(BASE_DIE_GDS)) $(BASE_LAYERS_SCRIPTS)
+test-base-layers: $(abspath $(BASE_DIE_GDS)) $(BASE_LAYERS_SCRIPTS)
 	test -n "$(BASE_DIE_GDS)"
 	rm -rf $(BASE_LAYERS_TEST)
 	mkdir -p $(BASE_LAYERS_TEST)

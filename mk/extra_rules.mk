@@ -4,9 +4,9 @@
 .PHONY: extra-rules test-extra-rules
 
 EXTRA_RULES := build/extra_rules
-EXTRA_RULES_GDS ?= $(TOP)/final/elbe_top.gds
+EXTRA_RULES_GDS ?= $(DIE_GDS)
 EXTRA_RULES_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
-EXTRA_RULES_DEF ?= $(TOP)/final/elbe_top.def
+EXTRA_RULES_DEF ?= $(TOP_FINAL)/elbe_top.def
 EXTRA_RULES_LEFS = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(PAIR)/abstract/channel_pair.lef
 
@@ -19,13 +19,117 @@ extra-rules: $(abspath $(EXTRA_RULES_GDS) $(EXTRA_RULES_DEF)) $(EXTRA_RULES_DECK
 	  -rd threads=$(THREADS) -rd run_mode=deep > $(EXTRA_RULES)/rules.log 2>&1; \
 	status=$$?; echo "$$(( $$(date +%s) - start )) s, exit $$status" > $(EXTRA_RULES)/time.txt; cat $(EXTRA_RULES)/time.txt
 	python3 scripts/extra_rules.py $(EXTRA_RULES)/rules.log $(EXTRA_RULES)/maximal.lyrdb --def $(EXTRA_RULES_DEF) \
-	  --lef $(EXTRA_RULES_LEFS) | tee $(EXTRA_RULES)/counts.txt; test $${PIPESTATUS[0]} -eq 0
+	  --gds $(EXTRA_RULES_GDS) --lef $(EXTRA_RULES_LEFS) | tee $(EXTRA_RULES)/counts.txt; test $${PIPESTATUS[0]} -eq 0
 
-# A log cut short must fail the summary.
+# A log cut short must fail the summary. A marker held in the south row's bond-pad variant must be counted at
+# each of its 20 instances, and a report whose reference to that variant is not a placement in the GDS must fail.
 test-extra-rules: scripts/extra_rules.py
 	mkdir -p $(EXTRA_RULES)/test
 	printf 'Rule NW.a: 0 error(s)\nRule Pad.d1R: 2 error(s)\n' > $(EXTRA_RULES)/test/short.log
 	printf '<?xml version="1.0"?><report-database><items/></report-database>\n' > $(EXTRA_RULES)/test/empty.lyrdb
 	! python3 scripts/extra_rules.py $(EXTRA_RULES)/test/short.log $(EXTRA_RULES)/test/empty.lyrdb \
-	  --def $(abspath $(EXTRA_RULES_DEF)) --lef $(EXTRA_RULES_LEFS) > $(EXTRA_RULES)/test/short.out
+	  $(EXTRA_RULES_TEST_DIE) > $(EXTRA_RULES)/test/short.out
 	grep -q 'EXTRA RULES ERROR: .* shows no finished run (2 rule counts printed)' $(EXTRA_RULES)/test/short.out
+	$(call held_marker,held,r0 *1 1425$(comma)70)
+	python3 scripts/extra_rules.py $(EXTRA_RULES)/test/held.log $(EXTRA_RULES)/test/held.lyrdb \
+	  $(EXTRA_RULES_TEST_DIE) > $(EXTRA_RULES)/test/held.out
+	grep -Eq '^Pad.d1R +1  1 in cell bondpad_70x70:r0 \(20 instances\)$$' $(EXTRA_RULES)/test/held.out
+	grep -q '^Pad.d1R: 20 markers at 20 of 80 bond pads (south 20, east 0, north 0, west 0)' $(EXTRA_RULES)/test/held.out
+	grep -Eq '^IO_BOND_u_pad_upload_data_15.u_cell +south +upload_data\[15\] +1$$' $(EXTRA_RULES)/test/held.out
+	$(call held_marker,moved,r0 *1 1420$(comma)70)
+	! python3 scripts/extra_rules.py $(EXTRA_RULES)/test/moved.log $(EXTRA_RULES)/test/moved.lyrdb \
+	  $(EXTRA_RULES_TEST_DIE) > $(EXTRA_RULES)/test/moved.out
+	grep -q 'EXTRA RULES ERROR: reference r0 \*1 1420,70 of bondpad_70x70:r0 is not a placement' $(EXTRA_RULES)/test/moved.out
+
+# The summary's tests read release 1.1's die, whose south bond pads stand at y = 70 um.
+EXTRA_RULES_TEST_DIE = --def $(abspath $(TOP)/final/elbe_top.def) --gds $(abspath $(BASE_DIE_GDS)) --lef $(EXTRA_RULES_LEFS)
+comma := ,
+
+# Log and report of one Pad.d1R marker in the r0 variant of bondpad_70x70, the variant referenced at $(2)
+define held_marker
+	printf 'Rule Pad.d1R: 1 error(s)\nNumber of DRC errors for maximum rule set: 1\nrun completed in 1 seconds\n' \
+	  > $(EXTRA_RULES)/test/$(1).log
+	printf '%s\n' '<?xml version="1.0"?>' '<report-database><top-cell>elbe_top</top-cell><cells>' \
+	  '<cell><name>elbe_top</name><variant/></cell>' \
+	  '<cell><name>bondpad_70x70</name><variant>r0</variant><references>' \
+	  '<ref><parent>elbe_top</parent><trans>$(2)</trans></ref></references></cell></cells><items>' \
+	  "<item><category>'Pad.d1R'</category><cell>bondpad_70x70:r0</cell><multiplicity>1</multiplicity>" \
+	  '<values><value>edge-pair: (2.135,67.86;67.86,67.86)/(75.553,76;-5.558,76)</value></values></item>' \
+	  '</items></report-database>' > $(EXTRA_RULES)/test/$(1).lyrdb
+endef
+
+# PAD RING RULES
+# The kit's maximal deck, flat, on a clip of the pad ring: all of the die outside the core box, which is the
+# opening of the I/O ring inset by PAD_RULES_MARGIN. The clip has no cut but that inner one, and markers
+# within PAD_RULES_BAND of it are counted apart because the cut makes them. The band ends short of the I/O
+# cells and lies far beyond the reach of every Pad rule. No prerequisite on the die, so the target never
+# starts the finishing step.
+.PHONY: pad-rules test-pad-rules
+
+PAD_RULES := build/pad_rules
+PAD_RULES_GDS ?= $(DIE_GDS)
+PAD_RULES_DEF ?= $(EXTRA_RULES_DEF)
+PAD_RULES_LEFS = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+PAD_RULES_MARGIN := 60
+PAD_RULES_BAND := 50
+PAD_RULES_CLEAN ?= Pad.d1R
+PAD_RULES_TIMEOUT ?= 4h
+PAD_RULES_SUMMARY = $(PYTHON_EXE) scripts/pad_rules.py --def $(PAD_RULES_DEF) --lef $(PAD_RULES_LEFS) --band $(PAD_RULES_BAND)
+
+pad-rules: $(EXTRA_RULES_DECK) scripts/pad_ring_clip.py scripts/pad_rules.py scripts/extra_rules.py
+	test -s "$(PAD_RULES_GDS)" && test -s "$(PAD_RULES_DEF)"
+	rm -rf $(PAD_RULES)
+	mkdir -p $(PAD_RULES)
+	start=$$(date +%s); \
+	$(PYTHON_EXE) scripts/pad_ring_clip.py $(PAD_RULES_GDS) --def $(PAD_RULES_DEF) --lef $(PAD_RULES_LEFS) \
+	  --margin $(PAD_RULES_MARGIN) --out $(PAD_RULES)/pad_ring.gds --geometry $(PAD_RULES)/pad_ring.json \
+	  > $(PAD_RULES)/clip.log 2>&1 || { cat $(PAD_RULES)/clip.log; exit 1; }; \
+	clipped=$$(date +%s); \
+	timeout $(PAD_RULES_TIMEOUT) klayout -b -r $(EXTRA_RULES_DECK) -rd input=$(abspath $(PAD_RULES))/pad_ring.gds \
+	  -rd topcell=pad_ring -rd report=$(abspath $(PAD_RULES))/maximal.lyrdb -rd log=$(abspath $(PAD_RULES))/maximal.log \
+	  -rd threads=$$(( $(THREADS) < 4 ? $(THREADS) : 4 )) -rd run_mode=flat > $(PAD_RULES)/rules.log 2>&1; \
+	status=$$?; finished=$$(date +%s); \
+	echo "clip $$(( clipped - start )) s, rules $$(( finished - clipped )) s, exit $$status" > $(PAD_RULES)/time.txt; \
+	cat $(PAD_RULES)/clip.log $(PAD_RULES)/time.txt; \
+	test $$status -eq 0 || { tail -5 $(PAD_RULES)/rules.log; exit 1; }
+	$(PAD_RULES_SUMMARY) $(PAD_RULES)/rules.log $(PAD_RULES)/maximal.lyrdb --geometry $(PAD_RULES)/pad_ring.json \
+	  --gds $(PAD_RULES)/pad_ring.gds --clean $(PAD_RULES_CLEAN) | tee $(PAD_RULES)/counts.txt; test $${PIPESTATUS[0]} -eq 0
+
+# A finished run with one Pad.d1R marker at the west end of the south row and one NW.a marker at the inner cut
+# must be summed up in the right places. The same run must fail with its last line cut off, with a garbled
+# rule line, and when Pad.d1R is required to be clean.
+PAD_RULES_TEST := $(PAD_RULES)/test
+PAD_RULES_STAMP := 2026-01-01 00:00:00 +0000: Memory Usage (1000K) :
+
+test-pad-rules: scripts/pad_rules.py scripts/extra_rules.py
+	rm -rf $(PAD_RULES_TEST)
+	mkdir -p $(PAD_RULES_TEST)
+	printf '%s\n' '{"source": "test", "top": "pad_ring", "core": [380, 380, 2620, 3072], "margin": 60,' \
+	  '"nearest_pad_to_core": 240}' > $(PAD_RULES_TEST)/pad_ring.json
+	printf '%s\n' '$(PAD_RULES_STAMP) Klayout will use 4 thread(s)' 'Rule NW.a: 1 error(s)' 'Rule Pad.d1R: 1 error(s)' \
+	  'Number of DRC errors for maximum rule set: 2' \
+	  '$(PAD_RULES_STAMP) KLayout DRC run for maximum ruleSet completed in 1.0 seconds' > $(PAD_RULES_TEST)/finished.log
+	printf '%s\n' '<?xml version="1.0"?>' '<report-database><categories>' \
+	  '<category><name>NW.a</name></category><category><name>Pad.d1R</name></category></categories>' \
+	  '<top-cell>pad_ring</top-cell><items>' \
+	  "<item><category>'Pad.d1R'</category><cell>pad_ring</cell><multiplicity>1</multiplicity>" \
+	  '<values><value>edge-pair: (707.135,137.86;772.86,137.86)/(780.553,146;699.442,146)</value></values></item>' \
+	  "<item><category>'NW.a'</category><cell>pad_ring</cell><multiplicity>1</multiplicity>" \
+	  '<values><value>polygon: (400,370;400,375;410,375;410,370)</value></values></item>' \
+	  '</items></report-database>' > $(PAD_RULES_TEST)/report.lyrdb
+	$(PAD_RULES_SUMMARY) $(PAD_RULES_TEST)/finished.log $(PAD_RULES_TEST)/report.lyrdb \
+	  --geometry $(PAD_RULES_TEST)/pad_ring.json > $(PAD_RULES_TEST)/finished.out
+	grep -Eq '^NW.a +1 +0 +1$$' $(PAD_RULES_TEST)/finished.out
+	grep -Eq '^IO_BOND_u_pad_upload_data_0.u_cell +south +upload_data\[0\] +1$$' $(PAD_RULES_TEST)/finished.out
+	grep -Eq '^south +sg13g2_IOPad\S+ +- +8.140 +1 +1$$' $(PAD_RULES_TEST)/finished.out
+	head -n -1 $(PAD_RULES_TEST)/finished.log > $(PAD_RULES_TEST)/short.log
+	! $(PAD_RULES_SUMMARY) $(PAD_RULES_TEST)/short.log $(PAD_RULES_TEST)/report.lyrdb \
+	  --geometry $(PAD_RULES_TEST)/pad_ring.json > $(PAD_RULES_TEST)/short.out
+	grep -q 'PAD RULES ERROR: .* shows no finished run (2 rule counts printed)' $(PAD_RULES_TEST)/short.out
+	sed 's/^Rule NW.a: 1 error(s)/Rule NW.a: one error(s)/' $(PAD_RULES_TEST)/finished.log > $(PAD_RULES_TEST)/garbled.log
+	! $(PAD_RULES_SUMMARY) $(PAD_RULES_TEST)/garbled.log $(PAD_RULES_TEST)/report.lyrdb \
+	  --geometry $(PAD_RULES_TEST)/pad_ring.json > $(PAD_RULES_TEST)/garbled.out
+	grep -q 'PAD RULES ERROR: .*:2: line not understood' $(PAD_RULES_TEST)/garbled.out
+	! $(PAD_RULES_SUMMARY) $(PAD_RULES_TEST)/finished.log $(PAD_RULES_TEST)/report.lyrdb \
+	  --geometry $(PAD_RULES_TEST)/pad_ring.json --clean Pad.d1R > $(PAD_RULES_TEST)/clean.out
+	grep -q 'PAD RULES FAIL: markers in the ring for Pad.d1R (1)' $(PAD_RULES_TEST)/clean.out

@@ -8,8 +8,6 @@ FINISH := build/finish
 METAL_FINISH := $(METAL)/finish
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 PYTHON_EXE ?= python3
-BASE_DIE_GDS := $(TOP)/final/elbe_top.gds
-DIE_GDS := $(TOP_FINAL)/elbe_top.gds
 
 # The seal ring cell takes its width along y and its height along x.
 die_size = awk '/^UNITS DISTANCE/ {unit = $$4} /^DIEAREA/ {print $$$(1) / unit}' $(2)
