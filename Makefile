@@ -144,7 +144,8 @@ TOP := build/elbe_top
 TOP_BASE_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/base
 TOP_ECO_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/eco
 TOP_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/metal
-TOP_FINAL := $(TOP)/metal/final
+METAL := $(TOP)/metal
+TOP_FINAL := $(METAL)/final
 # The dies with seal ring and fill: release 1.1's, whose base layers release 1.2's keeps.
 BASE_DIE_GDS := $(TOP)/final/elbe_top.gds
 DIE_GDS := $(TOP_FINAL)/elbe_top.gds

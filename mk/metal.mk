@@ -5,7 +5,6 @@
 # outline and seal ring stay as released.
 .PHONY: metal-top finish-top
 
-METAL := $(TOP)/metal
 METAL_ORFS := $(TOP_ORFS) FLOW_VARIANT=metal
 
 # The opening of the kit's bond pad lies 2.135 um inside its outline, and the I/O cells' Activ comes
