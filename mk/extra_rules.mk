@@ -41,8 +41,10 @@ test-extra-rules: scripts/extra_rules.py
 	  $(EXTRA_RULES_TEST_DIE) > $(EXTRA_RULES)/test/moved.out
 	grep -q 'EXTRA RULES ERROR: reference r0 \*1 1420,70 of bondpad_70x70:r0 is not a placement' $(EXTRA_RULES)/test/moved.out
 
-# The summary's tests read release 1.1's die, whose south bond pads stand at y = 70 um.
-EXTRA_RULES_TEST_DIE = --def $(abspath $(TOP)/final/elbe_top.def) --gds $(abspath $(BASE_DIE_GDS)) --lef $(EXTRA_RULES_LEFS)
+# The summary's tests read release 1.0's top, which CI builds too, and whose south bond pads stand
+# at y = 70 um.
+EXTRA_RULES_TEST_DIE = --def $(abspath $(TOP)/base/elbe_top.def) --gds $(abspath $(TOP_BASE_RESULTS)/6_final.gds) \
+  --lef $(EXTRA_RULES_LEFS)
 comma := ,
 
 # Log and report of one Pad.d1R marker in the r0 variant of bondpad_70x70, the variant referenced at $(2)
