@@ -54,8 +54,10 @@ HANDOFF_ORDER = --after $(HANDOFF_DIE_GDS) $(HANDOFF_TOP_FLOW_GDS) \
 # the extracted resistance.
 HANDOFF_CAP_SCALES := slow:1.12 typ:1 fast:0.88
 
-# $(call handoff_spef,LEVEL,LEFS,DEF)
-handoff_spef = HANDOFF_LEFS="$(2)" HANDOFF_DEF=$(3) HANDOFF_SPEF=$(HANDOFF)/work/$(1).spef \
+# The top's bond pads are joined to their I/O cells in TopMetal1, which the extractor reads as open
+# pad nets: the joins are checked first, and the metal stage's extraction hook keeps the result.
+# $(call handoff_spef,LEVEL,LEFS,DEF,MORE SETTINGS)
+handoff_spef = HANDOFF_LEFS="$(2)" HANDOFF_DEF=$(3) HANDOFF_SPEF=$(HANDOFF)/work/$(1).spef $(4) \
   HANDOFF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(PNR_EXE) -threads $(THREADS) -no_init -exit -no_splash \
   scripts/handoff_extract.tcl > $(HANDOFF)/work/$(1)_extract.log 2>&1 || { tail -5 $(HANDOFF)/work/$(1)_extract.log; exit 1; }; \
   grep -qx '\*C_UNIT 1 PF' $(HANDOFF)/work/$(1).spef || { echo "HANDOFF FAIL $(1).spef has no unit line of 1 PF"; exit 1; }; \
@@ -106,7 +108,8 @@ handoff:
 
 # PARASITICS AND CONSTRAINTS
 	@$(call handoff_spef,channel_pair,$(PAIR_NETLIST_LEFS),$(HANDOFF_PAIR_DEF))
-	@$(call handoff_spef,elbe_top,$(TOP_NETLIST_LEFS),$(HANDOFF_TOP_DEF))
+	@$(call handoff_spef,elbe_top,$(TOP_NETLIST_LEFS),$(HANDOFF_TOP_DEF),HANDOFF_PAD_JOINS=flow/metal/pad_joins.tcl \
+	  HANDOFF_EXTRACT=$(METAL_EXTRACT_HOOK) IO_BONDPAD_NAME=bondpad_70x70 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
 	@$(call handoff_sdc,channel_pair,$(PAIR_NETLIST_LEFS),$(HANDOFF_PAIR_DEF),)
 	@$(call handoff_sdc,elbe_top,$(TOP_NETLIST_LEFS),$(HANDOFF_TOP_DEF),$(HANDOFF_PAIR_ABSTRACT)/channel_pair)
 
