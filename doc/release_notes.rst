@@ -2,6 +2,71 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 of Elbe-BAE is commit ``XXRELEASE``. It changes the top's routed layout of release 1.1
+in metal only; the RTL, the partition and every layer below Metal1 are release 1.1's.
+
+Findings
+--------
+
+- Counted per bond pad, the kit's recommended rule ``Pad.d1R`` (11.2 um from the pad opening to
+  Activ) failed at all 80 bond pads: 8.14 um to the Activ of the I/O cell each abuts. Release
+  1.1's hierarchical count had shown the south row as one marker held in the bond pad's cell
+  (review table, P1).
+- Under MBIST the middle north supply pair carried 6.2 mA of 265.7 mA VDD and 0.8 mA of VSS,
+  since the north ring met the core only at its corners and one TopMetal1 stripe (P7).
+- The protocol model of the pop path took two cycles where the partition takes four and could not
+  reach two pops of one partition in flight (P8).
+
+Fix
+---
+
+Every bond pad moves 3.1 um away from its I/O cell (11.24 um) and is joined to the cell's pad pin
+across its width: TopMetal1 for the 60 signal pads, TopMetal1 and TopMetal2 for the 20 supply pads.
+A join is 8.1 um wide and carries 1,050 mA in TopMetal1, against at most 86 mA on a supply pad.
+The ports move with the bond pads; the hand-off pad list gives each bond pad's centre. North
+jumpers in TopMetal1 join 68 partition pin ends and one band stripe to the ring, and the inner ring
+is widened in TopMetal2. The protocol model follows the RTL's pipeline and passes.
+
+Metal only
+----------
+
+====================================  ==========================================================
+Item                                  Figure
+====================================  ==========================================================
+cells added, removed, resized         0, 0, 0 (sign-off's frozen check against release 1.1)
+cells moved                           80, the bond pads
+nets rerouted                         64: 60 signal pads and VDD, VSS, IOVDD, IOVSS
+layers below Metal1 against 1.1       XXXORSHORT
+release 1.1 base                      8 of 8 files the same (``make check-base-1-1``)
+====================================  ==========================================================
+
+Extra rules
+-----------
+
+XXEXTRANOTES
+
+Verdicts
+--------
+
+XXVERDICTTABLE
+
+Results
+-------
+
+=====================================  ======================  ==================================
+Target                                 Release 1.1             Release 1.2
+=====================================  ======================  ==================================
+Bond pad opening to I/O cell Activ     8.14 um                 11.24 um (11.2 recommended)
+Middle north pair, MBIST               6.2 mA VDD, 0.8 mA VSS  29.7 mA, 26.9 mA
+Top MBIST drop (own check)             1.60%, 1.41%            1.27%, 1.25%
+Reply loop                             55.835 ns of 56         55.800 ns of 56
+Trigger latency                        80.980 ns of 96         80.976 ns of 96
+XXRESULTROWS
+=====================================  ======================  ==================================
+
 Release 1.1
 ===========
 

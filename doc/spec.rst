@@ -1066,18 +1066,18 @@ joins to the partitions' TopMetal1 pins are solved as one resistive network
 with the cells and partitions as loads. Each pad's current and each piece's
 current density are then the grid's own. Every wire and via is compared with
 the DC limit of its layer in the technology LEF, vias by the cut. Results on
-the layouts of run record *Closure of clock trees, grid and upload pads*:
+the layouts of run record *Release 1.2*:
 
 =========  ====  ==============  ==============  ===========  ===========================
 Level      Rail  MBIST, slow     workload, typ   Share limit  Worst current against limit
 =========  ====  ==============  ==============  ===========  ===========================
 partition  VDD   0.36%           not solved      1%           0.20 (Metal1 rail)
 partition  VSS   0.29%           not solved      1%           0.21 (Metal1 rail)
-top        VDD   1.59%           0.83%           2%           0.23 (Metal1 rail, MBIST)
-top        VSS   1.41%           0.71%           2%
+top        VDD   1.27%           0.72%           2%           0.16 (Metal1 rail, MBIST)
+top        VSS   1.25%           0.64%           2%
 =========  ====  ==============  ==============  ===========  ===========================
 
-The two levels add up to at most 1.95%, under the 3% limit. The own check
+The two levels add up to at most 1.63%, under the 3% limit. The own check
 solves the partition with MBIST activity only, the heavier case. Sign-off
 gives each level's workload drop from its own model. Currents inside the
 SRAMs and pad cells are left to the kit, which states no current limit for a
