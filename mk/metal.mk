@@ -8,8 +8,10 @@
 METAL_ORFS := $(TOP_ORFS) FLOW_VARIANT=metal
 
 # The opening of the kit's bond pad lies 2.135 um inside its outline, and the I/O cells' Activ comes
-# 6.0 um from their bond edge, so the pads move 3.1 um to keep 11.24 um.
-METAL_SETTINGS := METAL_PAD_SHIFT=3.1
+# 6.0 um from their bond edge, so 3.1 um would keep the 11.2 um of Pad.d1R. A signal pad is joined in
+# TopMetal1 only, though, and the bond pad's TopMetal2 is a wide line facing the I/O cell's TopMetal2
+# pin strip over 70 um: TM2.bR wants 5 um there. The pads move 5.0 um (13.14 um to Activ).
+METAL_SETTINGS := METAL_PAD_SHIFT=5.0
 
 $(METAL)/stage.hash: $(ECO)/routed.def FORCE
 	$(call content_hash,flow/metal/* $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc,$(METAL_SETTINGS))

@@ -39,7 +39,8 @@ proc pad_cell {bond} {
 # BOND PADS
 # Every bond pad abuts its I/O cell, whose Activ comes within 8.14 um of the pad opening. Each pad
 # moves straight out towards the seal ring, and the gap it leaves is bridged in TopMetal1, where the
-# top's signals end, and for supply pads in TopMetal2 as well.
+# top's signals end, and for supply pads in TopMetal2 as well. A signal pad's TopMetal2 then faces
+# the cell's TopMetal2 pin strip across the gap, which must keep the wide-line space.
 set record [open $::env(METAL_RECORD) w]
 set moved 0
 set joins {TopMetal1 0 TopMetal2 0}
