@@ -387,17 +387,21 @@ covers the case yet.
        8.14 um from the Activ of the I/O cell they abut, against 11.2 um.
      - serious
      - Markers held in a cell are counted at every instance of the variant,
-       and ``Pad.d1R`` is listed per bond pad. Every bond pad moves 3.1 um
-       away from the core, to 11.24 um, in a metal-only ECO.
+       and ``Pad.d1R`` is listed per bond pad. Every bond pad moves 5.0 um
+       away from the core, to 13.14 um, in a metal-only ECO.
      - ``make extra-rules`` and ``test-extra-rules`` (a held marker counts at
        20 instances), ``make pad-rules`` on a clip of the pad ring
    * - P2
-     - The moved bond pads must reach their I/O cells across a 3.1 um gap.
+     - The moved bond pads must reach their I/O cells across a 5.0 um gap.
+       At 3.1 um, which meets ``Pad.d1R``, a signal pad's TopMetal2 stood
+       3.1 um from the cell's TopMetal2 pin strip over 70 um, against the
+       5 um of TM2.bR beside a wide line (``make check-tm2-spacing``, 60
+       pads).
        Signals end in TopMetal1, and the kit wants a slot in any line wider
        than 30 um.
      - serious
-     - A TopMetal1 join across the pad's width (70 by 8.1 um, so 8.1 um
-       wide) from 2 um inside the bond pad over the I/O cell's 3 um pad pin.
+     - The gap is 5.0 um. A TopMetal1 join across the pad's width (70 by
+       10 um, so 10 um wide) from 2 um inside the bond pad over the I/O cell's 3 um pad pin.
        The bond pad's own TopVia2 array carries it to TopMetal2. Supply pads
        get the same join in TopMetal2. At 15 mA/um a TopMetal1 join carries
        1,050 mA, against 16 mA on an upload pad and at most 86 mA on a

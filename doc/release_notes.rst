@@ -23,9 +23,9 @@ Findings
 Fix
 ---
 
-Every bond pad moves 3.1 um away from its I/O cell (11.24 um) and is joined to the cell's pad pin
+Every bond pad moves 5.0 um away from its I/O cell (13.14 um) and is joined to the cell's pad pin
 across its width: TopMetal1 for the 60 signal pads, TopMetal1 and TopMetal2 for the 20 supply pads.
-A join is 8.1 um wide and carries 1,050 mA in TopMetal1, against at most 86 mA on a supply pad.
+A join is 10 um wide and carries 1,050 mA in TopMetal1, against at most 86 mA on a supply pad.
 The ports move with the bond pads; the hand-off pad list gives each bond pad's centre. North
 jumpers in TopMetal1 join 68 partition pin ends and one band stripe to the ring, and the inner ring
 is widened in TopMetal2. The protocol model follows the RTL's pipeline and passes.
@@ -59,7 +59,7 @@ Results
 =====================================  ======================  ==================================
 Target                                 Release 1.1             Release 1.2
 =====================================  ======================  ==================================
-Bond pad opening to I/O cell Activ     8.14 um                 11.24 um (11.2 recommended)
+Bond pad opening to I/O cell Activ     8.14 um                 13.14 um (11.2 recommended)
 Middle north pair, MBIST               6.2 mA VDD, 0.8 mA VSS  29.7 mA, 26.9 mA
 Top MBIST drop (own check)             1.60%, 1.41%            1.27%, 1.25%
 Reply loop                             55.835 ns of 56         55.800 ns of 56

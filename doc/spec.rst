@@ -921,13 +921,15 @@ The kit's bond pad (70 x 70 um) has its opening 2.135 um inside its outline,
 and every I/O cell has Activ 6.0 um inside its bond edge. A bond pad that
 abuts its cell therefore has its opening 8.14 um from that Activ, against the
 recommended 11.2 um (``Pad.d1R``). Since release 1.2 every bond pad stands
-3.1 um out from its cell, towards the seal ring, which gives 11.24 um, and
-the opening stays 32.6 um from the seal ring's Activ (25 um recommended,
-``Pad.dR``). A join
+5.0 um out from its cell, towards the seal ring, which gives 13.14 um, and
+the opening stays 30.7 um from the seal ring's Activ (25 um recommended,
+``Pad.dR``). 3.1 um would meet ``Pad.d1R``, but a signal pad is joined in
+TopMetal1 only, so its TopMetal2, a wide line, faces the cell's 3 um
+TopMetal2 pin strip across the gap over 70 um, and TM2.bR wants 5 um there. A join
 across the pad's width bridges the gap, from 2 um inside the bond pad over
 the cell's 3 um pad pin, in TopMetal1 for a signal pad (the bond pad's own
 TopVia2 array carries it to TopMetal2) and in TopMetal1 and TopMetal2 for a
-supply pad. A join is 8.1 um wide, under the 30 um above which the kit wants
+supply pad. A join is 10 um wide, under the 30 um above which the kit wants
 slots, and carries 1,050 mA in TopMetal1 at the LEF's 15 mA/um (1,120 mA in
 TopMetal2 at 16 mA/um), against 16 mA on an upload pad and at most 86 mA on a
 core supply pad under MBIST. The die ports stand on the bond pads, and the

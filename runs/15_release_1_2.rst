@@ -2,7 +2,7 @@ Release 1.2
 ===========
 
 Release 1.2 changes the top's routed layout of release 1.1 in metal only: every bond pad moves
-3.1 um away from its I/O cell and is joined to it, and the north supply ring gets jumpers to the
+5.0 um away from its I/O cell and is joined to it, and the north supply ring gets jumpers to the
 core grid. The RTL, the partition, every cell, macro, I/O cell and filler, the outline, the seal
 ring and every layer below Metal1 stay as released. Its figures come from ``make signoff
 --record`` in a clean clone at ``XXCLEAN``; the release commit ``XXRELEASE`` adds the figures that
@@ -45,7 +45,7 @@ Metal stage
 
 ``flow/metal/elbe_top.tcl`` runs in the flow variant ``metal`` on the ECO stage's database
 (``eco/6_1_fill.odb``), which CI builds. It finds every bond pad by its cell and the I/O cell it
-abuts, moves the pad 3.1 um away from that cell, moves the port pin that stands on it, and draws
+abuts, moves the pad 5.0 um away from that cell, moves the port pin that stands on it, and draws
 the join. ``flow/metal/supply_joins.tcl`` then adds the north jumpers, the router's checker runs on
 the result, and the stage writes ``6_1_fill.odb``. Its own final step (``flow/metal/final.tcl``)
 takes the place of the flow's final report.
@@ -53,11 +53,11 @@ takes the place of the flow's final report.
 ===================================  ===========================================================
 Item                                 Result
 ===================================  ===========================================================
-bond pads moved                      80 (20 a side), 3.1 um away from the core
-opening to the I/O cells' Activ      8.14 um before, 11.24 um after, every pad
-opening to the seal ring's Activ     35.7 um before, 32.6 um after (25 um recommended)
+bond pads moved                      80 (20 a side), 5.0 um away from the core
+opening to the I/O cells' Activ      8.14 um before, 13.14 um after, every pad
+opening to the seal ring's Activ     35.7 um before, 30.7 um after (25 um recommended)
 port pins moved                      64 ports (60 signals, VDD, VSS, IOVDD, IOVSS)
-TopMetal1 joins                      80, 70 x 8.1 um, from 2 um inside the pad over the pin
+TopMetal1 joins                      80, 70 x 10 um, from 2 um inside the pad over the pin
 TopMetal2 joins                      20, on the supply pads only
 north jumpers                        32 VDD, 37 VSS in TopMetal1, 20 um where there is room
 inner ring widening                  TopMetal2, x 358.2 to 2,643.7 um, 7.64 um
@@ -67,10 +67,20 @@ cells added, removed, resized        0, 0, 0
 
 A join carries 1,050 mA in TopMetal1 at the LEF's 15 mA/um and 1,120 mA in TopMetal2 at
 16 mA/um. The worst pad currents are 16 mA on an upload pad and 85.9 mA on a core supply pad under
-MBIST, so the margin is more than tenfold. Every join is 8.1 um wide, under the LEF's 30 um
+MBIST, so the margin is more than tenfold. Every join is 10 um wide, under the LEF's 30 um
 maximum and the kit's slot rule.
 
-The first stage runs taught three things:
+The first stage runs taught four things:
+
+- The first release candidate moved the pads 3.1 um, which gives 11.24 um and meets ``Pad.d1R``.
+  The clean run's own TopMetal2 check then failed on the 60 signal pads: their bond pad's
+  TopMetal2, a wide line, stood 3.1 um from the I/O cell's 3 um TopMetal2 pin strip over the full
+  70 um, and TM2.bR asks 5 um beside a wide line. The supply pads' TopMetal2 joins fill that gap;
+  the signal pads are joined in TopMetal1 only. The pads now move 5.0 um (13.14 um to Activ,
+  30.7 um to the seal ring)::
+
+      violation 60: space 3.100 um, run 70.0 um, box (2860.000, 885.000) to (2863.100, 955.000)
+      FAIL build/elbe_top/metal/final/elbe_top.gds: 60 TopMetal2 spacing violations
 
 - The router's extractor reads every signal pad net joined in TopMetal1 alone as open (``metal
   does not reach all its pins``), because it treats the bond pad's layers as separate shapes and
