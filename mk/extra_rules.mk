@@ -61,19 +61,21 @@ define held_marker
 endef
 
 # PAD RING RULES
-# The kit's maximal deck, flat, on a clip of the pad ring: all of the die outside the core box, which is the
-# opening of the I/O ring inset by PAD_RULES_MARGIN. The clip has no cut but that inner one, and markers
-# within PAD_RULES_BAND of it are counted apart because the cut makes them. The band ends short of the I/O
-# cells and lies far beyond the reach of every Pad rule. No prerequisite on the die, so the target never
-# starts the finishing step.
+# The kit's maximal deck, flat, on a clip of the pad ring: all of the die outside the core box, whose edge
+# runs PAD_RULES_DEPTH inside the I/O cells' outer edge, with the seal ring, the bond pads and the fill.
+# The clip has no cut but that inner one, and markers within PAD_RULES_BAND of it are counted apart
+# because the cut makes them. The cut stands at least 42 um from the pad openings, beyond the 25 um of
+# the farthest Pad rule, so no Pad marker comes from it. The cut runs through the I/O cells on purpose:
+# a clip reaching 60 um into the core holds 11.4 million shapes, and its flat run had not ended after
+# 66 minutes at 15 GB. No prerequisite on the die, so the target never starts the finishing step.
 .PHONY: pad-rules test-pad-rules
 
 PAD_RULES := build/pad_rules
 PAD_RULES_GDS ?= $(DIE_GDS)
 PAD_RULES_DEF ?= $(EXTRA_RULES_DEF)
 PAD_RULES_LEFS = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
-PAD_RULES_MARGIN := 60
-PAD_RULES_BAND := 50
+PAD_RULES_DEPTH := 40
+PAD_RULES_BAND := 20
 PAD_RULES_CLEAN ?= Pad.d1R
 PAD_RULES_TIMEOUT ?= 4h
 PAD_RULES_SUMMARY = $(PYTHON_EXE) scripts/pad_rules.py --def $(PAD_RULES_DEF) --lef $(PAD_RULES_LEFS) --band $(PAD_RULES_BAND)
@@ -84,7 +86,7 @@ pad-rules: $(EXTRA_RULES_DECK) scripts/pad_ring_clip.py scripts/pad_rules.py scr
 	mkdir -p $(PAD_RULES)
 	start=$$(date +%s); \
 	$(PYTHON_EXE) scripts/pad_ring_clip.py $(PAD_RULES_GDS) --def $(PAD_RULES_DEF) --lef $(PAD_RULES_LEFS) \
-	  --margin $(PAD_RULES_MARGIN) --out $(PAD_RULES)/pad_ring.gds --geometry $(PAD_RULES)/pad_ring.json \
+	  --depth $(PAD_RULES_DEPTH) --out $(PAD_RULES)/pad_ring.gds --geometry $(PAD_RULES)/pad_ring.json \
 	  > $(PAD_RULES)/clip.log 2>&1 || { cat $(PAD_RULES)/clip.log; exit 1; }; \
 	clipped=$$(date +%s); \
 	timeout $(PAD_RULES_TIMEOUT) klayout -b -r $(EXTRA_RULES_DECK) -rd input=$(abspath $(PAD_RULES))/pad_ring.gds \
@@ -98,16 +100,19 @@ pad-rules: $(EXTRA_RULES_DECK) scripts/pad_ring_clip.py scripts/pad_rules.py scr
 	  --gds $(PAD_RULES)/pad_ring.gds --clean $(PAD_RULES_CLEAN) | tee $(PAD_RULES)/counts.txt; test $${PIPESTATUS[0]} -eq 0
 
 # A finished run with one Pad.d1R marker at the west end of the south row and one NW.a marker at the inner cut
-# must be summed up in the right places. The same run must fail with its last line cut off, with a garbled
-# rule line, and when Pad.d1R is required to be clean.
+# must be summed up in the right places, and the same run must fail with its last line cut off, with a garbled
+# rule line, and when Pad.d1R is required to be clean. The test reads release 1.0's top, which CI builds, and
+# whose south bond pads stand at y = 70 um.
 PAD_RULES_TEST := $(PAD_RULES)/test
+PAD_RULES_TEST_SUMMARY = $(PYTHON_EXE) scripts/pad_rules.py --def $(abspath $(TOP)/base/elbe_top.def) --lef $(PAD_RULES_LEFS) \
+  --band $(PAD_RULES_BAND)
 PAD_RULES_STAMP := 2026-01-01 00:00:00 +0000: Memory Usage (1000K) :
 
 test-pad-rules: scripts/pad_rules.py scripts/extra_rules.py
 	rm -rf $(PAD_RULES_TEST)
 	mkdir -p $(PAD_RULES_TEST)
-	printf '%s\n' '{"source": "test", "top": "pad_ring", "core": [380, 380, 2620, 3072], "margin": 60,' \
-	  '"nearest_pad_to_core": 240}' > $(PAD_RULES_TEST)/pad_ring.json
+	printf '%s\n' '{"source": "test", "top": "pad_ring", "core": [180, 180, 2820, 3272], "margin": -140,' \
+	  '"nearest_pad_to_core": 40}' > $(PAD_RULES_TEST)/pad_ring.json
 	printf '%s\n' '$(PAD_RULES_STAMP) Klayout will use 4 thread(s)' 'Rule NW.a: 1 error(s)' 'Rule Pad.d1R: 1 error(s)' \
 	  'Number of DRC errors for maximum rule set: 2' \
 	  '$(PAD_RULES_STAMP) KLayout DRC run for maximum ruleSet completed in 1.0 seconds' > $(PAD_RULES_TEST)/finished.log
@@ -117,21 +122,21 @@ test-pad-rules: scripts/pad_rules.py scripts/extra_rules.py
 	  "<item><category>'Pad.d1R'</category><cell>pad_ring</cell><multiplicity>1</multiplicity>" \
 	  '<values><value>edge-pair: (707.135,137.86;772.86,137.86)/(780.553,146;699.442,146)</value></values></item>' \
 	  "<item><category>'NW.a'</category><cell>pad_ring</cell><multiplicity>1</multiplicity>" \
-	  '<values><value>polygon: (400,370;400,375;410,375;410,370)</value></values></item>' \
+	  '<values><value>polygon: (400,170;400,175;410,175;410,170)</value></values></item>' \
 	  '</items></report-database>' > $(PAD_RULES_TEST)/report.lyrdb
-	$(PAD_RULES_SUMMARY) $(PAD_RULES_TEST)/finished.log $(PAD_RULES_TEST)/report.lyrdb \
+	$(PAD_RULES_TEST_SUMMARY) $(PAD_RULES_TEST)/finished.log $(PAD_RULES_TEST)/report.lyrdb \
 	  --geometry $(PAD_RULES_TEST)/pad_ring.json > $(PAD_RULES_TEST)/finished.out
 	grep -Eq '^NW.a +1 +0 +1$$' $(PAD_RULES_TEST)/finished.out
 	grep -Eq '^IO_BOND_u_pad_upload_data_0.u_cell +south +upload_data\[0\] +1$$' $(PAD_RULES_TEST)/finished.out
 	grep -Eq '^south +sg13g2_IOPad\S+ +- +8.140 +1 +1$$' $(PAD_RULES_TEST)/finished.out
 	head -n -1 $(PAD_RULES_TEST)/finished.log > $(PAD_RULES_TEST)/short.log
-	! $(PAD_RULES_SUMMARY) $(PAD_RULES_TEST)/short.log $(PAD_RULES_TEST)/report.lyrdb \
+	! $(PAD_RULES_TEST_SUMMARY) $(PAD_RULES_TEST)/short.log $(PAD_RULES_TEST)/report.lyrdb \
 	  --geometry $(PAD_RULES_TEST)/pad_ring.json > $(PAD_RULES_TEST)/short.out
 	grep -q 'PAD RULES ERROR: .* shows no finished run (2 rule counts printed)' $(PAD_RULES_TEST)/short.out
 	sed 's/^Rule NW.a: 1 error(s)/Rule NW.a: one error(s)/' $(PAD_RULES_TEST)/finished.log > $(PAD_RULES_TEST)/garbled.log
-	! $(PAD_RULES_SUMMARY) $(PAD_RULES_TEST)/garbled.log $(PAD_RULES_TEST)/report.lyrdb \
+	! $(PAD_RULES_TEST_SUMMARY) $(PAD_RULES_TEST)/garbled.log $(PAD_RULES_TEST)/report.lyrdb \
 	  --geometry $(PAD_RULES_TEST)/pad_ring.json > $(PAD_RULES_TEST)/garbled.out
 	grep -q 'PAD RULES ERROR: .*:2: line not understood' $(PAD_RULES_TEST)/garbled.out
-	! $(PAD_RULES_SUMMARY) $(PAD_RULES_TEST)/finished.log $(PAD_RULES_TEST)/report.lyrdb \
+	! $(PAD_RULES_TEST_SUMMARY) $(PAD_RULES_TEST)/finished.log $(PAD_RULES_TEST)/report.lyrdb \
 	  --geometry $(PAD_RULES_TEST)/pad_ring.json --clean Pad.d1R > $(PAD_RULES_TEST)/clean.out
 	grep -q 'PAD RULES FAIL: markers in the ring for Pad.d1R (1)' $(PAD_RULES_TEST)/clean.out

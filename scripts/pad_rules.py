@@ -79,8 +79,6 @@ def main():
         counts = read_log(args.log)
         geometry = json.load(open(args.geometry))
         core = db.DBox(*geometry["core"])
-        if args.band >= geometry["margin"]:
-            raise SummaryError(f"band {args.band} um reaches into the I/O cells (margin {geometry['margin']} um)")
         if geometry["nearest_pad_to_core"] is None or geometry["nearest_pad_to_core"] < 2 * args.band:
             raise SummaryError(f"a bond pad is {geometry['nearest_pad_to_core']} um from the inner cut")
         categories, markers = read_report(args.report, geometry["top"])
@@ -121,6 +119,9 @@ def main():
     print(f"{len(counts)} rule counts printed, {sum(1 for count in logged.values() if count)} rules with markers, "
           f"{len(markers)} markers in all, {sum(at_cut.values())} of them within {args.band:g} um of the inner cut "
           f"(core box {core}, clip of {geometry['source']})")
+    if args.band >= geometry["margin"]:
+        print(f"The band reaches {args.band - max(geometry['margin'], 0):g} um into the I/O cells, whose own markers "
+              f"there are counted at the cut.")
     print(f"{'rule':24} {'count':>7} {'ring':>7} {'at cut':>7}")
     for rule, count in counts:
         print(f"{rule:24} {count:>7} {in_ring[rule]:>7} {at_cut[rule]:>7}")
