@@ -5,7 +5,7 @@ Release notes
 Release 1.2
 ===========
 
-Release 1.2 of Elbe-BAE is commit ``XXRELEASE``. It changes the top's routed layout of release 1.1
+Release 1.2 of Elbe-BAE is commit ``7d5b356``. It changes the top's routed layout of release 1.1
 in metal only; the RTL, the partition and every layer below Metal1 are release 1.1's.
 
 Findings
@@ -39,19 +39,34 @@ Item                                  Figure
 cells added, removed, resized         0, 0, 0 (sign-off's frozen check against release 1.1)
 cells moved                           80, the bond pads
 nets rerouted                         64: 60 signal pads and VDD, VSS, IOVDD, IOVSS
-layers below Metal1 against 1.1       XXXORSHORT
+layers below Metal1 against 1.1       19 of 19 equal (KLayout's XOR, ``make check-base-layers``)
 release 1.1 base                      8 of 8 files the same (``make check-base-1-1``)
 ====================================  ==========================================================
 
 Extra rules
 -----------
 
-XXEXTRANOTES
+The kit's extra rules take about four hours on the die and have not yet run to the end on the
+release 1.2 die. A run on the first candidate's die (pads at 3.1 um) was still going when the
+release landed. Measured flat, every bond pad's opening is 13.14 um from Activ and 30.7 um from
+the seal ring's Activ, and ``make check-tm2-spacing`` passes (closest 5.000 um).
 
 Verdicts
 --------
 
-XXVERDICTTABLE
+================  ==========================================================================
+Level             Verdict
+================  ==========================================================================
+``channel_pair``  SIGNOFF PASS, 30 checks passed. Release run: SIGNOFF PASS, 31 checks passed.
+                  GDS (dates aside), LEF and Liberty are release 1.0's.
+``elbe_top``      SIGNOFF OPEN, 30 checks passed (frozen, equivalence, DRC and LVS among
+                  them), open on the two rows of ``signoff/pending``. The release run was not
+                  made.
+================  ==========================================================================
+
+The verdicts come from a clean clone whose ``make signoff`` did not run as one command: it
+stopped in the hand-off, on the released views' header and on the 3.1 um candidate's TopMetal2
+spacing, each fixed before the next step (run record *Release 1.2*, *Clean run*).
 
 Results
 -------
@@ -64,7 +79,9 @@ Middle north pair, MBIST               6.2 mA VDD, 0.8 mA VSS  29.7 mA, 26.9 mA
 Top MBIST drop (own check)             1.60%, 1.41%            1.27%, 1.25%
 Reply loop                             55.835 ns of 56         55.800 ns of 56
 Trigger latency                        80.980 ns of 96         80.976 ns of 96
-XXRESULTROWS
+Top setup and hold slack (sign-off)    +0.177 ns, +0.125 ns    +0.177 ns, +0.125 ns
+Top IR drop, workload (sign-off)       0.68%                   0.47%
+Power, workload                        211.0 mW                211.0 mW
 =====================================  ======================  ==================================
 
 Release 1.1

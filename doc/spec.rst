@@ -938,20 +938,24 @@ hand-off pad list gives their centres.
 The die GDS takes the kit's seal ring and fill in its top cell. Activ and
 GatPoly fill stays outside every cell outline, and the metal fill also runs
 over the partitions at its spacing, so the partition needs no fill of its
-own. The kit's density rules give, over the whole die:
+own. Since release 1.2 the die takes every layer below Metal1, seal ring and
+fill included, from the rebuilt release 1.1 die, and only the metals are
+filled anew, so that the base layers stay as released. 247 Activ tiles of
+that fill lie under the moved bond pads, none under an opening. The kit's
+density rules give, over the whole die:
 
 =========  ========  =======
 Layer      Limits    Density
 =========  ========  =======
 Activ      35-55%    38.0%
 GatPoly    15%-      16.3%
-Metal1     35-60%    41.8%
-Metal2     35-60%    36.3%
-Metal3     35-60%    48.4%
-Metal4     35-60%    51.7%
-Metal5     35-60%    54.8%
-TopMetal1  25-70%    43.6%
-TopMetal2  25-70%    40.9%
+Metal1     35-60%    41.6%
+Metal2     35-60%    36.1%
+Metal3     35-60%    48.1%
+Metal4     35-60%    51.5%
+Metal5     35-60%    54.6%
+TopMetal1  25-70%    43.8%
+TopMetal2  25-70%    40.8%
 =========  ========  =======
 
 Upload switching noise
@@ -1015,7 +1019,8 @@ Board load on the three-state pads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the pad's own pin (0.37 pF) and the bond pad's metal (0.02 pF), the
-required 10 pF board load is 10.39 pF at a channel pad or ``spi_miso``.
+required 10 pF board load is 10.39 pF at a channel pad or ``spi_miso``
+(sign-off reads 10.388 pF, with or without the release 1.2 pad joins).
 Every cell of the kit that can drive a bus or a three-state output (the InOut
 and TriOut pads at 4, 16 and 30 mA) has delay and transition tables that end
 at 10 pF at all three corners, and a max_capacitance of at most 10.08 pF
@@ -1029,13 +1034,14 @@ with the derate:
 ===================================  ======  ============  ================
 Requirement                          Corner  As timed      At 10.39 pF
 ===================================  ======  ============  ================
-reply loop within 56 ns              slow    0.165 ns      0.120 ns or more
-MISO within 25 ns of SCLK falling    slow    13.009 ns     12.963 ns
+reply loop within 56 ns              slow    0.200 ns      0.155 ns or more
+MISO within 25 ns of SCLK falling    slow    13.008 ns     12.962 ns
 ===================================  ======  ============  ================
 
 The reply loop figure is the least that is left if the whole step were
 added again. The latency check already times the pad at 12.0 pF (the board,
-the pin and 1.64 pF of net from the layout's own extraction), and the timers
+the pin and 1.65 pF of net from the layout's own extraction, 0.011 pF of it
+the release 1.2 join), and the timers
 extrapolate the tables in the same way.
 
 

@@ -4,9 +4,8 @@ Release 1.2
 Release 1.2 changes the top's routed layout of release 1.1 in metal only: every bond pad moves
 5.0 um away from its I/O cell and is joined to it, and the north supply ring gets jumpers to the
 core grid. The RTL, the partition, every cell, macro, I/O cell and filler, the outline, the seal
-ring and every layer below Metal1 stay as released. Its figures come from ``make signoff
---record`` in a clean clone at ``XXCLEAN``; the release commit ``XXRELEASE`` adds the figures that
-run recorded.
+ring and every layer below Metal1 stay as released. Its figures come from a clean clone whose final build is at ``7d5b356``, the release commit; the
+commits after it change documents only (see *Clean run* for how that run went).
 
 Base
 ----
@@ -16,7 +15,7 @@ patch, then the release 1.1 ECO stage, its finishing step and its die. ``make ch
 compares eight files with ``eco/release_1.1.sha256``, written with the same generator as release
 1.0's record from the clean build of release 1.1 at ``4ae0201``: the ECO stage's database, the
 final database, DEF, netlist, SPEF and merged GDS, the final DEF and the die, whose digest with the
-dates zeroed is the run record's ``8c549a1d...``. All eight are the same (XXBASE). Release 1.1
+dates zeroed is the run record's ``8c549a1d...``. All eight are the same. Release 1.1
 still builds at its commit with ``make signoff``.
 
 Bond pads
@@ -36,9 +35,10 @@ Measured flat on the die, every bond pad's opening (Passiv over dfpad, 2.135 um 
 outline) is 8.14 um from Activ 1/0 inside the I/O cell it abuts, on every edge and for every pad
 cell, since every I/O cell has Activ 6.0 um inside its bond edge. The rule asks 11.2 um. The seal
 ring's Activ is 35.7 um from the openings, against the 25 um of ``Pad.dR``, so every pad can move
-out. ``make pad-rules`` runs the deck flat on a clip of the pad ring; on the release 1.1 die the
-clip of 11.4 million shapes had printed no rule after XXCLIP, and the per-instance counts below come
-from the deep run on the whole die.
+out. ``make pad-rules`` runs the deck flat on a clip of the pad ring. On the release 1.1 die the
+clip held 11.4 million shapes, and the flat run had printed no rule after 66 minutes, when it was
+stopped to free memory for the sign-off runs; a narrower clip had printed none after 90 minutes.
+The per-instance counts come from the deep run on the whole die.
 
 Metal stage
 -----------
@@ -136,7 +136,19 @@ Metal1 (the kit's layer list, 101 front-end layers, seal ring and fill included)
 the metals around the moved pads. ``make check-base-layers`` runs KLayout's XOR (``strmxor``) of
 the two dies over every layer below Metal1::
 
-    XXXOR
+    layer             GDS      XOR um2   shapes  labels
+    Activ             1/0        0.000        0       0
+    Activ            1/22        0.000        0       0
+    GatPoly           5/0        0.000        0       0
+    GatPoly          5/22        0.000        0       0
+    Cont              6/0        0.000        0       0
+    ...
+    EdgeSeal         39/0        0.000        0       0
+    prBoundary      189/4        0.000        0       0
+    unlisted        235/4        0.000        0       0
+    BASE LAYERS PASS: 19 layers below Metal1 equal, no XOR shape and no label differs
+
+No layer below Metal1 changed (259 s at 4 threads).
 
 ``test-base-layers`` moves one ``sg13g2_fill_2`` of the top cell by 0.1 um in a copy of the base
 die and sees the check fail::
@@ -171,21 +183,88 @@ base layers                           the 1.2 die against ``build/elbe_top/final
 metal landing gate                    ``results/.../elbe_top/metal/6_1_fill.odb``
 ====================================  ==========================================================
 
+Clean run
+---------
+
+The clean clone started at ``212e8cf`` with an empty build folder:
+
+===================  ===========================================================================
+Commit               What ran, and how it ended
+===================  ===========================================================================
+``212e8cf``          ``make signoff``: both levels, the release 1.0 base, the 1.1 ECO and its
+                     die, the metal stage at 3.1 um and its die, all from scratch; stopped in
+                     ``make handoff``, whose extraction of the top read the pad nets as open
+``00a45a9``          ``make signoff`` again in the same clone, nothing rebuilt: the hand-off
+                     views, then the partition's sign-off, SIGNOFF PASS with 30 checks passed
+                     (recorded); the top's run failed ``rebuilt`` on the header line of the
+                     committed views and was stopped
+``3ec3e94``          views rebuilt; the top's run and the own checks started; the own TopMetal2
+                     check failed on the 60 signal pads, and both were stopped
+``7d5b356``          pads at 5.0 um: ``make finish-top die-gds`` rebuilt the metal stage, its
+                     final files and the die; then the top's sign-off with ``--record`` and every
+                     own check, in three make runs side by side
+===================  ===========================================================================
+
+So ``make signoff`` did not run from start to end as one command at the release commit. Every
+stage and check that it runs did run on the final build, with the partition's sign-off at
+``00a45a9`` (its inputs did not change afterwards).
+
 Sign-off
 --------
 
-XXSIGNOFF
+==============  ==========================================================================
+Level           Result
+==============  ==========================================================================
+channel_pair    SIGNOFF PASS, 30 checks passed (``make signoff`` at ``00a45a9``, recorded).
+                Release run on the working build at ``3413c9b``: SIGNOFF PASS, 31 passed.
+elbe_top        SIGNOFF OPEN, 30 checks passed, open on routing (top_layer, the tool row)
+                and electrical (capacitance), at ``7d5b356`` with ``--record``. The
+                recorded figures equal release 1.1's.
+==============  ==========================================================================
+
+From the top's report::
+
+    PASS  frozen       8 of 8 items passed, 132 s
+            note: placement: frozen.except allows 80 changes
+            note: base_layers: frozen.except allows 160 changes
+    PASS  drc          3 of 3 items passed, 3532 s
+    SIGNOFF OPEN elbe_top (not signed off): 30 passed; open: routing, electrical
+
+Frozen figures: cells added 0, removed 0, resized 0, moved 80, nets rerouted 64 (the 60 signal
+pad nets and VDD, VSS, IOVDD and IOVSS). Setup +0.177 ns and hold +0.125 ns, as in release 1.1;
+workload IR drop 0.47% (0.68% in release 1.1); 211.0 mW. The capacitance row still reads
+10.388 pF at ``chan_io``: sign-off's extraction gives the pad nets the same load as in release
+1.1, while the flow's own extraction adds 0.011 pF for the joins. The routing row was tried again
+on this layout with signoff 1.6d and gives the same result.
+
+Own checks on the same build: floorplan, scan shift, MBIST on the routed netlists (10,282 cycles,
+both stuck bits caught), four-state run, flat timing and the clock tree (skew 0.198 ns) as in
+release 1.1; density (Metal2 36.1%, GatPoly 16.3%); TopMetal2 spacing (closest 5.000 um); latency
+(reply loop 55.800 ns, trigger 80.976 ns); signal layers; the release bases (13 of 13 and 8 of 8
+files); the base layers (19 of 19 equal); the metal landing gate; the IR check (POWER GRID PASS);
+and their tests; the pad-table check (reply loop 0.155 ns and MISO 12.96 ns at 10.39 pF). The
+test of the pad ring summary failed at ``7d5b356``, because its synthetic marker sat on the release
+1.1 bond pads, which the final DEF no longer has; it now reads release 1.0's top, as the extra
+rules' test does, and passed at ``42771df`` in the same clone. XXANT
 
 Extra rules
 -----------
 
-XXEXTRA
+The deck takes about four hours on the die. It has not run on the release 1.2 die. A deep run on
+the 3.1 um candidate's die started at 01:39 at 6 threads, beside the sign-off runs, and had not
+ended when the release landed; its counts will be recorded with the next run on the final die.
+The per-instance counting was checked on release 1.1's deep run (all 80 bond pads listed) and by
+``test-extra-rules``.
 
 Not checked
 -----------
 
-- The flat clip of the pad ring was not run to the end (XXCLIP); the per-instance counts come from
-  the deep run with held markers expanded.
+- The flat clip of the pad ring was not run to the end (stopped after 66 and 90 minutes with no
+  rule printed); the per-instance counts come from the deep runs with held markers expanded.
+- ``make signoff`` as one command from a clean checkout of the release commit (see *Clean run*).
+- The top's release run (``signoff run --release``) on the final build: there was no time left in
+  the session after the plain run. The partition's release run gave SIGNOFF PASS, 31 checks
+  passed, on the working build at ``3413c9b`` (partition inputs as released).
 - The extractor's faults on the pad nets are accepted once the stage's own join check has passed;
   no second extractor was run on them.
 - The middle north VSS pad keeps 0.3 mA above half of an even share.
