@@ -60,8 +60,8 @@ Level             Verdict
 ``channel_pair``  SIGNOFF PASS, 30 checks passed. Release run: SIGNOFF PASS, 31 checks passed.
                   GDS (dates aside), LEF and Liberty are release 1.0's.
 ``elbe_top``      SIGNOFF OPEN, 30 checks passed (frozen, equivalence, DRC and LVS among
-                  them), open on the two rows of ``signoff/pending``. The release run was not
-                  made.
+                  them), open on the two rows of ``signoff/pending``. The release run has not
+                  been made.
 ================  ==========================================================================
 
 The verdicts come from a clean clone whose ``make signoff`` did not run as one command: it

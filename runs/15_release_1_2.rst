@@ -5,7 +5,7 @@ Release 1.2 changes the top's routed layout of release 1.1 in metal only: every 
 5.0 um away from its I/O cell and is joined to it, and the north supply ring gets jumpers to the
 core grid. The RTL, the partition, every cell, macro, I/O cell and filler, the outline, the seal
 ring and every layer below Metal1 stay as released. Its figures come from a clean clone whose final build is at ``7d5b356``, the release commit; the
-commits after it change documents only (see *Clean run* for how that run went).
+commits after it change documents and the pad ring summary's test input only (see *Clean run* for how that run went).
 
 Base
 ----
@@ -245,7 +245,9 @@ files); the base layers (19 of 19 equal); the metal landing gate; the IR check (
 and their tests; the pad-table check (reply loop 0.155 ns and MISO 12.96 ns at 10.39 pF). The
 test of the pad ring summary failed at ``7d5b356``, because its synthetic marker sat on the release
 1.1 bond pads, which the final DEF no longer has; it now reads release 1.0's top, as the extra
-rules' test does, and passed at ``42771df`` in the same clone. XXANT
+rules' test does, and passed at ``42771df`` in the same clone.
+The strict antenna deck found no marker on the final die. The first make run of the own checks
+was stopped after it, since the checks after it had already passed in the second one.
 
 Extra rules
 -----------
@@ -262,8 +264,8 @@ Not checked
 - The flat clip of the pad ring was not run to the end (stopped after 66 and 90 minutes with no
   rule printed); the per-instance counts come from the deep runs with held markers expanded.
 - ``make signoff`` as one command from a clean checkout of the release commit (see *Clean run*).
-- The top's release run (``signoff run --release``) on the final build: there was no time left in
-  the session after the plain run. The partition's release run gave SIGNOFF PASS, 31 checks
+- The top's release run (``signoff run --release``) on the final build: it was not made after the
+  plain run. The partition's release run gave SIGNOFF PASS, 31 checks
   passed, on the working build at ``3413c9b`` (partition inputs as released).
 - The extractor's faults on the pad nets are accepted once the stage's own join check has passed;
   no second extractor was run on them.

@@ -33,8 +33,9 @@ Run                            Level   Stage     WNS (ns)   TNS (ns)   Hold     
 12_closure                     pair    routed    +0.55      0.00       +0.12     n/a     0           1.35
 12_closure                     top     routed    +0.41      0.00       +0.12     n/a     0           10.36
 14_release_1_1 (ECO)           top     routed    +0.18      0.00       +0.12     n/a     0           10.36
+15_release_1_2 (metal)         top     routed    +0.18      0.00       +0.12     n/a     0           10.36
 =============================  ======  ========  =========  =========  ========  ======  ==========  ===========
 
-"n/a" marks a figure that the run did not report. The rows of 12_closure and 14_release_1_1 give sign-off's slack
+"n/a" marks a figure that the run did not report. The rows of 12_closure, 14_release_1_1 and 15_release_1_2 give sign-off's slack
 (``--only slack``, worst mode and corner) in place of the flow's report. Records written from the flow's logs name the
 report they quote; the first two rows predate the ECO stage and the extraction-based reports.
