@@ -36,8 +36,11 @@ outline) is 8.14 um from Activ 1/0 inside the I/O cell it abuts, on every edge a
 cell, since every I/O cell has Activ 6.0 um inside its bond edge. The rule asks 11.2 um. The seal
 ring's Activ is 35.7 um from the openings, against the 25 um of ``Pad.dR``, so every pad can move
 out. ``make pad-rules`` runs the deck flat on a clip of the pad ring. On the release 1.1 die the
-clip held 11.4 million shapes, and the flat run had printed no rule after 66 minutes, when it was
-stopped to free memory for the sign-off runs; a narrower clip had printed none after 90 minutes.
+first clip reached 60 um into the core, held 11.4 million shapes and did not finish. With the cut
+40 um inside the I/O cells, at least 42 um from every opening, the flat run finished in 80 minutes
+(4.25 GB) and gave 100 ``Pad.d1R`` markers at all 80 bond pads, pad for pad as the deep run. The
+pads with three markers (both east and west IOVDD pads and eight north supply pads) also face an
+``sg13g2_Filler200`` whose Activ corner is 10.97 um from the opening.
 The per-instance counts come from the deep run on the whole die.
 
 Metal stage
@@ -261,8 +264,7 @@ The per-instance counting was checked on release 1.1's deep run (all 80 bond pad
 Not checked
 -----------
 
-- The flat clip of the pad ring was not run to the end (stopped after 66 and 90 minutes with no
-  rule printed); the per-instance counts come from the deep runs with held markers expanded.
+- The flat clip of the pad ring ran only on release 1.1's die, not on the release 1.2 die.
 - ``make signoff`` as one command from a clean checkout of the release commit (see *Clean run*).
 - The top's release run (``signoff run --release``) on the final build: it was not made after the
   plain run. The partition's release run gave SIGNOFF PASS, 31 checks
