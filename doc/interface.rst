@@ -315,9 +315,9 @@ Address  Name          Access  Reset        Fields
 0x0007   UPLOAD_COUNT  RO      0            records uploaded since reset (wraps)
 0x0008   TRIG_CONTROL  RW      0            bit 0 arm (write 1 restarts at stage 0, write 0 stops), bits 6:4 last stage (0 to 7)
 0x0009   TRIG_STATUS   RO      0            bit 0 armed, bit 1 triggered, bit 2 a stage timed out, bits 6:4 current stage
-0x0010   STAGE_MASK0   RW      0            stage s at 0x0010 + 4s (s = 0 to 7): hit mask bits 31:0
-0x0011   STAGE_MASK1   RW      0            hit mask bits 63:32
-0x0012   STAGE_MASK2   RW      0            bits 15:0 hit mask bits 79:64, bit 31 trig_in
+0x0010   STAGE_MASK0   RW      0            stage s at 0x0010 + 4s (s = 0 to 7): hit mask bits 31:0, mask bits from 8 x COMPARATORS up read 0 and ignore writes
+0x0011   STAGE_MASK1   RW      0            hit mask bits 63:32, mask bits from 8 x COMPARATORS up read 0 and ignore writes
+0x0012   STAGE_MASK2   RW      0            bits 15:0 hit mask bits 79:64, bit 31 trig_in, mask bits from 8 x COMPARATORS up read 0 and ignore writes
 0x0013   STAGE_COUNT   RW      0            bits 15:0 occurrences needed (0 counts as 1), bits 31:16 timeout in units of 256 cycles (0 none)
 =======  ============  ======  ===========  ===================================================
 
@@ -395,7 +395,7 @@ Offset           Name             Access  Reset  Fields
 0x002            EMU_PID_LOW      RW      0      PID bits 31:0
 0x003            EMU_PID_HIGH     RW      0      bits 15:0 PID bits 47:32, bits 23:16 BCR, bits 31:24 DCR
 0x004            EMU_MXDS         RW      0      GETMXDS reply bytes (see *Bus protocols*)
-0x005            EMU_STATUS       RO      0      bit 7 dynamic address valid, bits 6:0 dynamic address
+0x005            EMU_STATUS       RO      0      bit 7 dynamic address valid, bits 6:0 dynamic address, bits 6:0 keep the last dynamic address while bit 7 is 0 (0 after reset)
 0x006            RING_STATUS      RO      0      bits 9:0 ring fill level (0 to 512), bits 31:16 dropped records (saturates at 0xFFFF)
 0x007            RECORD_COUNT     RO      0      records written to the ring (wraps)
 0x010 + 4k       COMP_PATTERN     RW      0      comparator k (k < COMPARATORS): pattern
@@ -521,13 +521,13 @@ Records of one channel leave in ring order. The arbiter takes the four
 partitions in turn and the two channels of each partition alternately, and
 writes the channel index into bits 31:29. A partition is skipped while it
 has two pops outstanding or popped within the last four cycles. When all
-eight rings hold records, the upload port carries channels 0, 2, 4, 6, 1, 3,
-5, 7 in turn, both while the staging buffers fill (one pop a cycle) and once
-they are full, when each pop follows an upload. Where a partition answers
-late because its rings are being written, its turn passes to the next
-partition and comes back within four pops. Release 1.0 served the even
-channel of each partition first while the staging buffers filled, and
-carried 0, 2, 4, 6 until those rings were empty. CONTROL
+eight rings hold records, the port serves the partitions in turn and the two
+channels of each alternately, so the order repeats every eight records (2, 4,
+6, 0, 3, 5, 7, 1 when every ring fills from reset), both while the staging
+buffers fill (one pop a cycle) and once they are full, when each pop follows
+an upload. Where a partition answers late because its rings are being
+written, its turn passes to the next partition and comes back within four
+pops. CONTROL
 bit 1 (upload hold) stops the port after the record in progress, and records
 collect in the staging buffers and the rings until it is cleared.
 
@@ -544,7 +544,7 @@ ring write and pop read in one cycle                the write goes first, the po
 two outstanding pops and ring writes                each pop waits for a write-free cycle of its own ring, answers stay in pop order
 emulator image read and register access to it       the emulator goes first, the register access waits and is still acknowledged within 8 cycles
 register write of an image word the emulator holds  the emulator sends the word it prefetched, the new value is used from its next read of that word
-comparator register write and a matching record     the write takes effect from the next record, a record compared in the cycle of the write uses the old settings, then the counter is cleared
+comparator register write and a matching record     the write takes effect from the next record, a record compared in the cycle of the write uses the old settings, then a COMP_CONTROL write clears the counter (COMP_PATTERN and COMP_MASK writes keep it)
 stage register write while armed                    takes effect in the next cycle, a hit in the cycle of the write uses the old settings
 trigger mark and a record in the same cycle         both are written, the mark after the record
 trigger mark while the reserve is in use            the mark is dropped and counted

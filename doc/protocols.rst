@@ -91,8 +91,10 @@ each) is inside them.
    * - SCL high after an I3C T bit that the emulator drives as 1, before the
        controller drives SDA
      - at least 64 ns
+   * - CS_n falling to the first SCLK edge while the emulator drives MISO
+     - at least 64 ns
 
-The last two rules leave room for the reply loop and 8 ns of setup at the
+The last three rules leave room for the reply loop and 8 ns of setup at the
 controller. The emulator therefore cannot reply at 12.5 MHz, and the maxRd
 byte of its GETMXDS reply says so.
 
@@ -104,7 +106,8 @@ In I2C mode, with CONFIG bits 5:3 (N) not 0, a detector watches SCL and SDA
 on the synchronized samples ahead of the filter. A spike is a run of 1 to N
 equal samples with the opposite level before and after it. The spike ends at
 the first sample after the run. The first run after reset or after the
-detector is switched on is never a spike.
+detector is switched on is never a spike. A change of the protocol clears a
+spike not yet flagged; a change of N alone keeps it.
 
 The detector only flags. Bit 11 (SPIKE) of an I2C record is 1 when a spike
 on either line ended at a sample at or before the record's last sample and
@@ -176,7 +179,8 @@ I2C records
    * - ERROR
      - 3:0
      - code 1: SCL fell while the bus was free (no START since the last
-       STOP or reset), given once per free period
+       STOP or reset), given once per free period. Every STOP condition,
+       recorded or not, starts a new free period.
    * - every kind
      - 11
      - SPIKE
@@ -398,7 +402,7 @@ and no SPIKE.
    * -
      - 11
      - emulator: it drove this read byte, it was the addressed target of
-       this written byte, or (ID byte) it was still in arbitration after the
+       this written byte (0 for the data bytes of a broadcast CCC), or (ID byte) it was still in arbitration after the
        byte's last bit
    * - DAA
      - 6:0
@@ -506,8 +510,10 @@ Target emulator
 The emulator replies from the channel's 256-word image. It holds a word
 pointer and one prefetched word.
 
-- The pointer is 0 after reset and while the emulator is disabled. A pointer
-  byte (I2C or I3C write, SPI first MOSI byte) sets it.
+- The pointer is 0 after reset and while the emulator is disabled or CONFIG
+  selects no protocol; a change from one protocol to another keeps the
+  pointer and the held word. A pointer byte (I2C or I3C write, SPI first MOSI
+  byte) sets it.
 - A read starts at byte 0 of word[pointer] and sends bits 31:24, 23:16, 15:8,
   7:0. After the fourth byte the pointer advances by one (modulo 256), and
   the next byte is bits 31:24 of the new word.

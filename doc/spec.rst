@@ -707,8 +707,9 @@ pad_in               3.0 ns  1.0 ns              pad to pin, pin to synchronizer
 pad_out, pad_oe      5.1 ns  1.0 ns     0.6 ns   pin to pad output valid (4.4 ns of pad), pin register to pin
 rst_n (func, mbist)  8.0 ns  3.0 ns               pad to the reset synchronizers, asynchronous, recovery timed there; the top holds the whole bound
 rst_n (shift)        3.4 ns  4.6 ns               pad to the pin, pin through the test-mode bypass to every flop
-scan_en (shift)      15 ns   20 ns      5 ns     in the 40 ns shift period, with a buffer tree in the partition
-scan_in, scan_out    20 ns   20 ns               half of the 40 ns shift period on each side
+scan_en (shift)      25 ns   15 ns               pad and top to the pin, pin through the partition's buffer tree, in the 40 ns shift period
+scan_in (shift)      25 ns   15 ns               pad and top to the pin, pin to the first chain flop
+scan_out (shift)     15 ns   25 ns               lockup latch through the pin, pin to the top's first segment flop
 ===================  ======  =========  =======  ==============================================
 
 The functional inputs are ``reg_*``, ``time_count``, ``rec_pop``,
