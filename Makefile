@@ -7,7 +7,7 @@ THREADS ?= 4
 
 include tools/tools.mk
 
-.PHONY: base-rtl base-top synth-pair synth-top place-pair place-top route-pair eco-pair route-top finish-top abstract-pair global-route-top equiv-pair equiv-top FORCE
+.PHONY: base-top synth-pair synth-top place-pair place-top route-pair eco-pair route-top finish-top abstract-pair global-route-top equiv-pair equiv-top FORCE
 FORCE:
 
 # SOURCES
@@ -15,13 +15,6 @@ COMMON_RTL := rtl/common/elbe_pkg.sv $(filter-out rtl/common/elbe_pkg.sv,$(sort 
 PAIR_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/channel/*.sv)) $(sort $(wildcard rtl/pair/*.sv))
 TOP_RTL := $(COMMON_RTL) rtl/pair/channel_pair.sv rtl/pair/bist_collar.sv $(sort $(wildcard rtl/top/*.sv))
 SCRIPTS := $(sort $(wildcard flow/common/*.tcl))
-
-# RELEASE BASE
-# The top of this release is an ECO on the routed top of release 1.0. Its layout is built from a copy
-# of rtl/ with the ECO's source patches (eco/*.patch) reversed, which is the RTL of release 1.0.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-BASE_RTL := build/base_rtl
-TOP_BASE_RTL := $(addprefix $(BASE_RTL)/,$(TOP_RTL))
 
 # CONTENT HASHES
 # A stage reruns when what it reads changes, not when a file is touched: each .hash file holds the
@@ -136,41 +129,24 @@ $(PAIR)/abstract.stamp: $(PAIR)/eco.def
 abstract-pair: $(PAIR)/abstract.stamp
 
 # ELBE TOP
-# The release 1.0 base goes through the stock stages in the flow variant base, and the release 1.1
-# ECO stage (mk/eco.mk) writes its layout in the variant eco. The release 1.2 metal stage
-# (mk/metal.mk) starts from that and writes the final layout in the variant metal, which every
-# later check reads.
+# The stock stages run in the flow variant base. The pad frame stage (mk/metal.mk) takes the base's
+# filled database, moves the bond pads out from the I/O cells, joins them and the north supply ring,
+# and writes the final layout in the variant metal, which every later check reads.
 TOP := build/elbe_top
 TOP_BASE_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/base
-TOP_ECO_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/eco
 TOP_RESULTS := $(TOP)/results/ihp-sg13g2/elbe_top/metal
 METAL := $(TOP)/metal
 TOP_FINAL := $(METAL)/final
-# The dies with seal ring and fill: release 1.1's, whose base layers release 1.2's keeps.
-BASE_DIE_GDS := $(TOP)/final/elbe_top.gds
+# The die with seal ring and fill.
 DIE_GDS := $(TOP_FINAL)/elbe_top.gds
 TOP_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/elbe_top/config.mk \
   WORK_HOME=$(ROOT)/$(TOP) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) PAIR_VIEWS=$(ROOT)/$(PAIR)/abstract PAIR_GDS=$(ROOT)/$(PAIR)/final/channel_pair.gds
 
-$(BASE_RTL)/source.hash: FORCE
-	$(call content_hash,$(TOP_RTL) $(ECO_PATCHES),)
-
-# Patches are reversed last first. A patch that does not reverse cleanly stops the build.
-$(BASE_RTL)/stamp: $(BASE_RTL)/source.hash
-	rm -rf $(BASE_RTL)/rtl
-	mkdir -p $(BASE_RTL)
-	cp -r rtl $(BASE_RTL)/rtl
-	for patch in $(shell echo $(ECO_PATCHES) | tr ' ' '\n' | tac); do \
-	  patch -R -p1 --no-backup-if-mismatch -d $(BASE_RTL) < $$patch || exit 1; done
-	touch $@
-
-base-rtl: $(BASE_RTL)/stamp
-
-$(TOP)/synth.hash: $(BASE_RTL)/stamp FORCE
-	$(call content_hash,$(TOP_BASE_RTL) constraints/elbe_top/*.sdc tools/synth.tcl,)
+$(TOP)/synth.hash: FORCE
+	$(call content_hash,$(TOP_RTL) constraints/elbe_top/*.sdc tools/synth.tcl,)
 
 $(TOP)/synth.v: $(TOP)/synth.hash
-	$(call synthesize,elbe_top,$(TOP),constraints/elbe_top/flow.sdc,$(TOP_BASE_RTL) blackbox=channel_pair)
+	$(call synthesize,elbe_top,$(TOP),constraints/elbe_top/flow.sdc,$(TOP_RTL) blackbox=channel_pair)
 	tclsh flow/common/cell_counts.tcl $@ > $(TOP)/cells_by_unit.txt
 
 synth-top: $(TOP)/synth.v
@@ -217,7 +193,8 @@ $(TOP)/routed.def: $(TOP)/cts.def
 
 route-top: $(TOP)/routed.def
 
-# The base's last stage and its GDS, merged with the SRAMs, pads and partitions: release 1.0's top.
+# The base's fill, last stage and GDS. The pad frame stage starts from its fill; its DEF and GDS, with
+# the bond pads still against the I/O cells, are the bad input of the pad rule tests.
 $(TOP)/base.stamp: $(TOP)/routed.def
 	$(TOP_ORFS) do-finish do-gds
 	mkdir -p $(TOP)/base
@@ -228,17 +205,16 @@ base-top: $(TOP)/base.stamp
 
 # EQUIVALENCE
 # The last netlist of each level against its RTL: the routed one once it exists, else the synthesized.
-# The top's are those of the metal stage, whose netlist is the ECO's, which the current RTL is
-# synthesized for.
+# The top's are those of the pad frame stage.
 # Scan ports are held off, and the partition's scan outputs, which the RTL ties low, are left out.
 PAIR_NETLIST = $(firstword $(wildcard $(PAIR_RESULTS)/6_final.v) $(PAIR)/synth.v)
-TOP_NETLIST = $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(TOP)/eco/synth.v)
+TOP_NETLIST = $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(TOP)/synth.v)
 
 equiv-pair:
 	$(call prove_equal,build/equiv/channel_pair,channel_pair,$(PAIR_NETLIST),$(PAIR)/stages,clk,scan_out,,$(PAIR_RTL))
 
 equiv-top:
-	$(call prove_equal,build/equiv/elbe_top,elbe_top,$(TOP_NETLIST),$(TOP)/eco/stages,core_clk spi_sclk,,channel_pair,$(TOP_RTL))
+	$(call prove_equal,build/equiv/elbe_top,elbe_top,$(TOP_NETLIST),$(TOP)/stages,core_clk spi_sclk,,channel_pair,$(TOP_RTL))
 
 # INTEGRATION
 # bench, signoff and ci are defined in the files under mk/.

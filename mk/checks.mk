@@ -3,8 +3,8 @@
 # never starts the layout flow, and a missing DEF stops it.
 .PHONY: check-floorplan test-floorplan-cases
 
-# The floorplan is the base's placement, which the ECO keeps. The scan chains are checked again on
-# the ECO stage's routed layout, with its flops in them.
+# The floorplan is the placed layout. The scan chains are checked again on the routed layout of the
+# pad frame stage.
 check-floorplan: $(abspath $(PAIR)/placed.def $(TOP)/placed.def $(METAL)/routed.def) flow/channel_pair/config.mk \
   flow/elbe_top/config.mk signoff/pending scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --partition $(PAIR)/placed.def --top $(TOP)/placed.def --top-final $(METAL)/routed.def

@@ -64,7 +64,7 @@ test-flow-check-metal:
 # CONTINUOUS INTEGRATION
 # The function checks of both levels and the layout run side by side (make -j 3 ci); equivalence,
 # the early checks and the floorplan checks follow the layout. The layout runs through the top's
-# ECO stage, whose detailed routing is the last step here.
+# pad frame stage and its gate.
 CI := build/ci
 SIGNOFF ?= signoff
 CI_CORES ?= 4
@@ -80,7 +80,6 @@ ci-function-top:
 ci-flow:
 	$(MAKE) -j1 route-pair abstract-pair THREADS=8
 	$(MAKE) -j1 route-top THREADS=8
-	$(MAKE) -j1 eco-top THREADS=8
 	$(MAKE) -j1 metal-top THREADS=8
 	$(MAKE) -j1 check-flow-pair check-flow-top check-flow-metal test-flow-check-metal
 
@@ -93,4 +92,4 @@ ci-early: ci-equiv
 
 ci-checks: ci-early
 	$(MAKE) -j1 check-floorplan test-floorplan-cases test-flow-check test-flow-check-grid test-arbiter-fairness \
-	  test-arbiter-fairness-base test-arbiter-fairness-checker test-eco-diff check-base test-check-base test-extra-rules
+	  test-arbiter-fairness-base test-arbiter-fairness-checker test-extra-rules

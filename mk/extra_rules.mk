@@ -41,8 +41,8 @@ test-extra-rules: scripts/extra_rules.py
 	  $(EXTRA_RULES_TEST_DIE) > $(EXTRA_RULES)/test/moved.out
 	grep -q 'EXTRA RULES ERROR: reference r0 \*1 1420,70 of bondpad_70x70:r0 is not a placement' $(EXTRA_RULES)/test/moved.out
 
-# The summary's tests read release 1.0's top, which CI builds too, and whose south bond pads stand
-# at y = 70 um.
+# The summary's tests read the base top from before the pad frame stage, which CI builds too, and
+# whose south bond pads stand at y = 70 um.
 EXTRA_RULES_TEST_DIE = --def $(abspath $(TOP)/base/elbe_top.def) --gds $(abspath $(TOP_BASE_RESULTS)/6_final.gds) \
   --lef $(EXTRA_RULES_LEFS)
 comma := ,
@@ -101,8 +101,8 @@ pad-rules: $(EXTRA_RULES_DECK) scripts/pad_ring_clip.py scripts/pad_rules.py scr
 
 # A finished run with one Pad.d1R marker at the west end of the south row and one NW.a marker at the inner cut
 # must be summed up in the right places, and the same run must fail with its last line cut off, with a garbled
-# rule line, and when Pad.d1R is required to be clean. The test reads release 1.0's top, which CI builds, and
-# whose south bond pads stand at y = 70 um.
+# rule line, and when Pad.d1R is required to be clean. The test reads the base top from before the pad frame
+# stage, which CI builds, and whose south bond pads stand at y = 70 um.
 PAD_RULES_TEST := $(PAD_RULES)/test
 PAD_RULES_TEST_SUMMARY = $(PYTHON_EXE) scripts/pad_rules.py --def $(abspath $(TOP)/base/elbe_top.def) --lef $(PAD_RULES_LEFS) \
   --band $(PAD_RULES_BAND)

@@ -8,10 +8,10 @@ FAIRNESS := build/fairness
 FAIRNESS_MODEL := tests/cases/arbiter/pair_model.sv
 FAIRNESS_BENCH := $(FAIRNESS_MODEL) tests/cases/arbiter/arbiter_fairness_tb.sv
 FAIRNESS_RTL := rtl/common/elbe_pkg.sv rtl/top/pair_port.sv rtl/top/upload_arbiter.sv
-FAIRNESS_BASE_RTL := $(addprefix $(BASE_RTL)/,$(FAIRNESS_RTL))
+# Release 1.0's arbiter and pair port, kept as copies since the current RTL has moved on.
+FAIRNESS_BASE_RTL := rtl/common/elbe_pkg.sv tests/cases/arbiter/release_1_0/pair_port.sv \
+  tests/cases/arbiter/release_1_0/upload_arbiter.sv
 FAIRNESS_RUNS := fill:1 backlog:1 random:1 random:2 random:3
-
-$(FAIRNESS_BASE_RTL): $(BASE_RTL)/stamp ;
 
 # One case from FOLDER/files.f. The loop around it sets name, seed, log and start.
 # $(call fairness_run,FOLDER)
@@ -33,7 +33,7 @@ test-arbiter-fairness: $(FAIRNESS_RTL) $(FAIRNESS_BENCH)
 # Release 1.0 served the even channels first while the staging buffers filled, so the bench must
 # fail it on the fairness bound. Each run must still finish its report with every channel in order,
 # because a crash or an order fault is not the expected miss.
-test-arbiter-fairness-base: $(BASE_RTL)/stamp $(FAIRNESS_BASE_RTL) $(FAIRNESS_BENCH)
+test-arbiter-fairness-base: $(FAIRNESS_BASE_RTL) $(FAIRNESS_BENCH)
 	@rm -rf $(FAIRNESS)/base
 	@mkdir -p $(FAIRNESS)/base
 	@printf '%s\n' $(FAIRNESS_BASE_RTL) $(FAIRNESS_BENCH) > $(FAIRNESS)/base/files.f

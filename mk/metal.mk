@@ -1,8 +1,7 @@
-# TOP METAL STAGE
-# Release 1.2 changes the routed top of release 1.1 in metal only. flow/metal/elbe_top.tcl moves
-# every bond pad out to the pad opening's recommended 11.2 um from the I/O cells' Activ, joins it to
-# its I/O cell, and adds the north supply joins (flow/metal/supply_joins.tcl). Cells, base layers,
-# outline and seal ring stay as released.
+# PAD FRAME STAGE
+# On the routed and filled top, flow/metal/elbe_top.tcl moves every bond pad out to the pad
+# opening's recommended 11.2 um from the I/O cells' Activ, joins it to its I/O cell, and adds the
+# north supply joins (flow/metal/supply_joins.tcl). It changes metal only.
 .PHONY: metal-top finish-top
 
 METAL_ORFS := $(TOP_ORFS) FLOW_VARIANT=metal
@@ -13,27 +12,26 @@ METAL_ORFS := $(TOP_ORFS) FLOW_VARIANT=metal
 # pin strip over 70 um: TM2.bR wants 5 um there. The pads move 5.0 um (13.14 um to Activ).
 METAL_SETTINGS := METAL_PAD_SHIFT=5.0
 
-$(METAL)/stage.hash: $(ECO)/routed.def FORCE
-	$(call content_hash,flow/metal/* $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc,$(METAL_SETTINGS))
+$(METAL)/stage.hash: $(TOP)/base.stamp FORCE
+	$(call content_hash,flow/metal/* $(TOP_BASE_RESULTS)/6_1_fill.odb $(TOP_BASE_RESULTS)/6_1_fill.sdc,$(METAL_SETTINGS))
 
 $(METAL)/routed.def: $(METAL)/stage.hash
 	mkdir -p $(TOP_RESULTS)
-	cp $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_0_base.odb
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_0_base.sdc
+	cp $(TOP_BASE_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_0_base.odb
+	cp $(TOP_BASE_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_0_base.sdc
 	rm -f $(TOP_RESULTS)/6_1_fill.odb
 	$(METAL_ORFS) run RUN_SCRIPT=$(ROOT)/flow/metal/elbe_top.tcl RUN_LOG_NAME_STEM=6_1_metal \
 	  METAL_RECORD=$(ROOT)/$(METAL)/record.txt METAL_SUPPLY_JOINS=$(ROOT)/flow/metal/supply_joins.tcl $(METAL_SETTINGS)
 	test -f $(TOP_RESULTS)/6_1_fill.odb
-	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/
+	cp $(TOP_BASE_RESULTS)/5_route.sdc $(TOP_BASE_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/
 	$(call export_stage,$(TOP_RESULTS)/6_1_fill.odb,$@,top)
 
 metal-top: $(METAL)/routed.def
 
 # FINISH
 # The stage's own final step takes the place of the flow's report: it proves every pad net closed
-# before the parasitics are kept (flow/metal/pad_joins.tcl). The frozen check's table follows the
-# stage's record, and signoff/elbe_top.frozen.toml must equal it.
-$(METAL)/finish.stamp: $(METAL)/routed.def $(TOP)/finish.stamp scripts/metal_frozen.py flow/metal/final.tcl flow/metal/pad_joins.tcl
+# before the parasitics are kept (flow/metal/pad_joins.tcl).
+$(METAL)/finish.stamp: $(METAL)/routed.def flow/metal/final.tcl flow/metal/pad_joins.tcl
 	rm -f $(TOP_RESULTS)/6_final.spef
 	$(METAL_ORFS) do-6_final.sdc
 	$(METAL_ORFS) run RUN_SCRIPT=$(ROOT)/flow/metal/final.tcl RUN_LOG_NAME_STEM=6_report \
@@ -42,7 +40,6 @@ $(METAL)/finish.stamp: $(METAL)/routed.def $(TOP)/finish.stamp scripts/metal_fro
 	$(METAL_ORFS) do-gds
 	mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/elbe_top.def
-	python3 scripts/metal_frozen.py $(METAL)/record.txt --start $(TOP)/final/elbe_top.def > $(METAL)/frozen.toml
 	touch $@
 
 finish-top: $(METAL)/finish.stamp

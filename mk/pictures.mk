@@ -6,8 +6,7 @@
 PICTURES := build/pictures
 PICTURE_PAIR_DEF ?= $(PAIR)/final/channel_pair.def
 PICTURE_TOP_DEF ?= $(TOP_FINAL)/elbe_top.def
-PICTURE_RECORD ?= $(TOP)/eco/record.txt
-PICTURE_NAMES := channel_pair channel_pair_density die elbe_top_density eco metal
+PICTURE_NAMES := channel_pair channel_pair_density die elbe_top_density metal
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen timeout 600 $(PICTURE_EXE) -gui -exit -no_init -no_splash -threads 2
 
 # $(call draw_pictures,LEFS,DEF,LAYOUT PICTURE,DENSITY PICTURE)
@@ -25,20 +24,13 @@ endef
 # The committed copies have a palette of 256 colours without dithering and no time stamp, so that the
 # same layout gives the same file.
 pictures:
-	@for file in $(PICTURE_PAIR_DEF) $(PICTURE_TOP_DEF) $(PICTURE_RECORD) $(PAIR_NETLIST_LEFS) $(TOP_NETLIST_LEFS); do \
+	@for file in $(PICTURE_PAIR_DEF) $(PICTURE_TOP_DEF) $(PAIR_NETLIST_LEFS) $(TOP_NETLIST_LEFS); do \
 	  test -f $$file || { echo "missing $$file"; exit 1; }; \
 	done
 	mkdir -p $(PICTURES) doc/images
 	rm -f $(foreach name,$(PICTURE_NAMES),$(PICTURES)/$(name).png $(PICTURES)/$(name).source)
 	$(call draw_pictures,$(PAIR_NETLIST_LEFS),$(PICTURE_PAIR_DEF),channel_pair,channel_pair_density)
 	$(call draw_pictures,$(TOP_NETLIST_LEFS),$(PICTURE_TOP_DEF),die,elbe_top_density)
-	sha256sum $(PICTURE_TOP_DEF) $(PICTURE_RECORD) > $(PICTURES)/eco.drawn
-	PICTURE_LEFS="$(TOP_NETLIST_LEFS)" PICTURE_DEF=$(PICTURE_TOP_DEF) PICTURE_RECORD=$(PICTURE_RECORD) \
-	  PICTURE_LAYOUT=$(PICTURES)/eco.png $(PICTURE_RUN) scripts/eco_picture.tcl > $(PICTURES)/eco.log 2>&1 \
-	  || { tail -5 $(PICTURES)/eco.log; false; }
-	grep '^ECO PICTURE' $(PICTURES)/eco.log
-	sha256sum --quiet --check $(PICTURES)/eco.drawn && test -s $(PICTURES)/eco.png
-	mv $(PICTURES)/eco.drawn $(PICTURES)/eco.source
 	sha256sum $(PICTURE_TOP_DEF) > $(PICTURES)/metal.drawn
 	PICTURE_LEFS="$(TOP_NETLIST_LEFS)" PICTURE_DEF=$(PICTURE_TOP_DEF) PICTURE_PAD=u_pad_vdd_north_1 \
 	  PICTURE_LAYOUT=$(PICTURES)/metal.png $(PICTURE_RUN) scripts/metal_picture.tcl > $(PICTURES)/metal.log 2>&1 \

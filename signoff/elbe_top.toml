@@ -1,13 +1,11 @@
-include = ["signoff/elbe_top.limits.toml", "signoff/elbe_top.frozen.toml"]
+include = ["signoff/elbe_top.limits.toml"]
 design = "design.json"
 # The die is 10 mm2 with fill in its top cell: every tool gets three times its usual time.
 patience = 3
 
-# The layout is release 1.2's metal stage on the routed top of release 1.1, itself an ECO on release
-# 1.0. The netlist it is compared with is the synthesis of the current RTL, which the release 1.1 ECO
-# brought in, and the frozen check (signoff/elbe_top.frozen.toml) holds release 1.1's layout.
+# The layout is the pad frame stage's, on the routed top.
 [files]
-synth = "build/elbe_top/eco/synth.v"
+synth = "build/elbe_top/synth.v"
 def = "build/elbe_top/metal/final/elbe_top.def"
 gds = "build/elbe_top/metal/final/elbe_top.gds"
 
@@ -125,7 +123,3 @@ reason = "in test mode every asynchronous reset comes straight from rst_n, which
 committed = "views/elbe_top_*.sdc"
 built = "build/handoff/elbe_top_*.sdc"
 
-# The frozen check's exceptions, which the metal stage writes from what it moved.
-[[rebuilt]]
-committed = "signoff/elbe_top.frozen.toml"
-built = "build/elbe_top/metal/frozen.toml"
