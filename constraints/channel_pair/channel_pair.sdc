@@ -78,8 +78,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports {pad_out[*] pad_oe[*]}]
 
 # Channel pads are asynchronous and enter the sampler's two-flop synchronizers.
 set_input_delay -clock core_clk 0.0 [get_ports {pad_in[*]}]
-# pad_in is asynchronous to core_clk and enters a two-flop synchronizer.
-set_max_delay 3.0 -ignore_clock_latency -from [get_ports {pad_in[*]}]
+# The partition has 1.0 ns from the pin to the first stage, setup included, and the top 3.0 ns
+# from the pad to the pin. The short bound also keeps a channel's four pads together, whose spread
+# make pad-skew checks flat.
+set_max_delay 1.0 -ignore_clock_latency -from [get_ports {pad_in[*]}]
 # pad_in is asynchronous to core_clk, so no hold relation exists.
 set_false_path -hold -from [get_ports {pad_in[*]}]
 
@@ -102,8 +104,8 @@ if {$mode ni {func mbist}} {
 set_input_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports $scan_inputs]
 set_input_delay {*}$outside -min 0.3 [get_ports $scan_inputs]
 
-# The chains leave through lockup latches, which pass data on the falling edge. The top's first
-# segment flop sits at the partition corner, so the partition keeps all but 1 ns of the shift period.
+# The chains leave through lockup latches, which pass data on the falling edge. In shift the top
+# takes 15 ns of the 40 ns period to its first segment flop, so the partition keeps 25 ns.
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max [expr {$mode eq "shift" ? 15.0 : 1.0}] $scan_outputs
 set_output_delay {*}$outside -min -0.3 $scan_outputs

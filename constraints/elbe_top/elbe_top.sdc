@@ -106,7 +106,11 @@ set_output_delay -clock core_clk -max -2.0 [get_ports {chan_io[*]}]
 set_output_delay -clock core_clk -min -2.0 [get_ports {chan_io[*]}]
 set_input_delay -clock core_clk -max 4.0 [get_ports {chan_io[*]}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {chan_io[*]}]
-# Channel pads are asynchronous; each enters a two-flop synchronizer in its partition.
+# Channel pads are asynchronous, and each enters a two-flop synchronizer in its partition. The bound
+# counts from the 4.0 ns input delay, which leaves 4.0 ns from the pad to the first stage: 3.0 ns to
+# the partition pin and the partition's 1.0 ns after it. Against the partition's timing views the
+# path ends at the pin, whose setup already contains the late first-stage clock, so only flat
+# timing holds the sum exactly.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {chan_io[*]}]
 if {$mode in {func mbist}} {
   # Pads 4k also feed the scan inputs, which only shift with scan_en high. With scan_en held low the
