@@ -80,3 +80,60 @@ test-flat-timing: $(FLAT_INPUTS) constraints/elbe_top/func.sdc
 	grep -q "failed: setup: " $(FLAT_TEST)/period.worst
 	! grep "failed:" $(FLAT_TEST)/period.worst | grep -v "failed: \(setup\|recovery\): "
 	@echo "3 ns functional period caught: $$(grep 'failed: setup' $(FLAT_TEST)/period.worst)"
+
+# PAD SKEW
+# The four pads of every channel from the chip port through the I/O cell and the top's wiring to the
+# first synchronizer stage, flat in functional mode at the slow and fast corners, one run each.
+.PHONY: pad-skew test-pad-skew
+
+PAD_SKEW := build/pad_skew
+PAD_SKEW_LOGS := $(PAD_SKEW)/slow.log $(PAD_SKEW)/fast.log
+PAD_SKEW_SDC := constraints/elbe_top/func.sdc
+PAD_SKEW_INPUTS = $(abspath $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PAIR_NETLIST) $(FLAT_PAIR_SPEF)) \
+  $(PAD_SKEW_SDC) constraints/elbe_top/elbe_top.sdc scripts/pad_skew.tcl
+
+# $(call skew_run,CORNER,LOG,OVERRIDES)
+skew_run = SKEW_CORNER=$(1) SKEW_SDC=$(PAD_SKEW_SDC) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_PAIR_NETLIST=$(FLAT_PAIR_NETLIST) FLAT_PAIR_SPEF=$(FLAT_PAIR_SPEF) $(3) \
+  $(PNR_EXE) -threads $(THREADS) -no_init -exit -no_splash scripts/pad_skew.tcl > $(2) 2>&1
+
+# A failed run keeps its log, whose reasons the summary lists, but dates it back so that the next
+# make runs it again.
+$(PAD_SKEW_LOGS): $(PAD_SKEW)/%.log: $(PAD_SKEW_INPUTS)
+	@mkdir -p $(PAD_SKEW)
+	$(call skew_run,$*,$@) || touch -d @0 $@
+
+pad-skew: $(PAD_SKEW_LOGS) scripts/pad_skew.py
+	@echo "top $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)"
+	@echo "partition $(FLAT_PAIR_NETLIST) $(FLAT_PAIR_SPEF)"
+	set -o pipefail; python3 scripts/pad_skew.py $(PAD_SKEW_LOGS) | tee $(PAD_SKEW)/report.txt
+
+# The summary must fail on a budget of 0 in every channel at both corners, and the run on a missing
+# partition SPEF. A partition netlist whose buffer on pad_in[1] is a delay cell lengthens the SDA
+# path of channels 0, 2, 4 and 6, which must then fail, and only they, against a budget just above
+# the worst spread of the layout as it stands.
+PAD_SKEW_TEST := $(PAD_SKEW)/test
+PAD_SKEW_DELAY_CELL := sg13g2_dlygate4sd3_1
+
+test-pad-skew: $(PAD_SKEW_LOGS) $(PAD_SKEW_INPUTS) scripts/pad_skew.py
+	@mkdir -p $(PAD_SKEW_TEST)
+	python3 scripts/pad_skew.py --budget 5.0 $(PAD_SKEW_LOGS) > $(PAD_SKEW_TEST)/wide.txt
+	! python3 scripts/pad_skew.py --budget 0.0 $(PAD_SKEW_LOGS) > $(PAD_SKEW_TEST)/zero.txt
+	test $$(grep -c "^FAIL \(slow\|fast\) channel [0-7]: spread [0-9.]* ns over the 0.000 ns budget" $(PAD_SKEW_TEST)/zero.txt) -eq 16
+	test $$(grep -c "^FAIL" $(PAD_SKEW_TEST)/zero.txt) -eq 17
+	@echo "budget of 0 caught in all 16 channels and corners"
+	! { $(call skew_run,slow,$(PAD_SKEW_TEST)/missing.log,FLAT_PAIR_SPEF=$(PAD_SKEW_TEST)/no_such.spef); }
+	grep -q "^FAIL slow missing input .*no_such.spef" $(PAD_SKEW_TEST)/missing.log
+	@echo "missing partition SPEF caught"
+	sed -E 's/^ sg13g2_buf_[0-9]+ ([^ ]+ \(\.A\(pad_in\[1\]\),)$$/ $(PAD_SKEW_DELAY_CELL) \1/' $(FLAT_PAIR_NETLIST) \
+	  > $(PAD_SKEW_TEST)/channel_pair.v
+	test $$(diff $(FLAT_PAIR_NETLIST) $(PAD_SKEW_TEST)/channel_pair.v | grep -c '^>') -eq 1
+	$(call skew_run,slow,$(PAD_SKEW_TEST)/lengthened.log,FLAT_PAIR_NETLIST=$(PAD_SKEW_TEST)/channel_pair.v)
+	budget=$$(awk '$$1 ~ /^(slow|fast)$$/ && $$8 > worst { worst = $$8 } END { printf "%.3f", worst + 0.05 }' $(PAD_SKEW_TEST)/wide.txt); \
+	python3 scripts/pad_skew.py --budget $$budget $(PAD_SKEW_LOGS) > $(PAD_SKEW_TEST)/base.txt && \
+	! python3 scripts/pad_skew.py --budget $$budget $(PAD_SKEW_TEST)/lengthened.log $(PAD_SKEW)/fast.log \
+	  > $(PAD_SKEW_TEST)/lengthened.txt && \
+	test "$$(sed -n 's/^FAIL slow channel \([0-7]\): spread .* over the .* budget$$/\1/p' $(PAD_SKEW_TEST)/lengthened.txt | xargs)" = "0 2 4 6" && \
+	test $$(grep -c "^FAIL" $(PAD_SKEW_TEST)/lengthened.txt) -eq 5 && \
+	echo "lengthened SDA path caught against a budget of $$budget ns:" && grep "^FAIL slow" $(PAD_SKEW_TEST)/lengthened.txt

@@ -13,7 +13,7 @@ OWN_CHECKS := check-floorplan scan-shift-sim test-scan-shift mbist-gate-sim test
   check-signal-layers test-signal-layers check-antenna-strict test-handoff mutant-proofs test-mutant-proofs \
   test-arbiter-fairness test-arbiter-fairness-base test-arbiter-fairness-checker test-arbiter-fairness-mutants \
   check-base test-check-base test-eco-diff test-extra-rules check-base-1-1 check-base-layers test-base-layers \
-  test-pad-rules check-flow-metal test-flow-check-metal
+  test-pad-rules check-flow-metal test-flow-check-metal pad-skew test-pad-skew
 
 signoff:
 	$(MAKE) -j1 route-pair abstract-pair THREADS=8
