@@ -26,7 +26,7 @@ top sees the repaired netlist. The partition build hands these to the top:
   which leave ``scan_en`` and the BIST enables free and hold ``test_mode``
   low. The first stage of each
   channel pad synchronizer is clocked about 1.2 ns late, so ``pad_in`` shows
-  a setup of about -1.3 ns in the slow view.
+  a setup of -1.5 to -2.1 ns in the slow view.
 - The gate-level netlist, with the scan chains stitched, and SPEF for flat
   timing across both levels (see *Hand-off views*).
 
@@ -77,19 +77,43 @@ band-side inputs, ``scan_in``,  shift        25 ns    15 ns to the flops
 band-side outputs               shift        25 ns    15 ns from the pin register
 ``scan_out``                    shift        15 ns    25 ns from the lockup latch
 ``pad_out``, ``pad_oe``         shift        38 ns    2 ns from the pin register
-``pad_in``                      all          none     at most 3 ns to the synchronizer
+``pad_in``                      all          none     at most 1 ns to the first synchronizer stage
 ``rst_n``                       func, mbist  none     at most 3 ns to the reset synchronizer
 ``rst_n``                       shift        none     at most 4.6 ns to every flop
 ==============================  ===========  =======  ======================================
 
 The partition's 3 ns on the band side is its 2.0 ns share plus the 1.0 ns
 reserve, and the 6 ns outside a pad output is the top's 5.1 ns with its
-0.6 ns reserve, rounded up. In shift the band side keeps the same five
+0.6 ns reserve, rounded up. The 1 ns of ``pad_in`` includes the first
+stage's setup. In shift the band side keeps the same five
 eighths of the 40 ns period outside. Every port is driven by a
 ``sg13g2_buf_4`` model into 20 fF in these checks. The top checks its side
 against the partition's timing views, and flat timing with the SPEF of both
 levels closes the loop. Both pass in all three modes at both corners (see
-*Elbe-BAE specification*, section *Timing budgets*).
+*Elbe-BAE specification*, section *Timing budgets*), except that the current
+partition layout misses the 1 ns of ``pad_in`` on two pins at the slow
+corner (section *Pad skew*).
+
+A top that takes the partition gets 1.0 ns from each ``pad_in`` pin to its
+first synchronizer stage and has 3.0 ns from the pad to the pin. The top's
+constraint bounds the sum, 4.0 ns from the pad to the first stage (8.0 ns
+counted from the pads' 4.0 ns input delay). Only flat timing checks it
+exactly, because the views fold the late first-stage clock into the pin's
+setup. The four pads of a channel must also reach their first stages within
+1.0 ns of each other, flat from the pads and over both edges
+(*Elbe-BAE specification*, section *Pad skew*), which ``make pad-skew``
+checks. Within the partition the four pins of a channel reach their first
+stages within 0.385 ns of each other at the slow corner (0.156 ns at the
+fast corner). The pad ``chan_io[4k]`` also drives the partition's ``scan_in``
+pin, so its I/O cell carries 0.09 to 0.29 pF against about 0.02 pF on the
+other pads, which makes SCL or SCLK the latest pad of each channel.
+
+Note that the kit's I/O cell alone takes more than the budget. For the
+1.0 ns board edge it passes a falling edge 1.19 ns later than a rising one
+at the slow corner, with the derate, so a top built from the kit's cells
+misses the 1.0 ns at that corner however it is laid out. The current
+layouts come to 1.669 to 1.871 ns at the slow corner, which keeps the
+decoders inside the 2 ns that the bus limits leave.
 
 
 Clocking
