@@ -1,7 +1,7 @@
 # UPLOAD ARBITER FAIRNESS
 # The arbiter and the four pair ports run against behavioural partitions and a staging buffer
 # model. Every case checks the fairness bound, the alternation of the two channels of each
-# partition and the order of each channel's records.
+# partition, the order of each channel's records and the depth of each merge queue.
 .PHONY: test-arbiter-fairness test-arbiter-fairness-base test-arbiter-fairness-checker
 
 FAIRNESS := build/fairness

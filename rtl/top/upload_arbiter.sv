@@ -42,7 +42,10 @@ module upload_arbiter #(
 
   // PARTITION LIMITS
   // At most two pops per partition wait for their record, issued at least
-  // POP_SPACING cycles apart.
+  // POP_SPACING cycles apart. A pop's place is freed by its answer in the input
+  // register, a cycle ahead of the merge queue, because a grant that reuses the
+  // place comes 8 cycles after the first at the earliest and two pops at
+  // POP_SPACING leave no slack in that loop.
   logic [1:0] outstanding [4];
   logic [1:0] spacing [4];
   logic [3:0] merge_take;
@@ -60,9 +63,9 @@ module upload_arbiter #(
         outstanding[p] <= '0;
         spacing[p] <= '0;
       end else begin
-        if (pair_pop && !merge_take[p]) begin
+        if (pair_pop && !rec_valid[p]) begin
           outstanding[p] <= outstanding[p] + 2'd1;
-        end else if (!pair_pop && merge_take[p]) begin
+        end else if (!pair_pop && rec_valid[p]) begin
           outstanding[p] <= outstanding[p] - 2'd1;
         end
 
@@ -142,8 +145,12 @@ module upload_arbiter #(
   assign pop_any = |grant;
 
   // MERGE QUEUES
-  // Up to four partitions answer in one cycle. Each has a two-entry queue,
-  // enough for its two outstanding pops, and one record per cycle goes on.
+  // Up to four partitions answer in one cycle. Each has a two-entry queue, and
+  // one record per cycle goes on. Two entries hold although a place is freed on
+  // arrival: a partition's answer comes at least 8 cycles after the one two
+  // before it (7 cycles from the grant on the freed place), and a record waits
+  // at most 7 cycles here, since a waiting queue is taken within four cycles of
+  // its previous take.
   logic [1:0]  queue_count [4];
   logic [31:0] queue_head [4];
   logic [31:0] queue_tail [4];

@@ -153,6 +153,7 @@ module arbiter_fairness_tb;
   int  entries;
   int  committed;
   int  outstanding [4];
+  int  queued [4];                       // answered, not yet in the staging buffer
   int  partition_last_pop [4];
   int  partition_last_ring [4];
   int  ring_last_pop [RINGS];
@@ -180,6 +181,7 @@ module arbiter_fairness_tb;
   logic [7:0] pop_before;
   logic [7:0] avail_before;
   logic       taken_before;
+  logic [3:0] valid_before;
 
   task automatic protocol_fault(string text);
     protocol_errors++;
@@ -344,10 +346,10 @@ module arbiter_fairness_tb;
     partition = int'(write_data[31:30]);
     ring = int'(write_data[31:29]);
     sequence_number = int'(write_data[25:0]);
-    if (outstanding[partition] == 0) begin
-      protocol_fault($sformatf("record of partition %0d without a pop outstanding", partition));
+    if (queued[partition] == 0) begin
+      protocol_fault($sformatf("record of partition %0d without an answer", partition));
     end else begin
-      outstanding[partition]--;
+      queued[partition]--;
     end
     entries++;
     if (entries > STAGING_DEPTH) begin
@@ -362,10 +364,30 @@ module arbiter_fairness_tb;
     received[ring]++;
   endtask
 
+  // ANSWERS OF THE CYCLE BEFORE
+  // The arbiter frees a pop's place when its answer arrives, so the two-entry merge queue of each
+  // partition is not covered by the outstanding count and is checked here on its own.
+  task automatic check_answers();
+    for (int p = 0; p < 4; p++) begin
+      if (valid_before[p]) begin
+        if (outstanding[p] == 0) begin
+          protocol_fault($sformatf("answer of partition %0d without a pop outstanding", p));
+        end else begin
+          outstanding[p]--;
+        end
+        queued[p]++;
+        if (queued[p] > 2) begin
+          protocol_fault($sformatf("merge queue of partition %0d holds %0d records", p, queued[p]));
+        end
+      end
+    end
+  endtask
+
   // FAIRNESS OF THE CYCLE BEFORE
-  // A pop stops being outstanding in the cycle before its staging write, and a record frees its
-  // staging entry in the cycle it is taken. Both are the earliest the arbiter could act on, so a
-  // partition counts as able to take a pop as early as possible and no pop escapes the count.
+  // A pop stops being outstanding in the cycle in which its answer reaches the arbiter's input
+  // register, and a record frees its staging entry in the cycle it is taken. Both are the earliest
+  // the arbiter could act on, so a partition counts as able to take a pop as early as possible and
+  // no pop escapes the count.
   task automatic count_cycle(int now);
     bit can_take [4];
     bit space;
@@ -521,12 +543,14 @@ module arbiter_fairness_tb;
       if (read_taken) begin
         entries--;
       end
+      check_answers();
       if (cycle > 0) begin
         count_cycle(cycle - 1);
       end
       pop_before = rec_pop;
       avail_before = rec_avail;
       taken_before = read_taken;
+      valid_before = rec_valid;
       plan_upload();
       plan_writes();
       cycle++;
@@ -559,6 +583,7 @@ module arbiter_fairness_tb;
     pop_before = '0;
     avail_before = '0;
     taken_before = 1'b0;
+    valid_before = '0;
     for (int ring = 0; ring < RINGS; ring++) begin
       written[ring] = 0;
       received[ring] = 0;
@@ -576,6 +601,7 @@ module arbiter_fairness_tb;
     end
     for (int p = 0; p < 4; p++) begin
       outstanding[p] = 0;
+      queued[p] = 0;
       partition_last_pop[p] = -1000;
       partition_last_ring[p] = -1;
       full_run[p] = 0;
