@@ -207,7 +207,8 @@ covers the case yet.
      - One outstanding pop per partition gives one record per seven cycles
        against one per four.
      - serious
-     - Two outstanding pops per partition, at least 4 cycles apart.
+     - Two outstanding pops per partition, at least 4 cycles apart, each
+       place freed when its answer reaches the top's input register.
      - test=backlog (one channel and one partition drain at 4.00 cycles a
        record)
    * - S6

@@ -137,7 +137,10 @@ Record pop
 
 ``rec_pop[c]`` asks for the oldest record of channel c that has not been
 popped. The top keeps at most two pops outstanding per partition and issues
-any two pops of a partition at least 4 cycles apart.
+any two pops of a partition at least 4 cycles apart. A pop stops being
+outstanding when its ``rec_valid`` pulse reaches the top's input register.
+The pop that takes its place leaves the top's output register at the
+earliest three cycles after the pulse at the partition pins.
 
 Let a pop leave the top's output register in cycle n. The partition's pin
 register holds it in cycle n+1, the channel's unpopped count changes in cycle

@@ -199,9 +199,15 @@ no margin by design.
 Rule: a channel is popped twice in a row only while the other channel of
 its partition shows no records or is still blocked by its own last pop.
 
+A pop is outstanding from its grant until its answer reaches the top's input
+register, at least seven cycles later, and its place can be granted again in
+the next cycle. Two pops four cycles apart fill this eight-cycle loop
+exactly, so a partition whose answers come at the shortest latency is popped
+every four cycles.
+
 ``make test-arbiter-fairness`` checks both rules for every ring, together
-with the order of each channel's records, and fails on the arbiter of
-release 1.0. ``make test-arbiter-fairness-mutants`` shows it catching 19
+with the order of each channel's records and the depth of each partition's
+two-entry merge queue, and fails on the arbiter of release 1.0. ``make test-arbiter-fairness-mutants`` shows it catching 19
 mutants of the order logic. Four more meet both rules and are kept as
 expected survivors: the partitions taken in falling order, other reset
 values of the partition pointer and of the channel choice, and a channel
