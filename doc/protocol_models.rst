@@ -37,9 +37,9 @@ Results
      - 76 s, 248 MB
      - no error
    * - record_pop
-     - ring depth 6, 2 channels, sequence modulo 4, 2 pops in flight, 2 staging entries
-     - 1,230,630
-     - 120 s, 67 MB
+     - ring depth 6, 2 channels, sequence modulo 4, 2 pops in flight, 3 staging entries
+     - 2,195,110
+     - 208 s, 123 MB
      - no error
 
 Run times are for one thread of the project machine and include the liveness pass.
@@ -152,11 +152,9 @@ The timing is that of the RTL (``channel_pair`` and ``ring_writer`` in the parti
    * - t+6
      - partition rec_valid, rec_chan and rec_data output register
    * - t+7
-     - top input register
+     - top input register, outstanding count falls
    * - t+8
-     - merge queue, record written to staging, outstanding count falls
-   * - t+9
-     - earliest pop that uses the freed place
+     - merge queue, record written to staging, earliest pop that uses the freed place
 
 A ring read thus takes four cycles to the partition's output register. A read waits for a cycle without a write to its own ring, and each ring has one read in flight. The next read of a ring can be issued in the cycle its answer is taken. Answers leave in pop order, so a record read early waits in its capture register until the older pop has been answered.
 
@@ -175,7 +173,7 @@ Decisions
 
 - Two pops per partition in flight and at least 4 cycles between pops. Four is exact for this pipeline.
 - The ring read follows the RTL cycle for cycle. The first version of the model read in two cycles, from one read queue for both rings, and that was not a safe shortcut. It kept the partition from holding a second pop before the first record had left, because the first read then had to wait for three ring writes on top of the record it read, four entries in a ring of three. The RTL gets there with two writes. The first pop is accepted in cycle t+2 and its ring is written in t+2 and t+3, so its read is issued in t+4, and the second pop is accepted in t+6 while that read is in its second stage. The old model passed at depth 3 with a variant that loses a pop finding the queue occupied. With the RTL timing the same variant fails the liveness check.
-- The arbiter reserves a staging entry for every pop in flight, so it pops only when staged plus outstanding is below the staging size.
+- The arbiter reserves a staging entry for every pop in flight and for the record in the merge queue, so it pops only when staged plus merged plus outstanding is below the staging size. The merge queue is not counted as outstanding, because the place of a pop is freed when its answer reaches the top input register.
 - A reset request is held until the upload port ends its record. No new record starts while a reset waits, so the wait is at most 4 cycles.
 - The top holds its arbiter and upload logic in reset for 3 cycles after the reset takes effect. chan_reset leaves the top through an output register and enters the partition through its pin register.
 - Writes have priority, and a read waits for a cycle without a write to its own ring. A full ring drops the write before the pop path.
@@ -206,10 +204,10 @@ Rule: the top keeps its arbiter in reset until the partition's reset-cleared rec
 Left out
 ~~~~~~~~
 
-- One partition. The arbiter is checked against one partition's two channels, and the round robin over four partitions is not modeled. With one partition the merge queue never holds more than one record.
+- One partition. The arbiter is checked against one partition's two channels, and the round robin over four partitions is not modeled. With one partition the merge queue never holds more than one record. ``make test-arbiter-fairness`` checks the two-entry merge queue of each of the four partitions.
 - Ring depth 6 instead of 512, and sequence numbers modulo 4. A drop or duplicate of exactly four records of one channel would not show. Six is the smallest depth at which two pops of one ring wait for their read. This needs the first pop's record and a write in each cycle from t+2 to t+6, when the second pop is accepted. A variant that loses a pop arriving while another of its ring waits passes at depth 5 and fails the liveness check at depth 6. The order queue already holds two pops at depth 3.
 - Ring addresses. The ring is kept as a queue with the oldest record first, because the RTL's pointers only choose the SRAM word. With the pointers the model had nine times the states.
 - Time extension records, overflow groups, trigger marks and the drop counter. The ring writer writes a record or drops it when the ring is full.
-- The staging buffer is a two-entry queue, not the two 256-word SRAMs. The upload hold register was removed to keep the run under five minutes (with it and the liveness pass the run took over five minutes). The staging reservation is still exercised because writes delay reads and the upload port takes 4 cycles a record.
+- The staging buffer is a three-entry queue, not the two 256-word SRAMs. The upload hold register was removed to keep the run under five minutes (with it and the liveness pass the run took over five minutes). The staging reservation is still exercised because writes delay reads and the upload port takes 4 cycles a record. Three is the smallest size at which the outstanding count stops pops that the reservation would allow. With two entries the reservation stops every such pop, and a variant that frees the place when the merge queue passes the record on reaches the same 1,230,630 states as the model. At three entries the variant reaches 1,680,646 states and the model 2,195,110.
 - Liveness covers draining only. Starvation of a read by writes in every cycle is allowed, because a full ring stops the writes.
 - The reset length is fixed at 3 cycles, so longer resets and chan_reset for MBIST are not separately covered.

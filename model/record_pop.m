@@ -6,7 +6,7 @@ const
   OUTSTANDING: 2;                       -- pops in flight per partition
   POP_GAP: 4;                           -- cycles between pops
   READ_CYCLES: 3;                       -- ring read to the capture register
-  STAGING: 2;                           -- staging entries
+  STAGING: 3;                           -- staging entries
   RESET_CYCLES: 3;                      -- top reset length
 
 type
@@ -271,8 +271,10 @@ begin
     end;
   else
     -- arbiter on the cycle-start registers, reserving staging for every pop in flight
+    -- and for the record in the merge queue, which is not counted as outstanding
     picked := false;
-    if since_pop = POP_GAP & outstanding < OUTSTANDING & staged + outstanding < STAGING then
+    if since_pop = POP_GAP & outstanding < OUTSTANDING
+       & staged + (merge.valid ? 1 : 0) + outstanding < STAGING then
       if avail_view[round_robin] then
         chosen := round_robin;
         picked := true;
@@ -306,12 +308,14 @@ begin
       staged := staged - 1;
     end;
 
-    -- answers through the merge queue into staging
+    -- answers through the merge queue into staging, the place freed on arrival
     if merge.valid then
-      assert outstanding > 0 "answer without a pop";
       assert staged < STAGING "staging overrun";
       staging[staged] := merge;
       staged := staged + 1;
+    end;
+    if rec_in.valid then
+      assert outstanding > 0 "answer without a pop";
       outstanding := outstanding - 1;
     end;
     merge := rec_in;
