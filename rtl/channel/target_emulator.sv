@@ -1,4 +1,4 @@
-// Word pointer and prefetched image word of the target emulator.
+// Word pointer and the two prefetched image words of the target emulator.
 module target_emulator (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,39 +17,53 @@ module target_emulator (
 
   logic [7:0]  pointer;
   logic [1:0]  byte_index;
-  logic [31:0] word;
+  logic [31:0] word;            // word[pointer]
   logic        word_valid;
+  logic [31:0] next_word;       // word[pointer + 1]
+  logic        next_valid;
   logic        fetch_busy;      // one image read in flight for image_address
 
   // POINTER
   logic       advance;
   logic       pointer_change;
+  logic [7:0] pointer_following;
   logic [7:0] pointer_next;
 
   assign advance = byte_sent && byte_index == 2'd3;
   assign pointer_change = pointer_write || advance;
+  assign pointer_following = pointer + 8'd1;
 
   always_comb begin
     if (pointer_write) begin
       pointer_next = pointer_value;
     end else if (advance) begin
-      pointer_next = pointer + 8'd1;
+      pointer_next = pointer_following;
     end else begin
       pointer_next = pointer;
     end
   end
 
   // PREFETCH
-  // A word that returns for an older pointer is dropped and read again.
-  logic load;
-  logic valid_next;
+  // Read word[pointer + 1] as soon as word[pointer] is in, because the SCL fall after the byte that
+  // advances the pointer can come 3 cycles later and an image read takes 5. A word that returns for
+  // an older pointer is dropped and read again.
+  logic returned;
+  logic word_load;
+  logic next_load;
+  logic word_valid_next;
+  logic next_valid_next;
   logic fetch_pending;
+  logic fetch_word;
   logic issue;
 
-  assign load = fetch_busy && image_data_valid && !pointer_change && image_address == pointer;
-  assign valid_next = !pointer_change && (load || word_valid);
+  assign returned = fetch_busy && image_data_valid && !pointer_change;
+  assign word_load = returned && image_address == pointer;
+  assign next_load = returned && image_address == pointer_following;
+  assign word_valid_next = !pointer_write && (advance ? next_valid : word_valid || word_load);
+  assign next_valid_next = !pointer_change && (next_valid || next_load);
   assign fetch_pending = fetch_busy && !image_data_valid;
-  assign issue = enable && !valid_next && !fetch_pending;
+  assign fetch_word = !word_valid_next;
+  assign issue = enable && !fetch_pending && (fetch_word || !next_valid_next && !pointer_change);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,6 +71,8 @@ module target_emulator (
       byte_index <= 2'd0;
       word <= 32'd0;
       word_valid <= 1'b0;
+      next_word <= 32'd0;
+      next_valid <= 1'b0;
       fetch_busy <= 1'b0;
       image_read <= 1'b0;
       image_address <= 8'd0;
@@ -64,18 +80,25 @@ module target_emulator (
       pointer <= 8'd0;
       byte_index <= 2'd0;
       word_valid <= 1'b0;
+      next_valid <= 1'b0;
       fetch_busy <= fetch_pending;
       image_read <= 1'b0;
     end else begin
       pointer <= pointer_next;
-      word_valid <= valid_next;
+      word_valid <= word_valid_next;
+      next_valid <= next_valid_next;
       fetch_busy <= issue || fetch_pending;
       image_read <= issue;
       if (issue) begin
-        image_address <= pointer_next;
+        image_address <= fetch_word ? pointer_next : pointer_following;
       end
-      if (load) begin
+      if (advance) begin
+        word <= next_word;
+      end else if (word_load) begin
         word <= image_data;
+      end
+      if (next_load) begin
+        next_word <= image_data;
       end
       if (pointer_write || read_start || advance) begin
         byte_index <= 2'd0;
