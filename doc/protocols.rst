@@ -504,7 +504,7 @@ Target emulator
 ---------------
 
 The emulator replies from the channel's 256-word image. It holds a word
-pointer and one prefetched word.
+pointer and two prefetched words, word[pointer] and word[pointer+1].
 
 - The pointer is 0 after reset and while the emulator is disabled. A pointer
   byte (I2C or I3C write, SPI first MOSI byte) sets it.
@@ -515,12 +515,19 @@ pointer and one prefetched word.
   byte) starts again at byte 0 of word[pointer].
 - A byte counts as sent at its ninth bit (I2C, I3C) or its eighth sampling
   edge (SPI), whether or not the controller acknowledges it.
-- The emulator reads word[pointer] through ``image_read`` whenever it holds
-  no valid word for the pointer, which happens after reset, after enabling,
-  after a pointer write and after each advance. If the last sample of the
-  byte that changes the pointer is presented in cycle t, the word is ready in
-  cycle t+5, or at the latest in t+7 when an older read is still in flight.
-  A word that an image write changes later is sent as it was read.
+- The emulator reads one word at a time through ``image_read``, first
+  word[pointer] and then word[pointer+1], whenever it does not hold them.
+  After enabling and after a pointer write it reads both. If the last
+  sample of the pointer byte is presented in cycle t, word[pointer] is
+  ready in cycle t+5 and word[pointer+1] in t+9. A read still in flight
+  from before can delay both by up to three cycles.
+- At an advance the held word[pointer+1] is taken over in the next cycle,
+  so bit 7 of the new word is driven at the SCL fall or shift edge that
+  opens its slot, within the same reply loop as every other bit. The
+  emulator then reads the word after it, which makes one image read for
+  every four bytes sent.
+- A word that an image write changes after the emulator has read it is sent
+  as it was read.
 
 The emulator never writes the image.
 
