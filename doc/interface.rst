@@ -543,7 +543,7 @@ Case                                                Outcome
 ring write and pop read in one cycle                the write goes first, the pop waits for a cycle without a write
 two outstanding pops and ring writes                each pop waits for a write-free cycle of its own ring, answers stay in pop order
 emulator image read and register access to it       the emulator goes first, the register access waits and is still acknowledged within 8 cycles
-register write of an image word the emulator holds  the emulator sends the word it prefetched, the new value is used from its next read of that word
+register write of an image word the emulator holds  the emulator sends the word it prefetched (it holds word[pointer] and word[pointer+1]), the new value is used from its next read of that word
 comparator register write and a matching record     the write takes effect from the next record, a record compared in the cycle of the write uses the old settings, then the counter is cleared
 stage register write while armed                    takes effect in the next cycle, a hit in the cycle of the write uses the old settings
 trigger mark and a record in the same cycle         both are written, the mark after the record
