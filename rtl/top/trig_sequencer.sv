@@ -48,32 +48,34 @@ module trig_sequencer #(
   // STAGE MATCH
   // Hits of one cycle count once, whatever their number.
   logic        stage_hit;
+  logic        stage_done;
   logic [2:0]  next_stage;
-  logic [15:0] needed_first;
-  logic [15:0] needed_next;
-  logic        stage_expired;
+  logic [15:0] seen;           // occurrences since the stage was entered
+  logic [15:0] seen_with_hit;
 
   assign stage_hit = (|(hits & stage_mask[stage])) | (trig_in_rise & stage_trig_in[stage]);
   assign next_stage = stage + 3'd1;
-  assign needed_first = (stage_needed[0] == 16'd0) ? 16'd1 : stage_needed[0];
-  assign needed_next = (stage_needed[next_stage] == 16'd0) ? 16'd1 : stage_needed[next_stage];
+  assign seen_with_hit = seen + 16'd1;
+
+  // The count is compared as it stands. A count at or below the occurrences seen completes the
+  // stage at its next one, and a count of 0 acts as 1.
+  assign stage_done = stage_hit && (seen_with_hit >= stage_needed[stage]);
 
   // TIMEOUT
   logic [7:0]  prescale;
   logic [15:0] units;
+  logic        stage_expired;
 
   assign stage_expired = (stage_timeout[stage] != 16'd0) && (units == stage_timeout[stage]);
 
   // SEQUENCE
-  logic [15:0] remaining;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
       triggered <= 1'b0;
       timed_out <= 1'b0;
       stage <= '0;
-      remaining <= 16'd1;
+      seen <= '0;
       prescale <= '0;
       units <= '0;
       trig_out <= 1'b0;
@@ -91,13 +93,14 @@ module trig_sequencer #(
         timed_out <= 1'b0;
         trig_out <= 1'b0;
         stage <= '0;
-        remaining <= needed_first;
+        seen <= '0;
         prescale <= '0;
         units <= '0;
       end else if (disarm) begin
         armed <= 1'b0;
       end else if (armed) begin
-        if (stage_hit && remaining == 16'd1) begin
+        if (stage_done) begin
+          seen <= '0;
           prescale <= '0;
           units <= '0;
           if (stage == last_stage) begin
@@ -107,14 +110,13 @@ module trig_sequencer #(
             trig_mark <= 1'b1;
           end else begin
             stage <= next_stage;
-            remaining <= needed_next;
           end
         end else if (stage_hit) begin
-          remaining <= remaining - 16'd1;
+          seen <= seen_with_hit;
         end else if (stage_expired) begin
           timed_out <= 1'b1;
           stage <= '0;
-          remaining <= needed_first;
+          seen <= '0;
           prescale <= '0;
           units <= '0;
         end
