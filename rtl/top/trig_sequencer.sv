@@ -62,11 +62,12 @@ module trig_sequencer #(
   assign stage_done = stage_hit && (seen_with_hit >= stage_needed[stage]);
 
   // TIMEOUT
+  // Units saturate to keep a timeout set late on a long stage from waiting for a wrap.
   logic [7:0]  prescale;
   logic [15:0] units;
   logic        stage_expired;
 
-  assign stage_expired = (stage_timeout[stage] != 16'd0) && (units == stage_timeout[stage]);
+  assign stage_expired = (stage_timeout[stage] != 16'd0) && (units >= stage_timeout[stage]);
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,7 +84,7 @@ module trig_sequencer #(
     end else begin
       trig_mark <= 1'b0;
       prescale <= prescale + 8'd1;
-      if (prescale == 8'hFF) begin
+      if (prescale == 8'hFF && units != 16'hFFFF) begin
         units <= units + 16'd1;
       end
 
@@ -99,6 +100,8 @@ module trig_sequencer #(
       end else if (disarm) begin
         armed <= 1'b0;
       end else if (armed) begin
+        // The timeout is checked ahead of a hit that leaves the stage open, because such a hit
+        // must not hold it off.
         if (stage_done) begin
           seen <= '0;
           prescale <= '0;
@@ -111,14 +114,14 @@ module trig_sequencer #(
           end else begin
             stage <= next_stage;
           end
-        end else if (stage_hit) begin
-          seen <= seen_with_hit;
         end else if (stage_expired) begin
           timed_out <= 1'b1;
           stage <= '0;
           seen <= '0;
           prescale <= '0;
           units <= '0;
+        end else if (stage_hit) begin
+          seen <= seen_with_hit;
         end
       end
     end
