@@ -359,10 +359,20 @@ Several hits in one cycle count once.
   the timeout flag and ``trig_out``, and starts stage 0.
 - When a stage has seen its number of occurrences, the sequencer moves to
   the next stage, or triggers if the stage is the last one. The occurrence
-  that completes a stage does not count for the next.
-- A stage with a timeout that has not completed within that many 256-cycle
-  units after it was entered returns the sequencer to stage 0 and sets the
-  timeout flag, which stays set until the next arm.
+  that completes a stage does not count for the next. A stage counts its
+  occurrences from its entry, also when it is entered again after a
+  timeout. A count written at or below the occurrences the stage has seen
+  completes it at its next occurrence.
+- A stage with a timeout of N units that has not completed within N
+  256-cycle units after it was entered returns the sequencer to stage 0 and
+  sets the timeout flag, which stays set until the next arm. A stage's first
+  cycle is the cycle after the completing hit of the previous stage, the arm
+  or the timeout that entered it. A completing hit up to 256 x N cycles
+  after that first cycle still counts; otherwise the stage times out at the
+  end of that cycle. Hits that do not complete the stage do not delay its
+  timeout. A timeout written at or below the whole units the stage has
+  already spent times it out at the end of the first cycle in which the
+  write is in effect, unless that cycle holds its completing hit.
 - On a trigger the sequencer sets triggered, clears armed, raises
   ``trig_out`` and sends one ``trig_mark`` to every partition.
 - ``trig_out`` rises within 12 core cycles of the last sample of the record
