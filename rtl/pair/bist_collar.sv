@@ -23,6 +23,18 @@ module bist_collar #(
   output logic                  bist_busy
 );
 
+  // RESET SAMPLES
+  // No register that drives a macro pin is reset, so that rst_n moves no pin in mid-cycle. The reset
+  // is sampled instead. The first sample gates the memory enables from the first edge into the reset,
+  // and the second clears A_BIST_EN two edges later.
+  logic reset_early_n;
+  logic reset_late_n;
+
+  always_ff @(posedge clk) begin
+    reset_early_n <= rst_n;
+    reset_late_n <= reset_early_n;
+  end
+
   // FUNCTIONAL PIN REGISTERS
   logic                  men_q;
   logic                  wen_q;
@@ -30,20 +42,12 @@ module bist_collar #(
   logic [ADDR_WIDTH-1:0] addr_q;
   logic [31:0]           din_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      men_q <= 1'b0;
-      wen_q <= 1'b0;
-      ren_q <= 1'b0;
-      addr_q <= '0;
-      din_q <= '0;
-    end else begin
-      men_q <= access & ~hold;
-      wen_q <= access & write & ~hold;
-      ren_q <= access & ~write & ~hold;
-      addr_q <= address;
-      din_q <= write_data;
-    end
+  always_ff @(posedge clk) begin
+    men_q <= access & ~hold;
+    wen_q <= access & write & ~hold;
+    ren_q <= access & ~write & ~hold;
+    addr_q <= address;
+    din_q <= write_data;
   end
 
   // BIST PIN REGISTERS
@@ -70,17 +74,6 @@ module bist_collar #(
   logic [ADDR_WIDTH-1:0] bist_addr_q;
   logic [31:0]           bist_din_q;
 
-  // A reset must not switch the macro's BIST multiplexer in the cycle after a BIST access.
-  // The memory enables drop with the reset, and the BIST enable follows two edges later.
-  logic reset_late_n;
-
-  sync_2ff u_reset_late (
-    .clk     (clk),
-    .rst_n   (1'b1),
-    .data_in (rst_n),
-    .data_out(reset_late_n)
-  );
-
   always_ff @(posedge clk) begin
     if (!reset_late_n) begin
       bist_en_q <= 1'b0;
@@ -89,37 +82,34 @@ module bist_collar #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_men_q <= 1'b0;
-      bist_wen_q <= 1'b0;
-      bist_ren_q <= 1'b0;
-      bist_addr_q <= '0;
-      bist_din_q <= '0;
-    end else begin
-      bist_men_q <= (bist_write | bist_read) & in_range;
-      bist_wen_q <= bist_write & in_range;
-      bist_ren_q <= bist_read & in_range;
-      bist_addr_q <= bist_addr[ADDR_WIDTH-1:0];
-      bist_din_q <= background_word;
-    end
+  always_ff @(posedge clk) begin
+    bist_men_q <= (bist_write | bist_read) & in_range;
+    bist_wen_q <= bist_write & in_range;
+    bist_ren_q <= bist_read & in_range;
+    bist_addr_q <= bist_addr[ADDR_WIDTH-1:0];
+    bist_din_q <= background_word;
   end
 
   // MACRO
   logic [31:0] dout;
+  logic        men_gated;
+  logic        bist_men_gated;
+
+  assign men_gated = men_q & reset_early_n;
+  assign bist_men_gated = bist_men_q & reset_early_n;
 
   if (ADDR_WIDTH > 8) begin : g_512
     sram_512x32 u_sram (
       .clk      (clk),
       .test_mode(test_mode),
-      .men      (men_q),
+      .men      (men_gated),
       .wen      (wen_q),
       .ren      (ren_q),
       .addr     (addr_q),
       .din      (din_q),
       .dout     (dout),
       .bist_en  (bist_en_q),
-      .bist_men (bist_men_q),
+      .bist_men (bist_men_gated),
       .bist_wen (bist_wen_q),
       .bist_ren (bist_ren_q),
       .bist_addr(bist_addr_q),
@@ -129,14 +119,14 @@ module bist_collar #(
     sram_256x32 u_sram (
       .clk      (clk),
       .test_mode(test_mode),
-      .men      (men_q),
+      .men      (men_gated),
       .wen      (wen_q),
       .ren      (ren_q),
       .addr     (addr_q),
       .din      (din_q),
       .dout     (dout),
       .bist_en  (bist_en_q),
-      .bist_men (bist_men_q),
+      .bist_men (bist_men_gated),
       .bist_wen (bist_wen_q),
       .bist_ren (bist_ren_q),
       .bist_addr(bist_addr_q),
