@@ -92,7 +92,6 @@ module channel_pair #(
       reg_addr_q <= '0;
       reg_wdata_q <= '0;
       time_q <= '0;
-      bist_enable_q <= 1'b0;
       bist_clear_q <= 1'b0;
       bist_addr_q <= '0;
       bist_write_q <= 1'b0;
@@ -107,13 +106,17 @@ module channel_pair #(
         reg_wdata_q <= reg_wdata;
       end
       time_q <= time_count;
-      bist_enable_q <= bist_enable;
       bist_clear_q <= bist_clear;
       bist_addr_q <= bist_addr;
       bist_write_q <= bist_write;
       bist_read_q <= bist_read;
       bist_background_q <= bist_background;
     end
+  end
+
+  // No reset, so that bist_enable falls only as the MBIST controller drops it.
+  always_ff @(posedge clk) begin
+    bist_enable_q <= bist_enable;
   end
 
   logic [1:0] rec_pop_q;

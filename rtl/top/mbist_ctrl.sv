@@ -63,6 +63,32 @@ module mbist_ctrl #(
   assign element_end = (descending ? (address == 9'd0) : (address == 9'd511))
                        && (!two_ops || second_op);
 
+  // BIST ENABLE
+  // Not cleared by rst_n. The operations stop as rst_n falls and bist_enable is cleared at the third
+  // edge into the reset, so that A_BIST_EN falls at no macro next to an access. The set and clear
+  // terms are gated with rst_n, because the asynchronous clear of the state can pass through HOLD
+  // and raise a false set at the edge it arrives at.
+  logic reset_early_n;
+  logic reset_late_n;
+  logic enable_set;
+  logic enable_clear;
+
+  assign enable_set = state == HOLD && hold_granted && wait_count == 5'd3 && !stop;
+  assign enable_clear = state == STOP || (state == HOLD && stop)
+                        || (state == DRAIN && wait_count >= 5'(DRAIN_CYCLES) && bist_done == 5'b11111);
+
+  always_ff @(posedge clk) begin
+    reset_early_n <= rst_n;
+    reset_late_n <= reset_early_n;
+    if (!reset_late_n) begin
+      bist_enable <= 1'b0;
+    end else if (rst_n && enable_set) begin
+      bist_enable <= 1'b1;
+    end else if (rst_n && enable_clear) begin
+      bist_enable <= 1'b0;
+    end
+  end
+
   // FAIL WATCH
   // The lowest index among the first failures to arrive.
   logic [4:0] lowest_fail;
@@ -86,7 +112,6 @@ module mbist_ctrl #(
       second_op <= 1'b0;
       watching <= 1'b0;
       hold_request <= 1'b0;
-      bist_enable <= 1'b0;
       bist_clear <= 1'b0;
       bist_addr <= '0;
       bist_write <= 1'b0;
@@ -132,7 +157,6 @@ module mbist_ctrl #(
             wait_count <= '0;
           end else if (wait_count == 5'd3) begin
             bist_clear <= 1'b1;
-            bist_enable <= 1'b1;
             wait_count <= '0;
             state <= CLEAR;
           end
@@ -183,7 +207,6 @@ module mbist_ctrl #(
           if (wait_count >= 5'(DRAIN_CYCLES) && (bist_done == 5'b11111)) begin
             fail_flags <= bist_fail;
             watching <= 1'b0;
-            bist_enable <= 1'b0;
             wait_count <= '0;
             state <= DISABLE;
           end
@@ -207,7 +230,6 @@ module mbist_ctrl #(
 
         // One idle cycle lies between the last operation and the bist_enable edge.
         STOP: begin
-          bist_enable <= 1'b0;
           wait_count <= '0;
           state <= DISABLE;
         end
@@ -222,7 +244,6 @@ module mbist_ctrl #(
       // A_BIST_EN right behind an access. The run is ended here first, and the reset clears its result.
       if (stop) begin
         if (state == HOLD) begin
-          bist_enable <= 1'b0;
           bist_clear <= 1'b0;
           hold_request <= 1'b0;
           state <= RELEASE;

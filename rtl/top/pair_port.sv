@@ -66,7 +66,6 @@ module pair_port #(
       time_count <= '0;
       rec_pop <= '0;
       trig_mark <= 1'b0;
-      bist_enable <= 1'b0;
       bist_clear <= 1'b0;
       bist_addr <= '0;
       bist_write <= 1'b0;
@@ -81,13 +80,18 @@ module pair_port #(
       time_count <= time_count_in;
       rec_pop <= rec_pop_in;
       trig_mark <= trig_mark_in;
-      bist_enable <= bist_enable_in;
       bist_clear <= bist_clear_in;
       bist_addr <= bist_addr_in;
       bist_write <= bist_write_in;
       bist_read <= bist_read_in;
       bist_background <= bist_background_in;
     end
+  end
+
+  // No reset, so that a partition whose own reset comes later sees bist_enable fall only as the
+  // MBIST controller drops it.
+  always_ff @(posedge clk) begin
+    bist_enable <= bist_enable_in;
   end
 
   // INPUT REGISTERS

@@ -82,17 +82,20 @@ module staging_buffer (
   logic [1:0]  bist_background_q;
 
   // BIST bus register, so the staging collars see the bus one cycle after
-  // the controller, as the partition collars do.
+  // the controller, as the partition collars do. bist_enable_q has no reset, so that it falls
+  // only as the controller drops it, two edges into a reset.
+  always_ff @(posedge clk) begin
+    bist_enable_q <= bist_enable;
+  end
+
   always_ff @(posedge clk or negedge collar_rst_n) begin
     if (!collar_rst_n) begin
-      bist_enable_q <= 1'b0;
       bist_clear_q <= 1'b0;
       bist_addr_q <= '0;
       bist_write_q <= 1'b0;
       bist_read_q <= 1'b0;
       bist_background_q <= '0;
     end else begin
-      bist_enable_q <= bist_enable;
       bist_clear_q <= bist_clear;
       bist_addr_q <= bist_addr;
       bist_write_q <= bist_write;
