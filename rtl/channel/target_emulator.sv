@@ -58,19 +58,16 @@ module target_emulator (
       word <= 32'd0;
       word_valid <= 1'b0;
       fetch_busy <= 1'b0;
-      image_read <= 1'b0;
       image_address <= 8'd0;
     end else if (!enable) begin
       pointer <= 8'd0;
       byte_index <= 2'd0;
       word_valid <= 1'b0;
       fetch_busy <= fetch_pending;
-      image_read <= 1'b0;
     end else begin
       pointer <= pointer_next;
       word_valid <= valid_next;
       fetch_busy <= issue || fetch_pending;
-      image_read <= issue;
       if (issue) begin
         image_address <= pointer_next;
       end
@@ -83,6 +80,13 @@ module target_emulator (
         byte_index <= byte_index + 2'd1;
       end
     end
+  end
+
+  // image_read steers the address multiplexer in front of the image collar, so it has no reset, to
+  // avoid switching the address in mid-cycle. issue is 0 while the channel is in reset or the
+  // emulator is off.
+  always_ff @(posedge clk) begin
+    image_read <= issue;
   end
 
   // TRANSMIT BYTE

@@ -88,9 +88,6 @@ module channel_pair #(
   always_ff @(posedge clk or negedge pair_rst_n) begin
     if (!pair_rst_n) begin
       reg_req_q <= 1'b0;
-      reg_write_q <= 1'b0;
-      reg_addr_q <= '0;
-      reg_wdata_q <= '0;
       time_q <= '0;
       bist_clear_q <= 1'b0;
       bist_addr_q <= '0;
@@ -99,12 +96,6 @@ module channel_pair #(
       bist_background_q <= '0;
     end else begin
       reg_req_q <= reg_req;
-      // Address and data stay until the next request, because image accesses may wait.
-      if (reg_req) begin
-        reg_write_q <= reg_write;
-        reg_addr_q <= reg_addr;
-        reg_wdata_q <= reg_wdata;
-      end
       time_q <= time_count;
       bist_clear_q <= bist_clear;
       bist_addr_q <= bist_addr;
@@ -114,8 +105,16 @@ module channel_pair #(
     end
   end
 
-  // No reset, so that bist_enable falls only as the MBIST controller drops it.
+  // These have no reset. The image collars load the request fields in the same cycle, where an
+  // asynchronous clear could write a partly cleared address, and bist_enable must fall only as the
+  // MBIST controller drops it. Address and data stay until the next request, because image
+  // accesses may wait.
   always_ff @(posedge clk) begin
+    if (reg_req) begin
+      reg_write_q <= reg_write;
+      reg_addr_q <= reg_addr;
+      reg_wdata_q <= reg_wdata;
+    end
     bist_enable_q <= bist_enable;
   end
 

@@ -60,9 +60,6 @@ module pair_port #(
     if (!rst_n) begin
       chan_reset <= 1'b0;
       reg_req <= 1'b0;
-      reg_write <= 1'b0;
-      reg_addr <= '0;
-      reg_wdata <= '0;
       time_count <= '0;
       rec_pop <= '0;
       trig_mark <= 1'b0;
@@ -74,9 +71,6 @@ module pair_port #(
     end else begin
       chan_reset <= chan_reset_in;
       reg_req <= reg_req_in;
-      reg_write <= reg_write_in;
-      reg_addr <= reg_addr_in;
-      reg_wdata <= reg_wdata_in;
       time_count <= time_count_in;
       rec_pop <= rec_pop_in;
       trig_mark <= trig_mark_in;
@@ -88,9 +82,13 @@ module pair_port #(
     end
   end
 
-  // No reset, so that a partition whose own reset comes later sees bist_enable fall only as the
-  // MBIST controller drops it.
+  // The request fields and bist_enable have no reset. rst_n can reach a partition a cycle after the
+  // top, and the partition must then neither load a request that is being cleared in mid-cycle nor
+  // see bist_enable fall before the MBIST controller drops it.
   always_ff @(posedge clk) begin
+    reg_write <= reg_write_in;
+    reg_addr <= reg_addr_in;
+    reg_wdata <= reg_wdata_in;
     bist_enable <= bist_enable_in;
   end
 
