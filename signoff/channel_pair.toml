@@ -93,7 +93,7 @@ reason = "scan flops, lockup latches and chain wiring are added by the layout fl
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "rst_n is released through a two-flop reset synchronizer; the SRAM collars take the synchronized reset through two more flops so that A_BIST_EN falls two edges into a reset"
+reason = "rst_n is released through a two-flop reset synchronizer; each SRAM collar samples the synchronized reset in two more flops, whose first gates the memory enables and whose second clears A_BIST_EN two edges later"
 
 [[crossing]]
 scheme = "other"
