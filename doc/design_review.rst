@@ -128,8 +128,8 @@ covers the case yet.
    * - M6
      - A reset during MBIST drops ``A_BIST_EN`` and ``A_BIST_MEN`` together.
      - minor
-     - The run is aborted and its result discarded. The collars hold
-       ``A_BIST_EN`` two edges into the reset (see L1).
+     - The run is aborted and its result discarded. The collars clear
+       ``A_BIST_EN`` two edges after the memory enables (see L1).
      - test=mbist, test=resets, with the SRAM models
    * - M7
      - Drop and occurrence counters could wrap.
@@ -221,9 +221,11 @@ covers the case yet.
      - An ``rst_n`` during an MBIST run drops ``A_BIST_EN`` together with
        ``A_BIST_MEN``, one cycle after a BIST access.
      - serious
-     - The collars drop the memory enables at once and hold ``A_BIST_EN``
-       two edges into their reset. ``rst_n`` stays low for at least 20 ns
-       with ``core_clk`` running.
+     - No collar pin register is reset. The collars gate the memory enables
+       from the first edge into their reset and clear ``A_BIST_EN`` two
+       edges later, and ``bist_enable`` reaches them through registers
+       without reset. ``rst_n`` stays low for at least 20 ns with
+       ``core_clk`` running.
      - test=resets, with the SRAM models
    * - L2
      - With the staging SRAMs beside the central column, 340 partition nets

@@ -144,6 +144,13 @@ from the pad to every flop are split: 3.4 ns for the top up to the
 partition pin and 4.6 ns inside the partition, which its shift sign-off
 holds.
 
+The top and a partition can see ``rst_n`` fall in different cycles. The
+top's registers for ``reg_write``, ``reg_addr``, ``reg_wdata`` and
+``bist_enable`` therefore have no reset, so that a partition whose reset
+comes later neither loads a request that is being cleared nor sees
+``bist_enable`` fall before the MBIST controller drops it (*Elbe-BAE
+specification*, *Memories*).
+
 ``chan_reset`` is a registered level. The top raises it for a software core
 reset and for an MBIST run. It holds the bus side, record path, ring control,
 comparators, channel registers and pop logic, and leaves the register port

@@ -195,10 +195,12 @@ from at least 2 cycles before ``bist_enable`` rises until 2 cycles after it
 falls, and issues no operation in the cycle before or after a change of
 ``bist_enable`` at the macros.
 
-A reset during a run must keep the same rule. Each collar drops its memory
-enables (``A_MEN``, ``A_BIST_MEN``) as soon as its reset asserts and holds
-``A_BIST_EN`` for two clock edges into the reset, so ``rst_n`` must stay low
-for two ``core_clk`` edges (see *Elbe-BAE specification*, section *Resets*).
+A reset during a run must keep the same rule. The operations stop at the
+partition pins as ``rst_n`` reaches the top, and ``bist_enable`` falls there
+four edges into the top's reset. Each collar gates its memory enables
+(``A_MEN``, ``A_BIST_MEN``) from the first ``core_clk`` edge into its own
+reset and clears ``A_BIST_EN`` at the third (see *Elbe-BAE specification*,
+sections *Memories* and *Resets*).
 
 
 SPI port
@@ -417,7 +419,8 @@ Offsets not listed, and comparator offsets with k >= COMPARATORS, read 0.
   idle. Records and replies from a transfer during which they change are not
   defined.
 - The image is SRAM and has no reset value. A reset keeps it, and an MBIST
-  run leaves test patterns in it.
+  run leaves test patterns in it. A write to an image word that is under way
+  when ``rst_n`` falls may be lost, and no other word changes.
 - A disabled comparator counts nothing. An enabled one counts every record
   that matches, ``((record ^ pattern) & mask) == 0``, and gives a one-cycle
   hit on the match that brings the counter to the target and on every later

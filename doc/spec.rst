@@ -264,11 +264,28 @@ times ``A_DOUT`` from ``A_CLK`` only. In test mode the wrapper holds
 The datasheet forbids any access in the cycle before and the cycle after
 ``A_BIST_EN`` changes. No timing arc covers this, so the MBIST controller
 issues no operation in those cycles and the functional side is held in reset
-for the whole run. ``rst_n`` can end a run in any cycle, so every collar
-holds ``A_BIST_EN`` for two clock edges into its own reset while the memory
-enables drop at once. A software core reset first has the controller end the
+for the whole run. A software core reset first has the controller end the
 run (see *MBIST*). The SRAM models in ``tb/models`` check the rule at all 18
 macros in every testbench run.
+
+``rst_n`` asserts asynchronously, but a macro pin must change only just
+after a clock edge, because a change later in the cycle can fall into the
+setup window of the next edge. No register that drives a macro pin is
+therefore reset. Each collar samples its reset in two flops instead. The
+first takes the reset at the first ``core_clk`` edge and gates ``A_MEN`` and
+``A_BIST_MEN`` from then on, and the second clears ``A_BIST_EN`` at the third
+edge, so a macro that takes a last access at the first edge sees two idle
+edges before ``A_BIST_EN`` falls. This holds also when ``rst_n`` reaches the
+top and a partition in different cycles, because the registers that carry
+``bist_enable`` to the collars have no reset, and the MBIST controller stops
+its operations as ``rst_n`` falls but clears ``bist_enable`` only at the
+third edge.
+
+Registers that the image collars load in the same cycle have no reset
+either. These are the request address, data and write flag at both sides of
+the partition port and the emulator's ``image_read``, which selects the image
+address. A reset can then stop an image write but cannot turn it into a
+write of a partly cleared address or word.
 
 
 Clocks and modes
@@ -404,7 +421,7 @@ levels of every port in reset are given in *Interface*.
 =====================  =============================  ===============================================
 Reset                  Minimum length                 Clears
 =====================  =============================  ===============================================
-rst_n                  20 ns low, core_clk running    both domains, asynchronously
+rst_n                  20 ns low, core_clk running    both domains, the SRAM collars at clock edges
 spi_cs_n high          50 ns                          SPI bit counter and shift register
 software core reset    16 core cycles, fixed (1)      the core domain except the parts listed below
 MBIST run              the run, about 10,300 cycles   channels, arbiter and upload logic
@@ -414,15 +431,17 @@ MBIST run              the run, about 10,300 cycles   channels, arbiter and uplo
 core cycles for an MBIST run to end.
 
 rst_n
-  Asserts every flop of both domains asynchronously. The exception is the
-  collars' ``A_BIST_EN`` register, which follows two ``core_clk`` edges later
-  (see *Memories*), so ``rst_n`` must stay low for at least 20 ns with
-  ``core_clk`` running. The core releases it through a two-flop synchronizer of
-  the same depth in the top and in every partition, so all ``core_clk`` flops
-  leave reset at the same edge, 2 or 3 cycles after ``rst_n`` rises. It must
-  rise while ``spi_cs_n`` is high. ``upload_clk`` and ``upload_valid`` stay
-  low until the core leaves reset, and the upload receiver restarts its
-  framing after ``rst_n``.
+  Asserts every flop of both domains asynchronously, except the registers
+  that drive SRAM pins, carry ``bist_enable`` or feed the image collars in
+  the same cycle (see *Memories*). A collar clears ``A_BIST_EN`` at the third
+  ``core_clk`` edge into its reset, so ``rst_n`` must stay low for at least
+  20 ns with ``core_clk`` running, which keeps the core in reset until
+  ``A_BIST_EN`` has fallen. The core releases it through a two-flop
+  synchronizer of the same depth in the top and in every partition, so all
+  ``core_clk`` flops leave reset at the same edge, 2 or 3 cycles after
+  ``rst_n`` rises. It must rise while ``spi_cs_n`` is high. ``upload_clk``
+  and ``upload_valid`` stay low until the core leaves reset, and the upload
+  receiver restarts its framing after ``rst_n``.
 
 spi_cs_n
   The SPI domain has no reset synchronizer, because ``spi_sclk`` runs only
@@ -502,8 +521,9 @@ and MBIST_STATUS, MBIST_FAIL and MBIST_CYCLES read 0 afterwards. An MBIST
 start written together with the reset, or while it waits, is ignored.
 
 An ``rst_n`` during a run also aborts it and discards its result. It keeps
-the guard cycles at every macro, because the collars drop the memory enables
-at once and ``A_BIST_EN`` two edges later (see *Memories*).
+the guard cycles at every macro, because the collars gate the memory enables
+from the first edge into their reset and clear ``A_BIST_EN`` two edges later
+(see *Memories*).
 
 
 Scan
