@@ -1,4 +1,4 @@
-// Behavioural model of the 512x32 single-port SRAM with BIST port, checking the BIST switch rule.
+// Behavioural model of the 512x32 single-port SRAM with BIST port, checking its pin rules.
 `timescale 1ns/1ps
 module RM_IHPSG13_1P_512x32_c2_bm_bist (
   input         A_CLK,
@@ -48,8 +48,8 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
 
   initial begin
     stuck = 1'b0;
+    $sformat(own_path, "%m");
     if ($value$plusargs("sram_stuck=%s", stuck_path)) begin
-      $sformat(own_path, "%m");
       stuck = stuck_path == own_path
               && $value$plusargs("sram_stuck_word=%d", stuck_word)
               && $value$plusargs("sram_stuck_bit=%d", stuck_bit)
@@ -134,5 +134,115 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     enable_last = enable_now;
     bist_en_last = A_BIST_EN;
   end
+
+  // PIN TIMING
+  // An input that changes inside the window around a clock edge is flagged when the Liberty's
+  // condition for its setup and hold arcs holds. A change at the edge itself is a register on the
+  // same clock in a simulation without delays. 1 ns on each side covers every setup time of the slow
+  // Liberty (at most 0.97 ns, A_MEN falling) and every hold of the enables (at most 0.94 ns, A_REN).
+  // Address and data holds pass 1 ns only at clock slews of 0.19 ns and more.
+  localparam real SETUP_NS = 1.0;
+  localparam real HOLD_NS = 1.0;
+  localparam      PINS = 12;
+
+  realtime edge_at;
+  realtime changed_at [0:PINS-1];
+  reg      checked_at_edge [0:PINS-1];
+  integer  pin;
+
+  initial begin
+    edge_at = 0.0;
+    for (pin = 0; pin < PINS; pin = pin + 1) begin
+      changed_at[pin] = 0.0;
+      checked_at_edge[pin] = 1'b0;
+    end
+  end
+
+  function [8*12-1:0] pin_name;
+    input integer index;
+    case (index)
+      0:       pin_name = "A_MEN";
+      1:       pin_name = "A_WEN";
+      2:       pin_name = "A_REN";
+      3:       pin_name = "A_ADDR";
+      4:       pin_name = "A_DIN";
+      5:       pin_name = "A_BM";
+      6:       pin_name = "A_BIST_MEN";
+      7:       pin_name = "A_BIST_WEN";
+      8:       pin_name = "A_BIST_REN";
+      9:       pin_name = "A_BIST_ADDR";
+      10:      pin_name = "A_BIST_DIN";
+      default: pin_name = "A_BIST_BM";
+    endcase
+  endfunction
+
+  function checked;
+    input integer index;
+    case (index)
+      0, 6:    checked = 1'b1;
+      1, 2:    checked = A_MEN !== 1'b0;
+      3:       checked = A_MEN !== 1'b0 && (A_WEN !== 1'b0 || A_REN !== 1'b0);
+      4, 5:    checked = A_MEN !== 1'b0 && A_WEN !== 1'b0;
+      7, 8:    checked = A_BIST_MEN !== 1'b0;
+      9:       checked = A_BIST_MEN !== 1'b0 && (A_BIST_WEN !== 1'b0 || A_BIST_REN !== 1'b0);
+      default: checked = A_BIST_MEN !== 1'b0 && A_BIST_WEN !== 1'b0;
+    endcase
+  endfunction
+
+  task changed;
+    input integer index;
+    begin
+      if (armed && $realtime != edge_at) begin
+        if ($realtime - edge_at < HOLD_NS && checked_at_edge[index])
+          $error("%0s: %0s changed %0.3f ns after a clock edge, inside its hold window", own_path, pin_name(index),
+                 $realtime - edge_at);
+        changed_at[index] = $realtime;
+      end
+    end
+  endtask
+
+  always @(A_MEN)       changed(0);
+  always @(A_WEN)       changed(1);
+  always @(A_REN)       changed(2);
+  always @(A_ADDR)      changed(3);
+  always @(A_DIN)       changed(4);
+  always @(A_BM)        changed(5);
+  always @(A_BIST_MEN)  changed(6);
+  always @(A_BIST_WEN)  changed(7);
+  always @(A_BIST_REN)  changed(8);
+  always @(A_BIST_ADDR) changed(9);
+  always @(A_BIST_DIN)  changed(10);
+  always @(A_BIST_BM)   changed(11);
+
+  always @(posedge macro_clk) begin
+    for (pin = 0; pin < PINS; pin = pin + 1) begin
+      if (armed && changed_at[pin] > edge_at && $realtime - changed_at[pin] < SETUP_NS && checked(pin))
+        $error("%m: %0s changed %0.3f ns before a clock edge, inside its setup window", pin_name(pin),
+               $realtime - changed_at[pin]);
+      checked_at_edge[pin] = checked(pin);
+    end
+    edge_at = $realtime;
+  end
+
+  // RESET HOLD OF A_BIST_EN
+  // A change later than HOLD_NS after an edge is not a register on the macro's clock, so a memory
+  // enable that falls there comes from a reset. A_BIST_EN must then keep its value for two more
+  // edges, because the macro may have taken an access at the first.
+  integer edges_since_drop;
+
+  initial edges_since_drop = 3;
+
+  always @(negedge A_MEN or negedge A_BIST_MEN)
+    if (armed && $realtime - edge_at > HOLD_NS)
+      edges_since_drop = 0;
+
+  always @(posedge macro_clk)
+    if (edges_since_drop < 3)
+      edges_since_drop = edges_since_drop + 1;
+
+  always @(A_BIST_EN)
+    if (armed && bist_en_known && edges_since_drop < 3)
+      $error("%m: A_BIST_EN changed to %b at edge %0d after a memory enable fell between edges, a reset must hold it for two edges",
+             A_BIST_EN, edges_since_drop);
 
 endmodule
