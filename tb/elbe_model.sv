@@ -51,6 +51,10 @@ package elbe_model_pkg;
 
   localparam int MAX_COMPARATORS = 10;
 
+  // A record's comparator hit is in the top's trig_hit input register at E7.
+  localparam int HIT_DELAY = 7;
+  localparam int TIMEOUT_UNIT = 256;
+
   function automatic logic [15:0] channel_address(int channel, logic [9:0] offset);
     return {4'(channel / 2 + 1), 1'b0, 1'(channel % 2), offset};
   endfunction
@@ -352,6 +356,8 @@ package elbe_model_pkg;
     logic        timed_out;
     logic [2:0]  stage;
     int          occurrences;
+    longint      entered;          // first cycle of the current stage
+    longint      settled;          // first cycle with the current stage's latest settings
 
     function new();
       reset_all();
@@ -370,10 +376,33 @@ package elbe_model_pkg;
       timed_out = 1'b0;
       stage = 3'd0;
       occurrences = 0;
+      entered = 0;
+      settled = 0;
     endfunction
 
-    function void write(logic [11:0] address, logic [31:0] value);
+    // A stage that has not completed by the end of cycle entered + 256 x timeout times out at the
+    // end of that cycle. A timeout written later counts from the cycle after the write, so a
+    // deadline that has already passed expires there.
+    function void advance(longint cycle);
+      longint deadline;
+      while (armed && stage_timeout[stage] != 16'd0) begin
+        deadline = entered + TIMEOUT_UNIT * longint'(stage_timeout[stage]);
+        if (deadline < settled)
+          deadline = settled;
+        if (cycle <= deadline)
+          break;
+        timed_out = 1'b1;
+        stage = 3'd0;
+        occurrences = 0;
+        entered = deadline + 1;
+        settled = deadline + 1;
+      end
+    endfunction
+
+    // A write takes effect in the cycle after the one given.
+    function void write(logic [11:0] address, logic [31:0] value, longint cycle);
       int s;
+      advance(cycle);
       if (address == REG_TRIG_CONTROL[11:0]) begin
         last_stage = value[6:4];
         if (value[0]) begin
@@ -382,9 +411,13 @@ package elbe_model_pkg;
           timed_out = 1'b0;
           stage = 3'd0;
           occurrences = 0;
+          entered = cycle + 1;
+          settled = cycle + 1;
         end
       end else if (address >= 12'h010 && address < 12'h030) begin
         s = (address - 12'h010) / 4;
+        if (address[1:0] == 2'd3 && s == int'(stage))
+          settled = cycle + 1;
         case (address[1:0])
           2'd0: stage_mask[s][31:0] = value;
           2'd1: stage_mask[s][63:32] = value;
@@ -418,9 +451,13 @@ package elbe_model_pkg;
       end
     endfunction
 
-    // One cycle of hits, already merged; true when this cycle fires the trigger.
-    function bit step(logic [79:0] hits, logic trig_in);
+    // One cycle of hits, already merged, from a record whose last sample was captured at edge
+    // record_edge; true when this cycle fires the trigger.
+    function bit step(logic [79:0] hits, logic trig_in, longint record_edge);
       int needed;
+      longint cycle;
+      cycle = record_edge + HIT_DELAY;
+      advance(cycle);
       if (!armed)
         return 1'b0;
       if ((hits & stage_mask[stage]) == '0 && !(trig_in && stage_trig_in[stage]))
@@ -436,6 +473,8 @@ package elbe_model_pkg;
         return 1'b1;
       end
       stage = stage + 3'd1;
+      entered = cycle + 1;
+      settled = cycle + 1;
       return 1'b0;
     endfunction
   endclass
@@ -450,6 +489,7 @@ package elbe_model_pkg;
     longint         origin_low;
     longint         origin_high;
     logic           upload_hold;
+    longint         now;              // current core cycle, kept by the testbench
 
     function new();
       for (int c = 0; c < 8; c++)
@@ -461,6 +501,7 @@ package elbe_model_pkg;
       origin_low = 0;
       origin_high = 0;
       upload_hold = 1'b0;
+      now = 0;
     endfunction
 
     // Takes the origin from a matched record and restamps every waiting record.
@@ -497,7 +538,7 @@ package elbe_model_pkg;
         if (address[11:0] == REG_CONTROL[11:0])
           upload_hold = value[1];
         else
-          sequencer.write(address[11:0], value);
+          sequencer.write(address[11:0], value, now);
       end else if (address[15:12] <= 4'd4 && address[11] == 1'b0) begin
         partition = address[15:12] - 1;
         c = 2 * partition + address[10];
@@ -522,6 +563,7 @@ package elbe_model_pkg;
           REG_TIME_HIGH[11:0],
           REG_UPLOAD_COUNT[11:0]: care = 32'd0;
           REG_TRIG_STATUS[11:0]: begin
+            sequencer.advance(now);
             value = sequencer.read(address[11:0]);
             if (!sequencer.armed)
               care = 32'h0000_0007;

@@ -73,6 +73,10 @@ module elbe_tb;
   always @(posedge core_clk)
     edge_count <= edge_count + 1;
 
+  always @(negedge core_clk)
+    if (model != null)
+      model.now = edge_count;
+
   always @(posedge core_clk)
     if (edge_count > watchdog_cycles) begin
       $display("BENCH FAIL watchdog: run %s still busy after %0d cycles", test_name, edge_count);
@@ -252,7 +256,7 @@ module elbe_tb;
     for (int k = 0; k < MAX_COMPARATORS; k++)
       if (hits[k] && k < model.comparators)
         vector[c * model.comparators + k] = 1'b1;
-    if (model.sequencer.step(vector, 1'b0)) begin
+    if (model.sequencer.step(vector, 1'b0, edge_number + extra)) begin
       item.edge_number = edge_number;
       item.pad_ns = pad_ns;
       item.extra = extra;
