@@ -2557,6 +2557,139 @@ module elbe_tb;
           reg_check(channel_address(c, OFS_TRACK + 10'(4 * e + k)), $sformatf("channel %0d tracker", c));
   endtask
 
+  // UPLOAD RATE
+
+  // LINE HELPERS
+  // SCL and SDA driven high, the idle level from which SDA alone makes START and STOP records.
+  task automatic bus_high(int c);
+    drive(c, 0, 1'b1);
+    drive(c, 1, 1'b1);
+  endtask
+
+  // START or STOP at the next edge, SCL high, FILTER 1
+  task automatic sda_step(int c, logic level, output longint record_edge);
+    drive(c, 1, level);
+    record_edge = last_sample(c);
+    emit(c, level ? KIND_STOP : KIND_START, 13'd0, record_edge, $realtime);
+  endtask
+
+  // An even number of records, one every spacing cycles from the next falling core_clk edge
+  task automatic sda_toggles(int c, int records, int spacing);
+    longint record_edge;
+    cycles(1);
+    for (int n = 0; n < records; n++) begin
+      sda_step(c, 1'(n % 2), record_edge);
+      cycles(spacing);
+    end
+  endtask
+
+  // UPLOAD RATE UNDER A BACKLOG
+  // At each first beat the bench notes whether another bus record formed RATE_LEAD or more cycles
+  // earlier still waits. The next first beat must then follow four cycles later. The lead is far
+  // longer than any path from the ring to the pins, so no pipeline start is judged.
+  localparam int RATE_LEAD = 64;
+
+  bit          rate_watch = 1'b0;
+  realtime     rate_beat_ns [$];
+  longint      rate_beat_edge [$];
+  bit          rate_waited [$];
+
+  function automatic int records_waiting(longint limit, logic [15:0] high_half);
+    int count;
+    int c;
+    count = 0;
+    for (int channel = 0; channel < 8; channel++)
+      foreach (model.channel[channel].queue[n])
+        if (model.channel[channel].queue[n].edge_number <= limit)
+          count++;
+
+    // the record on the pins is still queued, unless the ring writer made it
+    c = int'(high_half[15:13]);
+    if (!(high_half[12:9] inside {KIND_TRIGGER_MARK, KIND_OVERFLOW, KIND_TIME_LOW, KIND_TIME_HIGH})
+        && model.channel[c].queue.size() > 0 && model.channel[c].queue[0].edge_number <= limit)
+      count--;
+    return count;
+  endfunction
+
+  always @(posedge upload_clk)
+    if (rst_n && started && rate_watch && upload_valid === 1'b1) begin
+      rate_beat_ns.push_back($realtime);
+      rate_beat_edge.push_back(edge_count);
+      rate_waited.push_back(records_waiting(edge_count - RATE_LEAD, upload_data) > 0);
+    end
+
+  task automatic judge_upload_rate(string label, longint quiet_edge);
+    int    gaps [2];
+    int    long_gaps [2];
+    int    total [2];
+    int    gap;
+    int    phase;
+    real   mean;
+    string phase_name [2];
+    phase_name = '{"rings written", "bus quiet"};
+    gaps = '{0, 0};
+    long_gaps = '{0, 0};
+    total = '{0, 0};
+    for (int i = 0; i + 1 < rate_beat_ns.size(); i++)
+      if (rate_waited[i]) begin
+        phase = rate_beat_edge[i] >= quiet_edge ? 1 : 0;
+        gap = int'((rate_beat_ns[i + 1] - rate_beat_ns[i]) / period_ns);
+        gaps[phase]++;
+        total[phase] += gap;
+        if (gap > 4)
+          long_gaps[phase]++;
+      end
+
+    for (int p = 0; p < 2; p++) begin
+      mean = gaps[p] > 0 ? real'(total[p]) / real'(gaps[p]) : 0.0;
+      $display("upload, %s, %s: %0.2f cycles per record over %0d records, %0d gaps over four cycles",
+               label, phase_name[p], mean, gaps[p], long_gaps[p]);
+      check(gaps[p] >= 100, $sformatf("upload, %s, %s: only %0d gaps measured while records waited", label,
+                                      phase_name[p], gaps[p]));
+      check(long_gaps[p] == 0,
+            $sformatf("upload, %s, %s: %0.2f cycles per record, %0d of %0d gaps over four cycles; while records wait the port must send one record every four core cycles",
+                      label, phase_name[p], mean, long_gaps[p], gaps[p]));
+    end
+    rate_beat_ns.delete();
+    rate_beat_edge.delete();
+    rate_waited.delete();
+  endtask
+
+  // The records of a round fall early in one 4096-cycle epoch, so none needs an extension pair
+  // except the first of each ring. A pair writes the ring in three cycles in a row.
+  task automatic backlog_round(string label, int first, int second, int first_spacing, int second_spacing,
+                               int records);
+    longint quiet_edge;
+    bus_high(first);
+    bus_high(second);
+    while (model.stamp(edge_count) % 4096 != 16)
+      cycles(1);
+    rate_watch = 1'b1;
+    fork
+      sda_toggles(first, records, first_spacing);
+      if (second != first) begin
+        cycles(1);
+        sda_toggles(second, records, second_spacing);
+      end
+    join
+    quiet_edge = edge_count + 8;
+    wait_uploads(20000);
+    rate_watch = 1'b0;
+    judge_upload_rate(label, quiet_edge);
+    release_all();
+  endtask
+
+  // Every channel in I2C with capture on and the staging buffers empty. One partition forms
+  // records faster than the port takes them while the others stay idle.
+  task automatic run_upload_rate();
+    for (int c = 0; c < channel_count; c++)
+      configure(c, PROTOCOL_I2C, 1'b0, 1'b0);
+    backlog_round("channel 2, a record every 2 cycles", 2, 2, 2, 2, 600);
+    backlog_round("channel 2, a record every 3 cycles", 2, 2, 3, 3, 540);
+    backlog_round("channels 4 and 5, each a record every 2 cycles", 4, 5, 2, 2, 450);
+    backlog_round("channels 4 and 5, a record every 3 and 2 cycles", 4, 5, 3, 2, 450);
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -2575,6 +2708,7 @@ module elbe_tb;
       "resets":    run_resets();
       "backlog":   run_backlog();
       "tracker":   run_tracker();
+      "upload_rate":   run_upload_rate();
       default:     fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
