@@ -86,7 +86,8 @@
       "+test=backlog",
       "+test=workload +seed=2",
       "+test=tracker",
-      "+test=upload_rate"
+      "+test=upload_rate",
+      "+test=stage_count"
     ]
   },
   "spec": "doc/spec.rst",

@@ -81,7 +81,8 @@
       "+test=backlog",
       "+test=workload +seed=2",
       "+test=tracker",
-      "+test=upload_rate"
+      "+test=upload_rate",
+      "+test=stage_count"
     ],
     "instance": "dut.g_pair[0].u_pair"
   },

@@ -2557,7 +2557,7 @@ module elbe_tb;
           reg_check(channel_address(c, OFS_TRACK + 10'(4 * e + k)), $sformatf("channel %0d tracker", c));
   endtask
 
-  // UPLOAD RATE
+  // UPLOAD RATE AND STAGE SETTINGS
 
   // LINE HELPERS
   // SCL and SDA driven high, the idle level from which SDA alone makes START and STOP records.
@@ -2690,6 +2690,58 @@ module elbe_tb;
     backlog_round("channels 4 and 5, a record every 3 and 2 cycles", 4, 5, 3, 2, 450);
   endtask
 
+  // STAGE COUNT WRITTEN WHILE ARMED
+  task automatic trig_status_is(logic [31:0] expected, string where);
+    logic [31:0] value;
+    reg_read(REG_TRIG_STATUS, value);
+    check(value == expected, $sformatf("%s: TRIG_STATUS %02h, expected %02h", where, value, expected));
+  endtask
+
+  task automatic every_record_hits(int c);
+    configure(c, PROTOCOL_I2C, 1'b0, 1'b0, 1'b0);
+    channel_write(c, OFS_COMP + 10'd1, 32'd0);
+    channel_write(c, OFS_COMP + 10'd2, 32'h8000_0000);
+  endtask
+
+  // Stage 0 is the last stage and counts the records of channel 1, each of which is a hit.
+  task automatic run_stage_count();
+    every_record_hits(1);
+    bus_high(1);
+    reg_write(REG_STAGE, 32'd1 << model.comparators);
+
+    // raised from 4 to 8 after two occurrences
+    reg_write(REG_STAGE + 16'd3, 32'd4);
+    reg_write(REG_TRIG_CONTROL, 32'h0000_0001);
+    sda_toggles(1, 2, 2);
+    cycles(100);
+    reg_write(REG_STAGE + 16'd3, 32'd8);
+    cycles(100);
+    sda_toggles(1, 2, 2);
+    cycles(50);
+    check(trig_out === 1'b0,
+          "STAGE_COUNT0 raised from 4 to 8 after two occurrences: trig_out rose on the fourth, a stage register write while armed takes effect in the next cycle");
+    trig_status_is(32'h01, "STAGE_COUNT0 raised from 4 to 8 after two occurrences, four seen");
+    sda_toggles(1, 4, 2);
+    check_triggers("STAGE_COUNT0 raised from 4 to 8, eighth occurrence");
+    trig_status_is(32'h02, "STAGE_COUNT0 raised from 4 to 8, eight occurrences seen");
+
+    // lowered from 10 to 6 after four occurrences
+    reg_write(REG_STAGE + 16'd3, 32'd10);
+    reg_write(REG_TRIG_CONTROL, 32'h0000_0001);
+    sda_toggles(1, 4, 2);
+    cycles(100);
+    reg_write(REG_STAGE + 16'd3, 32'd6);
+    cycles(100);
+    trig_status_is(32'h01, "STAGE_COUNT0 lowered from 10 to 6 after four occurrences");
+    sda_toggles(1, 2, 2);
+    cycles(50);
+    check(trig_out === 1'b1,
+          "STAGE_COUNT0 lowered from 10 to 6 after four occurrences: trig_out still low after the sixth, the stage must trigger when it has seen its number of occurrences");
+    check_triggers("STAGE_COUNT0 lowered from 10 to 6, sixth occurrence");
+    trig_status_is(32'h02, "STAGE_COUNT0 lowered from 10 to 6 after four occurrences, six seen");
+    release_all();
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -2709,6 +2761,7 @@ module elbe_tb;
       "backlog":   run_backlog();
       "tracker":   run_tracker();
       "upload_rate":   run_upload_rate();
+      "stage_count":   run_stage_count();
       default:     fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
