@@ -87,7 +87,8 @@
       "+test=workload +seed=2",
       "+test=tracker",
       "+test=upload_rate",
-      "+test=stage_count"
+      "+test=stage_count",
+      "+test=stage_timeout"
     ]
   },
   "spec": "doc/spec.rst",

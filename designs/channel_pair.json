@@ -82,7 +82,8 @@
       "+test=workload +seed=2",
       "+test=tracker",
       "+test=upload_rate",
-      "+test=stage_count"
+      "+test=stage_count",
+      "+test=stage_timeout"
     ],
     "instance": "dut.g_pair[0].u_pair"
   },

@@ -2742,6 +2742,95 @@ module elbe_tb;
     release_all();
   endtask
 
+  // STAGE TIMEOUTS
+  // Stage 0 completes on one record of channel 2. Stage 1 is the last and counts the records of
+  // channel 5. Both comparators hit on every record.
+  localparam int STAGE_CHANNEL_A = 2;
+  localparam int STAGE_CHANNEL_B = 5;
+
+  // Arms with STAGE_COUNT1 and enters stage 1. Returns the first cycle of stage 1.
+  task automatic enter_stage_one(logic [31:0] stage_count, output longint first_cycle);
+    longint start_edge;
+    longint stop_edge;
+    reg_write(REG_STAGE + 16'd7, stage_count);
+    reg_write(REG_TRIG_CONTROL, 32'h0000_0011);
+    cycles(20);
+    sda_step(STAGE_CHANNEL_A, 1'b0, start_edge);
+    cycles(2);
+    sda_step(STAGE_CHANNEL_A, 1'b1, stop_edge);
+    first_cycle = start_edge + HIT_DELAY + 1;
+  endtask
+
+  task automatic wait_edge(longint number);
+    while (edge_count < number)
+      cycles(1);
+  endtask
+
+  task automatic run_stage_timeout();
+    longint      first_cycle;
+    longint      record_edge;
+    longint      spent;
+    logic [31:0] value;
+    string       where;
+
+    every_record_hits(STAGE_CHANNEL_A);
+    every_record_hits(STAGE_CHANNEL_B);
+    bus_high(STAGE_CHANNEL_A);
+    bus_high(STAGE_CHANNEL_B);
+    reg_write(REG_STAGE, 32'd1 << (STAGE_CHANNEL_A * model.comparators));
+    reg_write(REG_STAGE + 16'd3, 32'd1);
+    reg_write(REG_STAGE + 16'd4, 32'd1 << (STAGE_CHANNEL_B * model.comparators));
+
+    // A timeout of 1 unit written after 650 cycles in stage 1 takes effect at once, both when it
+    // lowers one of 4 units and when the stage had none.
+    for (int variant = 0; variant < 2; variant++) begin
+      enter_stage_one(variant == 0 ? 32'h0004_0005 : 32'h0000_0005, first_cycle);
+      wait_edge(first_cycle + 300);
+      reg_write(REG_STAGE + 16'd7, 32'h0001_0005);
+      spent = spi_issue_edge - first_cycle;
+      if (variant == 0)
+        where = $sformatf("timeout lowered from 4 units to 1 after %0d cycles in stage 1", spent);
+      else
+        where = $sformatf("timeout of 1 unit first set after %0d cycles in stage 1", spent);
+      check(spent >= 576 && spent <= 766, $sformatf("%s: the write left the SPI port outside 576 to 766 cycles", where));
+      reg_read(REG_TRIG_STATUS, value);
+      check(value == 32'h05,
+            $sformatf("%s: TRIG_STATUS %02h %0d cycles after the write, expected 05, because a stage that has not completed within its timeout returns to stage 0 and sets the timeout flag",
+                      where, value, spi_issue_edge - first_cycle - spent));
+      cycles(2000);
+      trig_status_is(32'h05, $sformatf("%s, 2000 cycles later", where));
+      check_triggers(where);
+    end
+
+    // A hit in every cycle from 140 cycles into stage 1, which needs 150 and times out after 1 unit.
+    // About 110 hits come before the deadline, and the rest must find the sequencer in stage 0.
+    enter_stage_one(32'h0001_0096, first_cycle);
+    wait_edge(first_cycle + 140 - HIT_DELAY - 2);
+    sda_toggles(STAGE_CHANNEL_B, 200, 1);
+    cycles(50);
+    where = "stage 1 needing 150 hits with a timeout of 1 unit, a hit in every cycle from 140 cycles into the stage";
+    check(trig_out === 1'b0, $sformatf("%s: trig_out rose, hits that do not complete a stage must not hold off its timeout", where));
+    trig_status_is(32'h05, $sformatf("%s, which must time out at its deadline", where));
+    check_triggers(where);
+
+    // A completing hit 256 cycles after the first cycle of the stage still counts, one a cycle later
+    // finds the stage timed out.
+    for (int late = 0; late < 2; late++) begin
+      enter_stage_one(32'h0001_0001, first_cycle);
+      wait_edge(first_cycle + 256 + late - HIT_DELAY - 1);
+      sda_step(STAGE_CHANNEL_B, 1'b0, record_edge);
+      cycles(2);
+      sda_step(STAGE_CHANNEL_B, 1'b1, record_edge);
+      cycles(30);
+      where = $sformatf("completing hit %0d cycles after the first cycle of stage 1, timeout 1 unit", 256 + late);
+      check_triggers(where);
+      trig_status_is(late == 0 ? 32'h12 : 32'h05,
+                     $sformatf("%s; a hit up to 256 cycles after the first cycle completes the stage, a later one finds it timed out",
+                               where));
+    end
+    release_all();
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -2762,6 +2851,7 @@ module elbe_tb;
       "tracker":   run_tracker();
       "upload_rate":   run_upload_rate();
       "stage_count":   run_stage_count();
+      "stage_timeout": run_stage_timeout();
       default:     fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
