@@ -88,7 +88,8 @@
       "+test=tracker",
       "+test=upload_rate",
       "+test=stage_count",
-      "+test=stage_timeout"
+      "+test=stage_timeout",
+      "+test=sram_reset"
     ]
   },
   "spec": "doc/spec.rst",

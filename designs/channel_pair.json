@@ -83,7 +83,8 @@
       "+test=tracker",
       "+test=upload_rate",
       "+test=stage_count",
-      "+test=stage_timeout"
+      "+test=stage_timeout",
+      "+test=sram_reset"
     ],
     "instance": "dut.g_pair[0].u_pair"
   },

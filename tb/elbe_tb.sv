@@ -2557,7 +2557,7 @@ module elbe_tb;
           reg_check(channel_address(c, OFS_TRACK + 10'(4 * e + k)), $sformatf("channel %0d tracker", c));
   endtask
 
-  // UPLOAD RATE AND STAGE SETTINGS
+  // UPLOAD RATE, STAGE SETTINGS AND SRAM RESETS
 
   // LINE HELPERS
   // SCL and SDA driven high, the idle level from which SDA alone makes START and STOP records.
@@ -2831,6 +2831,130 @@ module elbe_tb;
     release_all();
   endtask
 
+  // SRAM INPUTS AT RESET
+  // rst_n falls just before or after a core_clk edge at which macros take accesses. The SRAM
+  // models flag any input that then changes inside its setup or hold window, and an A_BIST_EN
+  // change at either of the two edges after an access was cut short.
+  localparam logic [7:0] IMAGE_TARGET = 8'h2C;
+
+  // rst_n falls offset_ns from the edge that starts cycle number, and rises 20 ns later or once
+  // spi_cs_n has risen.
+  task automatic rst_n_at_edge(longint number, real offset_ns, realtime cs_high_ns = 0);
+    realtime fall_ns;
+    real     length_ns;
+    fall_ns = edge_time(number) + offset_ns;
+    check(fall_ns > $realtime, $sformatf("rst_n placed %0t before the present time", $realtime - fall_ns));
+    if (fall_ns > $realtime)
+      #(fall_ns - $realtime);
+    length_ns = cs_high_ns + 1.0 - fall_ns;
+    pulse_rst_n(length_ns > 20.0 ? length_ns : 20.0);
+  endtask
+
+  function automatic string edge_side(real offset_ns);
+    return offset_ns < 0.0 ? $sformatf("%0.1f ns before", -offset_ns) : $sformatf("%0.1f ns after", offset_ns);
+  endfunction
+
+  function automatic logic [31:0] image_word(int c, logic [7:0] address);
+    return 32'hC300_0000 | (32'(c) << 16) | (32'(address) << 8) | 32'(address);
+  endfunction
+
+  task automatic run_sram_reset();
+    real         offsets [3];
+    logic [31:0] value;
+    logic [31:0] written [8][$];
+    logic [63:0] bits;
+    logic [7:0]  address;
+    realtime     cs_high_ns;
+    longint      issue_edge;
+    bit          found;
+
+    // MBIST read in every cycle: 4700 cycles after the start the run is in the last element of
+    // the solid background, up(r0), below address 256, so that all 18 macros read.
+    offsets = '{1.5, -0.5, 0.5};
+    for (int n = 0; n < 3; n++) begin
+      reg_write(REG_CONTROL, 32'h4);
+      model.reset_channels();
+      rst_n_at_edge(spi_issue_edge + 4700, offsets[n]);
+      first_frames($sformatf("rst_n %s an edge during MBIST reads", edge_side(offsets[n])));
+      reg_read(REG_MBIST_STATUS, value);
+      check(value == 32'd0, $sformatf("MBIST_STATUS %08h after rst_n cut the run", value));
+    end
+
+    // image words the host writes: the target and every address with part of its bits cleared
+    for (int c = 0; c < channel_count; c++)
+      for (int a = 0; a < 256; a++)
+        if ((8'(a) & ~IMAGE_TARGET) == 8'd0) begin
+          channel_write(c, OFS_IMAGE + 10'(a), image_word(c, 8'(a)));
+          if (8'(a) == IMAGE_TARGET)
+            written[c].push_back(image_word(c, 8'(a)));
+        end
+
+    // ring and staging writes: every ring written in every second cycle while the staging buffers
+    // fill, rst_n near two edges of each parity
+    for (int trial = 0; trial < 4; trial++) begin
+      for (int c = 0; c < channel_count; c++) begin
+        configure(c, PROTOCOL_I2C, 1'b0, 1'b0);
+        bus_high(c);
+      end
+      cycles(4);
+      for (int c = 0; c < channel_count; c++)
+        fork
+          automatic int channel = c;
+          begin
+            active_channels++;
+            sda_toggles(channel, 400, 2);
+            active_channels--;
+          end
+        join_none
+      cycles(150);
+      rst_n_at_edge(edge_count + 2 + trial % 2, trial < 2 ? -0.5 : 0.5);
+      wait_channels();
+      release_all();
+    end
+
+    // host image writes with rst_n near each edge of the path from the SPI port to the collar
+    for (int c = 0; c < channel_count; c++)
+      for (int d = 2; d < 12; d++)
+        for (int side = 0; side < 2; side++) begin
+          value = 32'h5A00_0000 | (32'(c) << 16) | (32'(d) << 8) | 32'(side);
+          written[c].push_back(value);
+          fork
+            begin
+              spi_frame(1'b0, channel_address(c, OFS_IMAGE + 10'(IMAGE_TARGET)), value, bits);
+              check_status(bits[63:56], "image write cut by rst_n");
+            end
+            begin
+              @(spi_issue);
+              issue_edge = spi_issue_edge;
+              cs_high_ns = $realtime + SPI_HALF_NS;
+              rst_n_at_edge(issue_edge + d, side == 0 ? -0.5 : 0.5, cs_high_ns);
+            end
+          join
+          cycles(4);
+        end
+
+    // Every word that the host wrote holds its value. The target holds one of the values written
+    // to it, because a write cut by rst_n may be lost.
+    for (int c = 0; c < channel_count; c++)
+      for (int a = 0; a < 256; a++)
+        if ((8'(a) & ~IMAGE_TARGET) == 8'd0) begin
+          address = 8'(a);
+          channel_read(c, OFS_IMAGE + 10'(address), value);
+          if (address != IMAGE_TARGET)
+            check(value == image_word(c, address),
+                  $sformatf("channel %0d image word %02h reads %08h after rst_n cut writes of word %02h, the host wrote %08h",
+                            c, address, value, IMAGE_TARGET, image_word(c, address)));
+          else begin
+            found = 1'b0;
+            foreach (written[c][n])
+              if (written[c][n] == value)
+                found = 1'b1;
+            check(found, $sformatf("channel %0d image word %02h reads %08h, which the host never wrote",
+                                   c, address, value));
+          end
+        end
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -2852,6 +2976,7 @@ module elbe_tb;
       "upload_rate":   run_upload_rate();
       "stage_count":   run_stage_count();
       "stage_timeout": run_stage_timeout();
+      "sram_reset":    run_sram_reset();
       default:     fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
