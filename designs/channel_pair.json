@@ -80,7 +80,11 @@
       "+test=resets",
       "+test=backlog",
       "+test=workload +seed=2",
-      "+test=tracker"
+      "+test=tracker",
+      "+test=upload_rate",
+      "+test=stage_count",
+      "+test=stage_timeout",
+      "+test=sram_reset"
     ],
     "instance": "dut.g_pair[0].u_pair"
   },

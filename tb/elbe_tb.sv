@@ -73,6 +73,10 @@ module elbe_tb;
   always @(posedge core_clk)
     edge_count <= edge_count + 1;
 
+  always @(negedge core_clk)
+    if (model != null)
+      model.now = edge_count;
+
   always @(posedge core_clk)
     if (edge_count > watchdog_cycles) begin
       $display("BENCH FAIL watchdog: run %s still busy after %0d cycles", test_name, edge_count);
@@ -252,7 +256,7 @@ module elbe_tb;
     for (int k = 0; k < MAX_COMPARATORS; k++)
       if (hits[k] && k < model.comparators)
         vector[c * model.comparators + k] = 1'b1;
-    if (model.sequencer.step(vector, 1'b0)) begin
+    if (model.sequencer.step(vector, 1'b0, edge_number + extra)) begin
       item.edge_number = edge_number;
       item.pad_ns = pad_ns;
       item.extra = extra;
@@ -2553,6 +2557,404 @@ module elbe_tb;
           reg_check(channel_address(c, OFS_TRACK + 10'(4 * e + k)), $sformatf("channel %0d tracker", c));
   endtask
 
+  // UPLOAD RATE, STAGE SETTINGS AND SRAM RESETS
+
+  // LINE HELPERS
+  // SCL and SDA driven high, the idle level from which SDA alone makes START and STOP records.
+  task automatic bus_high(int c);
+    drive(c, 0, 1'b1);
+    drive(c, 1, 1'b1);
+  endtask
+
+  // START or STOP at the next edge, SCL high, FILTER 1
+  task automatic sda_step(int c, logic level, output longint record_edge);
+    drive(c, 1, level);
+    record_edge = last_sample(c);
+    emit(c, level ? KIND_STOP : KIND_START, 13'd0, record_edge, $realtime);
+  endtask
+
+  // An even number of records, one every spacing cycles from the next falling core_clk edge
+  task automatic sda_toggles(int c, int records, int spacing);
+    longint record_edge;
+    cycles(1);
+    for (int n = 0; n < records; n++) begin
+      sda_step(c, 1'(n % 2), record_edge);
+      cycles(spacing);
+    end
+  endtask
+
+  // UPLOAD RATE UNDER A BACKLOG
+  // At each first beat the bench notes whether another bus record formed RATE_LEAD or more cycles
+  // earlier still waits. The next first beat must then follow four cycles later. The lead is far
+  // longer than any path from the ring to the pins, so no pipeline start is judged.
+  localparam int RATE_LEAD = 64;
+
+  bit          rate_watch = 1'b0;
+  realtime     rate_beat_ns [$];
+  longint      rate_beat_edge [$];
+  bit          rate_waited [$];
+
+  function automatic int records_waiting(longint limit, logic [15:0] high_half);
+    int count;
+    int c;
+    count = 0;
+    for (int channel = 0; channel < 8; channel++)
+      foreach (model.channel[channel].queue[n])
+        if (model.channel[channel].queue[n].edge_number <= limit)
+          count++;
+
+    // the record on the pins is still queued, unless the ring writer made it
+    c = int'(high_half[15:13]);
+    if (!(high_half[12:9] inside {KIND_TRIGGER_MARK, KIND_OVERFLOW, KIND_TIME_LOW, KIND_TIME_HIGH})
+        && model.channel[c].queue.size() > 0 && model.channel[c].queue[0].edge_number <= limit)
+      count--;
+    return count;
+  endfunction
+
+  always @(posedge upload_clk)
+    if (rst_n && started && rate_watch && upload_valid === 1'b1) begin
+      rate_beat_ns.push_back($realtime);
+      rate_beat_edge.push_back(edge_count);
+      rate_waited.push_back(records_waiting(edge_count - RATE_LEAD, upload_data) > 0);
+    end
+
+  task automatic judge_upload_rate(string label, longint quiet_edge);
+    int    gaps [2];
+    int    long_gaps [2];
+    int    total [2];
+    int    gap;
+    int    phase;
+    real   mean;
+    string phase_name [2];
+    phase_name = '{"rings written", "bus quiet"};
+    gaps = '{0, 0};
+    long_gaps = '{0, 0};
+    total = '{0, 0};
+    for (int i = 0; i + 1 < rate_beat_ns.size(); i++)
+      if (rate_waited[i]) begin
+        phase = rate_beat_edge[i] >= quiet_edge ? 1 : 0;
+        gap = int'((rate_beat_ns[i + 1] - rate_beat_ns[i]) / period_ns);
+        gaps[phase]++;
+        total[phase] += gap;
+        if (gap > 4)
+          long_gaps[phase]++;
+      end
+
+    for (int p = 0; p < 2; p++) begin
+      mean = gaps[p] > 0 ? real'(total[p]) / real'(gaps[p]) : 0.0;
+      $display("upload, %s, %s: %0.2f cycles per record over %0d records, %0d gaps over four cycles",
+               label, phase_name[p], mean, gaps[p], long_gaps[p]);
+      check(gaps[p] >= 100, $sformatf("upload, %s, %s: only %0d gaps measured while records waited", label,
+                                      phase_name[p], gaps[p]));
+      check(long_gaps[p] == 0,
+            $sformatf("upload, %s, %s: %0.2f cycles per record, %0d of %0d gaps over four cycles; while records wait the port must send one record every four core cycles",
+                      label, phase_name[p], mean, long_gaps[p], gaps[p]));
+    end
+    rate_beat_ns.delete();
+    rate_beat_edge.delete();
+    rate_waited.delete();
+  endtask
+
+  // The records of a round fall early in one 4096-cycle epoch, so none needs an extension pair
+  // except the first of each ring. A pair writes the ring in three cycles in a row.
+  task automatic backlog_round(string label, int first, int second, int first_spacing, int second_spacing,
+                               int records);
+    longint quiet_edge;
+    bus_high(first);
+    bus_high(second);
+    while (model.stamp(edge_count) % 4096 != 16)
+      cycles(1);
+    rate_watch = 1'b1;
+    fork
+      sda_toggles(first, records, first_spacing);
+      if (second != first) begin
+        cycles(1);
+        sda_toggles(second, records, second_spacing);
+      end
+    join
+    quiet_edge = edge_count + 8;
+    wait_uploads(20000);
+    rate_watch = 1'b0;
+    judge_upload_rate(label, quiet_edge);
+    release_all();
+  endtask
+
+  // Every channel in I2C with capture on and the staging buffers empty. One partition forms
+  // records faster than the port takes them while the others stay idle.
+  task automatic run_upload_rate();
+    for (int c = 0; c < channel_count; c++)
+      configure(c, PROTOCOL_I2C, 1'b0, 1'b0);
+    backlog_round("channel 2, a record every 2 cycles", 2, 2, 2, 2, 600);
+    backlog_round("channel 2, a record every 3 cycles", 2, 2, 3, 3, 540);
+    backlog_round("channels 4 and 5, each a record every 2 cycles", 4, 5, 2, 2, 450);
+    backlog_round("channels 4 and 5, a record every 3 and 2 cycles", 4, 5, 3, 2, 450);
+  endtask
+
+  // STAGE COUNT WRITTEN WHILE ARMED
+  task automatic trig_status_is(logic [31:0] expected, string where);
+    logic [31:0] value;
+    reg_read(REG_TRIG_STATUS, value);
+    check(value == expected, $sformatf("%s: TRIG_STATUS %02h, expected %02h", where, value, expected));
+  endtask
+
+  task automatic every_record_hits(int c);
+    configure(c, PROTOCOL_I2C, 1'b0, 1'b0, 1'b0);
+    channel_write(c, OFS_COMP + 10'd1, 32'd0);
+    channel_write(c, OFS_COMP + 10'd2, 32'h8000_0000);
+  endtask
+
+  // Stage 0 is the last stage and counts the records of channel 1, each of which is a hit.
+  task automatic run_stage_count();
+    every_record_hits(1);
+    bus_high(1);
+    reg_write(REG_STAGE, 32'd1 << model.comparators);
+
+    // raised from 4 to 8 after two occurrences
+    reg_write(REG_STAGE + 16'd3, 32'd4);
+    reg_write(REG_TRIG_CONTROL, 32'h0000_0001);
+    sda_toggles(1, 2, 2);
+    cycles(100);
+    reg_write(REG_STAGE + 16'd3, 32'd8);
+    cycles(100);
+    sda_toggles(1, 2, 2);
+    cycles(50);
+    check(trig_out === 1'b0,
+          "STAGE_COUNT0 raised from 4 to 8 after two occurrences: trig_out rose on the fourth, a stage register write while armed takes effect in the next cycle");
+    trig_status_is(32'h01, "STAGE_COUNT0 raised from 4 to 8 after two occurrences, four seen");
+    sda_toggles(1, 4, 2);
+    check_triggers("STAGE_COUNT0 raised from 4 to 8, eighth occurrence");
+    trig_status_is(32'h02, "STAGE_COUNT0 raised from 4 to 8, eight occurrences seen");
+
+    // lowered from 10 to 6 after four occurrences
+    reg_write(REG_STAGE + 16'd3, 32'd10);
+    reg_write(REG_TRIG_CONTROL, 32'h0000_0001);
+    sda_toggles(1, 4, 2);
+    cycles(100);
+    reg_write(REG_STAGE + 16'd3, 32'd6);
+    cycles(100);
+    trig_status_is(32'h01, "STAGE_COUNT0 lowered from 10 to 6 after four occurrences");
+    sda_toggles(1, 2, 2);
+    cycles(50);
+    check(trig_out === 1'b1,
+          "STAGE_COUNT0 lowered from 10 to 6 after four occurrences: trig_out still low after the sixth, the stage must trigger when it has seen its number of occurrences");
+    check_triggers("STAGE_COUNT0 lowered from 10 to 6, sixth occurrence");
+    trig_status_is(32'h02, "STAGE_COUNT0 lowered from 10 to 6 after four occurrences, six seen");
+    release_all();
+  endtask
+
+  // STAGE TIMEOUTS
+  // Stage 0 completes on one record of channel 2. Stage 1 is the last and counts the records of
+  // channel 5. Both comparators hit on every record.
+  localparam int STAGE_CHANNEL_A = 2;
+  localparam int STAGE_CHANNEL_B = 5;
+
+  // Arms with STAGE_COUNT1 and enters stage 1. Returns the first cycle of stage 1.
+  task automatic enter_stage_one(logic [31:0] stage_count, output longint first_cycle);
+    longint start_edge;
+    longint stop_edge;
+    reg_write(REG_STAGE + 16'd7, stage_count);
+    reg_write(REG_TRIG_CONTROL, 32'h0000_0011);
+    cycles(20);
+    sda_step(STAGE_CHANNEL_A, 1'b0, start_edge);
+    cycles(2);
+    sda_step(STAGE_CHANNEL_A, 1'b1, stop_edge);
+    first_cycle = start_edge + HIT_DELAY + 1;
+  endtask
+
+  task automatic wait_edge(longint number);
+    while (edge_count < number)
+      cycles(1);
+  endtask
+
+  task automatic run_stage_timeout();
+    longint      first_cycle;
+    longint      record_edge;
+    longint      spent;
+    logic [31:0] value;
+    string       where;
+
+    every_record_hits(STAGE_CHANNEL_A);
+    every_record_hits(STAGE_CHANNEL_B);
+    bus_high(STAGE_CHANNEL_A);
+    bus_high(STAGE_CHANNEL_B);
+    reg_write(REG_STAGE, 32'd1 << (STAGE_CHANNEL_A * model.comparators));
+    reg_write(REG_STAGE + 16'd3, 32'd1);
+    reg_write(REG_STAGE + 16'd4, 32'd1 << (STAGE_CHANNEL_B * model.comparators));
+
+    // A timeout of 1 unit written after 650 cycles in stage 1 takes effect at once, both when it
+    // lowers one of 4 units and when the stage had none.
+    for (int variant = 0; variant < 2; variant++) begin
+      enter_stage_one(variant == 0 ? 32'h0004_0005 : 32'h0000_0005, first_cycle);
+      wait_edge(first_cycle + 300);
+      reg_write(REG_STAGE + 16'd7, 32'h0001_0005);
+      spent = spi_issue_edge - first_cycle;
+      if (variant == 0)
+        where = $sformatf("timeout lowered from 4 units to 1 after %0d cycles in stage 1", spent);
+      else
+        where = $sformatf("timeout of 1 unit first set after %0d cycles in stage 1", spent);
+      check(spent >= 576 && spent <= 766, $sformatf("%s: the write left the SPI port outside 576 to 766 cycles", where));
+      reg_read(REG_TRIG_STATUS, value);
+      check(value == 32'h05,
+            $sformatf("%s: TRIG_STATUS %02h %0d cycles after the write, expected 05, because a stage that has not completed within its timeout returns to stage 0 and sets the timeout flag",
+                      where, value, spi_issue_edge - first_cycle - spent));
+      cycles(2000);
+      trig_status_is(32'h05, $sformatf("%s, 2000 cycles later", where));
+      check_triggers(where);
+    end
+
+    // A hit in every cycle from 140 cycles into stage 1, which needs 150 and times out after 1 unit.
+    // About 110 hits come before the deadline, and the rest must find the sequencer in stage 0.
+    enter_stage_one(32'h0001_0096, first_cycle);
+    wait_edge(first_cycle + 140 - HIT_DELAY - 2);
+    sda_toggles(STAGE_CHANNEL_B, 200, 1);
+    cycles(50);
+    where = "stage 1 needing 150 hits with a timeout of 1 unit, a hit in every cycle from 140 cycles into the stage";
+    check(trig_out === 1'b0, $sformatf("%s: trig_out rose, hits that do not complete a stage must not hold off its timeout", where));
+    trig_status_is(32'h05, $sformatf("%s, which must time out at its deadline", where));
+    check_triggers(where);
+
+    // A completing hit 256 cycles after the first cycle of the stage still counts, one a cycle later
+    // finds the stage timed out.
+    for (int late = 0; late < 2; late++) begin
+      enter_stage_one(32'h0001_0001, first_cycle);
+      wait_edge(first_cycle + 256 + late - HIT_DELAY - 1);
+      sda_step(STAGE_CHANNEL_B, 1'b0, record_edge);
+      cycles(2);
+      sda_step(STAGE_CHANNEL_B, 1'b1, record_edge);
+      cycles(30);
+      where = $sformatf("completing hit %0d cycles after the first cycle of stage 1, timeout 1 unit", 256 + late);
+      check_triggers(where);
+      trig_status_is(late == 0 ? 32'h12 : 32'h05,
+                     $sformatf("%s; a hit up to 256 cycles after the first cycle completes the stage, a later one finds it timed out",
+                               where));
+    end
+    release_all();
+  endtask
+
+  // SRAM INPUTS AT RESET
+  // rst_n falls just before or after a core_clk edge at which macros take accesses. The SRAM
+  // models flag any input that then changes inside its setup or hold window, and an A_BIST_EN
+  // change at either of the two edges after an access was cut short.
+  localparam logic [7:0] IMAGE_TARGET = 8'h2C;
+
+  // rst_n falls offset_ns from the edge that starts cycle number, and rises 20 ns later or once
+  // spi_cs_n has risen.
+  task automatic rst_n_at_edge(longint number, real offset_ns, realtime cs_high_ns = 0);
+    realtime fall_ns;
+    real     length_ns;
+    fall_ns = edge_time(number) + offset_ns;
+    check(fall_ns > $realtime, $sformatf("rst_n placed %0t before the present time", $realtime - fall_ns));
+    if (fall_ns > $realtime)
+      #(fall_ns - $realtime);
+    length_ns = cs_high_ns + 1.0 - fall_ns;
+    pulse_rst_n(length_ns > 20.0 ? length_ns : 20.0);
+  endtask
+
+  function automatic string edge_side(real offset_ns);
+    return offset_ns < 0.0 ? $sformatf("%0.1f ns before", -offset_ns) : $sformatf("%0.1f ns after", offset_ns);
+  endfunction
+
+  function automatic logic [31:0] image_word(int c, logic [7:0] address);
+    return 32'hC300_0000 | (32'(c) << 16) | (32'(address) << 8) | 32'(address);
+  endfunction
+
+  task automatic run_sram_reset();
+    real         offsets [3];
+    logic [31:0] value;
+    logic [31:0] written [8][$];
+    logic [63:0] bits;
+    logic [7:0]  address;
+    realtime     cs_high_ns;
+    longint      issue_edge;
+    bit          found;
+
+    // MBIST read in every cycle: 4700 cycles after the start the run is in the last element of
+    // the solid background, up(r0), below address 256, so that all 18 macros read.
+    offsets = '{1.5, -0.5, 0.5};
+    for (int n = 0; n < 3; n++) begin
+      reg_write(REG_CONTROL, 32'h4);
+      model.reset_channels();
+      rst_n_at_edge(spi_issue_edge + 4700, offsets[n]);
+      first_frames($sformatf("rst_n %s an edge during MBIST reads", edge_side(offsets[n])));
+      reg_read(REG_MBIST_STATUS, value);
+      check(value == 32'd0, $sformatf("MBIST_STATUS %08h after rst_n cut the run", value));
+    end
+
+    // image words the host writes: the target and every address with part of its bits cleared
+    for (int c = 0; c < channel_count; c++)
+      for (int a = 0; a < 256; a++)
+        if ((8'(a) & ~IMAGE_TARGET) == 8'd0) begin
+          channel_write(c, OFS_IMAGE + 10'(a), image_word(c, 8'(a)));
+          if (8'(a) == IMAGE_TARGET)
+            written[c].push_back(image_word(c, 8'(a)));
+        end
+
+    // ring and staging writes: every ring written in every second cycle while the staging buffers
+    // fill, rst_n near two edges of each parity
+    for (int trial = 0; trial < 4; trial++) begin
+      for (int c = 0; c < channel_count; c++) begin
+        configure(c, PROTOCOL_I2C, 1'b0, 1'b0);
+        bus_high(c);
+      end
+      cycles(4);
+      for (int c = 0; c < channel_count; c++)
+        fork
+          automatic int channel = c;
+          begin
+            active_channels++;
+            sda_toggles(channel, 400, 2);
+            active_channels--;
+          end
+        join_none
+      cycles(150);
+      rst_n_at_edge(edge_count + 2 + trial % 2, trial < 2 ? -0.5 : 0.5);
+      wait_channels();
+      release_all();
+    end
+
+    // host image writes with rst_n near each edge of the path from the SPI port to the collar
+    for (int c = 0; c < channel_count; c++)
+      for (int d = 2; d < 12; d++)
+        for (int side = 0; side < 2; side++) begin
+          value = 32'h5A00_0000 | (32'(c) << 16) | (32'(d) << 8) | 32'(side);
+          written[c].push_back(value);
+          fork
+            begin
+              spi_frame(1'b0, channel_address(c, OFS_IMAGE + 10'(IMAGE_TARGET)), value, bits);
+              check_status(bits[63:56], "image write cut by rst_n");
+            end
+            begin
+              @(spi_issue);
+              issue_edge = spi_issue_edge;
+              cs_high_ns = $realtime + SPI_HALF_NS;
+              rst_n_at_edge(issue_edge + d, side == 0 ? -0.5 : 0.5, cs_high_ns);
+            end
+          join
+          cycles(4);
+        end
+
+    // Every word that the host wrote holds its value. The target holds one of the values written
+    // to it, because a write cut by rst_n may be lost.
+    for (int c = 0; c < channel_count; c++)
+      for (int a = 0; a < 256; a++)
+        if ((8'(a) & ~IMAGE_TARGET) == 8'd0) begin
+          address = 8'(a);
+          channel_read(c, OFS_IMAGE + 10'(address), value);
+          if (address != IMAGE_TARGET)
+            check(value == image_word(c, address),
+                  $sformatf("channel %0d image word %02h reads %08h after rst_n cut writes of word %02h, the host wrote %08h",
+                            c, address, value, IMAGE_TARGET, image_word(c, address)));
+          else begin
+            found = 1'b0;
+            foreach (written[c][n])
+              if (written[c][n] == value)
+                found = 1'b1;
+            check(found, $sformatf("channel %0d image word %02h reads %08h, which the host never wrote",
+                                   c, address, value));
+          end
+        end
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -2571,6 +2973,10 @@ module elbe_tb;
       "resets":    run_resets();
       "backlog":   run_backlog();
       "tracker":   run_tracker();
+      "upload_rate":   run_upload_rate();
+      "stage_count":   run_stage_count();
+      "stage_timeout": run_stage_timeout();
+      "sram_reset":    run_sram_reset();
       default:     fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
