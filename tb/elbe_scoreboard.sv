@@ -21,6 +21,8 @@ package elbe_scoreboard_pkg;
     int          dropped [8];
     bit          resync [8];
     expected_t   history [8][$];
+    expected_t   counted [8][$];         // records that an OVERFLOW counted as dropped
+    longint      overflow_stamps [8][$];
     longint      mark_earliest [8][$];
 
     // UPLOAD TOTALS
@@ -56,6 +58,8 @@ package elbe_scoreboard_pkg;
       resync[c] = 1'b0;
       received[c] = 0;
       history[c].delete();
+      counted[c].delete();
+      overflow_stamps[c].delete();
       mark_earliest[c].delete();
       model.channel[c].queue.delete();
     endfunction
@@ -81,6 +85,7 @@ package elbe_scoreboard_pkg;
       logic [35:0] new_epoch;
       int          found;
       expected_t   head;
+      expected_t   later;
 
       c = record[31:29];
       kind = record[28:25];
@@ -143,15 +148,34 @@ package elbe_scoreboard_pkg;
         end
         return;
       end
+      // Every record that an OVERFLOW counts, and every record written ahead of it, was formed
+      // before the cycle in which the OVERFLOW is written.
       if (kind == KIND_OVERFLOW) begin
         overflows[c]++;
         dropped[c] += payload;
+        overflow_stamps[c].push_back(stamp);
         if (payload == 13'd0)
           fail($sformatf("channel %0d: overflow record with a zero count", c));
         if (payload == 13'h1FFF)
           resync[c] = 1'b1;
-        for (int n = 0; n < payload && model.channel[c].queue.size() > 0; n++)
-          void'(model.channel[c].queue.pop_front());
+        if (stamp < last_bus_time[c])
+          fail($sformatf("channel %0d: OVERFLOW time %0d is earlier than the record of time %0d written ahead of it. Interface, Ring writer: its time is the channel time in the cycle in which it is written",
+                         c, stamp, last_bus_time[c]));
+        found = 0;
+        for (int n = 0; n < payload && model.channel[c].queue.size() > 0; n++) begin
+          head = model.channel[c].queue.pop_front();
+          if (head.stamp > stamp) begin
+            if (found == 0)
+              later = head;
+            found++;
+          end
+          counted[c].push_back(head);
+          if (counted[c].size() > 256)
+            void'(counted[c].pop_front());
+        end
+        if (found > 0)
+          fail($sformatf("channel %0d: OVERFLOW of time %0d counts %0d dropped records, but only %0d records not yet counted were formed by then (the next, number %0d, has time %0d). Interface, Ring writer: its time is the channel time in the cycle in which it is written",
+                         c, stamp, payload, payload - found, later.number, later.stamp));
         return;
       end
 
@@ -184,6 +208,8 @@ package elbe_scoreboard_pkg;
       if (model.channel[c].queue.size() == 0) begin
         if (lossy)
           return;
+        if (after_overflow(c, kind, payload, stamp, record))
+          return;
         for (int n = 0; n < history[c].size(); n++)
           if (same(history[c][n], kind, payload, stamp)) begin
             fail($sformatf("channel %0d: duplicate of record number %0d, %s", c, history[c][n].number,
@@ -213,6 +239,8 @@ package elbe_scoreboard_pkg;
         return;
       end
 
+      if (after_overflow(c, kind, payload, stamp, record))
+        return;
       found = -1;
       for (int n = 1; n < model.channel[c].queue.size() && n < 256 && found < 0; n++)
         if (same(model.channel[c].queue[n], kind, payload, stamp))
@@ -235,6 +263,19 @@ package elbe_scoreboard_pkg;
       fail($sformatf("channel %0d: %s at %0t, expected number %0d kind %0d payload %04h (care %04h) time %0d",
                      c, describe(record, stamp), now, head.number, head.kind, head.payload, head.care, head.stamp));
       void'(model.channel[c].queue.pop_front());
+    endfunction
+
+    // A record that arrives after the OVERFLOW that counted it was written out of order.
+    function bit after_overflow(int c, logic [3:0] kind, logic [12:0] payload, longint stamp, logic [31:0] record);
+      for (int n = 0; n < counted[c].size(); n++)
+        if (same(counted[c][n], kind, payload, stamp)) begin
+          fail($sformatf("channel %0d: record number %0d, %s, arrives after an OVERFLOW that counted it as dropped. Interface, Ring writer: bus-side records are written in the order formed, and the overflow group follows a drop",
+                         c, counted[c][n].number, describe(record, stamp)));
+          accept(c, counted[c][n]);
+          counted[c].delete(n);
+          return 1'b1;
+        end
+      return 1'b0;
     endfunction
 
     function void accept(int c, expected_t item);
