@@ -85,7 +85,8 @@
       "+test=resets",
       "+test=backlog",
       "+test=workload +seed=2",
-      "+test=tracker"
+      "+test=tracker",
+      "+test=emulator_words"
     ]
   },
   "spec": "doc/spec.rst",

@@ -80,7 +80,8 @@
       "+test=resets",
       "+test=backlog",
       "+test=workload +seed=2",
-      "+test=tracker"
+      "+test=tracker",
+      "+test=emulator_words"
     ],
     "instance": "dut.g_pair[0].u_pair"
   },

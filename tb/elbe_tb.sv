@@ -2553,6 +2553,98 @@ module elbe_tb;
           reg_check(channel_address(c, OFS_TRACK + 10'(4 * e + k)), $sformatf("channel %0d tracker", c));
   endtask
 
+  // WORD BOUNDARIES, RING WRITER AND TRIGGER MARKS
+  // Loop bounds are variables here too, so that Verilator does not copy the transfer tasks.
+  int          timed_read_count = 4;
+
+  // I3C private read with a given SCL low in each target slot and a given SCL high after each T bit.
+  // A controller that goes on reading may lower SCL 3 samples after the T bit rises.
+  task automatic timed_private_read(int c, logic [6:0] address, logic [7:0] pointer, int count, int low,
+                                    int t_high);
+    logic       ack;
+    logic       t_bit;
+    logic [7:0] value;
+    logic [7:0] expected;
+    int         word;
+    int         part;
+
+    // pointer write
+    bus_start(c, 1'b0);
+    i3c_header(c, address, 1'b0, 1'b1, 1'b0, ack);
+    if (!ack) begin
+      bus_stop(c);
+      return;
+    end
+    i3c_write(c, KIND_DATA, pointer, 1'b1);
+    model.channel[c].set_pointer(pointer);
+
+    // read
+    bus_start(c, 1'b1);
+    i3c_header(c, address, 1'b1, 1'b1, 1'b0, ack);
+    if (!ack) begin
+      bus_stop(c);
+      return;
+    end
+    model.channel[c].byte_index = 0;
+    for (int n = 0; n < count; n++) begin
+      word = int'(model.channel[c].pointer);
+      part = model.channel[c].byte_index;
+      expected = model.channel[c].next_read_byte();
+      for (int i = 8; i >= 0; i--) begin
+        cycles(2);
+        release_pad(c, 1);
+        cycles(low - 2);
+        scl_rise(c);
+        if (i > 0)
+          value[i - 1] = pad(c, 1);
+        else
+          t_bit = pad(c, 1);
+        if (i > 0 || n < count - 1) begin
+          cycles(i > 0 ? scl_high(c) : t_high);
+          scl_fall(c);
+        end
+      end
+      check(value == expected && t_bit === 1'b1,
+            $sformatf("channel %0d: I3C private read byte %0d (word %0d bits %0d:%0d) reads %02h T %0d, image gives %02h T 1, FILTER %0d, SCL low %0d, SCL high %0d after each T bit. Bus protocols, Target emulator: after the fourth byte the next byte is bits 31:24 of the new word",
+                      c, n, word, 31 - 8 * part, 24 - 8 * part, value, t_bit, expected,
+                      model.channel[c].filter_length(), low, t_high));
+      emit(c, KIND_DATA, {1'b0, 1'b1, 1'b1, 1'b0, t_bit, value}, bit_edge[c], bit_pad_ns[c]);
+    end
+    i3c_end_read(c, t_bit);
+  endtask
+
+  // Image words from the pointer on, with bit 31 alternating from word to word.
+  task automatic alternating_image(int c, logic [7:0] pointer, int words, logic first_msb);
+    logic [31:0] value;
+    for (int w = 0; w < words; w++) begin
+      value = (w % 2 == 0) == first_msb ? 32'h9122_3344 : 32'h1155_6677;
+      value[30:0] = value[30:0] ^ {7'(w), 8'(pointer), 16'(c)};
+      channel_write(c, OFS_IMAGE + 10'(8'(pointer + 8'(w))), value);
+    end
+  endtask
+
+  // Reads of three words each, the last wrapping from word 255 to word 0.
+  task automatic word_boundary_reads(int c, bit filter2, logic [6:0] address);
+    logic [7:0] pointers [4];
+    pointers = '{8'h10, 8'h41, 8'h82, 8'hFE};
+    configure(c, PROTOCOL_I3C, filter2, 1'b1);
+    channel_write(c, OFS_EMU_ADDRESS, {17'd0, 7'h2A, 8'd0});
+    for (int r = 0; r < timed_read_count; r++)
+      alternating_image(c, pointers[r], 4, 1'(r % 2));
+    i3c_setdasa(c, 7'h2A, address);
+    for (int r = 0; r < timed_read_count; r++)
+      timed_private_read(c, address, pointers[r], 12, r < 2 ? 8 : 12, 3 + r % 2);
+    bus_idle(c);
+  endtask
+
+  task automatic run_emulator_words();
+    fork
+      word_boundary_reads(0, 1'b0, 7'h1D);
+      word_boundary_reads(5, 1'b1, 7'h2D);
+    join
+    wait_uploads(20000);
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -2571,6 +2663,7 @@ module elbe_tb;
       "resets":    run_resets();
       "backlog":   run_backlog();
       "tracker":   run_tracker();
+      "emulator_words": run_emulator_words();
       default:     fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
