@@ -86,7 +86,8 @@
       "+test=backlog",
       "+test=workload +seed=2",
       "+test=tracker",
-      "+test=emulator_words"
+      "+test=emulator_words",
+      "+test=ring_burst"
     ]
   },
   "spec": "doc/spec.rst",

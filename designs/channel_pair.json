@@ -81,7 +81,8 @@
       "+test=backlog",
       "+test=workload +seed=2",
       "+test=tracker",
-      "+test=emulator_words"
+      "+test=emulator_words",
+      "+test=ring_burst"
     ],
     "instance": "dut.g_pair[0].u_pair"
   },

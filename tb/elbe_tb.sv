@@ -2556,6 +2556,7 @@ module elbe_tb;
   // WORD BOUNDARIES, RING WRITER AND TRIGGER MARKS
   // Loop bounds are variables here too, so that Verilator does not copy the transfer tasks.
   int          timed_read_count = 4;
+  int          burst_case_count = 5;
 
   // I3C private read with a given SCL low in each target slot and a given SCL high after each T bit.
   // A controller that goes on reading may lower SCL 3 samples after the T bit rises.
@@ -2645,6 +2646,84 @@ module elbe_tb;
     wait_uploads(20000);
   endtask
 
+  // SDA toggles in every cycle while SCL stays high, so a START or a STOP forms in every cycle.
+  task automatic toggle_burst(int c, int count);
+    logic level;
+    level = 1'b1;
+    for (int n = 0; n < count; n++) begin
+      level = ~level;
+      drive(c, 1, level);
+      emit(c, level ? KIND_STOP : KIND_START, 13'd0, last_sample(c), $realtime);
+      cycles(1);
+    end
+    if (!level) begin
+      cycles(4);
+      drive(c, 1, 1'b1);
+      emit(c, KIND_STOP, 13'd0, last_sample(c), $realtime);
+      cycles(1);
+    end
+  endtask
+
+  task automatic idle_high(int c);
+    drive(c, 0, 1'b1);
+    drive(c, 1, 1'b1);
+    cycles(4);
+  endtask
+
+  // Waits until a pad change at the next falling core_clk edge gives a record of the given time.
+  task automatic wait_stamp(int c, longint stamp);
+    while (model.stamp(last_sample(c)) < stamp)
+      cycles(1);
+  endtask
+
+  // The first record of the burst falls into a 4096-cycle span that no earlier record of the
+  // channel reached, so it needs a pair, and the next boundary comes after the leading records.
+  task automatic burst_across_boundary(int c, int leading, int trailing, inout longint last_stamp);
+    longint      start;
+    longint      boundary;
+    logic [31:0] previous;
+    logic [31:0] status;
+    logic [31:0] count;
+    int          overflows;
+    channel_read(c, OFS_RING_STATUS, previous);
+    overflows = board.overflows[c];
+    start = model.stamp(edge_count) + 64 + leading;
+    if (last_stamp >= 0 && start < ((last_stamp >> 12) + 1) * 4096 + leading)
+      start = ((last_stamp >> 12) + 1) * 4096 + leading;
+    boundary = (start + 4095) / 4096 * 4096;
+    wait_stamp(c, boundary - leading);
+    toggle_burst(c, leading + trailing);
+    last_stamp = boundary + trailing - 1;
+    wait_uploads(4000);
+
+    // drops, fill and count
+    check(board.overflows[c] == overflows,
+          $sformatf("channel %0d: %0d records in consecutive cycles, %0d of them before a 4096-cycle boundary, ring empty: %0d OVERFLOW records. Interface, Ring writer: a bus-side record is dropped only when fewer than three entries would stay free",
+                    c, leading + trailing, leading, board.overflows[c] - overflows));
+    channel_read(c, OFS_RING_STATUS, status);
+    check(status[31:16] == previous[31:16] && status[9:0] == 10'd0,
+          $sformatf("channel %0d: RING_STATUS %08h after %0d records in consecutive cycles into an empty ring (%0d dropped before). Interface, Ring writer: a bus-side record is written if three entries stay free afterwards",
+                    c, status, leading + trailing, previous[31:16]));
+    channel_read(c, OFS_RECORD_COUNT, count);
+    check(count == 32'(board.received[c]),
+          $sformatf("channel %0d: RECORD_COUNT %0d, %0d records uploaded", c, count, board.received[c]));
+  endtask
+
+  task automatic run_ring_burst();
+    int     leading [5];
+    longint last_stamp;
+    leading = '{18, 1, 35, 9, 27};
+    configure(0, PROTOCOL_I2C, 1'b0, 1'b0);
+    configure(7, PROTOCOL_I2C, 1'b0, 1'b0);
+    idle_high(0);
+    idle_high(7);
+    last_stamp = -1;
+    for (int k = 0; k < burst_case_count; k++)
+      burst_across_boundary(0, leading[k], 36 - leading[k], last_stamp);
+    last_stamp = -1;
+    burst_across_boundary(7, 18, 42, last_stamp);
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -2664,6 +2743,7 @@ module elbe_tb;
       "backlog":   run_backlog();
       "tracker":   run_tracker();
       "emulator_words": run_emulator_words();
+      "ring_burst":     run_ring_burst();
       default:     fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
