@@ -87,7 +87,8 @@
       "+test=workload +seed=2",
       "+test=tracker",
       "+test=emulator_words",
-      "+test=ring_burst"
+      "+test=ring_burst",
+      "+test=overflow_time"
     ]
   },
   "spec": "doc/spec.rst",

@@ -82,7 +82,8 @@
       "+test=workload +seed=2",
       "+test=tracker",
       "+test=emulator_words",
-      "+test=ring_burst"
+      "+test=ring_burst",
+      "+test=overflow_time"
     ],
     "instance": "dut.g_pair[0].u_pair"
   },

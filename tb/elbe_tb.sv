@@ -2724,6 +2724,81 @@ module elbe_tb;
     burst_across_boundary(7, 18, 42, last_stamp);
   endtask
 
+  // The upload hold stops the pops once the staging buffers are full, and the burst goes on until
+  // records drop. The bus then stays quiet past several 4096-cycle boundaries. The last group
+  // waits for six free entries, so it is written between the release of the hold and the first
+  // RECORD_COUNT read that shows it, which the register master answers within 32 cycles.
+  task automatic quiet_overflow(int c, int quiet);
+    logic [31:0] status;
+    logic [31:0] written;
+    logic [31:0] count;
+    longint      earliest;
+    longint      latest;
+    longint      stamp;
+    int          reads;
+    configure(c, PROTOCOL_I2C, 1'b0, 1'b0);
+    reg_write(REG_CONTROL, 32'h2);
+    start_stop_burst(c, 800);
+    cycles(quiet);
+    channel_read(c, OFS_RING_STATUS, status);
+    channel_read(c, OFS_RECORD_COUNT, written);
+    check(status[31:16] != 16'd0, $sformatf("channel %0d: RING_STATUS %08h, the fill dropped nothing", c, status));
+
+    // pops resume
+    reg_write(REG_CONTROL, 32'h0);
+    earliest = model.stamp(spi_issue_edge) - 3;
+    reads = 0;
+    do begin
+      channel_read(c, OFS_RECORD_COUNT, count);
+      reads++;
+    end while (count < written + 32'd3 && reads < 8);
+    latest = model.stamp(spi_issue_edge + 32) - 3;
+    check(count == written + 32'd3,
+          $sformatf("channel %0d: RECORD_COUNT %0d after the pops resumed, %0d before", c, count, written));
+    wait_uploads(20000);
+
+    // time of the last group
+    check(board.overflow_stamps[c].size() > 0, $sformatf("channel %0d: no OVERFLOW record after the quiet spell", c));
+    if (board.overflow_stamps[c].size() > 0) begin
+      stamp = board.overflow_stamps[c][$];
+      check(stamp >= earliest && stamp <= latest,
+            $sformatf("channel %0d: OVERFLOW and its pair give time %0d, but the group was written between channel times %0d and %0d, after %0d cycles of quiet bus. Interface, Ring writer: its time is the channel time in the cycle in which it is written",
+                      c, stamp, earliest, latest, quiet));
+    end
+  endtask
+
+  // One record per cycle against one pop every four cycles keeps the ring full, with an overflow
+  // group every few pops. The scoreboard checks each OVERFLOW against the records that it counts
+  // and those written ahead of it.
+  task automatic full_ring_overflow(int c, int length, int leading);
+    logic [31:0] status;
+    int          overflows;
+    int          expected_drops;
+    configure(c, PROTOCOL_I2C, 1'b0, 1'b0);
+    idle_high(c);
+    overflows = board.overflows[c];
+    wait_stamp(c, (model.stamp(edge_count) + 64 + leading + 4095) / 4096 * 4096 - longint'(leading));
+    toggle_burst(c, length);
+    wait_uploads(40000);
+    check(board.overflows[c] - overflows >= 10,
+          $sformatf("channel %0d: %0d OVERFLOW records from %0d records in consecutive cycles", c,
+                    board.overflows[c] - overflows, length));
+    expected_drops = model.channel[c].formed - board.matched[c];
+    channel_read(c, OFS_RING_STATUS, status);
+    check(status[31:16] == 16'(expected_drops),
+          $sformatf("channel %0d: RING_STATUS %08h, %0d records dropped", c, status, expected_drops));
+  endtask
+
+  task automatic run_overflow_time();
+    quiet_overflow(0, 9600);
+    quiet_overflow(3, 5200);
+    fork
+      full_ring_overflow(6, 1600, 18);
+      full_ring_overflow(7, 1600, 1100);
+      full_ring_overflow(2, 1600, 700);
+    join
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -2744,6 +2819,7 @@ module elbe_tb;
       "tracker":   run_tracker();
       "emulator_words": run_emulator_words();
       "ring_burst":     run_ring_burst();
+      "overflow_time":  run_overflow_time();
       default:     fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
