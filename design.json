@@ -88,7 +88,8 @@
       "+test=tracker",
       "+test=emulator_words",
       "+test=ring_burst",
-      "+test=overflow_time"
+      "+test=overflow_time",
+      "+test=mark_spacing"
     ]
   },
   "spec": "doc/spec.rst",

@@ -83,7 +83,8 @@
       "+test=tracker",
       "+test=emulator_words",
       "+test=ring_burst",
-      "+test=overflow_time"
+      "+test=overflow_time",
+      "+test=mark_spacing"
     ],
     "instance": "dut.g_pair[0].u_pair"
   },
