@@ -89,7 +89,11 @@
       "+test=upload_rate",
       "+test=stage_count",
       "+test=stage_timeout",
-      "+test=sram_reset"
+      "+test=sram_reset",
+      "+test=emulator_words",
+      "+test=ring_burst",
+      "+test=overflow_time",
+      "+test=mark_spacing"
     ]
   },
   "spec": "doc/spec.rst",

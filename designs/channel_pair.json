@@ -84,7 +84,11 @@
       "+test=upload_rate",
       "+test=stage_count",
       "+test=stage_timeout",
-      "+test=sram_reset"
+      "+test=sram_reset",
+      "+test=emulator_words",
+      "+test=ring_burst",
+      "+test=overflow_time",
+      "+test=mark_spacing"
     ],
     "instance": "dut.g_pair[0].u_pair"
   },

@@ -2953,6 +2953,342 @@ module elbe_tb;
                                    c, address, value));
           end
         end
+  // WORD BOUNDARIES, RING WRITER AND TRIGGER MARKS
+  // Loop bounds are variables here too, so that Verilator does not copy the transfer tasks.
+  int          timed_read_count = 4;
+  int          burst_case_count = 5;
+  int          mark_offset_first = -2;
+  int          mark_offset_last = 8;
+
+  // I3C private read with a given SCL low in each target slot and a given SCL high after each T bit.
+  // A controller that goes on reading may lower SCL 3 samples after the T bit rises.
+  task automatic timed_private_read(int c, logic [6:0] address, logic [7:0] pointer, int count, int low,
+                                    int t_high);
+    logic       ack;
+    logic       t_bit;
+    logic [7:0] value;
+    logic [7:0] expected;
+    int         word;
+    int         part;
+
+    // pointer write
+    bus_start(c, 1'b0);
+    i3c_header(c, address, 1'b0, 1'b1, 1'b0, ack);
+    if (!ack) begin
+      bus_stop(c);
+      return;
+    end
+    i3c_write(c, KIND_DATA, pointer, 1'b1);
+    model.channel[c].set_pointer(pointer);
+
+    // read
+    bus_start(c, 1'b1);
+    i3c_header(c, address, 1'b1, 1'b1, 1'b0, ack);
+    if (!ack) begin
+      bus_stop(c);
+      return;
+    end
+    model.channel[c].byte_index = 0;
+    for (int n = 0; n < count; n++) begin
+      word = int'(model.channel[c].pointer);
+      part = model.channel[c].byte_index;
+      expected = model.channel[c].next_read_byte();
+      for (int i = 8; i >= 0; i--) begin
+        cycles(2);
+        release_pad(c, 1);
+        cycles(low - 2);
+        scl_rise(c);
+        if (i > 0)
+          value[i - 1] = pad(c, 1);
+        else
+          t_bit = pad(c, 1);
+        if (i > 0 || n < count - 1) begin
+          cycles(i > 0 ? scl_high(c) : t_high);
+          scl_fall(c);
+        end
+      end
+      check(value == expected && t_bit === 1'b1,
+            $sformatf("channel %0d: I3C private read byte %0d (word %0d bits %0d:%0d) reads %02h T %0d, image gives %02h T 1, FILTER %0d, SCL low %0d, SCL high %0d after each T bit. Bus protocols, Target emulator: after the fourth byte the next byte is bits 31:24 of the new word",
+                      c, n, word, 31 - 8 * part, 24 - 8 * part, value, t_bit, expected,
+                      model.channel[c].filter_length(), low, t_high));
+      emit(c, KIND_DATA, {1'b0, 1'b1, 1'b1, 1'b0, t_bit, value}, bit_edge[c], bit_pad_ns[c]);
+    end
+    i3c_end_read(c, t_bit);
+  endtask
+
+  // Image words from the pointer on, with bit 31 alternating from word to word.
+  task automatic alternating_image(int c, logic [7:0] pointer, int words, logic first_msb);
+    logic [31:0] value;
+    for (int w = 0; w < words; w++) begin
+      value = (w % 2 == 0) == first_msb ? 32'h9122_3344 : 32'h1155_6677;
+      value[30:0] = value[30:0] ^ {7'(w), 8'(pointer), 16'(c)};
+      channel_write(c, OFS_IMAGE + 10'(8'(pointer + 8'(w))), value);
+    end
+  endtask
+
+  // Reads of three words each, the last wrapping from word 255 to word 0.
+  task automatic word_boundary_reads(int c, bit filter2, logic [6:0] address);
+    logic [7:0] pointers [4];
+    pointers = '{8'h10, 8'h41, 8'h82, 8'hFE};
+    configure(c, PROTOCOL_I3C, filter2, 1'b1);
+    channel_write(c, OFS_EMU_ADDRESS, {17'd0, 7'h2A, 8'd0});
+    for (int r = 0; r < timed_read_count; r++)
+      alternating_image(c, pointers[r], 4, 1'(r % 2));
+    i3c_setdasa(c, 7'h2A, address);
+    for (int r = 0; r < timed_read_count; r++)
+      timed_private_read(c, address, pointers[r], 12, r < 2 ? 8 : 12, 3 + r % 2);
+    bus_idle(c);
+  endtask
+
+  task automatic run_emulator_words();
+    fork
+      word_boundary_reads(0, 1'b0, 7'h1D);
+      word_boundary_reads(5, 1'b1, 7'h2D);
+    join
+    wait_uploads(20000);
+  endtask
+
+  // SDA toggles in every cycle while SCL stays high, so a START or a STOP forms in every cycle.
+  task automatic toggle_burst(int c, int count);
+    logic level;
+    level = 1'b1;
+    for (int n = 0; n < count; n++) begin
+      level = ~level;
+      drive(c, 1, level);
+      emit(c, level ? KIND_STOP : KIND_START, 13'd0, last_sample(c), $realtime);
+      cycles(1);
+    end
+    if (!level) begin
+      cycles(4);
+      drive(c, 1, 1'b1);
+      emit(c, KIND_STOP, 13'd0, last_sample(c), $realtime);
+      cycles(1);
+    end
+  endtask
+
+  task automatic idle_high(int c);
+    drive(c, 0, 1'b1);
+    drive(c, 1, 1'b1);
+    cycles(4);
+  endtask
+
+  // Waits until a pad change at the next falling core_clk edge gives a record of the given time.
+  task automatic wait_stamp(int c, longint stamp);
+    while (model.stamp(last_sample(c)) < stamp)
+      cycles(1);
+  endtask
+
+  // The first record of the burst falls into a 4096-cycle span that no earlier record of the
+  // channel reached, so it needs a pair, and the next boundary comes after the leading records.
+  task automatic burst_across_boundary(int c, int leading, int trailing, inout longint last_stamp);
+    longint      start;
+    longint      boundary;
+    logic [31:0] previous;
+    logic [31:0] status;
+    logic [31:0] count;
+    int          overflows;
+    channel_read(c, OFS_RING_STATUS, previous);
+    overflows = board.overflows[c];
+    start = model.stamp(edge_count) + 64 + leading;
+    if (last_stamp >= 0 && start < ((last_stamp >> 12) + 1) * 4096 + leading)
+      start = ((last_stamp >> 12) + 1) * 4096 + leading;
+    boundary = (start + 4095) / 4096 * 4096;
+    wait_stamp(c, boundary - leading);
+    toggle_burst(c, leading + trailing);
+    last_stamp = boundary + trailing - 1;
+    wait_uploads(4000);
+
+    // drops, fill and count
+    check(board.overflows[c] == overflows,
+          $sformatf("channel %0d: %0d records in consecutive cycles, %0d of them before a 4096-cycle boundary, ring empty: %0d OVERFLOW records. Interface, Ring writer: a bus-side record is dropped only when fewer than three entries would stay free",
+                    c, leading + trailing, leading, board.overflows[c] - overflows));
+    channel_read(c, OFS_RING_STATUS, status);
+    check(status[31:16] == previous[31:16] && status[9:0] == 10'd0,
+          $sformatf("channel %0d: RING_STATUS %08h after %0d records in consecutive cycles into an empty ring (%0d dropped before). Interface, Ring writer: a bus-side record is written if three entries stay free afterwards",
+                    c, status, leading + trailing, previous[31:16]));
+    channel_read(c, OFS_RECORD_COUNT, count);
+    check(count == 32'(board.received[c]),
+          $sformatf("channel %0d: RECORD_COUNT %0d, %0d records uploaded", c, count, board.received[c]));
+  endtask
+
+  task automatic run_ring_burst();
+    int     leading [5];
+    longint last_stamp;
+    leading = '{18, 1, 35, 9, 27};
+    configure(0, PROTOCOL_I2C, 1'b0, 1'b0);
+    configure(7, PROTOCOL_I2C, 1'b0, 1'b0);
+    idle_high(0);
+    idle_high(7);
+    last_stamp = -1;
+    for (int k = 0; k < burst_case_count; k++)
+      burst_across_boundary(0, leading[k], 36 - leading[k], last_stamp);
+    last_stamp = -1;
+    burst_across_boundary(7, 18, 42, last_stamp);
+  endtask
+
+  // The upload hold stops the pops once the staging buffers are full, and the burst goes on until
+  // records drop. The bus then stays quiet past several 4096-cycle boundaries. The last group
+  // waits for six free entries, so it is written between the release of the hold and the first
+  // RECORD_COUNT read that shows it, which the register master answers within 32 cycles.
+  task automatic quiet_overflow(int c, int quiet);
+    logic [31:0] status;
+    logic [31:0] written;
+    logic [31:0] count;
+    longint      earliest;
+    longint      latest;
+    longint      stamp;
+    int          reads;
+    configure(c, PROTOCOL_I2C, 1'b0, 1'b0);
+    reg_write(REG_CONTROL, 32'h2);
+    start_stop_burst(c, 800);
+    cycles(quiet);
+    channel_read(c, OFS_RING_STATUS, status);
+    channel_read(c, OFS_RECORD_COUNT, written);
+    check(status[31:16] != 16'd0, $sformatf("channel %0d: RING_STATUS %08h, the fill dropped nothing", c, status));
+
+    // pops resume
+    reg_write(REG_CONTROL, 32'h0);
+    earliest = model.stamp(spi_issue_edge) - 3;
+    reads = 0;
+    do begin
+      channel_read(c, OFS_RECORD_COUNT, count);
+      reads++;
+    end while (count < written + 32'd3 && reads < 8);
+    latest = model.stamp(spi_issue_edge + 32) - 3;
+    check(count == written + 32'd3,
+          $sformatf("channel %0d: RECORD_COUNT %0d after the pops resumed, %0d before", c, count, written));
+    wait_uploads(20000);
+
+    // time of the last group
+    check(board.overflow_stamps[c].size() > 0, $sformatf("channel %0d: no OVERFLOW record after the quiet spell", c));
+    if (board.overflow_stamps[c].size() > 0) begin
+      stamp = board.overflow_stamps[c][$];
+      check(stamp >= earliest && stamp <= latest,
+            $sformatf("channel %0d: OVERFLOW and its pair give time %0d, but the group was written between channel times %0d and %0d, after %0d cycles of quiet bus. Interface, Ring writer: its time is the channel time in the cycle in which it is written",
+                      c, stamp, earliest, latest, quiet));
+    end
+  endtask
+
+  // One record per cycle against one pop every four cycles keeps the ring full, with an overflow
+  // group every few pops. The scoreboard checks each OVERFLOW against the records that it counts
+  // and those written ahead of it.
+  task automatic full_ring_overflow(int c, int length, int leading);
+    logic [31:0] status;
+    int          overflows;
+    int          expected_drops;
+    configure(c, PROTOCOL_I2C, 1'b0, 1'b0);
+    idle_high(c);
+    overflows = board.overflows[c];
+    wait_stamp(c, (model.stamp(edge_count) + 64 + leading + 4095) / 4096 * 4096 - longint'(leading));
+    toggle_burst(c, length);
+    wait_uploads(40000);
+    check(board.overflows[c] - overflows >= 10,
+          $sformatf("channel %0d: %0d OVERFLOW records from %0d records in consecutive cycles", c,
+                    board.overflows[c] - overflows, length));
+    expected_drops = model.channel[c].formed - board.matched[c];
+    channel_read(c, OFS_RING_STATUS, status);
+    check(status[31:16] == 16'(expected_drops),
+          $sformatf("channel %0d: RING_STATUS %08h, %0d records dropped", c, status, expected_drops));
+  endtask
+
+  task automatic run_overflow_time();
+    quiet_overflow(0, 9600);
+    quiet_overflow(3, 5200);
+    fork
+      full_ring_overflow(6, 1600, 18);
+      full_ring_overflow(7, 1600, 1100);
+      full_ring_overflow(2, 1600, 700);
+    join
+  endtask
+
+  // Marks on the partition pins of pair 0, spacing cycles apart, beside records in consecutive
+  // cycles. The chip's sequencer cannot send marks this close, so they are forced on the port.
+  int          marks_missing = 0;
+  logic [15:0] mark_drops [2] = '{default: 16'd0};
+
+  task automatic check_marks_counted(int c, int records, int spacing, int offset, int written);
+    logic [31:0] status;
+    channel_read(c, OFS_RING_STATUS, status);
+    check(written + int'(status[31:16] - mark_drops[c]) == 2,
+          $sformatf("channel %0d: trig_mark pulses %0d cycles apart, the first %0d cycles after the last sample of the first of %0d records in consecutive cycles: %0d TRIGGER_MARK records written and %0d dropped, expected 2 in all. Interface, Ring writer: on trig_mark every channel with capture enabled writes a TRIGGER_MARK, and a mark that finds too few entries free is dropped and counted",
+                    c, spacing, offset, records, written, status[31:16] - mark_drops[c]));
+    mark_drops[c] = status[31:16];
+  endtask
+
+  task automatic mark_trial(int records, int spacing, int offset);
+    longint first_sample;
+    longint mark_edge [2];
+    longint end_edge;
+    int     marks [2];
+    int     waited;
+    logic   level;
+    for (int c = 0; c < 2; c++)
+      marks[c] = board.marks_received[c];
+    first_sample = last_sample(0) + 4;
+    mark_edge[0] = first_sample + longint'(offset);
+    mark_edge[1] = mark_edge[0] + longint'(spacing);
+    end_edge = edge_count + 24;
+    level = 1'b1;
+
+    // The port is held low between the pulses and released only at the end, because a released
+    // variable keeps the forced level until the top's pin register next assigns it.
+    while (edge_count < end_edge) begin
+      if (edge_count == mark_edge[0] || edge_count == mark_edge[1]) begin
+        force dut.g_pair[0].u_pair.trig_mark = 1'b1;
+        for (int c = 0; c < 2; c++)
+          board.expect_mark(c, model.stamp(edge_count) - 3);
+      end else
+        force dut.g_pair[0].u_pair.trig_mark = 1'b0;
+      if (last_sample(0) >= first_sample && last_sample(0) < first_sample + longint'(records)) begin
+        level = ~level;
+        drive(0, 1, level);
+        emit(0, level ? KIND_STOP : KIND_START, 13'd0, last_sample(0), $realtime);
+      end else if (!level && last_sample(0) == first_sample + longint'(records) + 6) begin
+        level = 1'b1;
+        drive(0, 1, level);
+        emit(0, KIND_STOP, 13'd0, last_sample(0), $realtime);
+      end
+      cycles(1);
+    end
+    release dut.g_pair[0].u_pair.trig_mark;
+    waited = 0;
+    while (board.outstanding() > 0 && waited < 400) begin
+      cycles(8);
+      waited += 8;
+    end
+    cycles(16);
+
+    // a mark is written or counted
+    for (int c = 0; c < 2; c++)
+      if (board.marks_received[c] - marks[c] != 2) begin
+        marks_missing += 2 - (board.marks_received[c] - marks[c]);
+        check_marks_counted(c, records, spacing, offset, board.marks_received[c] - marks[c]);
+        board.mark_earliest[c].delete();
+      end
+  endtask
+
+  task automatic run_mark_spacing();
+    logic [31:0] status;
+    int          offset;
+    configure(0, PROTOCOL_I2C, 1'b0, 1'b0);
+    configure(1, PROTOCOL_I2C, 1'b0, 1'b0);
+    idle_high(0);
+    for (int records = 2; records <= 3; records++)
+      for (int spacing = 2; spacing <= 3; spacing++) begin
+        offset = mark_offset_first;
+        while (offset <= mark_offset_last) begin
+          mark_trial(records, spacing, offset);
+          offset++;
+        end
+      end
+    for (int c = 0; c < 2; c++) begin
+      channel_read(c, OFS_RING_STATUS, status);
+      check(status[31:16] == mark_drops[c],
+            $sformatf("channel %0d: RING_STATUS %08h counts %0d drops besides those of the marks", c, status,
+                      status[31:16] - mark_drops[c]));
+      check(status[9:0] == 10'd0, $sformatf("channel %0d: ring fill %0d after the drain", c, status[9:0]));
+    end
+    $display("trigger marks neither written nor counted: %0d", marks_missing);
   endtask
 
   // MAIN
@@ -2977,6 +3313,10 @@ module elbe_tb;
       "stage_count":   run_stage_count();
       "stage_timeout": run_stage_timeout();
       "sram_reset":    run_sram_reset();
+      "emulator_words": run_emulator_words();
+      "ring_burst":     run_ring_burst();
+      "overflow_time":  run_overflow_time();
+      "mark_spacing":   run_mark_spacing();
       default:     fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
