@@ -2953,6 +2953,8 @@ module elbe_tb;
                                    c, address, value));
           end
         end
+  endtask
+
   // WORD BOUNDARIES, RING WRITER AND TRIGGER MARKS
   // Loop bounds are variables here too, so that Verilator does not copy the transfer tasks.
   int          timed_read_count = 4;
