@@ -71,8 +71,8 @@ covers the case yet.
      - Extension pairs decided in the record builder are dropped with a full
        ring, and later records carry 12-bit times in an unknown epoch.
      - serious
-     - Extension pairs decided at the ring's write port from the records
-       written. A pair precedes every overflow record.
+     - Extension pairs decided in the ring writer from the records written.
+       A pair precedes every overflow record.
      - test=backlog
    * - R8
      - A START after a long idle waits behind its extension pair and

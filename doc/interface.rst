@@ -168,6 +168,12 @@ in which the record builder takes an event from the bus side. For an event
 whose last sample was captured at E0, that is cycle E0 + 3, and the pin
 register then holds T(E0 + 2) - 2 = T(E0).
 
+``time_count`` must advance by exactly one in every cycle in which the
+channels are out of reset. The ring writers tell the epoch of a waiting
+record (timestamp bits 47:12) from that of the channel time by bit 12 alone.
+The steps of the counter at a reset fall while the channels are held in
+reset or before any record can form.
+
 
 MBIST bus
 ---------
@@ -410,9 +416,11 @@ Offset           Name             Access  Reset  Fields
 
 Offsets not listed, and comparator offsets with k >= COMPARATORS, read 0.
 
-- The ring fill level counts entries written and not yet popped.
-  RECORD_COUNT counts every entry written, extension, overflow and mark
-  records included. The dropped count includes dropped trigger marks.
+- The ring fill level counts entries written and not yet popped, including
+  those still waiting for the SRAM port. RECORD_COUNT counts every entry as
+  it reaches the SRAM, extension, overflow and mark records included, so it
+  can trail the fill level by the waiting entries. The dropped count includes
+  dropped trigger marks.
 - CONFIG and the EMU registers must be written while the channel's bus is
   idle. Records and replies from a transfer during which they change are not
   defined.
@@ -469,6 +477,11 @@ Ring writer
 
 Each channel has a ring of 512 entries, written at up to one record per cycle
 while CONFIG.capture is 1. Bus-side records are written in the order formed.
+Every record and mark is written or dropped in the cycle in which it reaches
+the ring writer, by the rules below and the free entries alone. The written
+words then wait in order for the ring's single SRAM port, which takes one
+word a cycle, so the SRAM trails the decisions by a few cycles (see *Elbe-BAE
+specification*, *Ring writer queue*).
 
 - Time extension. A TIME_LOW and TIME_HIGH pair, in that order, is written
   immediately ahead of any record whose timestamp bits 47:12 differ from
@@ -483,15 +496,25 @@ while CONFIG.capture is 1. Bus-side records are written in the order formed.
   entries are free. The ring writer then writes TIME_LOW, TIME_HIGH and
   OVERFLOW, and normal writing resumes. The OVERFLOW payload is the number of
   records dropped since the previous overflow group (or reset), saturating at
-  8191. Its time is the channel time in the cycle in which it is written.
+  8191. Its time is the channel time in the cycle in which it is written, and
+  every record it counts was dropped in an earlier cycle. A record dropped in
+  the group's own cycle is counted by the next group.
 - Trigger mark. On ``trig_mark`` every channel with capture enabled writes a
   TRIGGER_MARK record (payload 0), with a pair if it needs one, using the
-  reserve. The mark's time is the channel time in the cycle in which the mark
-  reaches the ring writer. It is not earlier than the time of the record that
-  caused the final hit and at most 16 cycles later. A mark that finds fewer
-  entries free than it needs is dropped and counted.
+  reserve. The mark is written after the record of its cycle. When that
+  record is the first half of an HDR word, the mark follows the second half,
+  so the two halves share one pair. The mark's time is the channel time in the
+  cycle in which the mark reaches the ring writer. It is not earlier than the
+  time of the record that caused the final hit and at most 16 cycles later. A
+  mark that finds fewer entries free than it needs is dropped and counted like
+  a record, and the overflow group follows.
+- Mark spacing. A mark that comes while the previous mark waits for the SRAM
+  port, or less than 256 cycles after it was written, is dropped and counted
+  in RING_STATUS. No bus-side record is missing then, so no overflow group
+  follows and no OVERFLOW payload includes it. The top's sequencer never sends
+  marks this close.
 
-Extension pairs are decided at the write port from the records actually
+Extension pairs are decided together with the write from the records actually
 written, so a pair never goes missing with dropped records.
 
 
@@ -546,8 +569,9 @@ emulator image read and register access to it       the emulator goes first, the
 register write of an image word the emulator holds  the emulator sends the word it prefetched, the new value is used from its next read of that word
 comparator register write and a matching record     the write takes effect from the next record, a record compared in the cycle of the write uses the old settings, then the counter is cleared
 stage register write while armed                    takes effect in the next cycle, a hit in the cycle of the write uses the old settings
-trigger mark and a record in the same cycle         both are written, the mark after the record
-trigger mark while the reserve is in use            the mark is dropped and counted
+trigger mark and a record in the same cycle         both are written, the mark after the record (after both halves of an HDR word)
+trigger mark while the reserve is in use            the mark is dropped and counted, an overflow group follows
+trigger mark soon after the previous one            dropped and counted while the previous mark waits or was written less than 256 cycles before, no overflow group
 MBIST start and channel traffic                     the channels, arbiter and upload logic are held in reset for the run, records in flight are lost, ring, image and staging contents are lost
 software core reset and channel traffic             every record in the rings, the arbiter and the staging buffers is lost, the record on the upload port is completed
 MBIST start or software reset during an upload      delayed until the record's second beat has ended (at most 4 core cycles)

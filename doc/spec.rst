@@ -61,7 +61,7 @@ Every unit of a channel runs on ``core_clk``. In the order of the data:
    a 16-bit saturating occurrence counter.
 8. Ring writer and ring. Time extension records, the trigger mark reserve
    and the overflow group are decided here, from the records actually
-   written.
+   written, and an 8-entry queue holds the written words for the SRAM port.
 
 The bus side presents at most one event per cycle. An event whose last sample
 is presented by the filter in cycle t is on the event outputs in cycle t+1,
@@ -171,6 +171,54 @@ The upload port moves one record every four core cycles, 31.25 M records/s.
   records/s, so all eight channels can log SPI at once up to 15.6 MHz. Frame
   START and STOP records come on top and are absorbed by the rings.
 - With the upload held, an HDR-DDR channel fills its ring in about 205 us.
+
+Ring writer queue
+-----------------
+
+The ring writer decides every record and mark in the cycle in which it
+arrives, from the ring's free entries alone. What it takes then waits in order
+for the ring's single SRAM port: records and overflow groups in an 8-entry
+queue, each with a flag for its extension pair and bit 12 of its time, and a
+mark in a register beside it. The port writes one word a cycle, and a pop read
+takes a cycle without a write.
+
+The queue must never overflow, because its entries already count as written.
+We bound it as follows.
+
+- At most one entry enters a cycle. The bus side forms at most one record a
+  cycle. Every drop happens with at most five entries free and reads free at
+  most one a cycle, so a group is taken with exactly six free, and the record
+  of its cycle would leave fewer than three and is dropped.
+- An entry leaves with its last word, so the queue grows only while the port
+  writes a pair word or a mark.
+- Let s be the last cycle in which the queue was empty. At most one entry
+  waits after it. From s on the port writes in every cycle and frees nothing,
+  so it writes at most the 512 entries that were waiting or free in s, and
+  the stretch lasts at most 512 cycles.
+- In 512 cycles the channel time crosses at most one 4096-cycle boundary,
+  which costs one pair. A mark that comes with the first half of an HDR word
+  is written after the second half, so the two halves never need pairs of
+  their own around a mark.
+- A mark is taken no sooner than 256 cycles after the previous one is written,
+  so at most two marks are written in the stretch, one word each.
+- The first record after a quiet spell across a boundary needs a pair as well.
+
+The stretch therefore ends with at most 1 + 2 + 2 + 2 = 7 entries: the one
+after s, the first record's pair, the boundary's pair and two marks. The
+queue has 8 entries, and the RTL asserts that none is pushed into a full
+queue.
+
+The mark spacing never drops a mark of the chip's own sequencer. It sends one
+mark per arming, a new arming takes an SPI write of at least 56 SCLK periods
+of 50 ns (350 core cycles), and a mark waits at most a few dozen cycles for
+the port.
+
+The waiting entries span far less than 4096 cycles, so each pair belongs to
+the channel time's epoch (timestamp bits 47:12) or to the one before. The ring
+writer keeps bit 12 of each entry's time and takes the pair's epoch from the
+channel time or from the partition's register of the epoch before it. This
+rests on ``time_count`` advancing by one a cycle (*Interface*, *Time
+alignment*).
 
 Upload arbitration
 ------------------

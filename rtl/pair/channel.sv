@@ -21,6 +21,7 @@ module channel #(
   output logic [31:0]            reg_rdata,
   // TIME AND TRIGGER
   input  logic [47:0]            event_time,
+  input  logic [35:0]            epoch_before,  // event_time bits 47:12 less one
   input  logic                   trig_mark,
   output logic [COMPARATORS-1:0] hit,
   // POPS
@@ -115,7 +116,8 @@ module channel #(
   // RECORD BUILDER
   logic        record_valid;
   logic [31:0] record;
-  logic [47:0] record_time;
+  logic [12:0] record_time;
+  logic        record_follows;
 
   record_builder #(
     .CHANNEL(INDEX)
@@ -128,8 +130,9 @@ module channel #(
     .evt_same_time(evt_same_time),
     .event_time   (event_time),
     .record_valid (record_valid),
-    .record       (record),
-    .record_time  (record_time)
+    .record        (record),
+    .record_time   (record_time),
+    .record_follows(record_follows)
   );
 
   // COMPARATORS
@@ -166,8 +169,10 @@ module channel #(
     .record_valid   (record_valid),
     .record         (record),
     .record_time    (record_time),
+    .record_follows (record_follows),
     .trig_mark      (trig_mark),
     .event_time     (event_time),
+    .epoch_before   (epoch_before),
     .pop            (pop),
     .pop_accept     (pop_accept),
     .available_next (available_next),

@@ -116,6 +116,18 @@ module channel_pair #(
     end
   end
 
+  // The epoch before time_q's, for the ring writers' pairs. time_count advances by one a
+  // cycle, so it is loaded in the cycle before time_q enters a new epoch.
+  logic [35:0] epoch_before;
+
+  always_ff @(posedge clk or negedge pair_rst_n) begin
+    if (!pair_rst_n) begin
+      epoch_before <= '1;
+    end else if (time_count[12] != time_q[12]) begin
+      epoch_before <= time_q[47:12];
+    end
+  end
+
   logic [1:0] rec_pop_q;
   logic       trig_mark_q;
 
@@ -170,6 +182,7 @@ module channel_pair #(
       .reg_ack        (channel_ack[c]),
       .reg_rdata      (channel_rdata[c]),
       .event_time     (time_q),
+      .epoch_before   (epoch_before),
       .trig_mark      (trig_mark_q),
       .hit            (channel_hit[c]),
       .pop            (channel_pop[c]),

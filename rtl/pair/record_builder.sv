@@ -9,11 +9,12 @@ module record_builder #(
   input  logic [3:0]  evt_kind,
   input  logic [12:0] evt_payload,
   input  logic        evt_same_time,
-  input  logic [47:0] event_time,   // time of an event presented in this cycle
+  input  logic [47:0] event_time,     // time of an event presented in this cycle
   // RECORD
   output logic        record_valid,
-  output logic [31:0] record,       // channel field holds the channel's index in its partition
-  output logic [47:0] record_time
+  output logic [31:0] record,         // channel field holds the channel's index in its partition
+  output logic [12:0] record_time,    // timestamp bits 12:0, the rest comes from event_time
+  output logic        record_follows  // the next record is a second record of this sample
 );
 
   logic [3:0]  kind;
@@ -33,11 +34,12 @@ module record_builder #(
       end
       // A second record of the same sample keeps the time of the first.
       if (evt_valid && !evt_same_time) begin
-        record_time <= event_time;
+        record_time <= event_time[12:0];
       end
     end
   end
 
   assign record = {3'(CHANNEL), kind, payload, record_time[11:0]};
+  assign record_follows = evt_valid & evt_same_time;
 
 endmodule

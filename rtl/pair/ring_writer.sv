@@ -1,4 +1,4 @@
-// Record queue, time extension and overflow records, and the 512x32 ring with its pops.
+// Write decisions, extension and overflow records, and the 512x32 ring with its queue and pops.
 module ring_writer
   import elbe_pkg::*;
 (
@@ -11,9 +11,11 @@ module ring_writer
   // RECORDS
   input  logic        record_valid,
   input  logic [31:0] record,
-  input  logic [47:0] record_time,
+  input  logic [12:0] record_time,     // bits 12:0 of the record's timestamp
+  input  logic        record_follows,  // the next cycle brings a second record of this sample
   input  logic        trig_mark,
   input  logic [47:0] event_time,
+  input  logic [35:0] epoch_before,    // event_time bits 47:12 less one
   // POPS
   input  logic        pop,
   output logic        pop_accept,
@@ -36,42 +38,198 @@ module ring_writer
   output logic        bist_busy
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;    // the most entries that can wait for the port
+  localparam int MARK_GAP = 256;     // cycles from a written mark to the next one taken
 
-  // TRIGGER MARK
-  // A mark waits for a cycle without a record and is discarded while capture is off.
-  logic mark_pending;
-  logic push_record;
-  logic push_mark;
-  logic queue_full;
-  logic queue_drop;
+  // Epoch of the last entry taken, against the channel time's bits 47:12
+  localparam logic [1:0] EPOCH_NONE   = 2'd0;  // none since reset, or two or more behind
+  localparam logic [1:0] EPOCH_SAME   = 2'd1;
+  localparam logic [1:0] EPOCH_BEHIND = 2'd2;  // one behind
 
-  assign push_record = record_valid & capture_enable & ~queue_full;
-  assign queue_drop = record_valid & capture_enable & queue_full;
-  assign push_mark = mark_pending & ~record_valid & capture_enable & ~queue_full;
+  // STATE
+  logic        overflow_pending;
+  logic [9:0]  free_count;         // entries neither taken nor read
+  logic [1:0]  last_epoch;
+  logic        time_bit_q;         // event_time[12] of the cycle before
+  logic [3:0]  queue_count;
+  logic        mark_valid;
+  logic [3:0]  mark_ahead;         // queue entries taken before the waiting mark
+  logic [7:0]  mark_gap;
+  logic        held_valid;         // a mark that came with the first half of an HDR word
+  logic [11:0] held_time;
+  logic        held_tag;
+  logic        mark_ready;
+  logic        word_last;
+  logic        read_issue;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mark_pending <= 1'b0;
-    end else if (trig_mark) begin
-      mark_pending <= 1'b1;
-    end else if (push_mark || !capture_enable) begin
-      mark_pending <= 1'b0;
+  // EPOCHS
+  // time_count advances by one a cycle, so a record is at most one epoch behind the channel
+  // time and bit 12 tells the two apart. A taken pair needs no stored epoch.
+  logic [1:0] epoch_now;
+  logic       record_same;
+  logic [1:0] record_epoch;
+
+  assign epoch_now = event_time[12] == time_bit_q ? last_epoch
+                   : (last_epoch == EPOCH_SAME ? EPOCH_BEHIND : EPOCH_NONE);
+  assign record_same = record_time[12] == event_time[12];
+  assign record_epoch = record_same ? EPOCH_SAME : EPOCH_BEHIND;
+
+  // TAKE DECISION
+  // Each record and mark is taken or dropped in the cycle in which it reaches the ring
+  // writer, against the free entries alone. Taken words wait for the write port in order,
+  // and nothing is dropped behind this point.
+  logic record_in;
+  logic mark_in;
+  logic record_pair;
+  logic free_1;
+  logic free_3;
+  logic free_4;
+  logic free_6;
+  logic group_take;
+  logic record_take;
+  logic record_drop;
+
+  assign record_in = record_valid & capture_enable;
+  assign mark_in = trig_mark & capture_enable;
+  assign record_pair = record_epoch != epoch_now;
+
+  assign free_1 = free_count >= 10'd1;
+  assign free_3 = free_count >= 10'd3;
+  assign free_4 = free_count >= 10'd4;
+  assign free_6 = free_count >= 10'd6;
+
+  // A record keeps three entries free for a mark with its pair. After a drop the group waits
+  // for six free entries, and records are dropped until then.
+  assign group_take = overflow_pending && free_6;
+  assign record_take = record_in && !overflow_pending && (record_pair ? free_6 : free_4);
+  assign record_drop = record_in && !record_take;
+
+  // MARK DECISION
+  // A mark that comes with the first half of an HDR word is decided in the next cycle, after
+  // the second half, so that the two halves keep one pair. A mark that comes while another
+  // waits or within MARK_GAP cycles of its write is dropped early: it leaves no gap among the
+  // records, so it starts no overflow group.
+  logic       mark_open;
+  logic       mark_hold;
+  logic       mark_now;
+  logic [1:0] mark_epoch;
+  logic [1:0] epoch_ahead_of_mark;
+  logic       mark_pair;
+  logic       mark_room;
+  logic       mark_take;
+  logic       mark_drop;
+  logic       mark_early;
+
+  assign mark_open = !mark_valid && !held_valid && mark_gap == 8'd0;
+  assign mark_hold = mark_in && mark_open && record_follows;
+  assign mark_now = held_valid || (mark_in && mark_open && !record_follows);
+  assign mark_early = mark_in && !mark_open;
+  assign mark_epoch = held_valid && held_tag != event_time[12] ? EPOCH_BEHIND : EPOCH_SAME;
+
+  // The mark follows the group or the record of its cycle, which leave it the reserve.
+  assign epoch_ahead_of_mark = record_take ? record_epoch : (group_take ? EPOCH_SAME : epoch_now);
+  assign mark_pair = mark_epoch != epoch_ahead_of_mark;
+  assign mark_room = group_take || record_take || (mark_pair ? free_3 : free_1);
+  assign mark_take = mark_now && mark_room;
+  assign mark_drop = mark_now && !mark_room;
+
+  logic [2:0] taken_words;
+
+  always_comb begin
+    taken_words = 3'd0;
+    if (group_take || (record_take && record_pair)) begin
+      taken_words = 3'd3;
+    end else if (record_take) begin
+      taken_words = 3'd1;
+    end
+    if (mark_take) begin
+      taken_words = taken_words + (mark_pair ? 3'd3 : 3'd1);
     end
   end
 
-  // RECORD QUEUE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_epoch <= EPOCH_NONE;
+      time_bit_q <= 1'b0;
+      held_valid <= 1'b0;
+      held_time <= '0;
+      held_tag <= 1'b0;
+    end else begin
+      if (mark_take) begin
+        last_epoch <= mark_epoch;
+      end else begin
+        last_epoch <= epoch_ahead_of_mark;
+      end
+      time_bit_q <= event_time[12];
+      held_valid <= mark_hold;
+      if (!held_valid) begin
+        held_time <= event_time[11:0];
+        held_tag <= event_time[12];
+      end
+    end
+  end
+
+  // OVERFLOW COUNT
+  // Drops reach the counters one cycle late, so the group takes those of the cycle before
+  // it and a drop in its own cycle goes to the next group.
+  logic [1:0]  drops_q;
+  logic        early_q;
+  logic [12:0] overflow_count;
+  logic [13:0] overflow_sum;
+  logic [12:0] overflow_total;
+  logic [16:0] dropped_sum;
+
+  assign overflow_sum = {1'b0, overflow_count} + 14'(drops_q);
+  assign overflow_total = overflow_sum[13] ? 13'h1FFF : overflow_sum[12:0];
+  assign dropped_sum = {1'b0, dropped} + 17'(drops_q) + 17'(early_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_pending <= 1'b0;
+      drops_q <= '0;
+      early_q <= 1'b0;
+      overflow_count <= '0;
+      dropped <= '0;
+    end else begin
+      if (record_drop || mark_drop) begin
+        overflow_pending <= 1'b1;
+      end else if (group_take) begin
+        overflow_pending <= 1'b0;
+      end
+      drops_q <= 2'(record_drop) + 2'(mark_drop);
+      early_q <= mark_early;
+      overflow_count <= group_take ? 13'd0 : overflow_total;
+      dropped <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
+    end
+  end
+
+  // WRITE QUEUE
+  // Records and groups in the order taken, each with a flag for its pair and bit 12 of its
+  // time. The free place at the tail is loaded in every cycle and only a push keeps it, so
+  // that the late take decision moves the tail alone and does not fan out to the entries.
   logic [3:0]  queue_kind [QUEUE_DEPTH];
   logic [12:0] queue_payload [QUEUE_DEPTH];
-  logic [47:0] queue_time [QUEUE_DEPTH];
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
-  logic [2:0]  queue_count;
+  logic [11:0] queue_time [QUEUE_DEPTH];
+  logic        queue_pair [QUEUE_DEPTH];
+  logic        queue_tag [QUEUE_DEPTH];
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
+  logic [3:0]  queue_count_next;
+  logic [3:0]  queue_count_up;
+  logic [3:0]  queue_count_down;
   logic        queue_push;
-  logic        queue_pop;
+  logic        entry_done;
+  logic        tail_free;
 
-  assign queue_full = queue_count == 3'(QUEUE_DEPTH);
-  assign queue_push = push_record | push_mark;
+  // Both neighbours of the count are formed ahead of the late push and done.
+  assign queue_push = group_take | record_take;
+  assign queue_count_up = queue_count + 4'd1;
+  assign queue_count_down = queue_count - 4'd1;
+  assign queue_count_next = queue_push == entry_done ? queue_count
+                          : (queue_push ? queue_count_up : queue_count_down);
+
+  // A full queue is being written, so its head leaves on its last word alone.
+  assign tail_free = queue_count != 4'(QUEUE_DEPTH) || (word_last && !mark_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,11 +237,15 @@ module ring_writer
         queue_kind[i] <= '0;
         queue_payload[i] <= '0;
         queue_time[i] <= '0;
+        queue_pair[i] <= 1'b0;
+        queue_tag[i] <= 1'b0;
       end
-    end else if (queue_push) begin
-      queue_kind[queue_tail] <= push_record ? record[28:25] : KIND_TRIGGER_MARK;
-      queue_payload[queue_tail] <= push_record ? record[24:12] : 13'd0;
-      queue_time[queue_tail] <= push_record ? record_time : event_time;
+    end else if (tail_free) begin
+      queue_kind[queue_tail] <= group_take ? KIND_OVERFLOW : record[28:25];
+      queue_payload[queue_tail] <= group_take ? overflow_total : record[24:12];
+      queue_time[queue_tail] <= group_take ? event_time[11:0] : record_time[11:0];
+      queue_pair[queue_tail] <= group_take | record_pair;
+      queue_tag[queue_tail] <= group_take ? event_time[12] : record_time[12];
     end
   end
 
@@ -94,187 +256,101 @@ module ring_writer
       queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 3'd1;
       end
-      if (queue_pop) begin
-        queue_head <= queue_head + 2'd1;
+      if (entry_done) begin
+        queue_head <= queue_head + 3'd1;
       end
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      queue_count <= queue_count_next;
     end
   end
 
-  // WRITE STAGE STATE
-  logic        stage_valid;
-  logic [3:0]  stage_kind;
-  logic [12:0] stage_payload;
-  logic [47:0] stage_time;
-  logic        stage_pair;       // extension pair goes ahead of this record
-  logic [1:0]  stage_step;       // next write: 0 first, 1 TIME_HIGH, 2 record
-  logic        group_active;     // overflow group after its TIME_LOW
-  logic        group_last;       // next group write is the OVERFLOW record
-  logic        overflow_pending;
-  logic [12:0] overflow_count;
-  logic [47:0] last_time;        // time of the last record written or dropped
-  logic [35:0] written_high;     // timestamp bits 47:12 of the last extension pair
-  logic        written_valid;
-  logic [9:0]  free_count;
-  logic [8:0]  write_pointer;
-  logic [8:0]  read_pointer;
+  // No input leaves more than eight entries waiting, so a push into a full queue is a fault.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(queue_push && !entry_done && queue_count == 4'(QUEUE_DEPTH)))
+        else $error("ring writer queue overflow");
+    end
+  end
 
-  // WRITE DECISION
-  // A record keeps three entries free for a mark with its pair, and a mark is written
-  // only while those three are all free. The overflow group waits for six free
-  // entries, so the reserve survives it.
-  logic stage_is_mark;
-  logic room_record;
-  logic room_mark;
-  logic room_group;
-  logic group_start;
-  logic stage_first;
-  logic stage_allowed;
-  logic stage_begin;
-  logic stage_drop;
-  logic stage_done;
-  logic stage_continue;
-  logic write_now;
+  // WAITING MARK
+  // The mark is written once the entries taken before it have left the queue.
+  logic [11:0] mark_time;
+  logic        mark_pair_q;
+  logic        mark_tag;
+  logic        mark_done;
+
+  assign mark_ready = mark_valid && mark_ahead == 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_valid <= 1'b0;
+      mark_ahead <= '0;
+      mark_time <= '0;
+      mark_pair_q <= 1'b0;
+      mark_tag <= 1'b0;
+      mark_gap <= '0;
+    end else begin
+      if (!mark_valid) begin
+        mark_time <= held_valid ? held_time : event_time[11:0];
+        mark_tag <= held_valid ? held_tag : event_time[12];
+      end
+      if (mark_take) begin
+        mark_valid <= 1'b1;
+        mark_ahead <= queue_count_next;
+        mark_pair_q <= mark_pair;
+      end else if (mark_done) begin
+        mark_valid <= 1'b0;
+      end else if (entry_done && mark_valid) begin
+        mark_ahead <= mark_ahead - 4'd1;
+      end
+
+      if (mark_done) begin
+        mark_gap <= 8'(MARK_GAP - 1);
+      end else if (mark_gap != 8'd0) begin
+        mark_gap <= mark_gap - 8'd1;
+      end
+    end
+  end
+
+  // WRITE PORT
+  // A pair goes out as TIME_LOW and TIME_HIGH ahead of its entry. Its epoch is the channel
+  // time's, or the one before where bit 12 differs.
+  logic        have_word;
+  logic        word_pair;
+  logic        word_tag;
+  logic [1:0]  word_step;
+  logic        write_now;
+  logic [35:0] word_epoch;
   logic [31:0] write_word;
 
-  assign stage_is_mark = stage_kind == KIND_TRIGGER_MARK;
-  assign room_record = free_count >= (stage_pair ? 10'd6 : 10'd4);
-  assign room_mark = free_count >= 10'd3;
-  assign room_group = free_count >= 10'd6;
-
-  assign group_start = !group_active && overflow_pending && room_group && stage_step == 2'd0;
-  assign stage_first = stage_valid && stage_step == 2'd0 && !group_active && !group_start;
-  assign stage_allowed = stage_is_mark ? room_mark : (room_record && !overflow_pending);
-  assign stage_begin = stage_first && stage_allowed;
-  assign stage_drop = stage_first && !stage_allowed;
-  assign stage_continue = stage_valid && stage_step != 2'd0;
-  assign stage_done = stage_drop || (stage_begin && !stage_pair) || (stage_valid && stage_step == 2'd2);
-  assign write_now = group_start || group_active || stage_begin || stage_continue;
-
-  // WRITE DATA
-  logic [31:0] low_word_stage;
-  logic [31:0] high_word_stage;
-  logic [31:0] record_word_stage;
-
-  assign low_word_stage = {3'd0, KIND_TIME_LOW, stage_time[36:12]};
-  assign high_word_stage = {3'd0, KIND_TIME_HIGH, 14'd0, stage_time[47:37]};
-  assign record_word_stage = {3'd0, stage_kind, stage_payload, stage_time[11:0]};
+  assign have_word = mark_ready || queue_count != 4'd0;
+  assign word_pair = mark_ready ? mark_pair_q : queue_pair[queue_head];
+  assign word_tag = mark_ready ? mark_tag : queue_tag[queue_head];
+  assign word_last = !word_pair || word_step == 2'd2;
+  assign write_now = have_word;
+  assign entry_done = write_now && word_last && !mark_ready;
+  assign mark_done = write_now && word_last && mark_ready;
+  assign word_epoch = word_tag == event_time[12] ? event_time[47:12] : epoch_before;
 
   always_comb begin
-    write_word = record_word_stage;
-    if (group_start) begin
-      write_word = {3'd0, KIND_TIME_LOW, last_time[36:12]};
-    end else if (group_active && !group_last) begin
-      write_word = {3'd0, KIND_TIME_HIGH, 14'd0, last_time[47:37]};
-    end else if (group_final) begin
-      write_word = {3'd0, KIND_OVERFLOW, overflow_count, last_time[11:0]};
-    end else if (stage_begin && stage_pair) begin
-      write_word = low_word_stage;
-    end else if (stage_step == 2'd1) begin
-      write_word = high_word_stage;
+    if (word_pair && word_step == 2'd0) begin
+      write_word = {3'd0, KIND_TIME_LOW, word_epoch[24:0]};
+    end else if (word_pair && word_step == 2'd1) begin
+      write_word = {3'd0, KIND_TIME_HIGH, 14'd0, word_epoch[35:25]};
+    end else if (mark_ready) begin
+      write_word = {3'd0, KIND_TRIGGER_MARK, 13'd0, mark_time};
+    end else begin
+      write_word = {3'd0, queue_kind[queue_head], queue_payload[queue_head],
+                    queue_time[queue_head]};
     end
   end
 
-  // QUEUE TO STAGE
-  // The pair decision compares against the last pair written, registered here so that
-  // the 36-bit compare has a cycle of its own.
-  logic        stage_load;
-  logic [47:0] head_time;
-  logic        head_pair;
-
-  assign head_time = queue_time[queue_head];
-  assign head_pair = !written_valid || head_time[47:12] != written_high;
-  assign stage_load = queue_count != 3'd0 && (!stage_valid || stage_done) && !group_start;
-  assign queue_pop = stage_load;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= 1'b0;
-      stage_kind <= '0;
-      stage_payload <= '0;
-      stage_time <= '0;
-      stage_pair <= 1'b0;
-      stage_step <= '0;
-    end else begin
-      if (stage_load) begin
-        stage_valid <= 1'b1;
-        stage_kind <= queue_kind[queue_head];
-        stage_payload <= queue_payload[queue_head];
-        stage_time <= head_time;
-        stage_pair <= head_pair;
-        stage_step <= '0;
-      end else if (stage_done) begin
-        stage_valid <= 1'b0;
-        stage_step <= '0;
-      end else if (stage_begin || stage_continue) begin
-        stage_step <= stage_step + 2'd1;
-      end else if (group_start) begin
-        // The group's pair replaces the last pair, so the waiting record is decided again.
-        stage_pair <= stage_time[47:12] != last_time[47:12];
-      end
-    end
-  end
-
-  // OVERFLOW GROUP AND DROPS
-  // Drops are added to the counters one cycle late, so a drop in the cycle before the
-  // OVERFLOW write is carried into the next group rather than lost.
-  logic        group_final;
-  logic [1:0]  drops_now;
-  logic [1:0]  drops_q;
-  logic [13:0] overflow_sum;
-  logic [16:0] dropped_sum;
-
-  assign group_final = group_active && group_last;
-  assign drops_now = 2'(queue_drop) + 2'(stage_drop);
-  assign overflow_sum = {1'b0, group_final ? 13'd0 : overflow_count} + 14'(drops_q);
-  assign dropped_sum = {1'b0, dropped} + 17'(drops_q);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      group_active <= 1'b0;
-      group_last <= 1'b0;
-      overflow_pending <= 1'b0;
-      drops_q <= '0;
-      overflow_count <= '0;
-      dropped <= '0;
-      last_time <= '0;
-      written_high <= '0;
-      written_valid <= 1'b0;
-    end else begin
-      if (group_start) begin
-        group_active <= 1'b1;
-        group_last <= 1'b0;
-      end else if (group_active && !group_last) begin
-        group_last <= 1'b1;
-      end else if (group_final) begin
-        group_active <= 1'b0;
-        group_last <= 1'b0;
-      end
-
-      if (drops_now != 2'd0 || drops_q != 2'd0) begin
-        overflow_pending <= 1'b1;
-      end else if (group_final) begin
-        overflow_pending <= 1'b0;
-      end
-
-      drops_q <= drops_now;
-
-      overflow_count <= overflow_sum[13] ? 13'h1FFF : overflow_sum[12:0];
-      dropped <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
-
-      if (stage_done) begin
-        last_time <= stage_time;
-      end
-
-      if (group_start) begin
-        written_high <= last_time[47:12];
-        written_valid <= 1'b1;
-      end else if (stage_begin && stage_pair) begin
-        written_high <= stage_time[47:12];
-        written_valid <= 1'b1;
-      end
+      word_step <= '0;
+    end else if (write_now) begin
+      word_step <= word_last ? 2'd0 : word_step + 2'd1;
     end
   end
 
@@ -285,14 +361,14 @@ module ring_writer
   logic [9:0] unpopped_next;
   logic [1:0] pops_waiting;
   logic       read_busy;
-  logic       read_issue;
   logic       read_1;
   logic       read_2;
 
   assign pop_accept = pop && unpopped != 10'd0;
   assign unpopped_next = unpopped + 10'(write_now) - 10'(pop_accept);
   assign available_next = write_now || unpopped[9:1] != 9'd0 || (unpopped[0] && !pop_accept);
-  assign read_issue = !write_now && (pops_waiting != 2'd0 || pop_accept) && (!read_busy || pop_taken);
+  assign read_issue = !write_now && (pops_waiting != 2'd0 || pop_accept)
+                      && (!read_busy || pop_taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -322,8 +398,19 @@ module ring_writer
 
   // RING POINTERS AND COUNTS
   // The record counter follows one cycle late, which keeps its 32-bit carry off the
-  // write decision path.
-  logic written_q;
+  // write decision path. The free count's eight possible next values are formed from the
+  // register alone, and the late take and read only select one.
+  logic [8:0] write_pointer;
+  logic [8:0] read_pointer;
+  logic       written_q;
+  logic [9:0] free_step [8];       // free_count + 1 - index
+  logic [2:0] free_select;
+
+  for (genvar j = 0; j < 8; j++) begin : g_free_step
+    assign free_step[j] = free_count + 10'd1 - 10'(j);
+  end
+
+  assign free_select = taken_words + 3'(!read_issue);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -333,7 +420,7 @@ module ring_writer
       written_q <= 1'b0;
       written_count <= '0;
     end else begin
-      free_count <= free_count - 10'(write_now) + 10'(read_issue);
+      free_count <= free_step[free_select];
       written_q <= write_now;
       if (written_q) begin
         written_count <= written_count + 32'd1;
