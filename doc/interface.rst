@@ -147,11 +147,13 @@ the top's input register in cycle n+4. The top pops channel c only when
 that channel, so it never pops an empty ring.
 
 Each pop is answered by one ``rec_valid`` pulse with ``rec_chan`` and
-``rec_data``, in the order in which the pops were issued. The latency is not
-fixed. A pop reads the ring only in a cycle in which that ring is not
-written, and a second pop is answered after the first even when its own ring
-is free earlier. The record keeps channel field 0 until the upload arbiter
-fills in the channel index.
+``rec_data``, in the order in which the pops were issued. A pop reads its ring
+in cycle n+1, and the answer is in the partition's output registers in cycle
+n+5, unless three or more entries wait for that ring's SRAM port (see *Ring
+writer*). The read then waits until fewer wait, so the latency is not fixed. A
+second pop is answered after the first even when its own ring is read
+earlier. The record keeps channel field 0 until the upload arbiter fills in
+the channel index.
 
 
 Time alignment
@@ -547,10 +549,10 @@ has two pops outstanding or popped within the last four cycles. When all
 eight rings hold records, the upload port carries channels 0, 2, 4, 6, 1, 3,
 5, 7 in turn, both while the staging buffers fill (one pop a cycle) and once
 they are full, when each pop follows an upload. Where a partition answers
-late because its rings are being written, its turn passes to the next
-partition and comes back within four pops. Release 1.0 served the even
-channel of each partition first while the staging buffers filled, and
-carried 0, 2, 4, 6 until those rings were empty. CONTROL
+late because three or more entries wait for a ring's SRAM port, its turn
+passes to the next partition and comes back within four pops. Release 1.0
+served the even channel of each partition first while the staging buffers
+filled, and carried 0, 2, 4, 6 until those rings were empty. CONTROL
 bit 1 (upload hold) stops the port after the record in progress, and records
 collect in the staging buffers and the rings until it is cleared.
 
@@ -563,8 +565,8 @@ Where two requests meet on one address or resource, the outcome is:
 ==================================================  ==================================================================
 Case                                                Outcome
 ==================================================  ==================================================================
-ring write and pop read in one cycle                the write goes first, the pop waits for a cycle without a write
-two outstanding pops and ring writes                each pop waits for a write-free cycle of its own ring, answers stay in pop order
+ring write and pop read in one cycle                the read goes first while fewer than three entries wait for the ring's SRAM port, otherwise the write goes first and the read waits
+two outstanding pops and ring writes                each read follows the row above for its own ring, answers stay in pop order
 emulator image read and register access to it       the emulator goes first, the register access waits and is still acknowledged within 8 cycles
 register write of an image word the emulator holds  the emulator sends the word it prefetched, the new value is used from its next read of that word
 comparator register write and a matching record     the write takes effect from the next record, a record compared in the cycle of the write uses the old settings, then the counter is cleared

@@ -174,11 +174,11 @@ Decisions
 ~~~~~~~~~
 
 - Two pops per partition in flight and at least 4 cycles between pops. Four is exact for this pipeline.
-- The ring read follows the RTL cycle for cycle. The first version of the model read in two cycles, from one read queue for both rings, and that was not a safe shortcut. It kept the partition from holding a second pop before the first record had left, because the first read then had to wait for three ring writes on top of the record it read, four entries in a ring of three. The RTL gets there with two writes. The first pop is accepted in cycle t+2 and its ring is written in t+2 and t+3, so its read is issued in t+4, and the second pop is accepted in t+6 while that read is in its second stage. The old model passed at depth 3 with a variant that loses a pop finding the queue occupied. With the RTL timing the same variant fails the liveness check.
+- The ring read follows the RTL cycle for cycle. The first version of the model read in two cycles, from one read queue for both rings, and that was not a safe shortcut. It kept the partition from holding a second pop before the first record had left, because the first read then had to wait for three ring writes on top of the record it read, four entries in a ring of three. The RTL gets there with two writes while three or more entries wait for the ring's SRAM port. The first pop is accepted in cycle t+2 and its ring is written in t+2 and t+3, so its read is issued in t+4, and the second pop is accepted in t+6 while that read is in its second stage. The old model passed at depth 3 with a variant that loses a pop finding the queue occupied. With the RTL timing the same variant fails the liveness check.
 - The arbiter reserves a staging entry for every pop in flight, so it pops only when staged plus outstanding is below the staging size.
 - A reset request is held until the upload port ends its record. No new record starts while a reset waits, so the wait is at most 4 cycles.
 - The top holds its arbiter and upload logic in reset for 3 cycles after the reset takes effect. chan_reset leaves the top through an output register and enters the partition through its pin register.
-- Writes have priority, and a read waits for a cycle without a write to its own ring. A full ring drops the write before the pop path.
+- A read takes only a cycle without a write to its own ring, and the writes of each cycle are free choices. This covers the ring writer, which gives the port to a read while fewer than three entries wait for it and writes them in later cycles. A full ring drops the write before the pop path.
 
 Counterexamples
 ~~~~~~~~~~~~~~~

@@ -179,8 +179,14 @@ The ring writer decides every record and mark in the cycle in which it
 arrives, from the ring's free entries alone. What it takes then waits in order
 for the ring's single SRAM port: records and overflow groups in an 8-entry
 queue, each with a flag for its extension pair and bit 12 of its time, and a
-mark in a register beside it. The port writes one word a cycle, and a pop read
-takes a cycle without a write.
+mark in a register beside it. The port writes one word a cycle. A pop read
+goes ahead of the writes while fewer than three entries wait, and waits behind
+them otherwise.
+
+While a ring is written every second cycle, at most two entries wait, also
+across a pair. Reads then never wait, a partition answers every pop five
+cycles after the pop is at its pin (*Interface*, *Record pop*), and one
+partition's backlog leaves at one record every four cycles.
 
 The queue must never overflow, because its entries already count as written.
 We bound it as follows.
@@ -189,12 +195,13 @@ We bound it as follows.
   cycle. Every drop happens with at most five entries free and reads free at
   most one a cycle, so a group is taken with exactly six free, and the record
   of its cycle would leave fewer than three and is dropped.
-- An entry leaves with its last word, so the queue grows only while the port
-  writes a pair word or a mark.
-- Let s be the last cycle in which the queue was empty. At most one entry
-  waits after it. From s on the port writes in every cycle and frees nothing,
-  so it writes at most the 512 entries that were waiting or free in s, and
-  the stretch lasts at most 512 cycles.
+- An entry leaves with its last word, so in a cycle without a read the queue
+  grows only while the port writes a pair word or a mark.
+- Let s be the last cycle in which a read took the port or the queue was
+  empty. At most two entries waited in s and at most three after it. From s
+  on the port writes in every cycle and frees nothing, so it writes at most
+  the 512 entries that were waiting or free in s, and the stretch lasts at
+  most 512 cycles.
 - In 512 cycles the channel time crosses at most one 4096-cycle boundary,
   which costs one pair. A mark that comes with the first half of an HDR word
   is written after the second half, so the two halves never need pairs of
@@ -202,11 +209,14 @@ We bound it as follows.
 - A mark is taken no sooner than 256 cycles after the previous one is written,
   so at most two marks are written in the stretch, one word each.
 - The first record after a quiet spell across a boundary needs a pair as well.
+  It finds the queue empty, and reads are at least three cycles apart, so at
+  most one read comes between it and its pair, and two entries wait after
+  that read.
 
-The stretch therefore ends with at most 1 + 2 + 2 + 2 = 7 entries: the one
-after s, the first record's pair, the boundary's pair and two marks. The
-queue has 8 entries, and the RTL asserts that none is pushed into a full
-queue.
+The stretch therefore ends with at most 3 + 2 + 2 = 7 entries (three after
+s, the boundary's pair and two marks), or 2 + 2 + 2 + 2 = 8 when it starts
+with such a first record. The queue has 8 entries, and the RTL asserts that
+none is pushed into a full queue.
 
 The mark spacing never drops a mark of the chip's own sequencer. It sends one
 mark per arming, a new arming takes an SPI write of at least 56 SCLK periods
@@ -227,8 +237,9 @@ The arbiter takes the four partitions in turn and, within a partition, the
 two channels alternately. Each cycle it pops at most one ring. A partition
 can take a pop when it has fewer than two pops outstanding and its last pop
 was at least four cycles ago, and any pop needs a free staging entry. The
-partition writes its rings ahead of pop reads and answers in pop order, so
-during long runs of ring writes it can hold two pops outstanding for many
+partition reads its rings ahead of ring writes unless three entries wait for
+a ring's SRAM port, and answers in pop order. During long runs of ring writes
+at about one a cycle it can therefore hold two pops outstanding for many
 cycles, and its rings then wait whatever the arbiter does.
 
 Fairness is therefore counted only over the cycles in which a ring could be

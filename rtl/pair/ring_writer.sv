@@ -39,6 +39,7 @@ module ring_writer
 );
 
   localparam int QUEUE_DEPTH = 8;    // the most entries that can wait for the port
+  localparam int READ_LIMIT = 3;     // waiting entries at which a pop read gives way to writes
   localparam int MARK_GAP = 256;     // cycles from a written mark to the next one taken
 
   // Epoch of the last entry taken, against the channel time's bits 47:12
@@ -228,7 +229,7 @@ module ring_writer
   assign queue_count_next = queue_push == entry_done ? queue_count
                           : (queue_push ? queue_count_up : queue_count_down);
 
-  // A full queue is being written, so its head leaves on its last word alone.
+  // A full queue never gives way to a read, so its head leaves on its last word alone.
   assign tail_free = queue_count != 4'(QUEUE_DEPTH) || (word_last && !mark_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -328,7 +329,7 @@ module ring_writer
   assign word_pair = mark_ready ? mark_pair_q : queue_pair[queue_head];
   assign word_tag = mark_ready ? mark_tag : queue_tag[queue_head];
   assign word_last = !word_pair || word_step == 2'd2;
-  assign write_now = have_word;
+  assign write_now = have_word && !read_issue;
   assign entry_done = write_now && word_last && !mark_ready;
   assign mark_done = write_now && word_last && mark_ready;
   assign word_epoch = word_tag == event_time[12] ? event_time[47:12] : epoch_before;
@@ -355,24 +356,26 @@ module ring_writer
   end
 
   // POPS
-  // Reads take the cycles without a write. One read is in flight per channel, and the
-  // next may start in the cycle its answer is taken.
+  // A read goes ahead of the writes while fewer than READ_LIMIT entries wait. One read is
+  // in flight per channel, and the next may start in the cycle its answer is taken.
   logic [9:0] unpopped;
   logic [9:0] unpopped_next;
+  logic       unpopped_any;     // unpopped != 0, kept as a flop for the pop accept
   logic [1:0] pops_waiting;
   logic       read_busy;
   logic       read_1;
   logic       read_2;
 
-  assign pop_accept = pop && unpopped != 10'd0;
+  assign pop_accept = pop && unpopped_any;
   assign unpopped_next = unpopped + 10'(write_now) - 10'(pop_accept);
   assign available_next = write_now || unpopped[9:1] != 9'd0 || (unpopped[0] && !pop_accept);
-  assign read_issue = !write_now && (pops_waiting != 2'd0 || pop_accept)
-                      && (!read_busy || pop_taken);
+  assign read_issue = (pops_waiting != 2'd0 || pop_accept) && (!read_busy || pop_taken)
+                      && queue_count < 4'(READ_LIMIT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unpopped <= '0;
+      unpopped_any <= 1'b0;
       pops_waiting <= '0;
       read_busy <= 1'b0;
       read_1 <= 1'b0;
@@ -380,6 +383,7 @@ module ring_writer
       pop_ready <= 1'b0;
     end else begin
       unpopped <= unpopped_next;
+      unpopped_any <= available_next;
       pops_waiting <= pops_waiting + 2'(pop_accept) - 2'(read_issue);
       if (read_issue) begin
         read_busy <= 1'b1;
