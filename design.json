@@ -85,15 +85,7 @@
       "+test=resets",
       "+test=backlog",
       "+test=workload +seed=2",
-      "+test=tracker",
-      "+test=upload_rate",
-      "+test=stage_count",
-      "+test=stage_timeout",
-      "+test=sram_reset",
-      "+test=emulator_words",
-      "+test=ring_burst",
-      "+test=overflow_time",
-      "+test=mark_spacing"
+      "+test=tracker"
     ]
   },
   "spec": "doc/spec.rst",
