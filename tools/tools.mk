@@ -20,6 +20,8 @@ PICTURE_EXE ?= openroad
 SIM_EXE ?= poppy
 # $(call simulate,FILE LIST,TOP,SEED)
 simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
+# The start of a line that the simulator prints for $error or a failed assertion.
+SIM_ERROR := ERROR:
 
 # EQUIVALENCE
 # $(call prove_equal,FOLDER,TOP,NETLIST,SYNTHESIS STAGES,CLOCKS,DROPPED PORTS,BLACK BOXES,RTL FILES)
