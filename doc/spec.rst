@@ -1448,8 +1448,24 @@ Release    Change                               Reason                          
 1.1        upload arbiter order                 review finding L9 and the failing           ECO on the routed
                                                 ``make test-arbiter-fairness``              top of release 1.0
                                                 (*Upload arbitration*)
+1.3        I3C reply bit after a word advance   run ``emulator_words``                      both levels laid
+           (second held word)                                                               out again
+1.3        ring writer drops only by free       runs ``ring_burst``, ``overflow_time``
+           entries, overflow group time,        and ``make test-mark-spacing``
+           trigger marks
+1.3        partition ring reads ahead of        run ``upload_rate``
+           writes, arbiter frees a pop's
+           place when its answer arrives
+1.3        stage count and timeout written      runs ``stage_count``, ``stage_timeout``
+           while armed
+1.3        collars: no asynchronous reset on    run ``sram_reset`` with the SRAM
+           macro inputs, A_BIST_EN two edges    models' pin timing checks
+           into a reset
+1.3        partition ``pad_in`` bound 1.0 ns    ``make pad-skew`` (*Pad skew*)
+           (constraint)
 =========  ===================================  ==========================================  ===================
 
-The 1.1 change is kept as a patch under ``eco/``. The base of the ECO is
-built from a copy of the RTL with that patch reversed, which is the RTL of
-release 1.0.
+Each 1.3 run fails on the RTL of release 1.2 and passes on the current RTL
+(``make directed-runs``, run record *Release 1.3*). The 1.1 change is kept as
+a patch under ``eco/``, whose scripts build releases 1.0 to 1.2 at commit
+``8b84321``.

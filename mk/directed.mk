@@ -1,6 +1,7 @@
 # DIRECTED RUNS
 # Runs of the chip testbench beyond the twelve that sign-off's bench takes within its 40 s. Each
-# must end in BENCH PASS, and the target lists every run's verdict before it fails.
+# must end in BENCH PASS with no error from an assertion or a macro model, and the target lists
+# every run's verdict before it fails.
 .PHONY: directed-runs
 DIRECTED := build/directed
 DIRECTED_RUNS := emulator_words ring_burst overflow_time upload_rate stage_count stage_timeout sram_reset
@@ -15,9 +16,9 @@ directed-runs: $$(DIRECTED_FILES)
 	@status=0; for run in $(DIRECTED_RUNS); do \
 	  log=$(DIRECTED)/$$run.log; \
 	  $(call simulate,$(DIRECTED)/files.f,elbe_tb,1) +test=$$run > $$log 2>&1; \
-	  if tail -1 $$log | grep -q '^BENCH PASS' && ! grep -q '^BENCH FAIL' $$log; then \
+	  if tail -1 $$log | grep -q '^BENCH PASS' && ! grep -q -e '^BENCH FAIL' -e '^$(SIM_ERROR)' $$log; then \
 	    echo "PASS  $$run"; \
 	  else \
-	    echo "FAIL  $$run: $$(grep -m1 '^BENCH FAIL' $$log || tail -1 $$log)"; status=1; \
+	    echo "FAIL  $$run: $$(grep -m1 -e '^BENCH FAIL' -e '^$(SIM_ERROR)' $$log || tail -1 $$log)"; status=1; \
 	  fi; \
 	done; exit $$status
