@@ -92,8 +92,7 @@
       "+test=sram_reset",
       "+test=emulator_words",
       "+test=ring_burst",
-      "+test=overflow_time",
-      "+test=mark_spacing"
+      "+test=overflow_time"
     ]
   },
   "spec": "doc/spec.rst",

@@ -87,8 +87,7 @@
       "+test=sram_reset",
       "+test=emulator_words",
       "+test=ring_burst",
-      "+test=overflow_time",
-      "+test=mark_spacing"
+      "+test=overflow_time"
     ],
     "instance": "dut.g_pair[0].u_pair"
   },

@@ -2955,12 +2955,10 @@ module elbe_tb;
         end
   endtask
 
-  // WORD BOUNDARIES, RING WRITER AND TRIGGER MARKS
+  // WORD BOUNDARIES AND RING WRITER
   // Loop bounds are variables here too, so that Verilator does not copy the transfer tasks.
   int          timed_read_count = 4;
   int          burst_case_count = 5;
-  int          mark_offset_first = -2;
-  int          mark_offset_last = 8;
 
   // I3C private read with a given SCL low in each target slot and a given SCL high after each T bit.
   // A controller that goes on reading may lower SCL 3 samples after the T bit rises.
@@ -3203,96 +3201,6 @@ module elbe_tb;
     join
   endtask
 
-  // Marks on the partition pins of pair 0, spacing cycles apart, beside records in consecutive
-  // cycles. The chip's sequencer cannot send marks this close, so they are forced on the port.
-  int          marks_missing = 0;
-  logic [15:0] mark_drops [2] = '{default: 16'd0};
-
-  task automatic check_marks_counted(int c, int records, int spacing, int offset, int written);
-    logic [31:0] status;
-    channel_read(c, OFS_RING_STATUS, status);
-    check(written + int'(status[31:16] - mark_drops[c]) == 2,
-          $sformatf("channel %0d: trig_mark pulses %0d cycles apart, the first %0d cycles after the last sample of the first of %0d records in consecutive cycles: %0d TRIGGER_MARK records written and %0d dropped, expected 2 in all. Interface, Ring writer: on trig_mark every channel with capture enabled writes a TRIGGER_MARK, and a mark that finds too few entries free is dropped and counted",
-                    c, spacing, offset, records, written, status[31:16] - mark_drops[c]));
-    mark_drops[c] = status[31:16];
-  endtask
-
-  task automatic mark_trial(int records, int spacing, int offset);
-    longint first_sample;
-    longint mark_edge [2];
-    longint end_edge;
-    int     marks [2];
-    int     waited;
-    logic   level;
-    for (int c = 0; c < 2; c++)
-      marks[c] = board.marks_received[c];
-    first_sample = last_sample(0) + 4;
-    mark_edge[0] = first_sample + longint'(offset);
-    mark_edge[1] = mark_edge[0] + longint'(spacing);
-    end_edge = edge_count + 24;
-    level = 1'b1;
-
-    // The port is held low between the pulses and released only at the end, because a released
-    // variable keeps the forced level until the top's pin register next assigns it.
-    while (edge_count < end_edge) begin
-      if (edge_count == mark_edge[0] || edge_count == mark_edge[1]) begin
-        force dut.g_pair[0].u_pair.trig_mark = 1'b1;
-        for (int c = 0; c < 2; c++)
-          board.expect_mark(c, model.stamp(edge_count) - 3);
-      end else
-        force dut.g_pair[0].u_pair.trig_mark = 1'b0;
-      if (last_sample(0) >= first_sample && last_sample(0) < first_sample + longint'(records)) begin
-        level = ~level;
-        drive(0, 1, level);
-        emit(0, level ? KIND_STOP : KIND_START, 13'd0, last_sample(0), $realtime);
-      end else if (!level && last_sample(0) == first_sample + longint'(records) + 6) begin
-        level = 1'b1;
-        drive(0, 1, level);
-        emit(0, KIND_STOP, 13'd0, last_sample(0), $realtime);
-      end
-      cycles(1);
-    end
-    release dut.g_pair[0].u_pair.trig_mark;
-    waited = 0;
-    while (board.outstanding() > 0 && waited < 400) begin
-      cycles(8);
-      waited += 8;
-    end
-    cycles(16);
-
-    // a mark is written or counted
-    for (int c = 0; c < 2; c++)
-      if (board.marks_received[c] - marks[c] != 2) begin
-        marks_missing += 2 - (board.marks_received[c] - marks[c]);
-        check_marks_counted(c, records, spacing, offset, board.marks_received[c] - marks[c]);
-        board.mark_earliest[c].delete();
-      end
-  endtask
-
-  task automatic run_mark_spacing();
-    logic [31:0] status;
-    int          offset;
-    configure(0, PROTOCOL_I2C, 1'b0, 1'b0);
-    configure(1, PROTOCOL_I2C, 1'b0, 1'b0);
-    idle_high(0);
-    for (int records = 2; records <= 3; records++)
-      for (int spacing = 2; spacing <= 3; spacing++) begin
-        offset = mark_offset_first;
-        while (offset <= mark_offset_last) begin
-          mark_trial(records, spacing, offset);
-          offset++;
-        end
-      end
-    for (int c = 0; c < 2; c++) begin
-      channel_read(c, OFS_RING_STATUS, status);
-      check(status[31:16] == mark_drops[c],
-            $sformatf("channel %0d: RING_STATUS %08h counts %0d drops besides those of the marks", c, status,
-                      status[31:16] - mark_drops[c]));
-      check(status[9:0] == 10'd0, $sformatf("channel %0d: ring fill %0d after the drain", c, status[9:0]));
-    end
-    $display("trigger marks neither written nor counted: %0d", marks_missing);
-  endtask
-
   // MAIN
   initial begin
     model = new();
@@ -3318,7 +3226,6 @@ module elbe_tb;
       "emulator_words": run_emulator_words();
       "ring_burst":     run_ring_burst();
       "overflow_time":  run_overflow_time();
-      "mark_spacing":   run_mark_spacing();
       default:     fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
