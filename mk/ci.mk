@@ -69,7 +69,7 @@ CI := build/ci
 SIGNOFF ?= signoff
 CI_CORES ?= 4
 
-ci: ci-function-pair ci-function-top ci-flow ci-equiv ci-early ci-checks
+ci: ci-function-pair ci-function-top ci-flow ci-equiv ci-early ci-checks test-mark-spacing
 
 ci-function-pair:
 	$(SIGNOFF) run signoff/channel_pair.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI)/pair-function
