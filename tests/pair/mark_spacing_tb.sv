@@ -10,6 +10,7 @@ module mark_spacing_tb;
   localparam int     POP_TIMEOUT = 64;
   localparam int     OFFSET_FIRST = -2;
   localparam int     OFFSET_LAST = 8;
+  localparam int     TRIAL_GAP = 300;  // beyond the 256 cycles of mark spacing
 
   // RECORD KINDS
   localparam logic [3:0] KIND_START = 4'd0;
@@ -293,12 +294,15 @@ module mark_spacing_tb;
         records.push_back(entries[i]);
       end
 
-    // every mark written
-    // The ring holds a few entries, so the reserve is never in use and no mark may be dropped.
-    check(mark_index.size() == mark_cycle.size(),
+    // every mark written or counted
+    // The ring holds a few entries, so the reserve is never in use. A mark may still be dropped and
+    // counted when it follows the previous mark within the spacing that the ring writer allows, but
+    // the first mark of a trial comes long after the last one and must be written.
+    check(mark_index.size() + dropped == mark_cycle.size(),
           $sformatf("channel %0d, %s: %0d TRIGGER_MARK where %0d were due, %s",
                     c, trial_name, mark_index.size(), mark_cycle.size(), drop_text));
-    check(dropped == 0, $sformatf("channel %0d, %s: %s with the ring nearly empty", c, trial_name, drop_text));
+    check(mark_index.size() >= 1 || mark_cycle.size() == 0,
+          $sformatf("channel %0d, %s: no TRIGGER_MARK written, %s", c, trial_name, drop_text));
     for (int i = 0; i < popped[c].size(); i++)
       if (popped[c][i][28:25] == KIND_TRIGGER_MARK)
         check(popped[c][i][24:12] == 13'd0, $sformatf("channel %0d, %s: TRIGGER_MARK %08h with payload %0d",
@@ -350,6 +354,7 @@ module mark_spacing_tb;
       trial_name = $sformatf("%0d marks %0d cycles apart from offset %0d beside %0d records",
                              marks, spacing, offset, records);
     errors_before = errors;
+    step(TRIAL_GAP);
     for (int c = 0; c < 2; c++) begin
       channel_read(c, OFS_RING_STATUS, status_before[c]);
       channel_read(c, OFS_RECORD_COUNT, count_before[c]);
