@@ -546,7 +546,9 @@ def check_layers(report, level, key, target):
                 f"(wanted {', '.join(sorted(wanted))} and nothing above)")
 
 
-def trace_segment(level, net, limit=8):
+# Shift-mode hold repair strings delay cells on a scan hop between far flops, more than eight in
+# series on the current top.
+def trace_segment(level, net, limit=64):
     """Follow a scan path from a net to the next scan input through buffers and inverters."""
     design = level.design
     found = []
