@@ -1330,6 +1330,17 @@ that a delayed answer and a prompt one of the same partition reach the merge
 queue back to back. That kills the mutant of the queue's tail (run record
 *Extra rules, merge queue and switching noise*).
 
+Sign-off's bench takes at most twelve runs, 40 s for all of them, and no
+reference inside the design, so the directed runs of the 1.3 repairs sit
+beside it. ``make directed-runs`` runs seven more runs of the chip
+testbench (``emulator_words``, ``ring_burst``, ``overflow_time``,
+``upload_rate``, ``stage_count``, ``stage_timeout`` and ``sram_reset``), each
+of which must end in BENCH PASS with no error from an assertion or a macro
+model. ``make test-mark-spacing`` drives the partition alone with trigger
+marks 2 and 3 cycles apart beside records in consecutive cycles, which the
+chip cannot make. These runs do not enter sign-off's mutant and coverage
+scores.
+
 Five mutants survived the bench of the first full pass. Each survivor is a
 patch of a copy of the RTL (``tests/cases/mutants``) that changes
 exactly the instance that sign-off mutated. The mutated copy is synthesized with the layout's
