@@ -2,6 +2,65 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 of Elbe-BAE is the current main branch. It repairs defects of release 1.2 at both levels
+and lays out both levels again from the RTL. Register map, ports and pad order are unchanged.
+
+Findings
+--------
+
+- I3C private read: with SCL high for 3 or 4 samples after the T bit of a fourth byte, bit 7 of the
+  next byte came from the old image word.
+- Ring writer: a full 4-entry queue dropped records with the ring nearly empty, and the overflow
+  group was written ahead of older records; the OVERFLOW took the last dropped record's time,
+  not the channel time of its write; a trigger mark waiting behind records absorbed the next one.
+- Upload: a backlog in one partition left at 4.5 cycles a record, and at up to 5.0 while its
+  rings were written.
+- Trigger sequencer: a STAGE_COUNT write to the running stage was ignored until the stage was
+  entered again; a timeout lowered below the time spent, or first set late, waited for the unit
+  counter to wrap; hits that did not complete a stage postponed its timeout.
+- SRAM collars: ``rst_n`` changed macro inputs between clock edges, so an image write in flight
+  could land partly cleared, and A_BIST_EN fell one edge into a reset instead of two.
+- Pad skew within a channel was held by no constraint or check.
+- The documents misstated the stage mask bits, the scan port budgets and the upload order, and
+  left several behaviours unstated (*Interface*, *Bus protocols*).
+
+Fix
+---
+
+- The target emulator holds word[pointer+1] as well as word[pointer].
+- The ring writer decides every record, mark and group in the cycle it arrives by the free
+  entries alone; an 8-entry queue, whose depth the specification derives, only carries the
+  written words to the SRAM port. The overflow group takes the channel time of its write. A mark
+  within 256 cycles of the previous one is dropped and counted.
+- The arbiter frees a pop's place when its answer reaches the top's input register, and a ring
+  read goes ahead of the ring's writes while fewer than three entries wait.
+- The sequencer counts occurrences since a stage's entry against the count as it stands, and
+  compares elapsed units with the timeout as it stands, ahead of a hit that leaves the stage open.
+- No register that drives a macro pin is reset asynchronously. The collars gate the memory
+  enables from the first edge into their reset and clear A_BIST_EN at the third; the MBIST
+  controller drops bist_enable two edges after its operations.
+- The partition bounds ``pad_in`` at 1.0 ns to the first synchronizer stage, and
+  ``make pad-skew`` checks each channel's spread flat against 2.0 ns.
+- The top is synthesized from the current RTL and laid out through the stock stages and the pad
+  frame stage of release 1.2; the ECO and metal-only rules of releases 1.1 and 1.2 left the build
+  (``eco/README.rst``).
+
+Tests
+-----
+
+Seven directed runs of the chip testbench (``make directed-runs``) and a partition testbench of
+trigger marks (``make test-mark-spacing``) each fail on the RTL of release 1.2 and pass on this
+release. The SRAM models now flag a pin change inside the setup or hold window and an A_BIST_EN
+change within two edges of an access.
+
+Verdicts
+--------
+
+Sign-off of the release 1.3 build was not yet complete when these notes were written.
+
 Release 1.2
 ===========
 

@@ -34,6 +34,8 @@ Run                            Level   Stage     WNS (ns)   TNS (ns)   Hold     
 12_closure                     top     routed    +0.41      0.00       +0.12     n/a     0           10.36
 14_release_1_1 (ECO)           top     routed    +0.18      0.00       +0.12     n/a     0           10.36
 15_release_1_2 (metal)         top     routed    +0.18      0.00       +0.12     n/a     0           10.36
+16_release_1_3                 pair    routed    +0.40      0.00       +0.10     n/a     0           1.35
+16_release_1_3                 top     routed    +0.30      0.00       +0.09     n/a     0           10.36
 =============================  ======  ========  =========  =========  ========  ======  ==========  ===========
 
 "n/a" marks a figure that the run did not report. The rows of 12_closure, 14_release_1_1 and 15_release_1_2 give sign-off's slack
