@@ -113,18 +113,18 @@ pad:
 =======================================================  ======
 Step                                                     ns
 =======================================================  ======
-wait for the first capture, 8.0 ns plus the input time   7.198
+wait for the first capture, 8.0 ns plus the input time   6.888
 first capture to the pad output register (E0 - 1 to E4)  40.000
-core_clk at its pad to channel pad output valid, 10 pF   8.602
-total                                                    55.800
+core_clk at its pad to channel pad output valid, 10 pF   8.377
+total                                                    55.265
 =======================================================  ======
 
-The limit is 56 ns (7 cycles), so the margin is 0.200 ns (layouts of run
-record *Release 1.2*; 0.165 ns on release 1.0's), which is thin: a trial that sped up the partition's
+The limit is 56 ns (7 cycles), so the margin is 0.735 ns (layouts of run
+record *Release 1.3*; 0.200 ns on release 1.2's), which is thin: a trial that sped up the partition's
 pad outputs gained 0.36 ns here but lengthened the top's clock tree. FILTER 1 takes one
 cycle less. What the loop depends on is the sum of the input and the output
 time, which must stay within 8.0 ns (56 ns less the 6 counted cycles). It is
-7.800 ns.
+7.265 ns.
 
 The plan took 2.5 ns of clock insertion for the capture flops, which the
 built trees do not give: ``core_clk`` reaches the partition clock pin about
@@ -1186,14 +1186,14 @@ with the derate:
 ===================================  ======  ============  ================
 Requirement                          Corner  As timed      At 10.39 pF
 ===================================  ======  ============  ================
-reply loop within 56 ns              slow    0.200 ns      0.155 ns or more
-MISO within 25 ns of SCLK falling    slow    13.008 ns     12.962 ns
+reply loop within 56 ns              slow    0.735 ns      0.690 ns or more
+MISO within 25 ns of SCLK falling    slow    12.979 ns     12.933 ns
 ===================================  ======  ============  ================
 
 The reply loop figure is the least that is left if the whole step were
 added again. The latency check already times the pad at 12.0 pF (the board,
 the pin and 1.65 pF of net from the layout's own extraction, 0.011 pF of it
-the release 1.2 join), and the timers
+the pad frame's join), and the timers
 extrapolate the tables in the same way.
 
 
