@@ -5,7 +5,7 @@ Release notes
 Release 1.3
 ===========
 
-Release 1.3 of Elbe-BAE is the current main branch. It repairs defects of release 1.2 at both levels
+Release 1.3 of Elbe-BAE is the current main branch (figures from the build of run record *Release 1.3*). It repairs defects of release 1.2 at both levels
 and lays out both levels again from the RTL. Register map, ports and pad order are unchanged.
 
 Findings
@@ -59,7 +59,14 @@ change within two edges of an access.
 Verdicts
 --------
 
-Sign-off of the release 1.3 build was not yet complete when these notes were written.
+- Partition: SIGNOFF FAIL, 29 checks passed, failing only the register item of ``rtl``, which
+  cannot pair the ring writer's queue flops across its RTL reader's memory naming; the
+  equivalence run proves the routed netlist equal to the RTL, and the item is now a ``tool:`` row
+  of ``signoff/pending``. Setup +0.475 ns, hold +0.091 ns.
+- Top: SIGNOFF FAIL, 28 checks passed, DRC and LVS among them, failing only ``levels`` on the
+  partition's FAIL, and open on the capacitance and top_layer rows. Setup +0.325 ns, hold
+  +0.082 ns, 204.6 mW.
+- Neither level is signed off in this release. The release runs were not made.
 
 Release 1.2
 ===========

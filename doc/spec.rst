@@ -1306,14 +1306,12 @@ Sign-off scores it with mutants and coverage:
 =========  ======================  ======================  =====  ========
 Level      Mutants caught (85%)    Control mutants (70%)   Lines  Branches
 =========  ======================  ======================  =====  ========
-partition  28 of 30                19 of 20                97.4%  97.0%
-top        29 of 30                19 of 20                96.1%  95.7%
+partition  26 of 30                18 of 20                97.3%  96.2%
+top        27 of 30                19 of 20                96.0%  95.2%
 =========  ======================  ======================  =====  ========
 
-These are the figures of release 1.1. The changed arbiter moved the draw of
-the top's control mutants, which now holds top 104 (see below), so the top
-went from 20 to 19 of 20 control mutants while killing the same mutants as
-before.
+These are the figures of release 1.3, whose RTL changes moved the draw. Its
+survivors have not yet been answered with better tests (README, *Open*).
 
 The percentages in the heading are the scores that sign-off requires. The
 bench's runs include HDR-DDR read messages, a ternary line pulse between

@@ -108,7 +108,15 @@ scan shift              3,213 bits through the eight chains of the routed netlis
 MBIST on netlists       10,282 cycles, MBIST_FAIL 0; stuck bits in channel 5's ring and staging
                         buffer 1 give exactly flags 9 and 17
 directed runs           all seven pass; the mark bench passes 45 of 45 trials
-check-floorplan          partition and top targets pass; chains 3,243 to 3,244 flops, spread 0.0%
+check-floorplan         partition and top targets pass; chains 3,243 to 3,244 flops, spread 0.0%
+power grid              MBIST drop 1.28% VDD, 1.34% VSS; workload 0.61%, 0.62%; every core pair
+                        carries at least half of an even share (middle north 31.2 and 28.3 mA of
+                        279.1 mA); worst current 0.147 of the LEF limit
+pad tables              no three-state pad beyond 10 pF; at 10.39 pF the reply loop keeps 0.690 ns,
+                        MISO 12.933 ns
+density, TopMetal2      density met (Metal2 36.6%, GatPoly 15.9%); TM2.bR closest 5.000 um
+antennas (strict deck)  no marker on the die
+signal layers           219,272 signal wires and vias, none above TopMetal1
 ======================  ==========================================================================
 
 Run
@@ -116,7 +124,29 @@ Run
 
 The layouts, hand-off views and own checks above were made in one clone by the steps of ``make
 signoff`` in order (``route-pair abstract-pair``, ``finish-top die-gds``, ``handoff``), from an
-empty build folder. Sign-off of the partition with ``--record`` was running on that build when
-this record was written, and the top's had not started; their verdicts are not part of this
-record yet. Not run on this build: ``make signoff`` as one command, the top's release run, the
-kit's extra rules and ``make pad-rules``.
+empty build folder, with the layout inputs of ``aeb31ba``. Sign-off ran with ``--record`` on that
+build, the partition at ``2b42eae`` and the top at ``050e655``:
+
+=========  ==============  ======  ======  ===========================================================
+Level      Verdict         Passed  Setup   Not passed
+=========  ==============  ======  ======  ===========================================================
+partition  SIGNOFF FAIL    29      +0.475  rtl (registers): 126 of 5,416 registers of the ring writer
+                                           and its collar reported as differing, 464 queue flops a side
+                                           unpaired
+top        SIGNOFF FAIL    28      +0.325  levels (the partition's report says FAIL); open: electrical
+                                           capacitance and routing top_layer (pending rows)
+=========  ==============  ======  ======  ===========================================================
+
+Hold is +0.091 ns (partition) and +0.082 ns (top), power 40.6 and 204.6 mW, sign-off's IR drop
+0.06% and 0.45%. The partition's register check names the RTL's queue bits flat
+(``queue_kind[28]``) where synthesis names them by entry (``queue_kind[7][0]``), because it reads
+the arrays written at a variable index as memories. ``make equiv-pair`` proves the routed netlist
+equal to the RTL with registers free, and the item now stands as a ``tool:`` row in
+``signoff/pending``. A rerun of the partition with the row was started and stopped to leave the
+machine to the top's run, so the recorded report says FAIL and the top's ``levels`` fails on it.
+
+Mutants: partition 26 of 30 and 18 of 20, top 27 of 30 and 19 of 20; coverage: partition 97.3%
+and 96.2%, top 96.0% and 95.2%. The survivors are listed in the README (*Open*).
+
+Not run on this build: ``make signoff`` as one command, the release runs, the kit's extra rules
+and ``make pad-rules``. CI passed from a fresh clone at ``0e7dea0`` (81 minutes).
