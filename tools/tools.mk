@@ -18,8 +18,10 @@ PICTURE_EXE ?= openroad
 
 # SIMULATION
 SIM_EXE ?= poppy
+# One thread simulates and the build takes THREADS, so that a run never spreads over the machine.
+SIM_THREADS ?= 1
 # $(call simulate,FILE LIST,TOP,SEED)
-simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
+simulate = $(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(THREADS) -f $(1) --top $(2) --seed $(3)
 # The start of a line that the simulator prints for $error or a failed assertion.
 SIM_ERROR := ERROR:
 
