@@ -4,16 +4,27 @@
 PAIR_BENCH := build/pair_bench
 
 # TRIGGER MARK SPACING
-# Marks 2 and 3 cycles apart at the partition pins beside records in consecutive cycles. The chip's
-# sequencer cannot send marks this close, so only the partition alone can be driven so.
+# Two marks 2 to 300 cycles apart at the partition pins beside records in consecutive cycles, and
+# every mark must be written. The chip's sequencer can send two marks 2 cycles apart (a trigger, the
+# re-arm in the next cycle and a completing hit in the one after), but any three of its marks span
+# more than 350 cycles, and the trials keep to that. The RTL asserts that its write queue never
+# overflows, so an error line from the simulator fails the target too.
 MARK_SPACING := $(PAIR_BENCH)/mark_spacing
 MARK_SPACING_FILES := $(PAIR_RTL) $(sort $(wildcard tb/models/*.v)) tests/pair/mark_spacing_tb.sv
 MARK_SPACING_CASE ?= all
+MARK_SPACING_LOG = $(MARK_SPACING)/$(MARK_SPACING_CASE).log
 
 test-mark-spacing: $(MARK_SPACING_FILES)
 	@mkdir -p $(MARK_SPACING)
 	@printf '%s\n' $(MARK_SPACING_FILES) > $(MARK_SPACING)/files.f
-	@$(call simulate,$(MARK_SPACING)/files.f,mark_spacing_tb,1) +case=$(MARK_SPACING_CASE) \
-	  > $(MARK_SPACING)/$(MARK_SPACING_CASE).log 2>&1 || { tail -20 $(MARK_SPACING)/$(MARK_SPACING_CASE).log; false; }
-	@grep -E '^(FAIL|case|MARK SPACING)' $(MARK_SPACING)/$(MARK_SPACING_CASE).log | tail -40
-	@grep -q '^MARK SPACING PASS' $(MARK_SPACING)/$(MARK_SPACING_CASE).log
+	@status=0; \
+	$(call simulate,$(MARK_SPACING)/files.f,mark_spacing_tb,1) +case=$(MARK_SPACING_CASE) \
+	  > $(MARK_SPACING_LOG) 2>&1 || status=$$?; \
+	grep -E '^(FAIL|case|MARK SPACING)' $(MARK_SPACING_LOG) | tail -40; \
+	if grep -q '^$(SIM_ERROR)' $(MARK_SPACING_LOG); then \
+	  echo "$$(grep -c '^$(SIM_ERROR)' $(MARK_SPACING_LOG)) error lines from the simulator, the first:"; \
+	  grep -m1 -A1 '^$(SIM_ERROR)' $(MARK_SPACING_LOG); status=1; \
+	elif [ $$status -ne 0 ]; then \
+	  tail -20 $(MARK_SPACING_LOG); \
+	fi; \
+	grep -q '^MARK SPACING PASS' $(MARK_SPACING_LOG) && [ $$status -eq 0 ]

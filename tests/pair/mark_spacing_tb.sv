@@ -4,13 +4,15 @@
 module mark_spacing_tb;
 
   localparam real    HALF_PERIOD_NS = 4.0;
-  localparam longint WATCHDOG_CYCLES = 100000;
+  localparam longint WATCHDOG_CYCLES = 400000;
   localparam longint TIME_ORIGIN = 64'h0000_0123_4F00;
   localparam int     MARK_WINDOW = 16;
   localparam int     POP_TIMEOUT = 64;
   localparam int     OFFSET_FIRST = -2;
   localparam int     OFFSET_LAST = 8;
-  localparam int     TRIAL_GAP = 300;  // beyond the 256 cycles of mark spacing
+  localparam int     TRIAL_GAP = 400;  // any three marks of the chip span more than 350 cycles
+  localparam int     EPOCH = 4096;
+  localparam int     NO_BOUNDARY = -1000;
 
   // RECORD KINDS
   localparam logic [3:0] KIND_START = 4'd0;
@@ -251,7 +253,8 @@ module mark_spacing_tb;
   // Records on channel 0 take their last samples at edges first_edge, first_edge + 1 and so on,
   // each an SDA change with SCL high (START, STOP, START). The first mark is on the trig_mark pin
   // in cycle first_edge + offset and the others follow spacing cycles apart. Channel 1 captures
-  // with an idle bus, so it only gets the marks.
+  // with an idle bus, so it only gets the marks. A boundary places the next 4096-cycle step of
+  // the channel time that many cycles after the first mark's pin cycle.
   entry_t expected [$];
   longint mark_cycle [$];
   int     case_trials;
@@ -294,15 +297,12 @@ module mark_spacing_tb;
         records.push_back(entries[i]);
       end
 
-    // every mark written or counted
-    // The ring holds a few entries, so the reserve is never in use. A mark may still be dropped and
-    // counted when it follows the previous mark within the spacing that the ring writer allows, but
-    // the first mark of a trial comes long after the last one and must be written.
-    check(mark_index.size() + dropped == mark_cycle.size(),
-          $sformatf("channel %0d, %s: %0d TRIGGER_MARK where %0d were due, %s",
+    // every mark written
+    // The ring holds a few entries, so every mark finds the one or three that it needs.
+    check(mark_index.size() == mark_cycle.size(),
+          $sformatf("channel %0d, %s: %0d TRIGGER_MARK written where %0d were due, %s",
                     c, trial_name, mark_index.size(), mark_cycle.size(), drop_text));
-    check(mark_index.size() >= 1 || mark_cycle.size() == 0,
-          $sformatf("channel %0d, %s: no TRIGGER_MARK written, %s", c, trial_name, drop_text));
+    check(dropped == 0, $sformatf("channel %0d, %s: %s although the ring never filled", c, trial_name, drop_text));
     for (int i = 0; i < popped[c].size(); i++)
       if (popped[c][i][28:25] == KIND_TRIGGER_MARK)
         check(popped[c][i][24:12] == 13'd0, $sformatf("channel %0d, %s: TRIGGER_MARK %08h with payload %0d",
@@ -340,7 +340,7 @@ module mark_spacing_tb;
     end
   endtask
 
-  task automatic trial(int records, int marks, int spacing, int offset);
+  task automatic trial(int records, int marks, int spacing, int offset, int boundary = NO_BOUNDARY);
     logic [31:0] status_before [2];
     logic [31:0] count_before [2];
     longint      first_edge;
@@ -353,6 +353,8 @@ module mark_spacing_tb;
     else
       trial_name = $sformatf("%0d marks %0d cycles apart from offset %0d beside %0d records",
                              marks, spacing, offset, records);
+    if (boundary != NO_BOUNDARY)
+      trial_name = $sformatf("%s, epoch step %0d cycles after the first mark", trial_name, boundary);
     errors_before = errors;
     step(TRIAL_GAP);
     for (int c = 0; c < 2; c++) begin
@@ -362,6 +364,10 @@ module mark_spacing_tb;
                                                       c, trial_name, status_before[c][9:0]));
       popped[c].delete();
     end
+
+    if (boundary != NO_BOUNDARY)
+      while (channel_time(cycle + 12 + offset + boundary) % EPOCH != 0)
+        step();
 
     // stimulus
     // An odd number of records leaves SDA low, and it rises again 7 cycles after the last one,
@@ -377,6 +383,8 @@ module mark_spacing_tb;
     for (int m = 0; m < marks; m++)
       mark_cycle.push_back(first_edge + offset + m * spacing);
     last_cycle = first_edge + 24;
+    if (marks > 0 && mark_cycle[$] + 1 > last_cycle)
+      last_cycle = mark_cycle[$] + 1;
 
     while (cycle <= last_cycle) begin
       trig_mark = 1'b0;
@@ -406,9 +414,18 @@ module mark_spacing_tb;
   endtask
 
   // CASES
+  int wide_spacing [5] = '{4, 17, 100, 255, 300};
+
   task automatic sweep(int records, int spacing);
     for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++)
       trial(records, 2, spacing, offset);
+  endtask
+
+  // The epoch step moves from before the first mark to after the second, so that either mark,
+  // or a record between them, needs the extension pair.
+  task automatic boundary_sweep(int spacing);
+    for (int boundary = -4; boundary <= spacing + 4; boundary++)
+      trial(3, 2, spacing, 0, boundary);
   endtask
 
   task automatic run_case(string name);
@@ -421,6 +438,15 @@ module mark_spacing_tb;
       "offsets": begin
         sweep(2, 3);
         sweep(3, 2);
+      end
+      "wide":
+        foreach (wide_spacing[i])
+          sweep(3, wide_spacing[i]);
+      "boundary": begin
+        boundary_sweep(2);
+        boundary_sweep(3);
+        foreach (wide_spacing[i])
+          trial(3, 2, wide_spacing[i], 0, wide_spacing[i] / 2);
       end
       default: check(1'b0, $sformatf("no case named %s", name));
     endcase
@@ -455,6 +481,8 @@ module mark_spacing_tb;
       run_case("two_records");
       run_case("three_records");
       run_case("offsets");
+      run_case("wide");
+      run_case("boundary");
     end else
       run_case(case_name);
 
