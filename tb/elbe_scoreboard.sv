@@ -28,6 +28,7 @@ package elbe_scoreboard_pkg;
     // UPLOAD TOTALS
     int          total;
     bit          lossy;                  // around a reset: waiting records may be lost, unknown ones ignored
+    bit          mark_order;             // a mark must come after the records that reached the ring writer before it
     int          trace_channel;          // prints that channel's stream, -1 for none
 
     function new(chip_model model);
@@ -36,6 +37,7 @@ package elbe_scoreboard_pkg;
       max_messages = 40;
       total = 0;
       lossy = 1'b0;
+      mark_order = 1'b0;
       trace_channel = -1;
       for (int c = 0; c < 8; c++)
         restart(c);
@@ -146,6 +148,17 @@ package elbe_scoreboard_pkg;
                            mark_earliest[c][0], mark_earliest[c][0] + 16));
           void'(mark_earliest[c].pop_front());
         end
+
+        // A record of time t is in front of the ring writer at channel time t + 1, which is the
+        // earliest time that a mark written after it can carry.
+        if (mark_order)
+          foreach (model.channel[c].queue[n])
+            if (model.channel[c].queue[n].stamp + 1 <= stamp) begin
+              fail($sformatf("channel %0d: trigger mark of time %0d uploaded ahead of record number %0d (kind %0d time %0d), which reached the ring writer no later. Interface, Ring writer: written words wait in order, and a mark is written after the record of its cycle",
+                             c, stamp, model.channel[c].queue[n].number, model.channel[c].queue[n].kind,
+                             model.channel[c].queue[n].stamp));
+              break;
+            end
         return;
       end
       // Every record that an OVERFLOW counts, and every record written ahead of it, was formed
