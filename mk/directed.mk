@@ -4,7 +4,7 @@
 # every run's verdict before it fails.
 .PHONY: directed-runs
 DIRECTED := build/directed
-DIRECTED_RUNS := emulator_words ring_burst overflow_time upload_rate stage_count stage_timeout sram_reset
+DIRECTED_RUNS := emulator_words ring_burst overflow_time upload_rate stage_count stage_timeout sram_reset rearm_marks
 DIRECTED_FILES = $(PAIR_RTL) $(sort $(wildcard rtl/top/*.sv)) tools/pad_models.v $(CELL_VERILOG) $(SRAM_MODELS) \
   tb/elbe_model.sv tb/elbe_scoreboard.sv tb/elbe_tb.sv
 

@@ -2831,6 +2831,122 @@ module elbe_tb;
     release_all();
   endtask
 
+  // MARKS AROUND A RE-ARM
+  // Channel 2 completes the last stage with a START about 30 cycles before the issue of a
+  // TRIG_CONTROL write that re-arms, and again with a STOP that follows the START by the spacing.
+  // Channels 3 and 6 capture an idle bus, so they get the two marks alone.
+  localparam int REARM_CHANNEL = 2;
+  localparam int REARM_LEAD = 30;                // cycles from the first record to the write's issue
+  localparam int WRITE_ISSUE_HALVES = 111;       // SCLK half periods from spi_cs_n falling to rising edge 56
+
+  int          rearm_rings [3] = '{REARM_CHANNEL, 3, 6};
+  bit          rearm_written;
+
+  task automatic rearm_round(int spacing, bit across_epoch);
+    logic [31:0] status_before [3];
+    logic [31:0] status;
+    int          marks_before [3];
+    int          overflows_before [3];
+    int          c;
+    longint      first_edge;
+    longint      second_edge;
+    longint      lead;
+    realtime     issue_ns;
+    realtime     pad_ns;
+    string       where;
+
+    where = $sformatf("records %0d cycles apart around a re-arm%s", spacing,
+                      across_epoch ? ", epoch step between the marks" : "");
+    foreach (rearm_rings[i]) begin
+      c = rearm_rings[i];
+      channel_read(c, OFS_RING_STATUS, status_before[i]);
+      marks_before[i] = board.marks_received[c];
+      overflows_before[i] = board.overflows[c];
+    end
+    reg_write(REG_TRIG_CONTROL, 32'h0000_0001);
+
+    // The epoch step goes half a spacing after the first record, which comes lead cycles after
+    // the frame starts.
+    lead = longint'(SPI_HALF_NS * WRITE_ISSUE_HALVES / period_ns) - REARM_LEAD;
+    if (across_epoch)
+      while ((model.stamp(edge_count) + lead + spacing / 2) % 4096 != 0)
+        cycles(1);
+
+    // re-arm under way
+    rearm_written = 1'b0;
+    issue_ns = $realtime + SPI_HALF_NS * WRITE_ISSUE_HALVES;
+    fork
+      begin
+        reg_write(REG_TRIG_CONTROL, 32'h0000_0001);
+        rearm_written = 1'b1;
+      end
+    join_none
+    while ($realtime < issue_ns - REARM_LEAD * period_ns)
+      cycles(1);
+    sda_step(REARM_CHANNEL, 1'b0, first_edge);
+
+    // The model takes the re-arm when the frame ends, a few cycles after the chip does, so the
+    // second record reaches the model only then.
+    wait_edge(first_edge + spacing - model.channel[REARM_CHANNEL].filter_length());
+    drive(REARM_CHANNEL, 1, 1'b1);
+    second_edge = last_sample(REARM_CHANNEL);
+    pad_ns = $realtime;
+    wait (rearm_written);
+    emit(REARM_CHANNEL, KIND_STOP, 13'd0, second_edge, pad_ns);
+
+    // bench placement
+    $display("%s: first record %0d cycles before the write's issue", where, spi_issue_edge - first_edge);
+    check(spi_issue_edge - first_edge >= REARM_LEAD - 3 && spi_issue_edge - first_edge <= REARM_LEAD + 3,
+          $sformatf("%s: the first record came %0d cycles before the write's issue, the bench places it about %0d",
+                    where, spi_issue_edge - first_edge, REARM_LEAD));
+    check(second_edge + HIT_DELAY > spi_issue_edge + 7,
+          $sformatf("%s: the second hit comes before the re-arm takes effect", where));
+    check(!across_epoch || model.stamp(first_edge + 16) / 4096 != model.stamp(second_edge) / 4096,
+          $sformatf("%s: no epoch step between the marks", where));
+    check(trigger_expected.size() == 2,
+          $sformatf("%s: the model expects %0d triggers, the bench two", where, trigger_expected.size()));
+
+    // trigger output and status
+    check_triggers(where);
+    trig_status_is(32'h02, where);
+
+    // rings
+    wait_uploads(2000);
+    foreach (rearm_rings[i]) begin
+      c = rearm_rings[i];
+      channel_read(c, OFS_RING_STATUS, status);
+      check(board.marks_received[c] - marks_before[i] == 2 && board.mark_earliest[c].size() == 0,
+            $sformatf("channel %0d, %s: %0d TRIGGER_MARK records, RING_STATUS %08h with %0d dropped before. Interface, Ring writer: on trig_mark every channel with capture enabled writes a TRIGGER_MARK record, and a mark is dropped only when it finds fewer entries free than it needs",
+                      c, where, board.marks_received[c] - marks_before[i], status, status_before[i][31:16]));
+      check(status[31:16] == status_before[i][31:16] && status[9:0] == 10'd0,
+            $sformatf("channel %0d, %s: RING_STATUS %08h, %08h before, the ring never held more than a few entries",
+                      c, where, status, status_before[i]));
+      check(board.overflows[c] == overflows_before[i],
+            $sformatf("channel %0d, %s: %0d OVERFLOW records", c, where, board.overflows[c] - overflows_before[i]));
+      board.mark_earliest[c].delete();
+    end
+  endtask
+
+  task automatic run_rearm_marks();
+    int spacing [5] = '{40, 100, 170, 240, 300};
+
+    configure(REARM_CHANNEL, PROTOCOL_I2C, 1'b0, 1'b0);
+    channel_write(REARM_CHANNEL, OFS_COMP + 10'd1, 32'd0);
+    channel_write(REARM_CHANNEL, OFS_COMP + 10'd2, 32'h8000_0001);
+    for (int i = 1; i < 3; i++)
+      configure(rearm_rings[i], PROTOCOL_I2C, 1'b0, 1'b0);
+    bus_high(REARM_CHANNEL);
+    reg_write(REG_STAGE, 32'd1 << (REARM_CHANNEL * model.comparators));
+    reg_write(REG_STAGE + 16'd3, 32'd1);
+    board.mark_order = 1'b1;
+
+    foreach (spacing[i])
+      rearm_round(spacing[i], 1'b0);
+    rearm_round(100, 1'b1);
+    rearm_round(240, 1'b1);
+    release_all();
+  endtask
+
   // SRAM INPUTS AT RESET
   // rst_n falls just before or after a core_clk edge at which macros take accesses. The SRAM
   // models flag any input that then changes inside its setup or hold window, and an A_BIST_EN
@@ -3222,6 +3338,7 @@ module elbe_tb;
       "upload_rate":   run_upload_rate();
       "stage_count":   run_stage_count();
       "stage_timeout": run_stage_timeout();
+      "rearm_marks":   run_rearm_marks();
       "sram_reset":    run_sram_reset();
       "emulator_words": run_emulator_words();
       "ring_burst":     run_ring_burst();
