@@ -1330,14 +1330,21 @@ queue back to back. That kills the mutant of the queue's tail (run record
 
 Sign-off's bench takes at most twelve runs, 40 s for all of them, and no
 reference inside the design, so the directed runs of the 1.3 repairs sit
-beside it. ``make directed-runs`` runs seven more runs of the chip
+beside it. ``make directed-runs`` runs eight more runs of the chip
 testbench (``emulator_words``, ``ring_burst``, ``overflow_time``,
-``upload_rate``, ``stage_count``, ``stage_timeout`` and ``sram_reset``), each
-of which must end in BENCH PASS with no error from an assertion or a macro
-model. ``make test-mark-spacing`` drives the partition alone with trigger
-marks 2 and 3 cycles apart beside records in consecutive cycles, which the
-chip cannot make. These runs do not enter sign-off's mutant and coverage
-scores.
+``upload_rate``, ``stage_count``, ``stage_timeout``, ``sram_reset`` and
+``rearm_marks``), each of which must end in BENCH PASS with no error from an
+assertion or a macro model. In ``rearm_marks`` the trigger is re-armed by an
+SPI write that is under way while a record triggers, and a second record
+triggers again 40 to 300 cycles after the first, so every capturing ring must
+hold both marks. ``make test-mark-spacing`` drives the partition alone with
+two marks 2 to 300 cycles apart beside records in consecutive cycles, also
+around a 4096-cycle step of the channel time, and requires every mark in the
+ring. The chip's sequencer can send two marks 2 cycles apart (a trigger, the
+re-arm in the next cycle and a completing hit in the one after), which the
+chip testbench cannot time exactly, but any three of its marks span more than
+350 cycles, and the trials keep to that. These runs do not enter sign-off's
+mutant and coverage scores.
 
 Five mutants survived the bench of the first full pass. Each survivor is a
 patch of a copy of the RTL (``tests/cases/mutants``) that changes
