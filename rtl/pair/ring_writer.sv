@@ -38,9 +38,8 @@ module ring_writer
   output logic        bist_busy
 );
 
-  localparam int QUEUE_DEPTH = 8;    // the most entries that can wait for the port
+  localparam int QUEUE_DEPTH = 12;   // the most entries that can wait for the port
   localparam int READ_LIMIT = 3;     // waiting entries at which a pop read gives way to writes
-  localparam int MARK_GAP = 256;     // cycles from a written mark to the next one taken
 
   // Epoch of the last entry taken, against the channel time's bits 47:12
   localparam logic [1:0] EPOCH_NONE   = 2'd0;  // none since reset, or two or more behind
@@ -52,10 +51,8 @@ module ring_writer
   logic [9:0]  free_count;         // entries neither taken nor read
   logic [1:0]  last_epoch;
   logic        time_bit_q;         // event_time[12] of the cycle before
-  logic [3:0]  queue_count;
-  logic        mark_valid;
-  logic [3:0]  mark_ahead;         // queue entries taken before the waiting mark
-  logic [7:0]  mark_gap;
+  logic        first_valid;        // older waiting mark
+  logic        second_valid;       // younger waiting mark
   logic        held_valid;         // a mark that came with the first half of an HDR word
   logic [11:0] held_time;
   logic        held_tag;
@@ -107,9 +104,8 @@ module ring_writer
 
   // MARK DECISION
   // A mark that comes with the first half of an HDR word is decided in the next cycle, after
-  // the second half, so that the two halves keep one pair. A mark that comes while another
-  // waits or within MARK_GAP cycles of its write is dropped early: it leaves no gap among the
-  // records, so it starts no overflow group.
+  // the second half, so that the two halves keep one pair. A mark that finds no place to wait
+  // is refused and counted like a dropped one. The chip's sequencer never sends one so.
   logic       mark_open;
   logic       mark_hold;
   logic       mark_now;
@@ -119,12 +115,12 @@ module ring_writer
   logic       mark_room;
   logic       mark_take;
   logic       mark_drop;
-  logic       mark_early;
+  logic       mark_refused;
 
-  assign mark_open = !mark_valid && !held_valid && mark_gap == 8'd0;
+  assign mark_open = !held_valid && !(first_valid && second_valid);
   assign mark_hold = mark_in && mark_open && record_follows;
   assign mark_now = held_valid || (mark_in && mark_open && !record_follows);
-  assign mark_early = mark_in && !mark_open;
+  assign mark_refused = mark_in && !mark_open;
   assign mark_epoch = held_valid && held_tag != event_time[12] ? EPOCH_BEHIND : EPOCH_SAME;
 
   // The mark follows the group or the record of its cycle, which leave it the reserve.
@@ -174,7 +170,6 @@ module ring_writer
   // Drops reach the counters one cycle late, so the group takes those of the cycle before
   // it and a drop in its own cycle goes to the next group.
   logic [1:0]  drops_q;
-  logic        early_q;
   logic [12:0] overflow_count;
   logic [13:0] overflow_sum;
   logic [12:0] overflow_total;
@@ -182,23 +177,21 @@ module ring_writer
 
   assign overflow_sum = {1'b0, overflow_count} + 14'(drops_q);
   assign overflow_total = overflow_sum[13] ? 13'h1FFF : overflow_sum[12:0];
-  assign dropped_sum = {1'b0, dropped} + 17'(drops_q) + 17'(early_q);
+  assign dropped_sum = {1'b0, dropped} + 17'(drops_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow_pending <= 1'b0;
       drops_q <= '0;
-      early_q <= 1'b0;
       overflow_count <= '0;
       dropped <= '0;
     end else begin
-      if (record_drop || mark_drop) begin
+      if (record_drop || mark_drop || mark_refused) begin
         overflow_pending <= 1'b1;
       end else if (group_take) begin
         overflow_pending <= 1'b0;
       end
-      drops_q <= 2'(record_drop) + 2'(mark_drop);
-      early_q <= mark_early;
+      drops_q <= 2'(record_drop) + 2'(mark_drop) + 2'(mark_refused);
       overflow_count <= group_take ? 13'd0 : overflow_total;
       dropped <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
     end
@@ -213,8 +206,9 @@ module ring_writer
   logic [11:0] queue_time [QUEUE_DEPTH];
   logic        queue_pair [QUEUE_DEPTH];
   logic        queue_tag [QUEUE_DEPTH];
-  logic [2:0]  queue_head;
-  logic [2:0]  queue_tail;
+  logic [3:0]  queue_head;
+  logic [3:0]  queue_tail;
+  logic [3:0]  queue_count;
   logic [3:0]  queue_count_next;
   logic [3:0]  queue_count_up;
   logic [3:0]  queue_count_down;
@@ -241,12 +235,16 @@ module ring_writer
         queue_pair[i] <= 1'b0;
         queue_tag[i] <= 1'b0;
       end
-    end else if (tail_free) begin
-      queue_kind[queue_tail] <= group_take ? KIND_OVERFLOW : record[28:25];
-      queue_payload[queue_tail] <= group_take ? overflow_total : record[24:12];
-      queue_time[queue_tail] <= group_take ? event_time[11:0] : record_time[11:0];
-      queue_pair[queue_tail] <= group_take | record_pair;
-      queue_tag[queue_tail] <= group_take ? event_time[12] : record_time[12];
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (tail_free && queue_tail == 4'(i)) begin
+          queue_kind[i] <= group_take ? KIND_OVERFLOW : record[28:25];
+          queue_payload[i] <= group_take ? overflow_total : record[24:12];
+          queue_time[i] <= group_take ? event_time[11:0] : record_time[11:0];
+          queue_pair[i] <= group_take | record_pair;
+          queue_tag[i] <= group_take ? event_time[12] : record_time[12];
+        end
+      end
     end
   end
 
@@ -257,16 +255,41 @@ module ring_writer
       queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue_tail <= queue_tail + 3'd1;
+        queue_tail <= queue_tail == 4'(QUEUE_DEPTH - 1) ? 4'd0 : queue_tail + 4'd1;
       end
       if (entry_done) begin
-        queue_head <= queue_head + 3'd1;
+        queue_head <= queue_head == 4'(QUEUE_DEPTH - 1) ? 4'd0 : queue_head + 4'd1;
       end
       queue_count <= queue_count_next;
     end
   end
 
-  // No input leaves more than eight entries waiting, so a push into a full queue is a fault.
+  // HEAD ENTRY
+  logic [3:0]  head_kind;
+  logic [12:0] head_payload;
+  logic [11:0] head_time;
+  logic        head_pair;
+  logic        head_tag;
+
+  always_comb begin
+    head_kind = queue_kind[0];
+    head_payload = queue_payload[0];
+    head_time = queue_time[0];
+    head_pair = queue_pair[0];
+    head_tag = queue_tag[0];
+    for (int i = 1; i < QUEUE_DEPTH; i++) begin
+      if (queue_head == 4'(i)) begin
+        head_kind = queue_kind[i];
+        head_payload = queue_payload[i];
+        head_time = queue_time[i];
+        head_pair = queue_pair[i];
+        head_tag = queue_tag[i];
+      end
+    end
+  end
+
+  // No input of the chip leaves more than twelve entries waiting, so a push into a full queue
+  // is a fault.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(queue_push && !entry_done && queue_count == 4'(QUEUE_DEPTH)))
@@ -274,42 +297,63 @@ module ring_writer
     end
   end
 
-  // WAITING MARK
-  // The mark is written once the entries taken before it have left the queue.
-  logic [11:0] mark_time;
-  logic        mark_pair_q;
-  logic        mark_tag;
+  // WAITING MARKS
+  // Each mark is written once the entries taken before it have left the queue. The younger
+  // moves up when the older is written, and a free place is loaded in every cycle so that the
+  // late take only sets its valid flag.
+  logic [3:0]  first_ahead;        // queue entries taken before the older mark
+  logic [11:0] first_time;
+  logic        first_pair;
+  logic        first_tag;
+  logic [3:0]  second_ahead;
+  logic [11:0] second_time;
+  logic        second_pair;
+  logic        second_tag;
+  logic [11:0] new_time;
+  logic        new_tag;
   logic        mark_done;
 
-  assign mark_ready = mark_valid && mark_ahead == 4'd0;
+  assign new_time = held_valid ? held_time : event_time[11:0];
+  assign new_tag = held_valid ? held_tag : event_time[12];
+  assign mark_ready = first_valid && first_ahead == 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mark_valid <= 1'b0;
-      mark_ahead <= '0;
-      mark_time <= '0;
-      mark_pair_q <= 1'b0;
-      mark_tag <= 1'b0;
-      mark_gap <= '0;
+      first_valid <= 1'b0;
+      first_ahead <= '0;
+      first_time <= '0;
+      first_pair <= 1'b0;
+      first_tag <= 1'b0;
+      second_valid <= 1'b0;
+      second_ahead <= '0;
+      second_time <= '0;
+      second_pair <= 1'b0;
+      second_tag <= 1'b0;
     end else begin
-      if (!mark_valid) begin
-        mark_time <= held_valid ? held_time : event_time[11:0];
-        mark_tag <= held_valid ? held_tag : event_time[12];
-      end
-      if (mark_take) begin
-        mark_valid <= 1'b1;
-        mark_ahead <= queue_count_next;
-        mark_pair_q <= mark_pair;
-      end else if (mark_done) begin
-        mark_valid <= 1'b0;
-      end else if (entry_done && mark_valid) begin
-        mark_ahead <= mark_ahead - 4'd1;
+      if (mark_done && second_valid) begin
+        first_valid <= 1'b1;
+        first_ahead <= second_ahead;
+        first_time <= second_time;
+        first_pair <= second_pair;
+        first_tag <= second_tag;
+      end else if (mark_done || !first_valid) begin
+        first_valid <= mark_take;
+        first_ahead <= queue_count_next;
+        first_time <= new_time;
+        first_pair <= mark_pair;
+        first_tag <= new_tag;
+      end else if (entry_done) begin
+        first_ahead <= first_ahead - 4'd1;
       end
 
-      if (mark_done) begin
-        mark_gap <= 8'(MARK_GAP - 1);
-      end else if (mark_gap != 8'd0) begin
-        mark_gap <= mark_gap - 8'd1;
+      if (mark_done || !second_valid) begin
+        second_valid <= mark_take && first_valid && second_valid == mark_done;
+        second_ahead <= queue_count_next;
+        second_time <= new_time;
+        second_pair <= mark_pair;
+        second_tag <= new_tag;
+      end else if (entry_done) begin
+        second_ahead <= second_ahead - 4'd1;
       end
     end
   end
@@ -326,8 +370,8 @@ module ring_writer
   logic [31:0] write_word;
 
   assign have_word = mark_ready || queue_count != 4'd0;
-  assign word_pair = mark_ready ? mark_pair_q : queue_pair[queue_head];
-  assign word_tag = mark_ready ? mark_tag : queue_tag[queue_head];
+  assign word_pair = mark_ready ? first_pair : head_pair;
+  assign word_tag = mark_ready ? first_tag : head_tag;
   assign word_last = !word_pair || word_step == 2'd2;
   assign write_now = have_word && !read_issue;
   assign entry_done = write_now && word_last && !mark_ready;
@@ -340,10 +384,9 @@ module ring_writer
     end else if (word_pair && word_step == 2'd1) begin
       write_word = {3'd0, KIND_TIME_HIGH, 14'd0, word_epoch[35:25]};
     end else if (mark_ready) begin
-      write_word = {3'd0, KIND_TRIGGER_MARK, 13'd0, mark_time};
+      write_word = {3'd0, KIND_TRIGGER_MARK, 13'd0, first_time};
     end else begin
-      write_word = {3'd0, queue_kind[queue_head], queue_payload[queue_head],
-                    queue_time[queue_head]};
+      write_word = {3'd0, head_kind, head_payload, head_time};
     end
   end
 
