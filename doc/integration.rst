@@ -90,30 +90,20 @@ eighths of the 40 ns period outside. Every port is driven by a
 ``sg13g2_buf_4`` model into 20 fF in these checks. The top checks its side
 against the partition's timing views, and flat timing with the SPEF of both
 levels closes the loop. Both pass in all three modes at both corners (see
-*Elbe-BAE specification*, section *Timing budgets*), except that the current
-partition layout misses the 1 ns of ``pad_in`` on two pins at the slow
-corner (section *Pad skew*).
+*Elbe-BAE specification*, section *Timing budgets*).
 
 A top that takes the partition gets 1.0 ns from each ``pad_in`` pin to its
 first synchronizer stage and has 3.0 ns from the pad to the pin. The top's
 constraint bounds the sum, 4.0 ns from the pad to the first stage (8.0 ns
 counted from the pads' 4.0 ns input delay). Only flat timing checks it
 exactly, because the views fold the late first-stage clock into the pin's
-setup. The four pads of a channel must also reach their first stages within
-1.0 ns of each other, flat from the pads and over both edges
-(*Elbe-BAE specification*, section *Pad skew*), which ``make pad-skew``
-checks. Within the partition the four pins of a channel reach their first
-stages within 0.385 ns of each other at the slow corner (0.156 ns at the
-fast corner). The pad ``chan_io[4k]`` also drives the partition's ``scan_in``
-pin, so its I/O cell carries 0.09 to 0.29 pF against about 0.02 pF on the
-other pads, which makes SCL or SCLK the latest pad of each channel.
-
-Note that the kit's I/O cell alone takes more than the budget. For the
-1.0 ns board edge it passes a falling edge 1.19 ns later than a rising one
-at the slow corner, with the derate, so a top built from the kit's cells
-misses the 1.0 ns at that corner however it is laid out. The current
-layouts come to 1.669 to 1.871 ns at the slow corner, which keeps the
-decoders inside the 2 ns that the bus limits leave.
+setup. The spread of a channel's four pads at their first stages has a
+budget of its own, counted from the pads over both levels and both edges
+(*Elbe-BAE specification*, section *Pad skew*, which also gives the figures
+of the released layout). ``make pad-skew`` checks it flat. Most of it goes
+to the kit's I/O cell, which passes a falling edge later than a rising one.
+The pad ``chan_io[4k]`` also drives the partition's ``scan_in`` pin, which
+loads its I/O cell more than the other channel pads.
 
 
 Clocking

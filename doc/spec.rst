@@ -788,7 +788,7 @@ Port group           Top     Partition  Reserve  Paths
 ===================  ======  =========  =======  ==============================================
 functional inputs    5.0 ns  2.0 ns     1.0 ns   top register to pin, pin to pin register
 functional outputs   5.0 ns  2.0 ns     1.0 ns   pin register to pin, pin to top register
-pad_in               3.0 ns  1.0 ns              pad to pin, pin to the first synchronizer stage with its setup, skew within a channel 2.0 ns from the pads (*Pad skew*)
+pad_in               3.0 ns  1.0 ns              pad to pin, pin to the first synchronizer stage with its setup, spread within a channel in *Pad skew*
 pad_out, pad_oe      5.1 ns  1.0 ns     0.6 ns   pin to pad output valid (4.4 ns of pad), pin register to pin
 rst_n (func, mbist)  8.0 ns  3.0 ns               pad to the reset synchronizers, asynchronous, recovery timed there; the top holds the whole bound
 rst_n (shift)        3.4 ns  4.6 ns               pad to the pin, pin through the test-mode bypass to every flop
@@ -830,14 +830,13 @@ Pad skew
 ~~~~~~~~
 
 The decoders are exact with 10 ns between an SDA, MOSI or MISO change and an
-SCL or SCLK edge (*Bus protocols*, *Bus limits*). At 8 ns sampling this holds
-only while the chip adds less than 2 ns between the pads of a channel, from
+SCL or SCLK edge (*Bus protocols*, *Bus limits*). At 8 ns sampling this
+leaves the chip 2.0 ns of spread between the pads of a channel, counted from
 the pads to the first synchronizer stages. The partition's share is its
-1.0 ns bound from each pin to the first stage, which keeps the spread
-inside the partition under 1.0 ns. The kit's I/O cell takes most of the
-rest, since it passes a falling pad edge later than a rising one (see
-below), so no fixed split of the 2 ns between the levels is made, and the
-whole path is checked flat.
+1.0 ns bound from each pin to the first stage, setup included, which keeps
+the spread inside the partition under 1.0 ns. The kit's I/O cell takes most
+of the rest (see below), so no fixed split between the levels is made, and
+the whole path is checked flat.
 
 ``make pad-skew`` links the routed partition into the four instances of the
 routed top with the parasitics of both levels. It times every channel pad in
@@ -845,44 +844,34 @@ functional mode at the slow and fast corners, with the 1.0 ns board edge and
 5% OCV, and takes the latest and the earliest arrival of either edge at the
 D pin of the pad's own first stage, counted from the pad. A channel's spread
 is its latest arrival less its earliest, plus the spread of the clock at its
-four first stages. It must not exceed 2.0 ns in any channel at either
-corner. Rising and falling edges are compared with each other, because an
-SDA fall may follow an SCL rise. The check also reports the worst spread
+four first stages, and it must stay within the 2.0 ns in every channel at
+both corners. Rising and falling edges are compared with each other, because
+an SDA fall may follow an SCL rise. The check also reports the worst spread
 between edges of one direction, which leaves out the I/O cell's difference
 between rise and fall.
 
-Spread by channel (ns):
+Figures of the released layout, over the eight channels (run record
+*Release 1.3*):
 
-=======  ==========  ===============  ==========  ===============
-Channel  Slow        Slow, one edge   Fast        Fast, one edge
-=======  ==========  ===============  ==========  ===============
-0        1.680       0.512            1.108       0.254
-1        1.871       0.737            1.188       0.339
-2        1.682       0.514            1.108       0.254
-3        1.865       0.731            1.187       0.338
-4        1.743       0.574            1.130       0.275
-5        1.798       0.664            1.162       0.312
-6        1.669       0.501            1.104       0.250
-7        1.812       0.678            1.167       0.317
-=======  ==========  ===============  ==========  ===============
+==========================================  ==============  ==============
+Figure                                      Slow            Fast
+==========================================  ==============  ==============
+spread, both edges                          1.428-1.546 ns  1.004-1.040 ns
+spread, one edge                            0.287-0.401 ns  not recorded
+least margin to the 2.0 ns                  0.454 ns        0.960 ns
+slack of the partition's ``pad_in`` paths   +0.48 ns        not recorded
+==========================================  ==============  ==============
 
-The clock at the first stages of a channel spreads by 0.045 to 0.076 ns at
-the slow corner. The causes are these:
+The causes are these:
 
 - The kit's I/O cell (``sg13g2_IOPadInOut30mA``) passes a falling pad edge
   1.12 ns later than a rising one at the slow corner and 0.87 ns later at
   the fast corner, for the board's 1.0 ns edge (1.33 ns in the I/O library,
   which measures edges from 10 to 90%). With the derate this comes to 1.19
   and 0.92 ns, which no layout can win back.
-- SCL or SCLK (``chan_io[4k]``) is the latest pad in every channel. Its net
-  also reaches the partition's ``scan_in`` pin, which puts 0.09 to 0.29 pF
-  on the cell's ``p2c`` output against 0.011 to 0.021 pF on the other pads.
-- MISO is the earliest pad in every channel. In the partition the pins lie
-  about 140 to 1,030 um from their first stages, and one channel's pins
-  reach their first stages within 0.385 ns of each other at the slow corner
-  (0.156 ns at the fast corner).
-
-The worst channel keeps 0.129 ns of the 2 ns at the slow corner.
+- The net of SCL or SCLK (``chan_io[4k]``) also reaches the partition's
+  ``scan_in`` pin, which loads the cell's ``p2c`` output more than on the
+  other pads and slows that pad.
 
 
 Size
@@ -1431,7 +1420,7 @@ MBIST, routed netlists          ``make mbist-gate-sim``       passes in 10,282 c
 four-state simulation           ``make xprop-sim``            passes, no control output unknown after reset
 SPI multicycle pairs            ``make test-spi-multicycle``  each check fails on its broken RTL copy
 flat timing, both levels        ``make flat-timing``          passes in every mode at both corners (*Timing budgets*)
-pad skew within a channel       ``make pad-skew``             misses the 1.0 ns budget in every channel (*Pad skew*)
+pad skew within a channel       ``make pad-skew``             passes at both corners (*Pad skew*)
 clock trees, both levels        ``make clock-tree``           passes in every mode and corner (*Skew*)
 IR drop and grid currents       ``make power-grid``           passes (see *Power*)
 pad tables at the board load    ``make pad-tables``           see *Board load on the three-state pads*
