@@ -169,9 +169,9 @@ Fix
 The arbiter takes the four partitions in turn and, within a partition, the channel it served less
 recently. No ring that holds records waits for more than 7 pops of other rings, counted over the
 cycles in which its partition can take a pop and the staging buffers have space, and the two
-channels of a partition alternate (specification, *Upload arbitration*). With all eight rings
-loaded the upload port carries channels 0, 2, 4, 6, 1, 3, 5, 7 in turn. The grant still reaches
-the pop registers in the same cycle, so one busy channel is still popped every fourth cycle.
+channels of a partition alternate (specification, *Upload arbitration*). *Interface*, section
+*Upload port*, gives the resulting order. The grant still reaches the pop registers in the same
+cycle, so one busy channel is still popped every fourth cycle.
 
 Test
 ----
