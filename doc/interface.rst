@@ -77,7 +77,7 @@ rec_avail[1:0]                out   1 while the channel's ring holds a record th
 rec_valid                     out   one-cycle pulse answering a pop
 rec_chan                      out   channel within the pair of the answered pop (0 or 1)
 rec_data[31:0]                out   the popped record, channel field (bits 31:29) 0
-trig_mark                     in    one-cycle pulse, every channel writes a TRIGGER_MARK record
+trig_mark                     in    one-cycle pulse, every channel writes a TRIGGER_MARK record (spacing in *Ring writer*)
 trig_hit[2*COMPARATORS-1:0]   out   bit c*COMPARATORS+k is comparator k of channel 2p+c, one-cycle pulse
 bist_enable                   in    MBIST enable (level)
 bist_clear                    in    one-cycle pulse, clears the four sticky fail flags
@@ -526,11 +526,14 @@ specification*, *Ring writer queue*).
   time of the record that caused the final hit and at most 16 cycles later. A
   mark that finds fewer entries free than it needs is dropped and counted like
   a record, and the overflow group follows.
-- Mark spacing. A mark that comes while the previous mark waits for the SRAM
-  port, or less than 256 cycles after it was written, is dropped and counted
-  in RING_STATUS. No bus-side record is missing then, so no overflow group
-  follows and no OVERFLOW payload includes it. The top's sequencer never sends
-  marks this close.
+- Mark spacing. Two marks can wait for the SRAM port, so marks two cycles
+  apart are written like any other. The top's sequencer sends one mark per
+  trigger, and each new trigger needs an arming (an SPI write of at least 350
+  cycles), so two marks can follow within two cycles but any three span more
+  than 350 cycles. At the partition pin, a third mark within 350 cycles of
+  the first of two, and a mark in the cycle after one that came with the
+  first half of an HDR word, are forbidden input. Such a mark is dropped and
+  counted, and an overflow group follows.
 
 Extension pairs are decided together with the write from the records actually
 written, so a pair never goes missing with dropped records.
@@ -589,7 +592,7 @@ comparator register write and a matching record     the write takes effect from 
 stage register write while armed                    takes effect in the next cycle, a hit in the cycle of the write uses the old settings
 trigger mark and a record in the same cycle         both are written, the mark after the record (after both halves of an HDR word)
 trigger mark while the reserve is in use            the mark is dropped and counted, an overflow group follows
-trigger mark soon after the previous one            dropped and counted while the previous mark waits or was written less than 256 cycles before, no overflow group
+trigger mark soon after the previous one            written like any other mark, after the records taken before it (two marks can wait for the SRAM port)
 MBIST start and channel traffic                     the channels, arbiter and upload logic are held in reset for the run, records in flight are lost, ring, image and staging contents are lost
 software core reset and channel traffic             every record in the rings, the arbiter and the staging buffers is lost, the record on the upload port is completed
 MBIST start or software reset during an upload      delayed until the record's second beat has ended (at most 4 core cycles)

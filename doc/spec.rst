@@ -61,7 +61,7 @@ Every unit of a channel runs on ``core_clk``. In the order of the data:
    a 16-bit saturating occurrence counter.
 8. Ring writer and ring. Time extension records, the trigger mark reserve
    and the overflow group are decided here, from the records actually
-   written, and an 8-entry queue holds the written words for the SRAM port.
+   written, and a 12-entry queue holds the written words for the SRAM port.
 
 The bus side presents at most one event per cycle. An event whose last sample
 is presented by the filter in cycle t is on the event outputs in cycle t+1,
@@ -177,9 +177,10 @@ Ring writer queue
 
 The ring writer decides every record and mark in the cycle in which it
 arrives, from the ring's free entries alone. What it takes then waits in order
-for the ring's single SRAM port: records and overflow groups in an 8-entry
-queue, each with a flag for its extension pair and bit 12 of its time, and a
-mark in a register beside it. The port writes one word a cycle. A pop read
+for the ring's single SRAM port: records and overflow groups in a 12-entry
+queue, each with a flag for its extension pair and bit 12 of its time, and up
+to two marks in registers beside it, each with the number of queue entries
+taken before it. The port writes one word a cycle. A pop read
 goes ahead of the writes while fewer than three entries wait, and waits behind
 them otherwise.
 
@@ -206,22 +207,25 @@ We bound it as follows.
   which costs one pair. A mark that comes with the first half of an HDR word
   is written after the second half, so the two halves never need pairs of
   their own around a mark.
-- A mark is taken no sooner than 256 cycles after the previous one is written,
-  so at most two marks are written in the stretch, one word each.
+- The sequencer sends one mark per trigger, and every trigger after the
+  first needs an arming, an SPI write of at least 56 SCLK periods of 50 ns
+  (350 core cycles). Two marks can come two cycles apart, when the arming
+  write is under way as the previous trigger comes, but any three span more
+  than 350 cycles. The stretch therefore holds at most four marks, one word
+  each.
 - The first record after a quiet spell across a boundary needs a pair as well.
   It finds the queue empty, and reads are at least three cycles apart, so at
   most one read comes between it and its pair, and two entries wait after
   that read.
 
-The stretch therefore ends with at most 3 + 2 + 2 = 7 entries (three after
-s, the boundary's pair and two marks), or 2 + 2 + 2 + 2 = 8 when it starts
-with such a first record. The queue has 8 entries, and the RTL asserts that
-none is pushed into a full queue.
+The stretch therefore ends with at most 3 + 2 + 2 + 4 = 11 entries (three
+after s, the pairs of such a first record and of the boundary, and four
+marks). The queue has 12 entries, and the RTL asserts that none is pushed
+into a full queue.
 
-The mark spacing never drops a mark of the chip's own sequencer. It sends one
-mark per arming, a new arming takes an SPI write of at least 56 SCLK periods
-of 50 ns (350 core cycles), and a mark waits at most a few dozen cycles for
-the port.
+A mark waits at most a few dozen cycles for the port, so when a third mark
+comes, more than 350 cycles after the first, at most one still waits and the
+two mark registers suffice.
 
 The waiting entries span far less than 4096 cycles, so each pair belongs to
 the channel time's epoch (timestamp bits 47:12) or to the one before. The ring
