@@ -2833,16 +2833,29 @@ module elbe_tb;
 
   // MARKS AROUND A RE-ARM
   // Channel 2 completes the last stage with a START about 30 cycles before the issue of a
-  // TRIG_CONTROL write that re-arms, and again with a STOP that follows the START by the spacing.
-  // Channels 3 and 6 capture an idle bus, so they get the two marks alone.
+  // TRIG_CONTROL write that re-arms, and again with a record that follows the START by the
+  // spacing. Channels 3 and 6 capture an idle bus, so they get the two marks alone. In a burst
+  // round each completing record is followed by 11 more in consecutive cycles, so that records
+  // wait in the ring writer's queue when the mark arrives.
   localparam int REARM_CHANNEL = 2;
   localparam int REARM_LEAD = 30;                // cycles from the first record to the write's issue
   localparam int WRITE_ISSUE_HALVES = 111;       // SCLK half periods from spi_cs_n falling to rising edge 56
 
+  localparam int REARM_BURST = 11;
+
   int          rearm_rings [3] = '{REARM_CHANNEL, 3, 6};
   bit          rearm_written;
 
-  task automatic rearm_round(int spacing, bit across_epoch);
+  // SDA toggles in consecutive cycles from low, so an odd count leaves the bus high
+  task automatic rearm_burst(int records);
+    longint record_edge;
+    for (int k = 1; k <= records; k++) begin
+      cycles(1);
+      sda_step(REARM_CHANNEL, 1'(k % 2), record_edge);
+    end
+  endtask
+
+  task automatic rearm_round(int spacing, bit across_epoch, int burst = 0);
     logic [31:0] status_before [3];
     logic [31:0] status;
     int          marks_before [3];
@@ -2855,8 +2868,9 @@ module elbe_tb;
     realtime     pad_ns;
     string       where;
 
-    where = $sformatf("records %0d cycles apart around a re-arm%s", spacing,
-                      across_epoch ? ", epoch step between the marks" : "");
+    where = $sformatf("records %0d cycles apart around a re-arm%s%s", spacing,
+                      across_epoch ? ", epoch step between the marks" : "",
+                      burst > 0 ? $sformatf(", each followed by %0d in consecutive cycles", burst) : "");
     foreach (rearm_rings[i]) begin
       c = rearm_rings[i];
       channel_read(c, OFS_RING_STATUS, status_before[i]);
@@ -2884,15 +2898,17 @@ module elbe_tb;
     while ($realtime < issue_ns - REARM_LEAD * period_ns)
       cycles(1);
     sda_step(REARM_CHANNEL, 1'b0, first_edge);
+    rearm_burst(burst);
 
     // The model takes the re-arm when the frame ends, a few cycles after the chip does, so the
     // second record reaches the model only then.
     wait_edge(first_edge + spacing - model.channel[REARM_CHANNEL].filter_length());
-    drive(REARM_CHANNEL, 1, 1'b1);
+    drive(REARM_CHANNEL, 1, burst == 0);
     second_edge = last_sample(REARM_CHANNEL);
     pad_ns = $realtime;
     wait (rearm_written);
-    emit(REARM_CHANNEL, KIND_STOP, 13'd0, second_edge, pad_ns);
+    emit(REARM_CHANNEL, burst == 0 ? KIND_STOP : KIND_START, 13'd0, second_edge, pad_ns);
+    rearm_burst(burst);
 
     // bench placement
     $display("%s: first record %0d cycles before the write's issue", where, spi_issue_edge - first_edge);
@@ -2944,6 +2960,8 @@ module elbe_tb;
       rearm_round(spacing[i], 1'b0);
     rearm_round(100, 1'b1);
     rearm_round(240, 1'b1);
+    rearm_round(40, 1'b0, REARM_BURST);
+    rearm_round(170, 1'b1, REARM_BURST);
     release_all();
   endtask
 
