@@ -1330,7 +1330,9 @@ testbench (``emulator_words``, ``ring_burst``, ``overflow_time``,
 assertion or a macro model. In ``rearm_marks`` the trigger is re-armed by an
 SPI write that is under way while a record triggers, and a second record
 triggers again 40 to 300 cycles after the first, so every capturing ring must
-hold both marks. ``make test-mark-spacing`` drives the partition alone with
+hold both marks. In two of its rounds each triggering record is followed by
+records in consecutive cycles, which still wait for the SRAM port when the
+mark arrives, so a mark written ahead of them shows. ``make test-mark-spacing`` drives the partition alone with
 two marks 2 to 300 cycles apart beside records in consecutive cycles, also
 around a 4096-cycle step of the channel time, and requires every mark in the
 ring. The chip's sequencer can send two marks 2 cycles apart (a trigger, the
