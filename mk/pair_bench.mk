@@ -9,6 +9,8 @@ PAIR_BENCH := build/pair_bench
 # re-arm in the next cycle and a completing hit in the one after), but any three of its marks span
 # more than 350 cycles, and the trials keep to that. The RTL asserts that its write queue never
 # overflows, so an error line from the simulator fails the target too.
+# The burst case writes records in every cycle for most of the ring around two pairs of such marks
+# and an epoch step, and prints the peak occupancy of channel 0's write queue for each trial.
 MARK_SPACING := $(PAIR_BENCH)/mark_spacing
 MARK_SPACING_FILES := $(PAIR_RTL) $(sort $(wildcard tb/models/*.v)) tests/pair/mark_spacing_tb.sv
 MARK_SPACING_CASE ?= all
@@ -20,7 +22,7 @@ test-mark-spacing: $(MARK_SPACING_FILES)
 	@status=0; \
 	$(call simulate,$(MARK_SPACING)/files.f,mark_spacing_tb,1) +case=$(MARK_SPACING_CASE) \
 	  > $(MARK_SPACING_LOG) 2>&1 || status=$$?; \
-	grep -E '^(FAIL|case|MARK SPACING)' $(MARK_SPACING_LOG) | tail -40; \
+	grep -E '^(FAIL|case|MARK SPACING)|: queue peak' $(MARK_SPACING_LOG) | tail -40; \
 	if grep -q '^$(SIM_ERROR)' $(MARK_SPACING_LOG); then \
 	  echo "$$(grep -c '^$(SIM_ERROR)' $(MARK_SPACING_LOG)) error lines from the simulator, the first:"; \
 	  grep -m1 -A1 '^$(SIM_ERROR)' $(MARK_SPACING_LOG); status=1; \

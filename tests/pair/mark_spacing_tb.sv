@@ -13,6 +13,11 @@ module mark_spacing_tb;
   localparam int     TRIAL_GAP = 400;  // any three marks of the chip span more than 350 cycles
   localparam int     EPOCH = 4096;
   localparam int     NO_BOUNDARY = -1000;
+  localparam int     DRAIN_LIMIT = 1024;
+  localparam int     BURST_RECORDS = 480;
+  localparam int     FILL_RECORDS = 510;   // leaves the ring full before the burst ends
+  localparam int     THIRD_MARK = 351;     // the earliest third mark after the first
+  localparam int     QUEUE_BOUND = 11;
 
   // RECORD KINDS
   localparam logic [3:0] KIND_START = 4'd0;
@@ -191,21 +196,22 @@ module mark_spacing_tb;
   task automatic drain(int c);
     bit answered;
     answered = 1'b1;
-    while (rec_avail[c] === 1'b1 && answered && popped[c].size() <= 512)
+    while (rec_avail[c] === 1'b1 && answered && popped[c].size() < DRAIN_LIMIT)
       pop(c, answered);
   endtask
 
   // RING CONTENTS
   typedef struct {
-    logic [3:0] kind;
-    longint     time_stamp;
+    logic [3:0]  kind;
+    logic [12:0] payload;
+    longint      time_stamp;
   } entry_t;
 
   logic [35:0] time_base [2];                 // timestamp bits 47:12 of the last extension pair
   bit          time_known [2] = '{1'b0, 1'b0};
 
   // 48-bit times from the extension pairs
-  task automatic rebuild(int c, output entry_t entries [$]);
+  task automatic rebuild(int c, bit fills, output entry_t entries [$]);
     logic [31:0] word;
     logic [24:0] low_bits;
     bit          low_seen;
@@ -230,9 +236,9 @@ module mark_spacing_tb;
                                      c, trial_name, i));
           check(time_known[c], $sformatf("channel %0d, %s: entry %0d, record %08h with no extension pair since reset",
                                          c, trial_name, i, word));
-          check(word[28:25] != KIND_OVERFLOW, $sformatf("channel %0d, %s: entry %0d, OVERFLOW in a ring that never filled",
-                                                       c, trial_name, i));
-          entries.push_back('{kind: word[28:25], time_stamp: longint'({time_base[c], word[11:0]})});
+          check(fills || word[28:25] != KIND_OVERFLOW,
+                $sformatf("channel %0d, %s: entry %0d, OVERFLOW in a ring that never filled", c, trial_name, i));
+          entries.push_back('{kind: word[28:25], payload: word[24:12], time_stamp: longint'({time_base[c], word[11:0]})});
           low_seen = 1'b0;
         end
       endcase
@@ -268,7 +274,50 @@ module mark_spacing_tb;
     return records % 2 == 0 || edge_number >= release_edge;
   endfunction
 
-  task automatic check_channel(int c, logic [31:0] status_before, logic [31:0] count_before);
+  // Written records keep their order, and each OVERFLOW payload counts the records missing since
+  // the group before it. A record reaches the ring writer at its time + 1, and the group counts
+  // those dropped before the channel time of its own cycle, which is its time.
+  task automatic check_drops(entry_t records [$], int dropped);
+    int next;
+    int missing;
+    int counted;
+    int found;
+
+    next = 0;
+    missing = 0;
+    counted = 0;
+    foreach (records[i])
+      if (records[i].kind == KIND_OVERFLOW) begin
+        while (next < expected.size() && expected[next].time_stamp + 1 < records[i].time_stamp) begin
+          missing++;
+          next++;
+        end
+        check(records[i].payload == 13'(missing),
+              $sformatf("channel 0, %s: OVERFLOW with payload %0d after %0d missing records",
+                        trial_name, records[i].payload, missing));
+        counted += records[i].payload;
+        missing = 0;
+      end else begin
+        found = -1;
+        for (int j = next; j < expected.size() && found < 0; j++)
+          if (expected[j].kind == records[i].kind && expected[j].time_stamp == records[i].time_stamp)
+            found = j;
+        check(found >= 0, $sformatf("channel 0, %s: bus record %0d, %s at time %0h, is none of the records still due",
+                                    trial_name, i, kind_name(records[i].kind), records[i].time_stamp));
+        if (found >= 0) begin
+          missing += found - next;
+          next = found + 1;
+        end
+      end
+    missing += expected.size() - next;
+    check(missing == 0, $sformatf("channel 0, %s: %0d records neither written nor counted by an OVERFLOW",
+                                  trial_name, missing));
+    check(counted == dropped, $sformatf("channel 0, %s: OVERFLOW payloads add up to %0d, RING_STATUS counts %0d drops",
+                                        trial_name, counted, dropped));
+    $display("%s: %0d bus records written, %0d dropped and counted", trial_name, expected.size() - counted, counted);
+  endtask
+
+  task automatic check_channel(int c, logic [31:0] status_before, logic [31:0] count_before, bit fills);
     logic [31:0] status;
     logic [31:0] count;
     entry_t      entries [$];
@@ -288,7 +337,7 @@ module mark_spacing_tb;
           $sformatf("channel %0d, %s: RECORD_COUNT rose by %0d, %0d entries popped",
                     c, trial_name, count - count_before, popped[c].size()));
 
-    rebuild(c, entries);
+    rebuild(c, fills, entries);
     for (int i = 0; i < entries.size(); i++)
       if (entries[i].kind == KIND_TRIGGER_MARK)
         mark_index.push_back(i);
@@ -298,21 +347,25 @@ module mark_spacing_tb;
       end
 
     // every mark written
-    // The ring holds a few entries, so every mark finds the one or three that it needs.
+    // Every mark comes while at least the reserve is free, so it finds the one or three entries
+    // that it needs. The fill trial runs the ring out only after its last mark.
     check(mark_index.size() == mark_cycle.size(),
           $sformatf("channel %0d, %s: %0d TRIGGER_MARK written where %0d were due, %s",
                     c, trial_name, mark_index.size(), mark_cycle.size(), drop_text));
-    check(dropped == 0, $sformatf("channel %0d, %s: %s although the ring never filled", c, trial_name, drop_text));
+    check(fills || dropped == 0, $sformatf("channel %0d, %s: %s although the ring never filled", c, trial_name, drop_text));
     for (int i = 0; i < popped[c].size(); i++)
       if (popped[c][i][28:25] == KIND_TRIGGER_MARK)
         check(popped[c][i][24:12] == 13'd0, $sformatf("channel %0d, %s: TRIGGER_MARK %08h with payload %0d",
                                                        c, trial_name, popped[c][i], popped[c][i][24:12]));
 
     // bus records
-    check(records.size() == (c == 0 ? expected.size() : 0),
-          $sformatf("channel %0d, %s: %0d bus records where %0d were due",
-                    c, trial_name, records.size(), c == 0 ? expected.size() : 0));
-    if (c == 0)
+    if (fills)
+      check_drops(records, dropped);
+    else
+      check(records.size() == (c == 0 ? expected.size() : 0),
+            $sformatf("channel %0d, %s: %0d bus records where %0d were due",
+                      c, trial_name, records.size(), c == 0 ? expected.size() : 0));
+    if (c == 0 && !fills)
       for (int i = 0; i < records.size() && i < expected.size(); i++)
         check(records[i].kind == expected[i].kind && records[i].time_stamp == expected[i].time_stamp,
               $sformatf("channel 0, %s: bus record %0d is %s at time %0h, expected %s at %0h",
@@ -340,13 +393,63 @@ module mark_spacing_tb;
     end
   endtask
 
+  // TRIAL STEPS
+  logic [31:0] start_status [2];
+  logic [31:0] start_count [2];
+  int          start_errors;
+  longint      quiet_from = 0;   // no channel 0 entry is written after this cycle until the next trial
+
+  task automatic open_trial();
+    start_errors = errors;
+    step(TRIAL_GAP);
+    for (int c = 0; c < 2; c++) begin
+      channel_read(c, OFS_RING_STATUS, start_status[c]);
+      channel_read(c, OFS_RECORD_COUNT, start_count[c]);
+      check(start_status[c][9:0] == 10'd0, $sformatf("channel %0d, %s: ring fill %0d at the start",
+                                                     c, trial_name, start_status[c][9:0]));
+      popped[c].delete();
+    end
+  endtask
+
+  task automatic drive(longint first_edge, int records, longint release_edge, longint last_cycle);
+    while (cycle <= last_cycle) begin
+      trig_mark = 1'b0;
+      foreach (mark_cycle[m])
+        if (cycle == mark_cycle[m])
+          trig_mark = 1'b1;
+
+      // Pads change at the falling edge, so the next rising edge takes them as its sample.
+      @(negedge clk);
+      pad_in[1] = sda_level(cycle + 1, first_edge, records, release_edge);
+      step();
+    end
+    trig_mark = 1'b0;
+  endtask
+
+  task automatic close_trial(bit fills);
+    step(48);
+
+    // read back
+    for (int c = 0; c < 2; c++)
+      drain(c);
+    step(8);
+    quiet_from = cycle;
+
+    check(rec_avail === 2'b00, $sformatf("%s: rec_avail %b after the drain", trial_name, rec_avail));
+    for (int c = 0; c < 2; c++)
+      check_channel(c, start_status[c], start_count[c], fills && c == 0);
+  endtask
+
+  task automatic score_trial();
+    case_trials++;
+    if (errors != start_errors)
+      case_errors++;
+  endtask
+
   task automatic trial(int records, int marks, int spacing, int offset, int boundary = NO_BOUNDARY);
-    logic [31:0] status_before [2];
-    logic [31:0] count_before [2];
-    longint      first_edge;
-    longint      release_edge;
-    longint      last_cycle;
-    int          errors_before;
+    longint first_edge;
+    longint release_edge;
+    longint last_cycle;
 
     if (records == 0)
       trial_name = $sformatf("%0d mark without records", marks);
@@ -355,15 +458,7 @@ module mark_spacing_tb;
                              marks, spacing, offset, records);
     if (boundary != NO_BOUNDARY)
       trial_name = $sformatf("%s, epoch step %0d cycles after the first mark", trial_name, boundary);
-    errors_before = errors;
-    step(TRIAL_GAP);
-    for (int c = 0; c < 2; c++) begin
-      channel_read(c, OFS_RING_STATUS, status_before[c]);
-      channel_read(c, OFS_RECORD_COUNT, count_before[c]);
-      check(status_before[c][9:0] == 10'd0, $sformatf("channel %0d, %s: ring fill %0d at the start",
-                                                      c, trial_name, status_before[c][9:0]));
-      popped[c].delete();
-    end
+    open_trial();
 
     if (boundary != NO_BOUNDARY)
       while (channel_time(cycle + 12 + offset + boundary) % EPOCH != 0)
@@ -377,44 +472,121 @@ module mark_spacing_tb;
     expected.delete();
     mark_cycle.delete();
     for (int i = 0; i < records; i++)
-      expected.push_back('{kind: i % 2 == 0 ? KIND_START : KIND_STOP, time_stamp: stamp(first_edge + i)});
+      expected.push_back('{kind: i % 2 == 0 ? KIND_START : KIND_STOP, payload: 13'd0, time_stamp: stamp(first_edge + i)});
     if (records % 2 == 1)
-      expected.push_back('{kind: KIND_STOP, time_stamp: stamp(release_edge)});
+      expected.push_back('{kind: KIND_STOP, payload: 13'd0, time_stamp: stamp(release_edge)});
     for (int m = 0; m < marks; m++)
       mark_cycle.push_back(first_edge + offset + m * spacing);
     last_cycle = first_edge + 24;
     if (marks > 0 && mark_cycle[$] + 1 > last_cycle)
       last_cycle = mark_cycle[$] + 1;
 
-    while (cycle <= last_cycle) begin
-      trig_mark = 1'b0;
-      foreach (mark_cycle[m])
-        if (cycle == mark_cycle[m])
-          trig_mark = 1'b1;
+    drive(first_edge, records, release_edge, last_cycle);
+    close_trial(1'b0);
+    score_trial();
+  endtask
 
-      // Pads change at the falling edge, so the next rising edge takes them as its sample.
-      @(negedge clk);
-      pad_in[1] = sda_level(cycle + 1, first_edge, records, release_edge);
-      step();
+  // QUEUE WATCH
+  // Channel 0's queue count and mark flags are read inside the design, which only this
+  // partition testbench may do.
+  bit     watching = 1'b0;
+  int     queue_peak;
+  int     marks_at_peak;
+  int     waiting_peak;      // queue entries and marks together
+  longint peak_cycle;
+  int     largest_peak;
+  int     queue_depth;
+
+  initial queue_depth = dut.g_channel[0].u_channel.u_ring.QUEUE_DEPTH;
+
+  always @(posedge clk)
+    if (watching) begin
+      int queued;
+      int marks;
+      queued = int'(dut.g_channel[0].u_channel.u_ring.queue_count);
+      marks = int'(dut.g_channel[0].u_channel.u_ring.first_valid) + int'(dut.g_channel[0].u_channel.u_ring.second_valid);
+      if (queued > queue_peak) begin
+        queue_peak = queued;
+        marks_at_peak = marks;
+        peak_cycle = cycle;
+      end
+      if (queued + marks > waiting_peak)
+        waiting_peak = queued + marks;
     end
-    trig_mark = 1'b0;
-    step(48);
 
-    // read back
-    for (int c = 0; c < 2; c++)
-      drain(c);
-    step(8);
-    check(rec_avail === 2'b00, $sformatf("%s: rec_avail %b after the drain", trial_name, rec_avail));
-    for (int c = 0; c < 2; c++)
-      check_channel(c, status_before[c], count_before[c]);
+  // BURST TRIAL
+  // Channel 0 forms a record in every cycle from first_edge on, and nothing is popped until the
+  // burst has ended, so the port writes in every cycle. The first record comes after a quiet spell
+  // across a 4096-cycle step and needs a pair, and the record with index boundary is the first of
+  // the next epoch. Two pairs of marks follow, the third mark THIRD_MARK cycles after the first.
+  task automatic burst_trial(int records, int first_mark, int spacing, int boundary);
+    int     offsets [4];
+    longint first_edge;
+    int     pairs;
+    int     groups;
 
-    case_trials++;
-    if (errors != errors_before)
-      case_errors++;
+    offsets = '{first_mark, first_mark + spacing, first_mark + THIRD_MARK, first_mark + THIRD_MARK + spacing};
+    trial_name = $sformatf("%0d records, marks at %0d %0d %0d %0d, epoch step at record %0d",
+                           records, offsets[0], offsets[1], offsets[2], offsets[3], boundary);
+    open_trial();
+
+    while (stamp(cycle + 12 + boundary) % EPOCH != 0 || stamp(cycle + 12) / EPOCH <= stamp(quiet_from) / EPOCH)
+      step();
+
+    // stimulus
+    first_edge = cycle + 12;
+    expected.delete();
+    mark_cycle.delete();
+    for (int i = 0; i < records; i++)
+      expected.push_back('{kind: i % 2 == 0 ? KIND_START : KIND_STOP, payload: 13'd0, time_stamp: stamp(first_edge + i)});
+    foreach (offsets[m])
+      mark_cycle.push_back(first_edge + offsets[m]);
+
+    queue_peak = 0;
+    marks_at_peak = 0;
+    waiting_peak = 0;
+    peak_cycle = 0;
+    watching = 1'b1;
+    drive(first_edge, records, first_edge + records, first_edge + records + 24);
+    close_trial(1'b1);
+    watching = 1'b0;
+
+    // queue peak
+    $display("%s: queue peak %0d of %0d entries at burst cycle %0d (%0d marks waiting), at most %0d entries and marks together",
+             trial_name, queue_peak, queue_depth, peak_cycle - first_edge, marks_at_peak, waiting_peak);
+    check(queue_peak <= QUEUE_BOUND, $sformatf("%s: queue peak %0d above the bound of %0d", trial_name, queue_peak, QUEUE_BOUND));
+    check(queue_peak <= queue_depth, $sformatf("%s: queue count %0d beyond its %0d entries", trial_name, queue_peak, queue_depth));
+    if (queue_peak > largest_peak)
+      largest_peak = queue_peak;
+
+    // A pair for the first record and one at the epoch step, and each overflow group has its own.
+    pairs = 0;
+    groups = 0;
+    for (int i = 0; i < popped[0].size(); i++) begin
+      pairs += popped[0][i][28:25] == KIND_TIME_LOW;
+      groups += popped[0][i][28:25] == KIND_OVERFLOW;
+    end
+    check(pairs == 2 + groups, $sformatf("channel 0, %s: %0d extension pairs beside %0d OVERFLOW, expected %0d",
+                                         trial_name, pairs, groups, 2 + groups));
+    score_trial();
   endtask
 
   // CASES
   int wide_spacing [5] = '{4, 17, 100, 255, 300};
+
+  // Records, first mark, spacing within a pair of marks and epoch step, as in burst_trial. A mark
+  // reaches the ring writer together with the record formed three cycles after its pin cycle, so
+  // a mark at offset b + 2 carries the pair of an epoch step at record b. The fill trial runs the
+  // ring out of entries after the marks.
+  int burst_plan [7][4] = '{
+    '{BURST_RECORDS, 16, 2, 200},
+    '{BURST_RECORDS, 41, 2, 40},
+    '{BURST_RECORDS, 42, 2, 40},
+    '{BURST_RECORDS, 43, 2, 40},
+    '{BURST_RECORDS, 3, 2, 420},
+    '{BURST_RECORDS, 60, 3, 409},
+    '{FILL_RECORDS, 100, 2, 300}
+  };
 
   task automatic sweep(int records, int spacing);
     for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++)
@@ -447,6 +619,12 @@ module mark_spacing_tb;
         boundary_sweep(3);
         foreach (wide_spacing[i])
           trial(3, 2, wide_spacing[i], 0, wide_spacing[i] / 2);
+      end
+      "burst": begin
+        largest_peak = 0;
+        foreach (burst_plan[i])
+          burst_trial(burst_plan[i][0], burst_plan[i][1], burst_plan[i][2], burst_plan[i][3]);
+        $display("case burst: largest queue peak %0d of %0d entries, bound %0d", largest_peak, queue_depth, QUEUE_BOUND);
       end
       default: check(1'b0, $sformatf("no case named %s", name));
     endcase
@@ -483,6 +661,7 @@ module mark_spacing_tb;
       run_case("offsets");
       run_case("wide");
       run_case("boundary");
+      run_case("burst");
     end else
       run_case(case_name);
 
