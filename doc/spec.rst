@@ -1338,8 +1338,14 @@ around a 4096-cycle step of the channel time, and requires every mark in the
 ring. The chip's sequencer can send two marks 2 cycles apart (a trigger, the
 re-arm in the next cycle and a completing hit in the one after), which the
 chip testbench cannot time exactly, but any three of its marks span more than
-350 cycles, and the trials keep to that. These runs do not enter sign-off's
-mutant and coverage scores.
+350 cycles, and the trials keep to that. Its burst case aims at the bound of
+*Ring writer queue*. Channel 0 forms a record in every cycle for most of the
+ring after a quiet spell across a 4096-cycle step, with a second step and four
+such marks inside the burst and no pop until it ends. The testbench reads the
+write queue's count inside the design, and every trial peaks at 9 of the 12
+entries. Because no read takes the port, the first record finds the queue
+empty and one entry waits where the bound allows three. These runs do not
+enter sign-off's mutant and coverage scores.
 
 Five mutants survived the bench of the first full pass. Each survivor is a
 patch of a copy of the RTL (``tests/cases/mutants``) that changes
