@@ -1480,9 +1480,12 @@ Release    Change                               Reason                          
            into a reset
 1.3        partition ``pad_in`` bound 1.0 ns    ``make pad-skew`` (*Pad skew*)
            (constraint)
+1.4        two trigger marks wait for the       run ``rearm_marks`` and                     both levels laid
+           SRAM port, 12-entry write queue      ``make test-mark-spacing``                  out again
 =========  ===================================  ==========================================  ===================
 
-Each 1.3 run fails on the RTL of release 1.2 and passes on the current RTL
-(``make directed-runs``, run record *Release 1.3*). The 1.1 change is kept as
+Each 1.3 run fails on the RTL of release 1.2 and each 1.4 run on that of
+release 1.3, and all pass on the current RTL (``make directed-runs``, run
+records *Release 1.3* and *Release 1.4*). The 1.1 change is kept as
 a patch under ``eco/``, whose scripts build releases 1.0 to 1.2 at commit
 ``8b84321``.
