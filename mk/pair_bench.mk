@@ -11,6 +11,9 @@ PAIR_BENCH := build/pair_bench
 # overflows, so an error line from the simulator fails the target too.
 # The burst case writes records in every cycle for most of the ring around two pairs of such marks
 # and an epoch step, and prints the peak occupancy of channel 0's write queue for each trial.
+# The waiting pair case, on each channel in turn, delays the pair of a record formed next to an epoch
+# step with a pop read, and prints the trials in which that pair went out after a newer record had
+# reached the write queue.
 MARK_SPACING := $(PAIR_BENCH)/mark_spacing
 MARK_SPACING_FILES := $(PAIR_RTL) $(sort $(wildcard tb/models/*.v)) tests/pair/mark_spacing_tb.sv
 MARK_SPACING_CASE ?= all
@@ -22,7 +25,7 @@ test-mark-spacing: $(MARK_SPACING_FILES)
 	@status=0; \
 	$(call simulate,$(MARK_SPACING)/files.f,mark_spacing_tb,1) +case=$(MARK_SPACING_CASE) \
 	  > $(MARK_SPACING_LOG) 2>&1 || status=$$?; \
-	grep -E '^(FAIL|case|MARK SPACING)|: queue peak' $(MARK_SPACING_LOG) | tail -40; \
+	grep -E '^(FAIL|case|MARK SPACING)|: queue peak|behind a newer record$$' $(MARK_SPACING_LOG) | tail -40; \
 	if grep -q '^$(SIM_ERROR)' $(MARK_SPACING_LOG); then \
 	  echo "$$(grep -c '^$(SIM_ERROR)' $(MARK_SPACING_LOG)) error lines from the simulator, the first:"; \
 	  grep -m1 -A1 '^$(SIM_ERROR)' $(MARK_SPACING_LOG); status=1; \

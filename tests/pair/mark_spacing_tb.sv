@@ -4,7 +4,7 @@
 module mark_spacing_tb;
 
   localparam real    HALF_PERIOD_NS = 4.0;
-  localparam longint WATCHDOG_CYCLES = 400000;
+  localparam longint WATCHDOG_CYCLES = 1000000;
   localparam longint TIME_ORIGIN = 64'h0000_0123_4F00;
   localparam int     MARK_WINDOW = 16;
   localparam int     POP_TIMEOUT = 64;
@@ -256,11 +256,12 @@ module mark_spacing_tb;
   endfunction
 
   // TRIAL
-  // Records on channel 0 take their last samples at edges first_edge, first_edge + 1 and so on,
-  // each an SDA change with SCL high (START, STOP, START). The first mark is on the trig_mark pin
-  // in cycle first_edge + offset and the others follow spacing cycles apart. Channel 1 captures
-  // with an idle bus, so it only gets the marks. A boundary places the next 4096-cycle step of
-  // the channel time that many cycles after the first mark's pin cycle.
+  // Records on channel bus_channel take their last samples at edges first_edge, first_edge + 1 and
+  // so on, each an SDA change with SCL high (START, STOP, START). The first mark is on the trig_mark
+  // pin in cycle first_edge + offset and the others follow spacing cycles apart. The other channel
+  // captures with an idle bus, so it only gets the marks. A boundary places the next 4096-cycle step
+  // of the channel time that many cycles after the first mark's pin cycle.
+  int     bus_channel = 0;
   entry_t expected [$];
   longint mark_cycle [$];
   int     case_trials;
@@ -362,14 +363,14 @@ module mark_spacing_tb;
     if (fills)
       check_drops(records, dropped);
     else
-      check(records.size() == (c == 0 ? expected.size() : 0),
+      check(records.size() == (c == bus_channel ? expected.size() : 0),
             $sformatf("channel %0d, %s: %0d bus records where %0d were due",
-                      c, trial_name, records.size(), c == 0 ? expected.size() : 0));
-    if (c == 0 && !fills)
+                      c, trial_name, records.size(), c == bus_channel ? expected.size() : 0));
+    if (c == bus_channel && !fills)
       for (int i = 0; i < records.size() && i < expected.size(); i++)
         check(records[i].kind == expected[i].kind && records[i].time_stamp == expected[i].time_stamp,
-              $sformatf("channel 0, %s: bus record %0d is %s at time %0h, expected %s at %0h",
-                        trial_name, i, kind_name(records[i].kind), records[i].time_stamp,
+              $sformatf("channel %0d, %s: bus record %0d is %s at time %0h, expected %s at %0h",
+                        c, trial_name, i, kind_name(records[i].kind), records[i].time_stamp,
                         kind_name(expected[i].kind), expected[i].time_stamp));
 
     // mark times and order
@@ -397,7 +398,7 @@ module mark_spacing_tb;
   logic [31:0] start_status [2];
   logic [31:0] start_count [2];
   int          start_errors;
-  longint      quiet_from = 0;   // no channel 0 entry is written after this cycle until the next trial
+  longint      quiet_from = 0;   // no entry is written after this cycle until the next trial
 
   task automatic open_trial();
     start_errors = errors;
@@ -420,7 +421,7 @@ module mark_spacing_tb;
 
       // Pads change at the falling edge, so the next rising edge takes them as its sample.
       @(negedge clk);
-      pad_in[1] = sda_level(cycle + 1, first_edge, records, release_edge);
+      pad_in[4 * bus_channel + 1] = sda_level(cycle + 1, first_edge, records, release_edge);
       step();
     end
     trig_mark = 1'b0;
@@ -437,7 +438,7 @@ module mark_spacing_tb;
 
     check(rec_avail === 2'b00, $sformatf("%s: rec_avail %b after the drain", trial_name, rec_avail));
     for (int c = 0; c < 2; c++)
-      check_channel(c, start_status[c], start_count[c], fills && c == 0);
+      check_channel(c, start_status[c], start_count[c], fills && c == bus_channel);
   endtask
 
   task automatic score_trial();
@@ -571,6 +572,93 @@ module mark_spacing_tb;
     score_trial();
   endtask
 
+  // PAIR WATCH
+  // Each ring writer's pushes and port words are followed inside the design, only to report
+  // whether a trial wrote the TIME_LOW of an entry from the epoch before after a record from the
+  // new epoch had reached the queue's tail. The entry tags are shadowed here, not read from the
+  // queue, so the report holds for any copy of the RTL.
+  int late_pairs [2] = '{0, 0};
+
+  for (genvar c = 0; c < 2; c++) begin : g_pair_watch
+    bit shadow_tag [16];
+    bit tail_tag_q;
+
+    always @(posedge clk)
+      if (rst_n) begin
+        bit time_bit;
+        bit tail_tag;
+        bit low_word;
+        time_bit = dut.g_channel[c].u_channel.u_ring.event_time[12];
+        tail_tag = dut.g_channel[c].u_channel.u_ring.group_take ? time_bit
+                                                                : dut.g_channel[c].u_channel.u_ring.record_time[12];
+        low_word = dut.g_channel[c].u_channel.u_ring.write_now && dut.g_channel[c].u_channel.u_ring.word_pair
+                   && dut.g_channel[c].u_channel.u_ring.word_step == 2'd0 && !dut.g_channel[c].u_channel.u_ring.mark_ready;
+
+        if (low_word && shadow_tag[dut.g_channel[c].u_channel.u_ring.queue_head] != time_bit && tail_tag_q == time_bit)
+          late_pairs[c]++;
+        if (dut.g_channel[c].u_channel.u_ring.queue_push)
+          shadow_tag[dut.g_channel[c].u_channel.u_ring.queue_tail] = tail_tag;
+        tail_tag_q = tail_tag;
+      end
+  end
+
+  // WAITING PAIR TRIAL
+  // Two records are left in the ring, and the first record after them forms offset cycles from a
+  // 4096-cycle step at least one epoch later, so it needs a pair. It reaches the ring writer four
+  // cycles after its edge, and a pop of the stored records reads the ring delay cycles after that.
+  // While fewer than three entries wait the read goes ahead of the pair. Two more records follow in
+  // consecutive cycles, so one from after the step can reach the queue's tail while the pair waits.
+  int waiting_pairs;
+
+  task automatic waiting_pair_trial(int channel, int offset, int delay);
+    longint first_edge;
+    longint release_edge;
+    longint stored_epoch;
+    bit     answered;
+    int     late_before;
+
+    bus_channel = channel;
+    trial_name = $sformatf("first record at %0d from an epoch step, ring read %0d cycles after it arrives", offset, delay);
+    open_trial();
+
+    // stored records
+    first_edge = cycle + 12;
+    expected.delete();
+    mark_cycle.delete();
+    for (int i = 0; i < 2; i++)
+      expected.push_back('{kind: i % 2 == 0 ? KIND_START : KIND_STOP, payload: 13'd0, time_stamp: stamp(first_edge + i)});
+    drive(first_edge, 2, first_edge + 2, first_edge + 24);
+    stored_epoch = stamp(first_edge + 1) / EPOCH;
+
+    while ((stamp(cycle + 12) - offset) % EPOCH != 0 || stamp(cycle + 12) / EPOCH <= stored_epoch)
+      step();
+
+    // stimulus
+    first_edge = cycle + 12;
+    release_edge = first_edge + 9;
+    for (int i = 0; i < 3; i++)
+      expected.push_back('{kind: i % 2 == 0 ? KIND_START : KIND_STOP, payload: 13'd0, time_stamp: stamp(first_edge + i)});
+    expected.push_back('{kind: KIND_STOP, payload: 13'd0, time_stamp: stamp(release_edge)});
+    late_before = late_pairs[channel];
+
+    fork
+      drive(first_edge, 3, release_edge, first_edge + 24);
+      begin
+        while (cycle < first_edge + 3 + delay)
+          step();
+        pop(channel, answered);
+      end
+    join
+    close_trial(1'b0);
+    bus_channel = 0;
+
+    if (late_pairs[channel] != late_before) begin
+      waiting_pairs++;
+      $display("channel %0d, %s: pair from the epoch before written behind a newer record", channel, trial_name);
+    end
+    score_trial();
+  endtask
+
   // CASES
   int wide_spacing [5] = '{4, 17, 100, 255, 300};
 
@@ -626,6 +714,14 @@ module mark_spacing_tb;
           burst_trial(burst_plan[i][0], burst_plan[i][1], burst_plan[i][2], burst_plan[i][3]);
         $display("case burst: largest queue peak %0d of %0d entries, bound %0d", largest_peak, queue_depth, QUEUE_BOUND);
       end
+      "waiting_pair": begin
+        waiting_pairs = 0;
+        for (int channel = 0; channel < 2; channel++)
+          for (int offset = -2; offset <= 1; offset++)
+            for (int delay = 0; delay <= 3; delay++)
+              waiting_pair_trial(channel, offset, delay);
+        $display("case waiting_pair: %0d trials wrote a pair from the epoch before behind a newer record", waiting_pairs);
+      end
       default: check(1'b0, $sformatf("no case named %s", name));
     endcase
     $display("case %s: %0d trials, %0d of them failed", name, case_trials, case_errors);
@@ -662,6 +758,7 @@ module mark_spacing_tb;
       run_case("wide");
       run_case("boundary");
       run_case("burst");
+      run_case("waiting_pair");
     end else
       run_case(case_name);
 
