@@ -1344,8 +1344,27 @@ ring after a quiet spell across a 4096-cycle step, with a second step and four
 such marks inside the burst and no pop until it ends. The testbench reads the
 write queue's count inside the design, and every trial peaks at 9 of the 12
 entries. Because no read takes the port, the first record finds the queue
-empty and one entry waits where the bound allows three. These runs do not
-enter sign-off's mutant and coverage scores.
+empty and one entry waits where the bound allows three.
+
+The waiting pair case aims at the bit 12 that each queue entry keeps for its
+pair. The bit matters only when an entry from before a 4096-cycle step writes
+its pair after the step, and it differs from the tail's input only once a
+record from after the step has reached the queue's tail. We found one input
+that gets there:
+the first record after a quiet spell across a step, which needs a pair, forms
+in the last cycle before the next step, a pop read takes the port in the
+cycle that would have written its TIME_LOW, and the next record, from after
+the step, reaches the queue's tail meanwhile. A mark or an overflow group
+carries the channel time, so one taken ahead of such a record leaves it in
+the same epoch and without a pair, and a group waits only behind a third mark
+of the forbidden spacing. On each channel the case stores two records for the
+pop to read, moves the first record from 2 cycles before the step to 1 cycle
+after it and the read from 0 to 3 cycles after that record reaches the ring
+writer, and compares every rebuilt 48-bit time. The testbench reports from
+inside the design the two trials that write a pair behind a newer record. A
+copy of the RTL that loads every entry's tag in every cycle, as a survivor of
+sign-off's draw does, rebuilds the first record of those trials one epoch
+late. These runs do not enter sign-off's mutant and coverage scores.
 
 Five mutants survived the bench of the first full pass. Each survivor is a
 patch of a copy of the RTL (``tests/cases/mutants``) that changes
