@@ -854,17 +854,25 @@ an SDA fall may follow an SCL rise. The check also reports the worst spread
 between edges of one direction, which leaves out the I/O cell's difference
 between rise and fall.
 
-Figures of the released layout, over the eight channels (run record
-*Release 1.3*):
+Spread by channel in the released layout, in ns (run record *Release 1.4*):
 
-==========================================  ==============  ==============
-Figure                                      Slow            Fast
-==========================================  ==============  ==============
-spread, both edges                          1.428-1.546 ns  1.004-1.040 ns
-spread, one edge                            0.287-0.401 ns  not recorded
-least margin to the 2.0 ns                  0.454 ns        0.960 ns
-slack of the partition's ``pad_in`` paths   +0.48 ns        not recorded
-==========================================  ==============  ==============
+=======  ==========  ===============  ==========  ===============
+Channel  Slow        Slow, one edge   Fast        Fast, one edge
+=======  ==========  ===============  ==========  ===============
+0        1.575       0.468            1.060       0.230
+1        1.521       0.411            1.046       0.207
+2        1.561       0.454            1.055       0.226
+3        1.509       0.398            1.043       0.203
+4        1.611       0.503            1.072       0.243
+5        1.437       0.326            1.016       0.176
+6        1.562       0.455            1.056       0.226
+7        1.422       0.311            1.010       0.170
+=======  ==========  ===============  ==========  ===============
+
+The totals include the clock's spread at the four first stages, 0.017 to
+0.020 ns at the slow corner. The worst channel keeps 0.389 ns of the 2.0 ns,
+and the partition's ``pad_in`` paths keep 0.37 ns of their 1.0 ns bound at the
+slow corner in the flow's report.
 
 The causes are these:
 
