@@ -113,18 +113,18 @@ pad:
 =======================================================  ======
 Step                                                     ns
 =======================================================  ======
-wait for the first capture, 8.0 ns plus the input time   6.888
+wait for the first capture, 8.0 ns plus the input time   6.704
 first capture to the pad output register (E0 - 1 to E4)  40.000
-core_clk at its pad to channel pad output valid, 10 pF   8.377
-total                                                    55.265
+core_clk at its pad to channel pad output valid, 10 pF   8.752
+total                                                    55.456
 =======================================================  ======
 
-The limit is 56 ns (7 cycles), so the margin is 0.735 ns (layouts of run
-record *Release 1.3*; 0.200 ns on release 1.2's), which is thin: a trial that sped up the partition's
+The limit is 56 ns (7 cycles), so the margin is 0.544 ns (layouts of run
+record *Release 1.4*; 0.735 ns on release 1.3's, 0.200 ns on release 1.2's), which is thin: a trial that sped up the partition's
 pad outputs gained 0.36 ns here but lengthened the top's clock tree. FILTER 1 takes one
 cycle less. What the loop depends on is the sum of the input and the output
 time, which must stay within 8.0 ns (56 ns less the 6 counted cycles). It is
-7.265 ns.
+7.456 ns.
 
 The plan took 2.5 ns of clock insertion for the capture flops, which the
 built trees do not give: ``core_clk`` reaches the partition clock pin about
@@ -139,13 +139,13 @@ the late stage as a timing offset with this reason.
 Trigger, from the capture of a matching record's last sample (E0) to
 ``trig_out`` at its pad. E0 to E8 is 8 cycles, and the second half of an HDR
 word is formed one cycle later. The testbench's worst case is 9 cycles from
-E0 to the ``trig_out`` register, and the output path adds 9.296 ns, which
-gives 81.296 ns against the limit of 96 ns (12 cycles). Extension records
+E0 to the ``trig_out`` register, and the output path adds 8.325 ns, which
+gives 80.325 ns against the limit of 96 ns (12 cycles). Extension records
 ahead of a record never delay it, because the comparators see the record
 before the queue. The limit is counted from E0, which is the capture of the
 record's last sample in the requirement. The sampling wait before E0 (up to
 FILTER cycles) is not part of it. Counted from the pad edge, as the
-testbench does, the same case takes 96.999 ns.
+testbench does, the same case takes 95.029 ns.
 
 
 Records and throughput
@@ -1187,8 +1187,8 @@ with the derate:
 ===================================  ======  ============  ================
 Requirement                          Corner  As timed      At 10.39 pF
 ===================================  ======  ============  ================
-reply loop within 56 ns              slow    0.735 ns      0.690 ns or more
-MISO within 25 ns of SCLK falling    slow    12.979 ns     12.933 ns
+reply loop within 56 ns              slow    0.544 ns      0.499 ns or more
+MISO within 25 ns of SCLK falling    slow    12.928 ns     12.882 ns
 ===================================  ======  ============  ================
 
 The reply loop figure is the least that is left if the whole step were
