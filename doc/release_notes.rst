@@ -2,10 +2,56 @@
 Release notes
 =============
 
+Release 1.4
+===========
+
+Release 1.4 of Elbe-BAE is the current main branch (figures from the build of run record *Release
+1.4*). It repairs the ring writer's handling of trigger marks that come close together and lays
+out both levels again. Register map, ports and pad order are unchanged.
+
+Findings
+--------
+
+- A trigger mark within 256 cycles of the previous one was dropped and counted with the ring
+  nearly empty. The chip's sequencer sends such marks when the SPI write that re-arms it is under
+  way as the previous trigger comes, so the next trigger can follow within a few cycles of the
+  re-arm.
+
+Fix
+---
+
+- Two marks can wait for the SRAM port beside the write queue, each written after the entries
+  taken before it. A mark is dropped only by the free entries, and then counted with an overflow
+  group following. A third mark while two wait, or a mark in the cycle after one that came with
+  the first half of an HDR word, is forbidden input at the partition pin (*Interface*, *Ring
+  writer*).
+- The write queue holds 12 entries, derived for four marks in a stretch of writes
+  (specification, *Ring writer queue*).
+
+Tests
+-----
+
+The directed run ``rearm_marks`` (``make directed-runs``) re-arms the trigger while a record
+triggers and requires both marks in every capturing ring; ``make test-mark-spacing`` requires
+every mark at spacings from 2 to 300 cycles and drives the write queue with four marks in a burst
+of records. Both fail on the RTL of release 1.3 and pass on this release.
+
+Verdicts
+--------
+
+- Partition: SIGNOFF OPEN, 29 checks passed, open only on the register item of ``rtl``, a
+  ``tool:`` row of ``signoff/pending``: the check names the queue's bits flat, also now that they
+  are written at constant indices, and the equivalence run proves the routed netlist equal to the
+  RTL. Setup +0.357 ns, hold +0.110 ns.
+- Top: SIGNOFF OPEN, 28 checks passed, DRC and LVS among them, open on the capacitance and
+  top_layer rows and on ``levels``, which takes the partition's OPEN as open. Setup +0.352 ns,
+  hold +0.126 ns, 210.8 mW.
+- Neither level is signed off in this release. The release runs were not made.
+
 Release 1.3
 ===========
 
-Release 1.3 of Elbe-BAE is the current main branch (figures from the build of run record *Release 1.3*). It repairs defects of release 1.2 at both levels
+Release 1.3 of Elbe-BAE is commit ``8f9fd99`` (figures from the build of run record *Release 1.3*). It repairs defects of release 1.2 at both levels
 and lays out both levels again from the RTL. Register map, ports and pad order are unchanged.
 
 Findings

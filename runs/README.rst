@@ -36,6 +36,8 @@ Run                            Level   Stage     WNS (ns)   TNS (ns)   Hold     
 15_release_1_2 (metal)         top     routed    +0.18      0.00       +0.12     n/a     0           10.36
 16_release_1_3                 pair    routed    +0.40      0.00       +0.10     n/a     0           1.35
 16_release_1_3                 top     routed    +0.30      0.00       +0.09     n/a     0           10.36
+17_release_1_4                 pair    routed    +0.37      0.00       +0.10     n/a     0           1.35
+17_release_1_4                 top     routed    +0.37      0.00       +0.24     n/a     0           10.36
 =============================  ======  ========  =========  =========  ========  ======  ==========  ===========
 
 "n/a" marks a figure that the run did not report. The rows of 12_closure, 14_release_1_1 and 15_release_1_2 give sign-off's slack
