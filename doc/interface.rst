@@ -526,14 +526,13 @@ specification*, *Ring writer queue*).
   time of the record that caused the final hit and at most 16 cycles later. A
   mark that finds fewer entries free than it needs is dropped and counted like
   a record, and the overflow group follows.
-- Mark spacing. Two marks can wait for the SRAM port, so marks two cycles
-  apart are written like any other. The top's sequencer sends one mark per
-  trigger, and each new trigger needs an arming (an SPI write of at least 350
-  cycles), so two marks can follow within two cycles but any three span more
-  than 350 cycles. At the partition pin, a third mark within 350 cycles of
-  the first of two, and a mark in the cycle after one that came with the
-  first half of an HDR word, are forbidden input. Such a mark is dropped and
-  counted, and an overflow group follows.
+- Mark spacing. At the partition pin, ``trig_mark`` pulses are at least two
+  cycles apart and any three span more than 350 cycles. Other spacing is
+  forbidden input, and a mark may then be dropped and counted, with an
+  overflow group following. Two marks can wait for the SRAM port, so marks
+  within this spacing are written like any other. The top's sequencer keeps
+  to it: it sends one mark per trigger, and each trigger after the first
+  needs an arming, an SPI write of 56 SCLK periods (350 cycles at 20 MHz).
 
 Extension pairs are decided together with the write from the records actually
 written, so a pair never goes missing with dropped records.
@@ -591,7 +590,7 @@ register write of an image word the emulator holds  the emulator sends the word 
 comparator register write and a matching record     the write takes effect from the next record, a record compared in the cycle of the write uses the old settings, then a COMP_CONTROL write clears the counter (COMP_PATTERN and COMP_MASK writes keep it)
 stage register write while armed                    takes effect in the next cycle, a hit in the cycle of the write uses the old settings
 trigger mark and a record in the same cycle         both are written, the mark after the record (after both halves of an HDR word)
-trigger mark while the reserve is in use            the mark is dropped and counted, an overflow group follows
+trigger mark while the reserve is in use            written if it finds the entries it needs (one, or three with a pair), otherwise dropped and counted, and an overflow group follows
 trigger mark soon after the previous one            written like any other mark, after the records taken before it (two marks can wait for the SRAM port)
 MBIST start and channel traffic                     the channels, arbiter and upload logic are held in reset for the run, records in flight are lost, ring, image and staging contents are lost
 software core reset and channel traffic             every record in the rings, the arbiter and the staging buffers is lost, the record on the upload port is completed

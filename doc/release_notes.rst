@@ -22,9 +22,8 @@ Fix
 
 - Two marks can wait for the SRAM port beside the write queue, each written after the entries
   taken before it. A mark is dropped only by the free entries, and then counted with an overflow
-  group following. A third mark while two wait, or a mark in the cycle after one that came with
-  the first half of an HDR word, is forbidden input at the partition pin (*Interface*, *Ring
-  writer*).
+  group following. The spacing of marks at the partition pin is stated in *Interface*, *Ring
+  writer* (Mark spacing).
 - The write queue holds 12 entries, derived for four marks in a stretch of writes
   (specification, *Ring writer queue*).
 

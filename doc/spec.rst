@@ -1357,15 +1357,14 @@ empty and one entry waits where the bound allows three.
 The waiting pair case aims at the bit 12 that each queue entry keeps for its
 pair. The bit matters only when an entry from before a 4096-cycle step writes
 its pair after the step, and it differs from the tail's input only once a
-record from after the step has reached the queue's tail. We found one input
-that gets there:
-the first record after a quiet spell across a step, which needs a pair, forms
-in the last cycle before the next step, a pop read takes the port in the
+record from after the step has reached the queue's tail. One input gets
+there: the first record after a quiet spell across a step, which needs a pair,
+forms in the last cycle before the next step, a pop read takes the port in the
 cycle that would have written its TIME_LOW, and the next record, from after
 the step, reaches the queue's tail meanwhile. A mark or an overflow group
 carries the channel time, so one taken ahead of such a record leaves it in
-the same epoch and without a pair, and a group waits only behind a third mark
-of the forbidden spacing. On each channel the case stores two records for the
+the same epoch and without a pair, and a group waits only behind a mark
+of forbidden spacing. On each channel the case stores two records for the
 pop to read, moves the first record from 2 cycles before the step to 1 cycle
 after it and the read from 0 to 3 cycles after that record reaches the ring
 writer, and compares every rebuilt 48-bit time. The testbench reports from
