@@ -201,11 +201,13 @@ module ring_writer
   // Records and groups in the order taken, each with a flag for its pair and bit 12 of its
   // time. The free place at the tail is loaded in every cycle and only a push keeps it, so
   // that the late take decision moves the tail alone and does not fan out to the entries.
-  logic [3:0]  queue_kind [QUEUE_DEPTH];
-  logic [12:0] queue_payload [QUEUE_DEPTH];
-  logic [11:0] queue_time [QUEUE_DEPTH];
-  logic        queue_pair [QUEUE_DEPTH];
-  logic        queue_tag [QUEUE_DEPTH];
+  // The multi-bit fields are flat vectors, entry i at [W*i +: W], so that each flop has one name,
+  // bit by bit, in the RTL and in the netlist.
+  logic [4*QUEUE_DEPTH-1:0]  queue_kind;
+  logic [13*QUEUE_DEPTH-1:0] queue_payload;
+  logic [12*QUEUE_DEPTH-1:0] queue_time;
+  logic [QUEUE_DEPTH-1:0]    queue_pair;
+  logic [QUEUE_DEPTH-1:0]    queue_tag;
   logic [3:0]  queue_head;
   logic [3:0]  queue_tail;
   logic [3:0]  queue_count;
@@ -228,19 +230,17 @@ module ring_writer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_kind[i] <= '0;
-        queue_payload[i] <= '0;
-        queue_time[i] <= '0;
-        queue_pair[i] <= 1'b0;
-        queue_tag[i] <= 1'b0;
-      end
+      queue_kind <= '0;
+      queue_payload <= '0;
+      queue_time <= '0;
+      queue_pair <= '0;
+      queue_tag <= '0;
     end else begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (tail_free && queue_tail == 4'(i)) begin
-          queue_kind[i] <= group_take ? KIND_OVERFLOW : record[28:25];
-          queue_payload[i] <= group_take ? overflow_total : record[24:12];
-          queue_time[i] <= group_take ? event_time[11:0] : record_time[11:0];
+          queue_kind[4*i +: 4] <= group_take ? KIND_OVERFLOW : record[28:25];
+          queue_payload[13*i +: 13] <= group_take ? overflow_total : record[24:12];
+          queue_time[12*i +: 12] <= group_take ? event_time[11:0] : record_time[11:0];
           queue_pair[i] <= group_take | record_pair;
           queue_tag[i] <= group_take ? event_time[12] : record_time[12];
         end
@@ -272,16 +272,16 @@ module ring_writer
   logic        head_tag;
 
   always_comb begin
-    head_kind = queue_kind[0];
-    head_payload = queue_payload[0];
-    head_time = queue_time[0];
+    head_kind = queue_kind[3:0];
+    head_payload = queue_payload[12:0];
+    head_time = queue_time[11:0];
     head_pair = queue_pair[0];
     head_tag = queue_tag[0];
     for (int i = 1; i < QUEUE_DEPTH; i++) begin
       if (queue_head == 4'(i)) begin
-        head_kind = queue_kind[i];
-        head_payload = queue_payload[i];
-        head_time = queue_time[i];
+        head_kind = queue_kind[4*i +: 4];
+        head_payload = queue_payload[13*i +: 13];
+        head_time = queue_time[12*i +: 12];
         head_pair = queue_pair[i];
         head_tag = queue_tag[i];
       end
