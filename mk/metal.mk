@@ -1,6 +1,7 @@
 # PAD FRAME STAGE
 # On the routed and filled top, flow/metal/clock_slew.tcl first resizes the clock tree drivers whose
-# nets reach a transition above CLOCK_SLEW_TARGET on extracted wires, and routes their nets again.
+# nets reach a transition above CLOCK_SLEW_TARGET on extracted wires, and flow/metal/shift_hold.tcl
+# repairs shift-mode hold on extracted wires; both route only the nets they change.
 # flow/metal/elbe_top.tcl then moves every bond pad out to the pad opening's recommended 11.2 um from
 # the I/O cells' Activ, joins it to its I/O cell, and adds the north supply joins
 # (flow/metal/supply_joins.tcl), in metal only.
@@ -15,17 +16,21 @@ METAL_ORFS := $(TOP_ORFS) FLOW_VARIANT=metal
 METAL_SETTINGS := METAL_PAD_SHIFT=5.0
 # The constraints hold clock pins to 0.23 ns; the target leaves room for sign-off's own extraction.
 CLOCK_SLEW_SETTINGS := CLOCK_SLEW_TARGET=0.20
+# Sign-off's extraction read shift-mode hold up to 0.05 ns below the flow's on these paths.
+SHIFT_HOLD_SETTINGS := SHIFT_HOLD_MARGIN=0.1
 
 $(METAL)/stage.hash: $(TOP)/base.stamp FORCE
-	$(call content_hash,flow/metal/* $(TOP_BASE_RESULTS)/6_1_fill.odb $(TOP_BASE_RESULTS)/6_1_fill.sdc,$(METAL_SETTINGS) $(CLOCK_SLEW_SETTINGS))
+	$(call content_hash,flow/metal/* $(TOP_BASE_RESULTS)/6_1_fill.odb $(TOP_BASE_RESULTS)/6_1_fill.sdc,$(METAL_SETTINGS) $(CLOCK_SLEW_SETTINGS) $(SHIFT_HOLD_SETTINGS))
 
 $(METAL)/routed.def: $(METAL)/stage.hash
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BASE_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_0_routed.odb
 	cp $(TOP_BASE_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_0_routed.sdc
 	cp $(TOP_BASE_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_0_base.sdc
-	rm -f $(TOP_RESULTS)/6_0_base.odb $(TOP_RESULTS)/6_1_fill.odb
+	rm -f $(TOP_RESULTS)/6_0_clock.odb $(TOP_RESULTS)/6_0_base.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(METAL_ORFS) run RUN_SCRIPT=$(ROOT)/flow/metal/clock_slew.tcl RUN_LOG_NAME_STEM=6_0_clock $(CLOCK_SLEW_SETTINGS)
+	test -f $(TOP_RESULTS)/6_0_clock.odb
+	$(METAL_ORFS) run RUN_SCRIPT=$(ROOT)/flow/metal/shift_hold.tcl RUN_LOG_NAME_STEM=6_0_shift $(SHIFT_HOLD_SETTINGS)
 	test -f $(TOP_RESULTS)/6_0_base.odb
 	$(METAL_ORFS) run RUN_SCRIPT=$(ROOT)/flow/metal/elbe_top.tcl RUN_LOG_NAME_STEM=6_1_metal \
 	  METAL_RECORD=$(ROOT)/$(METAL)/record.txt METAL_SUPPLY_JOINS=$(ROOT)/flow/metal/supply_joins.tcl $(METAL_SETTINGS)

@@ -141,4 +141,4 @@ foreach corner $::env(CORNERS) {
 if {$worst > $target} {
   error "clock slew ECO: $worst_net at $worst ns is above $target ns"
 }
-write_db $::env(RESULTS_DIR)/6_0_base.odb
+write_db $::env(RESULTS_DIR)/6_0_clock.odb
