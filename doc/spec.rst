@@ -113,18 +113,18 @@ pad:
 =======================================================  ======
 Step                                                     ns
 =======================================================  ======
-wait for the first capture, 8.0 ns plus the input time   6.704
+wait for the first capture, 8.0 ns plus the input time   6.658
 first capture to the pad output register (E0 - 1 to E4)  40.000
-core_clk at its pad to channel pad output valid, 10 pF   8.752
-total                                                    55.456
+core_clk at its pad to channel pad output valid, 10 pF   8.967
+total                                                    55.625
 =======================================================  ======
 
-The limit is 56 ns (7 cycles), so the margin is 0.544 ns (layouts of run
-record *Release 1.4*; 0.735 ns on release 1.3's, 0.200 ns on release 1.2's), which is thin: a trial that sped up the partition's
+The limit is 56 ns (7 cycles), so the margin is 0.375 ns (layouts of run
+record *Release 1.5*; 0.544 ns on release 1.4's, 0.735 ns on release 1.3's), which is thin: a trial that sped up the partition's
 pad outputs gained 0.36 ns here but lengthened the top's clock tree. FILTER 1 takes one
 cycle less. What the loop depends on is the sum of the input and the output
 time, which must stay within 8.0 ns (56 ns less the 6 counted cycles). It is
-7.456 ns.
+7.625 ns.
 
 The plan took 2.5 ns of clock insertion for the capture flops, which the
 built trees do not give: ``core_clk`` reaches the partition clock pin about
@@ -139,8 +139,8 @@ the late stage as a timing offset with this reason.
 Trigger, from the capture of a matching record's last sample (E0) to
 ``trig_out`` at its pad. E0 to E8 is 8 cycles, and the second half of an HDR
 word is formed one cycle later. The testbench's worst case is 9 cycles from
-E0 to the ``trig_out`` register, and the output path adds 8.325 ns, which
-gives 80.325 ns against the limit of 96 ns (12 cycles). Extension records
+E0 to the ``trig_out`` register, and the output path adds 8.403 ns, which
+gives 80.403 ns against the limit of 96 ns (12 cycles). Extension records
 ahead of a record never delay it, because the comparators see the record
 before the queue. The limit is counted from E0, which is the capture of the
 record's last sample in the requirement. The sampling wait before E0 (up to
@@ -451,6 +451,15 @@ top's layout therefore reads a copy of each view whose clock tree path ends
 at the middle of the partition's other flops (``scripts/cts_view.py``, from
 ``scripts/clock_insertion.tcl`` on the routed partition). Only the tree
 builder uses that path, and the copies' timing arcs are the views' own.
+
+The tree builder sizes the top's tree on placement estimates, and on release
+1.5's layout it left a buf_1 driving three leaf buffers across 190 um, at
+0.278 ns on extracted wires against the 0.23 ns limit. The pad frame stage
+therefore begins with an ECO that takes every tree driver whose net exceeds
+0.20 ns one size up and routes only those nets again (7 drivers on that
+layout, worst pin 0.199 ns after it). Resizing moves the test clock of the SPI
+flops, whose pad inputs hold in shift by delay cells alone, so a second ECO
+repairs shift-mode hold on extracted wires with a 0.1 ns margin.
 
 ``make clock-tree`` measures every tree flat across both levels in every mode
 and corner. On the layouts of run record *Closure of clock trees, grid and
@@ -1508,6 +1517,10 @@ Release    Change                               Reason                          
            (constraint)
 1.4        two trigger marks wait for the       run ``rearm_marks`` and                     both levels laid
            SRAM port, 12-entry write queue      ``make test-mark-spacing``                  out again
+1.5        ring writer queue fields as flat     sign-off's register check pairs flops by    both levels laid
+           vectors (no change of function)      name                                        out again
+1.5        clock slew and shift hold ECO in     ``make clock-tree`` (a clock pin at
+           the top's pad frame stage            0.278 ns), sign-off's shift hold
 =========  ===================================  ==========================================  ===================
 
 Each 1.3 run fails on the RTL of release 1.2 and each 1.4 run on that of
