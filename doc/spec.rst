@@ -337,6 +337,13 @@ for the whole run. A software core reset first has the controller end the
 run (see *MBIST*). The SRAM models in ``tb/models`` check the rule at all 18
 macros in every testbench run.
 
+The collars issue reads and writes only, on both ports, and never a
+write-through (``A_WEN`` and ``A_REN`` both high). A write-through would move
+``A_DOUT`` in a write cycle, so the capture register would hold write data
+where the function or the BIST compare expects the last read's word, and a
+March read would no longer look at the cell. The SRAM models flag a
+write-through as an error.
+
 ``rst_n`` asserts asynchronously, but a macro pin must change only just
 after a clock edge, because a change later in the cycle can fall into the
 setup window of the next edge. No register that drives a macro pin is

@@ -135,6 +135,15 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     bist_en_last = A_BIST_EN;
   end
 
+  // NO WRITE-THROUGH
+  // The collars issue reads and writes only. A write-through moves A_DOUT in a write cycle, and the
+  // capture register behind it, loaded in every cycle, would then pass write data off as read data.
+  always @(posedge macro_clk) begin
+    if (armed && men === 1'b1 && wen === 1'b1 && ren === 1'b1)
+      $error("%m: write-through (%0s, A_WEN and A_REN both high) at address %0d", A_BIST_EN ? "BIST port" : "functional port",
+             addr);
+  end
+
   // PIN TIMING
   // An input that changes inside the window around a clock edge is flagged when the Liberty's
   // condition for its setup and hold arcs holds. A change at the edge itself is a register on the
