@@ -576,8 +576,9 @@ MBIST runs in ``func`` with ``test_mode`` low. On the start bit:
 3. March C- runs on all 18 macros in parallel over 512 addresses, first with
    the solid background and then with the checkerboard:
    up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), where 0
-   is the base word and 1 its inverse. The 256-word macros sit out addresses
-   256 to 511.
+   is the base word and 1 its inverse. The solid base word is 0, and the
+   checkerboard base word is 5555_5555 at even addresses and AAAA_AAAA at odd
+   ones. The 256-word macros sit out addresses 256 to 511.
 4. After the last read the controller waits for ``bist_done`` from every
    partition, drops ``bist_enable`` with the same guard cycles, and releases
    the resets 8 cycles later.
@@ -586,8 +587,10 @@ MBIST runs in ``func`` with ``test_mode`` low. On the start bit:
 
 One operation per cycle gives 2 x 10 x 512 = 10,240 cycles, and the guard,
 pipeline and done cycles bring a run to about 10,300, under the 40,000-cycle
-limit. After a run the rings, images and staging buffers hold test patterns,
-and the channel registers are at their reset values.
+limit. After a complete run every word of the rings, images and staging
+buffers holds the checkerboard base word of its address, and the channel
+registers are at their reset values. The mbist run reads image words 0 and
+255 of every channel back after its first run.
 
 A software core reset during a run ends it. The controller issues no further
 operation, drops ``bist_enable`` after one idle cycle and releases the hold

@@ -1869,6 +1869,7 @@ module elbe_tb;
     longint      idle_delay;
     longint      run_delay;
     logic [31:0] run_cycles;
+    int          march_words[2] = '{0, 255};
 
     for (int c = 0; c < 4; c++)
       configure(c, PROTOCOL_I3C, 1'b1, 1'b0);
@@ -1916,6 +1917,14 @@ module elbe_tb;
     // channel registers are back at reset, the trigger registers are not
     for (int c = 0; c < 4; c++)
       reg_check(channel_address(c, OFS_CONFIG), "after MBIST");
+
+    // images hold the checkerboard base word that the last March write left
+    for (int c = 0; c < 8; c++)
+      foreach (march_words[i]) begin
+        reg_read(channel_address(c, OFS_IMAGE + 10'(march_words[i])), value);
+        check(value == (march_words[i][0] ? 32'hAAAA_AAAA : 32'h5555_5555),
+              $sformatf("channel %0d image word %0d reads %08h after MBIST", c, march_words[i], value));
+      end
 
     // traffic resumes
     for (int c = 0; c < 4; c++)
