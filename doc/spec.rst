@@ -1458,6 +1458,41 @@ Partition 17 cannot show at the chip's pins in the RTL either: in test mode
 the channel pads and ``spi_miso`` are off and the scan outputs are tied low,
 so only the stitched chains could show it. This is an argument, not a proof.
 
+Of the nine survivors of release 1.4's draw, three change what the pins or the
+SRAM models see, and the chip testbench now catches them:
+
+- Partition 3 (the image collar's ``bist_wen_q`` stuck at 1) turns every
+  March read of channel 1's image into a write-through of the expected word,
+  and partition 100 (the ring collar's ``ren_q`` stuck at 1) turns every ring
+  write of channel 1 into a write-through. The SRAM models reject a
+  write-through (*Memories*), so the mbist and resets runs fail on 3, and
+  every run that writes an odd channel's ring, the workload run among them,
+  fails on 100.
+- Top 19 (partition 3's port register of ``bist_background[1]`` stuck at 1)
+  runs March C- with inverted words, which the collars build and compare
+  alike, so the run passes. The mbist run reads image words 0 and 255 of every
+  channel after its first run, and on the mutant channel 6 word 0 reads
+  AAAA_AAAA where the last March write left 5555_5555.
+
+``make test-bench-mutants`` runs each of the three patches
+(``tests/cases/mutants``) through the run that must fail on it. The other six
+pass all eight runs:
+
+- Partition 11 is the change of release 1.3's partition 10, argued above.
+  The emulator's own image reads raise no ``read_valid``, so only a register
+  read can clear the flag, and the chip sends one access at a time.
+- Partition 17 is the reset synchronizer's bypass, seen only in test mode.
+- Partition 95 leaves entry 5 out of ``free_found`` and is the table change
+  that ``make mutant-proofs`` proves (``pair_97.patch``).
+- Top 20 loads read data on a write's acknowledge and top 107 is the DAA
+  change of top 104, both argued above.
+- Top 97 loads every queue entry's tag in every cycle. It shows only when a
+  pop read takes the ring port in the one cycle that would write the TIME_LOW
+  of a record formed in the last cycle before a 4096-cycle step. The chip's
+  pops follow ``rec_avail`` through the upload arbiter, so the pins cannot
+  place a pop read in that cycle, and the waiting pair case of ``make
+  test-mark-spacing`` stays the only test that fails on it.
+
 Our own checks cover what the sign-off command does not measure. ``make
 signoff`` rebuilds both levels to the die GDS and the hand-off views, runs
 sign-off on the partition and then on the top, and runs every check below.
