@@ -4,13 +4,19 @@ VERIFY := build/verify
 
 # SRAM BIST SWITCH RULE
 # The legal sequence must pass. Each illegal one must fail at the ring macro and nowhere else.
+# The legal sequence also takes a functional write-through at both macros, which the models allow
+# only with +sram_write_through, so without it the same sequence must fail at both.
 test-sram-rule:
 	@mkdir -p $(VERIFY)/sram_rule
-	$(call simulate,tests/sram_rule/files.f,sram_rule_tb,1) +case=legal > $(VERIFY)/sram_rule/legal.log 2>&1
+	$(call simulate,tests/sram_rule/files.f,sram_rule_tb,1) +case=legal +sram_write_through > $(VERIFY)/sram_rule/legal.log 2>&1
 	grep -q "SRAM RULE BENCH PASS legal" $(VERIFY)/sram_rule/legal.log
+	! $(call simulate,tests/sram_rule/files.f,sram_rule_tb,1) +case=legal > $(VERIFY)/sram_rule/write_through.log 2>&1
+	grep -q "u_ring: write-through (functional port" $(VERIFY)/sram_rule/write_through.log
+	grep -q "u_image: write-through (functional port" $(VERIFY)/sram_rule/write_through.log
+	@echo "caught write-through"
 	@for sequence in before at after; do \
 	  log=$(VERIFY)/sram_rule/$$sequence.log; \
-	  if $(call simulate,tests/sram_rule/files.f,sram_rule_tb,1) +case=$$sequence > $$log 2>&1; then \
+	  if $(call simulate,tests/sram_rule/files.f,sram_rule_tb,1) +case=$$sequence +sram_write_through > $$log 2>&1; then \
 	    echo "FAIL $$sequence: the illegal sequence passed"; exit 1; \
 	  fi; \
 	  grep -q "u_ring: .*A_BIST_EN" $$log || { echo "FAIL $$sequence: no rule error at u_ring"; exit 1; }; \

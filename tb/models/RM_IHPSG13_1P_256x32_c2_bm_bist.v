@@ -138,8 +138,13 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   // NO WRITE-THROUGH
   // The collars issue reads and writes only. A write-through moves A_DOUT in a write cycle, and the
   // capture register behind it, loaded in every cycle, would then pass write data off as read data.
+  // +sram_write_through lets a bench of the model itself use one.
+  reg write_through_allowed;
+
+  initial write_through_allowed = $test$plusargs("sram_write_through");
+
   always @(posedge macro_clk) begin
-    if (armed && men === 1'b1 && wen === 1'b1 && ren === 1'b1)
+    if (armed && !write_through_allowed && men === 1'b1 && wen === 1'b1 && ren === 1'b1)
       $error("%m: write-through (%0s, A_WEN and A_REN both high) at address %0d", A_BIST_EN ? "BIST port" : "functional port",
              addr);
   end
