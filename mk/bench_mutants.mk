@@ -1,7 +1,6 @@
 # SIGN-OFF BENCH ON ITS SURVIVORS
 # Each mutant is a patch of a copy of rtl/ and has one run of the chip testbench that must fail on it
-# with the error named below. The other survivors of the draw show nothing at the pins and have no
-# case here.
+# with the error named below. The draw's other survivors pass every run and have no case here.
 .PHONY: test-bench-mutants
 BENCH_MUTANTS := build/bench_mutants
 BENCH_MUTANT_CASES := pair_3 pair_100 top_19
