@@ -337,6 +337,13 @@ for the whole run. A software core reset first has the controller end the
 run (see *MBIST*). The SRAM models in ``tb/models`` check the rule at all 18
 macros in every testbench run.
 
+The collars issue reads and writes only, on both ports, and never a
+write-through (``A_WEN`` and ``A_REN`` both high). A write-through would move
+``A_DOUT`` in a write cycle, so the capture register would hold write data
+where the function or the BIST compare expects the last read's word, and a
+March read would no longer look at the cell. The SRAM models flag a
+write-through as an error.
+
 ``rst_n`` asserts asynchronously, but a macro pin must change only just
 after a clock edge, because a change later in the cycle can fall into the
 setup window of the next edge. No register that drives a macro pin is
@@ -578,8 +585,9 @@ MBIST runs in ``func`` with ``test_mode`` low. On the start bit:
 3. March C- runs on all 18 macros in parallel over 512 addresses, first with
    the solid background and then with the checkerboard:
    up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), where 0
-   is the base word and 1 its inverse. The 256-word macros sit out addresses
-   256 to 511.
+   is the base word and 1 its inverse. The solid base word is 0, and the
+   checkerboard base word is 5555_5555 at even addresses and AAAA_AAAA at odd
+   ones. The 256-word macros sit out addresses 256 to 511.
 4. After the last read the controller waits for ``bist_done`` from every
    partition, drops ``bist_enable`` with the same guard cycles, and releases
    the resets 8 cycles later.
@@ -588,8 +596,10 @@ MBIST runs in ``func`` with ``test_mode`` low. On the start bit:
 
 One operation per cycle gives 2 x 10 x 512 = 10,240 cycles, and the guard,
 pipeline and done cycles bring a run to about 10,300, under the 40,000-cycle
-limit. After a run the rings, images and staging buffers hold test patterns,
-and the channel registers are at their reset values.
+limit. After a complete run every word of the rings, images and staging
+buffers holds the checkerboard base word of its address, and the channel
+registers are at their reset values. The mbist run reads image words 0 and
+255 of every channel back after its first run.
 
 A software core reset during a run ends it. The controller issues no further
 operation, drops ``bist_enable`` after one idle cycle and releases the hold
@@ -1456,6 +1466,41 @@ out) and fails unless each is rejected.
 Partition 17 cannot show at the chip's pins in the RTL either: in test mode
 the channel pads and ``spi_miso`` are off and the scan outputs are tied low,
 so only the stitched chains could show it. This is an argument, not a proof.
+
+Of the nine survivors of release 1.4's draw, three change what the pins or the
+SRAM models see, and the chip testbench now catches them:
+
+- Partition 3 (the image collar's ``bist_wen_q`` stuck at 1) turns every
+  March read of channel 1's image into a write-through of the expected word,
+  and partition 100 (the ring collar's ``ren_q`` stuck at 1) turns every ring
+  write of channel 1 into a write-through. The SRAM models reject a
+  write-through (*Memories*), so the mbist and resets runs fail on 3, and
+  every run that writes an odd channel's ring, the workload run among them,
+  fails on 100.
+- Top 19 (partition 3's port register of ``bist_background[1]`` stuck at 1)
+  runs March C- with inverted words, which the collars build and compare
+  alike, so the run passes. The mbist run reads image words 0 and 255 of every
+  channel after its first run, and on the mutant channel 6 word 0 reads
+  AAAA_AAAA where the last March write left 5555_5555.
+
+``make test-bench-mutants`` runs each of the three patches
+(``tests/cases/mutants``) through the run that must fail on it. The other six
+pass all eight runs:
+
+- Partition 11 is the change of release 1.3's partition 10, argued above.
+  The emulator's own image reads raise no ``read_valid``, so only a register
+  read can clear the flag, and the chip sends one access at a time.
+- Partition 17 is the reset synchronizer's bypass, seen only in test mode.
+- Partition 95 leaves entry 5 out of ``free_found`` and is the table change
+  that ``make mutant-proofs`` proves (``pair_97.patch``).
+- Top 20 loads read data on a write's acknowledge and top 107 is the DAA
+  change of top 104, both argued above.
+- Top 97 loads every queue entry's tag in every cycle. It shows only when a
+  pop read takes the ring port in the one cycle that would write the TIME_LOW
+  of a record formed in the last cycle before a 4096-cycle step. The chip's
+  pops follow ``rec_avail`` through the upload arbiter, so the pins cannot
+  place a pop read in that cycle, and the waiting pair case of ``make
+  test-mark-spacing`` stays the only test that fails on it.
 
 Our own checks cover what the sign-off command does not measure. ``make
 signoff`` rebuilds both levels to the die GDS and the hand-off views, runs
