@@ -2,10 +2,46 @@
 Release notes
 =============
 
+Release 1.5
+===========
+
+Release 1.5 of Elbe-BAE is the current main branch (figures from the build of run record *Release
+1.5*). The chip's function, register map, ports and pad order are those of release 1.4. Both
+levels are laid out again.
+
+Findings
+--------
+
+- Sign-off's register check could not pair the ring writer's queue flops. The RTL declared the
+  queue's multi-bit fields as arrays of entries, which the check's reader names flat
+  (``queue_kind[44]``) and synthesis by entry and bit (``queue_kind[11][0]``).
+- On the new top, a clock tree buffer of the smallest size drove three leaf buffers across 190 um
+  at 0.278 ns against the 0.23 ns clock-path limit (``make clock-tree``).
+- With that fixed, sign-off read shift-mode hold of -0.019 ns at the fast corner from
+  ``spi_mosi`` into the SPI port.
+
+Fix
+---
+
+- The queue's multi-bit fields are flat vectors; the register check passes and its pending row
+  is removed.
+- The pad frame stage begins with a clock slew ECO (drivers over 0.20 ns one size up) and a
+  shift-mode hold ECO on extracted wires with a 0.1 ns margin (specification, *Skew*).
+- The testbench's SRAM models reject a write-through, and the mbist run reads image words back
+  after its first run (specification, *Memories* and *MBIST*).
+
+Verdicts
+--------
+
+- Partition: SIGNOFF PASS, 30 checks passed. Setup +0.241 ns, hold +0.095 ns, 42.2 mW.
+- Top: SIGNOFF OPEN, 29 checks passed, DRC, LVS and ``levels`` among them, open only on the
+  capacitance and top_layer rows. Setup +0.260 ns, hold +0.073 ns, 211.1 mW.
+- The release runs were not made.
+
 Release 1.4
 ===========
 
-Release 1.4 of Elbe-BAE is the current main branch (figures from the build of run record *Release
+Release 1.4 of Elbe-BAE is commit ``1534999`` (figures from the build of run record *Release
 1.4*). It repairs the ring writer's handling of trigger marks that come close together and lays
 out both levels again. Register map, ports and pad order are unchanged.
 

@@ -873,25 +873,26 @@ an SDA fall may follow an SCL rise. The check also reports the worst spread
 between edges of one direction, which leaves out the I/O cell's difference
 between rise and fall.
 
-Spread by channel in the released layout, in ns (run record *Release 1.4*):
+Spread by channel in the released layout, in ns (run record *Release 1.5*):
 
 =======  ==========  ===============  ==========  ===============
 Channel  Slow        Slow, one edge   Fast        Fast, one edge
 =======  ==========  ===============  ==========  ===============
-0        1.575       0.468            1.060       0.230
-1        1.521       0.411            1.046       0.207
-2        1.561       0.454            1.055       0.226
-3        1.509       0.398            1.043       0.203
-4        1.611       0.503            1.072       0.243
-5        1.437       0.326            1.016       0.176
-6        1.562       0.455            1.056       0.226
-7        1.422       0.311            1.010       0.170
+0        1.776       0.525            1.129       0.250
+1        1.502       0.371            1.037       0.186
+2        1.740       0.488            1.117       0.238
+3        1.461       0.331            1.024       0.173
+4        1.759       0.508            1.122       0.244
+5        1.424       0.294            1.009       0.159
+6        1.749       0.497            1.120       0.241
+7        1.410       0.279            1.004       0.153
 =======  ==========  ===============  ==========  ===============
 
-The totals include the clock's spread at the four first stages, 0.017 to
-0.020 ns at the slow corner. The worst channel keeps 0.389 ns of the 2.0 ns,
-and the partition's ``pad_in`` paths keep 0.37 ns of their 1.0 ns bound at the
-slow corner in the flow's report.
+The totals include the clock's spread at the four first stages, 0.164 ns in
+each partition's first channel and 0.030 ns in its second at the slow corner
+(0.017 to 0.020 ns on release 1.4's layout). The worst channel keeps 0.224 ns
+of the 2.0 ns, and the partition's ``pad_in`` paths keep 0.27 ns of their
+1.0 ns bound at the slow corner in the flow's report.
 
 The causes are these:
 

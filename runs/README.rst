@@ -38,6 +38,8 @@ Run                            Level   Stage     WNS (ns)   TNS (ns)   Hold     
 16_release_1_3                 top     routed    +0.30      0.00       +0.09     n/a     0           10.36
 17_release_1_4                 pair    routed    +0.37      0.00       +0.10     n/a     0           1.35
 17_release_1_4                 top     routed    +0.37      0.00       +0.24     n/a     0           10.36
+18_release_1_5                 pair    routed    +0.27      0.00       +0.10     n/a     0           1.35
+18_release_1_5 (ECOs)          top     routed    +0.23      0.00       +0.10     n/a     0           10.36
 =============================  ======  ========  =========  =========  ========  ======  ==========  ===========
 
 "n/a" marks a figure that the run did not report. The rows of 12_closure, 14_release_1_1 and 15_release_1_2 give sign-off's slack
