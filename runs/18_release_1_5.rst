@@ -51,8 +51,9 @@ Partition mutants 3 and 100 and top mutant 19 fail on them (``make test-bench-mu
 eight runs pass on the RTL. These changes landed after both sign-off runs. Sign-off's function
 checks of the partition with them (``--only lock,design,bench,coverage,mutants``) gave bench PASS
 (58 s of runs), coverage 96.8% and 95.9%, and mutants 28 of 30 and 19 of 20 (survivors 11, 17
-and 95). The same checks at the top were started and stopped before they finished, and gatesim
-with the new models was started at the partition and had not finished when this was written.
+and 95). Sign-off's gatesim of the partition with the new models passed all 16 items (every run on the
+synthesized and final netlists, from three random starts and all ones). The function checks at
+the top were started with the new testbench and stopped before they finished.
 
 Layout
 ------
