@@ -92,4 +92,4 @@ ci-early: ci-equiv
 
 ci-checks: ci-early
 	$(MAKE) -j1 check-floorplan test-floorplan-cases test-flow-check test-flow-check-grid test-arbiter-fairness \
-	  test-arbiter-fairness-base test-arbiter-fairness-checker test-extra-rules directed-runs
+	  test-arbiter-fairness-base test-arbiter-fairness-checker test-extra-rules test-pad-abutments directed-runs

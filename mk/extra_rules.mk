@@ -140,3 +140,79 @@ test-pad-rules: scripts/pad_rules.py scripts/extra_rules.py
 	! $(PAD_RULES_TEST_SUMMARY) $(PAD_RULES_TEST)/finished.log $(PAD_RULES_TEST)/report.lyrdb \
 	  --geometry $(PAD_RULES_TEST)/pad_ring.json --clean Pad.d1R > $(PAD_RULES_TEST)/clean.out
 	grep -q 'PAD RULES FAIL: markers in the ring for Pad.d1R (1)' $(PAD_RULES_TEST)/clean.out
+
+# PAD ABUTMENTS
+# The sign-off DRC takes the kit's I/O cells as black boxes, so it never holds the shapes of one cell
+# against those of the cell it abuts. This check cuts a window round every shared edge of two cells of
+# the pad ring (pads, fillers, corners) out of the die GDS, flat: PAD_ABUTMENTS_REACH across the edge
+# and PAD_ABUTMENTS_EXTEND past its two ends. The kit's main deck and its maximal deck both run on it,
+# since the maximal deck leaves out some rules of the main one, the contact spacing Cnt.b among them.
+# Markers within PAD_ABUTMENTS_BAND of a window's cut edge are made by the cut and are counted apart;
+# any other marker fails the check, and so does a ring of cells that does not close.
+.PHONY: pad-abutments test-pad-abutments
+
+PAD_ABUTMENTS := build/pad_abutments
+PAD_ABUTMENTS_GDS ?= $(DIE_GDS)
+KIT_MAIN_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc
+PAD_ABUTMENTS_LEF = $(PLATFORM_DIR)/lef/sg13g2_io.lef
+PAD_ABUTMENTS_REACH := 10
+PAD_ABUTMENTS_EXTEND := 10
+PAD_ABUTMENTS_BAND := 3
+PAD_ABUTMENTS_CLIP = $(PYTHON_EXE) scripts/pad_abutments.py clip --lef $(PAD_ABUTMENTS_LEF) \
+  --reach $(PAD_ABUTMENTS_REACH) --extend $(PAD_ABUTMENTS_EXTEND)
+pad_abutments_summary = $(PYTHON_EXE) scripts/pad_abutments.py summary --geometry $(1)/clip.json --band $(PAD_ABUTMENTS_BAND) \
+  --main-log $(1)/$(2)main.out --main-report $(1)/main.lyrdb --maximal-log $(1)/$(2)maximal.out --maximal-report $(1)/maximal.lyrdb
+
+# Both decks, flat on $(1)/clip.gds, four threads each, side by side; each must exit 0.
+define kit_decks
+	start=$$(date +%s); \
+	klayout -b -r $(KIT_MAIN_DECK) -rd input=$(abspath $(1))/clip.gds -rd topcell=pad_abutments \
+	  -rd report=$(abspath $(1))/main.lyrdb -rd log=$(abspath $(1))/main.log -rd run_mode=flat -rd threads=4 \
+	  > $(1)/main.out 2>&1 & main=$$!; \
+	klayout -b -r $(EXTRA_RULES_DECK) -rd input=$(abspath $(1))/clip.gds -rd topcell=pad_abutments \
+	  -rd report=$(abspath $(1))/maximal.lyrdb -rd log=$(abspath $(1))/maximal.log -rd run_mode=flat -rd threads=4 \
+	  > $(1)/maximal.out 2>&1; maximal=$$?; wait $$main; main=$$?; \
+	echo "decks $$(( $$(date +%s) - start )) s, main exit $$main, maximal exit $$maximal" | tee $(1)/time.txt; \
+	test $$main -eq 0 && test $$maximal -eq 0
+endef
+
+pad-abutments: $(abspath $(PAD_ABUTMENTS_GDS)) $(KIT_MAIN_DECK) $(EXTRA_RULES_DECK) scripts/pad_abutments.py scripts/extra_rules.py
+	rm -rf $(PAD_ABUTMENTS)
+	mkdir -p $(PAD_ABUTMENTS)
+	$(PAD_ABUTMENTS_CLIP) $(PAD_ABUTMENTS_GDS) --top elbe_top --ring --out $(PAD_ABUTMENTS)/clip.gds \
+	  --geometry $(PAD_ABUTMENTS)/clip.json | tee $(PAD_ABUTMENTS)/clip.log; test $${PIPESTATUS[0]} -eq 0
+	$(call kit_decks,$(PAD_ABUTMENTS))
+	$(call pad_abutments_summary,$(PAD_ABUTMENTS)) | tee $(PAD_ABUTMENTS)/summary.txt; test $${PIPESTATUS[0]} -eq 0
+
+# Two rows of the kit's cells: an IOVdd pad abutting an IOVss pad, which breaks Cnt.b, and the same pads
+# with the narrowest filler on each side. The check must fail at that one abutment and at no other, and
+# must fail on a log cut short, on a garbled rule line and on an open ring.
+PAD_ABUTMENTS_TEST := $(PAD_ABUTMENTS)/test
+PAD_ABUTMENTS_ROWS := sg13g2_IOPadIn,sg13g2_IOPadIOVdd,sg13g2_IOPadIOVss,sg13g2_IOPadIn \
+  sg13g2_IOPadIn,sg13g2_Filler200,sg13g2_IOPadIOVdd,sg13g2_Filler200,sg13g2_IOPadIOVss,sg13g2_Filler200,sg13g2_IOPadIn
+
+test-pad-abutments: $(KIT_MAIN_DECK) $(EXTRA_RULES_DECK) scripts/pad_abutments.py scripts/extra_rules.py
+	rm -rf $(PAD_ABUTMENTS_TEST)
+	mkdir -p $(PAD_ABUTMENTS_TEST)
+	$(PYTHON_EXE) scripts/pad_abutments.py case $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+	  $(PAD_ABUTMENTS_ROWS) --lef $(PAD_ABUTMENTS_LEF) --out $(PAD_ABUTMENTS_TEST)/case.gds
+	! $(PAD_ABUTMENTS_CLIP) $(PAD_ABUTMENTS_TEST)/case.gds --top case --ring --out $(PAD_ABUTMENTS_TEST)/ring.gds \
+	  --geometry $(PAD_ABUTMENTS_TEST)/ring.json > $(PAD_ABUTMENTS_TEST)/ring.out
+	grep -q 'PAD ABUTMENTS ERROR: the 11 I/O cells have 9 abutments, not one closed ring' $(PAD_ABUTMENTS_TEST)/ring.out
+	$(PAD_ABUTMENTS_CLIP) $(PAD_ABUTMENTS_TEST)/case.gds --top case --out $(PAD_ABUTMENTS_TEST)/clip.gds \
+	  --geometry $(PAD_ABUTMENTS_TEST)/clip.json
+	$(call kit_decks,$(PAD_ABUTMENTS_TEST))
+	! $(call pad_abutments_summary,$(PAD_ABUTMENTS_TEST)) > $(PAD_ABUTMENTS_TEST)/case.out
+	cat $(PAD_ABUTMENTS_TEST)/case.out
+	grep -Eq '^  main Cnt.b: [0-9]+ markers at the abutment sg13g2_IOPadIOVdd \| sg13g2_IOPadIOVss, edge \(160.0, 0.0, 160.0, 180.0\)$$' \
+	  $(PAD_ABUTMENTS_TEST)/case.out
+	test $$(grep -c '^  [a-z]* .*: [0-9]* markers at the abutment' $(PAD_ABUTMENTS_TEST)/case.out) -eq 1
+	grep -q '^PAD ABUTMENTS FAIL: [0-9]* markers away from the cut edges, at 1 abutments$$' $(PAD_ABUTMENTS_TEST)/case.out
+	head -n -1 $(PAD_ABUTMENTS_TEST)/main.out > $(PAD_ABUTMENTS_TEST)/short.main.out
+	cp $(PAD_ABUTMENTS_TEST)/maximal.out $(PAD_ABUTMENTS_TEST)/short.maximal.out
+	! $(call pad_abutments_summary,$(PAD_ABUTMENTS_TEST),short.) > $(PAD_ABUTMENTS_TEST)/short.out
+	grep -q 'PAD ABUTMENTS ERROR: .* shows no finished run of the main deck' $(PAD_ABUTMENTS_TEST)/short.out
+	cp $(PAD_ABUTMENTS_TEST)/main.out $(PAD_ABUTMENTS_TEST)/garbled.main.out
+	sed 's/^\(Rule [^:]*\): 0 error(s)/\1: none/' $(PAD_ABUTMENTS_TEST)/maximal.out > $(PAD_ABUTMENTS_TEST)/garbled.maximal.out
+	! $(call pad_abutments_summary,$(PAD_ABUTMENTS_TEST),garbled.) > $(PAD_ABUTMENTS_TEST)/garbled.out
+	grep -q 'PAD ABUTMENTS ERROR: .*:[0-9]*: line not understood' $(PAD_ABUTMENTS_TEST)/garbled.out

@@ -12,7 +12,7 @@ OWN_CHECKS := check-floorplan scan-shift-sim test-scan-shift mbist-gate-sim test
   check-density check-tm2-spacing test-tm2-spacing latency test-latency test-spi-multicycle \
   check-signal-layers test-signal-layers check-antenna-strict test-handoff mutant-proofs test-mutant-proofs \
   test-arbiter-fairness test-arbiter-fairness-base test-arbiter-fairness-checker test-arbiter-fairness-mutants \
-  test-extra-rules test-pad-rules check-flow-metal test-flow-check-metal pad-skew test-pad-skew directed-runs \
+  test-extra-rules test-pad-rules pad-abutments test-pad-abutments check-flow-metal test-flow-check-metal pad-skew test-pad-skew directed-runs \
   test-mark-spacing
 
 signoff:
