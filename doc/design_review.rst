@@ -6,7 +6,7 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and who reported faults only with a failing case.
 Findings R1 to R10 were serious and M1 to M14 minor. The fixed plan was
 reviewed again, which gave S1 to S6. Faults that later work on the design
-found are listed as L1 to L12. The changed floorplan was reviewed in the same
+found are listed as L1 to L13. The changed floorplan was reviewed in the same
 way, which gave F1 to F3 (serious) and F4 to F9 (minor). E1 to E5 are the
 points of the release 1.1 ECO, and P1 to P8 those of the release 1.2 metal
 ECO. Every fix below is
@@ -327,6 +327,20 @@ covers the case yet.
        ring's rail. MBIST drop 1.59% and 1.41%.
      - IR check (``make power-grid``), with a pad removed and a scaled
        current in ``test-power-grid``
+   * - L13
+     - The kit's IOVdd and Vdd pads hold contacts 0.085 um from one side
+       edge, and other pads 0.09 um inside theirs. The south I/O supply pair
+       abutted, IOVdd beside IOVss: contacts 0.175 um apart against 0.18 um
+       (``Cnt.b``, kit's main deck). Sign-off's DRC takes the I/O cells as
+       black boxes, the kit's maximal deck has no ``Cnt.b``, and
+       ``make pad-rules`` cuts the ring 40 um into the cells.
+     - serious
+     - No supply pad abuts another pad: the kit's 1 um filler stands
+       between them (three in the south cluster), and the floorplan stops
+       on a supply pad beside a pad.
+     - ``make pad-abutments`` (both kit decks at every abutment of the
+       ring's cells), ``test-pad-abutments`` (an IOVdd pad abutting an
+       IOVss pad)
    * - E1
      - A wait bound counted over all cycles cannot hold. A partition whose
        rings are being written answers its pops late and holds two pops

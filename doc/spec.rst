@@ -1085,10 +1085,20 @@ power ring, and the floorplan check requires at least 50 um.
   has its supply pads in whole pairs. The pad order is given in *Integration
   notes*, section *Pads and board timing*.
 - The upload pads are clustered on the south edge around the south channel,
-  with pad centres from 740 to 2,260 um and the channel from x = 1,480 to
+  with pad centres from 739 to 2,262 um and the channel from x = 1,480 to
   1,520 um. All 18 switch on one edge, so the south edge's I/O supply pair
-  sits in the middle of the cluster (1,460 and 1,540 um), with nine upload
+  sits in the middle of the cluster (1,460 and 1,541 um), with nine upload
   pads on each side.
+- No supply pad abuts another pad. The kit's IOVdd and Vdd pads hold
+  contacts 0.085 um from one side edge, and the other pads hold theirs
+  0.09 um inside, so two such pads side by side put contacts 0.175 um
+  apart against the 0.18 um of ``Cnt.b``. The kit's narrowest I/O filler
+  (1 um) stands between a supply pad and any other pad: three in the south
+  cluster, whose pads are otherwise at 80 um; the other edges have their
+  supply pads apart from the signal pads. The floorplan stops if a supply
+  pad abuts a pad, and ``make pad-abutments`` runs the kit's main and
+  maximal decks at every abutment of the ring's cells in the die GDS, which
+  sign-off's DRC, taking the I/O cells as black boxes, does not look into.
 
 The kit's bond pad (70 x 70 um) has its opening 2.135 um inside its outline,
 and every I/O cell has Activ 6.0 um inside its bond edge. A bond pad that

@@ -31,6 +31,8 @@ PADS_PER_EDGE = 20
 # Core ring: 10 um off the core, two 10 um rings 5 um apart, and room for the pad connections.
 RING_GAP = 50.0
 PAD_PITCH = 80.0
+# The narrowest I/O filler, which stands between a supply pad and any pad it would otherwise abut.
+SUPPLY_GAP = 1.0
 PARTITION_ORIENT = {0: "N", 1: "FS", 2: "FN", 3: "S"}
 PARTITION_CORNER = {0: ("west", "north"), 1: ("west", "south"), 2: ("east", "north"), 3: ("east", "south")}
 PARTITION_LAYERS = {"max_routing": "Metal5", "power": {"TopMetal1"}}
@@ -985,7 +987,7 @@ def check_pads(report, level, pair_box):
     west = sum(1 for box in upload if supply and middle(box) < supply[0])
     east = sum(1 for box in upload if supply and middle(box) > supply[-1])
     paired = len(supply) == 2 and span[0] < supply[0] and supply[-1] < span[1] and west == east == len(upload) // 2 \
-        and supply[1] - supply[0] <= PAD_PITCH + 0.01
+        and supply[1] - supply[0] <= PAD_PITCH + SUPPLY_GAP + 0.01
     good = len(upload) == 18 and paired and not inside and span[0] <= south_lane[0] and south_lane[1] <= span[1]
     report.item(key, "upload_cluster", good,
                 f"{len(upload)} upload pads from x {span[0]:.1f} to {span[1]:.1f} um, I/O pair at x "

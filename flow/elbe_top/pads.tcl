@@ -38,6 +38,10 @@ proc supplies {edge} {
   lsort -dictionary $found
 }
 
+proc supply_pad {name} {
+  regexp {^sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss)$} [[[[ord::get_db_block] findInst $name] getMaster] getName]
+}
+
 # Pads at the given centres along one row; a pad is placed by its lower end.
 proc place_row {row names centres} {
   foreach name $names centre $centres {
@@ -69,13 +73,26 @@ place_row IO_EAST {u_pad_vdd_east u_pad_vss_east u_pad_iovdd_east u_pad_iovss_ea
 # SOUTH
 # The upload pads form one cluster at the south channel, so that their routes from the upload
 # registers match. All 18 switch on one edge, so the I/O supply pair sits in the middle of the
-# cluster, nine pads on each side.
+# cluster, nine pads on each side. The kit's supply pads hold contacts 0.085 um from a side edge,
+# which against another pad's contacts break the contact spacing, so a supply pad never abuts
+# another pad: the narrowest filler stands between them (checked after the fill below).
+set supply_gap 1.0
 set south [concat [lmap bit {0 1 2 3 4 5 6 7} { pad_of "upload_data\[$bit\]" }] [pad_of upload_clk] \
   [supplies south] \
   [pad_of upload_valid] [lmap bit {8 9 10 11 12 13 14 15} { pad_of "upload_data\[$bit\]" }]]
 set centre [expr {$die_width / 2.0}]
-set first [expr {$centre - 80.0 * 9.5}]
-place_row IO_SOUTH $south [lmap index [lsearch -all $south *] { expr {$first + 80.0 * $index} }]
+set lower [expr {$centre - (80.0 * 20 + 3 * $supply_gap) / 2.0}]
+set south_centres {}
+set previous ""
+foreach name $south {
+  if {$previous ne "" && ([supply_pad $name] || [supply_pad $previous])} {
+    set lower [expr {$lower + $supply_gap}]
+  }
+  lappend south_centres [expr {$lower + 40.0}]
+  set lower [expr {$lower + 80.0}]
+  set previous $name
+}
+place_row IO_SOUTH $south $south_centres
 
 # NORTH
 # Signal pads gather round core_clk at the centre, above the north channel. spi_sclk sits next to it,
@@ -97,6 +114,20 @@ place_row IO_NORTH [lmap index {1 3 6 9} { lindex $north $index }] \
 place_corners sg13g2_Corner
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
   place_io_fill -row $row {*}$::env(IO_FILLER_CELLS)
+}
+# No supply pad may abut another pad (see SOUTH).
+foreach supply [$block getInsts] {
+  if {![supply_pad [$supply getName]]} {
+    continue
+  }
+  set a [$supply getBBox]
+  foreach other [$block getInsts] {
+    set b [$other getBBox]
+    if {$other ne $supply && [string match sg13g2_IOPad* [[$other getMaster] getName]] &&
+        [$a xMin] <= [$b xMax] && [$b xMin] <= [$a xMax] && [$a yMin] <= [$b yMax] && [$b yMin] <= [$a yMax]} {
+      error "supply pad [$supply getName] abuts pad [$other getName]"
+    }
+  }
 }
 connect_by_abutment
 set pads [lmap inst [$block getInsts] {
