@@ -147,8 +147,10 @@ test-pad-rules: scripts/pad_rules.py scripts/extra_rules.py
 # the pad ring (pads, fillers, corners) out of the die GDS, flat: PAD_ABUTMENTS_REACH across the edge
 # and PAD_ABUTMENTS_EXTEND past its two ends. The kit's main deck and its maximal deck both run on it,
 # since the maximal deck leaves out some rules of the main one, the contact spacing Cnt.b among them.
-# Markers within PAD_ABUTMENTS_BAND of a window's cut edge are made by the cut and are counted apart;
-# any other marker fails the check, and so does a ring of cells that does not close.
+# Markers within PAD_ABUTMENTS_BAND of a window's cut edge are made by the cut and are counted apart.
+# Every cell of the ring also runs alone, from the same GDS, and a window's marker that stands where
+# its cell has the same marker alone is listed under that cell. Any other marker fails the check, and
+# so does a ring of cells that does not close.
 .PHONY: pad-abutments test-pad-abutments
 
 PAD_ABUTMENTS := build/pad_abutments
@@ -160,20 +162,26 @@ PAD_ABUTMENTS_EXTEND := 10
 PAD_ABUTMENTS_BAND := 3
 PAD_ABUTMENTS_CLIP = $(PYTHON_EXE) scripts/pad_abutments.py clip --lef $(PAD_ABUTMENTS_LEF) \
   --reach $(PAD_ABUTMENTS_REACH) --extend $(PAD_ABUTMENTS_EXTEND)
+# $(call pad_abutments_summary,DIR,PREFIX OF THE CLIP'S LOGS)
 pad_abutments_summary = $(PYTHON_EXE) scripts/pad_abutments.py summary --geometry $(1)/clip.json --band $(PAD_ABUTMENTS_BAND) \
-  --main-log $(1)/$(2)main.out --main-report $(1)/main.lyrdb --maximal-log $(1)/$(2)maximal.out --maximal-report $(1)/maximal.lyrdb
+  --main-log $(1)/$(2)clip_main.out --main-report $(1)/clip_main.lyrdb \
+  --maximal-log $(1)/$(2)clip_maximal.out --maximal-report $(1)/clip_maximal.lyrdb --places $(1)/alone.json \
+  --alone-main-log $(1)/alone_main.out --alone-main-report $(1)/alone_main.lyrdb \
+  --alone-maximal-log $(1)/alone_maximal.out --alone-maximal-report $(1)/alone_maximal.lyrdb
 
-# Both decks, flat on $(1)/clip.gds, four threads each, side by side; each must exit 0.
+# $(call kit_deck,DIR,STEM,DECK,NAME): one deck flat on DIR/STEM.gds, four threads, in the background
+kit_deck = klayout -b -r $(3) -rd input=$(abspath $(1))/$(2).gds -rd topcell=pad_abutments \
+  -rd report=$(abspath $(1))/$(2)_$(4).lyrdb -rd log=$(abspath $(1))/$(2)_$(4).log -rd run_mode=flat -rd threads=4 \
+  > $(1)/$(2)_$(4).out 2>&1 & pids="$$pids $$!";
+
+# Both decks on the windows and on the cells alone, two runs at a time; each must exit 0.
 define kit_decks
-	start=$$(date +%s); \
-	klayout -b -r $(KIT_MAIN_DECK) -rd input=$(abspath $(1))/clip.gds -rd topcell=pad_abutments \
-	  -rd report=$(abspath $(1))/main.lyrdb -rd log=$(abspath $(1))/main.log -rd run_mode=flat -rd threads=4 \
-	  > $(1)/main.out 2>&1 & main=$$!; \
-	klayout -b -r $(EXTRA_RULES_DECK) -rd input=$(abspath $(1))/clip.gds -rd topcell=pad_abutments \
-	  -rd report=$(abspath $(1))/maximal.lyrdb -rd log=$(abspath $(1))/maximal.log -rd run_mode=flat -rd threads=4 \
-	  > $(1)/maximal.out 2>&1; maximal=$$?; wait $$main; main=$$?; \
-	echo "decks $$(( $$(date +%s) - start )) s, main exit $$main, maximal exit $$maximal" | tee $(1)/time.txt; \
-	test $$main -eq 0 && test $$maximal -eq 0
+	start=$$(date +%s); status=0; \
+	pids=; $(call kit_deck,$(1),clip,$(KIT_MAIN_DECK),main) $(call kit_deck,$(1),clip,$(EXTRA_RULES_DECK),maximal) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	pids=; $(call kit_deck,$(1),alone,$(KIT_MAIN_DECK),main) $(call kit_deck,$(1),alone,$(EXTRA_RULES_DECK),maximal) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	echo "decks $$(( $$(date +%s) - start )) s, exit status $$status" | tee $(1)/time.txt; test $$status -eq 0
 endef
 
 pad-abutments: $(abspath $(PAD_ABUTMENTS_GDS)) $(KIT_MAIN_DECK) $(EXTRA_RULES_DECK) scripts/pad_abutments.py scripts/extra_rules.py
@@ -181,15 +189,20 @@ pad-abutments: $(abspath $(PAD_ABUTMENTS_GDS)) $(KIT_MAIN_DECK) $(EXTRA_RULES_DE
 	mkdir -p $(PAD_ABUTMENTS)
 	$(PAD_ABUTMENTS_CLIP) $(PAD_ABUTMENTS_GDS) --top elbe_top --ring --out $(PAD_ABUTMENTS)/clip.gds \
 	  --geometry $(PAD_ABUTMENTS)/clip.json | tee $(PAD_ABUTMENTS)/clip.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON_EXE) scripts/pad_abutments.py alone --geometry $(PAD_ABUTMENTS)/clip.json --out $(PAD_ABUTMENTS)/alone.gds \
+	  --places $(PAD_ABUTMENTS)/alone.json
 	$(call kit_decks,$(PAD_ABUTMENTS))
 	$(call pad_abutments_summary,$(PAD_ABUTMENTS)) | tee $(PAD_ABUTMENTS)/summary.txt; test $${PIPESTATUS[0]} -eq 0
 
-# Two rows of the kit's cells: an IOVdd pad abutting an IOVss pad, which breaks Cnt.b, and the same pads
-# with the narrowest filler on each side. The check must fail at that one abutment and at no other, and
-# must fail on a log cut short, on a garbled rule line and on an open ring.
+# Rows of the kit's cells: an IOVdd pad abutting an IOVss pad, which breaks Cnt.b; the same pads with
+# the narrowest filler on each side; and an InOut30mA pad, whose clamp holds Metal1 pin shapes off
+# the grid at 0.9 um from its edge. The check must fail at the one abutment of IOVdd and IOVss, list
+# the InOut30mA pad's own markers under that cell, and fail on a log cut short, on a garbled rule line
+# and on an open ring.
 PAD_ABUTMENTS_TEST := $(PAD_ABUTMENTS)/test
 PAD_ABUTMENTS_ROWS := sg13g2_IOPadIn,sg13g2_IOPadIOVdd,sg13g2_IOPadIOVss,sg13g2_IOPadIn \
-  sg13g2_IOPadIn,sg13g2_Filler200,sg13g2_IOPadIOVdd,sg13g2_Filler200,sg13g2_IOPadIOVss,sg13g2_Filler200,sg13g2_IOPadIn
+  sg13g2_IOPadIn,sg13g2_Filler200,sg13g2_IOPadIOVdd,sg13g2_Filler200,sg13g2_IOPadIOVss,sg13g2_Filler200,sg13g2_IOPadIn \
+  sg13g2_IOPadIn,sg13g2_IOPadInOut30mA
 
 test-pad-abutments: $(KIT_MAIN_DECK) $(EXTRA_RULES_DECK) scripts/pad_abutments.py scripts/extra_rules.py
 	rm -rf $(PAD_ABUTMENTS_TEST)
@@ -198,9 +211,11 @@ test-pad-abutments: $(KIT_MAIN_DECK) $(EXTRA_RULES_DECK) scripts/pad_abutments.p
 	  $(PAD_ABUTMENTS_ROWS) --lef $(PAD_ABUTMENTS_LEF) --out $(PAD_ABUTMENTS_TEST)/case.gds
 	! $(PAD_ABUTMENTS_CLIP) $(PAD_ABUTMENTS_TEST)/case.gds --top case --ring --out $(PAD_ABUTMENTS_TEST)/ring.gds \
 	  --geometry $(PAD_ABUTMENTS_TEST)/ring.json > $(PAD_ABUTMENTS_TEST)/ring.out
-	grep -q 'PAD ABUTMENTS ERROR: the 11 I/O cells have 9 abutments, not one closed ring' $(PAD_ABUTMENTS_TEST)/ring.out
+	grep -q 'PAD ABUTMENTS ERROR: the 13 I/O cells have 10 abutments, not one closed ring' $(PAD_ABUTMENTS_TEST)/ring.out
 	$(PAD_ABUTMENTS_CLIP) $(PAD_ABUTMENTS_TEST)/case.gds --top case --out $(PAD_ABUTMENTS_TEST)/clip.gds \
 	  --geometry $(PAD_ABUTMENTS_TEST)/clip.json
+	$(PYTHON_EXE) scripts/pad_abutments.py alone --geometry $(PAD_ABUTMENTS_TEST)/clip.json --out $(PAD_ABUTMENTS_TEST)/alone.gds \
+	  --places $(PAD_ABUTMENTS_TEST)/alone.json
 	$(call kit_decks,$(PAD_ABUTMENTS_TEST))
 	! $(call pad_abutments_summary,$(PAD_ABUTMENTS_TEST)) > $(PAD_ABUTMENTS_TEST)/case.out
 	cat $(PAD_ABUTMENTS_TEST)/case.out
@@ -208,11 +223,12 @@ test-pad-abutments: $(KIT_MAIN_DECK) $(EXTRA_RULES_DECK) scripts/pad_abutments.p
 	  $(PAD_ABUTMENTS_TEST)/case.out
 	test $$(grep -c '^  [a-z]* .*: [0-9]* markers at the abutment' $(PAD_ABUTMENTS_TEST)/case.out) -eq 1
 	grep -q '^PAD ABUTMENTS FAIL: [0-9]* markers away from the cut edges, at 1 abutments$$' $(PAD_ABUTMENTS_TEST)/case.out
-	head -n -1 $(PAD_ABUTMENTS_TEST)/main.out > $(PAD_ABUTMENTS_TEST)/short.main.out
-	cp $(PAD_ABUTMENTS_TEST)/maximal.out $(PAD_ABUTMENTS_TEST)/short.maximal.out
+	grep -Eq '^  main metal1_pin_Offgrid: [0-9]+ markers that sg13g2_IOPadInOut30mA gives alone$$' $(PAD_ABUTMENTS_TEST)/case.out
+	head -n -1 $(PAD_ABUTMENTS_TEST)/clip_main.out > $(PAD_ABUTMENTS_TEST)/short.clip_main.out
+	cp $(PAD_ABUTMENTS_TEST)/clip_maximal.out $(PAD_ABUTMENTS_TEST)/short.clip_maximal.out
 	! $(call pad_abutments_summary,$(PAD_ABUTMENTS_TEST),short.) > $(PAD_ABUTMENTS_TEST)/short.out
 	grep -q 'PAD ABUTMENTS ERROR: .* shows no finished run of the main deck' $(PAD_ABUTMENTS_TEST)/short.out
-	cp $(PAD_ABUTMENTS_TEST)/main.out $(PAD_ABUTMENTS_TEST)/garbled.main.out
-	sed 's/^\(Rule [^:]*\): 0 error(s)/\1: none/' $(PAD_ABUTMENTS_TEST)/maximal.out > $(PAD_ABUTMENTS_TEST)/garbled.maximal.out
+	cp $(PAD_ABUTMENTS_TEST)/clip_main.out $(PAD_ABUTMENTS_TEST)/garbled.clip_main.out
+	sed 's/^\(Rule [^:]*\): 0 error(s)/\1: none/' $(PAD_ABUTMENTS_TEST)/clip_maximal.out > $(PAD_ABUTMENTS_TEST)/garbled.clip_maximal.out
 	! $(call pad_abutments_summary,$(PAD_ABUTMENTS_TEST),garbled.) > $(PAD_ABUTMENTS_TEST)/garbled.out
 	grep -q 'PAD ABUTMENTS ERROR: .*:[0-9]*: line not understood' $(PAD_ABUTMENTS_TEST)/garbled.out

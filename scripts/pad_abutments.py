@@ -5,11 +5,15 @@ The sign-off DRC takes the kit's I/O cells as black boxes, so shapes of two abut
 checked against each other there. This script cuts a window round every abutment of two cells of the
 pad ring (pads, fillers, corners) out of the die's GDS, flat, and sums up what the kit's main deck and its
 maximal deck find in those windows. Markers near a window's cut edge are counted apart, since the cut
-makes them; any other marker fails the check.
+makes them. So are markers that the same cell gives on its own: each cell of the ring, as the die's GDS
+holds it, is checked alone, and a window's marker that lies in a cell at the place, in the cell's frame,
+of one of that cell's own markers of the same rule belongs to the cell and not to the abutment. Those
+are listed by cell. Any other marker fails the check.
 
-  clip     windows of the die's GDS into one flat cell, with a JSON file of the windows
+  clip     windows of the die's GDS into one flat cell, with a JSON file of the windows and cells
+  alone    each cell of the ring once, apart, from the same GDS, with a JSON file of their places
   case     a small GDS of kit cells in rows, for the check's own test
-  summary  both decks' logs and marker databases against the windows
+  summary  both decks' logs and marker databases on the windows and on the cells alone
 """
 import argparse
 import json
@@ -44,7 +48,7 @@ def ring_cells(layout, top, sizes):
         if instance.is_regular_array():
             raise SummaryError(f"{name} is placed as an array, which the windows do not read")
         width, height = sizes[name]
-        cells.append((instance.dcplx_trans * db.DBox(0, 0, width, height), name))
+        cells.append((instance.dcplx_trans * db.DBox(0, 0, width, height), name, instance.dcplx_trans))
     return cells
 
 
@@ -95,7 +99,7 @@ def clip(args):
         for _, first, second in joins:
             ends[first[0].center().x, first[0].center().y] += 1
             ends[second[0].center().x, second[0].center().y] += 1
-        loose = [f"{name} at {box}" for box, name in cells if ends[box.center().x, box.center().y] != 2]
+        loose = [f"{name} at {box}" for box, name, _ in cells if ends[box.center().x, box.center().y] != 2]
         raise SummaryError(f"the {len(cells)} I/O cells have {len(joins)} abutments, not one closed ring; "
                            f"cells without two neighbours: {', '.join(loose[:4])}")
 
@@ -126,7 +130,8 @@ def clip(args):
         "top": args.clip_top,
         "reach": args.reach,
         "extend": args.extend,
-        "cells": len(cells),
+        "cells": [{"name": name, "box": [box.left, box.bottom, box.right, box.top],
+                   "trans": [trans.angle, trans.is_mirror(), trans.disp.x, trans.disp.y]} for box, name, trans in cells],
         "abutments": [{"edge": [segment.left, segment.bottom, segment.right, segment.top],
                        "cells": [first[1], second[1]]} for segment, first, second in joins],
     }
@@ -138,6 +143,40 @@ def clip(args):
           f"{time.time() - start:.0f} s")
     for kind, count in sorted(kinds.items()):
         print(f"  {count:4}  {kind}")
+    return 0
+
+
+def alone(args):
+    """Each cell named in the clip's geometry once, from the same GDS, 100 um apart in a row."""
+    geometry = json.load(open(args.geometry))
+    masters = sorted({cell["name"] for cell in geometry["cells"]})
+    layout = db.Layout()
+    layout.read(geometry["source"])
+    top = layout.create_cell(args.clip_top)
+    places = {}
+    x = 0.0
+    for name in masters:
+        cell = layout.cell(name)
+        if cell is None:
+            raise SummaryError(f"{geometry['source']} has no cell {name}")
+        extent = cell.dbbox()
+        top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(x - extent.left, -extent.bottom)))
+        places[name] = [x - extent.left, -extent.bottom]
+        x += extent.width() + 100.0
+    for cell in layout.top_cells():
+        if cell.cell_index() != top.cell_index():
+            layout.prune_cell(cell.cell_index(), -1)
+    result = db.Layout()
+    result.dbu = layout.dbu
+    result_top = result.create_cell(args.clip_top)
+    for layer in layout.layer_indexes():
+        target = result.layer(layout.get_info(layer))
+        result_top.shapes(target).insert(db.Region(top.begin_shapes_rec(layer)))
+        result_top.shapes(target).insert(db.Texts(top.begin_shapes_rec(layer)))
+    result.write(args.out)
+    with open(args.places, "w") as out:
+        json.dump({"source": geometry["source"], "top": args.clip_top, "places": places}, out, indent=1)
+    print(f"alone {args.out}: {len(masters)} cells, flat")
     return 0
 
 
@@ -202,6 +241,28 @@ def read_report(path, top):
     return markers
 
 
+def marker_box(groups):
+    box = db.DBox()
+    for group in groups:
+        for x, y in group:
+            box += db.DPoint(x, y)
+    return box
+
+
+def read_decks(main_log, main_report, maximal_log, maximal_report, top):
+    """Markers of both decks' runs on one cell, as (deck, rule, point groups)."""
+    found = []
+    for deck, log, report in (("main", main_log, main_report), ("maximal", maximal_log, maximal_report)):
+        counts = read_log(log, deck)
+        markers = read_report(report, top)
+        reported = Counter(rule for rule, _ in markers)
+        if deck == "maximal" and +counts != +reported:
+            raise SummaryError(f"the maximal deck's log and report on {top} differ: "
+                               f"{sorted(set(counts.items()) ^ set(reported.items()))[:4]}")
+        found.extend((deck, rule, groups) for rule, groups in markers)
+    return found
+
+
 def summary(args):
     geometry = json.load(open(args.geometry))
     joins = [(db.DBox(*pair["edge"]), pair["cells"]) for pair in geometry["abutments"]]
@@ -215,41 +276,62 @@ def summary(args):
         region.insert(window(segment, geometry["reach"], geometry["extend"]).to_itype(dbu))
     region.merge()
 
-    found = []
-    for deck, log, report in (("main", args.main_log, args.main_report), ("maximal", args.maximal_log, args.maximal_report)):
-        counts = read_log(log, deck)
-        markers = read_report(report, geometry["top"])
-        reported = Counter(rule for rule, _ in markers)
-        if deck == "maximal" and +counts != +reported:
-            raise SummaryError(f"the maximal deck's log and report differ: "
-                               f"{sorted(set(counts.items()) ^ set(reported.items()))[:4]}")
-        found.extend((deck, rule, groups) for rule, groups in markers)
+    found = read_decks(args.main_log, args.main_report, args.maximal_log, args.maximal_report, geometry["top"])
+    places = json.load(open(args.places))
+    own_markers = {}
+    for deck, rule, groups in read_decks(args.alone_main_log, args.alone_main_report, args.alone_maximal_log,
+                                         args.alone_maximal_report, places["top"]):
+        own_markers.setdefault((deck, rule), []).append(marker_box(groups))
+    cells = [(db.DBox(*cell["box"]), cell["name"], db.DCplxTrans(1.0, cell["trans"][0], cell["trans"][1],
+                                                                  cell["trans"][2], cell["trans"][3]))
+             for cell in geometry["cells"]]
+    missing = sorted({name for _, name, _ in cells} - set(places["places"]))
+    if missing:
+        raise SummaryError(f"no run of {', '.join(missing)} alone")
+
+    def own(deck, rule, box):
+        """The cell, if the marker stands where one of its own markers of that rule stands."""
+        for outline, name, trans in cells:
+            if not outline.enlarged(1.0, 1.0).contains(box.center()):
+                continue
+            x, y = places["places"][name]
+            alone_box = db.DCplxTrans(x, y) * trans.inverted() * box
+            for other in own_markers.get((deck, rule), []):
+                if all(abs(a - b) <= 0.002 for a, b in zip((alone_box.left, alone_box.bottom, alone_box.right, alone_box.top),
+                                                           (other.left, other.bottom, other.right, other.top))):
+                    return name
+        return None
 
     judged = []
     at_cut = Counter()
+    in_cell = Counter()
     for deck, rule, groups in found:
-        box = db.DBox()
-        for group in groups:
-            for x, y in group:
-                box += db.DPoint(x, y)
+        box = marker_box(groups)
         grown = db.Region(box.enlarged(args.band, args.band).to_itype(dbu))
         if not (grown - region).is_empty():
             at_cut[deck, rule] += 1
+            continue
+        cell = own(deck, rule, box)
+        if cell:
+            in_cell[deck, rule, cell] += 1
             continue
         centre = box.center()
         nearest = min(joins, key=lambda join: join[0].center().distance(centre))
         judged.append((deck, rule, box, nearest))
 
-    print(f"{len(joins)} abutments of {geometry['cells']} I/O cells in {geometry['source']}, windows "
+    print(f"{len(joins)} abutments of {len(cells)} I/O cells in {geometry['source']}, windows "
           f"{2 * geometry['reach']:g} um across each shared edge and {geometry['extend']:g} um past its ends; "
-          f"markers within {args.band:g} um of a window's cut edge are counted apart")
-    print(f"{'deck':8} {'rule':20} {'judged':>7} {'at cut':>7}")
+          f"markers within {args.band:g} um of a window's cut edge, and those that a cell gives alone, are counted apart")
+    print(f"{'deck':8} {'rule':20} {'judged':>7} {'at cut':>7} {'cell':>7}")
     rules = sorted({(deck, rule) for deck, rule, _ in found})
     for deck, rule in rules:
         count = sum(1 for item in judged if item[:2] == (deck, rule))
-        print(f"{deck:8} {rule:20} {count:>7} {at_cut[deck, rule]:>7}")
+        cell = sum(value for key, value in in_cell.items() if key[:2] == (deck, rule))
+        print(f"{deck:8} {rule:20} {count:>7} {at_cut[deck, rule]:>7} {cell:>7}")
     if not rules:
         print("no markers from either deck")
+    for (deck, rule, name), count in sorted(in_cell.items()):
+        print(f"  {deck} {rule}: {count} markers that {name} gives alone")
     places = Counter((deck, rule, tuple(round(value, 3) for value in (segment.left, segment.bottom, segment.right,
                                                                        segment.top)), " | ".join(names))
                      for deck, rule, _, (segment, names) in judged)
@@ -275,6 +357,11 @@ def main():
     one.add_argument("--ring", action="store_true", help="the cells must close into one ring")
     one.add_argument("--out", required=True)
     one.add_argument("--geometry", required=True)
+    four = commands.add_parser("alone")
+    four.add_argument("--geometry", required=True, help="JSON file written with the clip")
+    four.add_argument("--clip-top", default="pad_abutments")
+    four.add_argument("--out", required=True)
+    four.add_argument("--places", required=True)
     two = commands.add_parser("case")
     two.add_argument("kit_gds")
     two.add_argument("rows", nargs="+")
@@ -288,10 +375,15 @@ def main():
     three.add_argument("--main-report", required=True)
     three.add_argument("--maximal-log", required=True)
     three.add_argument("--maximal-report", required=True)
+    three.add_argument("--places", required=True, help="JSON file written with the cells alone")
+    three.add_argument("--alone-main-log", required=True)
+    three.add_argument("--alone-main-report", required=True)
+    three.add_argument("--alone-maximal-log", required=True)
+    three.add_argument("--alone-maximal-report", required=True)
     three.add_argument("--band", type=float, required=True, help="markers this close to a cut edge are counted apart, um")
     args = parser.parse_args()
     try:
-        return {"clip": clip, "case": case, "summary": summary}[args.command](args)
+        return {"clip": clip, "alone": alone, "case": case, "summary": summary}[args.command](args)
     except (OSError, ValueError, KeyError, TypeError, ElementTree.ParseError, SummaryError) as error:
         print(f"PAD ABUTMENTS ERROR: {error}")
         return 1
