@@ -22,17 +22,17 @@ elbe_top,bench_mbist_cycles,10282
 elbe_top,bench_reply_cycles,6
 elbe_top,bench_trigger_cycles,11
 elbe_top,bench_upload_cycles_per_record,4
-elbe_top,cell_area_um2,262023
+elbe_top,cell_area_um2,257113
 elbe_top,core_area_um2,6.05178e+06
 elbe_top,die_area_um2,1.0356e+07
 elbe_top,excepted_endpoints,6492
 elbe_top,exceptions,23
-elbe_top,hold_slack_ns,0.072923
+elbe_top,hold_slack_ns,0.17233
 elbe_top,max_delays_ns,8
 elbe_top,multicycles,2
 elbe_top,period_ns,8
-elbe_top,power_mw,211.11
-elbe_top,setup_slack_ns,0.259806
+elbe_top,power_mw,211.089
+elbe_top,setup_slack_ns,0.282107
 elbe_top,synth_cells,8043
 elbe_top,timed_endpoints,24982
-elbe_top,wire_length_um,997311
+elbe_top,wire_length_um,987246
