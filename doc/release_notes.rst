@@ -2,10 +2,46 @@
 Release notes
 =============
 
+Release 1.6
+===========
+
+Release 1.6 of Elbe-BAE is the current main branch (figures from the build of run record *Release
+1.6*). The chip's function, register map, ports and pad order, and the partition's layout, are
+those of release 1.5. The top is laid out again.
+
+Findings
+--------
+
+- The south I/O supply pair abutted, IOVdd beside IOVss. The kit's IOVdd and Vdd pads hold
+  contacts 0.085 um from one side edge, and the other pads 0.09 um inside theirs, so the contacts
+  stood 0.175 um apart against the 0.18 um of ``Cnt.b``. Sign-off's DRC takes the kit's I/O cells
+  as black boxes, and the kit's maximal deck has no ``Cnt.b``.
+- The kit's 30 mA pads hold Metal1 pin shapes off the 5 nm grid in their clamp
+  (``metal1_pin_Offgrid`` of the kit's main deck, in the cell alone).
+
+Fix
+---
+
+- No supply pad abuts another pad: the kit's 1 um filler stands between them, three in the
+  south cluster, and the floorplan stops if a supply pad touches a pad (specification, *Die and
+  pads*).
+- ``make pad-abutments`` runs the kit's main and maximal decks at every abutment of the ring's
+  cells in the die GDS and lists a cell's own markers under that cell; it is an own check of
+  ``make signoff``, and its test runs in CI.
+
+Verdicts
+--------
+
+- Partition: SIGNOFF PASS, 30 checks passed. Setup +0.241 ns, hold +0.095 ns, 42.2 mW.
+- Top: SIGNOFF OPEN, 29 checks passed, DRC, LVS and ``levels`` among them, open only on the
+  capacitance and top_layer rows. Setup +0.282 ns, hold +0.172 ns, 211.1 mW.
+- Pad abutments: no marker made by an abutment at 234 abutments.
+- The release runs were not made.
+
 Release 1.5
 ===========
 
-Release 1.5 of Elbe-BAE is the current main branch (figures from the build of run record *Release
+Release 1.5 of Elbe-BAE is commit ``779f112`` (figures from the build of run record *Release
 1.5*). The chip's function, register map, ports and pad order are those of release 1.4. Both
 levels are laid out again.
 

@@ -113,18 +113,18 @@ pad:
 =======================================================  ======
 Step                                                     ns
 =======================================================  ======
-wait for the first capture, 8.0 ns plus the input time   6.658
+wait for the first capture, 8.0 ns plus the input time   6.856
 first capture to the pad output register (E0 - 1 to E4)  40.000
-core_clk at its pad to channel pad output valid, 10 pF   8.967
-total                                                    55.625
+core_clk at its pad to channel pad output valid, 10 pF   8.752
+total                                                    55.608
 =======================================================  ======
 
-The limit is 56 ns (7 cycles), so the margin is 0.375 ns (layouts of run
-record *Release 1.5*; 0.544 ns on release 1.4's, 0.735 ns on release 1.3's), which is thin: a trial that sped up the partition's
+The limit is 56 ns (7 cycles), so the margin is 0.392 ns (layouts of run
+record *Release 1.6*; 0.375 ns on release 1.5's, 0.544 ns on release 1.4's, 0.735 ns on release 1.3's), which is thin: a trial that sped up the partition's
 pad outputs gained 0.36 ns here but lengthened the top's clock tree. FILTER 1 takes one
 cycle less. What the loop depends on is the sum of the input and the output
 time, which must stay within 8.0 ns (56 ns less the 6 counted cycles). It is
-7.625 ns.
+7.608 ns.
 
 The plan took 2.5 ns of clock insertion for the capture flops, which the
 built trees do not give: ``core_clk`` reaches the partition clock pin about
@@ -139,13 +139,13 @@ the late stage as a timing offset with this reason.
 Trigger, from the capture of a matching record's last sample (E0) to
 ``trig_out`` at its pad. E0 to E8 is 8 cycles, and the second half of an HDR
 word is formed one cycle later. The testbench's worst case is 9 cycles from
-E0 to the ``trig_out`` register, and the output path adds 8.403 ns, which
-gives 80.403 ns against the limit of 96 ns (12 cycles). Extension records
+E0 to the ``trig_out`` register, and the output path adds 8.605 ns, which
+gives 80.605 ns against the limit of 96 ns (12 cycles). Extension records
 ahead of a record never delay it, because the comparators see the record
 before the queue. The limit is counted from E0, which is the capture of the
 record's last sample in the requirement. The sampling wait before E0 (up to
 FILTER cycles) is not part of it. Counted from the pad edge, as the
-testbench does, the same case takes 95.029 ns.
+testbench does, the same case takes 95.461 ns.
 
 
 Records and throughput
@@ -873,24 +873,24 @@ an SDA fall may follow an SCL rise. The check also reports the worst spread
 between edges of one direction, which leaves out the I/O cell's difference
 between rise and fall.
 
-Spread by channel in the released layout, in ns (run record *Release 1.5*):
+Spread by channel in the released layout, in ns (run record *Release 1.6*):
 
 =======  ==========  ===============  ==========  ===============
 Channel  Slow        Slow, one edge   Fast        Fast, one edge
 =======  ==========  ===============  ==========  ===============
-0        1.776       0.525            1.129       0.250
-1        1.502       0.371            1.037       0.186
-2        1.740       0.488            1.117       0.238
-3        1.461       0.331            1.024       0.173
-4        1.759       0.508            1.122       0.244
-5        1.424       0.294            1.009       0.159
-6        1.749       0.497            1.120       0.241
+0        1.759       0.508            1.123       0.244
+1        1.507       0.377            1.038       0.188
+2        1.730       0.478            1.113       0.234
+3        1.518       0.388            1.044       0.194
+4        1.755       0.503            1.121       0.242
+5        1.427       0.296            1.010       0.159
+6        1.781       0.530            1.131       0.252
 7        1.410       0.279            1.004       0.153
 =======  ==========  ===============  ==========  ===============
 
 The totals include the clock's spread at the four first stages, 0.164 ns in
-each partition's first channel and 0.030 ns in its second at the slow corner
-(0.017 to 0.020 ns on release 1.4's layout). The worst channel keeps 0.224 ns
+each partition's first channel and 0.030 to 0.031 ns in its second at the slow
+corner (0.017 to 0.020 ns on release 1.4's layout). The worst channel keeps 0.219 ns
 of the 2.0 ns, and the partition's ``pad_in`` paths keep 0.27 ns of their
 1.0 ns bound at the slow corner in the flow's report.
 
@@ -1537,6 +1537,7 @@ pad tables at the board load    ``make pad-tables``           see *Board load on
 TopMetal2 spacing               ``make check-tm2-spacing``    passes (see *Power*)
 die GDS, seal ring and fill     ``make die-gds``              built (see *Die and pads*)
 density                         ``make check-density``        passes (see *Die and pads*)
+abutments of the pad ring       ``make pad-abutments``        passes (see *Die and pads*)
 reply loop and trigger          ``make latency``              passes (see *Latencies*)
 hand-off views                  ``make handoff``              built, with a manifest (*Integration notes*)
 ==============================  ============================  ================================================

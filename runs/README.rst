@@ -40,6 +40,7 @@ Run                            Level   Stage     WNS (ns)   TNS (ns)   Hold     
 17_release_1_4                 top     routed    +0.37      0.00       +0.24     n/a     0           10.36
 18_release_1_5                 pair    routed    +0.27      0.00       +0.10     n/a     0           1.35
 18_release_1_5 (ECOs)          top     routed    +0.23      0.00       +0.10     n/a     0           10.36
+19_release_1_6 (ECOs)          top     routed    +0.27      0.00       +0.17     n/a     0           10.36
 =============================  ======  ========  =========  =========  ========  ======  ==========  ===========
 
 "n/a" marks a figure that the run did not report. The rows of 12_closure, 14_release_1_1 and 15_release_1_2 give sign-off's slack
